@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show. The plan was then fixed,
+and *nene-edch specification* is the fixed version. Each row names the bench
+run (``+case=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The sample port carried only the HARQ process. The long code restarts
+       every 38,400-chip frame, so at a TTI start the code generator could not
+       tell which fifth of the frame it was in, and in four cases of five every
+       finger descrambled noise. The slot-indexed pilot pattern was misaligned
+       too.
+     - serious
+     - ``smp_tti_num`` is the TTI count modulo 40. The generator loads the
+       configured state for chip 7,680 x subframe, and pilots are indexed by
+       slot 3 x subframe + k.
+     - ``sustained`` (subframes 0, 3, 1, 4 with a different x state each) and
+       ``move`` (subframe 2), every symbol compared with the model
+   * - R2
+     - A retransmission combined onto another packet. Process 5 stores packet A;
+       new packet B at RSN 0 is lost as DTX or dropped; B comes back at RSN 1
+       with the same E-TFCI, and the old rule added B onto A for its whole HARQ
+       life. A rewritten table entry had the same effect.
+     - serious
+     - Each process keeps a stored flag, last RSN, E-TFCI and a count of TTIs
+       since the store. A TTI combines only when its RSN is not 0 and equals
+       min(last RSN + count, 3) and the E-TFCI is unchanged. A table write to a
+       held entry clears the flag.
+     - Murphi message model; ``harq`` (lost RSN 0 then RSN 1 overwrites, lost
+       RSN 1 then RSN 2 combines, table rewrite between retransmissions)
+   * - R3
+     - Delay-line reads did not fit. Chip n needs samples 2n to 2n+127, and
+       the write of sample 2n+128 overwrites sample 2n 10 cycles after sample
+       2n+127 at the minimum spacing. With fixed read slots spread over a chip,
+       a delay-0 finger in a late slot read a sample 64 chips newer.
+     - serious
+     - Chip n is read between the write of sample 2n+127 and the first write
+       of sample 2n+128, on both ports, 16 reads in 8 cycles for at most 10
+       fingers.
+     - ``spacing`` (10-cycle spacing, fingers at delays 0, 1, 126 and 127 on
+       both antennas); assertion in the delay-line wrapper that no read
+       address equals a write address in the same cycle
+   * - R4
+     - During a core reset the ring still accepted table and register writes
+       that the core could not take, so about 20 entries written in a 5 us core
+       reset were lost without a trace.
+     - serious
+     - The ring node sees the core reset through a synchronizer and refuses
+       frames for core-side addresses, marking them refused.
+     - ``core_reset`` (a frame during the reset is refused, the host sends it
+       again, the next TTI is compared with the model)
+   * - R5
+     - An unwritten or inconsistent E-TFCI entry asked for up to 65,535 coded
+       bits from 11,520 channel bits. The back end hung holding a symbol bank,
+       or ran past its process's HARQ region.
+     - serious
+     - The entry is checked at lookup against the code set's bit count and the
+       rate-matching rule, every address is bounded by the code set's count,
+       and a failing TTI is reported dropped and clears its process.
+     - ``invalid`` (all-ones entry, entry inconsistent with its code set, code
+       set outside the maximum, false detection in DTX with an invalid entry)
+   * - R6
+     - The power plan could not reach the ratios. About 28 coarse gates and up
+       to 170 free-running enable and valid flops cost 0.4 to 1.0 mW in every
+       workload against 1.7 to 4.9 mW sustained, putting idle at 21 to 51%
+       and partial at 36 to 66%.
+     - serious
+     - Four top gates at the clock entry, only synchronizers and the two
+       registered port valids run free, the pass-through on Metal5 without a
+       data reset, positions limited to the configured maximum code set.
+     - power timed on the placed netlist for ``sustained``, ``idle`` and
+       ``partial``; gated-flop share
+   * - R7
+     - An asynchronous reset cleared output valid flags between clock edges,
+       so a neighbour could see a runt on ``cs_out_valid`` or ``sb_valid``. An
+       asynchronous ring reset also cleared held write data while the core's
+       synchronizer still carried the request.
+     - moderate
+     - Output-port registers take a reset that asserts at the clock edge.
+       Ring-to-core holding registers have no reset, only the request flop.
+     - ``core_reset`` and ``ring_reset`` with the bench's check that outputs
+       change only at clock edges
+   * - R8
+     - A finger moved to a new delay kept the old path's channel estimate for a
+       slot, and at 180 degrees of phase difference subtracted the new path for
+       a third of the TTI.
+     - moderate
+     - A change of antenna, or of delay by more than one half-chip, is a new
+       assignment with zero weight for its first slot.
+     - ``move`` (a move between paths of opposite phase and a one-half-chip
+       tracking step)
+   * - R9
+     - A root clock gate that takes a port's valid sits about 1 ns ahead of the
+       flops and fails the skew check on port registers.
+     - moderate
+     - Gates whose enable comes from a port are leaf gates beside that port's
+       register.
+     - sign-off clocks check (port-register skew)
+   * - R10
+     - The cell total did not say where it is counted. Ties on SRAM pins, hold
+       buffers and clock buffers add about 5,000 cells to the unit total.
+     - moderate
+     - The figure is the synthesized netlist's logic cells, buffers and ties
+       aside, and constant SRAM pins share one tie per macro.
+     - cell count at the first synthesis, recorded with ``NUM_FINGERS``
+
+The reviewers also checked these and found that they close: the 2048-word SRAM
+read capture, SRAM input hold, the pass-through stages and every port budget,
+clock-gate enable setup, the HARQ read-modify-write rate, the drain time,
+static IR drop, the floorplan with a band of about 28% cell density, and the
+pin counts of the channels.
+
+Where the rows stand
+--------------------
+
+The status of each covering run is in the README's results table and in
+``runs/``.

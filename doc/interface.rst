@@ -1,0 +1,362 @@
+nene-edch interface
+===================
+
+These notes give what is seen at the ports and registers of ``nene_edch``,
+fully enough to verify the block from. The algorithms behind the values are in
+*nene-edch specification*. All core-clock ports are sampled and driven at the
+rising edge of ``core_clk``, ring ports at the rising edge of ``ring_clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - north
+     - 85 MHz core clock
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - north
+     - 20 MHz register ring clock, asynchronous
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - north
+     - core reset, active low, asynchronous assert
+   * - ``ring_rst_n``
+     - in
+     - 1
+     -
+     - north
+     - ring reset, active low, asynchronous assert
+   * - ``smp_valid``
+     - in
+     - 1
+     - core
+     - north
+     - one half-chip sample
+   * - ``smp_data``
+     - in
+     - 32
+     - core
+     - north
+     - antenna 1 Q [31:24], I [23:16], antenna 0 Q [15:8], I [7:0]
+   * - ``smp_tti_start``
+     - in
+     - 1
+     - core
+     - north
+     - with ``smp_valid``, the sample is half-chip 0 of a TTI
+   * - ``smp_tti_num``
+     - in
+     - 6
+     - core
+     - north
+     - with ``smp_tti_start``, the TTI count modulo 40
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ring
+     - north
+     - register ring input
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ring
+     - north
+     - register ring output
+   * - ``sb_valid``, ``sb_data``, ``sb_first``, ``sb_last``
+     - out
+     - 1, 15, 1, 1
+     - core
+     - south
+     - soft-bit triplet
+   * - ``sb_ready``
+     - in
+     - 1
+     - core
+     - south
+     - the turbo decoder takes the triplet
+   * - ``edpcch_valid``, ``edpcch_data``
+     - out
+     - 1, 12
+     - core
+     - south
+     - E-DPCCH result to the ACK controller
+   * - ``cs_in_valid``, ``cs_in_data``
+     - in
+     - 1, 96
+     - core
+     - west
+     - downlink chip-sum bus from the previous copy
+   * - ``cs_out_valid``, ``cs_out_data``
+     - out
+     - 1, 96
+     - core
+     - east
+     - chip-sum bus to the next copy
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     -
+     - south
+     - scan shift enable, scan test mode; 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9, 9
+     - both
+     - south
+     - eight ``core_clk`` chains on bits 7 to 0, the ``ring_clk`` chain on bit 8
+
+The external delays of each interface, against the mean clock arrival at the
+registers, are the specification's limits: 5.3 ns for ``smp_*``, 20 ns for the
+ring, 4.7 ns for ``sb_*``, 4.2 ns for ``edpcch_*``, 6.4 ns into ``cs_in_*`` and
+5.9 ns out of ``cs_out_*``, and 16 ns for the scan ports in shift mode.
+
+Antenna samples
+---------------
+
+``smp_*`` is valid-only. Two cycles with ``smp_valid`` high are at least 10
+cycles apart, and nominally 11.07 cycles (7.68 Msample/s). The stream is
+continuous and carries one sample per half-chip, 15,360 per TTI.
+
+* A sample with ``smp_tti_start`` is half-chip 0 of a TTI whose number is
+  ``smp_tti_num``. The HARQ process is that number modulo 8 and the subframe
+  that number modulo 5.
+* A TTI that reaches 15,360 samples without a new start marker is followed by
+  one numbered one higher (modulo 40).
+* A start marker earlier than that restarts the count. The window of the
+  delay line is then not continuous for 64 chips.
+* Samples are kept only while a finger is enabled. A TTI is processed only when
+  a finger is effectively enabled at its chip 0, which comes 127 half-chips
+  after its start marker.
+
+The sender keeps sending samples after the last TTI of interest. Chip 7,679 of
+a TTI is despread 125 half-chips into the next TTI.
+
+Soft bits
+---------
+
+``sb_*`` is a valid/ready interface. A triplet is transferred in a cycle with
+``sb_valid`` and ``sb_ready`` high. While ``sb_valid`` is high and ``sb_ready``
+low, ``sb_data``, ``sb_first`` and ``sb_last`` hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``sb_data``
+     - value
+   * - 14:10
+     - systematic soft bit
+   * - 9:5
+     - parity 1 soft bit
+   * - 4:0
+     - parity 2 soft bit
+
+Each soft bit is 5-bit two's complement, positive for bit 0. A punctured
+parity is 0. ``sb_first`` marks triplet 0 and ``sb_last`` triplet ``nt - 1`` of
+a TTI, where ``nt`` is the E-TFCI entry's triplet count. Triplets come in TTI
+order, each TTI's after its E-DPCCH result.
+
+E-DPCCH result
+--------------
+
+``edpcch_valid`` is high for one cycle per processed TTI, in TTI order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``edpcch_data``
+     - field
+   * - 11
+     - ``dtx``: no E-DPCCH was detected; all other fields are 0
+   * - 10
+     - ``dropped``: the TTI's soft bits will not be delivered
+   * - 9
+     - happy bit
+   * - 8:7
+     - RSN
+   * - 6:0
+     - E-TFCI
+
+A TTI is dropped when its E-TFCI entry is not accepted (see *nene-edch
+specification*, E-TFCI table) or when both symbol banks were busy at its chip
+0. A dropped TTI clears its HARQ process, so the next TTI of that process
+overwrites.
+
+Chip-sum pass-through
+---------------------
+
+The pass-through is exactly two ``core_clk`` stages. ``cs_out_valid`` in cycle
+``t + 2`` equals ``cs_in_valid`` in cycle ``t``, and when it is high
+``cs_out_data`` equals ``cs_in_data`` of cycle ``t``. While ``cs_out_valid`` is
+low ``cs_out_data`` holds the last data that was valid.
+
+Register ring
+-------------
+
+The register ring daisy-chains the eight copies on ``ring_clk``. A frame is six
+bytes on six consecutive cycles with ``ring_in_valid`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - header: hops [7:5], read [4], refused [3], done [2], 0 [1:0]
+   * - 1
+     - register address
+   * - 2 to 5
+     - data bits 7:0, 15:8, 23:16, 31:24
+
+* A gap inside a frame discards the partial frame.
+* The host sends a frame only after the previous one has come back, so one
+  frame at a time is in the ring.
+* A node sends every frame on ``ring_out_*`` as six consecutive bytes within 64
+  ``ring_clk`` cycles after its last byte came in.
+* A frame with done set is forwarded unchanged. A frame with done clear and
+  hops not zero is forwarded with hops decremented.
+* A frame with done clear and hops zero is for this node. A write stores the
+  data and a read replaces the data with the register's value. Done is set.
+* A core-side address while the core is in reset is refused: refused and done
+  are set, the data is returned unchanged and nothing is written.
+* An unknown address ignores a write and reads as 0, and done is set.
+
+Registers
+~~~~~~~~~
+
+Core-side registers are reset by the core reset. Ring-side registers are reset
+by the ring reset and are served during a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+     - side
+   * - 0x00
+     - CONFIG
+     - [1:0] CODE_SET_MAX, [7:4] SYM_SHIFT, [11:8] EC_SHIFT, [15:12] EST_SHIFT
+     - 3, 6, 4, 8
+     - core
+   * - 0x01
+     - DTX_THRESHOLD
+     - [12:0]
+     - 400
+     - core
+   * - 0x02 to 0x06
+     - XSTATE0 to XSTATE4
+     - [24:0], x state of the long code at subframe 0 to 4
+     - 0x1000000
+     - core
+   * - 0x10 + f
+     - FINGER f
+     - [0] enable, [1] antenna, [14:8] delay in half-chips
+     - 0
+     - core
+   * - 0x20
+     - STATUS, read only
+     - [3:0] ``NUM_FINGERS``, [15:8] dropped TTIs (saturating at 255),
+       [23:16] HARQ stored flags, bit ``h`` for process ``h``
+     - 0
+     - core
+   * - 0x40
+     - RING_STATUS, read only
+     - [0] core in reset, [15:8] refused frames (saturating at 255)
+     - 0
+     - ring
+   * - 0x41
+     - SCRATCH
+     - [31:0]
+     - 0
+     - ring
+   * - 0x80 + e
+     - ETFCI e
+     - E-TFCI table entry ``e`` (0 to 127)
+     - kept
+     - core
+
+Registers of fingers at or above ``NUM_FINGERS`` read as 0 and ignore writes.
+Bits not listed read as 0. The E-TFCI table is an SRAM and keeps its contents
+through both resets.
+
+Resets
+------
+
+Both resets assert asynchronously and are released through two flops in their
+own domain. With ``core_rst_n`` rising between ``core_clk`` edges E0 and E1, the
+logic leaves reset at E2. A transfer sampled at E1 or E2 is dropped, and one
+sampled at E3 or later is accepted. The ring reset behaves the same way on
+``ring_clk``.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+* ``sb_valid``, ``edpcch_valid`` and ``cs_out_valid`` are low from the first
+  ``core_clk`` edge after ``core_rst_n`` falls, and stay low until the logic
+  leaves reset.
+* Samples and ``cs_in_*`` transfers during the reset are dropped. A TTI in
+  progress is lost, and a pass in progress ends without its remaining triplets.
+* Core registers return to their reset values, and every HARQ process is
+  cleared. SRAM contents survive.
+* The ring keeps forwarding. Frames for core-side addresses are refused until
+  the core is out of reset, so no write is silently lost. The host sees the
+  refused flag and sends the frame again.
+* The next start marker resynchronizes the TTI count.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+* ``ring_out_valid`` is low from the first ``ring_clk`` edge after
+  ``ring_rst_n`` falls. A frame in the node is lost.
+* The core keeps its configuration and keeps running. A register write that was
+  crossing into the core when the ring reset came is either completed with its
+  data whole or not done at all.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a TTI needs a symbol bank while the back end still holds both
+     - the new TTI is not written and is reported dropped; the older TTI
+       finishes
+   * - a ring write to an E-TFCI entry in the cycle of a lookup
+     - the lookup reads the old entry; the write is applied in the next cycle
+       and clears every HARQ process that holds that E-TFCI
+   * - a ring frame for a core-side register during a core reset
+     - refused, as above
+   * - a delay-line read and write on one address
+     - cannot happen: chip ``n`` is read between the last write of sample
+       ``2n + 127`` and the first write of sample ``2n + 128``
+   * - two TTIs on one HARQ word
+     - cannot happen: two TTIs of one process are eight TTIs apart and each
+       TTI visits each word once
+   * - a finger register written mid-slot
+     - takes effect at the next slot boundary (chip ``n`` with ``n mod 2560 =
+       0``); a new assignment, an antenna change or a delay step of more than
+       one half-chip gives the finger zero weight for that slot
+   * - the front end comes on after idle
+     - a finger becomes effective at the first slot boundary that follows 128
+       written samples and a TTI's chip 0
+   * - two ring frames in the ring
+     - not allowed; the host waits for each frame to return

@@ -1,0 +1,688 @@
+nene-edch specification
+=======================
+
+nene-edch is the receiver for one E-DCH user of a NodeB baseband chip. It
+despreads the E-DPDCH multicode set and the control channels of one uplink,
+decodes the E-DPCCH, and turns each 2 ms TTI into chase-combined soft-bit
+triplets for the turbo decoder. The chip holds eight copies. We harden it as one
+flat block, ``nene_edch``, on IHP SG13G2 at 85 MHz. Each copy serves one user at
+up to 2xSF2+2xSF4.
+
+This document is the plan in its fixed form. The ports, registers and the
+outcome of every collision at the ports are in *nene-edch interface*. The
+limits that sign-off holds the block to are the specification's limits, kept
+with the sign-off configuration.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - kind
+     - figures
+   * - ``core_clk``
+     - clock
+     - 11.76 ns in ``func`` (85 MHz), 40 ns in ``shift``. Uncertainty 0.35 ns
+       setup and 0.05 ns hold. Setup is met at the slow corner (1.08 V,
+       125 C), hold at the slow and the fast corner.
+   * - ``ring_clk``
+     - clock
+     - 50 ns in ``func``, 40 ns in ``shift``, asynchronous to ``core_clk``.
+       Uncertainty 1.5 ns setup and 0.05 ns hold.
+   * - ``core_rst_n``, ``ring_rst_n``
+     - resets
+     - Active low, asserted asynchronously, released through a two-stage
+       synchronizer in their own domain. ``scan_mode`` bypasses the
+       synchronizers.
+   * - ``func``
+     - mode
+     - ``scan_en`` = 0, ``scan_mode`` = 0.
+   * - ``shift``
+     - mode
+     - ``scan_en`` = 1, ``scan_mode`` = 1, both clocks at 25 MHz, each domain
+       on its own scan chains.
+
+Every crossing between the two clocks, and every asynchronous reset input, is
+bounded by a 10 ns maximum delay. Each domain's reset alone is specified in the
+interface notes. In short, a port whose logic is in reset accepts nothing, the
+other domain keeps running, and output-port registers take a reset that asserts
+at their clock edge, so a reset never changes a chip-level output between
+edges.
+
+Number formats
+--------------
+
+All values are two's complement. We write ``rs(x, s, N)`` for the rounding and
+saturation that every stage applies:
+
+* for ``s`` = 0 the value is ``x``, otherwise ``floor((x + 2^(s-1)) / 2^s)``,
+  which is round half up,
+* the result is then clamped to ``[-2^(N-1), 2^(N-1) - 1]``.
+
+``sat(x, N)`` is the clamp alone. A bit ``b`` is sent as the antipodal value
++1 for 0 and -1 for 1, so a positive soft value stands for bit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - width
+     - where
+   * - antenna samples, I and Q
+     - 8
+     - ``smp_data``
+   * - descrambled chip, I and Q
+     - 9
+     - finger
+   * - channel estimate, I and Q
+     - 8
+     - finger
+   * - finger output per position
+     - 14
+     - finger to combiner
+   * - symbol
+     - 6
+     - symbol buffer
+   * - E-DPCCH soft value
+     - 8
+     - combiner to decoder
+   * - soft bit
+     - 5
+     - HARQ store and ``sb_data``
+
+Data flow
+---------
+
+Samples arrive once per half-chip, nominally every 11.07 cycles (7.68 MHz into
+85 MHz) and never closer than 10 cycles. One chip is about 22 cycles and one
+TTI of 7,680 chips about 170,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - sample input
+     - ``edch_sample_in``
+     - input register, TTI position counter, delay-line writes
+   * - delay line
+     - ``edch_delay_line``
+     - 64-chip window over both antennas in the 256x16 two-port SRAM, and the
+       read schedule of the fingers
+   * - code generator
+     - ``edch_long_code``
+     - the user's long scrambling code, one chip per chip event, shared by
+       every finger
+   * - rake finger x ``NUM_FINGERS``
+     - ``edch_finger``
+     - descrambling, SF2 despreading of the four E-DPDCH positions, SF256
+       DPCCH and E-DPCCH, pilot channel estimate, maximal-ratio weighting in
+       one multiplier with operand isolation
+   * - combiner
+     - ``edch_combiner``
+     - sums the fingers, rounds to 6-bit symbols, packs 10 a word into the
+       fill half of the symbol ping-pong, sums E-DPCCH soft values
+   * - E-DPCCH decoder
+     - ``edch_edpcch_dec``
+     - maximum likelihood decoding of the (30,10) code by 16 masked 32-point
+       Hadamard transforms, DTX threshold
+   * - TTI back end
+     - ``edch_backend``
+     - E-TFCI lookup and check, HARQ decision, the streamed pass
+       (de-interleaving, SF4 folding, chase combining, de-rate-matching, bit
+       separation), output FIFO to ``sb_*``, the ``edpcch_*`` result
+   * - HARQ store
+     - ``edch_harq``
+     - four bank wrappers, bank select, read-modify-write pipeline
+   * - symbol store
+     - ``edch_symbol_buf``
+     - two bank wrappers and ping-pong ownership
+   * - ring node
+     - ``edch_ring``, ``edch_config``
+     - ``ring_clk`` node, registers, E-TFCI table access, crossings into
+       ``core_clk``
+   * - pass-through
+     - ``edch_chipsum_pipe``
+     - two 97-bit stages gated by valid
+
+``NUM_FINGERS`` sizes the block (6 to 10 are accepted). Because the delay line
+aligns the paths, every finger works on the same chip index, so one code
+generator serves all fingers and the combiner sums aligned symbols.
+
+Sample input and chip events
+----------------------------
+
+The TTI position counter ``p`` runs from 0 to 15,359 in half-chips. A sample
+with ``smp_tti_start`` sets ``p`` to 0 and takes ``smp_tti_num`` as the TTI
+number (the TTI count modulo 40, so the HARQ process is the number modulo 8 and
+the subframe the number modulo 5). Any other sample advances ``p``. From 15,359
+it wraps to 0, and the number then advances by one modulo 40. Before the first
+start marker after a core reset no TTI is known.
+
+The delay line holds 128 half-chip positions for each antenna. A sample is
+written twice, once per antenna, at address ``{antenna, p[6:0]}`` with Q in the
+upper byte. Because 15,360 is a multiple of 128, the window runs on across TTI
+boundaries.
+
+After both writes of every sample with odd ``p`` comes a chip event, which
+despreads one chip ``n`` of TTI ``T``:
+
+* for ``p`` >= 127, ``T`` is the TTI that ``p`` belongs to and
+  ``n = (p - 127) / 2``,
+* for ``p`` < 127, ``T`` is the previous TTI and ``n = (p + 15233) / 2``.
+
+So chip 0 of a TTI is despread at ``p`` = 127 and its chip 7,679 at ``p`` = 125
+of the next TTI. The antenna stream is continuous, and the sender keeps sending
+samples after a TTI so that its last chips are despread. A finger with delay
+``d`` (0 to 127 half-chips) on antenna ``a`` takes chip ``n`` from the sample at
+position ``2n + d``, address ``{a, (2n + d) mod 128}``. At the chip event the
+window holds positions ``2n`` to ``2n + 127``.
+
+Delay-line read schedule
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Chip ``n`` is read between the second write of sample ``2n + 127`` and the
+first write of sample ``2n + 128``, which overwrites sample ``2n``. At the
+10-cycle minimum spacing that leaves 8 cycles after the two writes. Port B reads
+in every one of them and port A in those outside its write cycles, so the 10
+reads of the largest configuration fit in 5 cycles. The wrapper asserts that no
+read address equals a write address in the same cycle, because the two-port
+macro has no collision handling.
+
+Long scrambling code
+--------------------
+
+The code is the uplink long code built from two 25-stage sequences:
+
+* ``x(i+25) = x(i+3) xor x(i)``,
+* ``y(i+25) = y(i+3) xor y(i+2) xor y(i+1) xor y(i)``, with ``y(0..24)`` all
+  ones.
+
+The state at chip ``i`` is the 25-bit vector whose bit ``k`` is ``x(i+k)``
+(likewise ``y``). The register ``XSTATE[sf]`` holds the x state at frame chip
+7,680 x ``sf``. The y states at the same chips follow from the recursion and are
+constants in the RTL. At chip 0 of a TTI the generator loads the states for
+subframe ``num mod 5`` and then steps once per chip event.
+
+* ``c1(n) = x(n) xor y(n)``,
+* ``c2(n) = x(n+4) xor x(n+7) xor x(n+18) xor y(n+4) xor y(n+6) xor y(n+17)``,
+* ``a(n)`` is the antipodal value of ``c1(n)`` and ``b(n)`` that of
+  ``c2(2 floor(n/2))``, the even chip of the pair,
+* ``s(n) = b(n)`` for even ``n`` and ``-b(n)`` for odd ``n``.
+
+A sample (I, Q) of chip ``n`` descrambles to ``I' = a(n) (I + s(n) Q)`` and
+``Q' = a(n) (Q - s(n) I)``, which is the sample times the conjugate of the
+complex code ``a(1 + j s)``.
+
+Rake finger
+-----------
+
+Assignment and slot boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each finger has a register with an enable, an antenna and a delay. The front
+end is on while any finger is enabled. Delay-line writes, the code generator and
+the fingers run only then, or while a TTI is still being despread.
+
+* ``window_full`` is set once 128 consecutive samples have been written since
+  the front end came on, and cleared when it goes off.
+* ``code_valid`` is set at a chip-0 event when the front end is on and the
+  window is full, since the code is loaded then. It is cleared with the front
+  end.
+* A slot boundary is the chip event of a chip with ``n mod 2560 = 0``. There
+  each finger takes its register: the effective enable is the enable and
+  ``code_valid`` (as updated at that same event), and antenna and delay are
+  copied.
+* A finger is fresh in a slot when it is enabled and was not enabled in the
+  previous slot, or its antenna changed, or its delay moved by more than one
+  half-chip. A tracking step of one half-chip keeps the estimate.
+
+Register writes between boundaries wait for the next boundary. A TTI is
+processed, that is despread into the symbol buffer, decoded and reported, only
+when at least one finger is enabled at its chip 0. An unprocessed TTI produces
+nothing and counts as DTX for its HARQ process.
+
+Despreading
+~~~~~~~~~~~
+
+For chip pair ``k`` (chips ``2k`` and ``2k+1``):
+
+* ``A = (I'(2k) - I'(2k+1)) + j (Q'(2k) - Q'(2k+1))`` on C2,1,
+* ``B = (I'(2k) + I'(2k+1)) + j (Q'(2k) + Q'(2k+1))`` on C2,0.
+
+For the SF256 control symbol ``q = floor(n / 256)`` (30 a TTI, 10 a slot):
+
+* ``D(q)`` is the sum of ``I' + jQ'`` over its 256 chips (DPCCH, C256,0),
+* ``E(q)`` is the same sum with the sign ``+1`` for ``n mod 256 < 128`` and
+  ``-1`` above (E-DPCCH, C256,1).
+
+The four E-DPDCH positions are numbered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - position
+     - code and branch
+     - carries
+   * - 0
+     - C2,1 on I
+     - E-DPDCH1 of 2xSF2 and 2xSF2+2xSF4
+   * - 1
+     - C2,1 on Q
+     - E-DPDCH2 of the same
+   * - 2
+     - C2,0 on I
+     - the C4,1 code on I after SF4 folding
+   * - 3
+     - C2,0 on Q
+     - the C4,1 code on Q after SF4 folding
+
+Channel estimate
+~~~~~~~~~~~~~~~~
+
+The DPCCH is on the Q branch. Symbols 0 to 5 of each slot are pilots. Pilot
+``k`` of the slot with frame index ``3 (num mod 5) + floor(n / 2560)`` is bit
+``k`` of the pattern below. The other four DPCCH symbols are not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+   * - pilot bits 5..0
+     - 3B
+     - 2D
+     - 1E
+     - 35
+     - 27
+     - 0F
+     - 39
+     - 16
+     - 2A
+     - 1D
+     - 33
+     - 25
+     - 0B
+     - 3C
+     - 19
+
+Over the six pilots of a slot the finger sums ``H = sum p_k (-j) D(q)`` with
+``p_k`` the antipodal pilot value, in 20-bit accumulators. The estimate made in
+slot ``s`` is ``h = (rs(Re H, EST_SHIFT, 8), rs(Im H, EST_SHIFT, 8))``. It
+weights slot ``s + 1`` when the finger is enabled and not fresh there. In a
+fresh slot, and after a slot in which the finger was off, the weight is zero.
+
+Maximal-ratio weighting
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One multiplier per finger, time shared, forms with ``h = (hr, hi)`` of the slot
+that holds the chips:
+
+* ``y0 = Re A hr + Im A hi`` and ``y1 = Im A hr - Re A hi``,
+* ``y2 = Re B hr + Im B hi`` and ``y3 = Im B hr - Re B hi``,
+* ``F_p(k) = rs(y_p, 4, 14)`` for the positions of ``CODE_SET_MAX`` only,
+* for the E-DPCCH, ``E10 = (rs(Re E, 7, 10), rs(Im E, 7, 10))``,
+  ``ye = Re E10 hr + Im E10 hi`` and ``Fe(q) = rs(ye, 4, 14)``.
+
+The multiplier operands are held while the finger has nothing to weight, so a
+finger without work does not toggle it. A disabled finger contributes zero.
+
+Combiner
+--------
+
+The combiner sums the fingers exactly in 18 bits and rounds:
+
+* ``sym_p(k) = rs(sum F_p(k), SYM_SHIFT, 6)`` for ``k`` = 0 to 3,839,
+* ``ec(q) = rs(sum Fe(q), EC_SHIFT, 8)`` for ``q`` = 0 to 29.
+
+Symbol ``k`` of position ``p`` goes to word ``p x 384 + floor(k / 10)`` of the
+TTI's bank, lane ``k mod 10`` at bits ``6 lane + 5`` to ``6 lane``. Bits 63 to 60
+are zero. Only the positions of ``CODE_SET_MAX``, sampled at chip 0, are
+written. The 30 E-DPCCH soft values are handed to the decoder with the TTI.
+
+E-DPCCH code and decoder
+------------------------
+
+The ten information bits are ``x0..x6`` = E-TFCI bits 0 to 6, ``x7``, ``x8`` =
+RSN bits 0 and 1, and ``x9`` = happy bit. For ``i`` = 0 to 31 with bits
+``i0..i4`` the code uses four quadratic masks:
+
+* ``Q6 = i0 i1 xor i2 i3`` and ``Q7 = i1 i2 xor i3 i4``,
+* ``Q8 = i0 i2 xor i1 i4`` and ``Q9 = i0 i3 xor i2 i4``,
+* ``b_i = (x0 i0 xor ... xor x4 i4) xor x5 xor x6 Q6 xor x7 Q7 xor x8 Q8 xor
+  x9 Q9``.
+
+Bits ``b_0`` to ``b_29`` are sent, ``b_i`` as E-DPCCH symbol ``i`` of the TTI,
+and the last two are punctured. This is a second-order Reed-Muller subcode
+with the first-order code in ``x0`` to ``x5`` and the masks in ``x6`` to
+``x9``.
+
+The decoder takes ``r_i = ec(i)`` with ``r_30 = r_31 = 0``. For each of the 16
+mask combinations ``m`` (bit 0 selects ``Q6``, bit 3 ``Q9``) it removes the mask
+from the signs and runs a 32-point fast Hadamard transform ``F_m(j)``. It keeps
+the first largest ``|F_m(j)|`` in the order ``m`` outer, ``j`` inner. Then
+``x0..x4`` are the bits of ``j``, ``x5`` is 1 when ``F`` is negative, and
+``x6..x9`` are the bits of ``m``. If the largest magnitude is below
+``DTX_THRESHOLD`` the TTI is DTX, and E-TFCI, RSN and happy bit are reported as
+zero. The transforms are 13 bits wide and the decoder takes at most 1,200
+cycles.
+
+E-TFCI table
+------------
+
+The table is 128 entries of 32 bits, two to a word of the 64x64 SRAM (entry
+``e`` in word ``e / 2``, the odd entry in the upper half).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - code set: 0 = 1xSF4, 1 = 2xSF4, 2 = 2xSF2, 3 = 2xSF2+2xSF4
+   * - 15:2
+     - ``nt``, triplets of the TTI
+   * - 30:16
+     - ``np``, punctured parity bits
+   * - 31
+     - valid
+
+.. list-table::
+   :header-rows: 1
+
+   * - code set
+     - positions
+     - physical channels in order
+     - channel bits ``Nch``
+   * - 0
+     - 2
+     - (2, SF4)
+     - 1,920
+   * - 1
+     - 2, 3
+     - (2, SF4), (3, SF4)
+     - 3,840
+   * - 2
+     - 0, 1
+     - (0, SF2), (1, SF2)
+     - 7,680
+   * - 3
+     - 0 to 3
+     - (0, SF2), (1, SF2), (2, SF4), (3, SF4)
+     - 11,520
+
+An entry is accepted when it is valid, ``nt`` >= 1, ``np`` <= ``nt``,
+``3 nt - np = Nch`` of its code set, and its positions lie within those of the
+TTI's ``CODE_SET_MAX``. Every symbol and HARQ address of the pass is then
+bounded by the code set's count, so an unwritten or inconsistent entry can
+neither hang the back end nor reach another process's region. A TTI whose entry
+fails is dropped. The largest entry of 2xSF2+2xSF4 has ``nt`` = 5,760 and
+``np`` = 5,760.
+
+TTI back end
+------------
+
+Decision
+~~~~~~~~
+
+Each processed TTI is decided in TTI order once its symbols are complete:
+
+1. The E-DPCCH is decoded. A DTX TTI is reported as DTX, steps its process's
+   count and delivers nothing.
+2. Otherwise the entry is looked up. If the TTI was not written (ping-pong) or
+   the entry is not accepted, the TTI is reported dropped, its process's stored
+   flag is cleared, and nothing is delivered.
+3. Otherwise the TTI is reported, the combine decision is made, and the pass
+   runs.
+
+The report of a TTI comes before its first triplet.
+
+HARQ rule
+~~~~~~~~~
+
+Each of the eight processes keeps a stored flag, the last stored RSN, its
+E-TFCI and a count ``cnt`` of its TTIs since the store (saturating at 3). The
+cell runs redundancy version 0 only, so combining is a sum in the channel-bit
+domain.
+
+* At every TTI of the process ``cnt' = min(cnt + 1, 3)``.
+* The TTI combines when the flag is set, its RSN is not 0, its RSN equals
+  ``min(last RSN + cnt', 3)`` and its E-TFCI equals the stored one. Otherwise
+  it overwrites without reading.
+* A delivered TTI sets the flag, stores RSN and E-TFCI and clears the count. A
+  DTX or unprocessed TTI sets ``cnt = cnt'``. A dropped TTI clears the flag.
+* A core reset clears every flag. A write to an E-TFCI entry clears the flag
+  of every process that holds that E-TFCI.
+
+The count is what separates a retransmission from a new packet after a missed
+TTI. When packet A is stored with RSN 0 and the next TTI of the process is lost,
+A's next retransmission carries RSN 2 and combines, while a new packet B lost at
+RSN 0 comes back with RSN 1 and overwrites.
+
+The pass
+~~~~~~~~
+
+The back end works in channel-bit order throughout, one channel bit a cycle at
+most, so no second pass over the HARQ store is needed.
+
+* Channel bit ``u_tot`` (0 to ``Nch - 1``) lies in physical channel ``j`` at
+  local index ``u``. With ``U_j`` = 3,840 (SF2) or 1,920 (SF4) and
+  ``R_j = U_j / 30``, ``r = floor(u / 30)``, ``c = u mod 30`` and the channel's
+  time index is ``t = PINV[c] R_j + r``.
+* ``P`` = <0, 20, 10, 5, 15, 25, 3, 13, 23, 8, 18, 28, 1, 11, 21, 6, 16, 26, 4,
+  14, 24, 19, 9, 29, 12, 2, 7, 22, 27, 17> is the column permutation of the
+  30-column second interleaver and ``PINV`` its inverse.
+* The new soft value is ``v = rs(sym_p(t), 1, 5)`` on an SF2 channel and
+  ``v = rs(sym_p(2t) - sym_p(2t+1), 2, 5)`` on an SF4 channel, which is the SF4
+  folding.
+* Process ``h`` keeps its values in bank ``h / 2`` from word ``(h mod 2) 1024``,
+  value ``u_tot`` in word ``floor(u_tot / 12)``, lane ``u_tot mod 12`` at bits
+  ``5 lane + 4`` to ``5 lane``. The stored value becomes ``sat(v + stored, 5)``
+  when combining and ``v`` otherwise, and every word of the TTI is written.
+* Triplet ``k`` (0 to ``nt - 1``) takes the channel bits in the order
+  systematic, parity 1, parity 2. Parity ``m`` (``2k`` for parity 1, ``2k + 1``
+  for parity 2) is punctured by the rate-matching rule with ``e`` starting at
+  ``2 nt``: for each ``m`` in turn ``e = e - np``, and if ``e <= 0`` the parity
+  is punctured, takes no channel bit and is output as 0, and ``e = e + 2 nt``.
+  Exactly ``np`` parities are punctured, so the pass uses exactly ``Nch``
+  channel bits.
+
+The triplet leaves on ``sb_data`` as {systematic, parity 1, parity 2}, with
+``sb_first`` on the first and ``sb_last`` on the last triplet of the TTI.
+
+HARQ read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~
+
+The HARQ pipeline has four stages: address register, SRAM read, capture
+register, saturating add of 12 values into the write register, and then the
+write. A word is never read while a write to it is still in the pipeline,
+because each TTI visits each word once and two TTIs of one process are eight
+TTIs apart.
+
+Symbol ping-pong
+~~~~~~~~~~~~~~~~
+
+Each of the two symbol banks is free, filling or full. At chip 0 of a processed
+TTI the front end takes a free bank, and if neither is free the TTI is not
+written and is reported dropped. Its E-DPCCH is still decoded. A bank becomes
+full at the end of its TTI and free after the pass, or right after the decision
+of a DTX or dropped TTI. Under long ``sb_ready`` back-pressure the older TTI
+finishes and the newer one is dropped.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+     - organisation
+   * - ``u_harq_bank0`` to ``3``
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - HARQ soft bits
+     - 12 values of 5 bits a word, process ``p`` in bank ``p / 2`` at word 0
+       or 1,024, 960 words each
+   * - ``u_sym_bank0``, ``1``
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - symbol ping-pong
+     - 10 symbols of 6 bits a word, one position's consecutive symbols, so an
+       SF4 pair shares a word, 1,536 words a TTI
+   * - ``u_delay_line``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - sample delay line
+     - 8-bit I and Q, 128 positions for each antenna
+   * - ``u_etfci_table``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - E-TFCI table
+     - two 32-bit entries a word, written under bit mask
+
+The 2048-word macros give read data 9.13 ns after the clock at the slow
+corner. With the 5% derate and 0.35 ns of uncertainty only about 1.4 ns of the
+period remains, so every SRAM output is captured by a register in its wrapper
+with no logic in front, and bank muxing comes after those registers. Inputs
+come from registers too. Their hold time at the slow corner (up to 1.05 ns) is
+met by the flow's hold repair. BIST inputs are tied low and ``A_DLY`` high. Each
+SRAM clock is behind a clock gate that opens only on access cycles.
+
+Throughput
+----------
+
+From the last half-chip of a TTI at ``smp_*`` to its last triplet accepted on
+``sb_*`` (figure ``drain_cycles``, limit 30,000):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - 64-chip window and finger and combiner flush
+     - 1,450
+   * - E-DPCCH decoding and E-TFCI lookup
+     - 1,200
+   * - one streamed pass over 11,520 channel bits, with pipeline
+     - 11,620
+   * - total with ``sb_ready`` held high
+     - about 14,300
+
+The pass stalls only on ``sb_ready``. With the largest entry 5,760 triplets
+leave in 11,520 cycles, so ``sb_ready`` may be low for up to about 15,000
+cycles of a TTI before the figure reaches the limit.
+
+Power
+-----
+
+The power targets count standard-cell power at the typical corner on the
+bench's activity. Activity is low even at full load, because a finger works a
+few cycles per 22, so the always-running part decides the idle ratio.
+
+* Four top clock gates sit at the clock entry: front end (a finger enabled or
+  a TTI still being despread), back end (a TTI filling, pending or in the pass,
+  a table access, or reset), sample counter (registered ``smp_valid``) and
+  pass-through (registered ``cs_in_valid``).
+* Every finger, unit and SRAM gate, its enable register and every valid flag
+  sit below them. Enables come from registered finger state and chip-event
+  slots.
+* Only the reset and crossing synchronizers and the registered copies of
+  ``smp_valid`` and ``cs_in_valid`` run free. A gate whose enable comes from a
+  port is a leaf gate beside that port's register.
+* In idle (no finger enabled, E-DCH in DTX) the sample register, the
+  delay-line writes and the code generator stop, and only the TTI position
+  counter, the ring node and the pass-through move.
+* The pass-through carries the same traffic in all three workloads. Its data
+  flops have no reset and load only with valid, and its wires keep to Metal5
+  with few repeaters.
+
+.. list-table:: First estimate from the typical Liberty
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - always-running clock and flops
+     - 0.1 to 0.3
+   * - pass-through
+     - 0.10 to 0.14
+   * - sustained load
+     - 1.7 to 4.9
+   * - idle ratio (limit 15%)
+     - 5 to 15%
+   * - partial ratio (limit 40%)
+     - 30 to 40%
+
+The margin is thin, so the first placed netlist is timed for power on the
+bench's three workloads and the gating reworked there if a ratio is off. The
+share of flops behind clock gates must be at least 85%.
+
+Floorplan
+---------
+
+The die is a 1.5:1 rectangle at 54% starting utilization, counted as
+standard-cell plus macro area over core area. With about 0.85 mm2 of cells and
+3.06 mm2 of macros the core is about 3.3 mm by 2.2 mm. The outline is computed
+from the first synthesis and fixed at RTL freeze.
+
+::
+
+            north: core_clk ring_clk resets ring_* smp_*
+  +----------+        +----------+        +----------+
+  | sym0 R0  |        | harq0 R0 |        | harq1 R0 |   pins face south
+  +----------+        +----------+        +----------+
+  cs_in_* -> stage 1 | delay line, fingers, combiner | decoder, table, back end | stage 2 -> cs_out_*
+  +----------+        +----------+        +----------+
+  | sym1 MX  |        | harq2 MX |        | harq3 MX |   pins face north
+  +----------+        +----------+        +----------+
+            south: sb_* edpcch_* scan_*
+
+* The six large macros form two rows with their pin edges facing a central
+  band that holds all logic. The band is the channel for the pass-through, so
+  the 96-bit bus never crosses the macro field.
+* Data flows west to east along the band. Samples come down the channel
+  between sym0 and harq0, the front end fills the west, the decoder and the
+  E-TFCI table sit mid-band, and the back end and the HARQ pipeline the east
+  half. The south pins leave through the channel between harq2 and harq3.
+* Channels between macro columns are at least 80 um, and macros lie flush with
+  the core edge.
+* Signals use Metal1 to Metal5. The grid is Metal1 rails, TopMetal1 vertical
+  stripes (the block's supply pins) and Metal5 horizontal stripes, which also
+  cross each SRAM's Metal4 supply pins. TopMetal2 stays empty for the chip.
+* Static IR drop is held to 3% per rail, with feed points where the chip's
+  TopMetal2 straps cross our TopMetal1 pins.
+* ``core_clk`` enters at the north centre and the top gates sit near the root.
+  ``ring_clk`` gets its own small tree.
+
+Test
+----
+
+The block has full scan with clock gates whose test enable is ``scan_en``.
+``scan_mode`` bypasses the reset synchronizers. Flops are swapped after the
+floorplan and stitched by location after the first global placement, into
+eight ``core_clk`` chains on ``scan_in[7:0]``/``scan_out[7:0]`` and one
+``ring_clk`` chain on bit 8. Synchronizer flops stay out of the chains, and no
+chain ends on one.
+
+Verification
+------------
+
+The specification came first, then the bit-exact reference model, the RTL and
+a self-checking top-level bench written from the specification by an engineer
+who did not write the RTL. The HARQ and ping-pong rules were model-checked in
+Murphi (*Protocol models*). The bench's runs and the review rows they cover are
+listed in *Design review*.
