@@ -1,0 +1,233 @@
+import functools
+
+import numpy as np
+
+# FRAME STRUCTURE
+TTI_CHIPS = 7680
+TTI_SAMPLES = 2 * TTI_CHIPS
+SLOT_CHIPS = 2560
+SLOTS_PER_TTI = 3
+CONTROL_SF = 256
+CONTROL_SYMBOLS = TTI_CHIPS // CONTROL_SF
+SYMBOLS_PER_SLOT = SLOT_CHIPS // CONTROL_SF
+PILOTS_PER_SLOT = 6
+WINDOW_SAMPLES = 128
+CHIP0_POSITION = 127
+LAST_CHIP_POSITION = 2 * (TTI_CHIPS - 1) + CHIP0_POSITION - TTI_SAMPLES
+TTI_NUMBERS = 40
+SUBFRAMES = 5
+PROCESSES = 8
+
+PILOT = (0x3B, 0x2D, 0x1E, 0x35, 0x27, 0x0F, 0x39, 0x16,
+         0x2A, 0x1D, 0x33, 0x25, 0x0B, 0x3C, 0x19)
+
+COLUMN_PERMUTATION = (0, 20, 10, 5, 15, 25, 3, 13, 23, 8, 18, 28, 1, 11, 21,
+                      6, 16, 26, 4, 14, 24, 19, 9, 29, 12, 2, 7, 22, 27, 17)
+COLUMN_INVERSE = tuple(COLUMN_PERMUTATION.index(column) for column in range(30))
+
+# CODE SETS
+POSITIONS = 4
+SYMBOLS_PER_POSITION = TTI_CHIPS // 2
+WORDS_PER_POSITION = SYMBOLS_PER_POSITION // 10
+CODE_SET_POSITIONS = ((2,), (2, 3), (0, 1), (0, 1, 2, 3))
+CODE_SET_CHANNELS = (
+    ((2, 4),),
+    ((2, 4), (3, 4)),
+    ((0, 2), (1, 2)),
+    ((0, 2), (1, 2), (2, 4), (3, 4)),
+)
+CHANNEL_BITS = {2: 3840, 4: 1920}
+CODE_SET_BITS = tuple(sum(CHANNEL_BITS[sf] for _, sf in channels)
+                      for channels in CODE_SET_CHANNELS)
+HARQ_VALUES_PER_WORD = 12
+
+# REGISTER MAP
+REG_CONFIG = 0x00
+REG_DTX_THRESHOLD = 0x01
+REG_XSTATE = 0x02
+REG_FINGER = 0x10
+REG_STATUS = 0x20
+REG_RING_STATUS = 0x40
+REG_SCRATCH = 0x41
+REG_ETFCI = 0x80
+
+CONFIG_RESET = 3 | (6 << 4) | (4 << 8) | (8 << 12)
+DTX_THRESHOLD_RESET = 400
+XSTATE_RESET = 1 << 24
+
+
+def register_mask(address):
+    if address == REG_CONFIG:
+        return 0xFFF3
+    if address == REG_DTX_THRESHOLD:
+        return 0x1FFF
+    if REG_XSTATE <= address < REG_XSTATE + SUBFRAMES:
+        return 0x1FFFFFF
+    if REG_FINGER <= address < REG_FINGER + 16:
+        return 0x7F03
+    return 0xFFFFFFFF
+
+
+def config_word(code_set_max, sym_shift, ec_shift, est_shift):
+    return code_set_max | (sym_shift << 4) | (ec_shift << 8) | (est_shift << 12)
+
+
+def config_fields(word):
+    return word & 3, (word >> 4) & 15, (word >> 8) & 15, (word >> 12) & 15
+
+
+def finger_word(enable, antenna, delay):
+    return int(enable) | (antenna << 1) | (delay << 8)
+
+
+def finger_fields(word):
+    return word & 1, (word >> 1) & 1, (word >> 8) & 0x7F
+
+
+# ARITHMETIC
+def sat(value, width):
+    low = -(1 << (width - 1))
+    high = (1 << (width - 1)) - 1
+    if isinstance(value, np.ndarray):
+        return np.clip(value, low, high)
+    return min(max(int(value), low), high)
+
+
+def rs(value, shift, width):
+    if shift > 0:
+        value = (value + (1 << (shift - 1))) >> shift
+    return sat(value, width)
+
+
+def antipodal(bits):
+    return 1 - 2 * np.asarray(bits, dtype=np.int64)
+
+
+def to_signed(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+# LONG SCRAMBLING CODE
+STATE_BITS = 25
+STATE_MASK = (1 << STATE_BITS) - 1
+
+
+def step_x(state):
+    feedback = (state ^ (state >> 3)) & 1
+    return (state >> 1) | (feedback << 24)
+
+
+def step_y(state):
+    feedback = (state ^ (state >> 1) ^ (state >> 2) ^ (state >> 3)) & 1
+    return (state >> 1) | (feedback << 24)
+
+
+def advance(state, steps, step):
+    for _ in range(steps):
+        state = step(state)
+    return state
+
+
+def xstate_for_code(code_number, subframe):
+    initial = (code_number & 0xFFFFFF) | (1 << 24)
+    return advance(initial, TTI_CHIPS * subframe, step_x)
+
+
+YSTATE = tuple(advance(STATE_MASK, TTI_CHIPS * subframe, step_y)
+               for subframe in range(SUBFRAMES))
+
+
+def sequence_bits(state, length, taps):
+    bits = [(state >> k) & 1 for k in range(STATE_BITS)]
+    for i in range(length):
+        feedback = 0
+        for tap in taps:
+            feedback ^= bits[i + tap]
+        bits.append(feedback)
+    return np.array(bits, dtype=np.int64)
+
+
+@functools.lru_cache(maxsize=64)
+def scrambling_code(xstate, ystate):
+    x = sequence_bits(xstate, TTI_CHIPS, (0, 3))
+    y = sequence_bits(ystate, TTI_CHIPS, (0, 1, 2, 3))
+    chips = np.arange(TTI_CHIPS)
+    c1 = x[chips] ^ y[chips]
+    c2 = x[chips + 4] ^ x[chips + 7] ^ x[chips + 18] ^ y[chips + 4] ^ y[chips + 6] ^ y[chips + 17]
+    a = antipodal(c1)
+    b = antipodal(c2[chips & ~1])
+    s = np.where(chips % 2 == 0, b, -b)
+    a.flags.writeable = False
+    s.flags.writeable = False
+    return a, s
+
+
+# E-DPCCH CODE
+def _index_bits(i):
+    return [(i >> k) & 1 for k in range(5)]
+
+
+def _masks(i):
+    i0, i1, i2, i3, i4 = _index_bits(i)
+    return ((i0 & i1) ^ (i2 & i3), (i1 & i2) ^ (i3 & i4),
+            (i0 & i2) ^ (i1 & i4), (i0 & i3) ^ (i2 & i4))
+
+
+MASK_BITS = np.array([_masks(i) for i in range(32)], dtype=np.int64)  # [i, mask 6..9]
+INDEX_BITS = np.array([_index_bits(i) for i in range(32)], dtype=np.int64)
+
+
+def information_bits(etfci, rsn, happy):
+    return [(etfci >> k) & 1 for k in range(7)] + [rsn & 1, (rsn >> 1) & 1, happy & 1]
+
+
+def edpcch_codeword(etfci, rsn, happy):
+    x = information_bits(etfci, rsn, happy)
+    linear = (INDEX_BITS @ np.array(x[:5])) & 1
+    masks = (MASK_BITS @ np.array(x[6:10])) & 1
+    return linear ^ x[5] ^ masks
+
+
+# E-TFCI TABLE
+def entry_word(code_set, nt, np_bits, valid=1):
+    return (code_set & 3) | ((nt & 0x3FFF) << 2) | ((np_bits & 0x7FFF) << 16) | ((valid & 1) << 31)
+
+
+def entry_fields(word):
+    return word & 3, (word >> 2) & 0x3FFF, (word >> 16) & 0x7FFF, (word >> 31) & 1
+
+
+def entry_accepted(word, code_set_max):
+    code_set, nt, np_bits, valid = entry_fields(word)
+    return (valid == 1 and nt >= 1 and np_bits <= nt
+            and 3 * nt - np_bits == CODE_SET_BITS[code_set]
+            and set(CODE_SET_POSITIONS[code_set]) <= set(CODE_SET_POSITIONS[code_set_max]))
+
+
+# RATE MATCHING
+def punctured_parities(nt, np_bits):
+    punctured = np.zeros(2 * nt, dtype=bool)
+    e = 2 * nt
+    for m in range(2 * nt):
+        e -= np_bits
+        if e <= 0:
+            punctured[m] = True
+            e += 2 * nt
+    return punctured
+
+
+def triplet_present(nt, np_bits):
+    present = np.ones((nt, 3), dtype=bool)
+    present[:, 1:] = ~punctured_parities(nt, np_bits).reshape(nt, 2)
+    return present
+
+
+# SECOND INTERLEAVER
+@functools.lru_cache(maxsize=4)
+def interleaver_times(bits):
+    rows = bits // 30
+    u = np.arange(bits)
+    t = np.array(COLUMN_INVERSE)[u % 30] * rows + u // 30
+    t.flags.writeable = False
+    return t

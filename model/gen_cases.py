@@ -1,0 +1,637 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import sys
+import time
+from collections import defaultdict
+from dataclasses import dataclass
+
+import numpy as np
+
+import edch_stim as stim
+from edch_common import (CODE_SET_BITS, CODE_SET_CHANNELS, CODE_SET_POSITIONS,
+                         REG_CONFIG, REG_DTX_THRESHOLD, REG_ETFCI, REG_FINGER, REG_RING_STATUS,
+                         REG_SCRATCH, REG_STATUS, REG_XSTATE, SUBFRAMES, TTI_CHIPS, TTI_NUMBERS,
+                         TTI_SAMPLES, WINDOW_SAMPLES, config_word, entry_fields, entry_word,
+                         finger_word, rs, xstate_for_code)
+from edch_rx import (CONFIG_MARGIN_CYCLES, DECISION_CYCLES, FRAME_CYCLES, Model, ModelError,
+                     decode_edpcch)
+from edch_tx import (Gains, Path, Segment, Transmitter, TtiSignal, coded_packet, collect_bits,
+                     quantize, receive)
+
+CASES_FOLDER = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+SETUP_SAMPLE = 19
+FLUSH_SAMPLES = 2 * 64
+ALL_ONES = 0xFFFFFFFF
+
+
+class CaseError(Exception):
+    pass
+
+
+# SCENARIO
+@dataclass
+class Packet:
+    etfci: int
+    triplets: np.ndarray
+
+
+@dataclass
+class TtiPlan:
+    number: int
+    marker: bool = True
+    edch: bool = False
+    etfci: int = 0
+    rsn: int = 0
+    happy: int = 0
+    packet: str | None = None
+    chips: int = TTI_CHIPS
+    mark: bool = False
+    expect: str = "delivered"        # delivered, dtx, dropped, none
+    combine: bool | None = None
+    first_sample: int = 0
+
+
+@dataclass
+class Action:
+    tti: int
+    position: int
+    kind: str
+    payload: tuple = ()
+
+
+@dataclass
+class Registers:
+    sym_shift: int = 6
+    ec_shift: int = 4
+    est_shift: int = 8
+    dtx_threshold: int = 400
+
+
+class Case:
+    def __init__(self, name, seed, minimum_spacing=False):
+        self.name = name
+        self.seed = seed
+        self.minimum_spacing = minimum_spacing
+        setup_rng = np.random.default_rng([seed, 0])
+        self.code_number = int(setup_rng.integers(0, 1 << 24))
+        self.xstates = tuple(xstate_for_code(self.code_number, sf) for sf in range(SUBFRAMES))
+        self.phase_rng = np.random.default_rng([seed, 1])
+        self.gains = Gains()
+        self.paths = []
+        self.signal_rms = 20.0
+        self.noise = 5.0
+        self.fingers = []
+        self.code_set_max = 3
+        self.entries = {}
+        self.packets = {}
+        self.ttis = []
+        self.actions = []
+        self.extra_setup = []
+        self.final_reads = [REG_STATUS]
+        self.ready_mode = stim.READY_HIGH
+        self.expected_drops = []
+        self.false_detection = False
+        self.false_entry = None
+        self.tail = None
+        self.registers = Registers()
+        self.description = ""
+
+    # SCENARIO BUILDING
+    def add_paths(self, antenna, delays, powers):
+        for delay, power in zip(delays, powers):
+            phase = self.phase_rng.uniform(0, 2 * math.pi)
+            self.paths.append(Path(antenna, delay, math.sqrt(power) * complex(math.cos(phase), math.sin(phase))))
+
+    def add_packet(self, name, etfci):
+        code_set, nt, np_bits, _ = entry_fields(self.entries[etfci])
+        rng = np.random.default_rng([self.seed, 2, len(self.packets)])
+        self.packets[name] = Packet(etfci, coded_packet(rng, nt))
+
+    def tti(self, number, **options):
+        self.ttis.append(TtiPlan(number, **options))
+        return len(self.ttis) - 1
+
+    def at(self, tti, position, kind, *payload):
+        self.actions.append(Action(tti, position, kind, payload))
+
+    def setup_ops(self):
+        ops = []
+        ops.append((REG_CONFIG, config_word(self.code_set_max, self.registers.sym_shift,
+                                            self.registers.ec_shift, self.registers.est_shift), False))
+        ops.append((REG_DTX_THRESHOLD, self.registers.dtx_threshold, False))
+        ops += [(REG_XSTATE + sf, self.xstates[sf], False) for sf in range(SUBFRAMES)]
+        ops += [(REG_ETFCI + etfci, word, False) for etfci, word in sorted(self.entries.items())]
+        if self.false_detection:
+            # the entry is known only after a first model run; the frame keeps its place
+            ops.append((REG_ETFCI + (self.false_entry or 0), ALL_ONES, False))
+        ops += [(REG_FINGER + f, finger_word(1, antenna, delay), False) for f, (antenna, delay) in enumerate(self.fingers)]
+        ops += self.extra_setup
+        return ops
+
+    def reprogram_ops(self):
+        ops = [op for op in self.setup_ops() if not REG_ETFCI <= op[0] < REG_ETFCI + 128]
+        fingers = [op for op in ops if REG_FINGER <= op[0] < REG_FINGER + 16]
+        others = [op for op in ops if op not in fingers]
+        return others + fingers
+
+    # LAYOUT
+    def gap(self, index):
+        if self.minimum_spacing:
+            return 10
+        return 11 + ((index + 1) * 7 // 100 - index * 7 // 100)
+
+    def layout(self):
+        frames = len(self.setup_ops()) + 1
+        preroll = SETUP_SAMPLE + math.ceil((frames + 1) * FRAME_CYCLES / 10) + \
+            math.ceil(CONFIG_MARGIN_CYCLES / 10) + WINDOW_SAMPLES + 40
+        self.preroll = preroll + preroll % 2
+        position = self.preroll
+        for plan in self.ttis:
+            plan.first_sample = position
+            position += 2 * plan.chips
+        if self.tail is None:
+            self.tail = self.default_tail()
+        self.total = position + self.tail + self.tail % 2
+
+    def default_tail(self):
+        # The testbench waits for every expected output after END, so the tail only has to carry
+        # the last chips through the window and keep the final reads clear of the last decision.
+        cycles = DECISION_CYCLES + (len(self.final_reads) + 2) * FRAME_CYCLES
+        return FLUSH_SAMPLES + math.ceil(cycles / 10) + 40
+
+    # TRANSMITTER AND CHANNEL
+    def signal(self, plan):
+        if not plan.edch:
+            return TtiSignal(plan.number)
+        packet = self.packets[plan.packet]
+        code_set, nt, np_bits, _ = entry_fields(self.entries[packet.etfci])
+        return TtiSignal(plan.number, True, plan.etfci, plan.rsn, plan.happy, code_set,
+                         collect_bits(packet.triplets, np_bits))
+
+    def scale_paths(self):
+        data_plans = [plan for plan in self.ttis if plan.edch]
+        power = self.gains.dpcch ** 2
+        if data_plans:
+            code_set = entry_fields(self.entries[self.packets[data_plans[0].packet].etfci])[0]
+            power += self.gains.edpcch ** 2
+            for position, sf in CODE_SET_CHANNELS[code_set]:
+                power += (self.gains.sf2 if sf == 2 else self.gains.sf4) ** 2
+        for antenna in (0, 1):
+            paths = [path for path in self.paths if path.antenna == antenna]
+            total = sum(abs(path.gain) ** 2 for path in paths)
+            for path in paths:
+                path.gain *= self.signal_rms / math.sqrt(total * power)
+
+    def samples(self):
+        first = self.ttis[0]
+        lead_in = self.preroll // 2 + 64
+        segments = [Segment(TtiSignal((first.number - 1) % TTI_NUMBERS), TTI_CHIPS - lead_in, lead_in)]
+        segments += [Segment(self.signal(plan), 0, plan.chips) for plan in self.ttis]
+        last = self.ttis[-1]
+        segments.append(Segment(TtiSignal((last.number + 1) % TTI_NUMBERS), 0, min(self.tail // 2 + 64, TTI_CHIPS)))
+        if self.tail // 2 + 64 > TTI_CHIPS:
+            raise CaseError("tail longer than one TTI")
+        transmitter = Transmitter(self.xstates, self.gains)
+        chips = transmitter.chip_stream(segments, np.random.default_rng([self.seed, 3]))
+        received = receive(chips, -64, self.paths, self.noise, self.total, np.random.default_rng([self.seed, 4]))
+        words, clipped = quantize(received)
+        self.clipped = clipped
+        return words
+
+    # STIMULUS
+    def build(self, samples):
+        gaps = [self.gap(index) for index in range(self.total)]
+        cycles = np.cumsum(gaps)
+        after = defaultdict(list)
+        before = [stim.ready_word(self.ready_mode)]
+        starts = {plan.first_sample: plan for plan in self.ttis if plan.marker}
+
+        for address, data, read in self.setup_ops() + [(REG_CONFIG, 0, True)]:
+            after[SETUP_SAMPLE].append(("ring", address, data, read))
+
+        for action in self.actions:
+            plan = self.ttis[action.tti]
+            anchor = plan.first_sample + action.position
+            if action.kind == "core_reset":
+                target = self.ttis[action.payload[0]].first_sample
+                length = int(cycles[target] - cycles[anchor]) - 3
+                if length < 1:
+                    raise CaseError("core reset release too close")
+                after[anchor].append(("word", stim.core_reset_word(length)))
+            elif action.kind == "ring_reset":
+                after[anchor].append(("word", stim.ring_reset_word(action.payload[0])))
+            elif action.kind == "ready":
+                after[anchor].append(("word", stim.ready_word(*action.payload)))
+            elif action.kind == "ring":
+                for address, data, read in action.payload:
+                    after[anchor].append(("ring", address, data, read))
+            elif action.kind == "reprogram":
+                for address, data, read in self.reprogram_ops():
+                    after[anchor].append(("ring", address, data, read))
+            else:
+                raise CaseError(f"unknown action {action.kind}")
+
+        final_anchor = self.total - 1 - math.ceil((len(self.final_reads) + 1) * FRAME_CYCLES / 10)
+        for address in self.final_reads:
+            after[final_anchor].append(("ring", address, 0, True))
+
+        words = list(before)
+        ring_index = []
+        for index in range(self.total):
+            plan = starts.get(index)
+            words.append(stim.sample_word(int(samples[index]), gaps[index], plan is not None,
+                                          plan.number if plan else 0))
+            for item in after.get(index, []):
+                if item[0] == "ring":
+                    _, address, data, read = item
+                    ring_index.append(len(words))
+                    words.append(stim.ring_word(address, data, read))
+                else:
+                    words.append(item[1])
+        words.append(stim.end_word())
+        self.cycles = cycles
+        return words, ring_index
+
+    def add_marks(self, words, result):
+        delivered = [tti for tti in result.ttis if tti.delivered]
+        marks = {}
+        for order, tti in enumerate(delivered):
+            plan = self.plan_for(tti)
+            if plan is not None and plan.mark:
+                marks[tti.first_sample + TTI_SAMPLES - 1] = order
+        output = []
+        sample = -1
+        for word in words:
+            output.append(word)
+            if word >> 60 == stim.OP_SAMPLE:
+                sample += 1
+                if sample in marks:
+                    output.append(stim.mark_word(marks[sample]))
+        return output
+
+    def plan_for(self, tti):
+        for plan in self.ttis:
+            if plan.first_sample == tti.first_sample:
+                return plan
+        return None
+
+    # REGISTER TUNING
+    def tune(self, samples):
+        """Pick shifts so that estimates, symbols and ec use their range with little saturation."""
+        self.registers = Registers()
+        words, _ = self.build(samples)
+        front = Model(words).front()
+        pilots = [abs(value) for tti in front.ttis if tti.processed for pair in tti.pilot_sums for value in pair]
+        if not pilots:
+            return
+        est_shift = 0
+        while max(pilots) / 2 ** est_shift > 100:
+            est_shift += 1
+        self.registers.est_shift = est_shift
+
+        words, _ = self.build(samples)
+        front = Model(words).front()
+        symbols, control = [], []
+        for tti in front.ttis:
+            plan = self.plan_for(tti)
+            if not tti.processed or tti.combined is None or plan is None or not plan.edch:
+                continue
+            positions = CODE_SET_POSITIONS[self.code_set_max]
+            symbols.append(np.abs(tti.combined[list(positions)]).ravel())
+            control.append(np.abs(tti.combined_control))
+        if symbols:
+            level = np.percentile(np.concatenate(symbols), 99.5)
+            sym_shift = 0
+            while level / 2 ** sym_shift > 28:
+                sym_shift += 1
+            self.registers.sym_shift = min(sym_shift, 15)
+            peak = max(value.max() for value in control)
+            ec_shift = 0
+            while peak / 2 ** ec_shift > 100:
+                ec_shift += 1
+            self.registers.ec_shift = min(ec_shift, 15)
+
+        data_metrics, dtx_metrics = [], []
+        for tti in front.ttis:
+            plan = self.plan_for(tti)
+            if not tti.processed or tti.combined_control is None or plan is None:
+                continue
+            ec = rs(tti.combined_control, self.registers.ec_shift, 8)
+            metric = decode_edpcch(ec, 0)["metric"]
+            (data_metrics if plan.edch else dtx_metrics).append(metric)
+            if self.false_detection and not plan.edch:
+                self.false_entry = decode_edpcch(ec, 0)["etfci"]
+        self.metrics = (data_metrics, dtx_metrics)
+        if self.false_detection:
+            if self.false_entry in self.entries:
+                raise CaseError(f"false detection lands on entry {self.false_entry}, which the case uses")
+            self.registers.dtx_threshold = max(1, min(dtx_metrics) // 2)
+        elif dtx_metrics and data_metrics:
+            if min(data_metrics) < 2 * max(dtx_metrics):
+                raise CaseError(f"DTX and data metrics too close: {dtx_metrics} {data_metrics}")
+            self.registers.dtx_threshold = int(math.sqrt(max(dtx_metrics) * min(data_metrics)))
+        elif data_metrics:
+            self.registers.dtx_threshold = max(1, min(data_metrics) // 4)
+        else:
+            self.registers.dtx_threshold = 4000
+
+    # GENERATION
+    def generate(self, folder=None, verbose=True):
+        self.layout()
+        self.scale_paths()
+        samples = self.samples()
+        self.tune(samples)
+        words, ring_index = self.build(samples)
+
+        result = Model(words, expected_drops=self.expected_drops).run()
+        for op, index in zip(result.ops, ring_index):
+            if op.read:
+                words[index] = stim.ring_word(op.address, op.expected, True, op.refused)
+            elif op.refused:
+                words[index] = stim.ring_word(op.address, op.data, False, True)
+        words = self.add_marks(words, result)
+        self.check(result)
+
+        again = Model(words, expected_drops=self.expected_drops).run()
+        if again.reports != result.reports or again.triplets != result.triplets:
+            raise CaseError("second model run differs")
+        for op in again.ops:
+            if op.read and not op.refused and op.expected != op.data:
+                raise CaseError(f"ring read {op.index} value not settled")
+
+        self.words = words
+        self.result = result
+        if folder is not None:
+            stim.write_case(folder, words, result.reports, result.triplets)
+        return result
+
+    def check(self, result):
+        seen = {tti.first_sample: tti for tti in result.ttis}
+        self.bit_errors = [0, 0]
+        for plan in self.ttis:
+            tti = seen.get(plan.first_sample)
+            outcome = "none"
+            if tti is not None and tti.complete and tti.processed:
+                if tti.decoded["dtx"]:
+                    outcome = "dtx"
+                elif tti.delivered:
+                    outcome = "delivered"
+                else:
+                    outcome = "dropped"
+            if outcome != plan.expect:
+                raise CaseError(f"{self.name}: TTI {plan.number} at sample {plan.first_sample} "
+                                f"is {outcome}, planned {plan.expect}")
+            if outcome == "none":
+                continue
+            decoded = tti.decoded
+            if plan.edch and (decoded["dtx"] or (decoded["etfci"], decoded["rsn"], decoded["happy"])
+                              != (plan.etfci, plan.rsn, plan.happy)):
+                raise CaseError(f"{self.name}: TTI {plan.number} E-DPCCH decoded as {decoded}")
+            if not plan.edch and not self.false_detection and not decoded["dtx"]:
+                raise CaseError(f"{self.name}: DTX TTI {plan.number} detected as {decoded}")
+            if plan.combine is not None and outcome == "delivered" and tti.combine != plan.combine:
+                raise CaseError(f"{self.name}: TTI {plan.number} combine {tti.combine}, planned {plan.combine}")
+            if outcome == "delivered":
+                self.count_bit_errors(plan, tti, result)
+
+    def count_bit_errors(self, plan, tti, result):
+        start = 0
+        for earlier in result.ttis:
+            if earlier is tti:
+                break
+            start += earlier.triplets
+        words = np.array(result.triplets[start:start + tti.triplets])
+        soft = np.stack([(words >> shift) & 31 for shift in (10, 5, 0)], axis=1)
+        soft = np.where(soft > 15, soft - 32, soft)
+        bits = self.packets[plan.packet].triplets
+        known = soft != 0
+        self.bit_errors[0] += int(np.count_nonzero((soft < 0)[known] != bits[known].astype(bool)))
+        self.bit_errors[1] += int(np.count_nonzero(known))
+
+
+# CASES
+def standard_setup(case, code_set_max, fingers, entries):
+    case.code_set_max = code_set_max
+    case.fingers = fingers
+    case.entries.update(entries)
+
+
+def case_sustained():
+    case = Case("sustained", 101)
+    case.description = "eight fingers, 2xSF2+2xSF4 at the largest E-TFCI, RSN 0 to 3 combined"
+    case.add_paths(0, (4, 23, 60, 101), (1.0, 0.6, 0.35, 0.2))
+    case.add_paths(1, (9, 37, 77, 118), (1.0, 0.5, 0.3, 0.25))
+    fingers = [(path.antenna, path.delay) for path in case.paths]
+    standard_setup(case, 3, fingers, {127: entry_word(3, 5760, 5760)})
+    case.gains = Gains(dpcch=1.0, edpcch=2.0, sf2=4.0, sf4=4.0)
+    case.noise = 6.0
+    case.add_packet("a", 127)
+    for rsn, number in enumerate((0, 8, 16, 24)):
+        case.tti(number, edch=True, etfci=127, rsn=rsn, happy=rsn % 2, packet="a", mark=True,
+                 combine=rsn > 0)
+    return case
+
+
+def case_idle():
+    case = Case("idle", 102)
+    case.description = "no finger assigned, E-DCH in DTX"
+    case.add_paths(0, (12,), (1.0,))
+    case.add_paths(1, (40,), (1.0,))
+    standard_setup(case, 3, [], {})
+    case.tti(0, expect="none")
+    case.tail = 200
+    return case
+
+
+def case_partial():
+    case = Case("partial", 103)
+    case.description = "two fingers, one SF4 code, second TTI without a start marker"
+    case.add_paths(0, (30,), (1.0,))
+    case.add_paths(1, (33,), (1.0,))
+    standard_setup(case, 0, [(0, 30), (1, 33)], {20: entry_word(0, 800, 480)})
+    case.gains = Gains(dpcch=1.0, edpcch=1.5, sf2=0.0, sf4=4.0)
+    case.add_packet("a", 20)
+    case.add_packet("b", 20)
+    case.tti(39, edch=True, etfci=20, rsn=0, happy=1, packet="a")
+    case.tti(0, marker=False, edch=True, etfci=20, rsn=0, happy=0, packet="b")
+    return case
+
+
+def case_harq():
+    case = Case("harq", 104, minimum_spacing=True)
+    case.description = ("missed RSN 1 then RSN 2 combines, table rewrite clears, "
+                        "missed RSN 0 then RSN 1 with the same E-TFCI overwrites")
+    case.add_paths(0, (50, 52), (1.0, 0.4))
+    case.add_paths(1, (70,), (1.0,))
+    standard_setup(case, 1, [(0, 50), (1, 70)], {34: entry_word(1, 1500, 660)})
+    case.gains = Gains(dpcch=1.0, edpcch=1.5, sf2=0.0, sf4=3.5)
+    case.ready_mode = stim.READY_RANDOM
+    case.add_packet("x", 34)
+    case.add_packet("y", 34)
+    case.tti(3, edch=True, etfci=34, rsn=0, happy=0, packet="x", combine=False)
+    case.tti(11, expect="dtx")
+    case.tti(19, edch=True, etfci=34, rsn=2, happy=1, packet="x", combine=True)
+    rewrite = case.tti(27, edch=True, etfci=34, rsn=3, happy=0, packet="x", combine=False)
+    case.tti(35, expect="dtx")
+    case.tti(3, edch=True, etfci=34, rsn=1, happy=1, packet="y", combine=False)
+    case.at(rewrite, 7000, "ring", (REG_ETFCI + 34, entry_word(1, 1500, 660), False), (REG_STATUS, 0, True))
+    case.final_reads = [REG_STATUS, REG_ETFCI + 34]
+    return case
+
+
+def case_spacing():
+    case = Case("spacing", 105, minimum_spacing=True)
+    case.description = ("minimum sample spacing, fingers at delays 0, 1, 126 and 127 on both antennas, "
+                        "finger moves at slot boundaries in subframe 2")
+    case.add_paths(0, (0, 126), (1.0, 1.0))
+    case.add_paths(1, (0, 126), (0.8, 1.0))
+    case.paths[1].gain = -case.paths[0].gain
+    fingers = [(antenna, delay) for antenna in (0, 1) for delay in (0, 1, 126, 127)]
+    standard_setup(case, 3, fingers, {77: entry_word(2, 3000, 1320)})
+    case.gains = Gains(dpcch=1.0, edpcch=2.0, sf2=4.0, sf4=4.0)
+    case.add_packet("a", 77)
+    tti = case.tti(37, edch=True, etfci=77, rsn=0, happy=1, packet="a")
+    # slot 1: finger 0 to the opposite-phase path, finger 4 off
+    case.at(tti, 2600, "ring", (REG_FINGER + 0, finger_word(1, 0, 126), False),
+            (REG_FINGER + 4, finger_word(0, 1, 0), False))
+    # slot 2: one half-chip step, a two half-chip step, finger 4 back, an antenna change
+    case.at(tti, 7700, "ring", (REG_FINGER + 6, finger_word(1, 1, 127), False),
+            (REG_FINGER + 3, finger_word(1, 0, 125), False),
+            (REG_FINGER + 4, finger_word(1, 1, 0), False),
+            (REG_FINGER + 1, finger_word(1, 1, 1), False),
+            (REG_FINGER + 0, 0, True), (REG_FINGER + 6, 0, True))
+    return case
+
+
+def case_invalid():
+    case = Case("invalid", 106, minimum_spacing=True)
+    case.description = "inconsistent entry, code set outside CODE_SET_MAX, false detection on an all-ones entry"
+    case.add_paths(0, (8,), (1.0,))
+    case.add_paths(1, (90,), (1.0,))
+    standard_setup(case, 1, [(0, 8), (1, 90)],
+                   {50: entry_word(1, 1300, 100), 51: entry_word(2, 3000, 1320), 52: entry_word(1, 1500, 660)})
+    case.gains = Gains(dpcch=1.0, edpcch=1.5, sf2=0.0, sf4=3.5)
+    case.add_packet("a", 52)
+    case.tti(4, edch=True, etfci=50, rsn=0, happy=1, packet="a", expect="dropped")
+    case.tti(5, marker=False, edch=True, etfci=51, rsn=0, happy=0, packet="a", expect="dropped")
+    case.tti(6, marker=False, expect="dropped")
+    case.false_detection = True
+    return case
+
+
+def case_backpressure():
+    case = Case("backpressure", 108, minimum_spacing=True)
+    case.description = "sb_ready held low until the third TTI finds no free symbol bank"
+    case.add_paths(0, (20, 21), (1.0, 0.5))
+    case.add_paths(1, (44,), (1.0,))
+    standard_setup(case, 3, [(0, 20), (1, 44)], {90: entry_word(1, 1920, 1920)})
+    case.gains = Gains(dpcch=1.0, edpcch=1.5, sf2=0.0, sf4=3.5)
+    case.add_packet("a", 90)
+    case.add_packet("b", 90)
+    case.add_packet("c", 90)
+    first = case.tti(8, edch=True, etfci=90, rsn=0, happy=0, packet="a")
+    case.tti(9, marker=False, edch=True, etfci=90, rsn=0, happy=1, packet="b")
+    third = case.tti(10, marker=False, edch=True, etfci=90, rsn=0, happy=0, packet="c", expect="dropped")
+    case.tti(11, marker=False, expect="dtx")
+    case.at(first, 8000, "ready", stim.READY_LOW, 0)
+    case.at(third, 1500, "ready", stim.READY_HIGH, 0)
+    case.expected_drops = [2]
+    return case
+
+
+def case_resets():
+    case = Case("resets", 109, minimum_spacing=True)
+    case.description = ("core reset mid-TTI with a refused frame and a start marker in the first accepted cycle, "
+                        "HARQ cleared; ring reset mid-TTI with a frame in the first accepted ring cycle")
+    case.add_paths(0, (15,), (1.0,))
+    case.add_paths(1, (100, 3), (1.0, 0.3))
+    standard_setup(case, 0, [(0, 15), (1, 100)], {5: entry_word(0, 640, 0)})
+    case.gains = Gains(dpcch=1.0, edpcch=1.5, sf2=0.0, sf4=4.0)
+    case.extra_setup = [(REG_SCRATCH, 0x5A5A1234, False), (REG_SCRATCH, 0, True)]
+    case.add_packet("x", 5)
+    case.add_packet("z", 5)
+    case.tti(16, edch=True, etfci=5, rsn=0, happy=1, packet="x", combine=False)
+    killed = case.tti(17, marker=False, edch=True, etfci=5, rsn=0, happy=0, packet="z", chips=800,
+                      expect="none")
+    resync = case.tti(23, expect="none")
+    last = case.tti(24, marker=False, edch=True, etfci=5, rsn=1, happy=1, packet="x", combine=False)
+
+    # core reset: the frame during it is refused, the start marker lands in the first accepted cycle
+    case.at(killed, 1200, "ring", (REG_STATUS, 0, True))
+    case.at(killed, 1450, "core_reset", resync)
+    case.at(killed, 1460, "ring", (REG_FINGER + 0, finger_word(1, 1, 15), False), (REG_RING_STATUS, 0, True))
+    case.at(resync, 600, "ring", (REG_CONFIG, 0, True), (REG_DTX_THRESHOLD, 0, True),
+            (REG_XSTATE, 0, True), (REG_FINGER, 0, True), (REG_STATUS, 0, True), (REG_RING_STATUS, 0, True))
+    case.at(resync, 600, "reprogram")
+    case.at(resync, 600, "ring", (REG_ETFCI + 5, 0, True))
+
+    # ring reset: the core keeps its configuration and the TTI in flight
+    case.at(last, 7000, "ring_reset", 40)
+    case.at(last, 7000, "ring", (REG_SCRATCH, 0, True), (REG_RING_STATUS, 0, True), (REG_CONFIG, 0, True),
+            (REG_FINGER + 1, 0, True), (REG_FINGER + 8, finger_word(1, 0, 5), False), (REG_FINGER + 8, 0, True),
+            (0x07, 0, True), (0x7F, 0, True), (REG_SCRATCH, 0xC0DE0042, False), (REG_SCRATCH, 0, True),
+            (REG_DTX_THRESHOLD, 0, True), (REG_ETFCI + 5, 0, True))
+    case.final_reads = [REG_STATUS, REG_RING_STATUS]
+    return case
+
+
+CASES = {
+    "sustained": case_sustained,
+    "idle": case_idle,
+    "partial": case_partial,
+    "harq": case_harq,
+    "spacing": case_spacing,
+    "invalid": case_invalid,
+    "backpressure": case_backpressure,
+    "resets": case_resets,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases tests/cases/NAME/{counts,stim,edpcch,sb}.hex "
+                                                 "from the transmitter, the channel and the receiver model.")
+    parser.add_argument("cases", nargs="*", help=f"cases to write (default all: {', '.join(CASES)})")
+    parser.add_argument("--output", default=CASES_FOLDER, help="folder that receives one folder per case")
+    parser.add_argument("--list", action="store_true", help="list the cases and what each covers")
+    arguments = parser.parse_args()
+    if arguments.list:
+        for name, builder in CASES.items():
+            print(f"{name:14} {builder().description}")
+        return 0
+
+    names = arguments.cases or list(CASES)
+    total_cycles = 0
+    total_bytes = 0
+    print(f"{'case':14} {'samples':>8} {'cycles':>9} {'reports':>7} {'triplets':>8} {'bytes':>9} "
+          f"{'shifts s/e/h':>12} {'dtx thr':>7} {'raw BER':>8} {'clip':>5} {'time':>5}")
+    failed = False
+    for name in names:
+        if name not in CASES:
+            parser.error(f"unknown case {name}")
+        started = time.time()
+        case = CASES[name]()
+        folder = os.path.join(arguments.output, name)
+        try:
+            result = case.generate(folder)
+        except (CaseError, ModelError) as error:
+            print(f"{name}: FAILED: {error}")
+            failed = True
+            continue
+        size = sum(os.path.getsize(os.path.join(folder, file)) for file in os.listdir(folder))
+        cycles = int(case.cycles[-1])
+        total_cycles += cycles
+        total_bytes += size
+        errors, known = case.bit_errors
+        ber = f"{errors / known:.4f}" if known else "-"
+        registers = case.registers
+        print(f"{name:14} {case.total:8} {cycles:9} {len(result.reports):7} {len(result.triplets):8} {size:9} "
+              f"{registers.sym_shift:>4}/{registers.ec_shift}/{registers.est_shift:<2}    "
+              f"{registers.dtx_threshold:7} {ber:>8} {case.clipped:5} {time.time() - started:5.1f}")
+    print(f"{'total':14} {'':8} {total_cycles:9} {'':7} {'':8} {total_bytes:9}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+import time
+
+import numpy as np
+
+import edch_stim as stim
+from edch_common import (CHANNEL_BITS, CODE_SET_BITS, COLUMN_PERMUTATION, REG_XSTATE,
+                         antipodal, edpcch_codeword, entry_accepted, entry_word,
+                         interleaver_times, punctured_parities)
+from edch_rx import Model, decode_edpcch
+from gen_cases import Case
+from edch_tx import Gains, collect_bits, physical_channels
+
+FAULT = False
+
+
+# HIGH-SNR CHAIN
+def high_snr_case():
+    case = Case("selfcheck", 201)
+    case.add_paths(0, (6,), (1.0,))
+    case.add_paths(1, (71,), (1.0,))
+    case.code_set_max = 3
+    case.fingers = [(0, 6), (1, 71)]
+    case.entries = {120: entry_word(3, 5760, 5760), 77: entry_word(2, 3000, 1320),
+                    34: entry_word(1, 1500, 660), 20: entry_word(0, 800, 480)}
+    case.gains = Gains(dpcch=1.0, edpcch=2.0, sf2=4.0, sf4=4.0)
+    case.noise = 0.7
+    for name, etfci in (("a", 120), ("b", 77), ("c", 34), ("d", 20)):
+        case.add_packet(name, etfci)
+    case.tti(0, edch=True, etfci=120, rsn=0, happy=1, packet="a")
+    case.tti(1, marker=False, edch=True, etfci=77, rsn=0, happy=0, packet="b")
+    case.tti(2, marker=False, edch=True, etfci=34, rsn=0, happy=1, packet="c")
+    case.tti(10, edch=True, etfci=34, rsn=1, happy=1, packet="c", combine=True)
+    case.tti(11, marker=False, edch=True, etfci=20, rsn=0, happy=0, packet="d")
+    return case
+
+
+def test_high_snr():
+    case = high_snr_case()
+    case.layout()
+    case.scale_paths()
+    samples = case.samples()
+    case.tune(samples)
+    words, ring_index = case.build(samples)
+    if FAULT:
+        # a wrong long-code state for subframe 2 stands in for a bad input
+        index = next(i for i in ring_index if stim.decode(words[i])[1]["address"] == REG_XSTATE + 2)
+        words[index] ^= 1 << 5
+    result = Model(words).run()
+    if not FAULT:
+        case.check(result)
+
+    delivered = [tti for tti in result.ttis if tti.delivered]
+    if len(delivered) != len(case.ttis):
+        return f"{len(delivered)} TTIs delivered of {len(case.ttis)}"
+    offset = 0
+    for number, (plan, tti) in enumerate(zip(case.ttis, delivered)):
+        words = np.array(result.triplets[offset:offset + tti.triplets])
+        offset += tti.triplets
+        soft = np.stack([(words >> shift) & 31 for shift in (10, 5, 0)], axis=1)
+        soft = np.where(soft > 15, soft - 32, soft)
+        sent = case.packets[plan.packet].triplets
+        nt = len(sent)
+        present = soft != 0
+        wrong = np.count_nonzero((soft < 0)[present] != sent[present].astype(bool))
+        if wrong:
+            return f"TTI {number}: {wrong} hard decisions differ from the sent bits"
+        if number > 0:
+            punctured = ~present
+            expected_punctured = 3 * nt - CODE_SET_BITS[entry_code_set(case, plan)]
+            if np.count_nonzero(punctured) != expected_punctured:
+                return f"TTI {number}: {np.count_nonzero(punctured)} zero soft values, {expected_punctured} punctured"
+    return None
+
+
+def entry_code_set(case, plan):
+    return case.entries[plan.etfci] & 3
+
+
+# E-DPCCH DECODER
+def test_decoder():
+    for word in range(1024):
+        etfci, rsn, happy = word & 0x7F, (word >> 7) & 3, (word >> 9) & 1
+        received = antipodal(edpcch_codeword(etfci, rsn, happy))[:30] * 50
+        decoded = decode_edpcch(received, 1)
+        if (decoded["etfci"], decoded["rsn"], decoded["happy"], decoded["dtx"]) != (etfci, rsn, happy, False):
+            return f"word {word:03x} decoded as {decoded}"
+        if decoded["metric"] != 30 * 50:
+            return f"word {word:03x} metric {decoded['metric']}"
+    return None
+
+
+# RATE MATCHING
+def test_puncturing():
+    checked = 0
+    for code_set, channel_bits in enumerate(CODE_SET_BITS):
+        for nt in range(1, channel_bits // 2 + 1):
+            np_bits = 3 * nt - channel_bits
+            if not 0 <= np_bits <= nt:
+                continue
+            if not entry_accepted(entry_word(code_set, nt, np_bits), 3):
+                return f"entry cs {code_set} nt {nt} np {np_bits} not accepted"
+            punctured = punctured_parities(nt, np_bits)
+            if np.count_nonzero(punctured) != np_bits:
+                return f"cs {code_set} nt {nt} np {np_bits}: {np.count_nonzero(punctured)} punctured"
+            triplets = np.zeros((nt, 3), dtype=np.int64)
+            if len(collect_bits(triplets, np_bits)) != channel_bits:
+                return f"cs {code_set} nt {nt} np {np_bits}: channel bit count differs"
+            checked += 1
+    if checked != 4164:
+        return f"{checked} accepted entries, 4164 expected"
+    return None
+
+
+# SECOND INTERLEAVER
+def test_interleaver():
+    for bits in CHANNEL_BITS.values():
+        rows = bits // 30
+        sent_at = np.empty(bits, dtype=np.int64)
+        for column in range(30):
+            for row in range(rows):
+                sent_at[column * rows + row] = row * 30 + COLUMN_PERMUTATION[column]
+        times = interleaver_times(bits)
+        if sorted(times) != list(range(bits)):
+            return f"{bits} bits: de-interleaver is not a permutation"
+        if not np.array_equal(sent_at[times], np.arange(bits)):
+            return f"{bits} bits: de-interleaving does not invert the interleaver"
+    rng = np.random.default_rng(7)
+    bits = rng.integers(0, 2, CODE_SET_BITS[3])
+    channels = physical_channels(3, bits)
+    recovered = np.concatenate([channels[position][1][interleaver_times(CHANNEL_BITS[sf])]
+                                for position, sf in ((0, 2), (1, 2), (2, 4), (3, 4))])
+    if not np.array_equal(recovered, antipodal(bits)):
+        return "transmitter mapping and receiver de-interleaving disagree"
+    return None
+
+
+TESTS = [test_decoder, test_puncturing, test_interleaver, test_high_snr]
+
+
+def main():
+    global FAULT
+    parser = argparse.ArgumentParser(description="Self-check of the receiver model and the transmitter.")
+    parser.add_argument("--inject-fault", action="store_true",
+                        help="program a wrong long-code state in the high-SNR run, which must then fail")
+    FAULT = parser.parse_args().inject_fault
+    passed = failed = 0
+    for test in TESTS:
+        started = time.time()
+        try:
+            problem = test()
+        except Exception as error:
+            problem = f"{type(error).__name__}: {error}"
+        if problem is None:
+            passed += 1
+            print(f"PASS {test.__name__} ({time.time() - started:.1f} s)")
+        else:
+            failed += 1
+            print(f"FAIL {test.__name__}: {problem}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
