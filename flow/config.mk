@@ -1,0 +1,67 @@
+# DESIGN
+export DESIGN_NAME = nene_edch
+export PLATFORM = ihp-sg13g2
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_SCRIPTS)/..)
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/nene_edch.sdc
+export OR_SEED ?= 1
+
+# MACROS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS = RM_IHPSG13_1P_2048x64_c2_bm_bist \
+               RM_IHPSG13_2P_256x16_c2_bm_bist \
+               RM_IHPSG13_1P_64x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# CORNERS
+export CORNERS = slow fast
+
+# FLOORPLAN
+# The outline is derived from the netlist in floorplan.tcl: core area for
+# this utilization (standard cells plus macros) at 1.5:1, width over height.
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 10
+export MACRO_CHANNEL_MIN = 80
+export MACRO_BLOCKAGE_HALO = 6
+export MACRO_PIN_HALO = 12
+# The macro placer would add 40 um soft keep-outs around the placed macros,
+# which push the SRAM capture registers off the pin edge.
+export MACRO_PLACE_HALO = 0 0
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/capture.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# CLOCK TREE
+# The cells' fanout limit of 8 binds the tree's leaves too, and the SRAM
+# inputs (hold up to 1.05 ns at the slow corner) need a hold margin.
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# FINISHING
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
