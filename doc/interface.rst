@@ -292,6 +292,11 @@ by the ring reset and are served during a core reset.
      - kept
      - core
 
+CONFIG, the XSTATE registers and DTX_THRESHOLD are read while TTIs are
+despread and decided. The host changes them only while no finger is enabled,
+so that no TTI uses a mixture of old and new values. Finger registers may be
+written at any time and take effect at the next slot boundary.
+
 Registers of fingers at or above ``NUM_FINGERS`` read as 0 and ignore writes.
 Bits not listed read as 0. The E-TFCI table is an SRAM and keeps its contents
 through both resets.
@@ -318,6 +323,10 @@ Core reset alone
 * The ring keeps forwarding. Frames for core-side addresses are refused until
   the core is out of reset, so no write is silently lost. The host sees the
   refused flag and sends the frame again.
+* A frame that was already crossing into the core when the reset came is
+  refused too. A write in it may have been done just before the reset (a
+  window of about 110 ns), so a refused frame is not proof that nothing was
+  written. Sending it again is harmless.
 * The next start marker resynchronizes the TTI count.
 
 Ring reset alone
@@ -340,9 +349,10 @@ Where requests meet
    * - a TTI needs a symbol bank while the back end still holds both
      - the new TTI is not written and is reported dropped; the older TTI
        finishes
-   * - a ring write to an E-TFCI entry in the cycle of a lookup
-     - the lookup reads the old entry; the write is applied in the next cycle
-       and clears every HARQ process that holds that E-TFCI
+   * - a ring write to an E-TFCI entry during a lookup
+     - the lookup reads the old entry; the write waits until that TTI's
+       decision is recorded (at most a few cycles) and then clears every HARQ
+       process that holds that E-TFCI, including the one just stored
    * - a ring frame for a core-side register during a core reset
      - refused, as above
    * - a delay-line read and write on one address

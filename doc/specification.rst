@@ -74,8 +74,8 @@ saturation that every stage applies:
      - 8
      - ``smp_data``
    * - descrambled chip, I and Q
-     - 9
-     - finger
+     - 10
+     - finger (a sample of -128, -128 gives +256)
    * - channel estimate, I and Q
      - 8
      - finger
@@ -215,7 +215,7 @@ subframe ``num mod 5`` and then steps once per chip event.
 
 A sample (I, Q) of chip ``n`` descrambles to ``I' = a(n) (I + s(n) Q)`` and
 ``Q' = a(n) (Q - s(n) I)``, which is the sample times the conjugate of the
-complex code ``a(1 + j s)``.
+complex code ``a(1 + j s)``. The results need 10 bits, because a sample of (-128, -128) gives +256.
 
 Rake finger
 -----------
@@ -452,7 +452,9 @@ Each processed TTI is decided in TTI order once its symbols are complete:
 3. Otherwise the TTI is reported, the combine decision is made, and the pass
    runs.
 
-The report of a TTI comes before its first triplet.
+The report of a TTI comes before its first triplet, and may come before the
+last triplet of the previous TTI. A DTX TTI that found no free symbol bank is
+reported as DTX, since it had nothing to deliver.
 
 HARQ rule
 ~~~~~~~~~
