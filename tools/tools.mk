@@ -1,0 +1,117 @@
+# TOOLS
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+TOOL_VERSIONS := $(shell for tool in $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE); do $$tool --version 2>&1 | head -1; done)
+
+# SYNTHESIS
+# Synthesis, the reference for the equivalence job and the hierarchy for the
+# cell count all read one copy of the RTL, taken when the stage starts.
+SYNTH_LIBS := $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
+SYNTH_RTL = $(addprefix $(SYNTH_DIR)/,$(RTL_FILES))
+
+define run_synthesis
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	cp --parents $(RTL_FILES) $(SYNTH_DIR)/
+	TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(SYNTH_RTL)" SDC=$(FLOW_SDC) \
+	  CELL_LIB=$(CELL_LIB_SLOW) MACRO_LIBS="$(MACRO_LIBS_SLOW)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" THREADS=$(THREADS) \
+	  $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTHESIS) elab --top $(TOP) --keep-hier $(addprefix --lib ,$(SYNTH_LIBS)) \
+	  -o $(SYNTH_DIR)/hierarchy.sv $(SYNTH_RTL) > $(SYNTH_DIR)/hierarchy.log 2>&1 || { cat $(SYNTH_DIR)/hierarchy.log; exit 1; }
+	$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	  --findings $(SYNTH_DIR)/reference.findings -o $(SYNTH_DIR)/reference.v $(SYNTH_RTL) \
+	  > $(SYNTH_DIR)/reference.log 2>&1 || { cat $(SYNTH_DIR)/reference.log; exit 1; }
+	python3 scripts/cell_counts.py --top $(TOP) --hierarchy $(SYNTH_DIR)/hierarchy.sv \
+	  --netlist $(SYNTH_DIR)/$(TOP).v > $(SYNTH_DIR)/cells_by_module.txt
+	cp $(FLOW_SDC) $(SYNTH_DIR)/$(TOP).sdc
+	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/cells_by_module.txt
+endef
+
+# LAYOUT
+# The flow's own make runs on the router, from the netlist and constraints of
+# synthesis, and stops after detailed placement.
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(LAYOUT_DIR)) FLOW_VARIANT=base \
+  OPENROAD_EXE=$(shell command -v $(LAYOUT)) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(TOP).v) SDC_FILE=$(abspath $(SYNTH_DIR)/$(TOP).sdc)
+
+define run_placement
+	rm -rf $(LAYOUT_DIR)
+	mkdir -p $(LAYOUT_DIR)
+	$(LAYOUT_MAKE) place > $(LAYOUT_DIR)/flow.log 2>&1 || { tail -40 $(LAYOUT_DIR)/flow.log; exit 1; }
+	ODB=$(RESULTS_DIR)/3_place.odb DEF=$(PLACED_DEF) NETLIST=$(PLACED_NETLIST) \
+	  $(LAYOUT) -no_init -no_splash -exit tools/export.tcl > $(LAYOUT_DIR)/export.log 2>&1 || { cat $(LAYOUT_DIR)/export.log; exit 1; }
+endef
+
+# EQUIVALENCE
+# The checker refuses links and inputs in its own folder, so it runs in the
+# real folder with its inputs one level down. Scan outputs are taken off both
+# sides, as the RTL ties them low until the chains are stitched. Where the RTL
+# leaves a value open (x, z, undriven, full_case), the reference's findings say
+# so and an x of the reference may take any value; the findings are printed.
+EQUIV_OPEN_KINDS := x z undriven full_case parallel_case
+
+define run_equivalence
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQUIV_DIR)/in/
+	python3 tools/drop_port.py scan_out $(PLACED_NETLIST) > $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	grep -E '^($(subst $(space),|,$(EQUIV_OPEN_KINDS))) ' $(SYNTH_DIR)/reference.findings > $(EQUIV_DIR)/open_values.txt || true
+	if [ -s $(EQUIV_DIR)/open_values.txt ]; then golden_x=dont_care; else golden_x=free; fi; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(realpath $(lib))'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$golden_x"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equivalence.log"; } > $(EQUIV_DIR)/job.yaml
+	cat $(EQUIV_DIR)/open_values.txt
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h "Verdict" run.log || tail -5 run.log; test $$status -eq 0
+	touch $(EQUIV_DIR)/proved
+endef
+
+# SIMULATION
+# One run for each entry of the bench's plusargs, as sign-off runs them
+define run_bench
+	rm -rf $(BENCH_DIR)
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(RTL_FILES) $(BENCH_FILES) $(CELL_MODELS) > $(BENCH_DIR)/files.f
+	python3 scripts/design_field.py $(DESIGN) bench.plusargs > $(BENCH_DIR)/runs.txt
+	failed=0; \
+	while read -r words; do \
+	  name=$$(echo "$$words" | tr -d '+' | tr ' ' ','); \
+	  $(SIMULATOR) sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) -D FUNCTIONAL --timescale $(BENCH_TIMESCALE) \
+	    --threads $(THREADS) --seed 1 $$words +period_ns=$(CORE_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  status=$$?; last=$$(tail -1 $(BENCH_DIR)/$$name.log); echo "$$name: $$last"; \
+	  test $$status -eq 0 && test "$$last" = "BENCH PASS" || failed=1; \
+	done < $(BENCH_DIR)/runs.txt; \
+	test $$failed -eq 0
+endef
+
+# PRESENCE
+.PHONY: tools
+tools:
+	@for tool in $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	  $$tool --version 2>&1 | head -1; \
+	done
+
+# The checker's own name for the equivalence stage
+.PHONY: eqcheck
+eqcheck: equivalence
