@@ -5,6 +5,9 @@ module edch_back (
   input  logic         scan_en,
 
   // front end
+  input  logic         fe_tti_chip0,
+  input  logic [2:0]   fe_chip0_process,
+  input  logic         fe_chip0_processed,
   input  logic         fe_tti_open,
   output logic         be_bank_free,
   input  logic         fe_sym_we,
@@ -48,7 +51,7 @@ module edch_back (
 
   edch_clock_gate u_back_gate (
     .clk         (clk),
-    .enable      (~rst_n | symbol_busy | backend_busy | harq_busy | fe_tti_open | fe_tti_done | fe_sym_we | tab_req),
+    .enable      (~rst_n | symbol_busy | backend_busy | harq_busy | fe_tti_chip0 | fe_tti_open | fe_tti_done | fe_sym_we | tab_req),
     .test_enable (scan_en),
     .gated_clk   (back_clk)
   );
@@ -119,6 +122,9 @@ module edch_back (
     .clk                 (back_clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
+    .fe_tti_chip0        (fe_tti_chip0),
+    .fe_chip0_process    (fe_chip0_process),
+    .fe_chip0_processed  (fe_chip0_processed),
     .fe_tti_done         (fe_tti_done),
     .fe_tti_num          (fe_tti_num),
     .fe_tti_written      (fe_tti_written),

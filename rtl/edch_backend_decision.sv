@@ -4,6 +4,11 @@ module edch_backend_decision (
   input  logic        rst_n,
   input  logic        scan_en,
 
+  // front end, at chip 0 of every numbered TTI
+  input  logic        fe_tti_chip0,
+  input  logic [2:0]  fe_chip0_process,
+  input  logic        fe_chip0_processed,
+
   // front end, with fe_tti_done
   input  logic        fe_tti_done,
   input  logic [5:0]  fe_tti_num,
@@ -61,8 +66,9 @@ module edch_backend_decision (
   decision_state_t state;
   logic [1:0]      lookup_step;
   logic            unit_clk;
+  logic            count_pending;
 
-  assign busy = (state != IDLE) | fe_tti_done | pass_valid | be_drop_pulse;
+  assign busy = (state != IDLE) | fe_tti_done | pass_valid | be_drop_pulse | count_pending;
   assign lock = (state == LOOKUP) | (state == CHECK) | (state == COMMIT);
 
   edch_clock_gate u_unit_gate (
@@ -178,7 +184,58 @@ module edch_backend_decision (
                         & (entry_coded_bits == {3'd0, channel_bits(entry_code_set)})
                         & ((positions(entry_code_set) & ~positions(tti_code_set)) == 4'd0);
 
+  // TTI ORDER
+  // Every numbered TTI is queued at its chip 0, so the count step of an unprocessed TTI
+  // waits for the decisions of earlier TTIs. The next chip 0 can come before a decision,
+  // never two TTIs later, so two entries are enough.
+  logic       order_clk;
+  logic       order_pop;
+  logic       count_step;
+  logic       commit;
+  logic [1:0] order_valid;
+  logic [1:0] order_processed;
+  logic [2:0] order_process [2];
+
+  assign count_pending = order_valid[0] & ~order_processed[0];
+  assign count_step    = count_pending & (state == IDLE);
+  assign order_pop     = commit | count_step;
+
+  edch_clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (fe_tti_chip0 | order_pop),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_valid <= 2'b00;
+    end else if (fe_tti_chip0 & ~order_pop) begin
+      order_valid <= {order_valid[0], 1'b1};
+    end else if (order_pop & ~fe_tti_chip0) begin
+      order_valid <= {1'b0, order_valid[1]};
+    end
+  end
+
+  always_ff @(posedge order_clk) begin
+    if (order_pop) begin
+      order_process[0]   <= order_valid[1] ? order_process[1] : fe_chip0_process;
+      order_processed[0] <= order_valid[1] ? order_processed[1] : fe_chip0_processed;
+    end else if (~order_valid[0]) begin
+      order_process[0]   <= fe_chip0_process;
+      order_processed[0] <= fe_chip0_processed;
+    end
+    if (fe_tti_chip0 & (order_pop ? order_valid[1] : order_valid[0])) begin
+      order_process[1]   <= fe_chip0_process;
+      order_processed[1] <= fe_chip0_processed;
+    end
+  end
+
   // HARQ PROCESS STATE
+  function automatic logic [1:0] count_up(input logic [1:0] count);
+    return (count == 2'd3) ? 2'd3 : count + 2'd1;
+  endfunction
+
   logic       stored [8];
   logic [1:0] stored_rsn [8];
   logic [6:0] stored_etfci [8];
@@ -189,7 +246,7 @@ module edch_backend_decision (
   logic [1:0] rsn_expected;
   logic       combine;
 
-  assign count_next   = (tti_count[tti_process] == 2'd3) ? 2'd3 : tti_count[tti_process] + 2'd1;
+  assign count_next   = count_up(tti_count[tti_process]);
   assign rsn_sum      = {1'b0, stored_rsn[tti_process]} + {1'b0, count_next};
   assign rsn_expected = rsn_sum[2] ? 2'd3 : rsn_sum[1:0];
   assign combine      = stored[tti_process]
@@ -211,7 +268,6 @@ module edch_backend_decision (
     end
   end
 
-  logic commit;
   logic deliver;
   logic state_clk;
 
@@ -220,12 +276,14 @@ module edch_backend_decision (
 
   edch_clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (commit | clear_valid),
+    .enable      (commit | count_step | clear_valid),
     .test_enable (scan_en),
     .gated_clk   (state_clk)
   );
 
-  // A ring write is never issued while a decision holds the lock, so the two updates never meet.
+  // A ring write is never issued while a decision holds the lock, so the two updates
+  // never meet. A count step touches only the count, so it can share a cycle with a
+  // ring write.
   always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 8; index++) begin
@@ -246,10 +304,15 @@ module edch_backend_decision (
         stored_etfci[tti_process] <= result_etfci;
         tti_count[tti_process]    <= 2'd0;
       end
-    end else if (clear_valid) begin
-      for (int index = 0; index < 8; index++) begin
-        if (stored_etfci[index] == clear_etfci) begin
-          stored[index] <= 1'b0;
+    end else begin
+      if (count_step) begin
+        tti_count[order_process[0]] <= count_up(tti_count[order_process[0]]);
+      end
+      if (clear_valid) begin
+        for (int index = 0; index < 8; index++) begin
+          if (stored_etfci[index] == clear_etfci) begin
+            stored[index] <= 1'b0;
+          end
         end
       end
     end
@@ -322,5 +385,7 @@ module edch_backend_decision (
   assert property (@(posedge clk) disable iff (!rst_n) !fe_tti_done | (state == IDLE));
   assert property (@(posedge clk) disable iff (!rst_n) !deliver | ~pass_valid | pass_taken);
   assert property (@(posedge clk) disable iff (!rst_n) !(clear_valid & lock));
+  assert property (@(posedge clk) disable iff (!rst_n) !decoder_start | (order_valid[0] & order_processed[0] & (order_process[0] == fe_tti_num[2:0])));
+  assert property (@(posedge clk) disable iff (!rst_n) !(fe_tti_chip0 & order_valid[1] & ~order_pop));
 
 endmodule

@@ -96,25 +96,32 @@ module edch_backend_table (
   logic        lookup_half;
   logic [63:0] ram_read;
 
+  // The macro's control pins have a reset, so they are known while it is idle.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ram_enable <= 1'b0;
-      ram_write  <= 1'b0;
+      ram_enable   <= 1'b0;
+      ram_write    <= 1'b0;
+      ram_address  <= 6'd0;
+      ram_half     <= 1'b0;
+      ram_low_half <= 1'b0;
     end else begin
       ram_enable <= lookup_request | ring_issue;
-      ram_write  <= ~lookup_request & tab_we;
+      ram_write  <= ring_issue & tab_we;
+      if (lookup_request) begin
+        ram_address <= lookup_etfci[6:1];
+      end else if (ring_issue) begin
+        ram_address  <= tab_addr[6:1];
+        ram_half     <= tab_addr[0];
+        ram_low_half <= ~tab_addr[0];
+      end
     end
   end
 
   always_ff @(posedge unit_clk) begin
     if (lookup_request) begin
-      ram_address <= lookup_etfci[6:1];
       lookup_half <= lookup_etfci[0];
     end else if (ring_issue) begin
-      ram_address  <= tab_addr[6:1];
-      ram_data     <= tab_wdata;
-      ram_half     <= tab_addr[0];
-      ram_low_half <= ~tab_addr[0];
+      ram_data <= tab_wdata;
     end
   end
 

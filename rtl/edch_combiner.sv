@@ -1,6 +1,6 @@
 // Finger combining, symbol rounding and packing, and the E-DPCCH soft values.
 module edch_combiner #(
-  parameter int NUM_FINGERS = 8
+  parameter int NUM_FINGERS = 10
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

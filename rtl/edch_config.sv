@@ -1,6 +1,6 @@
 // Core-side configuration registers and the register access from the ring.
 module edch_config #(
-  parameter int NUM_FINGERS = 8
+  parameter int NUM_FINGERS = 10
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -207,7 +207,8 @@ module edch_config #(
     end
   end
 
-  assign tab_we    = ~cmd_read;
+  // The command copy has no reset, so the write flag is qualified by the request.
+  assign tab_we    = tab_req & ~cmd_read;
   assign tab_addr  = cmd_addr[6:0];
   assign tab_wdata = cmd_data;
 

@@ -1,6 +1,6 @@
 // Delay-line writes and the finger read slots of each chip event.
 module edch_delay_line #(
-  parameter int NUM_FINGERS = 8
+  parameter int NUM_FINGERS = 10
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

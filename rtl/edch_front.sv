@@ -1,6 +1,6 @@
 // Front end: sample input, delay line, long code, rake fingers and combiner.
 module edch_front #(
-  parameter int NUM_FINGERS = 8
+  parameter int NUM_FINGERS = 10
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -20,6 +20,9 @@ module edch_front #(
   input  logic [NUM_FINGERS-1:0]   cfg_finger_antenna,
   input  logic [7*NUM_FINGERS-1:0] cfg_finger_delay,
 
+  output logic                     fe_tti_chip0,
+  output logic [2:0]               fe_chip0_process,
+  output logic                     fe_chip0_processed,
   output logic                     fe_tti_open,
   input  logic                     be_bank_free,
   output logic                     fe_sym_we,
@@ -64,24 +67,28 @@ module edch_front #(
   logic        code_valid;
 
   edch_sample_in u_sample_in (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .smp_valid      (smp_valid),
-    .smp_data       (smp_data),
-    .smp_tti_start  (smp_tti_start),
-    .smp_tti_num    (smp_tti_num),
-    .front_on       (front_on),
-    .front_run      (front_run),
-    .sample_strobe  (sample_strobe),
-    .sample_written (sample_written),
-    .sample_data    (sample_data),
-    .position       (position),
-    .chip_event     (chip_event),
-    .chip_index     (chip_index),
-    .tti_num        (tti_num),
-    .code_valid     (code_valid)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .smp_valid       (smp_valid),
+    .smp_data        (smp_data),
+    .smp_tti_start   (smp_tti_start),
+    .smp_tti_num     (smp_tti_num),
+    .front_on        (front_on),
+    .front_run       (front_run),
+    .sample_strobe   (sample_strobe),
+    .sample_written  (sample_written),
+    .sample_data     (sample_data),
+    .position        (position),
+    .chip_event      (chip_event),
+    .chip_index      (chip_index),
+    .tti_num         (tti_num),
+    .code_valid      (code_valid),
+    .chip0_pulse     (fe_tti_chip0),
+    .chip0_processed (fe_chip0_processed)
   );
+
+  assign fe_chip0_process = tti_num[2:0];
 
   // CONTROL
   logic        chip_go;
@@ -273,5 +280,8 @@ module edch_front #(
     .fe_ec_soft      (fe_ec_soft),
     .busy            (combiner_busy)
   );
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) fe_tti_chip0 |-> (fe_chip0_processed == tti_processed));
 
 endmodule

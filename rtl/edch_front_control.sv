@@ -1,6 +1,6 @@
 // Chip events, TTI bookkeeping and the weighting sequence shared by the fingers.
 module edch_front_control #(
-  parameter int NUM_FINGERS = 8
+  parameter int NUM_FINGERS = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -19,7 +19,9 @@ module edch_sample_in (
   output logic        chip_event,
   output logic [12:0] chip_index,
   output logic [5:0]  tti_num,
-  output logic        code_valid
+  output logic        code_valid,
+  output logic        chip0_pulse,     // chip 0 of every numbered TTI, front end on or off
+  output logic        chip0_processed
 );
 
   localparam logic [13:0] LAST_POSITION = 14'd15359;
@@ -154,5 +156,35 @@ module edch_sample_in (
   end
 
   assign position = tti_position[6:0];
+
+  // CHIP 0 OF EVERY TTI
+  // The processed flag is sampled two cycles after the count edge, at the edge where
+  // the front end decides the TTI and the fingers take their slot configuration.
+  logic       chip0_clk;
+  logic       chip0_now;
+  logic [1:0] chip0_delay;
+
+  assign chip0_now = sample_strobe & chip_zero_next;
+
+  edch_clock_gate u_chip0_gate (
+    .clk         (clk),
+    .enable      (chip0_now | (|chip0_delay) | chip0_pulse),
+    .test_enable (scan_en),
+    .gated_clk   (chip0_clk)
+  );
+
+  always_ff @(posedge chip0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip0_delay     <= 2'd0;
+      chip0_pulse     <= 1'b0;
+      chip0_processed <= 1'b0;
+    end else begin
+      chip0_delay <= {chip0_delay[0], chip0_now};
+      chip0_pulse <= chip0_delay[1];
+      if (chip0_delay[1]) begin
+        chip0_processed <= code_valid & front_on;
+      end
+    end
+  end
 
 endmodule

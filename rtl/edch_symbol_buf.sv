@@ -123,24 +123,22 @@ module edch_symbol_buf (
     .gated_clk   (port_clk)
   );
 
+  // The addresses have a reset too, so the macros' control pins are known while they are idle.
   always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_enable <= 2'b00;
-      bank_write  <= 2'b00;
+      bank_enable     <= 2'b00;
+      bank_write      <= 2'b00;
+      bank_address[0] <= 11'd0;
+      bank_address[1] <= 11'd0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
         bank_enable[bank] <= (read_enable & (read_bank == 1'(bank))) | (fe_sym_we & (fill_bank == 1'(bank)));
         bank_write[bank]  <= ~(read_enable & (read_bank == 1'(bank)));
-      end
-    end
-  end
-
-  always_ff @(posedge port_clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      if (read_enable & (read_bank == 1'(bank))) begin
-        bank_address[bank] <= read_address;
-      end else begin
-        bank_address[bank] <= fe_sym_addr;
+        if (read_enable & (read_bank == 1'(bank))) begin
+          bank_address[bank] <= read_address;
+        end else begin
+          bank_address[bank] <= fe_sym_addr;
+        end
       end
     end
   end

@@ -1,6 +1,6 @@
 // HSUPA E-DPDCH multicode demodulator and HARQ front end.
 module nene_edch #(
-  parameter int NUM_FINGERS = 8
+  parameter int NUM_FINGERS = 10
 ) (
   input  logic        core_clk,
   input  logic        ring_clk,
@@ -137,6 +137,9 @@ module nene_edch #(
   );
 
   // FRONT END
+  logic         fe_tti_chip0;
+  logic [2:0]   fe_chip0_process;
+  logic         fe_chip0_processed;
   logic         fe_tti_open;
   logic         be_bank_free;
   logic         fe_sym_we;
@@ -166,6 +169,9 @@ module nene_edch #(
     .cfg_finger_enable  (cfg_finger_enable),
     .cfg_finger_antenna (cfg_finger_antenna),
     .cfg_finger_delay   (cfg_finger_delay),
+    .fe_tti_chip0       (fe_tti_chip0),
+    .fe_chip0_process   (fe_chip0_process),
+    .fe_chip0_processed (fe_chip0_processed),
     .fe_tti_open        (fe_tti_open),
     .be_bank_free       (be_bank_free),
     .fe_sym_we          (fe_sym_we),
@@ -180,35 +186,38 @@ module nene_edch #(
 
   // BACK END
   edch_back u_back (
-    .clk               (core_clk),
-    .rst_n             (core_reset_n),
-    .scan_en           (scan_en),
-    .fe_tti_open       (fe_tti_open),
-    .be_bank_free      (be_bank_free),
-    .fe_sym_we         (fe_sym_we),
-    .fe_sym_addr       (fe_sym_addr),
-    .fe_sym_wdata      (fe_sym_wdata),
-    .fe_tti_done       (fe_tti_done),
-    .fe_tti_num        (fe_tti_num),
-    .fe_tti_written    (fe_tti_written),
-    .fe_tti_code_set   (fe_tti_code_set),
-    .fe_ec_soft        (fe_ec_soft),
-    .cfg_dtx_threshold (cfg_dtx_threshold),
-    .tab_req           (tab_req),
-    .tab_we            (tab_we),
-    .tab_addr          (tab_addr),
-    .tab_wdata         (tab_wdata),
-    .tab_ack           (tab_ack),
-    .tab_rdata         (tab_rdata),
-    .be_harq_stored    (be_harq_stored),
-    .be_drop_pulse     (be_drop_pulse),
-    .sb_valid          (sb_valid),
-    .sb_data           (sb_data),
-    .sb_first          (sb_first),
-    .sb_last           (sb_last),
-    .sb_ready          (sb_ready),
-    .edpcch_valid      (edpcch_valid),
-    .edpcch_data       (edpcch_data)
+    .clk                (core_clk),
+    .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
+    .fe_tti_chip0       (fe_tti_chip0),
+    .fe_chip0_process   (fe_chip0_process),
+    .fe_chip0_processed (fe_chip0_processed),
+    .fe_tti_open        (fe_tti_open),
+    .be_bank_free       (be_bank_free),
+    .fe_sym_we          (fe_sym_we),
+    .fe_sym_addr        (fe_sym_addr),
+    .fe_sym_wdata       (fe_sym_wdata),
+    .fe_tti_done        (fe_tti_done),
+    .fe_tti_num         (fe_tti_num),
+    .fe_tti_written     (fe_tti_written),
+    .fe_tti_code_set    (fe_tti_code_set),
+    .fe_ec_soft         (fe_ec_soft),
+    .cfg_dtx_threshold  (cfg_dtx_threshold),
+    .tab_req            (tab_req),
+    .tab_we             (tab_we),
+    .tab_addr           (tab_addr),
+    .tab_wdata          (tab_wdata),
+    .tab_ack            (tab_ack),
+    .tab_rdata          (tab_rdata),
+    .be_harq_stored     (be_harq_stored),
+    .be_drop_pulse      (be_drop_pulse),
+    .sb_valid           (sb_valid),
+    .sb_data            (sb_data),
+    .sb_first           (sb_first),
+    .sb_last            (sb_last),
+    .sb_ready           (sb_ready),
+    .edpcch_valid       (edpcch_valid),
+    .edpcch_data        (edpcch_data)
   );
 
   // PASS-THROUGH
