@@ -152,6 +152,17 @@ TTI of 7,680 chips about 170,000 cycles.
 aligns the paths, every finger works on the same chip index, so one code
 generator serves all fingers and the combiner sums aligned symbols.
 
+Size
+~~~~
+
+The cell figure is the synthesized netlist's logic cells, buffers and ties
+aside, as sign-off's size check counts them. The first synthesis at 8 fingers
+gave 28,255 logic cells, of which the fingers took 14,698 (1,837 each), the
+decoder 4,190 and the combiner 1,625. Two more fingers add about 4,000, so we
+set ``NUM_FINGERS`` to 10, the value nearest the planned 32,000. At 10 fingers
+synthesis gives 32,351 logic cells, 34,160 cells in all and 5,867 registers.
+Hold buffers, clock buffers and ties add about 5,000 cells in the layout.
+
 Sample input and chip events
 ----------------------------
 
@@ -243,7 +254,12 @@ the fingers run only then, or while a TTI is still being despread.
 Register writes between boundaries wait for the next boundary. A TTI is
 processed, that is despread into the symbol buffer, decoded and reported, only
 when at least one finger is enabled at its chip 0. An unprocessed TTI produces
-nothing and counts as DTX for its HARQ process.
+nothing and counts as DTX for its HARQ process. The sample input, which runs
+while the front end is off, tells the back end of every numbered TTI at its
+chip 0 with a flag saying whether it is processed. The back end keeps these in
+a two-entry queue and applies the count step of an unprocessed TTI in TTI
+order with the decisions of processed ones, since the chip 0 of TTI ``t + 1``
+comes before the decision of TTI ``t``.
 
 Despreading
 ~~~~~~~~~~~
