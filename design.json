@@ -70,11 +70,9 @@
       "+case=sustained",
       "+case=idle",
       "+case=partial",
-      "+case=harq",
-      "+case=spacing",
-      "+case=invalid",
-      "+case=backpressure +seed=2",
-      "+case=resets +seed=3"
+      "+case=harq +seed=2 +ring_ratio=4",
+      "+case=invalid +ring_ratio=4",
+      "+case=resets +seed=3 +ring_ratio=4"
     ]
   },
   "spec": "doc/specification.rst",

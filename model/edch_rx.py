@@ -19,7 +19,7 @@ from edch_common import (CHANNEL_BITS, CHIP0_POSITION, CODE_SET_BITS, CODE_SET_C
                          entry_accepted, entry_fields, finger_fields, interleaver_times, rs,
                          register_mask, sat, scrambling_code, triplet_present)
 
-NUM_FINGERS = 8
+NUM_FINGERS = 10
 
 # Timing bounds used only to prove that an outcome cannot depend on latency. The model is
 # not cycle-accurate, so every uncertain ordering is an error rather than a guess.
@@ -254,6 +254,8 @@ class Tti:
     chip0_sample: int = -1
     done_sample: int = -1
     killed: bool = False
+    truncated: bool = False
+    cut_sample: int = -1
     processed: bool = False
     config: int = CONFIG_RESET
     xstate: int = XSTATE_RESET
@@ -282,7 +284,19 @@ class Tti:
 
     @property
     def complete(self):
-        return self.done_sample >= 0 and not self.killed
+        return self.done_sample >= 0 and not self.killed and not self.truncated
+
+
+def truncate(current, previous, position, sample):
+    """An early start marker restarts the count. Only an unprocessed TTI may be cut short, and
+    only once the previous TTI is despread, because the specification leaves a TTI that is cut
+    while it is despread without an outcome."""
+    if current.processed:
+        raise ModelError(f"sample {sample}: start marker cuts processed TTI {current.number}")
+    if position < CHIP0_POSITION and previous is not None and previous.processed and previous.done_sample < 0:
+        raise ModelError(f"sample {sample}: start marker cuts the last chips of TTI {previous.number}")
+    current.truncated = True
+    current.cut_sample = sample
 
 
 def walk_samples(stimulus, registers, core_resets, num_fingers):
@@ -333,7 +347,7 @@ def walk_samples(stimulus, registers, core_resets, num_fingers):
 
         if stimulus.start[i]:
             if known and position != TTI_SAMPLES - 1:
-                raise ModelError(f"sample {i}: start marker truncates TTI {current.number}")
+                truncate(current, previous, position, i)
             previous = current
             current = Tti(len(ttis), int(stimulus.number[i]), i, True, epoch)
             ttis.append(current)
@@ -357,7 +371,7 @@ def walk_samples(stimulus, registers, core_resets, num_fingers):
         else:
             tti = previous
             chip = (position + TTI_SAMPLES - CHIP0_POSITION) // 2
-            if tti is None or tti.chip0_sample < 0:
+            if tti is None or tti.chip0_sample < 0 or tti.truncated:
                 continue
 
         if chip == 0:
@@ -792,6 +806,11 @@ class Model:
                 resets.pop(0)
 
         for tti in ttis:
+            if tti.truncated:
+                apply_until(int(cycles[tti.cut_sample]))
+                if backend.processes[tti.process].stored:
+                    raise ModelError(f"TTI {tti.index} is cut short while its process holds data, "
+                                     f"and the specification gives it no count")
             if not tti.complete:
                 continue
             done = int(cycles[tti.done_sample])

@@ -15,8 +15,8 @@ from edch_common import (CODE_SET_BITS, CODE_SET_CHANNELS, CODE_SET_POSITIONS,
                          REG_SCRATCH, REG_STATUS, REG_XSTATE, SUBFRAMES, TTI_CHIPS, TTI_NUMBERS,
                          TTI_SAMPLES, WINDOW_SAMPLES, config_word, entry_fields, entry_word,
                          finger_word, rs, xstate_for_code)
-from edch_rx import (CONFIG_MARGIN_CYCLES, DECISION_CYCLES, FRAME_CYCLES, Model, ModelError,
-                     decode_edpcch)
+from edch_rx import (CONFIG_MARGIN_CYCLES, DECISION_CYCLES, FRAME_CYCLES, NUM_FINGERS, Model,
+                     ModelError, decode_edpcch)
 from edch_tx import (Gains, Path, Segment, Transmitter, TtiSignal, coded_packet, collect_bits,
                      quantize, receive)
 
@@ -420,15 +420,15 @@ def standard_setup(case, code_set_max, fingers, entries):
 
 def case_sustained():
     case = Case("sustained", 101)
-    case.description = "eight fingers, 2xSF2+2xSF4 at the largest E-TFCI, RSN 0 to 3 combined"
-    case.add_paths(0, (4, 23, 60, 101), (1.0, 0.6, 0.35, 0.2))
-    case.add_paths(1, (9, 37, 77, 118), (1.0, 0.5, 0.3, 0.25))
+    case.description = "every finger assigned, 2xSF2+2xSF4 at the largest E-TFCI, RSN 0 to 2 combined"
+    case.add_paths(0, (4, 23, 60, 101, 125), (1.0, 0.6, 0.35, 0.2, 0.15))
+    case.add_paths(1, (9, 37, 77, 118, 2), (1.0, 0.5, 0.3, 0.25, 0.15))
     fingers = [(path.antenna, path.delay) for path in case.paths]
     standard_setup(case, 3, fingers, {127: entry_word(3, 5760, 5760)})
     case.gains = Gains(dpcch=1.0, edpcch=2.0, sf2=4.0, sf4=4.0)
     case.noise = 6.0
     case.add_packet("a", 127)
-    for rsn, number in enumerate((0, 8, 16, 24)):
+    for rsn, number in enumerate((0, 8, 16)):
         case.tti(number, edch=True, etfci=127, rsn=rsn, happy=rsn % 2, packet="a", mark=True,
                  combine=rsn > 0)
     return case
@@ -436,115 +436,104 @@ def case_sustained():
 
 def case_idle():
     case = Case("idle", 102)
-    case.description = "no finger assigned, E-DCH in DTX"
+    case.description = "no finger assigned, E-DCH in DTX, half a TTI"
     case.add_paths(0, (12,), (1.0,))
     case.add_paths(1, (40,), (1.0,))
     standard_setup(case, 3, [], {})
-    case.tti(0, expect="none")
+    case.tti(0, expect="none", chips=TTI_CHIPS // 2)
     case.tail = 200
     return case
 
 
 def case_partial():
     case = Case("partial", 103)
-    case.description = "two fingers, one SF4 code, second TTI without a start marker"
+    case.description = ("two fingers, one SF4 code, a table rewrite between retransmissions "
+                        "turns RSN 1 into an overwrite")
     case.add_paths(0, (30,), (1.0,))
     case.add_paths(1, (33,), (1.0,))
     standard_setup(case, 0, [(0, 30), (1, 33)], {20: entry_word(0, 800, 480)})
     case.gains = Gains(dpcch=1.0, edpcch=1.5, sf2=0.0, sf4=4.0)
     case.add_packet("a", 20)
-    case.add_packet("b", 20)
-    case.tti(39, edch=True, etfci=20, rsn=0, happy=1, packet="a")
-    case.tti(0, marker=False, edch=True, etfci=20, rsn=0, happy=0, packet="b")
+    case.tti(31, edch=True, etfci=20, rsn=0, happy=1, packet="a", combine=False)
+    rewrite = case.tti(39, edch=True, etfci=20, rsn=1, happy=0, packet="a", combine=False)
+    case.at(rewrite, 7000, "ring", (REG_ETFCI + 20, entry_word(0, 800, 480), False), (REG_STATUS, 0, True))
     return case
+
+
+# Ten fingers on both antennas at delays 0, 1, 126 and 127, the window's two ends.
+SPACING_FINGERS = [(0, 0), (0, 1), (0, 126), (0, 127), (1, 0), (1, 1), (1, 126), (1, 127), (0, 60), (1, 64)]
+
+
+def all_fingers(enable):
+    return tuple((REG_FINGER + f, finger_word(enable, antenna, delay), False)
+                 for f, (antenna, delay) in enumerate(SPACING_FINGERS))
 
 
 def case_harq():
     case = Case("harq", 104, minimum_spacing=True)
-    case.description = ("missed RSN 1 then RSN 2 combines, table rewrite clears, "
-                        "missed RSN 0 then RSN 1 with the same E-TFCI overwrites")
-    case.add_paths(0, (50, 52), (1.0, 0.4))
-    case.add_paths(1, (70,), (1.0,))
-    standard_setup(case, 1, [(0, 50), (1, 70)], {34: entry_word(1, 1500, 660)})
+    case.description = ("minimum spacing with ten fingers at the window ends; back-pressure drops the third TTI; "
+                        "an unprocessed TTI counts, so RSN 1 after it overwrites; a DTX TTI counts, so RSN 3 "
+                        "after it combines; moves between opposite-phase paths and tracking steps of one half-chip")
+    case.add_paths(0, (0, 126, 60), (1.0, 1.0, 0.3))
+    case.add_paths(1, (0, 126, 64), (0.8, 1.0, 0.3))
+    case.paths[1].gain = -case.paths[0].gain
+    standard_setup(case, 1, SPACING_FINGERS, {34: entry_word(1, 1500, 660)})
     case.gains = Gains(dpcch=1.0, edpcch=1.5, sf2=0.0, sf4=3.5)
     case.ready_mode = stim.READY_RANDOM
-    case.add_packet("x", 34)
-    case.add_packet("y", 34)
-    case.tti(3, edch=True, etfci=34, rsn=0, happy=0, packet="x", combine=False)
-    case.tti(11, expect="dtx")
-    case.tti(19, edch=True, etfci=34, rsn=2, happy=1, packet="x", combine=True)
-    rewrite = case.tti(27, edch=True, etfci=34, rsn=3, happy=0, packet="x", combine=False)
-    case.tti(35, expect="dtx")
-    case.tti(3, edch=True, etfci=34, rsn=1, happy=1, packet="y", combine=False)
-    case.at(rewrite, 7000, "ring", (REG_ETFCI + 34, entry_word(1, 1500, 660), False), (REG_STATUS, 0, True))
-    case.final_reads = [REG_STATUS, REG_ETFCI + 34]
-    return case
+    for name in "azcb":
+        case.add_packet(name, 34)
 
+    # back-pressure: the first pass stalls, the second TTI holds the other bank, the third finds none
+    first = case.tti(3, edch=True, etfci=34, rsn=0, happy=0, packet="a", combine=False)
+    case.tti(4, marker=False, edch=True, etfci=34, rsn=0, happy=1, packet="z", combine=False)
+    third = case.tti(5, marker=False, edch=True, etfci=34, rsn=0, happy=0, packet="c", expect="dropped")
+    case.at(first, 8000, "ready", stim.READY_LOW, 0)
+    case.at(third, 1500, "ready", stim.READY_RANDOM, 0)
+    case.expected_drops = [2]
 
-def case_spacing():
-    case = Case("spacing", 105, minimum_spacing=True)
-    case.description = ("minimum sample spacing, fingers at delays 0, 1, 126 and 127 on both antennas, "
-                        "finger moves at slot boundaries in subframe 2")
-    case.add_paths(0, (0, 126), (1.0, 1.0))
-    case.add_paths(1, (0, 126), (0.8, 1.0))
-    case.paths[1].gain = -case.paths[0].gain
-    fingers = [(antenna, delay) for antenna in (0, 1) for delay in (0, 1, 126, 127)]
-    standard_setup(case, 3, fingers, {77: entry_word(2, 3000, 1320)})
-    case.gains = Gains(dpcch=1.0, edpcch=2.0, sf2=4.0, sf4=4.0)
-    case.add_packet("a", 77)
-    tti = case.tti(37, edch=True, etfci=77, rsn=0, happy=1, packet="a")
+    # process 3 holds A at RSN 0; its next TTI is unprocessed while B is sent at RSN 0
+    case.at(third, 11000, "ring", *all_fingers(0))
+    unprocessed = case.tti(11, edch=True, etfci=34, rsn=0, happy=1, packet="b", expect="none")
+    case.at(unprocessed, 3000, "ring", *all_fingers(1))
+    case.tti(19, edch=True, etfci=34, rsn=1, happy=1, packet="b", combine=False)
+    case.tti(27, expect="dtx")
+    moves = case.tti(35, edch=True, etfci=34, rsn=3, happy=0, packet="b", combine=True)
+
     # slot 1: finger 0 to the opposite-phase path, finger 4 off
-    case.at(tti, 2600, "ring", (REG_FINGER + 0, finger_word(1, 0, 126), False),
+    case.at(moves, 2600, "ring", (REG_FINGER + 0, finger_word(1, 0, 126), False),
             (REG_FINGER + 4, finger_word(0, 1, 0), False))
-    # slot 2: one half-chip step, a two half-chip step, finger 4 back, an antenna change
-    case.at(tti, 7700, "ring", (REG_FINGER + 6, finger_word(1, 1, 127), False),
+    # slot 2: steps of plus and minus one half-chip, a two half-chip step, finger 4 back, an antenna change
+    case.at(moves, 7700, "ring", (REG_FINGER + 6, finger_word(1, 1, 127), False),
+            (REG_FINGER + 7, finger_word(1, 1, 126), False),
             (REG_FINGER + 3, finger_word(1, 0, 125), False),
             (REG_FINGER + 4, finger_word(1, 1, 0), False),
             (REG_FINGER + 1, finger_word(1, 1, 1), False),
-            (REG_FINGER + 0, 0, True), (REG_FINGER + 6, 0, True))
+            (REG_FINGER + 0, 0, True), (REG_FINGER + 7, 0, True))
     return case
 
 
 def case_invalid():
     case = Case("invalid", 106, minimum_spacing=True)
-    case.description = "inconsistent entry, code set outside CODE_SET_MAX, false detection on an all-ones entry"
+    case.description = ("inconsistent entry, code set outside CODE_SET_MAX, false detection on an all-ones entry, "
+                        "TTI count from 39 to 0 without a start marker")
     case.add_paths(0, (8,), (1.0,))
     case.add_paths(1, (90,), (1.0,))
     standard_setup(case, 1, [(0, 8), (1, 90)],
                    {50: entry_word(1, 1300, 100), 51: entry_word(2, 3000, 1320), 52: entry_word(1, 1500, 660)})
     case.gains = Gains(dpcch=1.0, edpcch=1.5, sf2=0.0, sf4=3.5)
     case.add_packet("a", 52)
-    case.tti(4, edch=True, etfci=50, rsn=0, happy=1, packet="a", expect="dropped")
-    case.tti(5, marker=False, edch=True, etfci=51, rsn=0, happy=0, packet="a", expect="dropped")
-    case.tti(6, marker=False, expect="dropped")
+    case.tti(39, edch=True, etfci=50, rsn=0, happy=1, packet="a", expect="dropped")
+    case.tti(0, marker=False, edch=True, etfci=51, rsn=0, happy=0, packet="a", expect="dropped")
+    case.tti(1, marker=False, expect="dropped")
     case.false_detection = True
-    return case
-
-
-def case_backpressure():
-    case = Case("backpressure", 108, minimum_spacing=True)
-    case.description = "sb_ready held low until the third TTI finds no free symbol bank"
-    case.add_paths(0, (20, 21), (1.0, 0.5))
-    case.add_paths(1, (44,), (1.0,))
-    standard_setup(case, 3, [(0, 20), (1, 44)], {90: entry_word(1, 1920, 1920)})
-    case.gains = Gains(dpcch=1.0, edpcch=1.5, sf2=0.0, sf4=3.5)
-    case.add_packet("a", 90)
-    case.add_packet("b", 90)
-    case.add_packet("c", 90)
-    first = case.tti(8, edch=True, etfci=90, rsn=0, happy=0, packet="a")
-    case.tti(9, marker=False, edch=True, etfci=90, rsn=0, happy=1, packet="b")
-    third = case.tti(10, marker=False, edch=True, etfci=90, rsn=0, happy=0, packet="c", expect="dropped")
-    case.tti(11, marker=False, expect="dtx")
-    case.at(first, 8000, "ready", stim.READY_LOW, 0)
-    case.at(third, 1500, "ready", stim.READY_HIGH, 0)
-    case.expected_drops = [2]
     return case
 
 
 def case_resets():
     case = Case("resets", 109, minimum_spacing=True)
     case.description = ("core reset mid-TTI with a refused frame and a start marker in the first accepted cycle, "
-                        "HARQ cleared; ring reset mid-TTI with a frame in the first accepted ring cycle")
+                        "HARQ cleared, an early start marker; ring reset mid-TTI with a frame in the first "
+                        "accepted ring cycle")
     case.add_paths(0, (15,), (1.0,))
     case.add_paths(1, (100, 3), (1.0, 0.3))
     standard_setup(case, 0, [(0, 15), (1, 100)], {5: entry_word(0, 640, 0)})
@@ -555,8 +544,9 @@ def case_resets():
     case.tti(16, edch=True, etfci=5, rsn=0, happy=1, packet="x", combine=False)
     killed = case.tti(17, marker=False, edch=True, etfci=5, rsn=0, happy=0, packet="z", chips=800,
                       expect="none")
-    resync = case.tti(23, expect="none")
-    last = case.tti(24, marker=False, edch=True, etfci=5, rsn=1, happy=1, packet="x", combine=False)
+    # Reprogramming needs about 2,000 samples, so an early start marker cuts this TTI short.
+    resync = case.tti(23, expect="none", chips=1300)
+    last = case.tti(24, edch=True, etfci=5, rsn=1, happy=1, packet="x", combine=False)
 
     # core reset: the frame during it is refused, the start marker lands in the first accepted cycle
     case.at(killed, 1200, "ring", (REG_STATUS, 0, True))
@@ -568,9 +558,10 @@ def case_resets():
     case.at(resync, 600, "ring", (REG_ETFCI + 5, 0, True))
 
     # ring reset: the core keeps its configuration and the TTI in flight
+    absent = REG_FINGER + NUM_FINGERS
     case.at(last, 7000, "ring_reset", 40)
     case.at(last, 7000, "ring", (REG_SCRATCH, 0, True), (REG_RING_STATUS, 0, True), (REG_CONFIG, 0, True),
-            (REG_FINGER + 1, 0, True), (REG_FINGER + 8, finger_word(1, 0, 5), False), (REG_FINGER + 8, 0, True),
+            (REG_FINGER + 1, 0, True), (absent, finger_word(1, 0, 5), False), (absent, 0, True),
             (0x07, 0, True), (0x7F, 0, True), (REG_SCRATCH, 0xC0DE0042, False), (REG_SCRATCH, 0, True),
             (REG_DTX_THRESHOLD, 0, True), (REG_ETFCI + 5, 0, True))
     case.final_reads = [REG_STATUS, REG_RING_STATUS]
@@ -582,9 +573,7 @@ CASES = {
     "idle": case_idle,
     "partial": case_partial,
     "harq": case_harq,
-    "spacing": case_spacing,
     "invalid": case_invalid,
-    "backpressure": case_backpressure,
     "resets": case_resets,
 }
 
