@@ -26,8 +26,9 @@ run (``+case=NAME``) or flow run that covers it.
      - ``smp_tti_num`` is the TTI count modulo 40. The generator loads the
        configured state for chip 7,680 x subframe, and pilots are indexed by
        slot 3 x subframe + k.
-     - ``sustained`` (subframes 0, 3, 1, 4 with a different x state each) and
-       ``move`` (subframe 2), every symbol compared with the model
+     - ``sustained`` (subframes 0, 3, 1) and ``harq`` (subframes 3, 4, 0,
+       2), each subframe with its own x state, every soft bit compared with
+       the model
    * - R2
      - A retransmission combined onto another packet. Process 5 stores packet A;
        new packet B at RSN 0 is lost as DTX or dropped; B comes back at RSN 1
@@ -38,8 +39,10 @@ run (``+case=NAME``) or flow run that covers it.
        since the store. A TTI combines only when its RSN is not 0 and equals
        min(last RSN + count, 3) and the E-TFCI is unchanged. A table write to a
        held entry clears the flag.
-     - Murphi message model; ``harq`` (lost RSN 0 then RSN 1 overwrites, lost
-       RSN 1 then RSN 2 combines, table rewrite between retransmissions)
+     - Murphi message model; ``harq`` (a new packet sent in an unprocessed
+       TTI and resent at RSN 1 overwrites, a retransmission after a DTX TTI
+       combines); ``partial`` (a table rewrite between transmissions turns RSN
+       1 into an overwrite)
    * - R3
      - Delay-line reads did not fit. Chip n needs samples 2n to 2n+127, and
        the write of sample 2n+128 overwrites sample 2n 10 cycles after sample
@@ -49,9 +52,11 @@ run (``+case=NAME``) or flow run that covers it.
      - Chip n is read between the write of sample 2n+127 and the first write
        of sample 2n+128, on both ports, 16 reads in 8 cycles for at most 10
        fingers.
-     - ``spacing`` (10-cycle spacing, fingers at delays 0, 1, 126 and 127 on
+     - ``harq`` (10-cycle spacing, ten fingers, delays 0, 1, 126 and 127 on
        both antennas); assertion in the delay-line wrapper that no read
-       address equals a write address in the same cycle
+       address equals a write address in the same cycle (checked in the
+       simulator's runs; sign-off's Verilator build of the bench does not
+       enable assertions)
    * - R4
      - During a core reset the ring still accepted table and register writes
        that the core could not take, so about 20 entries written in a 5 us core
@@ -59,8 +64,9 @@ run (``+case=NAME``) or flow run that covers it.
      - serious
      - The ring node sees the core reset through a synchronizer and refuses
        frames for core-side addresses, marking them refused.
-     - ``core_reset`` (a frame during the reset is refused, the host sends it
-       again, the next TTI is compared with the model)
+     - ``resets`` (a frame during the core reset is refused, the host sends
+       it again, the next TTI is compared with the model) and the reset
+       preamble of every run
    * - R5
      - An unwritten or inconsistent E-TFCI entry asked for up to 65,535 coded
        bits from 11,520 channel bits. The back end hung holding a symbol bank,
@@ -69,8 +75,8 @@ run (``+case=NAME``) or flow run that covers it.
      - The entry is checked at lookup against the code set's bit count and the
        rate-matching rule, every address is bounded by the code set's count,
        and a failing TTI is reported dropped and clears its process.
-     - ``invalid`` (all-ones entry, entry inconsistent with its code set, code
-       set outside the maximum, false detection in DTX with an invalid entry)
+     - ``invalid`` (entry inconsistent with its code set, code set outside
+       the maximum, a false detection in DTX landing on an all-ones entry)
    * - R6
      - The power plan could not reach the ratios. About 28 coarse gates and up
        to 170 free-running enable and valid flops cost 0.4 to 1.0 mW in every
@@ -90,8 +96,9 @@ run (``+case=NAME``) or flow run that covers it.
      - moderate
      - Output-port registers take a reset that asserts at the clock edge.
        Ring-to-core holding registers have no reset, only the request flop.
-     - ``core_reset`` and ``ring_reset`` with the bench's check that outputs
-       change only at clock edges
+     - ``resets`` and the reset preamble of every run, with the bench's
+       check that outputs change only at clock edges and are low from the
+       first edge in reset
    * - R8
      - A finger moved to a new delay kept the old path's channel estimate for a
        slot, and at 180 degrees of phase difference subtracted the new path for
@@ -99,8 +106,8 @@ run (``+case=NAME``) or flow run that covers it.
      - moderate
      - A change of antenna, or of delay by more than one half-chip, is a new
        assignment with zero weight for its first slot.
-     - ``move`` (a move between paths of opposite phase and a one-half-chip
-       tracking step)
+     - ``harq`` (a move to the path of opposite phase, tracking steps of +1
+       and -1 half-chip)
    * - R9
      - A root clock gate that takes a port's valid sits about 1 ns ahead of the
        flops and fails the skew check on port registers.
