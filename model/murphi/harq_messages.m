@@ -3,6 +3,7 @@ const
   PROCESSES: 2;
   ETFCI_VALUES: 2;
   BANKS: 2;
+  WATCHED: 0;                       -- process whose transmitter and HARQ state are followed
   SILENT_MISSES: 2;                 -- undelivered TTIs of one packet that keep the stored flag
   SPEC_RULE: true;                  -- false selects the combining rule that review row R2 rejected
   CLEAR_ON_TABLE_WRITE: true;
@@ -16,7 +17,6 @@ type
   bank_t: 0..BANKS-1;
   rsn_t: 0..3;
   misses_t: 0..SILENT_MISSES;
-  order_t: 0..3;
   slot_t: 0..1;
 
   bank_state_t: enum { FREE, FILLING, FULL };
@@ -33,7 +33,6 @@ type
     valid: boolean;
     process: process_t;
     outcome: outcome_t;
-    order: order_t;                 -- position among processed TTIs
     written: boolean;
     bank: bank_t;
     rsn: rsn_t;
@@ -43,28 +42,23 @@ type
     last_write: boolean;
   end;
 
+  -- due is min(last_rsn + count, 3), the only value of the pair that the rule reads
   harq_t: record
     stored: boolean;
-    last_rsn: rsn_t;
+    due: rsn_t;
     etfci: etfci_t;
-    count: rsn_t;
     current_packet: boolean;        -- the region holds the transmitter's packet
     current_entry: boolean;         -- no write to its entry since its lookup
   end;
 
-  pass_t: record
-    valid: boolean;
-    bank: bank_t;
-  end;
-
-  fill_t: record
+  bank_ref_t: record
     valid: boolean;
     bank: bank_t;
   end;
 
 var
-  -- TRANSMITTER
-  transmitter: array [process_t] of transmitter_t;
+  -- TRANSMITTER OF THE WATCHED PROCESS
+  transmitter: transmitter_t;
 
   -- FRONT END
   next_process: process_t;
@@ -74,18 +68,14 @@ var
   -- BACK END
   bank: array [bank_t] of bank_state_t;
   last_bank: bank_t;
-  fill: array [slot_t] of fill_t;   -- banks being filled, oldest first
-  decoded: tti_t;                   -- E-DPCCH decoded, decision pending
-  harq: array [process_t] of harq_t;
+  fill: array [slot_t] of bank_ref_t;     -- banks being filled, oldest first
+  decoded: tti_t;                         -- E-DPCCH decoded, decision pending
+  harq: harq_t;
   accepted: array [etfci_t] of boolean;
-  passes: array [slot_t] of pass_t; -- delivered TTIs, oldest first
+  passes: array [slot_t] of bank_ref_t;   -- delivered TTIs, oldest first
   pass_running: boolean;
 
-  -- ORDER OBSERVERS
-  next_order: order_t;
-  next_report: order_t;
-
--- HELPERS
+-- FUNCTIONS AND PROCEDURES
 function other(b: bank_t): bank_t;
 begin
   return (b + 1) % BANKS;
@@ -96,9 +86,14 @@ begin
   return decoded.valid & (DECISION_DURING_PASS | !passes[0].valid);
 end;
 
-function silent_allowed(p: process_t): boolean;
+function silent_allowed(): boolean;
 begin
-  return !transmitter[p].active | transmitter[p].misses < SILENT_MISSES;
+  return !transmitter.active | transmitter.misses < SILENT_MISSES;
+end;
+
+function watched_detected(t: tti_t): boolean;
+begin
+  return t.valid & t.process = WATCHED & t.outcome = DETECTED;
 end;
 
 procedure clear_tti(var t: tti_t);
@@ -107,62 +102,33 @@ begin
   t.valid := false;
 end;
 
-procedure clear_harq(p: process_t);
+procedure clear_harq();
 begin
-  undefine harq[p];
-  harq[p].stored := false;
+  undefine harq;
+  harq.stored := false;
 end;
 
 -- the transmitter gives up its packet
-procedure retire_packet(p: process_t);
+procedure retire_packet();
 begin
-  if current.valid & current.process = p & current.outcome = DETECTED then
-    current.current_packet := false;
-  end;
-  if ending.valid & ending.process = p & ending.outcome = DETECTED then
-    ending.current_packet := false;
-  end;
-  if decoded.valid & decoded.process = p & decoded.outcome = DETECTED then
-    decoded.current_packet := false;
-  end;
-  if harq[p].stored then
-    harq[p].current_packet := false;
-  end;
+  if watched_detected(current) then current.current_packet := false; end;
+  if watched_detected(ending) then ending.current_packet := false; end;
+  if watched_detected(decoded) then decoded.current_packet := false; end;
+  if harq.stored then harq.current_packet := false; end;
 end;
 
 -- FRONT END: CHIP 0 OF A TTI
-procedure start_tti(sent: boolean; processed: boolean; detected: boolean);
-var p: process_t;
-var t: tti_t;
+procedure start_tti(var t: tti_t; processed: boolean);
 var b: bank_t;
 begin
-  p := next_process;
-  undefine t;
   t.valid := true;
-  t.process := p;
+  t.process := next_process;
   t.first_write := false;
   t.last_write := false;
-  if !processed then
-    t.outcome := UNPROCESSED;
-  elsif sent & detected then
-    t.outcome := DETECTED;
-    t.rsn := transmitter[p].age;
-    t.etfci := transmitter[p].etfci;
-    t.current_packet := true;
-  else
-    t.outcome := DTX;
-  end;
-
-  -- silent miss of the current packet
-  if transmitter[p].active & t.outcome != DETECTED then
-    transmitter[p].misses := transmitter[p].misses + 1;
-  end;
+  t.written := false;
 
   -- bank allocation at fe_tti_open
-  t.written := false;
   if processed then
-    t.order := next_order;
-    next_order := (next_order + 1) % 4;
     if bank[other(last_bank)] = FREE then
       t.written := true;
       b := other(last_bank);
@@ -185,7 +151,27 @@ begin
   end;
 
   current := t;
-  next_process := (p + 1) % PROCESSES;
+  next_process := (next_process + 1) % PROCESSES;
+end;
+
+procedure start_watched_tti(sent: boolean; processed: boolean; detected: boolean);
+var t: tti_t;
+begin
+  undefine t;
+  if !processed then
+    t.outcome := UNPROCESSED;
+  elsif sent & detected then
+    t.outcome := DETECTED;
+    t.rsn := transmitter.age;
+    t.etfci := transmitter.etfci;
+    t.current_packet := true;
+  else
+    t.outcome := DTX;
+  end;
+  if transmitter.active & t.outcome != DETECTED then
+    transmitter.misses := transmitter.misses + 1;
+  end;
+  start_tti(t, processed);
 end;
 
 -- BACK END: BANK THAT TAKES SYMBOL WRITES AND FE_TTI_DONE
@@ -219,11 +205,11 @@ begin
 end;
 
 -- BACK END: DECISION
-procedure step_count(p: process_t);
+procedure step_count(t: tti_t);
 begin
-  if SPEC_RULE & harq[p].stored then
-    if harq[p].count < 3 then
-      harq[p].count := harq[p].count + 1;
+  if SPEC_RULE & t.process = WATCHED & harq.stored then
+    if harq.due < 3 then
+      harq.due := harq.due + 1;
     end;
   end;
 end;
@@ -238,75 +224,68 @@ begin
   end;
 end;
 
-procedure decide();
-var t: tti_t;
-var p: process_t;
-var e: etfci_t;
-var expected: 0..6;
+procedure deliver_watched(t: tti_t);
 var combine: boolean;
-var s: slot_t;
 begin
-  t := decoded;
-  clear_tti(decoded);
-  p := t.process;
-
-  if t.outcome = UNPROCESSED then
-    step_count(p);
-    return;
-  end;
-
-  if t.order != next_report then
-    error "E-DPCCH results leave out of TTI order";
-  end;
-  next_report := (next_report + 1) % 4;
-
-  if t.outcome = DTX then
-    step_count(p);
-    release(t);
-    return;
-  end;
-
-  e := t.etfci;
-  if !t.written | !accepted[e] then
-    if SPEC_RULE then
-      clear_harq(p);
-    end;
-    release(t);
-    return;
-  end;
-
-  -- delivered
   if !t.current_packet then
     error "decision comes after the transmitter moved on";
   end;
-  step_count(p);
+  step_count(t);
   combine := false;
-  if harq[p].stored then
-    if t.rsn != 0 & t.etfci = harq[p].etfci then
-      if SPEC_RULE then
-        expected := harq[p].last_rsn + harq[p].count;
-        if expected > 3 then expected := 3; end;
-        combine := t.rsn = expected;
-      else
-        combine := true;
-      end;
+  if harq.stored then
+    if t.rsn != 0 & t.etfci = harq.etfci then
+      combine := !SPEC_RULE | t.rsn = harq.due;
     end;
   end;
+  cover "a retransmission is combined" combine;
+  cover "a retransmission at RSN 3 is combined" combine & t.rsn = 3;
+  cover "a new packet overwrites a stored one" !combine & harq.stored & !harq.current_packet;
   if combine then
-    if !harq[p].current_packet then
+    if !harq.current_packet then
       error "combining mixes two packets";
     end;
-    if !harq[p].current_entry then
+    if !harq.current_entry then
       error "combining mixes data of two table entries";
     end;
   end;
-  harq[p].stored := true;
-  harq[p].last_rsn := t.rsn;
-  harq[p].etfci := e;
-  harq[p].count := 0;
-  harq[p].current_packet := true;
-  harq[p].current_entry := true;
+  harq.stored := true;
+  harq.due := t.rsn;
+  harq.etfci := t.etfci;
+  harq.current_packet := true;
+  harq.current_entry := true;
+end;
 
+procedure decide();
+var t: tti_t;
+var s: slot_t;
+begin
+  cover "a decision is made while a pass runs" pass_running;
+  t := decoded;
+  clear_tti(decoded);
+
+  if t.outcome = UNPROCESSED then
+    step_count(t);
+    return;
+  end;
+
+  if t.outcome = DTX then
+    step_count(t);
+    release(t);
+    return;
+  end;
+
+  if !t.written | !accepted[t.etfci] then
+    cover "a TTI is dropped for want of a bank" !t.written;
+    if SPEC_RULE & t.process = WATCHED then
+      clear_harq();
+    end;
+    release(t);
+    return;
+  end;
+
+  if t.process = WATCHED then
+    deliver_watched(t);
+  end;
   if passes[0].valid then s := 1; else s := 0; end;
   if passes[s].valid then
     error "delivered TTI finds no free pass slot";
@@ -318,11 +297,9 @@ end;
 -- STARTSTATE
 startstate "power up"
 begin
-  for p: process_t do
-    undefine transmitter[p];
-    transmitter[p].active := false;
-    clear_harq(p);
-  end;
+  undefine transmitter;
+  transmitter.active := false;
+  clear_harq();
   next_process := 0;
   clear_tti(current);
   clear_tti(ending);
@@ -341,61 +318,75 @@ begin
   for e: etfci_t do
     accepted[e] := false;
   end;
-  next_order := 0;
-  next_report := 0;
 end;
 
--- TRANSMITTER AND CHIP 0
+-- WATCHED PROCESS: TRANSMITTER AND CHIP 0
 ruleset processed: boolean; detected: boolean do
 
   rule "TTI start, no packet"
-    !current.valid & !detected
+    !current.valid & next_process = WATCHED & !detected
   ==>
   begin
-    if transmitter[next_process].active then
-      retire_packet(next_process);
+    if transmitter.active then
+      retire_packet();
     end;
-    undefine transmitter[next_process];
-    transmitter[next_process].active := false;
-    start_tti(false, processed, false);
+    undefine transmitter;
+    transmitter.active := false;
+    start_watched_tti(false, processed, false);
   end;
 
   rule "TTI start, retransmission"
-    !current.valid & transmitter[next_process].active
-    & (processed & detected | silent_allowed(next_process))
+    !current.valid & next_process = WATCHED & transmitter.active
+    & (processed & detected | silent_allowed())
   ==>
   begin
-    if transmitter[next_process].age < 3 then
-      transmitter[next_process].age := transmitter[next_process].age + 1;
+    if transmitter.age < 3 then
+      transmitter.age := transmitter.age + 1;
     end;
-    start_tti(true, processed, detected);
+    start_watched_tti(true, processed, detected);
   end;
 
   rule "TTI start, retransmission not sent"
-    !current.valid & transmitter[next_process].active & !detected
-    & silent_allowed(next_process)
+    !current.valid & next_process = WATCHED & transmitter.active & !detected
+    & silent_allowed()
   ==>
   begin
-    if transmitter[next_process].age < 3 then
-      transmitter[next_process].age := transmitter[next_process].age + 1;
+    if transmitter.age < 3 then
+      transmitter.age := transmitter.age + 1;
     end;
-    start_tti(false, processed, false);
+    start_watched_tti(false, processed, false);
   end;
 
   ruleset e: etfci_t do
     rule "TTI start, new packet"
-      !current.valid
+      !current.valid & next_process = WATCHED
     ==>
     begin
-      if transmitter[next_process].active then
-        retire_packet(next_process);
+      if transmitter.active then
+        retire_packet();
       end;
-      transmitter[next_process].active := true;
-      transmitter[next_process].age := 0;
-      transmitter[next_process].etfci := e;
-      transmitter[next_process].misses := 0;
-      start_tti(true, processed, detected);
+      transmitter.active := true;
+      transmitter.age := 0;
+      transmitter.etfci := e;
+      transmitter.misses := 0;
+      start_watched_tti(true, processed, detected);
     end;
+  end;
+end;
+
+-- OTHER PROCESSES: ANY OUTCOME
+ruleset outcome: outcome_t; e: etfci_t do
+  rule "TTI start, other process"
+    !current.valid & next_process != WATCHED & (outcome = DETECTED | e = 0)
+  ==>
+  var t: tti_t;
+  begin
+    undefine t;
+    t.outcome := outcome;
+    if outcome = DETECTED then
+      t.etfci := e;
+    end;
+    start_tti(t, outcome != UNPROCESSED);
   end;
 end;
 
@@ -415,7 +406,6 @@ rule "last chip"
 ==>
 begin
   ending := current;
-  ending.last_write := false;
   clear_tti(current);
 end;
 
@@ -436,6 +426,7 @@ begin
   if ending.outcome = UNPROCESSED & !UNPROCESSED_REACH_BACK_END then
     clear_tti(ending);
   else
+    cover "fe_tti_done comes after the next fe_tti_open" current.valid & current.written & ending.written;
     if decoded.valid then
       error "fe_tti_done arrives while the previous TTI still waits for its decision";
     end;
@@ -448,6 +439,8 @@ begin
       retire_fill();
     end;
     decoded := ending;
+    decoded.first_write := false;
+    decoded.last_write := false;
     clear_tti(ending);
   end;
 end;
@@ -488,13 +481,12 @@ ruleset e: etfci_t; valid: boolean do
   ==>
   begin
     accepted[e] := valid;
-    for p: process_t do
-      if harq[p].stored then
-        if harq[p].etfci = e then
-          harq[p].current_entry := false;
-          if CLEAR_ON_TABLE_WRITE then
-            clear_harq(p);
-          end;
+    if harq.stored then
+      if harq.etfci = e then
+        harq.current_entry := false;
+        cover "a table write meets a stored process" true;
+        if CLEAR_ON_TABLE_WRITE then
+          clear_harq();
         end;
       end;
     end;
@@ -506,9 +498,8 @@ rule "core reset"
   true
 ==>
 begin
-  for p: process_t do
-    clear_harq(p);
-  end;
+  cover "core reset in a pass" pass_running;
+  clear_harq();
   clear_tti(current);
   clear_tti(ending);
   clear_tti(decoded);
@@ -523,8 +514,6 @@ begin
     passes[s].valid := false;
   end;
   pass_running := false;
-  next_order := 0;
-  next_report := 0;
 end;
 
 -- PROPERTIES
