@@ -492,7 +492,13 @@ domain.
 The count is what separates a retransmission from a new packet after a missed
 TTI. When packet A is stored with RSN 0 and the next TTI of the process is lost,
 A's next retransmission carries RSN 2 and combines, while a new packet B lost at
-RSN 0 comes back with RSN 1 and overwrites.
+RSN 0 comes back with RSN 1 and overwrites. The 2-bit RSN limits this. A new packet whose
+transmissions at RSN 0, 1 and 2 are all lost comes back at RSN 3 and cannot be
+told from the old packet's retransmission, so it combines onto it.
+
+Each processed TTI is decided within about 620 cycles of its symbols being
+complete, whether or not a pass is running, because its E-DPCCH soft values are
+held for only 2,000 cycles. Only the pass waits for the previous one.
 
 The pass
 ~~~~~~~~
@@ -530,9 +536,12 @@ HARQ read-modify-write
 
 The HARQ pipeline has four stages: address register, SRAM read, capture
 register, saturating add of 12 values into the write register, and then the
-write. A word is never read while a write to it is still in the pipeline,
-because each TTI visits each word once and two TTIs of one process are eight
-TTIs apart.
+write. The macros are single-port, and under back-pressure the read of the
+next word can fall in the cycle of the previous word's write, also across two
+passes that follow each other on one macro. The write then has priority and
+the read waits a cycle. A word is never read while a write to it is still in
+the pipeline, because each TTI visits each word once and a pass covers at
+least 160 words, so two passes of one process never meet on one word.
 
 Symbol ping-pong
 ~~~~~~~~~~~~~~~~
@@ -541,7 +550,11 @@ Each of the two symbol banks is free, filling or full. At chip 0 of a processed
 TTI the front end takes a free bank, and if neither is free the TTI is not
 written and is reported dropped. Its E-DPCCH is still decoded. A bank becomes
 full at the end of its TTI and free after the pass, or right after the decision
-of a DTX or dropped TTI. Under long ``sb_ready`` back-pressure the older TTI
+of a DTX or dropped TTI. The last chip of a TTI is despread only about 20
+cycles before the next TTI's chip 0, so its last symbol writes can come after
+the next TTI has taken a bank. Symbol writes therefore go to the oldest filling
+bank. A bank is given only when the front end saw one free, so the two sides
+never disagree about a TTI that was not written. Under long ``sb_ready`` back-pressure the older TTI
 finishes and the newer one is dropped.
 
 Memories
