@@ -31,6 +31,7 @@ CONFIG_MARGIN_CYCLES = 4500    # over 400 samples at the nominal spacing
 DECISION_CYCLES = 4000         # window flush end to lookup
 PASS_OVERHEAD_CYCLES = 2000
 RANDOM_READY_SHARE = 1 / 3     # lowest share of high cycles assumed for random sb_ready
+WINDOW_GUARD = 8               # samples by which a late enable must fall inside the window
 INFINITY = 1 << 62
 
 
@@ -139,7 +140,7 @@ def ring_schedule(events):
         if fields["hops"] != 0:
             raise ModelError(f"stimulus word {event.word_index}: hops must be 0 for a single node")
         op = RingOp(len(ops), event, fields["address"], fields["data"], bool(fields["read"]))
-        queued = event.cycle
+        queued = event.cycle + fields["hold"]
         for reset in ring_resets:
             if reset.assert_cycle <= queued <= reset.release_cycle:
                 queued = reset.release_cycle + 3
@@ -176,6 +177,18 @@ class Register:
                 break
             value = new
         return value
+
+    def possible(self, cycle):
+        """Every value the register may hold at `cycle`."""
+        values = {self.reset_value}
+        for earliest, latest, new in self.changes:
+            if latest < cycle or (earliest == latest and latest <= cycle):
+                values = {new}
+            elif earliest <= cycle:
+                values.add(new)
+            else:
+                break
+        return values
 
     def certain(self, cycle, before, after, what):
         """Value at `cycle`; a write whose landing window meets cycle-before..cycle+after is an error.
@@ -223,6 +236,9 @@ class RegisterFile:
 
     def all(self):
         return [self.config, self.dtx_threshold, *self.xstate, *self.finger]
+
+    def front_surely_off(self, cycle):
+        return all(finger_fields(value)[0] == 0 for register in self.finger for value in register.possible(cycle))
 
     def lookup(self, address):
         if address == REG_CONFIG:
@@ -377,10 +393,17 @@ def walk_samples(stimulus, registers, core_resets, num_fingers):
         if chip == 0:
             code_valid = front_on and window_count >= WINDOW_SAMPLES
             tti.chip0_sample = i
-            # front_on must be settled over the whole window so that window_full is certain
-            window = cycle - int(cycles[max(i - WINDOW_SAMPLES, 0)]) + CONFIG_MARGIN_CYCLES
-            for f, register in enumerate(registers.finger):
-                register.certain(cycle, window, CONFIG_MARGIN_CYCLES, f"finger {f} at chip 0 of TTI {tti.index}")
+            # A front end that was surely off within the window leaves it short of full, whenever
+            # the enables landed. Otherwise front_on must be settled over the whole window.
+            late = any(registers.front_surely_off(int(cycles[j]))
+                       for j in range(max(i - WINDOW_SAMPLES + WINDOW_GUARD, 0), i + 1))
+            if late:
+                if code_valid:
+                    raise ModelError(f"sample {i}: window full although the front end was off within it")
+            else:
+                window = cycle - int(cycles[max(i - WINDOW_SAMPLES, 0)]) + CONFIG_MARGIN_CYCLES
+                for f, register in enumerate(registers.finger):
+                    register.certain(cycle, window, CONFIG_MARGIN_CYCLES, f"finger {f} at chip 0 of TTI {tti.index}")
             if code_valid:
                 tti.config = registers.config.certain(cycle, CONFIG_MARGIN_CYCLES, CONFIG_MARGIN_CYCLES,
                                                       f"CONFIG at chip 0 of TTI {tti.index}")
@@ -807,10 +830,15 @@ class Model:
 
         for tti in ttis:
             if tti.truncated:
+                # Past its chip 0 a cut TTI has been counted as unprocessed, before it not at all.
+                if tti.chip0_sample >= 0:
+                    apply_until(int(cycles[tti.chip0_sample]))
+                    backend.unprocessed(tti)
+                    continue
                 apply_until(int(cycles[tti.cut_sample]))
                 if backend.processes[tti.process].stored:
-                    raise ModelError(f"TTI {tti.index} is cut short while its process holds data, "
-                                     f"and the specification gives it no count")
+                    raise ModelError(f"TTI {tti.index} is cut short before its chip 0 while its process "
+                                     f"holds data, and the specification gives it no count")
             if not tti.complete:
                 continue
             done = int(cycles[tti.done_sample])
@@ -838,7 +866,10 @@ class Model:
             decision_first = done
             decision_last = max(done, previous_end) + DECISION_CYCLES
             apply_until(decision_first)
-            if pending and pending[0].earliest <= decision_last:
+            # A table read returns the entry whenever it lands, so only writes and STATUS reads
+            # must keep clear of the decision.
+            blocking = next((op for op in pending if not (op.read and op.address >= REG_ETFCI)), None)
+            if blocking is not None and blocking.earliest <= decision_last:
                 raise ModelError(f"ring access to the table or STATUS meets the decision of TTI {tti.index}")
             if resets and resets[0].assert_cycle <= decision_last:
                 raise ModelError(f"core reset meets the decision of TTI {tti.index}")

@@ -10,11 +10,12 @@ from dataclasses import dataclass
 import numpy as np
 
 import edch_stim as stim
-from edch_common import (CODE_SET_BITS, CODE_SET_CHANNELS, CODE_SET_POSITIONS,
+from edch_common import (CODE_SET_BITS, CODE_SET_CHANNELS, CODE_SET_POSITIONS, CONTROL_SF,
+                         LAST_CHIP_POSITION, PILOT, PILOTS_PER_SLOT, SLOT_CHIPS, YSTATE,
                          REG_CONFIG, REG_DTX_THRESHOLD, REG_ETFCI, REG_FINGER, REG_RING_STATUS,
                          REG_SCRATCH, REG_STATUS, REG_XSTATE, SUBFRAMES, TTI_CHIPS, TTI_NUMBERS,
                          TTI_SAMPLES, WINDOW_SAMPLES, config_word, entry_fields, entry_word,
-                         finger_word, rs, xstate_for_code)
+                         finger_word, rs, scrambling_code, to_signed, xstate_for_code)
 from edch_rx import (CONFIG_MARGIN_CYCLES, DECISION_CYCLES, FRAME_CYCLES, NUM_FINGERS, Model,
                      ModelError, decode_edpcch)
 from edch_tx import (Gains, Path, Segment, Transmitter, TtiSignal, coded_packet, collect_bits,
@@ -24,6 +25,15 @@ CASES_FOLDER = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__f
 SETUP_SAMPLE = 19
 FLUSH_SAMPLES = 2 * 64
 ALL_ONES = 0xFFFFFFFF
+
+# A table read aimed at a decision can land its request in the six cycles from the lookup request
+# on, in which the back end holds ring accesses off. Both figures are latencies of the RTL, read
+# off its simulation: from the sample that carries a TTI's last chip to the lookup request (two
+# cycles more for each position of CODE_SET_MAX), and from queueing a frame to its table request
+# (up to three cycles more, by the ring clock's phase). A change of either moves the reads off the
+# lock, where they are still plain reads, so each case spreads its aims over some 40 cycles.
+LOOKUP_AFTER_LAST_CHIP = 629
+TABLE_REQUEST_CYCLES = 37
 
 
 class CaseError(Exception):
@@ -96,6 +106,8 @@ class Case:
         self.false_entry = None
         self.tail = None
         self.registers = Registers()
+        self.fixed_est_shift = None
+        self.pilot_target = None         # real part given to every pilot sum
         self.description = ""
 
     # SCENARIO BUILDING
@@ -209,7 +221,7 @@ class Case:
         starts = {plan.first_sample: plan for plan in self.ttis if plan.marker}
 
         for address, data, read in self.setup_ops() + [(REG_CONFIG, 0, True)]:
-            after[SETUP_SAMPLE].append(("ring", address, data, read))
+            after[SETUP_SAMPLE].append(("ring", address, data, read, 0))
 
         for action in self.actions:
             plan = self.ttis[action.tti]
@@ -226,16 +238,24 @@ class Case:
                 after[anchor].append(("word", stim.ready_word(*action.payload)))
             elif action.kind == "ring":
                 for address, data, read in action.payload:
-                    after[anchor].append(("ring", address, data, read))
+                    after[anchor].append(("ring", address, data, read, 0))
+            elif action.kind == "aim":
+                address, offset = action.payload
+                last_chip = plan.first_sample + TTI_SAMPLES + LAST_CHIP_POSITION
+                lookup = int(cycles[last_chip]) + LOOKUP_AFTER_LAST_CHIP + offset \
+                    + 2 * len(CODE_SET_POSITIONS[self.code_set_max])
+                queued = lookup - TABLE_REQUEST_CYCLES
+                sample = int(np.searchsorted(cycles, queued, side="right")) - 1
+                after[sample].append(("ring", address, 0, True, queued - int(cycles[sample])))
             elif action.kind == "reprogram":
                 for address, data, read in self.reprogram_ops():
-                    after[anchor].append(("ring", address, data, read))
+                    after[anchor].append(("ring", address, data, read, 0))
             else:
                 raise CaseError(f"unknown action {action.kind}")
 
         final_anchor = self.total - 1 - math.ceil((len(self.final_reads) + 1) * FRAME_CYCLES / 10)
         for address in self.final_reads:
-            after[final_anchor].append(("ring", address, 0, True))
+            after[final_anchor].append(("ring", address, 0, True, 0))
 
         words = list(before)
         ring_index = []
@@ -245,9 +265,9 @@ class Case:
                                           plan.number if plan else 0))
             for item in after.get(index, []):
                 if item[0] == "ring":
-                    _, address, data, read = item
+                    _, address, data, read, hold = item
                     ring_index.append(len(words))
-                    words.append(stim.ring_word(address, data, read))
+                    words.append(stim.ring_word(address, data, read, hold=hold))
                 else:
                     words.append(item[1])
         words.append(stim.end_word())
@@ -289,7 +309,7 @@ class Case:
         est_shift = 0
         while max(pilots) / 2 ** est_shift > 100:
             est_shift += 1
-        self.registers.est_shift = est_shift
+        self.registers.est_shift = est_shift if self.fixed_est_shift is None else self.fixed_est_shift
 
         words, _ = self.build(samples)
         front = Model(words).front()
@@ -337,20 +357,72 @@ class Case:
         else:
             self.registers.dtx_threshold = 4000
 
+    def aim_pilots(self):
+        """Noise-free samples whose pilot sums all have the real part pilot_target.
+
+        The signal is scaled close to the target, and then single Q samples move the real part
+        of each sum by one each. A finger must own its samples for that, so no two fingers may
+        share an antenna and the parity of their delays."""
+        if len({(antenna, delay % 2) for antenna, delay in self.fingers}) != len(self.fingers):
+            raise CaseError(f"{self.name}: two fingers share samples, so their pilot sums cannot be set apart")
+        self.scale_paths()
+        for path in self.paths:
+            path.gain *= self.pilot_target / (2 * PILOTS_PER_SLOT * CONTROL_SF * self.gains.dpcch * abs(path.gain))
+        samples = self.samples().astype(np.int64)
+
+        front = Model(self.build(samples.astype(np.uint64))[0]).front()
+        for tti in front.ttis:
+            if not tti.complete or not tti.processed:
+                continue
+            code_a, _ = scrambling_code(tti.xstate, YSTATE[tti.subframe])
+            sums = iter(tti.pilot_sums)
+            for f in range(NUM_FINGERS):
+                for slot in range(3):
+                    finger = tti.slots[slot][f]
+                    if not finger.enabled:
+                        continue
+                    error = self.pilot_target - next(sums)[0]
+                    pattern = PILOT[3 * tti.subframe + slot]
+                    shift = 8 + 16 * finger.antenna
+                    for chip in range(slot * SLOT_CHIPS, slot * SLOT_CHIPS + PILOTS_PER_SLOT * CONTROL_SF):
+                        if error == 0:
+                            break
+                        k = (chip - slot * SLOT_CHIPS) // CONTROL_SF
+                        step = (1 - 2 * ((pattern >> k) & 1)) * int(code_a[chip]) * int(np.sign(error))
+                        index = tti.first_sample + 2 * chip + finger.delay
+                        q = to_signed(int(samples[index]) >> shift, 8) + step
+                        if abs(q) > 127:
+                            continue
+                        samples[index] = (samples[index] & ~(0xFF << shift)) | ((q & 0xFF) << shift)
+                        error -= int(np.sign(error))
+                    if error != 0:
+                        raise CaseError(f"{self.name}: pilot sum of finger {f} in slot {slot} stays {error} off")
+
+        samples = samples.astype(np.uint64)
+        front = Model(self.build(samples)[0]).front()
+        sums = {pair[0] for tti in front.ttis if tti.complete and tti.processed for pair in tti.pilot_sums}
+        if sums != {self.pilot_target}:
+            raise CaseError(f"{self.name}: pilot sums {sorted(sums)} after aiming at {self.pilot_target}")
+        return samples
+
     # GENERATION
     def generate(self, folder=None, verbose=True):
         self.layout()
-        self.scale_paths()
-        samples = self.samples()
+        if self.pilot_target is None:
+            self.scale_paths()
+            samples = self.samples()
+        else:
+            samples = self.aim_pilots()
         self.tune(samples)
         words, ring_index = self.build(samples)
 
         result = Model(words, expected_drops=self.expected_drops).run()
         for op, index in zip(result.ops, ring_index):
+            hold = op.event.fields["hold"]
             if op.read:
-                words[index] = stim.ring_word(op.address, op.expected, True, op.refused)
+                words[index] = stim.ring_word(op.address, op.expected, True, op.refused, hold)
             elif op.refused:
-                words[index] = stim.ring_word(op.address, op.data, False, True)
+                words[index] = stim.ring_word(op.address, op.data, False, True, hold)
         words = self.add_marks(words, result)
         self.check(result)
 
@@ -472,8 +544,9 @@ def all_fingers(enable):
 def case_harq():
     case = Case("harq", 104, minimum_spacing=True)
     case.description = ("minimum spacing with ten fingers at the window ends; back-pressure drops the third TTI; "
-                        "an unprocessed TTI counts, so RSN 1 after it overwrites; a DTX TTI counts, so RSN 3 "
-                        "after it combines; moves between opposite-phase paths and tracking steps of one half-chip")
+                        "fingers enabled too late for a full window leave a TTI unprocessed, which counts, so "
+                        "RSN 1 after it overwrites; a DTX TTI counts, so RSN 3 after it combines; moves between "
+                        "opposite-phase paths and tracking steps of one half-chip")
     case.add_paths(0, (0, 126, 60), (1.0, 1.0, 0.3))
     case.add_paths(1, (0, 126, 64), (0.8, 1.0, 0.3))
     case.paths[1].gain = -case.paths[0].gain
@@ -485,19 +558,25 @@ def case_harq():
 
     # back-pressure: the first pass stalls, the second TTI holds the other bank, the third finds none
     first = case.tti(3, edch=True, etfci=34, rsn=0, happy=0, packet="a", combine=False)
-    case.tti(4, marker=False, edch=True, etfci=34, rsn=0, happy=1, packet="z", combine=False)
+    second = case.tti(4, marker=False, edch=True, etfci=34, rsn=0, happy=1, packet="z", combine=False)
     third = case.tti(5, marker=False, edch=True, etfci=34, rsn=0, happy=0, packet="c", expect="dropped")
     case.at(first, 8000, "ready", stim.READY_LOW, 0)
     case.at(third, 1500, "ready", stim.READY_RANDOM, 0)
     case.expected_drops = [2]
 
-    # process 3 holds A at RSN 0; its next TTI is unprocessed while B is sent at RSN 0
+    # Process 3 holds A at RSN 0. Its next TTI, where B is sent at RSN 0, is unprocessed: the
+    # fingers come back 60 to 110 samples before its chip 0, short of a full window. It is cut
+    # short once the fingers are settled for the next start marker.
     case.at(third, 11000, "ring", *all_fingers(0))
-    unprocessed = case.tti(11, edch=True, etfci=34, rsn=0, happy=1, packet="b", expect="none")
-    case.at(unprocessed, 3000, "ring", *all_fingers(1))
-    case.tti(19, edch=True, etfci=34, rsn=1, happy=1, packet="b", combine=False)
-    case.tti(27, expect="dtx")
+    unprocessed = case.tti(11, edch=True, etfci=34, rsn=0, happy=1, packet="b", chips=560, expect="none")
+    case.at(unprocessed, 17, "ring", *all_fingers(1))
+    overwrite = case.tti(19, edch=True, etfci=34, rsn=1, happy=1, packet="b", combine=False)
+    dtx = case.tti(27, expect="dtx")
     moves = case.tti(35, edch=True, etfci=34, rsn=3, happy=0, packet="b", combine=True)
+
+    # table reads around the decisions, spread to stay in the lock if its timing moves
+    for tti, offset in zip((first, second, overwrite, dtx, moves), (-16, -14, -8, 18, 24)):
+        case.at(tti, 0, "aim", REG_ETFCI + 34, offset)
 
     # slot 1: finger 0 to the opposite-phase path, finger 4 off
     case.at(moves, 2600, "ring", (REG_FINGER + 0, finger_word(1, 0, 126), False),
@@ -515,17 +594,19 @@ def case_harq():
 def case_invalid():
     case = Case("invalid", 106, minimum_spacing=True)
     case.description = ("inconsistent entry, code set outside CODE_SET_MAX, false detection on an all-ones entry, "
-                        "TTI count from 39 to 0 without a start marker")
+                        "TTI count from 39 to 0 without a start marker, a table read in each decision")
     case.add_paths(0, (8,), (1.0,))
     case.add_paths(1, (90,), (1.0,))
     standard_setup(case, 1, [(0, 8), (1, 90)],
                    {50: entry_word(1, 1300, 100), 51: entry_word(2, 3000, 1320), 52: entry_word(1, 1500, 660)})
     case.gains = Gains(dpcch=1.0, edpcch=1.5, sf2=0.0, sf4=3.5)
     case.add_packet("a", 52)
-    case.tti(39, edch=True, etfci=50, rsn=0, happy=1, packet="a", expect="dropped")
-    case.tti(0, marker=False, edch=True, etfci=51, rsn=0, happy=0, packet="a", expect="dropped")
-    case.tti(1, marker=False, expect="dropped")
+    decisions = [case.tti(39, edch=True, etfci=50, rsn=0, happy=1, packet="a", expect="dropped"),
+                 case.tti(0, marker=False, edch=True, etfci=51, rsn=0, happy=0, packet="a", expect="dropped"),
+                 case.tti(1, marker=False, expect="dropped")]
     case.false_detection = True
+    for tti, offset in zip(decisions, (4, 0, 8)):
+        case.at(tti, 0, "aim", REG_ETFCI + 52, offset)
     return case
 
 
@@ -533,15 +614,20 @@ def case_resets():
     case = Case("resets", 109, minimum_spacing=True)
     case.description = ("core reset mid-TTI with a refused frame and a start marker in the first accepted cycle, "
                         "HARQ cleared, an early start marker; ring reset mid-TTI with a frame in the first "
-                        "accepted ring cycle")
-    case.add_paths(0, (15,), (1.0,))
-    case.add_paths(1, (100, 3), (1.0, 0.3))
-    standard_setup(case, 0, [(0, 15), (1, 100)], {5: entry_word(0, 640, 0)})
-    case.gains = Gains(dpcch=1.0, edpcch=1.5, sf2=0.0, sf4=4.0)
+                        "accepted ring cycle; a strong path with EST_SHIFT 0 saturates every estimate upward")
+    # One path an antenna without noise, on the real axis, so that the four fingers share their
+    # pilot sums. With EST_SHIFT 0 the estimate is the pilot sum saturated at 127, and sums just
+    # above 2^17 saturate through bit 17 alone.
+    case.paths = [Path(0, 15, 1.0), Path(1, 100, 1.0)]
+    case.noise = 0.0
+    case.fixed_est_shift = 0
+    case.pilot_target = (1 << 17) + 40
+    standard_setup(case, 0, [(0, 15), (1, 100), (0, 16), (1, 101)], {5: entry_word(0, 640, 0)})
+    case.gains = Gains(dpcch=1.0, edpcch=0.6, sf2=0.0, sf4=1.2)
     case.extra_setup = [(REG_SCRATCH, 0x5A5A1234, False), (REG_SCRATCH, 0, True)]
     case.add_packet("x", 5)
     case.add_packet("z", 5)
-    case.tti(16, edch=True, etfci=5, rsn=0, happy=1, packet="x", combine=False)
+    first = case.tti(16, edch=True, etfci=5, rsn=0, happy=1, packet="x", combine=False)
     killed = case.tti(17, marker=False, edch=True, etfci=5, rsn=0, happy=0, packet="z", chips=800,
                       expect="none")
     # Reprogramming needs about 2,000 samples, so an early start marker cuts this TTI short.
@@ -565,6 +651,8 @@ def case_resets():
             (0x07, 0, True), (0x7F, 0, True), (REG_SCRATCH, 0xC0DE0042, False), (REG_SCRATCH, 0, True),
             (REG_DTX_THRESHOLD, 0, True), (REG_ETFCI + 5, 0, True))
     case.final_reads = [REG_STATUS, REG_RING_STATUS]
+    case.at(first, 0, "aim", REG_ETFCI + 5, -4)
+    case.at(last, 0, "aim", REG_ETFCI + 5, 12)
     return case
 
 

@@ -31,6 +31,7 @@ module nene_edch_tb;
   localparam logic [7:0] ADDR_XSTATE4 = 8'h06;
   localparam logic [7:0] ADDR_FINGER0 = 8'h10;
   localparam logic [7:0] ADDR_FINGER_ABSENT = 8'h1F;
+  localparam logic [31:0] FINGER_ONES = 32'h0000_7F03;
   localparam logic [7:0] ADDR_STATUS = 8'h20;
   localparam logic [7:0] ADDR_RING_STATUS = 8'h40;
   localparam logic [7:0] ADDR_SCRATCH = 8'h41;
@@ -67,6 +68,7 @@ module nene_edch_tb;
     logic [31:0] count;                        // bytes of a partial frame, cycles of a reset or wait
     logic from_stim;
     logic [31:0] source;                       // stim word index, or preamble step
+    logic [63:0] not_before;                   // core cycle before which the frame is held back
   } ring_step_t;
 
   // PORTS
@@ -414,8 +416,10 @@ module nene_edch_tb;
     return step;
   endfunction
 
-  // A stim frame carries {0, check, refused, done} in [47:44]. An unchecked frame must still come back.
-  function automatic ring_step_t stim_ring_step(input logic [63:0] word, input int index);
+  // A stim frame carries {0, check, refused, done} in [47:44] and in [59:48] the core cycles by which
+  // it is held back after the sample before it. An unchecked frame must still come back.
+  function automatic ring_step_t stim_ring_step(input logic [63:0] word, input int index,
+                                                input longint unsigned now);
     ring_step_t step;
     logic read;
     logic checked;
@@ -429,6 +433,7 @@ module nene_edch_tb;
     step.checked = checked;
     step.from_stim = 1'b1;
     step.source = index;
+    step.not_before = now + 64'(word[59:48]);
     if (word[43:41] == 3'd0) begin
       step.return_header = {3'd0, read, refused, done, 2'b00};
       if (read && done && !refused) begin
@@ -475,6 +480,14 @@ module nene_edch_tb;
     ring_queue.push_back(write_step(ADDR_UNKNOWN, first_value));
     ring_queue.push_back(read_step(ADDR_UNKNOWN, 32'h0, 32'hFFFF_FFFF));
 
+    // every finger register with all its bits set, cleared by the core reset below
+    for (int f = 0; f < EXPECTED_FINGERS; f++) begin
+      ring_queue.push_back(write_step(ADDR_FINGER0 + 8'(f), FINGER_ONES));
+    end
+    for (int f = 0; f < EXPECTED_FINGERS; f++) begin
+      ring_queue.push_back(read_step(ADDR_FINGER0 + 8'(f), FINGER_ONES, 32'hFFFF_FFFF));
+    end
+
     // core reset alone, core-side frames refused
     ring_queue.push_back(control_step(STEP_CORE_RESET, 1600));
     ring_queue.push_back(control_step(STEP_WAIT, 10));
@@ -485,6 +498,9 @@ module nene_edch_tb;
     ring_queue.push_back(control_step(STEP_WAIT_CORE, 10));
     ring_queue.push_back(read_step(ADDR_RING_STATUS, 32'h0000_0200, 32'h0000_FF01));
     ring_queue.push_back(read_step(ADDR_CONFIG, 32'h0000_8463, 32'h0000_FFFF));
+    for (int f = 0; f < EXPECTED_FINGERS; f++) begin
+      ring_queue.push_back(read_step(ADDR_FINGER0 + 8'(f), 32'h0, 32'hFFFF_FFFF));
+    end
 
     // ring reset alone, then a frame in the first accepted cycle
     ring_queue.push_back(control_step(STEP_RING_RESET, 12));
@@ -844,7 +860,7 @@ module nene_edch_tb;
           end
         end
         OP_RING: begin
-          ring_queue.push_back(stim_ring_step(word, stim_index));
+          ring_queue.push_back(stim_ring_step(word, stim_index, cycle));
           ring_idle = 1'b0;
           stim_index++;
         end
@@ -1098,7 +1114,7 @@ module nene_edch_tb;
             ring_step = ring_queue[0];
             case (ring_step.kind)
               STEP_FRAME, STEP_PARTIAL: begin
-                if (ring_accept_next && !ring_reset_busy) begin
+                if (ring_accept_next && !ring_reset_busy && cycle >= ring_step.not_before) begin
                   void'(ring_queue.pop_front());
                   ring_in_valid <= 1'b1;
                   ring_in_data <= frame_byte(ring_step, 0);
