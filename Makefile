@@ -18,7 +18,12 @@ CASE_FILES := $(sort $(wildcard tests/cases/*/*.hex))
 FLOW_SDC := constraints/nene_edch.sdc
 MODE_SDC := constraints/nene_edch_func.sdc constraints/nene_edch_shift.sdc
 FLOW_CONFIG ?= flow/config.mk
-FLOW_HOOKS := $(wildcard $(dir $(FLOW_CONFIG))*.tcl)
+FLOW_SCRIPTS := $(dir $(FLOW_CONFIG))
+CTS_HOOKS := $(addprefix $(FLOW_SCRIPTS),clock_gates.tcl tree_repair.tcl)
+ROUTE_HOOKS := $(addprefix $(FLOW_SCRIPTS),route_repair.tcl)
+VIEW_SCRIPT := $(FLOW_SCRIPTS)views.tcl
+PICTURE_SCRIPT := $(FLOW_SCRIPTS)picture.tcl
+FLOW_HOOKS := $(filter-out $(CTS_HOOKS) $(ROUTE_HOOKS) $(VIEW_SCRIPT) $(PICTURE_SCRIPT),$(wildcard $(FLOW_SCRIPTS)*.tcl))
 SIGNOFF_CONFIG := signoff/nene_edch.toml
 SIGNOFF_FILES := $(SIGNOFF_CONFIG) signoff/nene_edch.limits.toml $(wildcard signoff/pending)
 
@@ -31,6 +36,10 @@ CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+CELL_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_LIBS_TYP := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_LIBS_FAST := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 CELL_MODELS := $(CELL_DIR)/verilog/sg13g2_udp.v $(CELL_DIR)/verilog/sg13g2_stdcell.v \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -45,6 +54,11 @@ LAYOUT_DIR := $(BUILD)/layout
 RESULTS_DIR := $(LAYOUT_DIR)/results/ihp-sg13g2/$(TOP)/base
 PLACED_DEF := $(LAYOUT_DIR)/placed.def
 PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
+CTS_DB := $(RESULTS_DIR)/4_cts.odb
+ROUTED_DB := $(RESULTS_DIR)/5_route.odb
+FINAL_FILES := $(addprefix $(RESULTS_DIR)/6_final.,odb def v sdc spef gds)
+VIEWS_DIR := $(BUILD)/views
+PICTURE := $(BUILD)/final.png
 EQUIV_DIR := $(BUILD)/equivalence
 BENCH_DIR := $(BUILD)/bench
 SIGNOFF_DIR := $(BUILD)/signoff
@@ -52,7 +66,7 @@ STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
 
-.PHONY: all synth place early equivalence check-placed check-floorplan function bench model ci signoff FORCE
+.PHONY: all synth place cts route gds views picture early equivalence check-placed check-floorplan function bench model ci signoff FORCE
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -113,6 +127,57 @@ $(BUILD)/check_floorplan.log: $(STAMPS)/check_floorplan
 	  status=$$?; tail -12 $@.part; test $$status -eq 0
 	mv $@.part $@
 
+# CLOCK TREE, ROUTING AND FINISHING
+# Each stage starts from the database of the stage before and is redone
+# only when that database or its own settings change.
+cts: $(CTS_DB)
+
+$(STAMPS)/cts: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS)
+$(STAMPS)/cts: $(PLACED_DEF) $(SYNTH_DIR)/$(TOP).sdc $(FLOW_CONFIG) $(CTS_HOOKS) tools/tools.mk FORCE
+	$(refresh_stamp)
+
+$(CTS_DB): $(STAMPS)/cts
+	$(run_clock_tree)
+
+route: $(ROUTED_DB)
+
+$(STAMPS)/route: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS)
+$(STAMPS)/route: $(CTS_DB) $(FLOW_CONFIG) $(ROUTE_HOOKS) tools/tools.mk FORCE
+	$(refresh_stamp)
+
+$(ROUTED_DB): $(STAMPS)/route
+	$(run_routing)
+
+# Extraction, the final database, netlist and DEF, and the GDS merge
+gds: $(RESULTS_DIR)/6_final.gds
+
+$(STAMPS)/finish: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS)
+$(STAMPS)/finish: $(ROUTED_DB) $(FLOW_CONFIG) tools/tools.mk FORCE
+	$(refresh_stamp)
+
+$(FINAL_FILES) &: $(STAMPS)/finish
+	$(run_finishing)
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at each corner, routed netlist, SPEF and SDC
+views: $(VIEWS_DIR)/done
+
+$(STAMPS)/views: STAMP_WORDS = $(TOOL_VERSIONS)
+$(STAMPS)/views: $(FINAL_FILES) $(VIEW_SCRIPT) tools/tools.mk FORCE
+	$(refresh_stamp)
+
+$(VIEWS_DIR)/done: $(STAMPS)/views
+	$(run_views)
+	touch $@
+
+picture: $(PICTURE)
+
+$(PICTURE): $(RESULTS_DIR)/6_final.def $(PICTURE_SCRIPT)
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) ADDITIONAL_LEFS="$(MACRO_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@.part.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(PICTURE_SCRIPT) > $(BUILD)/picture.log 2>&1; \
+	  status=$$?; test $$status -eq 0 && test -s $@.part.png || { tail -5 $(BUILD)/picture.log; exit 1; }
+	mv $@.part.png $@
+
 # EQUIVALENCE
 # The last netlist of the flow against the RTL
 equivalence: $(EQUIV_DIR)/proved
@@ -137,7 +202,7 @@ $(SIGNOFF_DIR)/early.log: $(STAMPS)/early
 	  status=$$?; tail -25 $@.part; test $$status -eq 0
 	mv $@.part $@
 
-# The design's description and the bench on the RTL
+# The design's description, the bench on the RTL and its mutants
 function: $(SIGNOFF_DIR)/function.log
 
 $(STAMPS)/function: $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES) $(SIGNOFF_FILES) FORCE
@@ -145,13 +210,33 @@ $(STAMPS)/function: $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES) $(SIGNOF
 
 $(SIGNOFF_DIR)/function.log: $(STAMPS)/function
 	mkdir -p $(SIGNOFF_DIR)
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(SIGNOFF_DIR)/function -j $(THREADS) > $@.part 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function -j $(THREADS) > $@.part 2>&1; \
 	  status=$$?; tail -25 $@.part; test $$status -eq 0
 	mv $@.part $@
 
+# The whole run on the final layout and the own checks on the routed
+# netlist. Every part runs, also after a failure, and the last line counts them.
+SIGNOFF_STAGES := signoff-run fourstate-routed scan-routed
+
 signoff:
-	@echo "The flow stops after placement; the whole sign-off run waits for routing."
-	@exit 1
+	@passed=0; failed=0; \
+	for stage in $(SIGNOFF_STAGES); do \
+	  if $(MAKE) --no-print-directory $$stage; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$stage failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: $(SIGNOFF_DIR)/full.log
+
+$(STAMPS)/signoff: $(FINAL_FILES) $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES) $(FLOW_SDC) $(MODE_SDC) $(SIGNOFF_FILES) FORCE
+	$(refresh_stamp)
+
+$(SIGNOFF_DIR)/full.log: $(STAMPS)/signoff
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_DIR)/full -j $(THREADS) > $@.part 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|ERROR|N/A) |^ +(fail|error|note)|^SIGNOFF' $@.part; test $$status -eq 0
+	mv $@.part $@
 
 # SIMULATION
 bench: $(BENCH_DIR)/done
@@ -176,7 +261,7 @@ SCAN_TRACE = python3 scripts/scan/trace_chains.py --top $(TOP) $(addprefix --lib
 include tools/fourstate.mk
 include tools/scan.mk
 
-.PHONY: fourstate fourstate-placed scan
+.PHONY: fourstate fourstate-placed fourstate-routed scan scan-routed signoff-run
 
 fourstate: $(SYNTH_DIR)/$(TOP).v
 	$(call run_fourstate,$(FOURSTATE_DIR)/rtl,$(RTL_FILES))
@@ -187,9 +272,109 @@ fourstate: $(SYNTH_DIR)/$(TOP).v
 fourstate-placed: $(PLACED_NETLIST)
 	$(call run_fourstate,$(FOURSTATE_DIR)/placed,$(PLACED_NETLIST))
 
+fourstate-routed: $(RESULTS_DIR)/6_final.v
+	$(call run_fourstate,$(FOURSTATE_DIR)/routed,$(RESULTS_DIR)/6_final.v)
+
 scan: $(SCAN_NETLIST)
 	$(call run_scan,$(SCAN_DIR)/chains,$(SCAN_NETLIST))
 	$(call run_scan_broken,$(SCAN_DIR)/broken,$(SCAN_NETLIST),$(SCAN_DIR)/chains)
+
+scan-routed: $(RESULTS_DIR)/6_final.v
+	$(MAKE) --no-print-directory scan SCAN_NETLIST=$< SCAN_DIR=$(BUILD)/scan_routed
+
+# POWER
+# Standard-cell power at the typical corner on the bench's three workloads,
+# their ratios and the share of gated registers. The netlist is the placed one
+# once the layout exists and the synthesized one before that.
+POWER_DIR := $(BUILD)/power
+POWER_WORKLOADS := sustained idle partial
+POWER_CASES ?= tests/cases
+POWER_STAGE ?= place
+ifeq ($(POWER_STAGE),synth)
+POWER_NETLIST := $(SYNTH_DIR)/$(TOP).v
+POWER_DEF :=
+else
+POWER_NETLIST := $(PLACED_NETLIST)
+POWER_DEF := $(PLACED_DEF)
+endif
+
+.PHONY: power gated-flops
+.SECONDARY: $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload).saif)
+
+power: $(POWER_DIR)/ratios.log $(POWER_DIR)/gated_flops.log
+
+$(STAMPS)/power_activity: STAMP_WORDS = $(TOOL_VERSIONS) $(POWER_NETLIST)
+$(STAMPS)/power_activity: $(POWER_NETLIST) $(BENCH_FILES) $(RTL_FILES) \
+  $(foreach workload,$(POWER_WORKLOADS),$(wildcard $(POWER_CASES)/$(workload)/*.hex)) \
+  scripts/power/activity_window.py tools/tools.mk FORCE
+	$(refresh_stamp)
+
+$(POWER_DIR)/%.saif: $(STAMPS)/power_activity
+	$(run_power_activity)
+
+$(POWER_DIR)/%.power.rpt: $(POWER_DIR)/%.saif scripts/power/power.tcl $(FLOW_SDC) $(MODE_SDC)
+	WORKLOAD=$* REPORT_PREFIX=$(POWER_DIR)/$* TOP=$(TOP) NETLIST=$(POWER_NETLIST) DEF=$(POWER_DEF) \
+	  LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" LIB_FILES="$(CELL_LIB_TYP) $(MACRO_LIBS_TYP)" \
+	  SDC=constraints/nene_edch_func.sdc RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+	  SAIF=$< SCOPE=$(BENCH_TOP)/dut \
+	  openroad -no_init -no_splash -exit scripts/power/power.tcl > $(POWER_DIR)/$*.power.log 2>&1; \
+	  status=$$?; tail -3 $(POWER_DIR)/$*.power.log; test $$status -eq 0
+
+$(POWER_DIR)/ratios.log: $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload).power.rpt) scripts/power/power_ratios.py
+	python3 scripts/power/power_ratios.py --reports $(POWER_DIR) > $@.part 2>&1; \
+	  status=$$?; cat $@.part; test $$status -eq 0
+	mv $@.part $@
+
+gated-flops: $(POWER_DIR)/gated_flops.log
+
+$(POWER_DIR)/gated_flops.log: $(POWER_NETLIST) $(CELL_LIB_TYP) scripts/power/gated_flops.py
+	mkdir -p $(POWER_DIR)
+	python3 scripts/power/gated_flops.py --netlist $(POWER_NETLIST) --liberty $(CELL_LIB_TYP) > $@.part 2>&1; \
+	  status=$$?; cat $@.part; test $$status -eq 0
+	mv $@.part $@
+
+# PORT-REGISTER SKEW
+# Clock arrival of every register and clock gate on a port path against the
+# mean of its clock, at the slow and the fast corner, on the routed layout
+# with its extracted parasitics, and that layout's utilization. A copy of the
+# layout whose edpcch_valid register is clocked through two delay cells must fail.
+SKEW_DIR := $(BUILD)/skew
+SKEW_GROUPS := smp_* ring_in_* ring_out_* sb_* edpcch_* cs_in_* cs_out_* scan_in* scan_out* scan_en scan_mode
+SKEW_LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+SKEW_LIBS_slow := $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
+SKEW_LIBS_fast := $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
+SKEW_DETOUR_PORT := edpcch_valid
+SKEW_INPUTS := constraints/nene_edch_func.sdc $(FLOW_SDC) scripts/skew/port_skew.tcl
+
+.PHONY: port-skew port-skew-detour
+
+port-skew: port-skew-detour $(SKEW_DIR)/slow.log $(SKEW_DIR)/fast.log
+
+$(SKEW_DIR)/slow.log $(SKEW_DIR)/fast.log: $(SKEW_DIR)/%.log: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef $(SKEW_INPUTS)
+	mkdir -p $(SKEW_DIR)
+	CORNER=$* LEF_FILES="$(SKEW_LEFS)" LIB_FILES="$(SKEW_LIBS_$*)" DEF=$< SPEF=$(RESULTS_DIR)/6_final.spef \
+	  SDC=constraints/nene_edch_func.sdc OUT_DIR=$(SKEW_DIR) PORT_GROUPS="$(SKEW_GROUPS)" \
+	  openroad -no_init -no_splash -exit scripts/skew/port_skew.tcl > $@.part 2>&1; \
+	  status=$$?; sed -n '/^Port-register skew/,$$p' $@.part; test $$status -eq 0
+	mv $@.part $@
+
+port-skew-detour: $(SKEW_DIR)/detour/slow.log
+
+$(SKEW_DIR)/detour/layout.def: $(RESULTS_DIR)/6_final.def scripts/skew/detour.tcl
+	mkdir -p $(@D)
+	LEF_FILES="$(SKEW_LEFS)" LIB_FILES="$(SKEW_LIBS_slow)" DEF=$< PORT=$(SKEW_DETOUR_PORT) OUT_DEF=$@.part \
+	  openroad -no_init -no_splash -exit scripts/skew/detour.tcl > $(@D)/detour.log 2>&1; \
+	  status=$$?; grep '^detour:' $(@D)/detour.log; test $$status -eq 0
+	mv $@.part $@
+
+# The detoured copy has no extracted parasitics and is timed on placement
+# estimates. It passes only when the check fails on that one register.
+$(SKEW_DIR)/detour/slow.log: $(SKEW_DIR)/detour/layout.def $(SKEW_INPUTS)
+	CORNER=slow LEF_FILES="$(SKEW_LEFS)" LIB_FILES="$(SKEW_LIBS_slow)" DEF=$< SPEF= RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+	  SDC=constraints/nene_edch_func.sdc OUT_DIR=$(@D) PORT_GROUPS="$(SKEW_GROUPS)" \
+	  openroad -no_init -no_splash -exit scripts/skew/port_skew.tcl > $@.part 2>&1; \
+	  status=$$?; grep '^FAIL $(SKEW_DETOUR_PORT):' $@.part; test $$status -eq 1 && grep -q '^FAIL $(SKEW_DETOUR_PORT):' $@.part
+	mv $@.part $@
 
 # PROTOCOL MODELS
 # Run by hand, outside CI

@@ -56,12 +56,27 @@ export IO_PLACER_V = Metal2
 # CLOCK TREE
 # The cells' fanout limit of 8 binds the tree's leaves too, and the SRAM
 # inputs (hold up to 1.05 ns at the slow corner) need a hold margin.
+# No buffer distance is set: the tree builder spaces its own repeaters,
+# and a 150 um spacing doubled the depth of the core_clk tree.
+# Repair waits for the hook after the tree, which reads the constraints
+# again so that port budgets follow the built tree.
 export CTS_CLUSTER_SIZE = 8
 export HOLD_SLACK_MARGIN = 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export BLOCK_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_gates.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/tree_repair.tcl
 
 # ROUTING
+# Limits and hold are repaired once more on the routed wires, with margins
+# for sign-off's corners, which take 1.12 and 0.88 times the capacitance
+# of the flow's extraction rules: 20% of the slew and capacitance limits,
+# and 0.05 ns of hold.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+export ROUTED_LIMIT_MARGIN = 20
+export ROUTED_HOLD_MARGIN = 0.05
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,17 +1,19 @@
 # LAYOUT PICTURE
 # Reads a DEF with its LEFs and writes a small PNG of the whole die with
-# macros, cells and the Metal5 and TopMetal1 straps, without signal wires
-# or rails. The view is drawn inside gui::show, since display controls need
-# the viewer.
+# macros, cells and the Metal5 and TopMetal1 straps, without signal wires,
+# rails, pins or filler cells. The view is drawn inside gui::show, since
+# display controls need the viewer.
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
 
-# The viewer leaves out cells under a few pixels, so the picture must be at
-# least about 800 pixels wide to show them at this die size.
+# The viewer leaves out cells under a few pixels: at 3.5 um a pixel it drew
+# none of a 3.19 mm die. The width follows the die at 3 um a pixel unless
+# PICTURE_WIDTH is given.
 if { ![info exists ::env(PICTURE_WIDTH)] } {
-  set ::env(PICTURE_WIDTH) 900
+  set block [ord::get_db_block]
+  set ::env(PICTURE_WIDTH) [expr { int(ceil(double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron] / 3.0)) }]
 }
 
 proc draw_picture { } {
@@ -27,6 +29,8 @@ proc draw_picture { } {
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Shape Types/Pins" visible false
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
 

@@ -38,6 +38,69 @@ proc serpentine { flops strip_width } {
   return [lmap entry $keyed { lindex $entry 3 }]
 }
 
+# A chain ends on a flop with an asynchronous reset, so that scan_out is
+# known from the reset on in the functional mode; a flop without reset there
+# would leave it unknown until the first load.
+proc has_reset { inst } {
+  lassign [trace_source [[$inst findITerm RESET_B] getNet]] kind
+  return [expr { $kind != "tie" && $kind != "open" }]
+}
+
+# Moves the last flop with a reset to the end of the chain; returns the
+# chain unchanged when it holds none.
+proc end_on_reset { flops } {
+  for { set i [expr { [llength $flops] - 1 }] } { $i >= 0 } { incr i -1 } {
+    if { [has_reset [lindex $flops $i]] } {
+      return [concat [lreplace $flops $i $i] [list [lindex $flops $i]]]
+    }
+  }
+  return $flops
+}
+
+# A chain of flops without reset alone (a slice of datapath) swaps its last
+# flop with the nearest flop with a reset inside another chain, which keeps
+# the chains equally long. Returns the new list of chains.
+proc borrow_reset_ends { chains } {
+  for { set index 0 } { $index < [llength $chains] } { incr index } {
+    set flops [lindex $chains $index]
+    if { [has_reset [lindex $flops end]] } {
+      continue
+    }
+    lassign [centre [lindex $flops end]] end_x end_y
+    set best {}
+    for { set other 0 } { $other < [llength $chains] } { incr other } {
+      if { $other == $index } {
+        continue
+      }
+      set donor [lindex $chains $other]
+      for { set i 0 } { $i < [llength $donor] - 1 } { incr i } {
+        set inst [lindex $donor $i]
+        if { ![has_reset $inst] } {
+          continue
+        }
+        lassign [centre $inst] x y
+        set distance [expr { abs($x - $end_x) + abs($y - $end_y) }]
+        if { $best == {} || $distance < [lindex $best 0] } {
+          set best [list $distance $other $i]
+        }
+      }
+    }
+    if { $best == {} } {
+      utl::error FLW 934 "No flop with a reset for the end of chain $index."
+    }
+    lassign $best distance other i
+    set donor [lindex $chains $other]
+    set borrowed [lindex $donor $i]
+    lset donor $i [lindex $flops end]
+    lset flops end $borrowed
+    lset chains $other $donor
+    lset chains $index $flops
+    puts [format "Scan stitch: chain %d ends on %s of chain %d, %.0f um away" $index [$borrowed getName] $other \
+      [expr { double($distance) / [[ord::get_db_block] getDbUnitsPerMicron] }]]
+  }
+  return $chains
+}
+
 proc new_buffer { block name input_net output_net location } {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
   [$buffer findITerm A] connect $input_net
@@ -141,12 +204,21 @@ if { [llength $core_flops] < 8 || [llength $ring_flops] < 1 } {
 set core_chains 8
 set by_x [lsort -integer -index 0 [lmap inst $core_flops { list [lindex [centre $inst] 0] $inst }]]
 set count [llength $by_x]
+set chains {}
 for { set chain 0 } { $chain < $core_chains } { incr chain } {
   set first [expr { $chain * $count / $core_chains }]
   set last [expr { ($chain + 1) * $count / $core_chains - 1 }]
   set flops [lmap entry [lrange $by_x $first $last] { lindex $entry 1 }]
-  stitch $block $chain [serpentine $flops $strip_width]
-  puts "Scan stitch: chain $chain on core_clk, [llength $flops] flops"
+  lappend chains [end_on_reset [serpentine $flops $strip_width]]
 }
-stitch $block 8 [serpentine $ring_flops $strip_width]
+set chains [borrow_reset_ends $chains]
+for { set chain 0 } { $chain < $core_chains } { incr chain } {
+  stitch $block $chain [lindex $chains $chain]
+  puts "Scan stitch: chain $chain on core_clk, [llength [lindex $chains $chain]] flops"
+}
+set ring_chain [end_on_reset [serpentine $ring_flops $strip_width]]
+if { ![has_reset [lindex $ring_chain end]] } {
+  utl::error FLW 935 "No flop with a reset for the end of the ring_clk chain."
+}
+stitch $block 8 $ring_chain
 puts "Scan stitch: chain 8 on ring_clk, [llength $ring_flops] flops"

@@ -4,3 +4,13 @@ place-02,detailed placement,1.292,0.000,-0.549,1,,601487
 place-03,detailed placement,1.330,0.000,-0.536,0,,601512
 place-04,detailed placement,1.503,0.000,-0.515,2,,600908
 place-05,detailed placement,1.135,0.000,-0.670,2,,612177
+route-01,clock tree,0.815,0.000,0.100,,,628349
+route-01,global route,0.760,0.000,0.100,5,,631842
+route-01,detailed route,0.950,0.000,0.010,,0,632092
+route-02,clock tree,0.927,0.000,0.100,,,628040
+route-02,global route,1.200,0.000,0.100,5,,633821
+route-02,detailed route,1.410,0.000,0.100,,0,635728
+route-03,clock tree,1.049,0.000,0.100,,,702053
+route-03,global route,1.240,0.000,0.100,10,,706096
+route-03,detailed route,1.380,0.000,0.110,,0,708547
+route-04,detailed route,1.384,0.000,0.106,,0,708554
