@@ -33,7 +33,8 @@ endef
 
 # LAYOUT
 # The flow's own make runs on the router, from the netlist and constraints of
-# synthesis, and stops after detailed placement.
+# synthesis; placement stops after detailed placement, and the later stages
+# go on from its database.
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(LAYOUT_DIR)) FLOW_VARIANT=base \
   OPENROAD_EXE=$(shell command -v $(LAYOUT)) NUM_CORES=$(THREADS) \
@@ -45,6 +46,46 @@ define run_placement
 	$(LAYOUT_MAKE) place > $(LAYOUT_DIR)/flow.log 2>&1 || { tail -40 $(LAYOUT_DIR)/flow.log; exit 1; }
 	ODB=$(RESULTS_DIR)/3_place.odb DEF=$(PLACED_DEF) NETLIST=$(PLACED_NETLIST) \
 	  $(LAYOUT) -no_init -no_splash -exit tools/export.tcl > $(LAYOUT_DIR)/export.log 2>&1 || { cat $(LAYOUT_DIR)/export.log; exit 1; }
+endef
+
+# CLOCK TREE, ROUTING AND FINISHING
+# The flow's own steps of each stage run from the database of the stage
+# before, whatever the files' dates, each with a log of its own.
+define run_clock_tree
+	rm -f $(RESULTS_DIR)/4_*
+	$(LAYOUT_MAKE) do-cts > $(LAYOUT_DIR)/cts.log 2>&1 || { tail -40 $(LAYOUT_DIR)/cts.log; exit 1; }
+endef
+
+define run_routing
+	rm -f $(RESULTS_DIR)/5_*
+	$(LAYOUT_MAKE) do-route > $(LAYOUT_DIR)/route.log 2>&1 || { tail -40 $(LAYOUT_DIR)/route.log; exit 1; }
+endef
+
+define run_finishing
+	rm -f $(RESULTS_DIR)/6_*
+	$(LAYOUT_MAKE) do-finish do-gds > $(LAYOUT_DIR)/finish.log 2>&1 || { tail -40 $(LAYOUT_DIR)/finish.log; exit 1; }
+endef
+
+# HAND-OFF VIEWS
+# One session for each corner's timing model; the LEF comes with the slow one.
+# $(1) corner, $(2) its Liberty files
+define run_view
+	DESIGN_NAME=$(TOP) TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) ADDITIONAL_LEFS="$(MACRO_LEFS)" \
+	  VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_ODB=$(RESULTS_DIR)/6_final.odb VIEW_SDC=$(RESULTS_DIR)/6_final.sdc \
+	  VIEW_SPEF=$(RESULTS_DIR)/6_final.spef VIEW_DIR=$(VIEWS_DIR) VIEW_WORK=$(LAYOUT_DIR)/views \
+	  $(LAYOUT) -no_init -no_splash -exit $(VIEW_SCRIPT) > $(LAYOUT_DIR)/views/$(1).log 2>&1 || { cat $(LAYOUT_DIR)/views/$(1).log; exit 1; }
+endef
+
+define run_views
+	rm -rf $(VIEWS_DIR) $(LAYOUT_DIR)/views
+	mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/views
+	$(call run_view,slow,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW))
+	$(call run_view,typ,$(CELL_LIB_TYP) $(MACRO_LIBS_TYP))
+	$(call run_view,fast,$(CELL_LIB_FAST) $(MACRO_LIBS_FAST))
+	cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(RESULTS_DIR)/6_final.v $(VIEWS_DIR)/$(TOP).v
+	cp $(RESULTS_DIR)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
+	cp $(RESULTS_DIR)/6_final.sdc $(VIEWS_DIR)/$(TOP).sdc
 endef
 
 # EQUIVALENCE
@@ -115,3 +156,25 @@ tools:
 # The checker's own name for the equivalence stage
 .PHONY: eqcheck
 eqcheck: equivalence
+
+# POWER ACTIVITY
+# A run of the RTL finds where the window starts (the first TTI start marker,
+# after reset and programming). The netlist then runs with the kit's cell
+# models and writes the activity of every net of the design from there on.
+define run_power_activity
+	rm -rf $(POWER_DIR)/$*
+	mkdir -p $(POWER_DIR)/$*
+	printf '%s\n' $(RTL_FILES) $(BENCH_FILES) $(CELL_MODELS) > $(POWER_DIR)/$*/rtl.f
+	$(SIMULATOR) sim -f $(POWER_DIR)/$*/rtl.f --top $(BENCH_TOP) --threads $(THREADS) --seed 1 \
+	  +case=$* +case_dir=$(POWER_CASES) +period_ns=$(CORE_PERIOD) > $(POWER_DIR)/$*/rtl.log 2>&1; \
+	  status=$$?; test $$status -eq 0 && test "$$(tail -1 $(POWER_DIR)/$*/rtl.log)" = "BENCH PASS" || { tail -5 $(POWER_DIR)/$*/rtl.log; exit 1; }
+	python3 scripts/power/activity_window.py --stim $(POWER_CASES)/$*/stim.hex --log $(POWER_DIR)/$*/rtl.log \
+	  --period-ns $(CORE_PERIOD) > $(POWER_DIR)/$*/window_ps
+	printf '%s\n' $(POWER_NETLIST) $(BENCH_FILES) $(CELL_MODELS) > $(POWER_DIR)/$*/netlist.f
+	$(SIMULATOR) sim -f $(POWER_DIR)/$*/netlist.f --top $(BENCH_TOP) --threads $(THREADS) --seed 1 -nospecify \
+	  +case=$* +case_dir=$(POWER_CASES) +period_ns=$(CORE_PERIOD) \
+	  --activity $@.part --activity-scope $(BENCH_TOP).dut --activity-from $$(cat $(POWER_DIR)/$*/window_ps) \
+	  > $(POWER_DIR)/$*/netlist.log 2>&1; \
+	  status=$$?; test $$status -eq 0 && test "$$(tail -1 $(POWER_DIR)/$*/netlist.log)" = "BENCH PASS" || { tail -5 $(POWER_DIR)/$*/netlist.log; exit 1; }
+	mv $@.part $@
+endef
