@@ -236,7 +236,7 @@ module edch_backend_decision (
     return (count == 2'd3) ? 2'd3 : count + 2'd1;
   endfunction
 
-  logic       stored [8];
+  logic [7:0] stored;
   logic [1:0] stored_rsn [8];
   logic [6:0] stored_etfci [8];
   logic [1:0] tti_count [8];
@@ -286,8 +286,8 @@ module edch_backend_decision (
   // ring write.
   always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
+      stored <= '0;
       for (int index = 0; index < 8; index++) begin
-        stored[index]       <= 1'b0;
         stored_rsn[index]   <= 2'd0;
         stored_etfci[index] <= 7'd0;
         tti_count[index]    <= 2'd0;
@@ -318,11 +318,7 @@ module edch_backend_decision (
     end
   end
 
-  always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      be_harq_stored[index] = stored[index];
-    end
-  end
+  assign be_harq_stored = stored;
 
   // BANK RELEASE
   assign release_valid = commit & ~deliver & tti_written;
