@@ -284,36 +284,45 @@ scan-routed: $(RESULTS_DIR)/6_final.v
 
 # POWER
 # Standard-cell power at the typical corner on the bench's three workloads,
-# their ratios and the share of gated registers. The netlist is the placed one
-# once the layout exists and the synthesized one before that.
-POWER_DIR := $(BUILD)/power
+# their ratios and the share of gated registers. The netlist is the routed
+# one with its extracted parasitics and propagated clocks once the final
+# layout exists, else the placed one, or the synthesized one on request.
 POWER_WORKLOADS := sustained idle partial
 POWER_CASES ?= tests/cases
-POWER_STAGE ?= place
+POWER_STAGE ?= $(if $(wildcard $(RESULTS_DIR)/6_final.spef),final,place)
 ifeq ($(POWER_STAGE),synth)
 POWER_NETLIST := $(SYNTH_DIR)/$(TOP).v
 POWER_DEF :=
-else
+POWER_SPEF :=
+else ifeq ($(POWER_STAGE),final)
+POWER_NETLIST := $(RESULTS_DIR)/6_final.v
+POWER_DEF := $(RESULTS_DIR)/6_final.def
+POWER_SPEF := $(RESULTS_DIR)/6_final.spef
+else ifeq ($(POWER_STAGE),place)
 POWER_NETLIST := $(PLACED_NETLIST)
 POWER_DEF := $(PLACED_DEF)
+POWER_SPEF :=
+else
+$(error POWER_STAGE is synth, place or final, not $(POWER_STAGE))
 endif
+POWER_DIR := $(BUILD)/power/$(POWER_STAGE)
 
 .PHONY: power gated-flops
 .SECONDARY: $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload).saif)
 
 power: $(POWER_DIR)/ratios.log $(POWER_DIR)/gated_flops.log
 
-$(STAMPS)/power_activity: STAMP_WORDS = $(TOOL_VERSIONS) $(POWER_NETLIST)
-$(STAMPS)/power_activity: $(POWER_NETLIST) $(BENCH_FILES) $(RTL_FILES) \
+$(STAMPS)/power_activity_$(POWER_STAGE): STAMP_WORDS = $(TOOL_VERSIONS) $(POWER_NETLIST)
+$(STAMPS)/power_activity_$(POWER_STAGE): $(POWER_NETLIST) $(BENCH_FILES) $(RTL_FILES) \
   $(foreach workload,$(POWER_WORKLOADS),$(wildcard $(POWER_CASES)/$(workload)/*.hex)) \
   scripts/power/activity_window.py tools/tools.mk FORCE
 	$(refresh_stamp)
 
-$(POWER_DIR)/%.saif: $(STAMPS)/power_activity
+$(POWER_DIR)/%.saif: $(STAMPS)/power_activity_$(POWER_STAGE)
 	$(run_power_activity)
 
-$(POWER_DIR)/%.power.rpt: $(POWER_DIR)/%.saif scripts/power/power.tcl $(FLOW_SDC) $(MODE_SDC)
-	WORKLOAD=$* REPORT_PREFIX=$(POWER_DIR)/$* TOP=$(TOP) NETLIST=$(POWER_NETLIST) DEF=$(POWER_DEF) \
+$(POWER_DIR)/%.power.rpt: $(POWER_DIR)/%.saif $(POWER_DEF) $(POWER_SPEF) scripts/power/power.tcl $(FLOW_SDC) $(MODE_SDC)
+	WORKLOAD=$* REPORT_PREFIX=$(POWER_DIR)/$* TOP=$(TOP) NETLIST=$(POWER_NETLIST) DEF=$(POWER_DEF) SPEF=$(POWER_SPEF) \
 	  LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" LIB_FILES="$(CELL_LIB_TYP) $(MACRO_LIBS_TYP)" \
 	  SDC=constraints/nene_edch_func.sdc RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
 	  SAIF=$< SCOPE=$(BENCH_TOP)/dut \

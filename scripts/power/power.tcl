@@ -11,21 +11,66 @@ foreach lib $::env(LIB_FILES) {
 }
 
 # DESIGN
-# A placed design comes as DEF and gets wire estimates from its placement.
-# A synthesized netlist has no wires, so only pin loads count.
-if {[info exists ::env(DEF)] && $::env(DEF) ne ""} {
+# A routed design comes as DEF with its extracted parasitics and the built
+# tree, so its clocks are propagated. A placed design gets wire estimates
+# from its placement and ideal clocks. A synthesized netlist has no wires,
+# so only pin loads count.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  set design $::env(DEF)
+  read_def $design
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+  set wires "extracted, one nominal extraction ([file tail $::env(SPEF)])"
+  set clocks "propagated"
+
+  # Every driver with a load must have its wires from the extraction. Unused
+  # SRAM outputs drive nets without a load or a wire, so they are let through.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [split [sta::redirect_string_end] "\n"]
+  set heading_lines [lsearch -all -regexp $annotation {^Found \d+ (partially )?unannotated drivers\.$}]
+  if {[llength $heading_lines] != 2} {
+    lappend failures "parasitics: no annotation counts in the timer's report"
+  }
+  set unloaded 0
+  foreach line $annotation {
+    set text [string trim $line]
+    if {$text eq "" || [regexp {^Found \d+ } $text]} {
+      continue
+    }
+    set pin [get_pins -quiet $text]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $text]
+    }
+    if {$pin eq ""} {
+      lappend failures "parasitics: unparsed line of the annotation report: $text"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || ([llength [get_pins -quiet -of_objects $net]] <= 1 && [llength [get_ports -quiet -of_objects $net]] == 0)} {
+      incr unloaded
+    } else {
+      lappend failures "parasitics: $text drives a load but has no extracted wires"
+    }
+  }
+  puts "parasitics: $unloaded drivers without a load have no extracted wires"
+} elseif {[info exists ::env(DEF)] && $::env(DEF) ne ""} {
   set design $::env(DEF)
   read_def $design
   read_sdc $::env(SDC)
   source $::env(RC_SCRIPT)
   estimate_parasitics -placement
   set wires "placement estimate"
+  set clocks "ideal"
 } else {
   set design $::env(NETLIST)
   read_verilog $design
   link_design $::env(TOP)
   read_sdc $::env(SDC)
   set wires "none"
+  set clocks "ideal"
 }
 
 # ACTIVITY
@@ -169,6 +214,7 @@ set report [open $prefix.power.rpt w]
 puts $report "workload $workload"
 puts $report "design $design"
 puts $report "wires $wires"
+puts $report "clocks $clocks"
 puts $report "activity $saif"
 puts $report "scope $::env(SCOPE)"
 puts $report "window_ns [format %.0f $window_ns]"
@@ -182,6 +228,41 @@ puts $report "sram_power_w [format %.6e $sram_total]"
 puts $report "standard_cell_power_w [format %.6e $cells_total]"
 close $report
 
+# CLOCK TREE
+# Buffers and inverters found by walking back from the clock pin of every
+# register and SRAM through clock gates to the clock ports
+array set tree_cells {}
+array set walked {}
+set pending [all_registers -edge_triggered -clock_pins]
+for {set index 0} {$index < [llength $pending]} {incr index} {
+  set pin [lindex $pending $index]
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {$driver eq ""} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set name [string map {\\ {}} [get_full_name $cell]]
+  if {[info exists walked($name)]} {
+    continue
+  }
+  set walked($name) 1
+  set master [get_lib_cells -of_objects $cell]
+  if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+    set tree_cells($name) 1
+    lappend pending [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+  } else {
+    set clock_input [get_pins -quiet -of_objects $cell -filter "is_clock==1"]
+    if {[llength $clock_input] == 1} {
+      lappend pending $clock_input
+    }
+  }
+}
+set tree_total 0.0
+
 # CONSUMERS
 # Power by module instance, with every module also counted in the unit two
 # levels down from the top that holds it
@@ -193,8 +274,13 @@ foreach inst [get_cells *] {
   set module [expr {[llength $path] ? [join $path .] : "(top)"}]
   set unit [expr {[llength $path] ? [join [lrange $path 0 1] .] : "(top)"}]
 
-  # Cells that the layout adds at the top go by their kind (input, output, ...)
-  if {$unit eq "(top)"} {
+  # The clock tree counts on its own, and other cells that the layout adds
+  # at the top go by their kind (input, output, ...)
+  if {[info exists tree_cells([string map {\\ {}} [get_full_name $inst]])]} {
+    set module "(clock tree)"
+    set unit "(clock tree)"
+    set tree_total [expr {$tree_total + $power}]
+  } elseif {$unit eq "(top)"} {
     regsub {[_0-9]*$} [string map {\\ {}} [get_full_name $inst]] "" kind
     set unit "(top) $kind"
   }
@@ -287,9 +373,9 @@ foreach row [lsort -index 2 -real -decreasing $rows] {
 close $table
 
 # SUMMARY
-set summary [format "%s: standard cells %.4f mW, SRAM %.4f mW, total %.4f mW (%s, wires %s, activity %s over %.1f us, %d nets)" \
-  $workload [expr {$cells_total * 1e3}] [expr {$sram_total * 1e3}] [expr {$total * 1e3}] \
-  [file tail $design] $wires [file tail $saif] [expr {$window_ns / 1e3}] $annotated]
+set summary [format "%s: standard cells %.4f mW (clock tree %.4f mW, %d cells), SRAM %.4f mW, total %.4f mW (%s, wires %s, clocks %s, activity %s over %.1f us, %d nets)" \
+  $workload [expr {$cells_total * 1e3}] [expr {$tree_total * 1e3}] [array size tree_cells] [expr {$sram_total * 1e3}] \
+  [expr {$total * 1e3}] [file tail $design] $wires $clocks [file tail $saif] [expr {$window_ns / 1e3}] $annotated]
 set stream [open $prefix.summary w]
 puts $stream $summary
 close $stream

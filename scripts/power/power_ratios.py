@@ -6,7 +6,7 @@ import sys
 
 NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
-HEADER_KEYS = ("workload", "design", "wires", "activity", "scope", "window_ns", "nets_annotated",
+HEADER_KEYS = ("workload", "design", "wires", "clocks", "activity", "scope", "window_ns", "nets_annotated",
                "nets_mostly_unknown", "sram_instances")
 TARGETS = (("idle", 0.15), ("partial", 0.40))
 
@@ -68,7 +68,8 @@ def read_report(path, workload):
     if abs(groups["Macro"] - trailer["sram_power_w"]) > 0.01 * total:
         raise ReportError(f"{path}: the macro group is {groups['Macro']:.4e} W, the SRAMs "
                           f"{trailer['sram_power_w']:.4e} W")
-    return {"cells": cells, "sram": groups["Macro"], "total": total, "design": header["design"],
+    return {"cells": cells, "sram": groups["Macro"], "clock": groups["Clock"], "total": total,
+            "design": header["design"], "wires": header["wires"], "clocks": header["clocks"],
             "activity": header["activity"], "srams": header["sram_instances"]}
 
 
@@ -87,13 +88,16 @@ def main():
         except ReportError as error:
             failures.append(str(error))
 
-    print(f"{'workload':10} {'cells (mW)':>11} {'SRAM (mW)':>10} {'total (mW)':>11}  netlist, activity")
+    print(f"{'workload':10} {'cells (mW)':>11} {'clock (mW)':>11} {'SRAM (mW)':>10} {'total (mW)':>11}  activity")
     for workload, result in results.items():
-        print(f"{workload:10} {result['cells'] * 1e3:11.4f} {result['sram'] * 1e3:10.4f} "
-              f"{result['total'] * 1e3:11.4f}  {result['design']}, {result['activity']}")
-    designs = {result["design"] for result in results.values()}
-    if len(designs) > 1:
-        failures.append(f"the reports come from different netlists: {', '.join(sorted(designs))}")
+        print(f"{workload:10} {result['cells'] * 1e3:11.4f} {result['clock'] * 1e3:11.4f} "
+              f"{result['sram'] * 1e3:10.4f} {result['total'] * 1e3:11.4f}  {result['activity']}")
+    for key in ("design", "wires", "clocks"):
+        values = {result[key] for result in results.values()}
+        if len(values) > 1:
+            failures.append(f"the reports differ in {key}: {'; '.join(sorted(values))}")
+        elif values:
+            print(f"{key}: {values.pop()}")
     srams = {result["srams"] for result in results.values()}
     if len(srams) > 1 or "0" in srams:
         failures.append(f"SRAM instances in the reports: {', '.join(sorted(srams))}")
