@@ -64,6 +64,103 @@ proc clock_port { net } {
   return NULL
 }
 
+# Ports that enable a gate through logic alone. Test controls and resets
+# are left out: they reach the enables only through the test-mode bypass,
+# which functional mode holds off.
+proc port_gates { } {
+  set data_ports {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if { ![string match scan_* $name] && ![string match *_rst_n $name] } {
+      lappend data_ports $name
+    }
+  }
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst findITerm GATE] == "NULL" || [gate_output $inst] == "NULL" } {
+      continue
+    }
+    foreach start [get_fanin -flat -startpoints_only -trace_arcs all -to [get_pins [$inst getName]/GATE]] {
+      if { [get_full_name $start] in $data_ports } {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_center { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    set box [[$iterm getInst] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  list $x $y
+}
+
+# Groups of at most size pins, by halving along the longer side. Port
+# registers often stand in one long row along the core edge, where strips
+# gave groups a millimetre wide.
+proc clusters { iterms size } {
+  if { [llength $iterms] <= $size } {
+    return [list $iterms]
+  }
+  set keyed [lmap iterm $iterms {list {*}[pin_center $iterm] $iterm}]
+  set xs [lmap item $keyed {lindex $item 0}]
+  set ys [lmap item $keyed {lindex $item 1}]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set keyed [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $keyed]
+  set groups [expr { ([llength $iterms] + $size - 1) / $size }]
+  set cut [expr { (($groups + 1) / 2) * $size }]
+  set first [lmap item [lrange $keyed 0 [expr { $cut - 1 }]] {lindex $item 2}]
+  set second [lmap item [lrange $keyed $cut end] {lindex $item 2}]
+  concat [clusters $first $size] [clusters $second $size]
+}
+
+# PORT GATES
+# The gate cell's weak output needs three or four repeater levels for more
+# than a leaf's worth of registers, about 0.6 ns at the slow corner, so the
+# tree builder hangs such a gate more than the port skew limit ahead of the
+# mean arrival. A gate whose enable comes from a data port is therefore
+# split into copies with the same clock, enable and test enable, one for
+# every group of at most eight registers, each placed beside its group.
+set leaf_size 8
+set ::port_gate_names {}
+foreach gate [port_gates] {
+  set gated_net [[gate_output $gate] getNet]
+  set loads [clock_loads $gated_net]
+  foreach iterm $loads {
+    if { [$iterm getNet] != $gated_net } {
+      utl::error FLW 963 "Port clock gate [$gate getName] drives [[$iterm getInst] getName] through a repeater."
+    }
+  }
+  set groups [clusters $loads $leaf_size]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$index]
+    $copy setLocation {*}[$gate getLocation]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$gated_net getName]_$index]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend ::port_gate_names [$copy getName]
+  }
+  lappend ::port_gate_names [$gate getName]
+  puts [format "Clock gates: port gate %s split into %d for %d registers" \
+    [$gate getName] [llength $groups] [llength $loads]]
+}
+global_connect
+
 set gates {}
 foreach inst [$block getInsts] {
   if { [gate_output $inst] != "NULL" } {

@@ -14,3 +14,5 @@ route-03,clock tree,1.049,0.000,0.100,,,702053
 route-03,global route,1.240,0.000,0.100,10,,706096
 route-03,detailed route,1.380,0.000,0.110,,0,708547
 route-04,detailed route,1.384,0.000,0.106,,0,708554
+skew-01,clock tree,0.609,0.000,0.100,,,703768
+skew-01,detailed route,0.735,0.000,0.094,,0,706760
