@@ -216,7 +216,9 @@ $(SIGNOFF_DIR)/function.log: $(STAMPS)/function
 
 # The whole run on the final layout and the own checks on the routed
 # netlist. Every part runs, also after a failure, and the last line counts them.
-SIGNOFF_STAGES := signoff-run fourstate-routed scan-routed
+# RECORD=--record writes the run's figures to runs/signoff.csv
+RECORD ?=
+SIGNOFF_STAGES := signoff-run fourstate-routed scan-routed port-skew power gated-flops
 
 signoff:
 	@passed=0; failed=0; \
@@ -234,7 +236,7 @@ $(STAMPS)/signoff: $(FINAL_FILES) $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(CASE_F
 
 $(SIGNOFF_DIR)/full.log: $(STAMPS)/signoff
 	mkdir -p $(SIGNOFF_DIR)
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_DIR)/full -j $(THREADS) > $@.part 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_DIR)/full -j $(THREADS) $(RECORD) > $@.part 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|ERROR|N/A) |^ +(fail|error|note)|^SIGNOFF' $@.part; test $$status -eq 0
 	mv $@.part $@
 
