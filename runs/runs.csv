@@ -16,3 +16,4 @@ route-03,detailed route,1.380,0.000,0.110,,0,708547
 route-04,detailed route,1.384,0.000,0.106,,0,708554
 skew-01,clock tree,0.609,0.000,0.100,,,703768
 skew-01,detailed route,0.735,0.000,0.094,,0,706760
+signoff-7977297,sign-off (whole run),1.683,0.000,0.086,,0,706760
