@@ -44,6 +44,8 @@ module edch_back (
 
   // BACK END CLOCK
   // Open during reset too, so that the port registers take their reset at an edge.
+  // A filling TTI keeps the gate closed between symbol writes, because the bank
+  // state changes only on the open and done pulses.
   logic back_clk;
   logic symbol_busy;
   logic backend_busy;

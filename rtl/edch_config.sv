@@ -89,7 +89,9 @@ module edch_config #(
   assign cmd_table = cmd_addr[7];
   assign write     = (state == EXEC) & ~cmd_read;
 
-  assign control_enable = req_synced | (state != IDLE) | ~armed | ~rst_n;
+  // Every other gate here takes its clock from this one, which opens for the whole
+  // of each access and on drop pulses, so idle cycles toggle one gate instead of twenty.
+  assign control_enable = req_synced | (state != IDLE) | ~armed | drop_enable;
 
   edch_clock_gate u_control_gate (
     .clk         (clk),
@@ -102,7 +104,7 @@ module edch_config #(
   assign command_enable = (state == IDLE) & req_synced & armed;
 
   edch_clock_gate u_command_gate (
-    .clk         (clk),
+    .clk         (control_clk),
     .enable      (command_enable),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
@@ -111,21 +113,21 @@ module edch_config #(
   assign result_enable = cmd_read & (((state == EXEC) & ~cmd_table) | ((state == TABLE) & tab_ack));
 
   edch_clock_gate u_result_gate (
-    .clk         (clk),
+    .clk         (control_clk),
     .enable      (result_enable),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
 
   edch_clock_gate u_config_gate (
-    .clk         (clk),
+    .clk         (control_clk),
     .enable      ((write & (cmd_addr == ADDR_CONFIG)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
 
   edch_clock_gate u_dtx_gate (
-    .clk         (clk),
+    .clk         (control_clk),
     .enable      ((write & (cmd_addr == ADDR_DTX)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (dtx_clk)
@@ -134,7 +136,7 @@ module edch_config #(
   assign drop_enable = (be_drop_pulse & (drop_count != 8'hFF)) | ~rst_n;
 
   edch_clock_gate u_drop_gate (
-    .clk         (clk),
+    .clk         (control_clk),
     .enable      (drop_enable),
     .test_enable (scan_en),
     .gated_clk   (drop_clk)
@@ -240,7 +242,7 @@ module edch_config #(
     logic [24:0] xstate;
 
     edch_clock_gate u_xstate_gate (
-      .clk         (clk),
+      .clk         (control_clk),
       .enable      ((write & (cmd_addr == ADDR_XSTATE + 8'(subframe))) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (xstate_clk)
@@ -264,7 +266,7 @@ module edch_config #(
     logic [6:0] delay;
 
     edch_clock_gate u_finger_gate (
-      .clk         (clk),
+      .clk         (control_clk),
       .enable      ((write & (cmd_addr == ADDR_FINGER + 8'(finger))) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (finger_clk)

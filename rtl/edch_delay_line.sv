@@ -49,19 +49,12 @@ module edch_delay_line #(
   assign start = sample_strobe & sample_written;
   assign busy  = (step != IDLE) | a_enable | b_enable | (|issued) | (|in_flight) | (|read_valid);
 
-  always_comb begin
-    step_next = step + 4'd1;
-    if (step == IDLE) begin
-      step_next = start ? WRITE_FIRST : IDLE;
-    end else if (step == WRITE_LAST) begin
-      step_next = chip_go ? READ_FIRST : IDLE;
-    end else if (step == READ_LAST) begin
-      step_next = IDLE;
-    end
-  end
-
   // READ SLOTS
-  // Slot s reads finger 2s on port A and finger 2s+1 on port B.
+  // Slot s reads finger 2s on port A and finger 2s+1 on port B. The reads end
+  // with the last slot that holds an enabled finger. The first slot always runs,
+  // because a slot boundary changes the fingers' configuration at its start.
+  logic [SLOTS-1:0]    slot_used;
+  logic                last_slot;
   logic [PADDED-1:0]   enable_padded;
   logic [PADDED-1:0]   antenna_padded;
   logic [7*PADDED-1:0] delay_padded;
@@ -76,6 +69,32 @@ module edch_delay_line #(
   assign enable_padded  = PADDED'(finger_enable);
   assign antenna_padded = PADDED'(finger_antenna);
   assign delay_padded   = (7 * PADDED)'(finger_delay);
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_used[slot] = enable_padded[2*slot] | enable_padded[2*slot+1];
+    end
+  end
+
+  always_comb begin
+    last_slot = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (step == 4'(READ_FIRST + slot)) begin
+        last_slot = (slot_used >> (slot + 1)) == '0;
+      end
+    end
+  end
+
+  always_comb begin
+    step_next = step + 4'd1;
+    if (step == IDLE) begin
+      step_next = start ? WRITE_FIRST : IDLE;
+    end else if (step == WRITE_LAST) begin
+      step_next = chip_go ? READ_FIRST : IDLE;
+    end else if (last_slot) begin
+      step_next = IDLE;
+    end
+  end
 
   always_comb begin
     slot_enable_a  = 1'b0;
@@ -102,7 +121,7 @@ module edch_delay_line #(
   // SRAM REQUESTS
   edch_clock_gate u_sequence_gate (
     .clk         (clk),
-    .enable      (start | busy),
+    .enable      (start | (step != IDLE) | a_enable | b_enable),
     .test_enable (scan_en),
     .gated_clk   (sequence_clk)
   );
@@ -115,16 +134,8 @@ module edch_delay_line #(
       a_address <= 8'd0;
       b_enable  <= 1'b0;
       b_address <= 8'd0;
-      issued    <= '0;
-      in_flight <= '0;
-      read_valid <= '0;
     end else begin
-      step       <= step_next;
-      in_flight  <= issued;
-      read_valid <= in_flight;
-      for (int finger = 0; finger < NUM_FINGERS; finger++) begin
-        issued[finger] <= (step == 4'(READ_FIRST + finger / 2)) & finger_enable[finger];
-      end
+      step <= step_next;
       if (step == WRITE_FIRST) begin
         a_enable  <= 1'b1;
         a_write   <= 1'b1;
@@ -140,6 +151,30 @@ module edch_delay_line #(
       end
       b_enable  <= slot_enable_b;
       b_address <= {slot_antenna_b, oldest + slot_delay_b};
+    end
+  end
+
+  // READ VALID PIPELINE
+  logic read_clk;
+
+  edch_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      ((step >= READ_FIRST) | (|issued) | (|in_flight) | (|read_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued     <= '0;
+      in_flight  <= '0;
+      read_valid <= '0;
+    end else begin
+      in_flight  <= issued;
+      read_valid <= in_flight;
+      for (int finger = 0; finger < NUM_FINGERS; finger++) begin
+        issued[finger] <= (step == 4'(READ_FIRST + finger / 2)) & finger_enable[finger];
+      end
     end
   end
 

@@ -38,6 +38,19 @@ module edch_finger (
   output logic signed [13:0] finger_out
 );
 
+  // FINGER CLOCK
+  // A weighted finger keeps its gate open. An unassigned one opens it only for its
+  // slot edge and weight update, which load the new configuration and clear the estimate.
+  logic finger_clk;
+  logic weight_enable;
+
+  edch_clock_gate u_finger_gate (
+    .clk         (clk),
+    .enable      (weight_enable | sample_valid | (chip_go & slot_boundary) | weight_update),
+    .test_enable (scan_en),
+    .gated_clk   (finger_clk)
+  );
+
   // SLOT CONFIGURATION
   // Reads take the new configuration from the boundary chip on. The weight
   // changes at the first pair of the slot, after the last pair of the old slot
@@ -54,7 +67,7 @@ module edch_finger (
                     & ((delay_step == 8'd0) | (delay_step == 8'd1) | (delay_step == 8'hFF));
 
   edch_clock_gate u_slot_gate (
-    .clk         (clk),
+    .clk         (finger_clk),
     .enable      (chip_go & slot_boundary),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
@@ -88,13 +101,14 @@ module edch_finger (
   logic signed [9:0] b_re;              // C2,0 despread pair
   logic signed [9:0] b_im;
 
-  assign in_i     = sample[7:0];
-  assign in_q     = sample[15:8];
+  // Samples read for the other fingers are held off the adders.
+  assign in_i     = sample[7:0] & {8{sample_valid}};
+  assign in_q     = sample[15:8] & {8{sample_valid}};
   assign rotated_i = code_s ? in_i - in_q : in_i + in_q;
   assign rotated_q = code_s ? in_q + in_i : in_q - in_i;
 
   edch_clock_gate u_even_gate (
-    .clk         (clk),
+    .clk         (finger_clk),
     .enable      (sample_valid & chip_even),
     .test_enable (scan_en),
     .gated_clk   (even_clk)
@@ -107,7 +121,7 @@ module edch_finger (
 
   // Pair sums fit 10 bits because s changes sign between the chips of a pair.
   edch_clock_gate u_odd_gate (
-    .clk         (clk),
+    .clk         (finger_clk),
     .enable      (sample_valid & ~chip_even),
     .test_enable (scan_en),
     .gated_clk   (odd_clk)
@@ -122,7 +136,6 @@ module edch_finger (
 
   // WEIGHT
   logic              weight_clk;
-  logic              weight_enable;
   logic signed [7:0] weight_re;
   logic signed [7:0] weight_im;
   logic signed [7:0] estimate_re;
@@ -131,7 +144,7 @@ module edch_finger (
   logic signed [19:0] pilot_im;
 
   edch_clock_gate u_weight_gate (
-    .clk         (clk),
+    .clk         (finger_clk),
     .enable      (weight_update),
     .test_enable (scan_en),
     .gated_clk   (weight_clk)
@@ -169,7 +182,7 @@ module edch_finger (
   logic signed [17:0] edpcch_im;
 
   edch_clock_gate u_accumulate_gate (
-    .clk         (clk),
+    .clk         (finger_clk),
     .enable      (accumulate & weight_enable),
     .test_enable (scan_en),
     .gated_clk   (accumulate_clk)
@@ -195,7 +208,7 @@ module edch_finger (
   logic estimate_clk;
 
   edch_clock_gate u_estimate_gate (
-    .clk         (clk),
+    .clk         (finger_clk),
     .enable      (weight_update | (weight_enable & (pilot_update | estimate_shift))),
     .test_enable (scan_en),
     .gated_clk   (estimate_clk)
@@ -249,7 +262,7 @@ module edch_finger (
   end
 
   edch_clock_gate u_operand_gate (
-    .clk         (clk),
+    .clk         (finger_clk),
     .enable      (term_load & weight_enable),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
@@ -266,7 +279,7 @@ module edch_finger (
   // The first term carries the rounding constant of rs(y, 4, 14). The result never
   // saturates, because |y| is at most 2 x 511 x 128.
   edch_clock_gate u_first_gate (
-    .clk         (clk),
+    .clk         (finger_clk),
     .enable      (mac_first & weight_enable),
     .test_enable (scan_en),
     .gated_clk   (first_clk)
@@ -277,7 +290,7 @@ module edch_finger (
   end
 
   edch_clock_gate u_second_gate (
-    .clk         (clk),
+    .clk         (finger_clk),
     .enable      (mac_second & weight_enable),
     .test_enable (scan_en),
     .gated_clk   (second_clk)

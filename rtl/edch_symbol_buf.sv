@@ -95,8 +95,6 @@ module edch_symbol_buf (
     end
   end
 
-  assign busy = (bank_state[0] != FREE) | (bank_state[1] != FREE);
-
   // BANK INPUT REGISTERS
   logic        data_clk;
   logic        port_clk;
@@ -142,6 +140,10 @@ module edch_symbol_buf (
       end
     end
   end
+
+  // A write reaches its macro one edge after fe_sym_we, and the port register clears
+  // at that edge. Reads and bank releases come from the TTI back end, which is busy itself.
+  assign busy = |bank_enable;
 
   // BANKS
   logic [63:0] bank_data [2];
