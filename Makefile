@@ -202,7 +202,7 @@ $(SIGNOFF_DIR)/early.log: $(STAMPS)/early
 	  status=$$?; tail -25 $@.part; test $$status -eq 0
 	mv $@.part $@
 
-# The design's description, the bench on the RTL and its mutants
+# The design's description, the bench on the RTL, its coverage and its mutants
 function: $(SIGNOFF_DIR)/function.log
 
 $(STAMPS)/function: $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES) $(SIGNOFF_FILES) FORCE
@@ -210,7 +210,7 @@ $(STAMPS)/function: $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES) $(SIGNOF
 
 $(SIGNOFF_DIR)/function.log: $(STAMPS)/function
 	mkdir -p $(SIGNOFF_DIR)
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function -j $(THREADS) > $@.part 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function -j $(THREADS) > $@.part 2>&1; \
 	  status=$$?; tail -25 $@.part; test $$status -eq 0
 	mv $@.part $@
 
