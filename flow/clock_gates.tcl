@@ -1,8 +1,11 @@
 # CLOCK GATE PLACEMENT
-# Runs before the tree is built. A gate that clocks other gates is a top
-# gate and goes to its clock port, so that the free-running part of the
-# tree stays short; every other gate goes beside the registers that it
-# clocks, so that a port register's gate adds no latency of its own.
+# Runs before the tree is built. A gate on the free-running clock that
+# clocks other gates is a top gate and goes under its clock port, where the
+# port's channel meets the band, so that its trunk starts near its loads. A gate behind another gate that
+# clocks gates itself (a finger's gate) goes to the middle of the gates below
+# it, so that it shares its parent's trunk. Every other gate goes beside the
+# registers that it clocks, so that a port register's gate adds no latency
+# of its own.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -171,8 +174,29 @@ if { $gates == {} } {
   utl::error FLW 961 "No clock gates found."
 }
 
-# TOP AND LEAF GATES
+# Gate whose output reaches a net through buffers and inverters, if any.
+proc gate_behind { net } {
+  for { set step 0 } { $step < 32 && $net != "NULL" } { incr step } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if { [gate_output $inst] != "NULL" } {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if { $input == "NULL" } {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+# TOP, MIDDLE AND LEAF GATES
 set top {}
+set middle {}
 set leaf {}
 foreach gate $gates {
   set loads [clock_loads [[gate_output $gate] getNet]]
@@ -182,16 +206,28 @@ foreach gate $gates {
       set clocks_gates 1
     }
   }
-  if { $clocks_gates } {
+  if { !$clocks_gates } {
+    lappend leaf [list $gate $loads]
+  } elseif { [gate_behind [[$gate findITerm CLK] getNet]] == "NULL" } {
     lappend top $gate
   } else {
-    lappend leaf [list $gate $loads]
+    lappend middle [list $gate $loads]
   }
 }
 
-# Top gates stand in a column one row inside the core edge, under the
-# clock port's pin.
+# Top gates stand in a column under the clock port's pin, at the mouth of
+# its channel: the first rows of the band below the north macros' pin-edge
+# keep-outs. The free-running tree comes down the channel for the port
+# registers in the band anyway, and the gated trunks then start where their
+# loads begin.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band_top [$core yMax]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if { [$box yMax] >= [$core yMax] } {
+    set band_top [expr { min($band_top, [$box yMin]) }]
+  }
+}
 set column {}
 foreach gate $top {
   set port [clock_port [[$gate findITerm CLK] getNet]]
@@ -201,15 +237,9 @@ foreach gate $top {
   set pin [$port getBBox]
   set x [expr { ([$pin xMin] + [$pin xMax]) / 2 - [[$gate getMaster] getWidth] / 2 }]
   set x [expr { max([$core xMin], min([$core xMax] - [[$gate getMaster] getWidth], $x)) }]
-  set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
-  set y [expr { max([$core yMin], min([$core yMax] - $row_height, $y)) }]
   dict lappend column [$port getName] $gate
   set index [expr { [llength [dict get $column [$port getName]]] - 1 }]
-  if { $y >= [$core yMax] - $row_height } {
-    set y [expr { $y - ($index + 1) * $row_height }]
-  } else {
-    set y [expr { $y + $index * $row_height }]
-  }
+  set y [expr { $band_top - ($index + 1) * $row_height }]
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   puts [format "Clock gates: top gate %s at %.1f %.1f, under %s" [$gate getName] \
@@ -245,8 +275,24 @@ foreach entry $leaf {
   $gate setPlacementStatus PLACED
   incr moved
 }
-puts [format "Clock gates: %d top gates at their clock ports, %d leaf gates beside their loads (longest move %.0f um)" \
-  [llength $top] $moved [expr { double($longest) / $dbu }]]
+
+# Middle gates go to the middle of their loads too, once those have moved.
+foreach entry $middle {
+  lassign $entry gate loads
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    incr sum_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  set master [$gate getMaster]
+  $gate setLocation [expr { $sum_x / [llength $loads] - [$master getWidth] / 2 }] \
+    [expr { $sum_y / [llength $loads] - [$master getHeight] / 2 }]
+  $gate setPlacementStatus PLACED
+}
+puts [format "Clock gates: %d top gates under their clock ports, %d middle and %d leaf gates beside their loads (longest leaf move %.0f um)" \
+  [llength $top] [llength $middle] $moved [expr { double($longest) / $dbu }]]
 
 detailed_placement
 check_placement -verbose

@@ -25,10 +25,13 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_ty
 export CORNERS = slow fast
 
 # FLOORPLAN
-# The outline is derived from the netlist in floorplan.tcl: core area for
-# this utilization (standard cells plus macros) at 1.5:1, width over height.
+# The outline is fixed since RTL freeze. floorplan.tcl derived it from the
+# frozen netlist (577,103 um2 of cells, 3,057,811 um2 of macros) at this
+# utilization and 1.5:1, and derives it again if the two areas are unset.
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.6667
+export DIE_AREA = 0 0 3197.76 2139.48
+export CORE_AREA = 10.08 11.34 3187.68 2128.14
 export CORE_MARGIN = 10
 export MACRO_CHANNEL_MIN = 80
 export MACRO_BLOCKAGE_HALO = 6
@@ -47,6 +50,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/capture.tcl
@@ -58,9 +62,12 @@ export IO_PLACER_V = Metal2
 # inputs (hold up to 1.05 ns at the slow corner) need a hold margin.
 # No buffer distance is set: the tree builder spaces its own repeaters,
 # and a 150 um spacing doubled the depth of the core_clk tree.
+# The sixteenfold buffer is left out: the builder used it on short
+# branches, where it cost 0.13 mW of the idle figure.
 # Repair waits for the hook after the tree, which reads the constraints
 # again so that port budgets follow the built tree.
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export BLOCK_SDC_FILE = $(SDC_FILE)

@@ -1,0 +1,52 @@
+# PASS-THROUGH REGION
+# The chip-sum stages carry the same traffic in every workload, and their
+# registers hang on the free-running clock through port-enabled gates. Their
+# data wires cross the die wherever the stages stand, so both stages are kept
+# at the mouth of the clock channel, under the core_clk pin, and the
+# free-running tree needs no branch along the band to reach them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# The pins are not placed yet. core_clk will enter at the east side of the
+# channel west of the middle north macro, where the pin script puts it. The
+# macros' keep-outs give the channel and the band's top edge.
+set band_top [$core yMax]
+set north {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if { [$box yMax] >= [$core yMax] } {
+    set band_top [expr { min($band_top, [$box yMin]) }]
+    lappend north [$box xMin]
+  }
+}
+if { [llength $north] != 3 } {
+  utl::error FLW 982 "Expected keep-outs of three macros on the north core edge."
+}
+set center [lindex [lsort -integer $north] 1]
+
+# Room for the 192 stage flops, their gates and the repeaters of their
+# wires, at a low density beside harq0's capture registers.
+set width [expr { round(480 * $dbu) }]
+set height [expr { round(190 * $dbu) }]
+set x1 [expr { max([$core xMin], $center - $width / 2) }]
+set x2 [expr { min([$core xMax], $x1 + $width) }]
+set y2 $band_top
+set y1 [expr { $y2 - $height }]
+
+set region [odb::dbRegion_create $block pass_through]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $x1 $y1 $x2 $y2
+set group [odb::dbGroup_create $region pass_through]
+set members 0
+foreach inst [$block getInsts] {
+  if { [string match u_chipsum.* [$inst getName]] } {
+    $group addInst $inst
+    incr members
+  }
+}
+if { $members == 0 } {
+  utl::error FLW 981 "No pass-through cells found for the region."
+}
+puts [format "Regions: %d pass-through cells in %.1f %.1f %.1f %.1f" $members \
+  [expr { double($x1) / $dbu }] [expr { double($y1) / $dbu }] [expr { double($x2) / $dbu }] [expr { double($y2) / $dbu }]]
