@@ -129,6 +129,79 @@ clock-gate enable setup, the HARQ read-modify-write rate, the drain time,
 static IR drop, the floorplan with a band of about 28% cell density, and the
 pin counts of the channels.
 
+Review of the clock-gating rework
+---------------------------------
+
+The first routed layout missed the partial-load power ratio (57.9% against
+40%, run power-03), so the plan's clock-gating structure was reworked. The
+rework was reviewed in the same way, by a reviewer who had no part in it and
+was given the requirements, the plan, the measured figures and the change:
+the back-end gate open only on cycles with work, a gate per finger, operand
+isolation at the finger inputs, and the configuration gates moved below the
+ring-to-core control gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The change still misses in partial. The front-end gate is open on
+       every cycle once a finger is assigned, so its trunk out to all ten
+       finger gates keeps toggling, and the recomputed ratio is 42 to 46%.
+     - serious
+     - Confirmed at 42.2% on the first build. The delay-line reads of a chip
+       now end after the last slot in use, the read-valid pipeline has its
+       own gate, the top gates and the pass-through stages stand where the
+       clock channel meets the band, and the trees use no sixteenfold
+       buffer. The proposed front-end gate on work cycles alone was not
+       taken, because it needs finger gates that open only for their own
+       work, which cut the sustained figure more than the partial one.
+     - ``make power`` on the routed layout, run power-04
+   * - G2
+     - The idle ratio was not recomputed. The back-end change lowers the
+       sustained figure by about 0.4 mW, which lowers the idle budget with it.
+     - moderate
+     - Idle is measured in the same build as partial, and the free-running
+       tree was cut as well (configuration gates, drop counter, no
+       sixteenfold buffer).
+     - ``make power``, run power-04
+   * - G3
+     - The gate placement rule reaches further than stated. The HARQ unit
+       gate, which clocks gates of its own, becomes a middle gate beside its
+       loads, and the control gate becomes a top gate, so the plan's four top
+       gates no longer hold.
+     - minor
+     - The specification lists the three top gates and the middle gates. The
+       HARQ read capture is timed in sign-off as before.
+     - sign-off slack
+   * - G4
+     - The drop counter's gate stays on the free-running clock, although its
+       enable is covered by the control gate.
+     - minor
+     - Taken: the drop pulse opens the control gate, and the drop counter's
+       gate sits below it.
+     - bench runs (STATUS with the drop count read back at the end)
+   * - G5
+     - The change description miscounted the configuration gates that leave
+       the free-running tree.
+     - minor
+     - Corrected: nineteen, and twenty with the drop counter.
+     - none needed
+
+The reviewer also worked these cases through and found that they close: a TTI
+start and the bank grant, the last symbol write and the bank hand-over, a DTX
+TTI whose bank is released without a pass, every gate below the back-end gate
+having an enable inside the new one, a finger assigned or moved at a slot
+boundary, the finger gate's enable covering its nine gates, a core reset in
+mid-traffic, scan shift with ``scan_en`` forcing every gate open, a ring write
+to a finger register while the finger runs, and the enable timing and glitch
+freedom of a gate behind a gated clock.
+
 Where the rows stand
 --------------------
 
