@@ -1,14 +1,26 @@
 # CLOCK GATE PLACEMENT
 # Runs before the tree is built. A gate on the free-running clock that
 # clocks other gates is a top gate and goes under its clock port, where the
-# port's channel meets the band, so that its trunk starts near its loads. A gate behind another gate that
-# clocks gates itself (a finger's gate) goes to the middle of the gates below
-# it, so that it shares its parent's trunk. Every other gate goes beside the
-# registers that it clocks, so that a port register's gate adds no latency
-# of its own.
+# port's channel meets the band, so that its trunk starts near its loads. A
+# gate behind another gate that clocks gates itself (a finger's gate) goes
+# to the middle of the gates below it, so that it shares its parent's
+# trunk. Every other gate goes beside the registers that it clocks, so that
+# a port register's gate adds no latency of its own.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+
+# PLACEMENT REGIONS
+# The regions have steered the placement. The legalizer keeps every cell
+# outside a region's group out of its boxes, so the split port gates, the
+# tree's buffers and the repair cells that belong beside the grouped cells
+# could not stand there. The regions are dropped before the tree.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 proc gate_output { inst } {
   foreach iterm [$inst getITerms] {

@@ -3,7 +3,8 @@
 # registers hang on the free-running clock through port-enabled gates. Their
 # data wires cross the die wherever the stages stand, so both stages are kept
 # at the mouth of the clock channel, under the core_clk pin, and the
-# free-running tree needs no branch along the band to reach them.
+# free-running tree needs no branch along the band to reach them. The
+# region steers placement only and is dropped before the clock tree.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
