@@ -42,7 +42,8 @@ Placement of the copies
   E-DPCCH result leave on the south edge.
 * ``core_clk`` enters about 400 um west of the north centre, at the mouth of
   the channel between sym0 and harq0, because harq0 covers the centre of the
-  north edge.
+  north edge. The top clock gates and both pass-through stages stand where
+  that channel meets the band.
 * TopMetal2 is left empty for the chip's straps. The block's supply pins are
   TopMetal1 vertical stripes, and the chip must feed them where its TopMetal2
   straps cross them. The static drop of 0.04% that sign-off reports assumes a
@@ -72,8 +73,19 @@ Test
 Known weaknesses
 ----------------
 
-* The partial-load power ratio misses its target (57.9% against 40%), and the
-  idle ratio passes with little margin (14.4% against 15%).
+* The partial-load power ratio passes with 1.1 points of margin (38.9%
+  against 40%). Builds that differed only in the placement of a few gates
+  moved the sustained figure by up to 0.1 mW, which moves the ratio by about
+  one point, so a change to the clock tree or its gates must be measured again.
+* The own port-register skew check passes at the slow corner with 38 ps of
+  margin on the pass-through's input gates (-0.262 ns against 0.300 ns). Their
+  clock-pin delay is fitted on the placement estimate, and the extracted wires
+  put the gates up to 0.1 ns earlier.
+* The sign-off mutant check passes its "all" draw at exactly the bar (26 of
+  30). The four survivors look equivalent (run record mutants-01), so no test
+  can add margin, and another draw or an RTL change can fail it.
+* The band's east half holds little logic, while the front end crowds the
+  west half and spills into the channel between sym1 and harq2.
 * Sign-off's bench build does not enable assertions, so the delay-line
   collision assertion and the HARQ queue assertions are checked only in the
   simulator's runs.
@@ -83,5 +95,3 @@ Known weaknesses
   count, and the bench runs cover it only when the TTI is unprocessed.
 * The 2-bit RSN cannot tell a new packet whose RSN 0, 1 and 2 were all lost
   from a retransmission of the stored one.
-* The port-enabled clock gates meet the own skew check with about 70 ps of
-  margin at the slow corner, from a delay fitted to one layout.

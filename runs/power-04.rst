@@ -76,6 +76,12 @@ row keeps the changes of the rows above it, except where noted.
      - 3.983
      - 0.481 (12.1%)
      - 1.550 (38.9%)
+   * - 7
+     - as 6, with the region dropped before the clock tree (the final layout,
+       commit 0421777, built in a clean checkout)
+     - 3.995
+     - 0.466 (11.7%)
+     - 1.555 (38.9%)
 
 * On build 2 the back-end tree drew 6 uW in partial (451 before) and the
   front-end trunk 302 uW (751 before). Idle had not moved on build 1, because
@@ -91,6 +97,18 @@ row keeps the changes of the rows above it, except where noted.
 * The pass-through's registers sat along 1.4 mm of the band, and the
   free-running tree followed them. Its data wires cross the die wherever the
   stages stand, so holding them under the clock entry costs no wire.
+
+On build 6 the own port-skew check failed at the slow corner on three of
+the twelve split gates of the pass-through's input stage (worst -0.371 ns
+against 0.300 ns). The legalizer keeps cells outside a region's group out of
+its boxes, so the gate copies made before the tree, which belong to no group,
+were pushed 170 um below their registers, and each drove its registers
+through a long wire and an eightfold buffer. Build 7 drops the region once
+placement is done: the check then passes at both corners (worst -0.262 ns
+slow, -0.112 ns fast) and the ratios stay where they were.
+
+A build made from the same scripts, but for two comments, in another folder
+gave a routed netlist identical to build 7's, so the flow repeats.
 
 A first try at the shorter read sequence skipped the reads of a chip whose
 fingers were all still disabled when the writes ended. Fingers take a new
