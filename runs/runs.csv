@@ -17,3 +17,5 @@ route-04,detailed route,1.384,0.000,0.106,,0,708554
 skew-01,clock tree,0.609,0.000,0.100,,,703768
 skew-01,detailed route,0.735,0.000,0.094,,0,706760
 signoff-7977297,sign-off (whole run),1.683,0.000,0.086,,0,706760
+route-05,detailed route,1.370,0.000,,,0,
+signoff-0421777,sign-off (whole run),1.773,0.000,0.084,,0,732047

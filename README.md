@@ -10,42 +10,52 @@ holds eight copies. The block, `nene_edch`, is hardened flat on IHP SG13G2 at
 
 ![Layout of nene_edch](doc/layout.png)
 
-The picture is made by `make picture` from the routed layout of commit 7977297: the six 2048-word SRAMs in two rows with their pins facing the central band, the delay line and the E-TFCI table in the band, the logic in its west and middle part, and the power grid over all.
+The picture is made by `make picture` from the routed layout of commit 0421777: the six 2048-word SRAMs in two rows with their pins facing the central band, the delay line and the E-TFCI table in the band, the logic in its west and middle part, and the power grid over all.
 
-The design is **not signed off**. The sign-off command passed every check it makes (SIGNOFF PASS, 29 passed, four not applicable) in its whole run on the layout built from commit 7977297 in a clean checkout, but the project's own power check fails. The
-partial-load power ratio misses its target (57.9% against 40%), and that miss
-stands in `signoff/pending` with its cause. The RTL is therefore not frozen
-yet: the fix changes the clock-gate structure.
+The design is **signed off**. The sign-off command's whole run on the layout
+built from commit 0421777 in a clean checkout gave SIGNOFF PASS (29 passed,
+four not applicable), and the project's own checks on the same layout all
+pass: idle and partial power ratios, flops behind clock gates, port-register
+skew, four-state reset and scan shift. `signoff/pending` is empty and has
+been removed. The thin margins that remain are listed in the integration
+notes (*nene-edch integration notes*, Known weaknesses).
 
-The outline follows from the first synthesis at ten fingers, a 1.5:1 core at
-54% starting utilization (561,693 um2 of cells and 3,057,811 um2 of macros):
-core 3170.88 um x 2113.02 um (6.700 mm2), die 3191.04 um x 2135.70 um
-(6.815 mm2). It is computed by the floorplan script and will be fixed in the
-flow settings at RTL freeze.
+The RTL is frozen at commit 7c9faf6. The outline was computed from the
+frozen netlist, a 1.5:1 core at 54% starting utilization (577,103 um2 of
+cells and 3,057,811 um2 of macros), and is fixed in the flow settings: core
+3177.60 um x 2116.80 um (6.726 mm2), die 3197.76 um x 2139.48 um
+(6.842 mm2).
 
 ## Targets and results
 
-Figures from the whole sign-off run (`make signoff-run RECORD=--record`) and the project's own checks (`make port-skew power gated-flops fourstate-routed scan-routed`) on the layout built from commit 7977297 in a clean checkout, unless the source column names another run. `runs/signoff.csv` holds the recorded figures.
+Figures from the whole sign-off run (`make signoff-run RECORD=--record`) and the project's own checks (`make port-skew power gated-flops fourstate-routed scan-routed`) on the layout built from commit 0421777 in a clean checkout (run record signoff-02). `runs/signoff.csv` holds the recorded figures.
 
 | target | limit | result | source |
 |---|---|---|---|
-| `core_clk` setup, slow corner, both modes | 11.76 ns (85 MHz), slack >= 0 | +1.683 ns | sign-off slack |
-| hold, slow and fast corners | slack >= 0 | +0.086 ns (fast) | sign-off slack |
-| logic cells | planned 32,000, ceiling 64,000 | 32,447 (10 fingers) | sign-off size |
+| `core_clk` setup, slow corner, both modes | 11.76 ns (85 MHz), slack >= 0 | +1.773 ns | sign-off slack |
+| hold, slow and fast corners | slack >= 0 | +0.084 ns (fast) | sign-off slack |
+| logic cells | planned 32,000, ceiling 64,000 | 33,893 (10 fingers) | sign-off size |
 | soft bits of a TTI out after its last chip | 30,000 cycles | 13,579 | bench `sustained`, sign-off goals |
-| static IR drop per rail | 3% | 0.044% (fed at every TopMetal1 pin) | sign-off ir |
-| starting utilization | 54% | 54.0% at the floorplan, 56.2% placed | flow, sign-off placement |
-| idle power against sustained | 15% | 14.4% | `make power`, run power-03 |
-| partial power against sustained | 40% | **57.9%, open** | `make power`, run power-03 |
+| static IR drop per rail | 3% | 0.029% (fed at every TopMetal1 pin) | sign-off ir |
+| starting utilization | 54% | 54.0% at the floorplan, 56.3% placed | flow, sign-off placement |
+| idle power against sustained | 15% | 11.7% | `make power`, run power-04 |
+| partial power against sustained | 40% | 38.9% | `make power`, run power-04 |
 | flops behind clock gates | 85% | 99.8% (5,855 of 5,867) | `make gated-flops` |
-| standard-cell and SRAM power, sustained | | 4.91 mW (clock 2.09 mW) | sign-off power |
-| port registers off the mean clock arrival | 3% or 500 ps (sign-off), 300 ps with gates (own) | 0.103 ns sign-off, 0.234 ns own | sign-off clocks, `make port-skew` |
+| standard-cell and SRAM power, sustained | | 4.21 mW | sign-off power |
+| port registers off the mean clock arrival | 500 ps (sign-off), 300 ps with gates (own) | 0.145 ns sign-off, 0.262 ns own | sign-off clocks, `make port-skew` |
 | DRC, LVS, antennas, routing | clean | 0 violations, LVS 12 of 12 | sign-off drc, lvs, antenna, routing |
-| coverage of lines and branches | 90% | 98.7%, 97.6% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 90%, 75% | sign-off mutants |
+| coverage of lines and branches | 90% | 98.8%, 97.7% | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 86.7%, 75% | sign-off mutants, run mutants-01 |
 | final netlist against the RTL and the synthesized netlist | equal | equal (rtl 7 of 7, equiv 6 of 6) | sign-off rtl, equiv |
 | scan shift through every chain | all chains | 9 chains, 5,857 flops, 0 mismatches | `make scan-routed` |
 | four-state reset check | no unknown control output | pass on the RTL, synthesized and routed netlists | `make fourstate`, `make fourstate-routed` |
+
+The power ratios count standard-cell power at the typical corner from
+gate-level simulation of the routed netlist with one nominal extraction. The
+rtl check proves 5,588 of the 5,879 register next states and compares the
+other 291 (such as the fingers' multiply-accumulate terms) over 64 random runs of
+20,000 cycles, which is not a proof. DRC did not check density, and metal
+fill is not inserted.
 
 ## Building
 
@@ -60,7 +70,7 @@ folder. Each stage is redone when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench on the RTL under sign-off, four-state check, placement, placed-design checks, equivalence of the placed netlist, early sign-off, floorplan and scan checks |
+| `make ci` | the test command: bench, coverage and mutants on the RTL under sign-off, four-state check, placement, placed-design checks, equivalence of the placed netlist, early sign-off, floorplan and scan checks |
 | `make synth` | synthesis and the cell count by module |
 | `make place` | floorplan, macros, pins, power grid, scan, placement |
 | `make signoff` | every level to GDS and the whole sign-off run with the project's own checks |
