@@ -154,14 +154,16 @@ ring-to-core control gate.
        every cycle once a finger is assigned, so its trunk out to all ten
        finger gates keeps toggling, and the recomputed ratio is 42 to 46%.
      - serious
-     - Confirmed at 42.2% on the first build. The delay-line reads of a chip
+     - Confirmed: 45.4% on the first build, 42.2% once the trees lost the
+       sixteenfold buffer. The delay-line reads of a chip
        now end after the last slot in use, the read-valid pipeline has its
        own gate, the top gates and the pass-through stages stand where the
        clock channel meets the band, and the trees use no sixteenfold
        buffer. The proposed front-end gate on work cycles alone was not
        taken, because it needs finger gates that open only for their own
        work, which cut the sustained figure more than the partial one.
-     - ``make power`` on the routed layout, run power-04
+     - ``make power`` on the routed layout, runs power-04 (38.9%) and
+       signoff-02
    * - G2
      - The idle ratio was not recomputed. The back-end change lowers the
        sustained figure by about 0.4 mW, which lowers the idle budget with it.
