@@ -105,4 +105,8 @@ module edch_sram_delay (
 
   assert property (read_apart_from_write);
 
+  // The macro's input registers may take the reset only while its clock is stopped,
+  // since a reset between edges changes them inside the macro's setup and hold window.
+  reset_while_stopped : assert property (@(negedge rst_n) (a_enable | b_enable) !== 1'b1);
+
 endmodule

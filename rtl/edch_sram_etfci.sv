@@ -66,4 +66,8 @@ module edch_sram_etfci (
     read_data <= macro_data;
   end
 
+  // The macro's input registers may take the reset only while its clock is stopped,
+  // since a reset between edges changes them inside the macro's setup and hold window.
+  reset_while_stopped : assert property (@(negedge rst_n) (enable) !== 1'b1);
+
 endmodule
