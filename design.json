@@ -12,6 +12,7 @@
     "rtl/edch_clock_gate.sv",
     "rtl/edch_combiner.sv",
     "rtl/edch_config.sv",
+    "rtl/edch_core_reset.sv",
     "rtl/edch_delay_line.sv",
     "rtl/edch_edpcch_dec.sv",
     "rtl/edch_finger.sv",

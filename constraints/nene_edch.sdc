@@ -101,8 +101,9 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # ASYNCHRONOUS RESETS
-# Both resets assert at any time and are released through a synchronizer in
-# their own domain (in shift mode straight from the pin), so they carry a
-# bound and no hold check.
+# Both reset pins change at any time. The ring reset and the first two flops
+# of the core reset take them on asynchronous clears and release through a
+# synchronizer, the ring node also synchronizes the core pin, and in shift mode
+# both drive the reset pins straight. So they carry a bound and no hold check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

@@ -35,7 +35,7 @@ Ports
      - 1
      -
      - north
-     - core reset, active low, asynchronous assert
+     - core reset, active low, taken at a clock edge
    * - ``ring_rst_n``
      - in
      - 1
@@ -140,9 +140,9 @@ continuous and carries one sample per half-chip, 15,360 per TTI.
   one numbered one higher (modulo 40).
 * A start marker earlier than that restarts the count. The window of the
   delay line is then not continuous for 64 chips.
-* Samples are kept only while a finger is enabled. A TTI is processed only when
-  a finger is effectively enabled at its chip 0, which comes 127 half-chips
-  after its start marker.
+* Samples are kept only while a finger is enabled, or while a TTI is still
+  being despread. A TTI is processed only when a finger is effectively enabled
+  at its chip 0, which comes 127 half-chips after its start marker.
 
 The sender keeps sending samples after the last TTI of interest. Chip 7,679 of
 a TTI is despread 125 half-chips into the next TTI.
@@ -304,29 +304,50 @@ through both resets.
 Resets
 ------
 
-Both resets assert asynchronously and are released through two flops in their
-own domain. With ``core_rst_n`` rising between ``core_clk`` edges E0 and E1, the
-logic leaves reset at E2. A transfer sampled at E1 or E2 is dropped, and one
-sampled at E3 or later is accepted. The ring reset behaves the same way on
-``ring_clk``.
+The core reset reaches the logic only at a ``core_clk`` edge. It passes a
+two-stage synchronizer and then two more flops. With ``core_rst_n`` falling
+between ``core_clk`` edges E0 and E1, the SRAM clocks are stopped from E3 on
+(the last SRAM access is at E2), and the logic enters reset just after E3. With
+``core_rst_n`` rising between E0 and E1, the logic leaves reset just after E4.
+A transfer sampled at E1 to E4 of the release is dropped, and one sampled at E5
+or later is accepted. ``core_clk`` must run while ``core_rst_n`` is low, and
+``core_rst_n`` must stay low for at least three ``core_clk`` edges. Until then,
+at power-up, the core's registers are unknown.
+
+The ring reset asserts asynchronously and is released through two flops on
+``ring_clk``. With ``ring_rst_n`` rising between ring edges E0 and E1, the ring
+node leaves reset at E2. A frame byte sampled at E1 or E2 is dropped, and one
+sampled at E3 or later is accepted.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-* ``sb_valid``, ``edpcch_valid`` and ``cs_out_valid`` are low from the first
-  ``core_clk`` edge after ``core_rst_n`` falls, and stay low until the logic
-  leaves reset.
-* Samples and ``cs_in_*`` transfers during the reset are dropped. A TTI in
+* ``sb_valid``, ``edpcch_valid`` and ``cs_out_valid`` are low from E4, the
+  first ``core_clk`` edge after the logic enters reset, and stay low until the
+  logic leaves reset.
+* Samples and ``cs_in_*`` transfers sampled from E3 on are dropped. A TTI in
   progress is lost, and a pass in progress ends without its remaining triplets.
 * Core registers return to their reset values, and every HARQ process is
-  cleared. SRAM contents survive.
-* The ring keeps forwarding. Frames for core-side addresses are refused until
-  the core is out of reset, so no write is silently lost. The host sees the
+  cleared. SRAM contents survive, since no SRAM sees a clock edge while its
+  input registers take the reset.
+* The ring keeps forwarding. Frames for core-side addresses are refused from
+  the fall of ``core_rst_n``, also while ``core_clk`` is stopped, until the core
+  is out of reset, so no write is silently lost. The host sees the
   refused flag and sends the frame again.
+* A frame whose request to the core is waiting when the node sees the core in
+  reset is refused after 7 ring cycles of that reset, unless the core answers
+  first. A shorter core reset is ridden out, and the core then refuses the
+  request itself.
 * A frame that was already crossing into the core when the reset came is
-  refused too. A write in it may have been done just before the reset (a
-  window of about 110 ns), so a refused frame is not proof that nothing was
-  written. Sending it again is harmless.
+  refused too. A write in it may have been done from about 150 ns before
+  ``core_rst_n`` fell until two ``core_clk`` edges after it, so a refused
+  frame is not proof that nothing was written. Sending it again is harmless.
+* A frame whose acknowledge the ring node was still taking when the core
+  entered reset can come back refused or not. Its write was done either way,
+  and a register write is then undone by the reset.
+* A request that was up before the reset is never executed after it. The core
+  refuses a request that it finds up when it leaves reset, and takes a new one
+  only after that request has fallen.
 * The next start marker resynchronizes the TTI count.
 
 Ring reset alone
@@ -336,7 +357,10 @@ Ring reset alone
   ``ring_rst_n`` falls. A frame in the node is lost.
 * The core keeps its configuration and keeps running. A register write that was
   crossing into the core when the ring reset came is either completed with its
-  data whole or not done at all.
+  data whole or not done at all. The frame does not come back, so the host
+  sends it again.
+* After the reset the node raises no request to the core until the core's
+  acknowledge of the old one has fallen.
 
 Where requests meet
 -------------------

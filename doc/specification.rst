@@ -31,11 +31,16 @@ Clocks, resets and modes
      - clock
      - 50 ns in ``func``, 40 ns in ``shift``, asynchronous to ``core_clk``.
        Uncertainty 1.5 ns setup and 0.05 ns hold.
-   * - ``core_rst_n``, ``ring_rst_n``
-     - resets
+   * - ``core_rst_n``
+     - reset
+     - Active low. A two-stage synchronizer and two more flops let the core
+       logic enter and leave reset only at a ``core_clk`` edge. The SRAM
+       clocks stop one edge before the reset asserts. ``scan_mode`` bypasses
+       them.
+   * - ``ring_rst_n``
+     - reset
      - Active low, asserted asynchronously, released through a two-stage
-       synchronizer in their own domain. ``scan_mode`` bypasses the
-       synchronizers.
+       synchronizer. ``scan_mode`` bypasses the synchronizer.
    * - ``func``
      - mode
      - ``scan_en`` = 0, ``scan_mode`` = 0.
@@ -44,12 +49,24 @@ Clocks, resets and modes
      - ``scan_en`` = 1, ``scan_mode`` = 1, both clocks at 25 MHz, each domain
        on its own scan chains.
 
-Every crossing between the two clocks, and every asynchronous reset input, is
-bounded by a 10 ns maximum delay. Each domain's reset alone is specified in the
-interface notes. In short, a port whose logic is in reset accepts nothing, the
-other domain keeps running, and output-port registers take a reset that asserts
-at their clock edge, so a reset never changes a chip-level output between
-edges.
+Every crossing between the two clocks, and both reset inputs, are bounded by a
+10 ns maximum delay. Each domain's reset alone is specified in the interface
+notes. In short, a port whose logic is in reset accepts nothing, the other
+domain keeps running, and output-port registers take a reset that asserts at
+their clock edge, so a reset never changes a chip-level output between edges.
+
+The core reset is synchronous in both directions because the E-TFCI table must
+survive it. A reset that asserts between clock edges clears the SRAM input
+registers inside the macro's setup and hold window (hold is up to 1.05 ns at
+the slow corner), and it can drop a clock-gate enable just as the gate's latch
+closes, which gives a short clock pulse. Either can damage an entry that the
+back end then uses without a reload. With ``core_rst_n`` falling between edges
+E0 and E1, the synchronizer's second flop falls at E1, a third flop falls at E2
+and closes every SRAM clock gate from E3 on, and a fourth flop asserts the
+reset just after E3, while no SRAM clock runs. On release the logic leaves
+reset just after E4. ``core_clk`` must therefore run during a core reset, which
+lasts at least three edges, also at power-up. The ring node holds no SRAM, so
+its reset keeps the asynchronous assertion.
 
 Number formats
 --------------
@@ -594,7 +611,10 @@ period remains, so every SRAM output is captured by a register in its wrapper
 with no logic in front, and bank muxing comes after those registers. Inputs
 come from registers too. Their hold time at the slow corner (up to 1.05 ns) is
 met by the flow's hold repair. BIST inputs are tied low and ``A_DLY`` high. Each
-SRAM clock is behind a clock gate that opens only on access cycles.
+SRAM clock is behind a clock gate that opens only on access cycles, and never
+in the cycle in which the core reset asserts (see Clocks, resets and modes).
+Each wrapper asserts that the reset falls only while its macro clock is
+stopped.
 
 Throughput
 ----------

@@ -3,6 +3,7 @@ module edch_back (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         memory_enable,
 
   // front end
   input  logic         fe_tti_chip0,
@@ -70,6 +71,7 @@ module edch_back (
     .clk            (back_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
+    .memory_enable  (memory_enable),
     .fe_tti_open    (fe_tti_open),
     .fe_tti_done    (fe_tti_done),
     .fe_tti_written (fe_tti_written),
@@ -124,6 +126,7 @@ module edch_back (
     .clk                 (back_clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
+    .memory_enable       (memory_enable),
     .fe_tti_chip0        (fe_tti_chip0),
     .fe_chip0_process    (fe_chip0_process),
     .fe_chip0_processed  (fe_chip0_processed),
@@ -177,6 +180,7 @@ module edch_back (
     .clk            (back_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
+    .memory_enable  (memory_enable),
     .start          (harq_start),
     .harq_process   (harq_process),
     .combine        (harq_combine),

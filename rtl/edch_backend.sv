@@ -3,6 +3,7 @@ module edch_backend (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         memory_enable,
 
   // front end
   input  logic         fe_tti_chip0,
@@ -131,6 +132,7 @@ module edch_backend (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
+    .memory_enable  (memory_enable),
     .tab_req        (tab_req),
     .tab_we         (tab_we),
     .tab_addr       (tab_addr),

@@ -378,10 +378,10 @@ module edch_backend_decision (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !fe_tti_done | (state == IDLE));
-  assert property (@(posedge clk) disable iff (!rst_n) !deliver | ~pass_valid | pass_taken);
-  assert property (@(posedge clk) disable iff (!rst_n) !(clear_valid & lock));
-  assert property (@(posedge clk) disable iff (!rst_n) !decoder_start | (order_valid[0] & order_processed[0] & (order_process[0] == fe_tti_num[2:0])));
-  assert property (@(posedge clk) disable iff (!rst_n) !(fe_tti_chip0 & order_valid[1] & ~order_pop));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !fe_tti_done | (state == IDLE));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !deliver | ~pass_valid | pass_taken);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(clear_valid & lock));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !decoder_start | (order_valid[0] & order_processed[0] & (order_process[0] == fe_tti_num[2:0])));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fe_tti_chip0 & order_valid[1] & ~order_pop));
 
 endmodule

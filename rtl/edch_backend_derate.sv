@@ -187,7 +187,7 @@ module edch_backend_derate (
   end
 
   // CHECKS
-  assert property (@(posedge unit_clk) disable iff (!rst_n) ~active | ({1'b0, nt} >= np));
-  assert property (@(posedge unit_clk) disable iff (!rst_n) ~active | (error != 17'd0));
+  assert property (@(posedge unit_clk) disable iff (rst_n !== 1'b1) ~active | ({1'b0, nt} >= np));
+  assert property (@(posedge unit_clk) disable iff (rst_n !== 1'b1) ~active | (error != 17'd0));
 
 endmodule

@@ -57,7 +57,7 @@ module edch_backend_fifo #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(push & full & ~pop));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop & empty));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push & full & ~pop));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop & empty));
 
 endmodule

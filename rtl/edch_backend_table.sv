@@ -3,6 +3,7 @@ module edch_backend_table (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        memory_enable,
 
   // ring access from the configuration registers
   input  logic        tab_req,
@@ -130,6 +131,7 @@ module edch_backend_table (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .memory_enable (memory_enable),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),

@@ -345,6 +345,6 @@ module edch_config #(
   end
 
   // The ring samples the result on its own clock while the acknowledge is up
-  result_stable : assert property (@(posedge clk) disable iff (!rst_n) core_ack && $past(core_ack) |-> $stable({core_rdata, core_refused}));
+  result_stable : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) core_ack && $past(core_ack) |-> $stable({core_rdata, core_refused}));
 
 endmodule

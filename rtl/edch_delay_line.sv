@@ -5,6 +5,7 @@ module edch_delay_line #(
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
+  input  logic                     memory_enable,
 
   input  logic                     sample_strobe,
   input  logic                     sample_written,
@@ -194,6 +195,7 @@ module edch_delay_line #(
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .memory_enable (memory_enable),
     .a_enable     (a_enable),
     .a_write      (a_write),
     .a_address    (a_address),

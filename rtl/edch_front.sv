@@ -5,6 +5,7 @@ module edch_front #(
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
+  input  logic                     memory_enable,
 
   input  logic                     smp_valid,
   input  logic [31:0]              smp_data,
@@ -181,6 +182,7 @@ module edch_front #(
     .clk            (front_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
+    .memory_enable  (memory_enable),
     .sample_strobe  (sample_strobe),
     .sample_written (sample_written),
     .sample_data    (sample_data),
@@ -282,6 +284,6 @@ module edch_front #(
   );
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) fe_tti_chip0 |-> (fe_chip0_processed == tti_processed));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fe_tti_chip0 |-> (fe_chip0_processed == tti_processed));
 
 endmodule

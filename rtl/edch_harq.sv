@@ -3,6 +3,7 @@ module edch_harq (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       scan_en,
+  input  logic       memory_enable,
 
   // pass set-up, held from start to the end of the pass
   input  logic       start,
@@ -198,6 +199,7 @@ module edch_harq (
     .clk        (unit_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .memory_enable (memory_enable),
     .enable     (access_enable[0]),
     .write      (access_write),
     .address    (access_address),
@@ -209,6 +211,7 @@ module edch_harq (
     .clk        (unit_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .memory_enable (memory_enable),
     .enable     (access_enable[1]),
     .write      (access_write),
     .address    (access_address),
@@ -220,6 +223,7 @@ module edch_harq (
     .clk        (unit_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .memory_enable (memory_enable),
     .enable     (access_enable[2]),
     .write      (access_write),
     .address    (access_address),
@@ -231,6 +235,7 @@ module edch_harq (
     .clk        (unit_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .memory_enable (memory_enable),
     .enable     (access_enable[3]),
     .write      (access_write),
     .address    (access_address),
@@ -240,8 +245,8 @@ module edch_harq (
 
   // CHECKS
   // Every access stays inside the 960 words of the pass's process.
-  assert property (@(posedge unit_clk) disable iff (!rst_n) ~(|access_enable) | (access_address[9:0] < 10'd960));
-  assert property (@(posedge unit_clk) disable iff (!rst_n) ~(|access_enable) | (access_address[10] == harq_process[0]));
-  assert property (@(posedge unit_clk) disable iff (!rst_n) ~(add_now & read_now));
+  assert property (@(posedge unit_clk) disable iff (rst_n !== 1'b1) ~(|access_enable) | (access_address[9:0] < 10'd960));
+  assert property (@(posedge unit_clk) disable iff (rst_n !== 1'b1) ~(|access_enable) | (access_address[10] == harq_process[0]));
+  assert property (@(posedge unit_clk) disable iff (rst_n !== 1'b1) ~(add_now & read_now));
 
 endmodule

@@ -342,6 +342,6 @@ module edch_ring (
   assign ring_read  = read;
 
   // The core samples the holding registers on its own clock while the request is up
-  hold_stable : assert property (@(posedge clk) disable iff (!rst_n) ring_req && $past(ring_req) |-> $stable({address, data, read}));
+  hold_stable : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ring_req && $past(ring_req) |-> $stable({address, data, read}));
 
 endmodule

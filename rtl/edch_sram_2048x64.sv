@@ -3,6 +3,7 @@ module edch_sram_2048x64 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        memory_enable,  // low while the core reset is about to assert
   input  logic        enable,      // from a register: access at the next edge
   input  logic        write,       // from a register
   input  logic [10:0] address,     // from a register
@@ -10,15 +11,18 @@ module edch_sram_2048x64 (
   output logic [63:0] read_data
 );
 
+  logic        macro_enable;
   logic        macro_clk;
   logic        capture_clk;
   logic        read_pending;
   logic [63:0] macro_data;
 
   // MACRO CLOCK
+  assign macro_enable = enable & memory_enable;
+
   edch_clock_gate u_macro_gate (
     .clk         (clk),
-    .enable      (enable),
+    .enable      (macro_enable),
     .test_enable (scan_en),
     .gated_clk   (macro_clk)
   );
@@ -68,6 +72,6 @@ module edch_sram_2048x64 (
 
   // The macro's input registers may take the reset only while its clock is stopped,
   // since a reset between edges changes them inside the macro's setup and hold window.
-  reset_while_stopped : assert property (@(negedge rst_n) (enable) !== 1'b1);
+  reset_while_stopped : assert property (@(negedge rst_n) macro_enable !== 1'b1);
 
 endmodule

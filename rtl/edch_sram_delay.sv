@@ -3,6 +3,7 @@ module edch_sram_delay (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        memory_enable, // low while the core reset is about to assert
   input  logic        a_enable,      // from a register, access at the next edge
   input  logic        a_write,       // from a register
   input  logic [7:0]  a_address,     // from a register
@@ -13,6 +14,8 @@ module edch_sram_delay (
   output logic [15:0] b_read_data
 );
 
+  logic        a_macro_enable;
+  logic        b_macro_enable;
   logic        a_clk;
   logic        b_clk;
   logic        capture_clk;
@@ -21,16 +24,19 @@ module edch_sram_delay (
   logic [15:0] b_macro_data;
 
   // MACRO CLOCKS
+  assign a_macro_enable = a_enable & memory_enable;
+  assign b_macro_enable = b_enable & memory_enable;
+
   edch_clock_gate u_a_gate (
     .clk         (clk),
-    .enable      (a_enable),
+    .enable      (a_macro_enable),
     .test_enable (scan_en),
     .gated_clk   (a_clk)
   );
 
   edch_clock_gate u_b_gate (
     .clk         (clk),
-    .enable      (b_enable),
+    .enable      (b_macro_enable),
     .test_enable (scan_en),
     .gated_clk   (b_clk)
   );
@@ -99,7 +105,7 @@ module edch_sram_delay (
   // The macro has no collision logic, and a read of the word being written returns
   // undefined data.
   property read_apart_from_write;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       (a_enable & a_write & b_enable) |-> (b_address != a_address);
   endproperty
 
@@ -107,6 +113,6 @@ module edch_sram_delay (
 
   // The macro's input registers may take the reset only while its clock is stopped,
   // since a reset between edges changes them inside the macro's setup and hold window.
-  reset_while_stopped : assert property (@(negedge rst_n) (a_enable | b_enable) !== 1'b1);
+  reset_while_stopped : assert property (@(negedge rst_n) (a_macro_enable | b_macro_enable) !== 1'b1);
 
 endmodule

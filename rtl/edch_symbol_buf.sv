@@ -3,6 +3,7 @@ module edch_symbol_buf (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        memory_enable,
 
   // front end
   input  logic        fe_tti_open,
@@ -152,6 +153,7 @@ module edch_symbol_buf (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .memory_enable (memory_enable),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -163,6 +165,7 @@ module edch_symbol_buf (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .memory_enable (memory_enable),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
@@ -174,11 +177,11 @@ module edch_symbol_buf (
   assign read_data = bank_data[read_bank];
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_enable & fe_sym_we & (read_bank == fill_bank)));
-  assert property (@(posedge clk) disable iff (!rst_n) !fe_sym_we | (bank_state[fill_bank] == FILLING));
-  assert property (@(posedge clk) disable iff (!rst_n) !close | (bank_state[fill_bank] == FILLING));
-  assert property (@(posedge clk) disable iff (!rst_n) !read_enable | (bank_state[read_bank] == FULL));
-  assert property (@(posedge clk) disable iff (!rst_n) !release_banks[0] | (bank_state[0] == FULL));
-  assert property (@(posedge clk) disable iff (!rst_n) !release_banks[1] | (bank_state[1] == FULL));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_enable & fe_sym_we & (read_bank == fill_bank)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !fe_sym_we | (bank_state[fill_bank] == FILLING));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !close | (bank_state[fill_bank] == FILLING));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !read_enable | (bank_state[read_bank] == FULL));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !release_banks[0] | (bank_state[0] == FULL));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !release_banks[1] | (bank_state[1] == FULL));
 
 endmodule

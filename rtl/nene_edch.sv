@@ -39,13 +39,17 @@ module nene_edch #(
 
   // RESETS
   logic core_reset_n;
+  logic core_status_n;
+  logic memory_enable;
   logic ring_reset_n;
 
-  edch_reset_sync u_core_reset_sync (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_reset_n)
+  edch_core_reset u_core_reset (
+    .clk           (core_clk),
+    .rst_n_in      (core_rst_n),
+    .scan_mode     (scan_mode),
+    .memory_enable (memory_enable),
+    .rst_n_out     (core_reset_n),
+    .status_n      (core_status_n)
   );
 
   edch_reset_sync u_ring_reset_sync (
@@ -94,7 +98,7 @@ module nene_edch #(
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
-    .core_rst_n     (core_reset_n),
+    .core_rst_n     (core_status_n),
     .ring_req       (ring_req),
     .ring_addr      (ring_addr),
     .ring_wdata     (ring_wdata),
@@ -157,6 +161,7 @@ module nene_edch #(
     .clk                (core_clk),
     .rst_n              (core_reset_n),
     .scan_en            (scan_en),
+    .memory_enable      (memory_enable),
     .smp_valid          (smp_valid),
     .smp_data           (smp_data),
     .smp_tti_start      (smp_tti_start),
@@ -189,6 +194,7 @@ module nene_edch #(
     .clk                (core_clk),
     .rst_n              (core_reset_n),
     .scan_en            (scan_en),
+    .memory_enable      (memory_enable),
     .fe_tti_chip0       (fe_tti_chip0),
     .fe_chip0_process   (fe_chip0_process),
     .fe_chip0_processed (fe_chip0_processed),

@@ -96,7 +96,7 @@ reason = "the chains are stitched in the layout, where scan_in and scan_out are 
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through a two-stage synchronizer in their own domain"
+reason = "both resets reach only the first two flops of a synchronizer in their own domain; the core reset then passes two more flops, so that it asserts at a clock edge"
 
 [[crossing]]
 scheme = "other"
@@ -116,8 +116,8 @@ reason = "the frame is held in the ring while the request is up, and the core co
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.core_ack", "u_core_reset_sync.held"]
-reason = "the core's acknowledge and its released reset, each through a two-stage synchronizer of the ring node"
+from = ["u_config.core_ack", "u_core_reset.reset_n"]
+reason = "the core's acknowledge and its reset, each through a two-stage synchronizer of the ring node"
 
 [[crossing]]
 scheme = "qualified"
