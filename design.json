@@ -73,7 +73,9 @@
       "+case=partial",
       "+case=harq +seed=2 +ring_ratio=4",
       "+case=invalid +ring_ratio=4",
-      "+case=resets +seed=3 +ring_ratio=4"
+      "+case=resets +seed=3 +ring_ratio=4",
+      "+case=table_resets +ring_ratio=4",
+      "+case=register_resets +ring_ratio=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,6 +27,8 @@ CORE_CYCLE_NS = 11.76
 RING_CYCLE_NS = 50.0
 FRAME_CYCLES = 500             # ring frame, from queueing to its return
 SYNC_CYCLES = 60               # core reset as seen by the ring node
+RESET_ENTRY_EDGES = 3          # core_rst_n falls after edge E0, the logic is in reset after E3
+RESET_EXIT_EDGES = 4           # core_rst_n rises after edge E0, the logic is out of reset after E4
 CONFIG_MARGIN_CYCLES = 4500    # over 400 samples at the nominal spacing
 DECISION_CYCLES = 4000         # window flush end to lookup
 PASS_OVERHEAD_CYCLES = 2000
@@ -93,11 +95,15 @@ def antenna_samples(data):
 @dataclass
 class CoreReset:
     position: int
-    assert_cycle: int
-    release_cycle: int
+    assert_cycle: int            # edge E0 of the fall
+    release_cycle: int           # edge E0 of the rise
+
+    @property
+    def reset_cycle(self):
+        return self.assert_cycle + RESET_ENTRY_EDGES
 
     def drops(self, cycle):
-        return self.assert_cycle < cycle < self.release_cycle + 3
+        return self.reset_cycle <= cycle <= self.release_cycle + RESET_EXIT_EDGES
 
 
 @dataclass
@@ -124,6 +130,13 @@ class RingOp:
 
 
 def ring_schedule(events):
+    # A sweep's frames and resets are the testbench's own and take the ring for an unknown time
+    sweeps = [event for event in events if event.op == stim.OP_SWEEP]
+    others = [event for event in events if event.op in (stim.OP_RING, stim.OP_CORE_RESET, stim.OP_RING_RESET)]
+    if sweeps and others:
+        raise ModelError(f"stimulus word {sweeps[0].word_index}: a sweep shares the ring and the resets "
+                         "with frames or resets of the case")
+
     core_resets, ring_resets, ops = [], [], []
     for event in events:
         if event.op == stim.OP_CORE_RESET:
@@ -219,13 +232,13 @@ class RegisterFile:
         self.changes = []        # every change time, for the sample walk
 
         events = [(op.earliest, 0, op) for op in ops if op.core_side and not op.refused and not op.read]
-        events += [(reset.assert_cycle, 1, reset) for reset in core_resets]
+        events += [(reset.reset_cycle, 1, reset) for reset in core_resets]
         events.sort(key=lambda item: (item[0], item[1]))
         for _, kind, item in events:
             if kind == 1:
                 for register in self.all():
-                    register.add(item.assert_cycle, item.assert_cycle, register.reset_value)
-                self.changes.append(item.assert_cycle)
+                    register.add(item.reset_cycle, item.reset_cycle, register.reset_value)
+                self.changes.append(item.reset_cycle)
                 continue
             register = self.lookup(item.address)
             if register is None:
@@ -820,11 +833,11 @@ class Model:
         def apply_until(cycle):
             while pending and pending[0].latest < cycle:
                 op = pending.pop(0)
-                while resets and resets[0].assert_cycle < op.earliest:
+                while resets and resets[0].reset_cycle < op.earliest:
                     backend.core_reset()
                     resets.pop(0)
                 self.table_access(op, backend)
-            while resets and resets[0].assert_cycle < cycle:
+            while resets and resets[0].reset_cycle < cycle:
                 backend.core_reset()
                 resets.pop(0)
 
@@ -947,7 +960,7 @@ class Model:
                 write = last_write.get(address)
                 value = register.reset_value if write is None else write.data & register_mask(address)
                 written_at = -1 if write is None else write.latest
-                if any(written_at < reset.assert_cycle < op.earliest for reset in core_resets):
+                if any(written_at < reset.reset_cycle < op.earliest for reset in core_resets):
                     value = register.reset_value
                 op.expected = value
             else:

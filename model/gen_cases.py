@@ -16,8 +16,8 @@ from edch_common import (CODE_SET_BITS, CODE_SET_CHANNELS, CODE_SET_POSITIONS, C
                          REG_SCRATCH, REG_STATUS, REG_XSTATE, SUBFRAMES, TTI_CHIPS, TTI_NUMBERS,
                          TTI_SAMPLES, WINDOW_SAMPLES, config_word, entry_fields, entry_word,
                          finger_word, rs, scrambling_code, to_signed, xstate_for_code)
-from edch_rx import (CONFIG_MARGIN_CYCLES, DECISION_CYCLES, FRAME_CYCLES, NUM_FINGERS, Model,
-                     ModelError, decode_edpcch)
+from edch_rx import (CONFIG_MARGIN_CYCLES, DECISION_CYCLES, FRAME_CYCLES, NUM_FINGERS, RESET_EXIT_EDGES,
+                     Model, ModelError, decode_edpcch)
 from edch_tx import (Gains, Path, Segment, Transmitter, TtiSignal, coded_packet, collect_bits,
                      quantize, receive)
 
@@ -227,9 +227,10 @@ class Case:
             plan = self.ttis[action.tti]
             anchor = plan.first_sample + action.position
             if action.kind == "core_reset":
+                # the target sample lands on the first accepted edge after the release
                 target = self.ttis[action.payload[0]].first_sample
-                length = int(cycles[target] - cycles[anchor]) - 3
-                if length < 1:
+                length = int(cycles[target] - cycles[anchor]) - RESET_EXIT_EDGES - 1
+                if length < 3:
                     raise CaseError("core reset release too close")
                 after[anchor].append(("word", stim.core_reset_word(length)))
             elif action.kind == "ring_reset":
@@ -483,6 +484,40 @@ class Case:
         self.bit_errors[1] += int(np.count_nonzero(known))
 
 
+class SweepCase:
+    """A sweep of the testbench's own ring steps over a stream of noise samples without a start
+    marker, so that no TTI is known and the sweep alone decides what is checked."""
+
+    def __init__(self, name, seed, sweep, samples, description):
+        self.name = name
+        self.seed = seed
+        self.sweep = sweep
+        self.total = samples
+        self.description = description
+        self.registers = Registers()
+        self.bit_errors = [0, 0]
+        self.clipped = 0
+
+    def generate(self, folder=None, verbose=True):
+        rng = np.random.default_rng([self.seed, 5])
+        noise = rng.integers(-24, 25, size=(self.total, 4)) & 0xFF
+        data = noise[:, 0] | (noise[:, 1] << 8) | (noise[:, 2] << 16) | (noise[:, 3] << 24)
+        gaps = [11 + ((index + 1) * 7 // 100 - index * 7 // 100) for index in range(self.total)]
+        words = [stim.ready_word(stim.READY_HIGH), stim.sweep_word(self.sweep)]
+        words += [stim.sample_word(int(value), gap) for value, gap in zip(data, gaps)]
+        words.append(stim.end_word())
+        self.cycles = np.cumsum(gaps)
+
+        result = Model(words).run()
+        if result.reports or result.triplets or any(tti.processed for tti in result.ttis):
+            raise CaseError(f"{self.name}: the sample stream alone gives results")
+        self.words = words
+        self.result = result
+        if folder is not None:
+            stim.write_case(folder, words, result.reports, result.triplets)
+        return result
+
+
 # CASES
 def standard_setup(case, code_set_max, fingers, entries):
     case.code_set_max = code_set_max
@@ -546,7 +581,8 @@ def case_harq():
     case.description = ("minimum spacing with ten fingers at the window ends; back-pressure drops the third TTI; "
                         "fingers enabled too late for a full window leave a TTI unprocessed, which counts, so "
                         "RSN 1 after it overwrites; a DTX TTI counts, so RSN 3 after it combines; moves between "
-                        "opposite-phase paths and tracking steps of one half-chip")
+                        "opposite-phase paths and tracking steps of one half-chip; every finger removed in the "
+                        "last slot of the last TTI")
     case.add_paths(0, (0, 126, 60), (1.0, 1.0, 0.3))
     case.add_paths(1, (0, 126, 64), (0.8, 1.0, 0.3))
     case.paths[1].gain = -case.paths[0].gain
@@ -588,6 +624,8 @@ def case_harq():
             (REG_FINGER + 4, finger_word(1, 1, 0), False),
             (REG_FINGER + 1, finger_word(1, 1, 1), False),
             (REG_FINGER + 0, 0, True), (REG_FINGER + 7, 0, True))
+    # every finger off late in slot 2: the TTI is still despread to its last chip and delivered
+    case.at(moves, 14000, "ring", *all_fingers(0))
     return case
 
 
@@ -613,8 +651,9 @@ def case_invalid():
 def case_resets():
     case = Case("resets", 109, minimum_spacing=True)
     case.description = ("core reset mid-TTI with a refused frame and a start marker in the first accepted cycle, "
-                        "HARQ cleared, an early start marker; ring reset mid-TTI with a frame in the first "
-                        "accepted ring cycle; a strong path with EST_SHIFT 0 saturates every estimate upward")
+                        "from which the next TTI is counted; HARQ cleared; fingers back from idle in slot 0 of a whole "
+                        "unprocessed TTI; ring reset mid-TTI with a frame in the first accepted ring cycle; a "
+                        "strong path with EST_SHIFT 0 saturates every estimate upward")
     # One path an antenna without noise, on the real axis, so that the four fingers share their
     # pilot sums. With EST_SHIFT 0 the estimate is the pilot sum saturated at 127, and sums just
     # above 2^17 saturate through bit 17 alone.
@@ -630,9 +669,12 @@ def case_resets():
     first = case.tti(16, edch=True, etfci=5, rsn=0, happy=1, packet="x", combine=False)
     killed = case.tti(17, marker=False, edch=True, etfci=5, rsn=0, happy=0, packet="z", chips=800,
                       expect="none")
-    # Reprogramming needs about 2,000 samples, so an early start marker cuts this TTI short.
-    resync = case.tti(23, expect="none", chips=1300)
-    last = case.tti(24, edch=True, etfci=5, rsn=1, happy=1, packet="x", combine=False)
+    # The fingers come back from idle after chip 0 of this TTI and the window fills in its slot 0.
+    # It runs its full length, so a finger that took effect at slot 1 would despread two slots with
+    # a code that was never loaded and weight slot 0 of the next TTI.
+    resync = case.tti(23, expect="none")
+    # no start marker of its own, so it is found only if the marker in the first accepted cycle was taken
+    last = case.tti(24, marker=False, edch=True, etfci=5, rsn=1, happy=1, packet="x", combine=False)
 
     # core reset: the frame during it is refused, the start marker lands in the first accepted cycle
     case.at(killed, 1200, "ring", (REG_STATUS, 0, True))
@@ -656,6 +698,20 @@ def case_resets():
     return case
 
 
+def case_table_resets():
+    return SweepCase("table_resets", 110, stim.SWEEP_TABLE, 1500,
+                     "E-TFCI writes with a core reset at each core cycle from 0 to 60 after the last byte, "
+                     "short and long resets in turn; each entry and its partner read back, every refused "
+                     "frame sent again")
+
+
+def case_register_resets():
+    return SweepCase("register_resets", 111, stim.SWEEP_REGISTERS, 400,
+                     "a finger write whose last byte arrives in a core reset is refused; a core reset right "
+                     "after a finger write does not repeat it; core-side writes cut by ring resets 1 to 14 "
+                     "core cycles after the last byte leave the old or the new value whole")
+
+
 CASES = {
     "sustained": case_sustained,
     "idle": case_idle,
@@ -663,6 +719,8 @@ CASES = {
     "harq": case_harq,
     "invalid": case_invalid,
     "resets": case_resets,
+    "table_resets": case_table_resets,
+    "register_resets": case_register_resets,
 }
 
 

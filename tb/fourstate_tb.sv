@@ -8,6 +8,8 @@ module fourstate_tb;
   localparam real RING_PHASE_NS = 7.3;         // keeps ring edges off core edges
   localparam real DRIVE_DELAY_NS = 1.0;        // inputs change this long after their clock's rising edge
   localparam int RESET_EDGES = 6;              // edges of each clock with its reset asserted
+  localparam int CORE_ENTRY_EDGES = 4;         // core outputs launched from this edge of the reset on are low
+  localparam int CORE_EXIT_EDGES = 4;          // and stay low through this edge after the release
   localparam int DEFAULT_IDLE_CYCLES = 400;
   localparam int RING_RETURN_LIMIT = 200;      // ring_clk cycles for a frame to come back
   localparam int CHIPSUM_TRANSFERS = 6;
@@ -132,10 +134,12 @@ module fourstate_tb;
   endfunction
 
   // RESET STATE PER DOMAIN
-  // 0 before the reset is asserted, 1 in reset after the first edge, 2 after the release.
+  // 0 before the reset has acted, 1 in reset, 2 after the release. The core reset passes flops
+  // in both directions, so its outputs are judged from E4 of the reset to E4 of the release.
   int core_state = 0;
   int ring_state = 0;
   int core_reset_edges = 0;
+  int core_release_edges = 0;
   int ring_reset_edges = 0;
   longint core_checks = 0;
   int chipsum_outputs = 0;
@@ -144,8 +148,13 @@ module fourstate_tb;
   always @(posedge core_clk) begin
     if (core_rst_n === 1'b0) begin
       core_reset_edges++;
-      if (core_state == 0) begin
+      if (core_state == 0 && core_reset_edges >= CORE_ENTRY_EDGES) begin
         core_state = 1;
+      end
+    end else if (core_state == 1) begin
+      core_release_edges++;
+      if (core_release_edges > CORE_EXIT_EDGES) begin
+        core_state = 2;
       end
     end
   end
@@ -304,7 +313,6 @@ module fourstate_tb;
         wait (core_reset_edges >= RESET_EDGES);
         #(CORE_PERIOD_NS * 0.4);
         core_rst_n = 1'b1;
-        core_state = 2;
       end
       begin
         wait (ring_reset_edges >= RESET_EDGES);

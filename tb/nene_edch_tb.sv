@@ -23,6 +23,7 @@ module nene_edch_tb;
   localparam logic [3:0] OP_RING_RESET = 4'd4;
   localparam logic [3:0] OP_READY = 4'd5;
   localparam logic [3:0] OP_MARK = 4'd6;
+  localparam logic [3:0] OP_SWEEP = 4'd7;
   localparam logic [3:0] OP_END = 4'd15;
 
   localparam logic [7:0] ADDR_CONFIG = 8'h00;
@@ -36,6 +37,7 @@ module nene_edch_tb;
   localparam logic [7:0] ADDR_RING_STATUS = 8'h40;
   localparam logic [7:0] ADDR_SCRATCH = 8'h41;
   localparam logic [7:0] ADDR_UNKNOWN = 8'h42;
+  localparam logic [7:0] ADDR_ETFCI = 8'h80;
 
   localparam logic [2:0] STEP_FRAME = 3'd0;
   localparam logic [2:0] STEP_PARTIAL = 3'd1;
@@ -52,6 +54,21 @@ module nene_edch_tb;
   localparam logic [2:0] RING_WAIT = 3'd4;
   localparam logic [2:0] RING_WAIT_CORE = 3'd5;
 
+  localparam logic [1:0] ORIGIN_PREAMBLE = 2'd0;
+  localparam logic [1:0] ORIGIN_STIM = 2'd1;
+  localparam logic [1:0] ORIGIN_SWEEP = 2'd2;
+
+  localparam logic [1:0] RESET_NONE = 2'd0;
+  localparam logic [1:0] RESET_CORE = 2'd1;
+  localparam logic [1:0] RESET_RING = 2'd2;
+
+  localparam logic [1:0] ALTERNATIVE_NEVER = 2'd0;
+  localparam logic [1:0] ALTERNATIVE_ALWAYS = 2'd1;
+  localparam logic [1:0] ALTERNATIVE_IF_REFUSED = 2'd2;
+
+  localparam logic [7:0] SWEEP_TABLE = 8'd1;
+  localparam logic [7:0] SWEEP_REGISTERS = 8'd2;
+
   localparam logic [1:0] PLAYER_OFF = 2'd0;
   localparam logic [1:0] PLAYER_ON = 2'd1;
   localparam logic [1:0] PLAYER_DONE = 2'd2;
@@ -66,9 +83,17 @@ module nene_edch_tb;
     logic [31:0] return_mask;
     logic checked;
     logic [31:0] count;                        // bytes of a partial frame, cycles of a reset or wait
-    logic from_stim;
-    logic [31:0] source;                       // stim word index, or preamble step
+    logic [1:0] origin;
+    logic [31:0] source;                       // stim word index, or preamble or sweep step
     logic [63:0] not_before;                   // core cycle before which the frame is held back
+    logic [1:0] reset_kind;                    // a reset started from the frame's own bytes
+    logic [2:0] reset_byte;                    // at the ring edge that samples this byte
+    logic [7:0] reset_delay;                   // and this many core edges later
+    logic [7:0] reset_length;                  // core cycles, or ring cycles for a ring reset
+    logic refused_either;                      // that reset may or may not get the frame refused
+    logic [31:0] alternative;                  // the other value that a read may return
+    logic [1:0] alternative_when;
+    logic expect_refusals;                     // a RING_STATUS read of the refusals seen so far
   } ring_step_t;
 
   // PORTS
@@ -239,14 +264,19 @@ module nene_edch_tb;
 
   // Both resets change in mid-cycle, never on an edge of their own clock. A stim reset asserts
   // right after the edge that takes the sample before it and releases after `length` more edges,
-  // so the first accepted edge (E3) is the third edge after the release.
+  // so the first accepted edge (E5) is the fifth edge after the release. A ring reset started
+  // from a frame counts its delay in core edges, which the ring's edges never meet.
   event core_reset_start;
   event ring_reset_start;
   int core_reset_cycles = 0;
   int core_reset_delay = 1;
   int ring_reset_cycles = 0;
+  int ring_reset_delay = -1;
   bit core_reset_busy = 1'b0;
   bit ring_reset_busy = 1'b0;
+  bit core_reset_fell = 1'b0;
+  int refusals_seen = 0;
+  int refusals_total = 0;
 
   initial begin
     forever begin
@@ -255,6 +285,7 @@ module nene_edch_tb;
       #(core_period * 0.3);
       steady_snapshot();
       core_rst_n = 1'b0;
+      core_reset_fell = 1'b1;
       steady_check("core_rst_n fell");
       repeat (core_reset_cycles) @(posedge core_clk);
       #(core_period * 0.55);
@@ -268,10 +299,16 @@ module nene_edch_tb;
   initial begin
     forever begin
       @(ring_reset_start);
-      @(posedge ring_clk);
-      #(ring_period * 0.4);
+      if (ring_reset_delay < 0) begin
+        @(posedge ring_clk);
+        #(ring_period * 0.4);
+      end else begin
+        repeat (ring_reset_delay) @(posedge core_clk);
+        #(core_period * 0.3);
+      end
       steady_snapshot();
       ring_rst_n = 1'b0;
+      refusals_seen = 0;
       steady_check("ring_rst_n fell");
       repeat (ring_reset_cycles) @(posedge ring_clk);
       #(ring_period * 0.6);
@@ -286,17 +323,21 @@ module nene_edch_tb;
     if (core_reset_busy) begin
       fail("a core reset was requested while the previous one is still asserted");
     end
+    if (length < 3) begin
+      fail($sformatf("a core reset of %0d edges is shorter than the three that the interface notes ask for", length));
+    end
     core_reset_busy = 1'b1;
     core_reset_delay = delay;
-    core_reset_cycles = (length < 1) ? 1 : length;
+    core_reset_cycles = length;
     -> core_reset_start;
   endtask
 
-  task automatic request_ring_reset(input int length);
+  task automatic request_ring_reset(input int length, input int delay);
     if (ring_reset_busy) begin
       fail("a ring reset was requested while the previous one is still asserted");
     end
     ring_reset_busy = 1'b1;
+    ring_reset_delay = delay;
     ring_reset_cycles = (length < 1) ? 1 : length;
     -> ring_reset_start;
   endtask
@@ -431,7 +472,7 @@ module nene_edch_tb;
     done = word[44];
     step = frame_step(word[43:41], read, 1'b0, word[39:32], read ? ~word[31:0] : word[31:0]);
     step.checked = checked;
-    step.from_stim = 1'b1;
+    step.origin = ORIGIN_STIM;
     step.source = index;
     step.not_before = now + 64'(word[59:48]);
     if (word[43:41] == 3'd0) begin
@@ -516,6 +557,139 @@ module nene_edch_tb;
     end
   endtask
 
+  // SWEEPS
+
+  // The sweeps run on the ring's own steps while the stimulus goes on, and need the ring clock
+  // locked to the core clock, so that each offset in core cycles lands in the same place.
+  localparam int TABLE_WORDS = 16;             // entries 0 to 31, with word 0 where a write lands whose address was reset
+  localparam int TABLE_LAST_OFFSET = 60;
+  localparam int REGISTER_FIRST_OFFSET = 1;
+  localparam int REGISTER_LAST_OFFSET = 14;
+  localparam int SHORT_CORE_RESET = 12;        // three ring cycles, about 150 ns
+  localparam int LONG_CORE_RESET = 40;         // ten ring cycles, so that a refused frame can come back during the reset
+  localparam int SWEEP_RING_RESET = 3;
+
+  ring_step_t sweep_steps [$];
+  logic [7:0] sweep_running = 8'd0;
+  int sweep_new_values = 0;
+  int sweep_old_values = 0;
+
+  function automatic ring_step_t sweep_read(input logic [7:0] address, input logic [31:0] value,
+                                            input logic [31:0] alternative, input logic [1:0] when);
+    ring_step_t step;
+    step = read_step(address, value, 32'hFFFF_FFFF);
+    step.data = ~value ^ 32'h5A5A_5A5A;       // neither the value nor the alternative
+    step.alternative = alternative;
+    step.alternative_when = when;
+    return step;
+  endfunction
+
+  // E-TFCI writes with a core reset at every core cycle from 0 to 60 after the last byte, each
+  // read back with its partner entry and then sent again
+  task automatic build_table_sweep();
+    logic [31:0] value [0:2*TABLE_WORDS-1];
+    ring_step_t step;
+    int entry;
+
+    for (int e = 0; e < 2 * TABLE_WORDS; e++) begin
+      value[e] = xorshift(32'h7AB1_E000 + 32'(e));
+      sweep_steps.push_back(write_step(ADDR_ETFCI + 8'(e), value[e]));
+    end
+
+    for (int offset = 0; offset <= TABLE_LAST_OFFSET; offset++) begin
+      entry = 2 * (offset % TABLE_WORDS) + (offset / TABLE_WORDS) % 2;
+      step = write_step(ADDR_ETFCI + 8'(entry), ~value[entry]);
+      step.reset_kind = RESET_CORE;
+      step.reset_byte = 3'd5;
+      step.reset_delay = 8'(offset);
+      step.reset_length = 8'((offset % 2 == 0) ? SHORT_CORE_RESET : LONG_CORE_RESET);
+      step.refused_either = 1'b1;
+      sweep_steps.push_back(step);
+      sweep_steps.push_back(control_step(STEP_WAIT_CORE, 0));
+      sweep_steps.push_back(sweep_read(ADDR_ETFCI + 8'(entry), ~value[entry], value[entry], ALTERNATIVE_IF_REFUSED));
+      sweep_steps.push_back(sweep_read(ADDR_ETFCI + 8'(entry ^ 1), value[entry ^ 1], 32'h0, ALTERNATIVE_NEVER));
+      value[entry] = ~value[entry];
+      sweep_steps.push_back(write_step(ADDR_ETFCI + 8'(entry), value[entry]));
+    end
+
+    for (int e = 0; e < 2 * TABLE_WORDS; e++) begin
+      sweep_steps.push_back(sweep_read(ADDR_ETFCI + 8'(e), value[e], 32'h0, ALTERNATIVE_NEVER));
+    end
+    step = read_step(ADDR_RING_STATUS, 32'h0, 32'h0000_FF01);
+    step.expect_refusals = 1'b1;
+    sweep_steps.push_back(step);
+  endtask
+
+  // Finger writes around a short core reset, then core-side writes cut by a ring reset
+  task automatic build_register_sweep();
+    logic [7:0] address;
+    logic [31:0] mask;
+    logic [31:0] pattern;
+    ring_step_t step;
+
+    // a frame whose last byte arrives 50 ns into a core reset is refused and writes nothing
+    sweep_steps.push_back(write_step(ADDR_FINGER0, FINGER_ONES));
+    step = write_step(ADDR_FINGER0, 32'h0000_2A01);
+    step.return_header = {3'd0, 1'b0, 1'b1, 1'b1, 2'b00};
+    step.reset_kind = RESET_CORE;
+    step.reset_byte = 3'd4;
+    step.reset_delay = 8'd0;
+    step.reset_length = 8'(SHORT_CORE_RESET);
+    sweep_steps.push_back(step);
+    sweep_steps.push_back(control_step(STEP_WAIT_CORE, 0));
+    sweep_steps.push_back(read_step(ADDR_FINGER0, 32'h0, 32'hFFFF_FFFF));
+
+    // a core reset right after an accepted write does not repeat it
+    sweep_steps.push_back(write_step(ADDR_FINGER0 + 8'd1, FINGER_ONES));
+    sweep_steps.push_back(control_step(STEP_CORE_RESET, SHORT_CORE_RESET));
+    sweep_steps.push_back(control_step(STEP_WAIT_CORE, 0));
+    sweep_steps.push_back(read_step(ADDR_FINGER0 + 8'd1, 32'h0, 32'hFFFF_FFFF));
+
+    // a ring reset while a write crosses leaves the old value or the new one, whole, and the
+    // read in the first accepted ring cycle after it works
+    for (int offset = REGISTER_FIRST_OFFSET; offset <= REGISTER_LAST_OFFSET; offset++) begin
+      case (offset % 7)
+        5: begin
+          address = ADDR_DTX_THRESHOLD;
+          mask = 32'h0000_1FFF;
+        end
+        6: begin
+          address = ADDR_CONFIG;
+          mask = 32'h0000_FFF3;
+        end
+        default: begin
+          address = ADDR_XSTATE0 + 8'(offset % 7);
+          mask = 32'h01FF_FFFF;
+        end
+      endcase
+      pattern = xorshift(32'h4E67_0000 + 32'(offset));
+      sweep_steps.push_back(write_step(address, pattern & mask));
+      step = write_step(address, ~pattern & mask);
+      step.reset_kind = RESET_RING;
+      step.reset_byte = 3'd5;
+      step.reset_delay = 8'(offset);
+      step.reset_length = 8'(SWEEP_RING_RESET);
+      sweep_steps.push_back(step);
+      sweep_steps.push_back(sweep_read(address, ~pattern & mask, pattern & mask, ALTERNATIVE_ALWAYS));
+    end
+    step = read_step(ADDR_RING_STATUS, 32'h0, 32'h0000_FF01);
+    step.expect_refusals = 1'b1;
+    sweep_steps.push_back(step);
+  endtask
+
+  task automatic build_sweep(input logic [7:0] kind);
+    sweep_steps.delete();
+    case (kind)
+      SWEEP_TABLE: build_table_sweep();
+      SWEEP_REGISTERS: build_register_sweep();
+      default: fail($sformatf("unknown sweep %0d", kind));
+    endcase
+    for (int i = 0; i < sweep_steps.size(); i++) begin
+      sweep_steps[i].origin = ORIGIN_SWEEP;
+      sweep_steps[i].source = i;
+    end
+  endtask
+
   // LOADING
 
   longint unsigned sum_gap_cycles = 0;
@@ -524,6 +698,7 @@ module nene_edch_tb;
   longint unsigned sum_ready_cycles = 0;
   int ring_word_count = 0;
   int mark_word_count = 0;
+  int sweep_step_count = 0;
 
   task automatic load_case();
     logic [63:0] word;
@@ -605,6 +780,11 @@ module nene_edch_tb;
           if (32'(word[15:0]) >= MARK_DEPTH) fail($sformatf("stim word %0d: MARK index %0d too large", i, word[15:0]));
           mark_word_count++;
         end
+        OP_SWEEP: begin
+          if (ring_ratio_arg == 0) fail($sformatf("stim word %0d: a sweep needs +ring_ratio", i));
+          build_sweep(word[7:0]);
+          sweep_step_count += sweep_steps.size();
+        end
         OP_END: begin
           if (i != stim_count - 1) fail($sformatf("stim word %0d: END before the last word", i));
         end
@@ -619,11 +799,12 @@ module nene_edch_tb;
 
     // Room for the stimulus, the ring frames, a slow sb_ready and the drain of the last TTI.
     watchdog_cycles = 4000 + sum_gap_cycles + sum_reset_cycles + sum_ready_cycles
-                      + (sum_ring_cycles + 150 * 64'(ring_word_count + 60)) * ring_ratio
+                      + (sum_ring_cycles + 150 * 64'(ring_word_count + sweep_step_count + 60)) * ring_ratio
                       + 4 * 64'(sb_count) + 70000;
     watchdog_ns = watchdog_cycles * core_period * 1.2 + 100000.0;
-    $display("case %s: %0d stim words (%0d ring frames, %0d marks), %0d E-DPCCH results, %0d triplets, watchdog %0d cycles",
-             case_name, stim_count, ring_word_count, mark_word_count, edpcch_count, sb_count, watchdog_cycles);
+    $display("case %s: %0d stim words (%0d ring frames, %0d marks, %0d sweep steps), %0d E-DPCCH results, %0d triplets, watchdog %0d cycles",
+             case_name, stim_count, ring_word_count, mark_word_count, sweep_step_count, edpcch_count, sb_count,
+             watchdog_cycles);
   endtask
 
   // MAIN
@@ -697,10 +878,16 @@ module nene_edch_tb;
 
   // CORE CLOCK
 
-  bit core_sync1 = 1'b0;
-  bit core_sync2 = 1'b0;
-  bit core_accept_prev = 1'b0;
+  // The core reset as the interface notes give it: with core_rst_n falling between edges E0 and
+  // E1 the logic is in reset from just after E3, and with it rising between E0 and E1 it leaves
+  // reset just after E4. An input is taken at an edge only with the logic out of reset on both
+  // sides of it, and outputs launched at an edge in reset must be low.
+  logic [3:0] core_samples = 4'hF;             // core_rst_n at this edge and the three before
+  int core_low_edges = 0;
+  bit core_in_reset = 1'b0;                    // after this edge
+  bit core_was_in_reset = 1'b0;                // after the edge before
   bit core_accept_now = 1'b0;
+  bit outputs_low_prev = 1'b0;                 // outputs launched at the edge before must be low
   bit cs_accept1 = 1'b0;
   bit cs_valid1 = 1'b0;
   logic [95:0] cs_data1 = '0;
@@ -752,13 +939,14 @@ module nene_edch_tb;
       fail($sformatf("unknown control output: sb_valid %b edpcch_valid %b cs_out_valid %b",
                      sb_valid, edpcch_valid, cs_out_valid));
     end
-    if (!core_accept_prev && (sb_valid || edpcch_valid || cs_out_valid)) begin
+    if (outputs_low_prev && (sb_valid || edpcch_valid || cs_out_valid)) begin
       fail($sformatf("output valid high after a core_clk edge in reset: sb_valid %b edpcch_valid %b cs_out_valid %b",
                      sb_valid, edpcch_valid, cs_out_valid));
     end
 
-    // pass-through, exactly two stages
-    expect_cs = cs_valid2 && cs_accept2 && cs_accept1;
+    // pass-through, exactly two stages; the output stage keeps a transfer through the edge
+    // after which the logic enters reset
+    expect_cs = cs_valid2 && cs_accept2;
     if (cs_out_valid != expect_cs) begin
       fail($sformatf("cs_out_valid is %b, expected %b (cs_in_valid two edges earlier %b)",
                      cs_out_valid, expect_cs, cs_valid2));
@@ -775,7 +963,7 @@ module nene_edch_tb;
 
     // soft-bit triplets
     got = {sb_first, sb_last, sb_data};
-    if (sb_stalled && core_accept_prev) begin
+    if (sb_stalled && !outputs_low_prev) begin
       if (sb_valid !== 1'b1) begin
         fail($sformatf("sb_valid fell without a transfer (triplet %0d, %s)", sb_index,
                        triplet_text(sb_stalled_word)));
@@ -869,13 +1057,20 @@ module nene_edch_tb;
           stim_index++;
         end
         OP_RING_RESET: begin
-          request_ring_reset(word[31:0]);
+          request_ring_reset(word[31:0], -1);
           stim_index++;
         end
         OP_READY: begin
           ready_mode = word[1:0];
           ready_return_set = (word[31:16] != 16'd0);
           ready_return_edge = cycle + 1 + 64'(word[31:16]);
+          stim_index++;
+        end
+        OP_SWEEP: begin
+          build_sweep(word[7:0]);
+          sweep_running = word[7:0];
+          foreach (sweep_steps[i]) ring_queue.push_back(sweep_steps[i]);
+          ring_idle = 1'b0;
           stim_index++;
         end
         OP_MARK: begin
@@ -902,8 +1097,12 @@ module nene_edch_tb;
       fail("sb_valid is still high at the end of the run");
     end
     if (!finished) begin
-      $display("checked: %0d E-DPCCH results, %0d triplets, %0d pass-through transfers, %0d ring steps (%0d lost in a ring reset)",
-               edpcch_index, sb_index, cs_checked, ring_steps_done, ring_lost);
+      $display("checked: %0d E-DPCCH results, %0d triplets, %0d pass-through transfers, %0d ring steps (%0d refused, %0d lost in a ring reset)",
+               edpcch_index, sb_index, cs_checked, ring_steps_done, refusals_total, ring_lost);
+      if (sweep_running != 0) begin
+        $display("sweep %0d: %0d reads after a reset gave the new value and %0d the old one", sweep_running,
+                 sweep_new_values, sweep_old_values);
+      end
       if (marks_total > 0) begin
         $display("FIGURE drain_cycles %0d", drain_max);
       end
@@ -919,7 +1118,11 @@ module nene_edch_tb;
   always @(posedge core_clk) begin
     if (!finished) begin
       cycle++;
-      core_accept_now = core_rst_n && core_sync2;
+      core_samples = {core_samples[2:0], core_rst_n};
+      core_was_in_reset = core_in_reset;
+      core_in_reset = !core_samples[2] || !core_samples[3];
+      core_accept_now = !core_was_in_reset && !core_in_reset;
+      core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
 
       if (core_checks_on) check_core_outputs();
 
@@ -933,16 +1136,9 @@ module nene_edch_tb;
       cs_reset_age = core_accept_now ? cs_reset_age + 1 : 0;
       cs_out_quiet = (cs_reset_age > 3);
 
-      // reset synchronizer as the specification gives it
-      if (!core_rst_n) begin
-        core_sync1 = 1'b0;
-        core_sync2 = 1'b0;
-        core_checks_on = 1'b1;
-      end else begin
-        core_sync2 = core_sync1;
-        core_sync1 = 1'b1;
-      end
-      core_accept_prev = core_accept_now;
+      // Until the reset has been low for four edges at power-up, the outputs are unknown.
+      if (core_low_edges >= 4) core_checks_on = 1'b1;
+      outputs_low_prev = core_was_in_reset;
 
       if (cycle > watchdog_cycles) begin
         fail($sformatf("watchdog after %0d cycles: stim word %0d of %0d, %0d of %0d E-DPCCH results, %0d of %0d triplets, %0d ring steps queued",
@@ -973,7 +1169,7 @@ module nene_edch_tb;
       endcase
 
       // pass-through traffic, back to back around core resets
-      if (!core_rst_n || !core_sync2 || core_reset_busy) cs_burst = 3;
+      if (!core_rst_n || core_in_reset || core_reset_busy) cs_burst = 3;
       if (cs_burst > 0 || cs_countdown == 0) begin
         cs_random = xorshift(cs_random);
         cs_in_data[31:0] <= cs_random;
@@ -1018,6 +1214,7 @@ module nene_edch_tb;
   longint unsigned return_edge = 0;
   logic [2:0] ring_state = RING_IDLE;
   ring_step_t ring_step;
+  bit last_frame_refused = 1'b0;
   int ring_byte = 0;
   longint unsigned ring_last_in = 0;
   longint unsigned ring_wait_start = 0;
@@ -1039,24 +1236,67 @@ module nene_edch_tb;
   endfunction
 
   function automatic string step_name(input ring_step_t step);
-    if (step.from_stim) return $sformatf("ring frame of stim word %0d", step.source);
+    if (step.origin == ORIGIN_STIM) return $sformatf("ring frame of stim word %0d", step.source);
+    if (step.origin == ORIGIN_SWEEP) return $sformatf("ring step %0d of sweep %0d", step.source, sweep_running);
     return $sformatf("ring preamble step %0d", step.source);
   endfunction
 
   task automatic check_return();
     logic [31:0] data;
+    logic [7:0] header_mask;
+    bit data_good;
+    bit alternative_allowed;
+    string refused_text;
+    string alternative_text;
+
     data = {return_bytes[5], return_bytes[4], return_bytes[3], return_bytes[2]};
     if (return_edge - ring_last_in > RING_RETURN_LIMIT) begin
       fail($sformatf("%s came back %0d ring cycles after its last byte, more than %0d",
                      step_name(ring_step), return_edge - ring_last_in, RING_RETURN_LIMIT));
     end
+    if (return_bytes[0][3] === 1'b1 && ring_step.header[3] == 1'b0) begin
+      refusals_total++;
+      if (refusals_seen < 255) refusals_seen++;
+    end
     if (!ring_step.checked) return;
-    if (return_bytes[0] !== ring_step.return_header || return_bytes[1] !== ring_step.address
-        || ((data ^ ring_step.return_data) & ring_step.return_mask) != 0 || $isunknown(data & ring_step.return_mask)) begin
-      fail($sformatf("%s (header %02h address %02h data %08h): expected header %02h address %02h data %08h under mask %08h, got header %02h address %02h data %08h",
+
+    // a frame that the reset met before it came back may be refused
+    header_mask = 8'hFF;
+    if (ring_step.refused_either && core_reset_fell) header_mask[3] = 1'b0;
+    if (ring_step.refused_either) last_frame_refused = (return_bytes[0][3] === 1'b1);
+
+    alternative_allowed = (ring_step.alternative_when == ALTERNATIVE_ALWAYS)
+                          || (ring_step.alternative_when == ALTERNATIVE_IF_REFUSED && last_frame_refused);
+    data_good = !$isunknown(data & ring_step.return_mask)
+                && (((data ^ ring_step.return_data) & ring_step.return_mask) == 0
+                    || (alternative_allowed && ((data ^ ring_step.alternative) & ring_step.return_mask) == 0));
+
+    if (ring_step.alternative_when != ALTERNATIVE_NEVER && data_good) begin
+      if (((data ^ ring_step.return_data) & ring_step.return_mask) == 0) sweep_new_values++;
+      else sweep_old_values++;
+    end
+
+    if (((return_bytes[0] ^ ring_step.return_header) & header_mask) != 0 || $isunknown(return_bytes[0])
+        || return_bytes[1] !== ring_step.address || !data_good) begin
+      refused_text = "";
+      if (!header_mask[3]) refused_text = " refused or not";
+      alternative_text = "";
+      if (alternative_allowed) alternative_text = $sformatf(" or %08h", ring_step.alternative);
+      fail($sformatf("%s (header %02h address %02h data %08h): expected header %02h%s address %02h data %08h%s under mask %08h, got header %02h address %02h data %08h",
                      step_name(ring_step), ring_step.header, ring_step.address, ring_step.data,
-                     ring_step.return_header, ring_step.address, ring_step.return_data,
-                     ring_step.return_mask, return_bytes[0], return_bytes[1], data));
+                     ring_step.return_header, refused_text, ring_step.address, ring_step.return_data,
+                     alternative_text, ring_step.return_mask, return_bytes[0], return_bytes[1], data));
+    end
+  endtask
+
+  task automatic start_frame_reset();
+    $display("note: at %0.3f ns %s starts a %s reset of %0d cycles, %0d core edges after byte %0d",
+             $realtime, step_name(ring_step), (ring_step.reset_kind == RESET_CORE) ? "core" : "ring",
+             ring_step.reset_length, ring_step.reset_delay, ring_step.reset_byte);
+    if (ring_step.reset_kind == RESET_CORE) begin
+      request_core_reset(int'(ring_step.reset_length), int'(ring_step.reset_delay));
+    end else begin
+      request_ring_reset(int'(ring_step.reset_length), int'(ring_step.reset_delay));
     end
   endtask
 
@@ -1116,6 +1356,8 @@ module nene_edch_tb;
               STEP_FRAME, STEP_PARTIAL: begin
                 if (ring_accept_next && !ring_reset_busy && cycle >= ring_step.not_before) begin
                   void'(ring_queue.pop_front());
+                  if (ring_step.expect_refusals) ring_step.return_data = {16'd0, 8'(refusals_seen), 8'd0};
+                  core_reset_fell = 1'b0;
                   ring_in_valid <= 1'b1;
                   ring_in_data <= frame_byte(ring_step, 0);
                   ring_byte = 1;
@@ -1139,7 +1381,7 @@ module nene_edch_tb;
               end
               STEP_RING_RESET: begin
                 void'(ring_queue.pop_front());
-                request_ring_reset(ring_step.count);
+                request_ring_reset(ring_step.count, -1);
                 next_ring_step();
               end
               STEP_WAIT: begin
@@ -1162,15 +1404,20 @@ module nene_edch_tb;
             ring_lost++;
             $display("note: %s lost in a ring reset while it was sent", step_name(ring_step));
             next_ring_step();
-          end else if (ring_byte < ring_step.count) begin
-            ring_in_data <= frame_byte(ring_step, ring_byte);
-            ring_byte++;
           end else begin
-            ring_in_valid <= 1'b0;
-            ring_last_in = ring_cycle;
-            if (ring_step.kind == STEP_FRAME) ring_state = RING_RETURN;
-            else if (ring_step.kind == STEP_PARTIAL) ring_state = RING_QUIET;
-            else next_ring_step();
+            if (ring_step.reset_kind != RESET_NONE && ring_byte == int'(ring_step.reset_byte) + 1) begin
+              start_frame_reset();
+            end
+            if (ring_byte < ring_step.count) begin
+              ring_in_data <= frame_byte(ring_step, ring_byte);
+              ring_byte++;
+            end else begin
+              ring_in_valid <= 1'b0;
+              ring_last_in = ring_cycle;
+              if (ring_step.kind == STEP_FRAME) ring_state = RING_RETURN;
+              else if (ring_step.kind == STEP_PARTIAL) ring_state = RING_QUIET;
+              else next_ring_step();
+            end
           end
         end
 
@@ -1197,7 +1444,7 @@ module nene_edch_tb;
         end
 
         RING_WAIT_CORE: begin
-          if (!core_sync2 || core_reset_busy) begin
+          if (core_in_reset || core_reset_busy) begin
             ring_wait_start = ring_cycle;
           end else if (ring_cycle - ring_wait_start >= 64'(ring_step.count)) begin
             next_ring_step();
