@@ -218,7 +218,7 @@ $(SIGNOFF_DIR)/function.log: $(STAMPS)/function
 # netlist. Every part runs, also after a failure, and the last line counts them.
 # RECORD=--record writes the run's figures to runs/signoff.csv
 RECORD ?=
-SIGNOFF_STAGES := signoff-run fourstate-routed scan-routed port-skew power gated-flops
+SIGNOFF_STAGES := signoff-run fourstate-routed scan-routed port-skew reset-timing power gated-flops
 
 signoff:
 	@passed=0; failed=0; \
@@ -385,6 +385,25 @@ $(SKEW_DIR)/detour/slow.log: $(SKEW_DIR)/detour/layout.def $(SKEW_INPUTS)
 	  SDC=constraints/nene_edch_func.sdc OUT_DIR=$(@D) PORT_GROUPS="$(SKEW_GROUPS)" \
 	  openroad -no_init -no_splash -exit scripts/skew/port_skew.tcl > $@.part 2>&1; \
 	  status=$$?; grep '^FAIL $(SKEW_DETOUR_PORT):' $@.part; test $$status -eq 1 && grep -q '^FAIL $(SKEW_DETOUR_PORT):' $@.part
+	mv $@.part $@
+
+# RESET ASSERTION TIMING
+# The core reset's assertion timed through the flops' clear arcs, at the slow
+# and the fast corner, on the routed layout with its extracted parasitics.
+RESET_DIR := $(BUILD)/reset
+RESET_FLOP := u_core_reset.reset_n*
+RESET_INPUTS := constraints/nene_edch_func.sdc $(FLOW_SDC) scripts/reset/reset_timing.tcl
+
+.PHONY: reset-timing
+
+reset-timing: $(RESET_DIR)/slow.log $(RESET_DIR)/fast.log
+
+$(RESET_DIR)/slow.log $(RESET_DIR)/fast.log: $(RESET_DIR)/%.log: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef $(RESET_INPUTS)
+	mkdir -p $(RESET_DIR)
+	CORNER=$* LEF_FILES="$(SKEW_LEFS)" LIB_FILES="$(SKEW_LIBS_$*)" DEF=$< SPEF=$(RESULTS_DIR)/6_final.spef \
+	  SDC=constraints/nene_edch_func.sdc RESET_FLOP='$(RESET_FLOP)' \
+	  openroad -no_init -no_splash -exit scripts/reset/reset_timing.tcl > $@.part 2>&1; \
+	  status=$$?; grep -E '^(setup|hold): worst|^reset timing' $@.part; test $$status -eq 0
 	mv $@.part $@
 
 # PROTOCOL MODELS
