@@ -54,9 +54,8 @@ run (``+case=NAME``) or flow run that covers it.
        fingers.
      - ``harq`` (10-cycle spacing, ten fingers, delays 0, 1, 126 and 127 on
        both antennas); assertion in the delay-line wrapper that no read
-       address equals a write address in the same cycle (checked in the
-       simulator's runs; sign-off's Verilator build of the bench does not
-       enable assertions)
+       address equals a write address in the same cycle, which every bench
+       run evaluates
    * - R4
      - During a core reset the ring still accepted table and register writes
        that the core could not take, so about 20 entries written in a 5 us core
@@ -203,6 +202,155 @@ boundary, the finger gate's enable covering its nine gates, a core reset in
 mid-traffic, scan shift with ``scan_en`` forcing every gate open, a ring write
 to a finger register while the finger runs, and the enable timing and glitch
 freedom of a gate behind a gated clock.
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements, with no simulation,
+reported three more cases. Each got a directed test, which was run on the
+design as it stood. Cases S1 and S3 passed there, and S2 failed on the SRAM
+wrappers' reset assertion (run record rtl-02).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A finger assigned from idle in slot 0 of a TTI, with the window full
+       by slot 1. The code generator loads only at a TTI's chip 0, so if the
+       finger counted from slot 1 it would run on a stale code through slots
+       1 and 2, and the next TTI's slot 0 would be weighted with a false
+       estimate. Also, the front-end gate could close at the last finger's
+       release before that TTI's last symbols and E-DPCCH sums were out.
+     - serious
+     - Already handled: a finger counts only from a chip-0 event with the
+       window full, so it starts at the next TTI, and the front-end gate
+       stays open while a TTI is despread and until every unit has drained.
+       No change.
+     - ``resets`` (TTI 23 runs its full length with the fingers back after
+       its chip 0, and TTI 24 is compared bit-exactly); ``harq`` (every
+       finger removed in the last slot of TTI 35, which is delivered whole)
+   * - S2
+     - A core reset that asserts between clock edges during an E-TFCI table
+       write clears the SRAM's input registers inside its setup and hold
+       window, and can drop a clock-gate enable as the latch closes. The table
+       survives a core reset and is used without a reload, so a damaged entry
+       decodes later TTIs wrongly.
+     - serious
+     - The core reset reaches the logic only at a clock edge: the pin clears
+       the first synchronizer flop, the second samples it, a third stops
+       every SRAM clock from E3 on and a fourth asserts the reset just after
+       E3. The ring node still sees the pin's fall at once. Each SRAM wrapper
+       asserts that the reset falls only while its clock is stopped.
+     - ``table_resets`` (core resets swept over 60 core cycles after table
+       writes, each entry and its word neighbour read back), which failed on
+       the wrapper assertion before the fix, and fails again with the SRAM
+       stop tied off; ``make reset-timing``
+   * - S3
+     - Configuration writes across a reset of one domain. With a toggle
+       request, a core reset lets the ring accept a frame that the core never
+       executes, or makes the core repeat the last write. With a level
+       request, a ring reset that clears it before the core samples it loses
+       a transfer that the plan said would complete.
+     - serious
+     - Already handled: the request is a level held until the core
+       acknowledges, a frame counts as accepted only then, the core refuses a
+       request that it finds up when it leaves reset, and the ring raises a
+       new one only after the acknowledge has fallen. The specification now
+       says that a ring reset loses the frame in the node, so the host sends
+       it again, and a write crossing then is done whole or not at all. The
+       model allows either.
+     - ``register_resets`` (a frame ending during a 150 ns core reset comes
+       back refused and its register reads its reset value; a 150 ns core
+       reset after an accepted write does not repeat it; ring resets swept
+       over the request's crossing leave the old or the new value whole)
+
+Review of the core reset change
+-------------------------------
+
+The change for S2 alters the plan's reset scheme, so it was reviewed in the
+same way by a reviewer who had no part in it. The review saw the change before
+the testbench had followed it and before the last revision of the reset
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The testbench, the reference model and the four-state check still
+       followed the old reset timing, so every run failed at the power-on
+       release.
+     - serious
+     - All three now follow the interface notes: in reset just after E3,
+       out of reset just after E4, outputs judged from E4.
+     - every bench run; ``make fourstate``
+   * - C2
+     - RTL assertions fired at power-up in the four-state simulation, since
+       the core reset is unknown until E3 and a ``disable iff`` on an unknown
+       reset does not disable.
+     - serious
+     - The assertions are disabled unless the reset is known high.
+     - ``make bench``, ``make fourstate``
+   * - C3
+     - With ``core_clk`` stopped at power-up, the ring node saw no core reset
+       and waited for an acknowledge that never came, so the ring stopped.
+     - moderate
+     - The ring node's view of the core reset is the pin and the internal
+       reset together, so it refuses core-side frames from the pin's fall.
+     - a four-state probe with ``core_clk`` stopped and the ring running
+       (three frames back, the core-side one refused, run record rtl-02);
+       not a bench run
+   * - C4
+     - No bench run put a core reset on an SRAM access, so the change's
+       purpose was untested.
+     - moderate
+     - ``table_resets`` lands core resets on table writes; a copy with the
+       SRAM stop tied off must fail it.
+     - ``table_resets``
+   * - C5
+     - The change follows the last sign-off, so every figure in the README
+       predates it.
+     - moderate
+     - The whole sign-off and the own checks were run again (run record
+       signoff-03).
+     - ``make signoff``
+   * - C6
+     - That no gate enable falls as its latch closes rests on paths through
+       the flops' clear arcs, which timing leaves out.
+     - minor
+     - An own check times those paths to every clock-gate enable and SRAM
+       pin at the slow and the fast corner.
+     - ``make reset-timing``
+   * - C7
+     - A core reset can change the refused flag while the ring node is still
+       taking the acknowledge of a frame.
+     - minor
+     - The interface notes allow either answer for that frame. Its write was
+       done either way.
+     - none needed
+   * - C8
+     - The refusal window was understated: a write can also be done up to
+       two core edges after the pin falls.
+     - minor
+     - Reworded in the interface notes.
+     - none needed
+   * - C9
+     - A constraints comment still said that both resets assert at any time
+       in the same way.
+     - minor
+     - Reworded.
+     - none needed
 
 Where the rows stand
 --------------------

@@ -50,6 +50,18 @@ Placement of the copies
   feed at every TopMetal1 pin, so the chip's real feed points must be checked
   against the 3% budget, which the chip and the block share.
 
+Resets
+------
+
+* ``core_clk`` must run while ``core_rst_n`` is low, also at power-up, and
+  ``core_rst_n`` must stay low for at least three ``core_clk`` edges. The core
+  reset is synchronized in both directions, so the logic enters reset three
+  edges after the pin falls, and the SRAMs see no clock edge from the edge
+  before. A reset without a running clock leaves the core's registers unknown.
+* The ring reset asserts asynchronously, as usual.
+* After a ring reset, the frame that was in the node does not come back and
+  must be sent again.
+
 Register ring
 -------------
 
@@ -73,22 +85,29 @@ Test
 Known weaknesses
 ----------------
 
-* The partial-load power ratio passes with 1.1 points of margin (38.9%
+* The partial-load power ratio passes with 1.2 points of margin (38.8%
   against 40%). Builds that differed only in the placement of a few gates
-  moved the sustained figure by up to 0.1 mW, which moves the ratio by about
-  one point, so a change to the clock tree or its gates must be measured again.
-* The own port-register skew check passes at the slow corner with 38 ps of
-  margin on the pass-through's input gates (-0.262 ns against 0.300 ns). Their
+  moved the sustained figure by up to 0.15 mW, which moves the ratio by about
+  1.5 points, so a change to the clock tree or its gates must be measured
+  again.
+* The own port-register skew check passes at the slow corner with 69 ps of
+  margin (-0.231 ns against 0.300 ns, at the sample port's data gate), and the
+  pass-through's input registers are at +0.218 ns. The pass-through gates'
   clock-pin delay is fitted on the placement estimate, and the extracted wires
-  put the gates up to 0.1 ns earlier.
-* The sign-off mutant check passes its "all" draw at exactly the bar (26 of
-  30). The four survivors look equivalent (run record mutants-01), so no test
-  can add margin, and another draw or an RTL change can fail it.
+  put them up to 0.1 ns earlier.
+* The sign-off mutant check passes both draws at exactly the bar (26 of 30
+  over all modules, 14 of 20 in control logic). The four survivors of the
+  first draw look equivalent (run record mutants-01). The control draw's new
+  survivor holds the delay line's macro clock enable at 1, which changes only
+  power. Another draw or an RTL change can fail either bar.
+* The bench's eight runs take about 36 s together on an idle machine
+  (estimated from the simulated cycles) and 43 to 47 s on a loaded one, where
+  sign-off notes that over 40 s slows its gate-level and mutant checks.
+* The bench lands core resets on E-TFCI table writes and delay-line accesses,
+  but not on a HARQ or symbol-bank access. A core reset with ``core_clk``
+  stopped was simulated only in a probe outside the bench.
 * The band's east half holds little logic, while the front end crowds the
   west half and spills into the channel between sym1 and harq2.
-* Sign-off's bench build does not enable assertions, so the delay-line
-  collision assertion and the HARQ queue assertions are checked only in the
-  simulator's runs.
 * A ring clock slower than 20 MHz has not been simulated. Three bench runs
   use a ring clock at four core periods (47.04 ns) in fixed phase.
 * A TTI cut short by an early start marker is not specified for the HARQ

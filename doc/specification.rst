@@ -178,8 +178,10 @@ gave 28,255 logic cells, of which the fingers took 14,698 (1,837 each), the
 decoder 4,190 and the combiner 1,625. Two more fingers add about 4,000, so we
 set ``NUM_FINGERS`` to 10, the value nearest the planned 32,000. At 10 fingers
 synthesis gave 32,351 logic cells, 34,160 cells in all and 5,867 registers.
-The frozen RTL, with the clock-gating rework of the Power section, gives
-33,893 logic cells, 35,734 cells in all and the same 5,867 registers.
+The frozen RTL, with the clock-gating rework of the Power section, gave
+33,893 logic cells, 35,734 cells in all and the same 5,867 registers. With the
+core reset change it gives 33,756 logic cells, 35,569 cells in all and 5,869
+registers.
 Hold buffers, clock buffers and ties add about 5,000 cells in the layout.
 
 Sample input and chip events
