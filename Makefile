@@ -214,11 +214,12 @@ $(SIGNOFF_DIR)/function.log: $(STAMPS)/function
 	  status=$$?; tail -25 $@.part; test $$status -eq 0
 	mv $@.part $@
 
-# The whole run on the final layout and the own checks on the routed
-# netlist. Every part runs, also after a failure, and the last line counts them.
+# The own checks on the routed netlist, then the whole run on the final
+# layout, whose planted faults damage the own checks' built inputs in a copy.
+# Every part runs, also after a failure, and the last line counts them.
 # RECORD=--record writes the run's figures to runs/signoff.csv
 RECORD ?=
-SIGNOFF_STAGES := signoff-run fourstate-routed scan-routed port-skew reset-timing power gated-flops
+SIGNOFF_STAGES := fourstate-routed scan-routed port-skew reset-timing power gated-flops signoff-run
 
 signoff:
 	@passed=0; failed=0; \
