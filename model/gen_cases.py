@@ -527,7 +527,7 @@ def standard_setup(case, code_set_max, fingers, entries):
 
 def case_sustained():
     case = Case("sustained", 101)
-    case.description = "every finger assigned, 2xSF2+2xSF4 at the largest E-TFCI, RSN 0 to 2 combined"
+    case.description = "every finger assigned, 2xSF2+2xSF4 at the largest E-TFCI, RSN 0 to 3 combined"
     case.add_paths(0, (4, 23, 60, 101, 125), (1.0, 0.6, 0.35, 0.2, 0.15))
     case.add_paths(1, (9, 37, 77, 118, 2), (1.0, 0.5, 0.3, 0.25, 0.15))
     fingers = [(path.antenna, path.delay) for path in case.paths]
@@ -535,7 +535,7 @@ def case_sustained():
     case.gains = Gains(dpcch=1.0, edpcch=2.0, sf2=4.0, sf4=4.0)
     case.noise = 6.0
     case.add_packet("a", 127)
-    for rsn, number in enumerate((0, 8, 16)):
+    for rsn, number in enumerate((0, 8, 16, 24)):
         case.tti(number, edch=True, etfci=127, rsn=rsn, happy=rsn % 2, packet="a", mark=True,
                  combine=rsn > 0)
     return case
