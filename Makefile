@@ -406,6 +406,24 @@ $(RESET_DIR)/slow.log $(RESET_DIR)/fast.log: $(RESET_DIR)/%.log: $(RESULTS_DIR)/
 	  status=$$?; grep -E '^(setup|hold): worst|^reset timing' $@.part; test $$status -eq 0
 	mv $@.part $@
 
+# REFERENCE MODEL
+# The model's own self-check, and the case generator, which must write exactly
+# the committed cases
+MODEL_CHECK_DIR := $(BUILD)/model_check
+PYTHON ?= python3
+
+.PHONY: model-check cases-check
+
+model-check:
+	$(PYTHON) model/test_model.py
+
+cases-check:
+	rm -rf $(MODEL_CHECK_DIR)/cases
+	mkdir -p $(MODEL_CHECK_DIR)/cases
+	$(PYTHON) model/gen_cases.py --output $(MODEL_CHECK_DIR)/cases > $(MODEL_CHECK_DIR)/cases.log 2>&1; \
+	  status=$$?; cat $(MODEL_CHECK_DIR)/cases.log; test $$status -eq 0
+	diff -rq tests/cases $(MODEL_CHECK_DIR)/cases
+
 # PROTOCOL MODELS
 # Run by hand, outside CI
 model:
@@ -413,7 +431,7 @@ model:
 
 # CI
 # Every stage runs, also after a failure, and the last line counts them
-CI_STAGES := function fourstate place check-placed equivalence early check-floorplan scan
+CI_STAGES := model-check cases-check function fourstate place check-placed equivalence early check-floorplan scan
 
 ci:
 	@passed=0; failed=0; \
