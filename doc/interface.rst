@@ -140,6 +140,11 @@ continuous and carries one sample per half-chip, 15,360 per TTI.
   one numbered one higher (modulo 40).
 * A start marker earlier than that restarts the count. The window of the
   delay line is then not continuous for 64 chips.
+* A processed TTI cut short by such a marker is still reported once, after
+  half-chip 125 of the new TTI, and counts once for its HARQ process as that
+  report says. Its result and soft bits are not specified, except that with
+  DTX_THRESHOLD above 3,840 it is reported as DTX (see *nene-edch
+  specification*, TTI cut short).
 * Samples are kept only while a finger is enabled, or while a TTI is still
   being despread. A TTI is processed only when a finger is effectively enabled
   at its chip 0, which comes 127 half-chips after its start marker.
@@ -152,7 +157,9 @@ Soft bits
 
 ``sb_*`` is a valid/ready interface. A triplet is transferred in a cycle with
 ``sb_valid`` and ``sb_ready`` high. While ``sb_valid`` is high and ``sb_ready``
-low, ``sb_data``, ``sb_first`` and ``sb_last`` hold.
+low, ``sb_data``, ``sb_first`` and ``sb_last`` hold. While ``sb_valid`` is low
+they keep the last triplet transferred, and after a core reset they are 0 until
+the next triplet.
 
 .. list-table::
    :header-rows: 1
@@ -175,6 +182,8 @@ E-DPCCH result
 --------------
 
 ``edpcch_valid`` is high for one cycle per processed TTI, in TTI order.
+Between pulses ``edpcch_data`` keeps the last result, and after a core reset it
+is 0 until the next result.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +333,8 @@ Core reset alone
 
 * ``sb_valid``, ``edpcch_valid`` and ``cs_out_valid`` are low from E4, the
   first ``core_clk`` edge after the logic enters reset, and stay low until the
-  logic leaves reset.
+  logic leaves reset. ``sb_data``, ``sb_first``, ``sb_last`` and
+  ``edpcch_data`` are 0 from E4.
 * Samples and ``cs_in_*`` transfers sampled from E3 on are dropped. A TTI in
   progress is lost, and a pass in progress ends without its remaining triplets.
 * Core registers return to their reset values, and every HARQ process is
@@ -392,5 +402,9 @@ Where requests meet
    * - the front end comes on after idle
      - a finger becomes effective at the first slot boundary that follows 128
        written samples and a TTI's chip 0
+   * - a start marker while a processed TTI is despread
+     - the cut TTI is decided after half-chip 125 of the new TTI and counts
+       for its HARQ process as its report says; the report is DTX when
+       DTX_THRESHOLD is above 3,840 and not specified otherwise
    * - two ring frames in the ring
      - not allowed; the host waits for each frame to return

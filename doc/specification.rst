@@ -282,6 +282,24 @@ a two-entry queue and applies the count step of an unprocessed TTI in TTI
 order with the decisions of processed ones, since the chip 0 of TTI ``t + 1``
 comes before the decision of TTI ``t``.
 
+TTI cut short
+~~~~~~~~~~~~~
+
+A start marker before a TTI's 15,360th half-chip restarts ``p`` but not the
+chip events, which follow the new ``p`` as above. An unprocessed TTI cut after
+its chip 0 counts once for its process like any unprocessed TTI.
+
+A processed TTI that is cut keeps its place in the back end's queue. The
+new TTI's half-chips 1 to 125 give its chip indices 7,617 to 7,679, and at
+index 7,679 it is decided like any processed TTI. So it is reported once, and
+its process follows the report: a DTX report steps the count, a dropped one
+clears the stored flag and a delivered one stores the TTI. Its soft values mix
+the two TTIs, and its E-DPCCH values also hold some of the TTI before, so its
+report and soft bits are not specified. No E-DPCCH metric can exceed 3,840
+(30 x 128), so with DTX_THRESHOLD above 3,840 the cut TTI is reported as DTX
+and steps its count. A finger that stays enabled weights slot 0 of the new TTI
+with the estimate of the cut slot, so that slot is not specified either.
+
 Despreading
 ~~~~~~~~~~~
 
