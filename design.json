@@ -75,7 +75,10 @@
       "+case=invalid +ring_ratio=4",
       "+case=resets +seed=3 +ring_ratio=4",
       "+case=table_resets +ring_ratio=4",
-      "+case=register_resets +ring_ratio=4"
+      "+case=register_resets +ring_ratio=4",
+      "+case=cut_reset +seed=5 +ring_ratio=4",
+      "+case=ring +ring_period_ns=50",
+      "+case=ring +ring_period_ns=200"
     ]
   },
   "spec": "doc/specification.rst",

@@ -129,7 +129,26 @@ class RingOp:
         return self.address < 0x40 or self.address >= 0x80
 
 
-def ring_schedule(events):
+@dataclass
+class RingTiming:
+    """Ring latencies in core cycles, stretched for a ring clock slower than the 50 ns of the
+    bounds above."""
+    period_ns: float = RING_CYCLE_NS
+
+    @property
+    def scale(self):
+        return max(1.0, self.period_ns / RING_CYCLE_NS)
+
+    @property
+    def frame_cycles(self):
+        return int(np.ceil(FRAME_CYCLES * self.scale))
+
+    @property
+    def sync_cycles(self):
+        return int(np.ceil(SYNC_CYCLES * self.scale))
+
+
+def ring_schedule(events, timing=RingTiming()):
     # A sweep's frames and resets are the testbench's own and take the ring for an unknown time
     sweeps = [event for event in events if event.op == stim.OP_SWEEP]
     others = [event for event in events if event.op in (stim.OP_RING, stim.OP_CORE_RESET, stim.OP_RING_RESET)]
@@ -142,7 +161,7 @@ def ring_schedule(events):
         if event.op == stim.OP_CORE_RESET:
             core_resets.append(CoreReset(event.position, event.cycle, event.cycle + event.fields["cycles"]))
         elif event.op == stim.OP_RING_RESET:
-            length = int(np.ceil(event.fields["cycles"] * RING_CYCLE_NS / CORE_CYCLE_NS))
+            length = int(np.ceil(event.fields["cycles"] * timing.period_ns / CORE_CYCLE_NS))
             ring_resets.append(RingReset(event.cycle, event.cycle + length))
 
     earliest = latest = 0
@@ -158,15 +177,15 @@ def ring_schedule(events):
             if reset.assert_cycle <= queued <= reset.release_cycle:
                 queued = reset.release_cycle + 3
         op.earliest = earliest = max(queued, earliest)
-        op.latest = latest = max(queued, latest) + FRAME_CYCLES
+        op.latest = latest = max(queued, latest) + timing.frame_cycles
         for reset in ring_resets:
             if op.earliest <= reset.release_cycle and op.latest >= reset.assert_cycle:
                 raise ModelError(f"ring frame {op.index} may be in flight during a ring reset")
         if op.core_side:
             for reset in core_resets:
-                if op.latest < reset.assert_cycle or op.earliest > reset.release_cycle + SYNC_CYCLES:
+                if op.latest < reset.assert_cycle or op.earliest > reset.release_cycle + timing.sync_cycles:
                     continue
-                if op.earliest > reset.assert_cycle + SYNC_CYCLES and op.latest < reset.release_cycle:
+                if op.earliest > reset.assert_cycle + timing.sync_cycles and op.latest < reset.release_cycle:
                     op.refused = True
                 else:
                     raise ModelError(f"ring frame {op.index} meets a core reset edge")
@@ -285,6 +304,7 @@ class Tti:
     killed: bool = False
     truncated: bool = False
     cut_sample: int = -1
+    cut_by_reset: bool = False
     processed: bool = False
     config: int = CONFIG_RESET
     xstate: int = XSTATE_RESET
@@ -317,11 +337,9 @@ class Tti:
 
 
 def truncate(current, previous, position, sample):
-    """An early start marker restarts the count. Only an unprocessed TTI may be cut short, and
-    only once the previous TTI is despread, because the specification leaves a TTI that is cut
-    while it is despread without an outcome."""
-    if current.processed:
-        raise ModelError(f"sample {sample}: start marker cuts processed TTI {current.number}")
+    """An early start marker restarts the count, once the previous TTI is despread. A processed
+    TTI that is cut runs on to its last chip index over the new TTI's first half-chips and is
+    decided then, but only its DTX outcome is specified (see the back end)."""
     if position < CHIP0_POSITION and previous is not None and previous.processed and previous.done_sample < 0:
         raise ModelError(f"sample {sample}: start marker cuts the last chips of TTI {previous.number}")
     current.truncated = True
@@ -771,15 +789,16 @@ class Result:
 
 class Model:
     def __init__(self, words, num_fingers=NUM_FINGERS, dump_handle=None, dump_ttis=None,
-                 expected_drops=None):
+                 expected_drops=None, ring_period_ns=RING_CYCLE_NS):
         self.words = words
+        self.timing = RingTiming(ring_period_ns)
         self.num_fingers = num_fingers
         self.dump = Dump(dump_handle, dump_ttis)
         self.expected_drops = expected_drops
 
     def front(self):
         stimulus = parse(self.words)
-        core_resets, ring_resets, ops = ring_schedule(stimulus.events)
+        core_resets, ring_resets, ops = ring_schedule(stimulus.events, self.timing)
         registers = RegisterFile(ops, core_resets, self.num_fingers)
         ttis, accepted = walk_samples(stimulus, registers, core_resets, self.num_fingers)
         samples_i, samples_q = antenna_samples(stimulus.data)
@@ -842,6 +861,14 @@ class Model:
                 resets.pop(0)
 
         for tti in ttis:
+            if tti.truncated and tti.processed:
+                if tti.epoch != epoch:
+                    held = []
+                    previous_end = 0
+                    epoch = tti.epoch
+                end = self.decide_cut(tti, registers, backend, stimulus, held, previous_end, apply_until, resets)
+                previous_end = max(previous_end, end)
+                continue
             if tti.truncated:
                 # Past its chip 0 a cut TTI has been counted as unprocessed, before it not at all.
                 if tti.chip0_sample >= 0:
@@ -901,13 +928,50 @@ class Model:
             if tti.written:
                 held.append((end_first, end_last))
             if resets and resets[0].assert_cycle <= end_last:
-                raise ModelError(f"core reset while TTI {tti.index} is still in the back end")
+                # After the report a core reset ends the pass, with some prefix of its triplets out
+                if not tti.delivered or resets[0].assert_cycle <= decision_last:
+                    raise ModelError(f"core reset while TTI {tti.index} is still in the back end")
+                first = len(backend.triplets) - tti.triplets
+                for index in range(first, len(backend.triplets)):
+                    backend.triplets[index] |= stim.TRIPLET_CUT
+                tti.cut_by_reset = True
 
         apply_until(INFINITY)
 
         if self.expected_drops is not None and sorted(self.expected_drops) != drops:
             raise ModelError(f"ping-pong drops {drops} differ from the expected {sorted(self.expected_drops)}")
         return drops
+
+    def decide_cut(self, tti, registers, backend, stimulus, held, previous_end, apply_until, resets):
+        """A processed TTI cut short is decided at chip index 7,679, which comes at half-chip 125
+        of the new TTI. Its soft values are not specified, but no E-DPCCH metric can exceed
+        30 x 128, so a DTX_THRESHOLD above that makes it DTX whatever it holds."""
+        cycles = stimulus.cycle
+        last = tti.cut_sample + CHIP0_POSITION - 2
+        if last >= len(cycles) or stimulus.start[tti.cut_sample + 1:last + 1].any():
+            raise ModelError(f"TTI {tti.index} is cut short and its chip index does not reach 7,679")
+        chip0 = int(cycles[tti.chip0_sample])
+        certain = sum(1 for low, high in held if low > chip0)
+        possible = sum(1 for low, high in held if high > chip0)
+        if possible > 1:
+            raise ModelError(f"cut TTI {tti.index} may find no free symbol bank at chip 0")
+        decision_first = int(cycles[last])
+        decision_last = max(decision_first, previous_end) + DECISION_CYCLES
+        apply_until(decision_first)
+        if resets and resets[0].assert_cycle <= decision_last:
+            raise ModelError(f"core reset meets the decision of cut TTI {tti.index}")
+        threshold = registers.dtx_threshold.certain(decision_first, 0, decision_last - decision_first,
+                                                    f"DTX_THRESHOLD at the decision of cut TTI {tti.index}")
+        if threshold <= CONTROL_SYMBOLS * 128:
+            raise ModelError(f"TTI {tti.index} is processed and cut short with DTX_THRESHOLD {threshold}, "
+                             f"and the specification gives its E-DPCCH result only above {CONTROL_SYMBOLS * 128}")
+        tti.decoded = {"dtx": True, "etfci": 0, "rsn": 0, "happy": 0, "metric": None}
+        tti.report = report_word(1, 0, 0, 0, 0)
+        process = backend.processes[tti.process]
+        process.count = min(process.count + 1, 3)
+        backend.reports.append(tti.report)
+        held.append((decision_first, decision_last))
+        return decision_last
 
     def table_access(self, op, backend):
         if op.address == REG_STATUS:
@@ -949,9 +1013,9 @@ class Model:
             elif address == REG_RING_STATUS:
                 in_reset = 0
                 for reset in core_resets:
-                    if op.earliest > reset.assert_cycle + SYNC_CYCLES and op.latest < reset.release_cycle:
+                    if op.earliest > reset.assert_cycle + self.timing.sync_cycles and op.latest < reset.release_cycle:
                         in_reset = 1
-                    elif not (op.latest < reset.assert_cycle or op.earliest > reset.release_cycle + SYNC_CYCLES):
+                    elif not (op.latest < reset.assert_cycle or op.earliest > reset.release_cycle + self.timing.sync_cycles):
                         raise ModelError(f"ring frame {op.index} reads RING_STATUS near a core reset edge")
                 op.expected = in_reset | (refused_count << 8)
             elif registers.lookup(address) is not None:
@@ -995,6 +1059,8 @@ def main():
     parser.add_argument("--dump-tti", metavar="N", type=int, nargs="+",
                         help="restrict the dump to these TTI indices (order of TTIs seen by the block)")
     parser.add_argument("--num-fingers", type=int, default=NUM_FINGERS)
+    parser.add_argument("--ring-period-ns", type=float, default=RING_CYCLE_NS,
+                        help="ring clock period of the run, which stretches the ring's latency bounds")
     parser.add_argument("--ystate", action="store_true",
                         help="print the y-sequence states at frame chips 7680 x subframe as SystemVerilog localparams")
     arguments = parser.parse_args()
@@ -1010,7 +1076,8 @@ def main():
     stimulus, reports, triplets = stim.read_case(arguments.case)
     handle = open(arguments.dump, "w") if arguments.dump else None
     try:
-        result = Model(stimulus, arguments.num_fingers, handle, arguments.dump_tti).run()
+        result = Model(stimulus, arguments.num_fingers, handle, arguments.dump_tti,
+                       ring_period_ns=arguments.ring_period_ns).run()
     except ModelError as error:
         print(f"model error: {error}")
         return 1

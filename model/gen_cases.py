@@ -17,7 +17,7 @@ from edch_common import (CODE_SET_BITS, CODE_SET_CHANNELS, CODE_SET_POSITIONS, C
                          TTI_SAMPLES, WINDOW_SAMPLES, config_word, entry_fields, entry_word,
                          finger_word, rs, scrambling_code, to_signed, xstate_for_code)
 from edch_rx import (CONFIG_MARGIN_CYCLES, DECISION_CYCLES, FRAME_CYCLES, NUM_FINGERS, RESET_EXIT_EDGES,
-                     Model, ModelError, decode_edpcch)
+                     Model, ModelError, RingTiming, decode_edpcch)
 from edch_tx import (Gains, Path, Segment, Transmitter, TtiSignal, coded_packet, collect_bits,
                      quantize, receive)
 
@@ -25,6 +25,7 @@ CASES_FOLDER = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__f
 SETUP_SAMPLE = 19
 FLUSH_SAMPLES = 2 * 64
 ALL_ONES = 0xFFFFFFFF
+DTX_THRESHOLD_ALWAYS = 0x1FFF      # above any E-DPCCH metric, so every TTI is DTX
 
 # A table read aimed at a decision can land its request in the six cycles from the lookup request
 # on, in which the back end holds ring accesses off. Both figures are latencies of the RTL, read
@@ -34,6 +35,7 @@ ALL_ONES = 0xFFFFFFFF
 # lock, where they are still plain reads, so each case spreads its aims over some 40 cycles.
 LOOKUP_AFTER_LAST_CHIP = 629
 TABLE_REQUEST_CYCLES = 37
+RESET_IN_PASS_CYCLES = 6000
 
 
 class CaseError(Exception):
@@ -233,6 +235,12 @@ class Case:
                 if length < 3:
                     raise CaseError("core reset release too close")
                 after[anchor].append(("word", stim.core_reset_word(length)))
+            elif action.kind == "core_reset_in_pass":
+                # asserted this many cycles after the sample that carries the TTI's last chip
+                offset, length = action.payload
+                last_chip = plan.first_sample + TTI_SAMPLES + LAST_CHIP_POSITION
+                sample = int(np.searchsorted(cycles, cycles[last_chip] + offset, side="right")) - 1
+                after[sample].append(("word", stim.core_reset_word(length)))
             elif action.kind == "ring_reset":
                 after[anchor].append(("word", stim.ring_reset_word(action.payload[0])))
             elif action.kind == "ready":
@@ -248,6 +256,9 @@ class Case:
                 queued = lookup - TABLE_REQUEST_CYCLES
                 sample = int(np.searchsorted(cycles, queued, side="right")) - 1
                 after[sample].append(("ring", address, 0, True, queued - int(cycles[sample])))
+            elif action.kind == "threshold":
+                value = DTX_THRESHOLD_ALWAYS if action.payload[0] == "always" else self.registers.dtx_threshold
+                after[anchor].append(("ring", REG_DTX_THRESHOLD, value, False, 0))
             elif action.kind == "reprogram":
                 for address, data, read in self.reprogram_ops():
                     after[anchor].append(("ring", address, data, read, 0))
@@ -446,7 +457,7 @@ class Case:
         for plan in self.ttis:
             tti = seen.get(plan.first_sample)
             outcome = "none"
-            if tti is not None and tti.complete and tti.processed:
+            if tti is not None and tti.processed and (tti.complete or tti.truncated):
                 if tti.decoded["dtx"]:
                     outcome = "dtx"
                 elif tti.delivered:
@@ -518,6 +529,86 @@ class SweepCase:
         return result
 
 
+class RingCase:
+    """Register and table frames over noise samples without a start marker, checked against the
+    model, for a ring clock slower than the core's bounds assume. A long core reset first refuses
+    the frames sent during it, and the frames after it write and read back every kind of register."""
+
+    def __init__(self, name, seed, ring_period_ns, description):
+        self.name = name
+        self.seed = seed
+        self.ring_period_ns = ring_period_ns
+        self.description = description
+        self.registers = Registers()
+        self.bit_errors = [0, 0]
+        self.clipped = 0
+
+    def frames(self, rng):
+        entries = [int(entry) for entry in rng.choice(128, size=2, replace=False)]
+        writes = [(REG_CONFIG, int(rng.integers(0, 1 << 16)), False),
+                  (REG_DTX_THRESHOLD, int(rng.integers(0, 1 << 16)), False),
+                  (REG_XSTATE, int(rng.integers(0, 1 << 32)), False),
+                  (REG_XSTATE + SUBFRAMES - 1, int(rng.integers(0, 1 << 32)), False),
+                  (REG_FINGER, int(rng.integers(0, 1 << 32)) & ~1, False),
+                  (REG_FINGER + NUM_FINGERS - 1, int(rng.integers(0, 1 << 32)) & ~1, False),
+                  (REG_SCRATCH, int(rng.integers(0, 1 << 32)), False)]
+        writes += [(REG_ETFCI + entry, int(rng.integers(0, 1 << 32)), False) for entry in entries]
+        reads = [(address, 0, True) for address, _, _ in writes]
+        reads += [(REG_STATUS, 0, True), (REG_RING_STATUS, 0, True)]
+        during = [(REG_CONFIG, 0x0123, False), (REG_STATUS, 0, True)]
+        return during, writes + reads
+
+    def generate(self, folder=None, verbose=True):
+        rng = np.random.default_rng([self.seed, 6])
+        during, later = self.frames(rng)
+        timing = RingTiming(self.ring_period_ns)
+        reset_sample = 20
+        during_sample = reset_sample + math.ceil((timing.sync_cycles + 40) / 10)
+        reset_cycles = (during_sample - reset_sample) * 12 + (len(during) + 1) * timing.frame_cycles
+        later_sample = reset_sample + math.ceil((reset_cycles + timing.sync_cycles) / 10) + 20
+        total = later_sample + 40
+
+        noise = rng.integers(-24, 25, size=(total, 4)) & 0xFF
+        data = noise[:, 0] | (noise[:, 1] << 8) | (noise[:, 2] << 16) | (noise[:, 3] << 24)
+        gaps = [11 + ((index + 1) * 7 // 100 - index * 7 // 100) for index in range(total)]
+        after = defaultdict(list)
+        after[reset_sample].append(stim.core_reset_word(reset_cycles))
+        after[during_sample] += [stim.ring_word(*frame) for frame in during]
+        after[later_sample] += [stim.ring_word(*frame) for frame in later]
+        words = [stim.ready_word(stim.READY_HIGH)]
+        ring_index = []
+        for index in range(total):
+            words.append(stim.sample_word(int(data[index]), gaps[index]))
+            for word in after.get(index, []):
+                if word >> 60 == stim.OP_RING:
+                    ring_index.append(len(words))
+                words.append(word)
+        words.append(stim.end_word())
+        self.cycles = np.cumsum(gaps)
+        self.total = total
+
+        result = Model(words, ring_period_ns=self.ring_period_ns).run()
+        for op, index in zip(result.ops, ring_index):
+            if op.refused:
+                words[index] = stim.ring_word(op.address, op.data, op.read, True)
+            elif op.read:
+                words[index] = stim.ring_word(op.address, op.expected, True)
+        again = Model(words, ring_period_ns=self.ring_period_ns).run()
+        refused = [op.index for op in again.ops if op.refused]
+        if refused != list(range(len(during))):
+            raise CaseError(f"{self.name}: frames {refused} refused, only the {len(during)} sent during the reset should be")
+        for op in again.ops:
+            if op.read and not op.refused and op.expected != op.data:
+                raise CaseError(f"{self.name}: ring read {op.index} value not settled")
+        if again.reports or again.triplets:
+            raise CaseError(f"{self.name}: the sample stream alone gives results")
+        self.words = words
+        self.result = again
+        if folder is not None:
+            stim.write_case(folder, words, again.reports, again.triplets)
+        return again
+
+
 # CASES
 def standard_setup(case, code_set_max, fingers, entries):
     case.code_set_max = code_set_max
@@ -564,6 +655,45 @@ def case_partial():
     case.tti(31, edch=True, etfci=20, rsn=0, happy=1, packet="a", combine=False)
     rewrite = case.tti(39, edch=True, etfci=20, rsn=1, happy=0, packet="a", combine=False)
     case.at(rewrite, 7000, "ring", (REG_ETFCI + 20, entry_word(0, 800, 480), False), (REG_STATUS, 0, True))
+    return case
+
+
+def case_cut_reset():
+    case = Case("cut_reset", 112)
+    case.description = ("a core reset in the middle of a pass, on HARQ and symbol-bank accesses, then a stored "
+                        "TTI; a processed TTI cut short by a start marker is reported DTX under a DTX_THRESHOLD "
+                        "above every metric and counts for its process, so RSN 2 two TTIs of the process after "
+                        "RSN 0 combines; unprocessed TTIs cut short around it")
+    case.add_paths(0, (30,), (1.0,))
+    case.add_paths(1, (33,), (1.0,))
+    fingers = [(0, 30), (1, 33)]
+    standard_setup(case, 3, fingers, {127: entry_word(3, 5760, 5760)})
+    case.gains = Gains(dpcch=1.0, edpcch=2.0, sf2=4.0, sf4=4.0)
+    case.add_packet("p", 127)
+    case.add_packet("a", 127)
+    on = tuple((REG_FINGER + f, finger_word(1, antenna, delay), False) for f, (antenna, delay) in enumerate(fingers))
+    off = tuple((REG_FINGER + f, 0, False) for f in range(len(fingers)))
+
+    # The pass of the largest entry reads a symbol word about every cycle and a HARQ word every
+    # 12 cycles, from some 650 cycles after the last chip for 11,520 cycles. The reset comes
+    # after the decision's latest bound and kills the TTI that follows.
+    passed = case.tti(1, edch=True, etfci=127, rsn=0, happy=1, packet="p", combine=False)
+    case.at(passed, 0, "core_reset_in_pass", RESET_IN_PASS_CYCLES, 40)
+    killed = case.tti(2, marker=False, chips=1200, expect="none")
+    case.at(killed, 1000, "reprogram")
+
+    stored = case.tti(8, edch=True, etfci=127, rsn=0, happy=0, packet="a", combine=False)
+    # fingers off in the last slot, and the threshold raised once the decision is made
+    case.at(stored, 14000, "ring", *off)
+    gap = case.tti(9, marker=False, chips=700, expect="none")
+    case.at(gap, 600, "threshold", "always")
+    case.at(gap, 700, "ring", *on)
+    cut = case.tti(16, expect="dtx", chips=1000)
+    case.at(cut, 1000, "ring", *off)
+    after = case.tti(17, chips=700, expect="none")
+    case.at(after, 600, "threshold", "tuned")
+    case.at(after, 700, "ring", *on)
+    case.tti(24, edch=True, etfci=127, rsn=2, happy=1, packet="a", combine=True)
     return case
 
 
@@ -712,6 +842,13 @@ def case_register_resets():
                      "core cycles after the last byte leave the old or the new value whole")
 
 
+def case_ring():
+    return RingCase("ring", 113, 200.0,
+                    "frames refused during a core reset, then configuration, finger, scratch and table "
+                    "writes read back with STATUS and RING_STATUS; made for a 200 ns ring clock and run "
+                    "at 50 ns too")
+
+
 CASES = {
     "sustained": case_sustained,
     "idle": case_idle,
@@ -721,6 +858,8 @@ CASES = {
     "resets": case_resets,
     "table_resets": case_table_resets,
     "register_resets": case_register_resets,
+    "cut_reset": case_cut_reset,
+    "ring": case_ring,
 }
 
 

@@ -173,7 +173,7 @@ module nene_edch_tb;
 
   logic [63:0] stim [0:STIM_DEPTH-1];
   logic [12:0] edpcch_expect [0:EDPCCH_DEPTH-1];  // bit 12 marks a line missing from the file
-  logic [17:0] sb_expect [0:SB_DEPTH-1];          // bit 17 likewise
+  logic [18:0] sb_expect [0:SB_DEPTH-1];          // bit 17 likewise, bit 18 a pass that a core reset ends
   logic [32:0] counts [0:3];
   int stim_count = 0;
   int edpcch_count = 0;
@@ -707,7 +707,7 @@ module nene_edch_tb;
     ring_ratio = longint'(ring_period / core_period) + 1;
     for (int i = 0; i < STIM_DEPTH; i++) stim[i] = '0;
     for (int i = 0; i < EDPCCH_DEPTH; i++) edpcch_expect[i] = 13'h1000;
-    for (int i = 0; i < SB_DEPTH; i++) sb_expect[i] = 18'h20000;
+    for (int i = 0; i < SB_DEPTH; i++) sb_expect[i] = 19'h20000;
     for (int i = 0; i < 4; i++) counts[i] = 33'h1_0000_0000;
 
     $readmemh({case_path, "counts.hex"}, counts);
@@ -748,7 +748,7 @@ module nene_edch_tb;
     for (int i = 0; i < sb_count; i++) begin
       if (sb_expect[i][17] !== 1'b0) fail($sformatf("sb.hex has no line %0d", i));
     end
-    if (sb_expect[sb_count] !== 18'h20000) begin
+    if (sb_expect[sb_count] !== 19'h20000) begin
       fail($sformatf("sb.hex holds more than the %0d triplets that counts.hex gives", sb_count));
     end
 
@@ -827,6 +827,10 @@ module nene_edch_tb;
     end
     void'($value$plusargs("case_dir=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("ring_period_ns=%f", ring_period)) begin
+      if (ring_period < 20.0 || ring_period > 1000.0) fail($sformatf("+ring_period_ns=%f is out of range", ring_period));
+    end
+    void'($value$plusargs("ring_phase_ns=%f", ring_phase));
     if ($value$plusargs("ring_ratio=%d", ring_ratio_arg)) begin
       if (ring_ratio_arg < 2 || ring_ratio_arg > 16 || ring_ratio_arg % 2 != 0) begin
         fail($sformatf("+ring_ratio=%0d must be even, from 2 to 16", ring_ratio_arg));
@@ -903,7 +907,10 @@ module nene_edch_tb;
 
   bit sb_stalled = 1'b0;
   logic [16:0] sb_stalled_word = '0;
+  logic [16:0] sb_held = '0;                   // last triplet shown with sb_valid, 0 after a core reset
+  logic [11:0] edpcch_held = '0;               // last result, 0 after a core reset
   int sb_index = 0;
+  int sb_skipped = 0;                          // expected triplets that a core reset kept from coming out
   int edpcch_index = 0;
   int delivered_reports = 0;
   int tti_started = 0;
@@ -929,6 +936,18 @@ module nene_edch_tb;
       mark_set[i] = 1'b0;
     end
   end
+
+  // Inside a TTI whose pass a core reset may end, past its first triplet
+  function automatic bit sb_cut_at(input int index);
+    return index < sb_count && sb_expect[index][18] && !sb_expect[index][16];
+  endfunction
+
+  function automatic bit sb_all_out();
+    for (int i = sb_index; i < sb_count; i++) begin
+      if (!sb_cut_at(i)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   task automatic check_core_outputs();
     logic [16:0] got;
@@ -974,6 +993,15 @@ module nene_edch_tb;
       end
     end
     if (sb_valid && sb_ready) begin
+      if (sb_first && sb_cut_at(sb_index)) begin
+        $display("note: triplet %0d of delivered TTI %0d is the last before the core reset", triplet_in_tti - 1,
+                 tti_finished);
+        while (sb_cut_at(sb_index)) begin
+          sb_index++;
+          sb_skipped++;
+        end
+        tti_finished++;
+      end
       if (sb_index >= sb_count) begin
         fail($sformatf("extra triplet %0d (only %0d expected): %s", sb_index, sb_count, triplet_text(got)));
       end
@@ -1007,6 +1035,22 @@ module nene_edch_tb;
     end
     sb_stalled = sb_valid && !sb_ready;
     sb_stalled_word = got;
+
+    // outputs between transfers
+    if (outputs_low_prev) begin
+      sb_held = '0;
+      edpcch_held = '0;
+    end
+    if (!sb_valid && got !== sb_held) begin
+      fail($sformatf("sb_data/first/last changed with sb_valid low: %s, expected the held %s",
+                     triplet_text(got), triplet_text(sb_held)));
+    end
+    if (!edpcch_valid && edpcch_data !== edpcch_held) begin
+      fail($sformatf("edpcch_data changed with edpcch_valid low: %s, expected the held %s",
+                     edpcch_text(edpcch_data), edpcch_text(edpcch_held)));
+    end
+    if (sb_valid) sb_held = got;
+    if (edpcch_valid) edpcch_held = edpcch_data;
 
     // E-DPCCH results
     if (edpcch_valid) begin
@@ -1097,8 +1141,8 @@ module nene_edch_tb;
       fail("sb_valid is still high at the end of the run");
     end
     if (!finished) begin
-      $display("checked: %0d E-DPCCH results, %0d triplets, %0d pass-through transfers, %0d ring steps (%0d refused, %0d lost in a ring reset)",
-               edpcch_index, sb_index, cs_checked, ring_steps_done, refusals_total, ring_lost);
+      $display("checked: %0d E-DPCCH results, %0d triplets (%0d more cut off by a core reset), %0d pass-through transfers, %0d ring steps (%0d refused, %0d lost in a ring reset)",
+               edpcch_index, sb_index - sb_skipped, sb_skipped, cs_checked, ring_steps_done, refusals_total, ring_lost);
       if (sweep_running != 0) begin
         $display("sweep %0d: %0d reads after a reset gave the new value and %0d the old one", sweep_running,
                  sweep_new_values, sweep_old_values);
@@ -1189,7 +1233,7 @@ module nene_edch_tb;
 
       // end of the run
       if (player_state == PLAYER_DONE && ring_idle && ring_queue.size() == 0
-          && sb_index == sb_count && edpcch_index == edpcch_count && !core_reset_busy
+          && sb_all_out() && edpcch_index == edpcch_count && !core_reset_busy
           && !ring_reset_busy) begin
         if (!quiet_running) begin
           quiet_running = 1'b1;
