@@ -293,9 +293,9 @@ A processed TTI that is cut keeps its place in the back end's queue. The
 new TTI's half-chips 1 to 125 give its chip indices 7,617 to 7,679, and at
 index 7,679 it is decided like any processed TTI. So it is reported once, and
 its process follows the report: a DTX report steps the count, a dropped one
-clears the stored flag and a delivered one stores the TTI. Its soft values mix
-the two TTIs, and its E-DPCCH values also hold some of the TTI before, so its
-report and soft bits are not specified. No E-DPCCH metric can exceed 3,840
+clears the stored flag and a delivered one stores the TTI. Its symbols and
+E-DPCCH values mix the two TTIs with what its symbol bank and the decoder's
+input held from earlier TTIs, so its report and soft bits are not specified. No E-DPCCH metric can exceed 3,840
 (30 x 128), so with DTX_THRESHOLD above 3,840 the cut TTI is reported as DTX
 and steps its count. A finger that stays enabled weights slot 0 of the new TTI
 with the estimate of the cut slot, so that slot is not specified either.
