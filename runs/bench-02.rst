@@ -171,6 +171,18 @@ Bench time
      - 12 of 12
      - 15 of 15
 
+``make function`` (design, bench, coverage and mutants) passed in 15 min
+50 s, with the bench at 61 s of runs on a loaded machine. Coverage and the
+mutant draws did not move:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 122 s
+   lines     99.306 % (at least 90), 1287 of 1296 covered
+   branches  98.032 % (at least 90), 548 of 559 covered
+   all       86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+   control   70 % (at least 70), 14 of 20 caught (0 others proved equivalent, 1 set aside)
+
 Sign-off notes that the runs' 58 s are over its 40 s, which slows the
 netlist simulations and the mutants. Of the runs, ``harq`` took 16.2 s,
 ``sustained`` 13.9 s, ``cut_reset`` 12.1 s, ``resets`` 9.4 s, ``invalid``
