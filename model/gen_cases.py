@@ -659,7 +659,7 @@ def case_partial():
 
 
 def case_cut_reset():
-    case = Case("cut_reset", 112)
+    case = Case("cut_reset", 112, minimum_spacing=True)
     case.description = ("a core reset in the middle of a pass, on HARQ and symbol-bank accesses, then a stored "
                         "TTI; a processed TTI cut short by a start marker is reported DTX under a DTX_THRESHOLD "
                         "above every metric and counts for its process, so RSN 2 two TTIs of the process after "

@@ -71,8 +71,9 @@ New runs
      - core reset 6,000 cycles after the last chip of a 2xSF2+2xSF4 TTI, in
        its pass (triplet 2,669 of 5,760 was the last out), then a stored TTI;
        a processed TTI cut after 1,000 chips under a threshold of 8,191 is
-       reported DTX, and RSN 2 two TTIs after RSN 0 combines
-     - 625,268
+       reported DTX, and RSN 2 two TTIs after RSN 0 combines; samples at the
+       10-cycle minimum spacing, to keep the three whole TTIs short
+     - 566,799
      - pass
    * - ``ring``, 50 ns
      - frames refused during a core reset, then every kind of register and
@@ -92,8 +93,8 @@ at E3, with the macro clocks stopped, HARQ bank 0 has a write and symbol bank
 
 .. code-block:: text
 
-   probe cycle 197311: memory_enable 1 | harq enable 0000 write 0000 | sym enable 10 write 01 | harq macro_en 0000 sym macro_en 10
-   probe cycle 197312: memory_enable 0 | harq enable 1000 write 1111 | sym enable 10 write 01 | harq macro_en 0000 sym macro_en 00
+   probe cycle 179417: memory_enable 1 | harq enable 0000 write 0000 | sym enable 10 write 01 | harq macro_en 0000 sym macro_en 10
+   probe cycle 179418: memory_enable 0 | harq enable 1000 write 1111 | sym enable 10 write 01 | harq macro_en 0000 sym macro_en 00
 
 The wrappers' assertions held, and the TTI after the reset came out as the
 model gave it. The bench accepts any prefix of the cut TTI's triplets (the
@@ -160,19 +161,21 @@ Bench time
      - 11
    * - sum of run cycles
      - 2,955,297 stimulus cycles
-     - 3,744,963 stimulus cycles, 3,887,887 run cycles
+     - 3,685,861 stimulus cycles, 3,829,418 run cycles
    * - simulator, ``make bench``
      - not recorded
-     - 3 min 50 s for 11 runs, each compiled anew
+     - 3 min 50 s for 11 runs, each compiled anew (``cut_reset`` at the
+       nominal spacing)
    * - sign-off bench time (``--only bench``, four runs at a time)
      - 39.2 s, loaded machine
-     - 58.1 s of runs, 51.8 s for the check, shared machine
+     - 57.0 s of runs, 45.3 s for the check, shared machine
    * - sign-off bench items
      - 12 of 12
      - 15 of 15
 
 ``make function`` (design, bench, coverage and mutants) passed in 15 min
-50 s, with the bench at 61 s of runs on a loaded machine. Coverage and the
+50 s, with the bench at 61 s of runs on a loaded machine and ``cut_reset`` at
+the nominal spacing. Coverage and the
 mutant draws did not move:
 
 .. code-block:: text
@@ -183,11 +186,12 @@ mutant draws did not move:
    all       86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
    control   70 % (at least 70), 14 of 20 caught (0 others proved equivalent, 1 set aside)
 
-Sign-off notes that the runs' 58 s are over its 40 s, which slows the
-netlist simulations and the mutants. Of the runs, ``harq`` took 16.2 s,
-``sustained`` 13.9 s, ``cut_reset`` 12.1 s, ``resets`` 9.4 s, ``invalid``
-7.4 s and ``partial`` 5.9 s, and the two ``ring`` runs 0.5 s and 0.6 s. The
-fourth TTI of ``sustained`` and the run ``cut_reset`` are about 16 s of it.
+Sign-off notes that the runs' 57 s are over its 40 s, which slows the
+netlist simulations and the mutants. Of the runs, ``harq`` took 15.5 s,
+``sustained`` 11.7 s, ``cut_reset`` 9.6 s, ``resets`` 6.3 s, ``invalid``
+6.2 s and ``partial`` 5.5 s, and the two ``ring`` runs 0.3 s and 0.5 s. The
+fourth TTI of ``sustained`` and the run ``cut_reset`` are about 13 s of it.
+The times move by up to a fifth with the machine's load.
 
 Not checked and weaknesses
 --------------------------
@@ -205,5 +209,4 @@ Not checked and weaknesses
   a change of latency can move the reset off them, and only a probe shows it.
 * The bench takes the cut TTI's prefix only when its first triplet came out
   before the reset.
-* ``cut_reset`` needs three whole TTIs and adds about 625,000 cycles, the
-  second longest run after ``harq``.
+* ``cut_reset`` needs three whole TTIs and adds about 567,000 cycles.
