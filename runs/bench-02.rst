@@ -164,8 +164,8 @@ Bench time
      - 3,685,861 stimulus cycles, 3,829,418 run cycles
    * - simulator, ``make bench``
      - not recorded
-     - 3 min 50 s for 11 runs, each compiled anew (``cut_reset`` at the
-       nominal spacing)
+     - 4 min 23 s for 11 runs, each compiled anew, on a loaded machine
+       (3 min 50 s before ``cut_reset`` took the minimum spacing)
    * - sign-off bench time (``--only bench``, four runs at a time)
      - 39.2 s, loaded machine
      - 57.0 s of runs, 45.3 s for the check, shared machine
@@ -175,8 +175,7 @@ Bench time
 
 ``make function`` (design, bench, coverage and mutants) passed in 15 min
 50 s, with the bench at 61 s of runs on a loaded machine and ``cut_reset`` at
-the nominal spacing. Coverage and the
-mutant draws did not move:
+the nominal spacing. Coverage and the mutant draws did not move:
 
 .. code-block:: text
 
