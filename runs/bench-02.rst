@@ -81,6 +81,9 @@ New runs
        the ring edge moving 2.96 ns against the core edge each ring cycle
      - 17,799
      - pass
+   * - reset inside the pass
+     - reset moved to 13,000 cycles after the last chip, after the pass
+     - ``delivered TTI 0 came out whole, so the core reset meant to end its pass missed it``
    * - ``ring``, 200 ns
      - the same at 5 MHz, with the ring edge moving 0.08 ns a ring cycle
      - 37,061
@@ -99,7 +102,8 @@ at E3, with the macro clocks stopped, HARQ bank 0 has a write and symbol bank
 The wrappers' assertions held, and the TTI after the reset came out as the
 model gave it. The bench accepts any prefix of the cut TTI's triplets (the
 generator flags them in ``sb.hex``) as long as the next TTI's first triplet
-follows.
+follows, and fails when the flagged TTI comes out whole, since the reset then
+missed the pass.
 
 The ring case is generated for the 200 ns clock. The model's ring latency
 bounds are stretched by the ring period over 50 ns, and the same case runs at
@@ -202,10 +206,11 @@ Not checked and weaknesses
   is weighted with the estimate of the cut slot. Neither is tested.
 * A TTI cut short before its chip 0 is never queued, so it is not counted.
   The model stops on it when its process holds data, and no run covers it.
-* The reset of ``cut_reset`` lands on HARQ and symbol-bank accesses at a
-  cycle set by ``RESET_IN_PASS_CYCLES``, read off the simulation. Within the
-  pass a symbol read comes almost every cycle and a HARQ access every few, but
-  a change of latency can move the reset off them, and only a probe shows it.
+* The reset of ``cut_reset`` lands at a cycle set by
+  ``RESET_IN_PASS_CYCLES``, read off the simulation. The bench fails when it
+  misses the pass, and within the pass a symbol read comes almost every cycle
+  and a HARQ access every few, but only a probe shows that it met a HARQ
+  access.
 * The bench takes the cut TTI's prefix only when its first triplet came out
   before the reset.
 * ``cut_reset`` needs three whole TTIs and adds about 567,000 cycles.

@@ -1020,6 +1020,11 @@ module nene_edch_tb;
       end
       triplet_in_tti++;
       if (sb_last) begin
+        // The case puts the reset inside the pass, where the HARQ and symbol banks are busy
+        if (sb_expect[sb_index][18]) begin
+          fail($sformatf("delivered TTI %0d came out whole, so the core reset meant to end its pass missed it",
+                         tti_finished));
+        end
         if (tti_finished < MARK_DEPTH && mark_set[tti_finished]) begin
           if (cycle < mark_edge[tti_finished]) begin
             fail($sformatf("delivered TTI %0d ended before its MARK", tti_finished));
