@@ -71,7 +71,7 @@ endef
 # $(1) corner, $(2) its Liberty files
 define run_view
 	DESIGN_NAME=$(TOP) TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) ADDITIONAL_LEFS="$(MACRO_LEFS)" \
-	  VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_ODB=$(RESULTS_DIR)/6_final.odb VIEW_SDC=$(RESULTS_DIR)/6_final.sdc \
+	  VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_ODB=$(RESULTS_DIR)/6_final.odb VIEW_SDC=$(VIEW_CONSTRAINTS) \
 	  VIEW_SPEF=$(RESULTS_DIR)/6_final.spef VIEW_DIR=$(VIEWS_DIR) VIEW_WORK=$(LAYOUT_DIR)/views \
 	  $(LAYOUT) -no_init -no_splash -exit $(VIEW_SCRIPT) > $(LAYOUT_DIR)/views/$(1).log 2>&1 || { cat $(LAYOUT_DIR)/views/$(1).log; exit 1; }
 endef
