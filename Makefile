@@ -159,16 +159,35 @@ $(FINAL_FILES) &: $(STAMPS)/finish
 	$(run_finishing)
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at each corner, routed netlist, SPEF and SDC
+# GDS, LEF, Liberty at each corner, routed netlist, SPEF and SDC. The
+# timing models are of the functional mode.
+VIEW_CONSTRAINTS := constraints/nene_edch_func.sdc
+
 views: $(VIEWS_DIR)/done
 
 $(STAMPS)/views: STAMP_WORDS = $(TOOL_VERSIONS)
-$(STAMPS)/views: $(FINAL_FILES) $(VIEW_SCRIPT) tools/tools.mk FORCE
+$(STAMPS)/views: $(FINAL_FILES) $(VIEW_SCRIPT) $(VIEW_CONSTRAINTS) $(FLOW_SDC) tools/tools.mk FORCE
 	$(refresh_stamp)
 
 $(VIEWS_DIR)/done: $(STAMPS)/views
 	$(run_views)
 	touch $@
+
+# The LEF and the timing models are committed, and sign-off compares them
+# with the ones just built. Netlist, GDS and SPEF stay in the build folder,
+# and build-products prints their hashes for the release notes.
+COMMITTED_VIEWS := views
+VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_typ.lib $(TOP)_fast.lib
+BUILD_PRODUCTS := $(TOP).v $(TOP).gds $(TOP).spef $(TOP).sdc
+
+.PHONY: views-commit build-products
+
+views-commit: $(VIEWS_DIR)/done
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(COMMITTED_VIEWS)/
+
+build-products: $(VIEWS_DIR)/done
+	python3 scripts/views/build_products.py --folder $(VIEWS_DIR) --command "make views" $(BUILD_PRODUCTS)
 
 picture: $(PICTURE)
 
@@ -405,6 +424,27 @@ $(RESET_DIR)/slow.log $(RESET_DIR)/fast.log: $(RESET_DIR)/%.log: $(RESULTS_DIR)/
 	  openroad -no_init -no_splash -exit scripts/reset/reset_timing.tcl > $@.part 2>&1; \
 	  status=$$?; grep -E '^(setup|hold): worst|^reset timing' $@.part; test $$status -eq 0
 	mv $@.part $@
+
+# ABUTMENT
+# Copies abut west to east, so every chip-sum output must face its input
+# at the same height, layer and width, in the committed abstract and in
+# the routed layout. A copy of the abstract with one output moved up by a
+# track must fail.
+ABUT_DIR := $(BUILD)/abutment
+ABUT_MOVED_PIN := cs_out_data[48]
+
+.PHONY: check-abutment check-abutment-moved
+
+check-abutment: check-abutment-moved $(COMMITTED_VIEWS)/$(TOP).lef $(RESULTS_DIR)/6_final.def
+	python3 scripts/abut/check_abutment.py --lef $(COMMITTED_VIEWS)/$(TOP).lef | tail -3
+	python3 scripts/abut/check_abutment.py --def $(RESULTS_DIR)/6_final.def | tail -3
+
+check-abutment-moved: $(COMMITTED_VIEWS)/$(TOP).lef scripts/abut/check_abutment.py scripts/abut/move_pin.py
+	mkdir -p $(ABUT_DIR)
+	python3 scripts/abut/move_pin.py $< $(ABUT_DIR)/moved.lef --pin '$(ABUT_MOVED_PIN)' --up-um 0.42
+	python3 scripts/abut/check_abutment.py --lef $(ABUT_DIR)/moved.lef > $(ABUT_DIR)/moved.log; \
+	  status=$$?; grep '^FAIL' $(ABUT_DIR)/moved.log; \
+	  test $$status -eq 1 && grep -qF 'FAIL $(subst out,in,$(ABUT_MOVED_PIN)) spans' $(ABUT_DIR)/moved.log
 
 # PROTOCOL MODELS
 # Run by hand, outside CI

@@ -1,7 +1,7 @@
 # PIN PLACEMENT
 # North and south pins can only reach the band through the channels
-# between the macro columns, so their regions are the channels' mouths;
-# west and east pins take the band's height.
+# between the macro columns, so their regions are the channels' mouths.
+# West and east pins enter the band.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -74,7 +74,6 @@ set north_west [channel $north 0 $halo]
 set north_east [channel $north 1 $halo]
 set south_west [channel $south 0 $halo]
 set south_east [channel $south 1 $halo]
-set band [format "%.2f-%.2f" [um [expr { $band_low + $halo }]] [um [expr { $band_high - $halo }]]]
 
 # CLOCK
 # The north edge's centre lies over harq0, so core_clk enters at the
@@ -87,8 +86,43 @@ set_io_pin_constraint -region top:$north_west -pin_names [concat [ports smp_*] [
 set_io_pin_constraint -region top:$north_east -pin_names [concat [ports ring_*]]
 set_io_pin_constraint -region bottom:$south_west -pin_names [ports scan_*]
 set_io_pin_constraint -region bottom:$south_east -pin_names [concat [ports sb_*] [ports edpcch_*]]
-set_io_pin_constraint -region left:$band -pin_names [ports cs_in_*]
-set_io_pin_constraint -region right:$band -pin_names [ports cs_out_*]
+
+# CHIP-SUM BUS
+# Copies abut west to east, so each cs_out_* pin must lie at exactly the
+# height of its cs_in_* pin. Both sides take the same Metal3 tracks, every
+# second one down from the top of the band, where the two stages stand.
+set layer [[ord::get_db_tech] findLayer $::env(IO_PLACER_H)]
+set tracks [lsort -integer -decreasing [[$block findTrackGrid $layer] getGridY]]
+set top [expr { $band_high - $halo }]
+set bottom [expr { $band_low + $halo }]
+set heights {}
+foreach track $tracks {
+  if { $track <= $top && $track >= $bottom } {
+    lappend heights $track
+  }
+}
+set heights [lmap {track skipped} $heights { set track }]
+
+set inputs [concat [ports cs_in_valid] [lsort -dictionary -decreasing [ports cs_in_data*]]]
+if { [llength $inputs] != [llength [ports cs_in_*]] || [llength $inputs] != [llength [ports cs_out_*]] } {
+  utl::error FLW 945 "The chip-sum ports are not one valid and one data bus on each side."
+}
+if { [llength $inputs] > [llength $heights] } {
+  utl::error FLW 943 "The band has too few tracks for the chip-sum bus."
+}
+set index 0
+foreach input $inputs {
+  set output [string map {cs_in_ cs_out_} $input]
+  if { [lsearch -exact [ports cs_out_*] $output] < 0 } {
+    utl::error FLW 944 "$input has no $output to face."
+  }
+  set y [um [lindex $heights $index]]
+  place_pin -pin_name $input -layer $::env(IO_PLACER_H) -location [list [um [$die xMin]] $y] -force_to_die_boundary
+  place_pin -pin_name $output -layer $::env(IO_PLACER_H) -location [list [um [$die xMax]] $y] -force_to_die_boundary
+  incr index
+}
+set chip_sum_low [lindex $heights [expr { $index - 1 }]]
 
 puts "Pins: north $north_west (samples, core reset), $north_east (ring), core_clk at [um $clock_x]"
-puts "Pins: south $south_west (scan), $south_east (soft bits, E-DPCCH), west and east $band"
+puts "Pins: south $south_west (scan), $south_east (soft bits, E-DPCCH)"
+puts "Pins: chip-sum bus on $index track pairs from [um $top] down to [um $chip_sum_low] on both edges"
