@@ -425,6 +425,51 @@ $(RESET_DIR)/slow.log $(RESET_DIR)/fast.log: $(RESET_DIR)/%.log: $(RESULTS_DIR)/
 	  status=$$?; grep -E '^(setup|hold): worst|^reset timing' $@.part; test $$status -eq 0
 	mv $@.part $@
 
+# TIMING MODELS AGAINST THE LAYOUT
+# Setup and hold at every input and clock-to-output at every output of
+# each committed timing model, against a timing run of the routed layout
+# with its extracted parasitics at that corner. A copy of the slow model
+# whose setup at one input is 50 ps longer must fail.
+LIBERTY_DIR := $(BUILD)/liberty
+LIBERTY_MODELS ?= $(COMMITTED_VIEWS)
+LIBERTY_CORNERS := slow typ fast
+LIBERTY_GROUPS := smp_* ring_in_* ring_out_* sb_* edpcch_* cs_in_* cs_out_* scan_in* scan_out* core_rst_n ring_rst_n
+LIBERTY_LOAD_PF := 0.020
+LIBERTY_TOLERANCE := --tolerance-ps 10 --tolerance-pct 1
+LIBERTY_EDITED_PORT := cs_in_valid
+LIBERTY_LIBS_slow := $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
+LIBERTY_LIBS_typ := $(CELL_LIB_TYP) $(MACRO_LIBS_TYP)
+LIBERTY_LIBS_fast := $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
+LIBERTY_COMPARE = python3 scripts/views/check_liberty.py --groups '$(LIBERTY_GROUPS)' --load-pf $(LIBERTY_LOAD_PF) $(LIBERTY_TOLERANCE)
+
+.PHONY: check-liberty check-liberty-edited
+
+check-liberty: check-liberty-edited $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_DIR)/$(corner).log)
+
+$(LIBERTY_DIR)/%.txt: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef $(VIEW_CONSTRAINTS) $(FLOW_SDC) scripts/views/port_timing.tcl
+	mkdir -p $(LIBERTY_DIR)
+	CORNER=$* LEF_FILES="$(SKEW_LEFS)" LIB_FILES="$(LIBERTY_LIBS_$*)" DEF=$< SPEF=$(RESULTS_DIR)/6_final.spef \
+	  SDC=$(VIEW_CONSTRAINTS) OUT_DIR=$(LIBERTY_DIR) LOAD_PF=$(LIBERTY_LOAD_PF) \
+	  openroad -no_init -no_splash -exit scripts/views/port_timing.tcl > $(LIBERTY_DIR)/$*.timing.log 2>&1; \
+	  status=$$?; grep '^port timing' $(LIBERTY_DIR)/$*.timing.log; test $$status -eq 0 || { tail -5 $(LIBERTY_DIR)/$*.timing.log; exit 1; }
+	test -s $@
+
+$(LIBERTY_DIR)/%.log: $(LIBERTY_DIR)/%.txt $(LIBERTY_MODELS)/$(TOP)_%.lib scripts/views/check_liberty.py
+	$(LIBERTY_COMPARE) --liberty $(LIBERTY_MODELS)/$(TOP)_$*.lib --timing $< > $@.part 2>&1; \
+	  status=$$?; grep -v '^FAIL .*: ' $@.part; grep -c '^FAIL .*: ' $@.part | sed 's/^/failed ports: /'; test $$status -eq 0
+	mv $@.part $@
+
+check-liberty-edited: $(LIBERTY_DIR)/edited/slow.log
+
+$(LIBERTY_DIR)/edited/slow.log: $(LIBERTY_DIR)/slow.txt $(LIBERTY_MODELS)/$(TOP)_slow.lib scripts/views/check_liberty.py scripts/views/edit_liberty.py
+	mkdir -p $(@D)
+	python3 scripts/views/edit_liberty.py $(LIBERTY_MODELS)/$(TOP)_slow.lib $(@D)/$(TOP)_slow.lib \
+	  --pin $(LIBERTY_EDITED_PORT) --timing-type setup_rising --add-ns 0.05
+	$(LIBERTY_COMPARE) --liberty $(@D)/$(TOP)_slow.lib --timing $< > $@.part 2>&1; \
+	  status=$$?; grep '^FAIL $(LIBERTY_EDITED_PORT):' $@.part; \
+	  test $$status -eq 1 && grep -q '^FAIL $(LIBERTY_EDITED_PORT): setup' $@.part
+	mv $@.part $@
+
 # ABUTMENT
 # Copies abut west to east, so every chip-sum output must face its input
 # at the same height, layer and width, in the committed abstract and in
