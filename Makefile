@@ -481,8 +481,8 @@ ABUT_MOVED_PIN := cs_out_data[48]
 .PHONY: check-abutment check-abutment-moved
 
 check-abutment: check-abutment-moved $(COMMITTED_VIEWS)/$(TOP).lef $(RESULTS_DIR)/6_final.def
-	python3 scripts/abut/check_abutment.py --lef $(COMMITTED_VIEWS)/$(TOP).lef | tail -3
-	python3 scripts/abut/check_abutment.py --def $(RESULTS_DIR)/6_final.def | tail -3
+	python3 scripts/abut/check_abutment.py --lef $(COMMITTED_VIEWS)/$(TOP).lef
+	python3 scripts/abut/check_abutment.py --def $(RESULTS_DIR)/6_final.def
 
 check-abutment-moved: $(COMMITTED_VIEWS)/$(TOP).lef scripts/abut/check_abutment.py scripts/abut/move_pin.py
 	mkdir -p $(ABUT_DIR)

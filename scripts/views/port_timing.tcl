@@ -64,7 +64,8 @@ clear_delays $inputs $outputs
 
 # Each clock in turn launches every input and captures every output at
 # its own edge with no external delay, so that a path's arrival is the
-# port's own delay.
+# port's own delay. The reset inputs are bounded by a maximum delay, and
+# their paths are taken against the clock at their flops as well.
 set report [open [file join $::env(OUT_DIR) $::env(CORNER).txt] w]
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -73,9 +74,6 @@ foreach clock [all_clocks] {
     foreach {check bound} {max setup min hold} {
       set ends [find_timing_paths -from $port -to $clock -path_delay $check -group_path_count 1 -endpoint_path_count 1]
       foreach end $ends {
-        if { [$end is_path_delay] } {
-          continue
-        }
         set arrival [sta::time_sta_ui [$end data_arrival_time]]
         set latency [sta::time_sta_ui [$end target_clk_delay]]
         set margin [sta::time_sta_ui [$end margin]]
