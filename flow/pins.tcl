@@ -125,4 +125,4 @@ set chip_sum_low [lindex $heights [expr { $index - 1 }]]
 
 puts "Pins: north $north_west (samples, core reset), $north_east (ring), core_clk at [um $clock_x]"
 puts "Pins: south $south_west (scan), $south_east (soft bits, E-DPCCH)"
-puts "Pins: chip-sum bus on $index track pairs from [um $top] down to [um $chip_sum_low] on both edges"
+puts "Pins: chip-sum bus on $index track pairs from [um [lindex $heights 0]] down to [um $chip_sum_low] on both edges"
