@@ -491,6 +491,40 @@ check-abutment-moved: $(COMMITTED_VIEWS)/$(TOP).lef scripts/abut/check_abutment.
 	  status=$$?; grep '^FAIL' $(ABUT_DIR)/moved.log; \
 	  test $$status -eq 1 && grep -qF 'FAIL $(subst out,in,$(ABUT_MOVED_PIN)) spans' $(ABUT_DIR)/moved.log
 
+# INTEGRATION TABLES
+# Pins, scan chains and power of the final layout, written into the
+# integration notes' folder. The power reports are made first where they
+# are missing or older than the layout.
+TABLES_DIR := doc/tables
+TABLES_BUILD := $(BUILD)/tables
+TABLES := $(addprefix $(TABLES_DIR)/,pins.rst scan_chains.rst power.rst)
+
+.PHONY: tables
+
+tables: $(TABLES)
+
+$(TABLES_DIR)/pins.rst: $(RESULTS_DIR)/6_final.def $(VIEW_CONSTRAINTS) $(FLOW_SDC) scripts/tables/pin_table.py \
+  scripts/tables/budgets.tcl scripts/tables/rst.py scripts/abut/check_abutment.py
+	mkdir -p $(@D)
+	python3 scripts/tables/pin_table.py --def $< --sdc $(VIEW_CONSTRAINTS) --output $@ \
+	  --generator "make tables (scripts/tables/pin_table.py)"
+
+$(TABLES_BUILD)/chains.txt: $(RESULTS_DIR)/6_final.v scripts/scan/trace_chains.py
+	mkdir -p $(@D)
+	$(SCAN_TRACE) --netlist $< --report $@ --chains $(@D)/chains.hex
+
+$(TABLES_DIR)/scan_chains.rst: $(TABLES_BUILD)/chains.txt constraints/nene_edch_shift.sdc $(FLOW_SDC) \
+  scripts/tables/scan_table.py scripts/tables/budgets.tcl scripts/tables/rst.py
+	mkdir -p $(@D)
+	python3 scripts/tables/scan_table.py --chains $< --sdc constraints/nene_edch_shift.sdc --output $@ \
+	  --generator "make tables (scripts/tables/scan_table.py)"
+
+$(TABLES_DIR)/power.rst: $(RESULTS_DIR)/6_final.spef scripts/tables/power_table.py scripts/tables/rst.py
+	$(MAKE) --no-print-directory POWER_STAGE=final $(foreach workload,$(POWER_WORKLOADS),$(BUILD)/power/final/$(workload).power.rpt)
+	mkdir -p $(@D)
+	python3 scripts/tables/power_table.py --reports $(BUILD)/power/final --output $@ \
+	  --generator "make tables (scripts/tables/power_table.py)"
+
 # PROTOCOL MODELS
 # Run by hand, outside CI
 model:

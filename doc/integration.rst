@@ -2,73 +2,178 @@ nene-edch integration notes
 ===========================
 
 These notes are for the chip team that places the eight copies of
-``nene_edch``. The ports and registers are in *nene-edch interface*, and the
-design in *nene-edch specification*.
+``nene_edch``. The copies sit in one row, west to east, and each passes the
+downlink spreader's chip-sum bus on to the next. The ports and registers are
+in *nene-edch interface*, and the design in *nene-edch specification*.
+
+Placement of the copies
+-----------------------
+
+* Copies abut west to east. The chip-sum bus enters on the west edge and
+  leaves on the east edge at the same heights, so abutted copies connect
+  without chip routing (see Pin abutment below).
+* Samples and the register ring enter on the north edge, soft bits, the
+  E-DPCCH result and scan on the south edge.
+* ``core_clk`` enters about 400 um west of the north centre, at the mouth of
+  the channel between sym0 and harq0, because harq0 covers the centre of the
+  north edge. The top clock gates and both pass-through stages stand where
+  that channel meets the band, so the bus wires cross the die from there to
+  the east edge.
+* TopMetal2 is left empty for the chip's straps. The block's supply pins are
+  TopMetal1 vertical stripes, which the chip feeds where its TopMetal2 straps
+  cross them.
+
+The pin table below is generated from the routed layout by ``make tables``.
+Supply pins are not listed.
+
+.. include:: tables/pins.rst
+
+Pin abutment
+------------
+
+Each ``cs_out_*`` pin lies on the same Metal3 track as its ``cs_in_*`` pin,
+with the same width and length, so the east pin of one copy touches the west
+pin of the next. The flow places the 97 pairs on every second Metal3 track
+from the top of the band down, valid first and then data bits 95 to 0.
+``make check-abutment`` checks every pair in the committed LEF and in the
+routed DEF, and it is seen to fail on a copy of the LEF with one pin moved up
+by a track.
+
+The copy-to-copy path fits the period by its budgets alone. The sending copy is
+signed off to drive ``cs_out_*`` within 11.76 - 0.35 - 5.9 = 5.51 ns of its
+mean clock arrival, and the receiving copy to capture ``cs_in_*`` that arrive
+6.4 ns after its own, which leaves it at most 11.76 - 0.35 - 6.4 = 5.01 ns of
+inside delay. Each side's external delay covers the other side's inside delay
+(5.51 ns against 6.4 ns, 5.01 ns against 5.9 ns), and the two inside delays
+add to 10.52 ns against 11.41 ns for one period less one uncertainty. That
+leaves 0.89 ns for the skew between the mean clock arrivals of two neighbours.
+
+The measured port timing leaves far more. At the slow corner, against the
+edge at each copy's ``core_clk`` pin, the latest ``cs_out_*`` arrives 4.43 ns
+after the edge (``cs_out_data[79]``), or 4.65 ns with the 5% late derate. The
+latest ``cs_in_*`` may arrive 0.39 ns after the capturing edge
+(``cs_in_valid``, derates included). The path takes 4.65 - 0.39 + 0.35 =
+4.62 ns of the 11.76 ns period, so for setup the receiving copy's pin edge may
+come up to 7.14 ns before the sender's. For hold, the earliest ``cs_out_*``
+with the 5% early derate (3.00 ns at the slow corner, 1.31 ns at the fast one)
+lies 1.28 ns and 0.60 ns after the hold requirement of ``cs_in_valid``
+(1.66 ns and 0.66 ns, plus 0.05 ns of uncertainty). The receiving copy's pin
+edge may therefore come at most 0.60 ns after the sender's. The figures are
+those of the timing run of ``make check-liberty`` on the layout of commit
+0485d10.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of one copy into ``build/views/``.
+The LEF abstract and one timing model for each corner are committed in
+``views/``. The other views stay in the build folder, since the repository
+holds no netlist, GDS or SPEF. ``make views`` writes all of them into
+``build/views/``, and ``make views-commit`` copies the LEF and the timing
+models into ``views/``. Sign-off compares the committed files with the ones
+just built, so they must be committed again after every change to the
+layout. Two builds of one commit in two folders gave identical LEF and
+Liberty files. ``make build-products`` prints the commit, the command and
+the SHA-256 of the netlist, GDS, SPEF and SDC for the release notes.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - where
      - contents
-   * - GDS
-     - the merged layout with the kit's cells and SRAMs
    * - LEF
-     - the abstract, supply pins on TopMetal1, signal pins on Metal2 and Metal3
+     - ``views/nene_edch.lef``
+     - the abstract, supply pins on TopMetal1, signal pins on Metal2 and
+       Metal3
    * - Liberty
-     - one timing model for each corner (slow, typical, fast), each written
-       with only that corner loaded and without the slow library's driving
+     - ``views/nene_edch_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - one timing model for each corner in the functional mode, each written
+       with only that corner loaded and without the constraints' driving
        cells
+   * - GDS
+     - ``build/views/nene_edch.gds``
+     - the merged layout with the kit's cells and SRAMs
    * - netlist, SPEF
+     - ``build/views/nene_edch.v``, ``.spef``
      - the routed netlist and the flow's nominal extraction
    * - SDC
+     - ``build/views/nene_edch.sdc``
      - the routed flow constraints, with ``scan_en`` and ``scan_mode`` free
 
 The per-mode constraints that sign-off reads are in ``constraints/``. The SPEF
 is one nominal extraction, so chip-level timing should extract its own
 parasitics for each RC corner.
 
-Placement of the copies
------------------------
+``make check-liberty`` compares every port of each committed model with a
+timing run of the routed layout with its extracted parasitics at the same
+corner. Setup and hold at the inputs carry the block's derates. Clock-to-output
+arcs are nominal, because the chip derates them as the delays of one cell.
+Each figure must agree within 10 ps or 1%, and a copy of the slow model whose
+setup at ``cs_in_valid`` is 50 ps longer is seen to fail.
 
-* The chip-sum bus enters on the west edge and leaves on the east edge, so
-  copies sit in a row with abutting west and east edges. Its 96 wires cross
-  the die in the central band on Metal5 and in the channels.
-* Samples and the register ring enter on the north edge, soft bits and the
-  E-DPCCH result leave on the south edge.
-* ``core_clk`` enters about 400 um west of the north centre, at the mouth of
-  the channel between sym0 and harq0, because harq0 covers the centre of the
-  north edge. The top clock gates and both pass-through stages stand where
-  that channel meets the band.
-* TopMetal2 is left empty for the chip's straps. The block's supply pins are
-  TopMetal1 vertical stripes, and the chip must feed them where its TopMetal2
-  straps cross them. The static drop of 0.04% that sign-off reports assumes a
-  feed at every TopMetal1 pin, so the chip's real feed points must be checked
-  against the 3% budget, which the chip and the block share.
+.. list-table:: Model against layout, largest difference per kind (commit 0485d10)
+   :header-rows: 1
 
-Resets
-------
+   * - corner
+     - setup and hold
+     - clock-to-output, short port wires (``sb_*``, ``edpcch_*``)
+     - clock-to-output, long port wires
+   * - slow
+     - 0.6 ps
+     - 46 ps
+     - 850 ps (``cs_out_*``), 540 ps (``ring_out_*``), 500 ps (``scan_out*``)
+   * - typical
+     - 0.6 ps
+     - 29 ps
+     - 578 ps, 352 ps, 335 ps
+   * - fast
+     - 0.3 ps
+     - 19 ps
+     - 406 ps, 231 ps, 236 ps
+
+The models understate clock-to-output, so ``make check-liberty`` fails. The
+model writer swaps the real load of each output's last driver for the table's
+load, and so leaves out the wire between that driver and the pin. For
+``cs_out_*`` the output buffers stand beside the second pass-through stage at
+the west channel mouth, and that wire crosses the die. Until the output
+buffers stand at their pins, chip timing of the outputs should use the routed
+netlist and SPEF, not the models.
+
+Clock insertion delay
+---------------------
+
+*To be added: the insertion-delay table of each clock, mode and corner,
+generated from the routed layout by the clock-tree report.*
+
+Power-up and reset
+------------------
 
 * ``core_clk`` must run while ``core_rst_n`` is low, also at power-up, and
   ``core_rst_n`` must stay low for at least three ``core_clk`` edges. The core
   reset is synchronized in both directions, so the logic enters reset three
-  edges after the pin falls, and the SRAMs see no clock edge from the edge
-  before. A reset without a running clock leaves the core's registers unknown.
-* The ring reset asserts asynchronously, as usual.
-* After a ring reset, the frame that was in the node does not come back and
-  must be sent again.
+  edges after the pin falls and leaves it four edges after the pin rises. The
+  SRAMs see no clock edge from the edge before the logic enters reset.
+* A core reset without a running clock leaves the core's registers unknown.
+* The ring reset asserts asynchronously and is released through two flops on
+  ``ring_clk``. ``ring_out_valid`` goes low at the first ``ring_clk`` edge
+  after ``ring_rst_n`` falls, so the next copy sees no frame from a node in
+  reset only once ``ring_clk`` runs.
+* After power-up, release both resets, load the E-TFCI table and the
+  configuration over the ring, and then enable fingers.
+* A scan test changes memory contents, because the SRAM clock gates open in
+  scan shift. The E-TFCI table must be loaded again after it.
 
 Register ring
 -------------
 
+* The ring daisy-chains the eight copies. ``ring_out_*`` of one copy drives
+  ``ring_in_*`` of the next, and a frame's hop count selects the copy.
 * The host sends one frame at a time and waits for it to come back.
 * A frame refused during a core reset must be sent again. A frame that was
   crossing into the core when the reset came can come back refused although
   its write was done, so a refused frame is not proof that nothing was written.
+* After a ring reset, the frame that was in the node does not come back and
+  must be sent again.
 * CONFIG, XSTATE and DTX_THRESHOLD are changed only while no finger is
   enabled. Finger registers take effect at the next slot boundary.
 * After idle, enable fingers at least 128 samples and one TTI start before the
@@ -77,16 +182,42 @@ Register ring
 Test
 ----
 
-* Scan has eight ``core_clk`` chains of 717 or 718 flops and one ``ring_clk``
-  chain of 118 flops, on ``scan_in``/``scan_out`` bits 7 to 0 and 8.
-* The SRAM clock gates open in scan shift, so a scan test can change memory
-  contents. The E-TFCI table must be loaded again after a scan test.
+The scan chains are traced in the routed netlist by ``make tables``. The SRAMs
+are not tested by scan, and their BIST inputs are tied off.
+
+.. include:: tables/scan_chains.rst
+
+Power
+-----
+
+The table gives standard-cell power at the typical corner on the bench's
+three workloads, from ``make power`` on the layout of commit 0485d10.
+
+.. include:: tables/power.rst
+
+Power grid and fill
+-------------------
+
+* TopMetal2 strap pitch: *to be added from the static IR-drop analysis with
+  the chip's strap pattern.*
+* Metal fill: *to be added.*
+
+Spare cells and ECO
+-------------------
+
+*To be added: the spare cells and the metal-only ECO stage.*
 
 Known weaknesses
 ----------------
 
-* The partial-load power ratio passes with 1.2 points of margin (38.8%
-  against 40%). Builds that differed only in the placement of a few gates
+* The timing models understate clock-to-output where an output's last wire
+  is long, as described under Hand-off views.
+* The GDS differs from build to build in the dates of its library and
+  structure headers, so its hash identifies one build only.
+* The partial-load power ratio passes with 0.5 points of margin in the
+  power table above (39.5% against 40%), where the signed-off build of run
+  record signoff-03 gave 38.8%. The two layouts differ only in the chip-sum
+  pin positions. Builds that differed only in the placement of a few gates
   moved the sustained figure by up to 0.15 mW, which moves the ratio by about
   1.5 points, so a change to the clock tree or its gates must be measured
   again.
