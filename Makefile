@@ -159,16 +159,35 @@ $(FINAL_FILES) &: $(STAMPS)/finish
 	$(run_finishing)
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at each corner, routed netlist, SPEF and SDC
+# GDS, LEF, Liberty at each corner, routed netlist, SPEF and SDC. The
+# timing models are of the functional mode.
+VIEW_CONSTRAINTS := constraints/nene_edch_func.sdc
+
 views: $(VIEWS_DIR)/done
 
 $(STAMPS)/views: STAMP_WORDS = $(TOOL_VERSIONS)
-$(STAMPS)/views: $(FINAL_FILES) $(VIEW_SCRIPT) tools/tools.mk FORCE
+$(STAMPS)/views: $(FINAL_FILES) $(VIEW_SCRIPT) $(VIEW_CONSTRAINTS) $(FLOW_SDC) tools/tools.mk FORCE
 	$(refresh_stamp)
 
 $(VIEWS_DIR)/done: $(STAMPS)/views
 	$(run_views)
 	touch $@
+
+# The LEF and the timing models are committed, and sign-off compares them
+# with the ones just built. Netlist, GDS and SPEF stay in the build folder,
+# and build-products prints their hashes for the release notes.
+COMMITTED_VIEWS := views
+VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_typ.lib $(TOP)_fast.lib
+BUILD_PRODUCTS := $(TOP).v $(TOP).gds $(TOP).spef $(TOP).sdc
+
+.PHONY: views-commit build-products
+
+views-commit: $(VIEWS_DIR)/done
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(COMMITTED_VIEWS)/
+
+build-products: $(VIEWS_DIR)/done
+	python3 scripts/views/build_products.py --folder $(VIEWS_DIR) --command "make views" $(BUILD_PRODUCTS)
 
 picture: $(PICTURE)
 
@@ -424,6 +443,106 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --output $(MODEL_CHECK_DIR)/cases > $(MODEL_CHECK_DIR)/cases.log 2>&1; \
 	  status=$$?; cat $(MODEL_CHECK_DIR)/cases.log; test $$status -eq 0
 	diff -rq tests/cases $(MODEL_CHECK_DIR)/cases
+
+# TIMING MODELS AGAINST THE LAYOUT
+# Setup and hold at every input and clock-to-output at every output of
+# each committed timing model, against a timing run of the routed layout
+# with its extracted parasitics at that corner. A copy of the slow model
+# whose setup at one input is 50 ps longer must fail.
+LIBERTY_DIR := $(BUILD)/liberty
+LIBERTY_MODELS ?= $(COMMITTED_VIEWS)
+LIBERTY_CORNERS := slow typ fast
+LIBERTY_GROUPS := smp_* ring_in_* ring_out_* sb_* edpcch_* cs_in_* cs_out_* scan_in* scan_out* core_rst_n ring_rst_n
+LIBERTY_LOAD_PF := 0.020
+LIBERTY_TOLERANCE := --tolerance-ps 10 --tolerance-pct 1
+LIBERTY_EDITED_PORT := cs_in_valid
+LIBERTY_LIBS_slow := $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
+LIBERTY_LIBS_typ := $(CELL_LIB_TYP) $(MACRO_LIBS_TYP)
+LIBERTY_LIBS_fast := $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
+LIBERTY_COMPARE = python3 scripts/views/check_liberty.py --groups '$(LIBERTY_GROUPS)' --load-pf $(LIBERTY_LOAD_PF) $(LIBERTY_TOLERANCE)
+
+.PHONY: check-liberty check-liberty-edited
+
+check-liberty: check-liberty-edited $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_DIR)/$(corner).log)
+
+$(LIBERTY_DIR)/%.txt: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef $(VIEW_CONSTRAINTS) $(FLOW_SDC) scripts/views/port_timing.tcl
+	mkdir -p $(LIBERTY_DIR)
+	CORNER=$* LEF_FILES="$(SKEW_LEFS)" LIB_FILES="$(LIBERTY_LIBS_$*)" DEF=$< SPEF=$(RESULTS_DIR)/6_final.spef \
+	  SDC=$(VIEW_CONSTRAINTS) OUT_DIR=$(LIBERTY_DIR) LOAD_PF=$(LIBERTY_LOAD_PF) \
+	  openroad -no_init -no_splash -exit scripts/views/port_timing.tcl > $(LIBERTY_DIR)/$*.timing.log 2>&1; \
+	  status=$$?; grep '^port timing' $(LIBERTY_DIR)/$*.timing.log; test $$status -eq 0 || { tail -5 $(LIBERTY_DIR)/$*.timing.log; exit 1; }
+	test -s $@
+
+$(LIBERTY_DIR)/%.log: $(LIBERTY_DIR)/%.txt $(LIBERTY_MODELS)/$(TOP)_%.lib scripts/views/check_liberty.py
+	$(LIBERTY_COMPARE) --liberty $(LIBERTY_MODELS)/$(TOP)_$*.lib --timing $< > $@.part 2>&1; \
+	  status=$$?; grep -v '^FAIL .*: ' $@.part; grep -c '^FAIL .*: ' $@.part | sed 's/^/failed ports: /'; test $$status -eq 0
+	mv $@.part $@
+
+check-liberty-edited: $(LIBERTY_DIR)/edited/slow.log
+
+$(LIBERTY_DIR)/edited/slow.log: $(LIBERTY_DIR)/slow.txt $(LIBERTY_MODELS)/$(TOP)_slow.lib scripts/views/check_liberty.py scripts/views/edit_liberty.py
+	mkdir -p $(@D)
+	python3 scripts/views/edit_liberty.py $(LIBERTY_MODELS)/$(TOP)_slow.lib $(@D)/$(TOP)_slow.lib \
+	  --pin $(LIBERTY_EDITED_PORT) --timing-type setup_rising --add-ns 0.05
+	$(LIBERTY_COMPARE) --liberty $(@D)/$(TOP)_slow.lib --timing $< > $@.part 2>&1; \
+	  status=$$?; grep '^FAIL $(LIBERTY_EDITED_PORT):' $@.part; \
+	  test $$status -eq 1 && grep -q '^FAIL $(LIBERTY_EDITED_PORT): setup' $@.part
+	mv $@.part $@
+
+# ABUTMENT
+# Copies abut west to east, so every chip-sum output must face its input
+# at the same height, layer and width, in the committed abstract and in
+# the routed layout. A copy of the abstract with one output moved up by a
+# track must fail.
+ABUT_DIR := $(BUILD)/abutment
+ABUT_MOVED_PIN := cs_out_data[48]
+
+.PHONY: check-abutment check-abutment-moved
+
+check-abutment: check-abutment-moved $(COMMITTED_VIEWS)/$(TOP).lef $(RESULTS_DIR)/6_final.def
+	python3 scripts/abut/check_abutment.py --lef $(COMMITTED_VIEWS)/$(TOP).lef
+	python3 scripts/abut/check_abutment.py --def $(RESULTS_DIR)/6_final.def
+
+check-abutment-moved: $(COMMITTED_VIEWS)/$(TOP).lef scripts/abut/check_abutment.py scripts/abut/move_pin.py
+	mkdir -p $(ABUT_DIR)
+	python3 scripts/abut/move_pin.py $< $(ABUT_DIR)/moved.lef --pin '$(ABUT_MOVED_PIN)' --up-um 0.42
+	python3 scripts/abut/check_abutment.py --lef $(ABUT_DIR)/moved.lef > $(ABUT_DIR)/moved.log; \
+	  status=$$?; grep '^FAIL' $(ABUT_DIR)/moved.log; \
+	  test $$status -eq 1 && grep -qF 'FAIL $(subst out,in,$(ABUT_MOVED_PIN)) spans' $(ABUT_DIR)/moved.log
+
+# INTEGRATION TABLES
+# Pins, scan chains and power of the final layout, written into the
+# integration notes' folder. The power reports are made first where they
+# are missing or older than the layout.
+TABLES_DIR := doc/tables
+TABLES_BUILD := $(BUILD)/tables
+TABLES := $(addprefix $(TABLES_DIR)/,pins.rst scan_chains.rst power.rst)
+
+.PHONY: tables
+
+tables: $(TABLES)
+
+$(TABLES_DIR)/pins.rst: $(RESULTS_DIR)/6_final.def $(VIEW_CONSTRAINTS) $(FLOW_SDC) scripts/tables/pin_table.py \
+  scripts/tables/budgets.tcl scripts/tables/rst.py scripts/abut/check_abutment.py
+	mkdir -p $(@D)
+	python3 scripts/tables/pin_table.py --def $< --sdc $(VIEW_CONSTRAINTS) --output $@ \
+	  --generator "make tables (scripts/tables/pin_table.py)"
+
+$(TABLES_BUILD)/chains.txt: $(RESULTS_DIR)/6_final.v scripts/scan/trace_chains.py
+	mkdir -p $(@D)
+	$(SCAN_TRACE) --netlist $< --report $@ --chains $(@D)/chains.hex
+
+$(TABLES_DIR)/scan_chains.rst: $(TABLES_BUILD)/chains.txt constraints/nene_edch_shift.sdc $(FLOW_SDC) \
+  scripts/tables/scan_table.py scripts/tables/budgets.tcl scripts/tables/rst.py
+	mkdir -p $(@D)
+	python3 scripts/tables/scan_table.py --chains $< --sdc constraints/nene_edch_shift.sdc --output $@ \
+	  --generator "make tables (scripts/tables/scan_table.py)"
+
+$(TABLES_DIR)/power.rst: $(RESULTS_DIR)/6_final.spef scripts/tables/power_table.py scripts/tables/rst.py
+	$(MAKE) --no-print-directory POWER_STAGE=final $(foreach workload,$(POWER_WORKLOADS),$(BUILD)/power/final/$(workload).power.rpt)
+	mkdir -p $(@D)
+	python3 scripts/tables/power_table.py --reports $(BUILD)/power/final --output $@ \
+	  --generator "make tables (scripts/tables/power_table.py)"
 
 # PROTOCOL MODELS
 # Run by hand, outside CI
