@@ -59,7 +59,8 @@
   "bench": {
     "top": "nene_edch_tb",
     "files": [
-      "tb/nene_edch_tb.sv"
+      "tb/nene_edch_tb.sv",
+      "tb/nene_edch_checks.sv"
     ],
     "inc": [],
     "data": [
