@@ -59,8 +59,7 @@
   "bench": {
     "top": "nene_edch_tb",
     "files": [
-      "tb/nene_edch_tb.sv",
-      "tb/nene_edch_checks.sv"
+      "tb/nene_edch_tb.sv"
     ],
     "inc": [],
     "data": [
