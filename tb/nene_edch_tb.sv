@@ -570,6 +570,8 @@ module nene_edch_tb;
   localparam int SWEEP_RING_RESET = 3;
 
   ring_step_t sweep_steps [$];
+  ring_step_t table_sweep_steps [$];
+  ring_step_t register_sweep_steps [$];
   logic [7:0] sweep_running = 8'd0;
   int sweep_new_values = 0;
   int sweep_old_values = 0;
@@ -784,6 +786,8 @@ module nene_edch_tb;
           if (ring_ratio_arg == 0) fail($sformatf("stim word %0d: a sweep needs +ring_ratio", i));
           build_sweep(word[7:0]);
           sweep_step_count += sweep_steps.size();
+          if (word[7:0] == SWEEP_TABLE) table_sweep_steps = sweep_steps;
+          else register_sweep_steps = sweep_steps;
         end
         OP_END: begin
           if (i != stim_count - 1) fail($sformatf("stim word %0d: END before the last word", i));
@@ -1066,10 +1070,15 @@ module nene_edch_tb;
           ready_return_edge = cycle + 1 + 64'(word[31:16]);
           stim_index++;
         end
+        // The sweeps are built while the case loads, which keeps their many wide temporaries out
+        // of this per-cycle block.
         OP_SWEEP: begin
-          build_sweep(word[7:0]);
           sweep_running = word[7:0];
-          foreach (sweep_steps[i]) ring_queue.push_back(sweep_steps[i]);
+          if (word[7:0] == SWEEP_TABLE) begin
+            foreach (table_sweep_steps[i]) ring_queue.push_back(table_sweep_steps[i]);
+          end else begin
+            foreach (register_sweep_steps[i]) ring_queue.push_back(register_sweep_steps[i]);
+          end
           ring_idle = 1'b0;
           stim_index++;
         end
