@@ -52,15 +52,12 @@ module nene_edch_sram_port #(
     end else if (enable == 1'b1 && read == 1'b1) begin
       read_data <= memory[address];
     end
-  end
-
-  assign DOUT = read_data;
-
-  always @(posedge CLK) begin
-    if ($realtime > nene_edch_sram_checks::CHECK_FROM_NS && MEN !== 1'b1) begin
+    if (!bist && MEN !== 1'b1 && $realtime > nene_edch_sram_checks::CHECK_FROM_NS) begin
       $error("%m: clock edge with no access (MEN %b)", MEN);
     end
   end
+
+  assign DOUT = read_data;
 
 endmodule
 
@@ -262,20 +259,20 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
   logic [15:0] a_read_data;
   logic [15:0] b_read_data;
 
-  wire       a_bist = (A_BIST_EN == 1'b1);
-  wire       a_clock = a_bist ? A_BIST_CLK : A_CLK;
-  wire       a_enable = a_bist ? A_BIST_MEN : A_MEN;
-  wire       a_write = a_bist ? A_BIST_WEN : A_WEN;
-  wire       a_read = a_bist ? A_BIST_REN : A_REN;
+  wire        a_bist = (A_BIST_EN == 1'b1);
+  wire        a_clock = a_bist ? A_BIST_CLK : A_CLK;
+  wire        a_enable = a_bist ? A_BIST_MEN : A_MEN;
+  wire        a_write = a_bist ? A_BIST_WEN : A_WEN;
+  wire        a_read = a_bist ? A_BIST_REN : A_REN;
   wire [7:0]  a_address = a_bist ? A_BIST_ADDR : A_ADDR;
   wire [15:0] a_data = a_bist ? A_BIST_DIN : A_DIN;
   wire [15:0] a_mask = a_bist ? A_BIST_BM : A_BM;
 
-  wire       b_bist = (B_BIST_EN == 1'b1);
-  wire       b_clock = b_bist ? B_BIST_CLK : B_CLK;
-  wire       b_enable = b_bist ? B_BIST_MEN : B_MEN;
-  wire       b_write = b_bist ? B_BIST_WEN : B_WEN;
-  wire       b_read = b_bist ? B_BIST_REN : B_REN;
+  wire        b_bist = (B_BIST_EN == 1'b1);
+  wire        b_clock = b_bist ? B_BIST_CLK : B_CLK;
+  wire        b_enable = b_bist ? B_BIST_MEN : B_MEN;
+  wire        b_write = b_bist ? B_BIST_WEN : B_WEN;
+  wire        b_read = b_bist ? B_BIST_REN : B_REN;
   wire [7:0]  b_address = b_bist ? B_BIST_ADDR : B_ADDR;
   wire [15:0] b_data = b_bist ? B_BIST_DIN : B_DIN;
   wire [15:0] b_mask = b_bist ? B_BIST_BM : B_BM;
@@ -287,6 +284,7 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
     end else if (a_enable == 1'b1 && a_read == 1'b1) begin
       a_read_data <= memory[a_address];
     end
+    if (!a_bist) take_edge(1'b0, A_MEN, A_WEN, A_ADDR);
   end
 
   always @(posedge b_clock) begin
@@ -296,43 +294,20 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
     end else if (b_enable == 1'b1 && b_read == 1'b1) begin
       b_read_data <= memory[b_address];
     end
+    if (!b_bist) take_edge(1'b1, B_MEN, B_WEN, B_ADDR);
   end
 
   assign A_DOUT = a_read_data;
   assign B_DOUT = b_read_data;
 
-  nene_edch_delay_check u_delay_check (
-    .A_CLK (A_CLK),
-    .A_MEN (A_MEN),
-    .A_WEN (A_WEN),
-    .A_ADDR(A_ADDR),
-    .B_CLK (B_CLK),
-    .B_MEN (B_MEN),
-    .B_WEN (B_WEN),
-    .B_ADDR(B_ADDR)
-  );
-
-endmodule
-
-// DELAY-LINE WINDOW
-
-// Every sample is written twice, antenna 0 then antenna 1 in the next cycle. After the pair of
-// an odd position come the reads of one chip, at most one for each of up to 10 fingers, all of
-// them within the 8 cycles that follow and before the next write. Both ports are compared half
-// a cycle after their edges, when both have been sampled. The cycle is the shortest time seen
-// between two edges of port A. A core reset stops the macro clocks and may cut a pair, so a
-// pair whose second write does not follow is dropped, and only a late second write is an error.
-module nene_edch_delay_check (
-  input       A_CLK,
-  input       A_MEN,
-  input       A_WEN,
-  input [7:0] A_ADDR,
-  input       B_CLK,
-  input       B_MEN,
-  input       B_WEN,
-  input [7:0] B_ADDR
-);
-
+  // DELAY-LINE WINDOW
+  // Every sample is written twice, antenna 0 then antenna 1 in the next cycle. After the pair of
+  // an odd position come the reads of one chip, at most one for each of up to 10 fingers, all
+  // of them within the 8 cycles that follow and before the next write. The accesses of an edge
+  // are judged at the next edge of either port, when both ports have been sampled, so the check
+  // adds no clock of its own. The cycle is the shortest time seen between two edges of port A.
+  // A core reset stops the macro clocks and may cut a pair, so a pair whose second write does
+  // not follow is dropped, and only a late second write is an error.
   localparam int READ_CYCLES = 8;
   localparam int MAX_READS = 10;
 
@@ -340,54 +315,55 @@ module nene_edch_delay_check (
   localparam logic [1:0] PAIR_HALF = 2'd1;
   localparam logic [1:0] PAIR_DONE = 2'd2;
 
+  realtime edge_time = -1.0;
   realtime a_time = -1.0;
   realtime b_time = -1.0;
-  realtime checked_time = -1.0;
   realtime cycle_time = 1.0e9;
-  logic a_enable = 1'b0;
-  logic a_write = 1'b0;
-  logic [7:0] a_address = '0;
-  logic b_enable = 1'b0;
-  logic b_write = 1'b0;
-  logic [7:0] b_address = '0;
+  logic a_access = 1'b0;
+  logic a_writes = 1'b0;
+  logic [7:0] a_word = '0;
+  logic b_access = 1'b0;
+  logic b_writes = 1'b0;
+  logic [7:0] b_word = '0;
 
   logic [1:0] pair = PAIR_NONE;
   logic [6:0] position = '0;
   realtime pair_time = 0.0;
   int reads = 0;
 
-  always @(posedge A_CLK) begin
-    if (a_time >= 0.0 && $realtime - a_time < cycle_time) cycle_time = $realtime - a_time;
-    a_time = $realtime;
-    a_enable = A_MEN;
-    a_write = A_WEN;
-    a_address = A_ADDR;
-    if ($realtime > nene_edch_sram_checks::CHECK_FROM_NS && A_MEN !== 1'b1) begin
-      $error("%m: port A clock edge with no access (A_MEN %b)", A_MEN);
+  task automatic take_edge(input bit port_b, input logic enable, input logic write, input logic [7:0] address);
+    if ($realtime != edge_time) begin
+      if (edge_time > nene_edch_sram_checks::CHECK_FROM_NS) check_edge();
+      edge_time = $realtime;
     end
-  end
-
-  always @(posedge B_CLK) begin
-    b_time = $realtime;
-    b_enable = B_MEN;
-    b_write = B_WEN;
-    b_address = B_ADDR;
-    if ($realtime > nene_edch_sram_checks::CHECK_FROM_NS && B_MEN !== 1'b1) begin
-      $error("%m: port B clock edge with no access (B_MEN %b)", B_MEN);
+    if (port_b) begin
+      b_time = $realtime;
+      b_access = enable;
+      b_writes = write;
+      b_word = address;
+    end else begin
+      if (a_time >= 0.0 && $realtime - a_time < cycle_time) cycle_time = $realtime - a_time;
+      a_time = $realtime;
+      a_access = enable;
+      a_writes = write;
+      a_word = address;
     end
-  end
+    if (enable !== 1'b1 && $realtime > nene_edch_sram_checks::CHECK_FROM_NS) begin
+      $error("%m: port %s clock edge with no access (%s_MEN %b)", port_b ? "B" : "A", port_b ? "B" : "A", enable);
+    end
+  endtask
 
   function automatic bit within_cycles(input realtime start, input int cycles);
-    return $realtime - start < (real'(cycles) + 0.5) * cycle_time;
+    return edge_time - start < (real'(cycles) + 0.5) * cycle_time;
   endfunction
 
-  task automatic check_read(input string port, input logic [7:0] address);
+  task automatic check_read(input bit port_b, input logic [7:0] address);
     if (pair != PAIR_DONE) begin
-      $error("%m: port %s reads %02h between the two writes of position %0d", port, address, position);
+      $error("%m: port %s reads %02h between the two writes of position %0d", port_b ? "B" : "A", address, position);
     end else if (!position[0]) begin
-      $error("%m: port %s reads %02h after the writes of even position %0d", port, address, position);
+      $error("%m: port %s reads %02h after the writes of even position %0d", port_b ? "B" : "A", address, position);
     end else if (!within_cycles(pair_time, READ_CYCLES)) begin
-      $error("%m: port %s reads %02h more than %0d cycles after the writes of position %0d", port, address,
+      $error("%m: port %s reads %02h more than %0d cycles after the writes of position %0d", port_b ? "B" : "A", address,
              READ_CYCLES, position);
     end
     reads++;
@@ -396,52 +372,43 @@ module nene_edch_delay_check (
     end
   endtask
 
-  task automatic check_cycle();
-    realtime edge_time;
+  task automatic check_edge();
     bit a_now;
     bit b_now;
 
-    edge_time = (a_time > b_time) ? a_time : b_time;
-    a_now = (a_time == edge_time) && a_enable === 1'b1;
-    b_now = (b_time == edge_time) && b_enable === 1'b1;
+    a_now = (a_time == edge_time) && a_access === 1'b1;
+    b_now = (b_time == edge_time) && b_access === 1'b1;
 
-    if (b_now && b_write !== 1'b0) begin
-      $error("%m: port B writes");
+    if (b_now && b_writes !== 1'b0) begin
+      $error("%m: port B writes at %0.3f ns", edge_time);
     end
 
-    if (a_now && a_write === 1'b1) begin
-      if (b_now && b_address == a_address) begin
-        $error("%m: port B reads address %02h in the cycle that port A writes it", a_address);
+    if (a_now && a_writes === 1'b1) begin
+      if (b_now && b_word == a_word) begin
+        $error("%m: port B reads address %02h in the cycle that port A writes it", a_word);
       end else if (b_now) begin
-        $error("%m: port B reads %02h in the cycle that port A writes %02h", b_address, a_address);
+        $error("%m: port B reads %02h in the cycle that port A writes %02h", b_word, a_word);
       end
       if (pair == PAIR_HALF && !within_cycles(pair_time, 1)) pair = PAIR_NONE;
-      if (!a_address[7]) begin
+      if (!a_word[7]) begin
         if (pair == PAIR_HALF) begin
           $error("%m: antenna 0 of position %0d written in the cycle after antenna 0 of position %0d",
-                 a_address[6:0], position);
+                 a_word[6:0], position);
         end
         pair = PAIR_HALF;
-        position = a_address[6:0];
+        position = a_word[6:0];
       end else begin
-        if (pair != PAIR_HALF || a_address[6:0] != position) begin
-          $error("%m: antenna 1 of position %0d written without antenna 0 in the cycle before", a_address[6:0]);
+        if (pair != PAIR_HALF || a_word[6:0] != position) begin
+          $error("%m: antenna 1 of position %0d written without antenna 0 in the cycle before", a_word[6:0]);
         end
         pair = PAIR_DONE;
         reads = 0;
       end
-      pair_time = $realtime;
+      pair_time = edge_time;
     end else begin
-      if (a_now) check_read("A", a_address);
-      if (b_now) check_read("B", b_address);
+      if (a_now) check_read(1'b0, a_word);
+      if (b_now) check_read(1'b1, b_word);
     end
   endtask
-
-  always @(negedge A_CLK or negedge B_CLK) begin
-    if ($realtime != checked_time && $realtime > nene_edch_sram_checks::CHECK_FROM_NS) begin
-      checked_time = $realtime;
-      check_cycle();
-    end
-  end
 
 endmodule
