@@ -55,8 +55,7 @@ proves equivalent in about 15 s. Mutants 99 and 106 had 300 s, the others
      - Caught by the new SRAM models (bench-01): the first clock edge of port
        A without an access stops every run (``port A clock edge with no
        access``). Sign-off's check lists it as caught in
-       ``case=register_resets``, and the flattened netlist with the models of
-       3e14f02 stops on it in ``idle``.
+       ``case=register_resets``.
    * - 98
      - decision results load without a lookup request
      - Proof: inconclusive at 217 s. The reasons of mutants-01 stand.
@@ -77,12 +76,13 @@ proves equivalent in about 15 s. Mutants 99 and 106 had 300 s, the others
      - Proof: inconclusive at 219 s. The reasons of mutants-01 stand.
 
 With the SRAM models named as the macros' models (a configuration copy with
-``model = "tb/nene_edch_sram_models.sv"`` under each ``[[macro]]``, RTL and
-bench of bddf8f8), the same check gave the same draw, with mutant 96 caught:
+``model = "tb/nene_edch_sram_models.sv"`` under each ``[[macro]]``), the same
+check gave the same draw, with mutant 96 caught. The models of bddf8f8 took
+706 s and those of 3e14f02 728 s, with the same result:
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 706 s
+   PASS  mutants      2 of 2 items passed, 728 s
    all:     86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
    control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent, 1 set aside)
 
