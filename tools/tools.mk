@@ -132,7 +132,7 @@ endef
 define run_bench
 	rm -rf $(BENCH_DIR)
 	mkdir -p $(BENCH_DIR)
-	printf '%s\n' $(RTL_FILES) $(BENCH_FILES) $(CELL_MODELS) > $(BENCH_DIR)/files.f
+	printf '%s\n' $(RTL_FILES) $(BENCH_FILES) $(filter-out $(SRAM_DIR)/verilog/%,$(CELL_MODELS)) tb/nene_edch_sram_models.sv > $(BENCH_DIR)/files.f
 	python3 scripts/design_field.py $(DESIGN) bench.plusargs > $(BENCH_DIR)/runs.txt
 	failed=0; \
 	while read -r words; do \
