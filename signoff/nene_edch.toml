@@ -73,12 +73,15 @@ output_pct = [0.0, 40.0]
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+model = "tb/nene_edch_sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = "tb/nene_edch_sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = "tb/nene_edch_sram_models.sv"
 
 # POWER
 [power]
