@@ -263,6 +263,52 @@ for {set index 0} {$index < [llength $pending]} {incr index} {
 }
 set tree_total 0.0
 
+# TREE BY SOURCE
+# Each tree cell counts under the clock gate or port above it, through
+# buffers and inverters, so that a gate's trunk and its branches show apart
+# from the registers it clocks.
+array set tree_source {}
+set tree_rows {}
+foreach name [array names tree_cells] {
+  set cell [get_cells $name]
+  set source ""
+  for {set step 0} {$step < 64 && $source eq ""} {incr step} {
+    set input [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+    set net [get_nets -quiet -of_objects $input]
+    set driver [expr {$net eq "" ? "" : [get_pins -quiet -of_objects $net -filter "direction==output"]}]
+    if {$driver eq ""} {
+      set port [expr {$net eq "" ? "" : [get_ports -quiet -of_objects $net]}]
+      set source [expr {$port eq "" ? "(undriven)" : "port [get_full_name $port]"}]
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_lib_cells -of_objects $cell]
+    if {!([get_property $master is_buffer] || [get_property $master is_inverter])} {
+      set source [string map {\\ {}} [get_full_name $cell]]
+    }
+  }
+  if {![info exists tree_source($source)]} {
+    set tree_source($source) [list 0 0.0]
+  }
+  set power [lindex [sta::instance_power [get_cells $name] $scene] 3]
+  lassign $tree_source($source) count sum
+  set tree_source($source) [list [expr {$count + 1}] [expr {$sum + $power}]]
+  lappend tree_rows [list $name [get_full_name [get_lib_cells -of_objects [get_cells $name]]] $source $power]
+}
+set table [open $prefix.tree.rpt w]
+puts $table [format "%-56s %7s %10s" "clock source" "buffers" "power (uW)"]
+foreach {source entry} [lsort -stride 2 -index {1 1} -real -decreasing [array get tree_source]] {
+  lassign $entry count sum
+  puts $table [format "%-56s %7d %10.3f" $source $count [expr {$sum * 1e6}]]
+}
+puts $table ""
+puts $table [format "%-48s %-14s %-56s %10s" "tree cell" "cell" "clock source" "power (uW)"]
+foreach row [lsort -index 3 -real -decreasing $tree_rows] {
+  lassign $row name master source power
+  puts $table [format "%-48s %-14s %-56s %10.3f" $name [lindex [split $master /] end] $source [expr {$power * 1e6}]]
+}
+close $table
+
 # CONSUMERS
 # Power by module instance, with every module also counted in the unit two
 # levels down from the top that holds it
