@@ -344,6 +344,32 @@ $(POWER_DIR)/gated_flops.log: $(POWER_NETLIST) $(CELL_LIB_TYP) scripts/power/gat
 	  status=$$?; cat $@.part; test $$status -eq 0
 	mv $@.part $@
 
+# CLOCK TREE REPORT
+# Insertion delay and skew of each clock at the register and SRAM clock pins,
+# in both modes, on the routed layout with its extracted parasitics, one
+# session for each corner, joined into one table.
+CLOCK_DIR := $(BUILD)/clock
+CLOCK_MODES := func constraints/nene_edch_func.sdc shift constraints/nene_edch_shift.sdc
+CLOCK_INPUTS := $(MODE_SDC) $(FLOW_SDC) scripts/clock/tree_report.tcl
+
+.PHONY: clock-report
+
+clock-report: $(CLOCK_DIR)/tree.rst
+
+$(CLOCK_DIR)/slow.rows $(CLOCK_DIR)/fast.rows: $(CLOCK_DIR)/%.rows: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef $(CLOCK_INPUTS)
+	mkdir -p $(CLOCK_DIR)
+	rm -f $@
+	CORNER=$* LEF_FILES="$(SKEW_LEFS)" LIB_FILES="$(SKEW_LIBS_$*)" DEF=$< SPEF=$(RESULTS_DIR)/6_final.spef \
+	  MODES="$(CLOCK_MODES)" CLOCKS="core_clk ring_clk" OUT_DIR=$(CLOCK_DIR) \
+	  openroad -no_init -no_splash -exit scripts/clock/tree_report.tcl > $(CLOCK_DIR)/$*.log 2>&1; \
+	  status=$$?; grep -E '^(core_clk|ring_clk|hold|FAIL)' $(CLOCK_DIR)/$*.log; test $$status -eq 0
+
+$(CLOCK_DIR)/tree.rst: $(CLOCK_DIR)/slow.rows $(CLOCK_DIR)/fast.rows scripts/clock/tree_table.py
+	python3 scripts/clock/tree_table.py --rows slow=$(CLOCK_DIR)/slow.rows fast=$(CLOCK_DIR)/fast.rows \
+	  --layout "the routed layout ($(RESULTS_DIR)/6_final.def)" > $@.part; \
+	  status=$$?; cat $@.part; test $$status -eq 0
+	mv $@.part $@
+
 # PORT-REGISTER SKEW
 # Clock arrival of every register and clock gate on a port path against the
 # mean of its clock, at the slow and the fast corner, on the routed layout
