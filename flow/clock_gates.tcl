@@ -3,9 +3,10 @@
 # clocks other gates is a top gate and goes under its clock port, where the
 # port's channel meets the band, so that its trunk starts near its loads. A
 # gate behind another gate that clocks gates itself (a finger's gate) goes
-# to the middle of the gates below it, so that it shares its parent's
-# trunk. Every other gate goes beside the registers that it clocks, so that
-# a port register's gate adds no latency of its own.
+# to the middle of the gates below it, and every other gate beside the
+# registers that it clocks, so that a port register's gate adds no latency
+# of its own. Below the front-end gate, finger gates and distant unit gates
+# stand beside the top gate instead, as the trunk cuts below explain.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -303,14 +304,50 @@ foreach entry $middle {
     [expr { $sum_y / [llength $loads] - [$master getHeight] / 2 }]
   $gate setPlacementStatus PLACED
 }
-puts [format "Clock gates: %d top gates under their clock ports, %d middle and %d leaf gates beside their loads (longest leaf move %.0f um)" \
-  [llength $top] [llength $middle] $moved [expr { double($longest) / $dbu }]]
+# TRUNK CUTS
+# The front-end gate is open whenever a finger is assigned, while most of
+# the unit gates below it open a few cycles in a chip. A trunk shared by
+# distant unit gates therefore toggles on every cycle, so each such gate
+# stands beside its top gate instead, and the wire to its registers toggles
+# only when it is open. Gates within the reach keep their shared trunk. A
+# middle gate below such a top gate closes a whole unit (a finger that is
+# not assigned), so it always stands beside it.
+set reach [expr { round($::env(CLOCK_TRUNK_REACH) * $dbu) }]
+set per_row 6
+set pitch [expr { round(12 * $dbu) }]
+set cut 0
+set beside_top {}
+foreach entry [concat $middle $leaf] {
+  lassign $entry gate loads
+  set parent [gate_behind [[$gate findITerm CLK] getNet]]
+  if { $parent == "NULL" || [$parent getName] ni $::env(CLOCK_TRUNK_GATES) } {
+    continue
+  }
+  lassign [$parent getLocation] parent_x parent_y
+  lassign [$gate getLocation] old_x old_y
+  set distance [expr { abs($old_x - $parent_x) + abs($old_y - $parent_y) }]
+  if { $distance <= $reach && $entry ni $middle } {
+    continue
+  }
+  set x [expr { $parent_x + (($cut % $per_row) - ($per_row - 1) / 2.0) * $pitch }]
+  set x [expr { round(max([$core xMin], min([$core xMax] - [[$gate getMaster] getWidth], $x))) }]
+  set y [expr { $band_top - ([llength $top] + 1 + $cut / $per_row) * $row_height }]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  lappend beside_top $gate
+  incr cut
+  puts [format "Clock gates: gate %s beside %s, %.0f um from its loads" [$gate getName] \
+    [$parent getName] [expr { double($distance) / $dbu }]]
+}
+
+puts [format "Clock gates: %d top gates under their clock ports, %d gates beside them, %d others beside their loads (longest leaf move %.0f um)" \
+  [llength $top] [llength $beside_top] [expr { $moved + [llength $middle] - [llength $beside_top] }] [expr { double($longest) / $dbu }]]
 
 detailed_placement
 check_placement -verbose
 
-# The tree builder would move the top gates back to the middle of their
-# loads, so they stay firm until the tree is built.
-foreach gate $top {
+# The tree builder would move the top gates and the gates beside them back
+# to the middle of their loads, so they stay firm until the tree is built.
+foreach gate [concat $top $beside_top] {
   $gate setPlacementStatus FIRM
 }

@@ -71,6 +71,13 @@ export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export BLOCK_SDC_FILE = $(SDC_FILE)
+# The front-end gate is open whenever a finger is assigned. Its finger gates,
+# and its unit gates whose registers lie beyond the reach (in um), stand
+# beside it and cut their branch of its trunk. The reach keeps the control
+# cluster, which the gate's own registers tie to the trunk anyway, on the
+# shared branch.
+export CLOCK_TRUNK_GATES = u_front.u_front_gate.u_cell
+export CLOCK_TRUNK_REACH = 600
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_gates.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/tree_repair.tcl
 
