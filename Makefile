@@ -366,7 +366,7 @@ $(CLOCK_DIR)/slow.rows $(CLOCK_DIR)/fast.rows: $(CLOCK_DIR)/%.rows: $(RESULTS_DI
 
 $(CLOCK_DIR)/tree.rst: $(CLOCK_DIR)/slow.rows $(CLOCK_DIR)/fast.rows scripts/clock/tree_table.py
 	python3 scripts/clock/tree_table.py --rows slow=$(CLOCK_DIR)/slow.rows fast=$(CLOCK_DIR)/fast.rows \
-	  --layout "the routed layout ($(RESULTS_DIR)/6_final.def)" > $@.part; \
+	  --layout "the routed layout" > $@.part; \
 	  status=$$?; cat $@.part; test $$status -eq 0
 	mv $@.part $@
 
