@@ -304,6 +304,7 @@ foreach entry $middle {
     [expr { $sum_y / [llength $loads] - [$master getHeight] / 2 }]
   $gate setPlacementStatus PLACED
 }
+
 # TRUNK CUTS
 # The front-end gate is open whenever a finger is assigned, while most of
 # the unit gates below it open a few cycles in a chip. A trunk shared by
