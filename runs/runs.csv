@@ -20,3 +20,8 @@ signoff-7977297,sign-off (whole run),1.683,0.000,0.086,,0,706760
 route-05,detailed route,1.370,0.000,,,0,
 signoff-0421777,sign-off (whole run),1.773,0.000,0.084,,0,732047
 signoff-dc8d5f0,sign-off (whole run),1.727,0.000,0.077,,0,728445
+power-05a,detailed route,1.066,0.000,0.103,,0,728832
+power-05b,detailed route,1.464,0.000,0.100,,0,730008
+power-05c,detailed route,1.210,0.000,0.105,,0,728946
+power-05c59,detailed route,1.418,0.000,0.104,,0,730264
+power-05c61,detailed route,1.348,0.000,0.096,,0,731820
