@@ -156,8 +156,19 @@ The own port-register skew check moved from -0.231 and -0.102 ns
 gives 1.210 ns of setup slack and 0.105 ns of hold slack (1.241 and 0.099 ns
 for the signoff-03 build), with no routing violation. Cell area grew by
 500 um2 to 728,946 um2. The hold buffers and the clock latencies are in run
-record clock-01. The sign-off command was not run on this layout, so its
-slack, electrical and clock checks are still to be seen.
+record clock-01. The sign-off command's slack, electrical and clock checks
+pass on this layout:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 191 s
+   PASS  slack        39 of 39 items passed, 192 s
+   PASS  clocks       16 of 16 items passed, 308 s
+   figures: period_ns=11.76 setup_slack_ns=1.7225 hold_slack_ns=0.084304
+
+Setup slack is 1.723 ns against 1.727 ns on signoff-03, and hold slack
+0.084 ns against 0.077 ns. The rest of sign-off (DRC, LVS, IR drop, the
+bench on the netlist and the others) was not run on this layout.
 
 Remaining weaknesses
 --------------------
