@@ -7,6 +7,8 @@
 # registers that it clocks, so that a port register's gate adds no latency
 # of its own. Below the front-end gate, finger gates and distant unit gates
 # stand beside the top gate instead, as the trunk cuts below explain.
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
