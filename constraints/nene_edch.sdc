@@ -39,6 +39,16 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# ELECTRICAL RULES
+# Data nets are held to a tenth of the functional period and clock nets to
+# a third of that, well inside the 2.5 ns of the cell tables. The functional
+# figures also serve shift mode, whose period is longer.
+set data_transition 1.2
+set clock_transition 0.4
+set_max_transition $data_transition [current_design]
+set_max_transition -clock_path $clock_transition [all_clocks]
+set_max_transition -data_path $data_transition [all_clocks]
+
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
