@@ -50,6 +50,9 @@ proc clock_arrival { pin } {
   if {![string is double -strict $late] || ![string is double -strict $early]} {
     return ""
   }
+  if {abs($late) > 1e6 || abs($early) > 1e6} {
+    return ""
+  }
   expr {($late + $early) / 2.0}
 }
 
@@ -166,9 +169,12 @@ if {![dict size $timed]} {
 
 # MEAN ARRIVAL BY CLOCK
 # Every edge-triggered register of the clock counts; macros are no sinks of
-# the tree and stay out of the mean.
+# the tree and stay out of the mean. So do registers that the clock does
+# not reach in this mode, such as the spare flops, whose clock gate has its
+# enable tied off and its test enable held by case analysis.
 set clock_data {}
 set register_pins {}
+set unclocked 0
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set period [get_property $clock period]
@@ -177,6 +183,10 @@ foreach clock [all_clocks] {
   foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
     dict set register_pins [get_full_name $pin] 1
     if {[is_macro $pin]} {
+      continue
+    }
+    if {[llength [get_property $pin clocks]] == 0} {
+      incr unclocked
       continue
     }
     set arrival [clock_arrival $pin]
@@ -291,6 +301,8 @@ dict for {clock_name data} $clock_data {
   puts [format "%-9s mean arrival %.3f ns over %d registers, limit %.3f ns" \
     $clock_name [dict get $data mean] [dict get $data registers] [dict get $data limit]]
 }
+puts "registers that no clock reaches in this mode: $unclocked"
+
 puts ""
 puts [format "%-12s %-17s %6s %10s %9s %8s  %s" group clock ports registers "worst" limit "worst register (port)"]
 set overall {}
