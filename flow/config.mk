@@ -57,6 +57,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/capture.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
+# SPARES
+# About 1% of the logic cells, created after the grid and legalized with
+# the rest of the design.
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+
 # CLOCK TREE
 # The cells' fanout limit of 8 binds the tree's leaves too, and the SRAM
 # inputs (hold up to 1.05 ns at the slow corner) need a hold margin.
