@@ -66,6 +66,18 @@ define run_finishing
 	$(LAYOUT_MAKE) do-finish do-gds > $(LAYOUT_DIR)/finish.log 2>&1 || { tail -40 $(LAYOUT_DIR)/finish.log; exit 1; }
 endef
 
+# METAL-ONLY ECO
+# The flow's run target loads the final database with the flow's settings;
+# its log is piped, so the verdict is read from the script's last line.
+define run_eco_metal
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=eco_$(notdir $(ECO)) \
+	  ECO_CHANGES=$(abspath $(ECO)/change.txt) ECO_DIR=$(abspath $(ECO_DIR)) > $(ECO_DIR)/eco.log.part 2>&1; \
+	  grep '^ECO' $(ECO_DIR)/eco.log.part; grep -q '^ECO: PASS' $(ECO_DIR)/eco.log.part
+	mv $(ECO_DIR)/eco.log.part $(ECO_DIR)/eco.log
+endef
+
 # HAND-OFF VIEWS
 # One session for each corner's timing model; the LEF comes with the slow one.
 # $(1) corner, $(2) its Liberty files
