@@ -23,7 +23,8 @@ CTS_HOOKS := $(addprefix $(FLOW_SCRIPTS),clock_gates.tcl tree_repair.tcl)
 ROUTE_HOOKS := $(addprefix $(FLOW_SCRIPTS),route_repair.tcl port_fit.tcl)
 VIEW_SCRIPT := $(FLOW_SCRIPTS)views.tcl
 PICTURE_SCRIPT := $(FLOW_SCRIPTS)picture.tcl
-FLOW_HOOKS := $(filter-out $(CTS_HOOKS) $(ROUTE_HOOKS) $(VIEW_SCRIPT) $(PICTURE_SCRIPT),$(wildcard $(FLOW_SCRIPTS)*.tcl))
+ECO_SCRIPT := $(FLOW_SCRIPTS)eco_metal.tcl
+FLOW_HOOKS := $(filter-out $(CTS_HOOKS) $(ROUTE_HOOKS) $(VIEW_SCRIPT) $(PICTURE_SCRIPT) $(ECO_SCRIPT),$(wildcard $(FLOW_SCRIPTS)*.tcl))
 SIGNOFF_CONFIG := signoff/nene_edch.toml
 SIGNOFF_FILES := $(SIGNOFF_CONFIG) signoff/nene_edch.limits.toml $(wildcard signoff/pending)
 
@@ -405,6 +406,20 @@ $(RESET_DIR)/slow.log $(RESET_DIR)/fast.log: $(RESET_DIR)/%.log: $(RESULTS_DIR)/
 	  openroad -no_init -no_splash -exit scripts/reset/reset_timing.tcl > $@.part 2>&1; \
 	  status=$$?; grep -E '^(setup|hold): worst|^reset timing' $@.part; test $$status -eq 0
 	mv $@.part $@
+
+# METAL-ONLY ECO
+# A change file from eco/ applied to a copy of the final database: pins are
+# reconnected to spare cells and the touched nets routed again, with no
+# cell added or moved. The release build never applies one.
+ECO ?= eco/trial
+ECO_DIR := $(BUILD)/eco/$(notdir $(ECO))
+
+.PHONY: eco-metal
+
+eco-metal: $(ECO_DIR)/eco.log
+
+$(ECO_DIR)/eco.log: $(FINAL_FILES) $(ECO)/change.txt $(ECO_SCRIPT) tools/tools.mk
+	$(run_eco_metal)
 
 # PROTOCOL MODELS
 # Run by hand, outside CI

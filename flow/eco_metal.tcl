@@ -1,0 +1,207 @@
+# METAL-ONLY ECO
+# Reconnects pins of the routed database as a change file lists them and
+# routes the touched nets again. A change may create nets, never cells, and
+# no cell may move, so the base layers of the released layout stay valid.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set out_dir $::env(ECO_DIR)
+set failures {}
+
+# PLACEMENT BEFORE
+proc placement_snapshot { block } {
+  set snapshot [dict create]
+  foreach inst [$block getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $snapshot
+}
+set before [placement_snapshot $block]
+
+# ROUTER SETTINGS
+# The same layers and adjustments as the flow's global route
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# CHANGES
+# One change a line: "connect INSTANCE PIN NET" moves a pin onto a net,
+# which is created if it does not exist yet, and "disconnect INSTANCE PIN"
+# leaves a pin open. NET may be given as pin:INSTANCE/PIN, the net on that
+# pin when the line is read, since repair renames the nets it splits.
+# Blank lines and lines starting with # are skipped.
+set touched [dict create]
+set stream [open $::env(ECO_CHANGES)]
+set number 0
+while { [gets $stream line] >= 0 } {
+  incr number
+  set line [string trim $line]
+  if { $line == "" || [string index $line 0] == "#" } {
+    continue
+  }
+  set words [regexp -all -inline {\S+} $line]
+  set command [lindex $words 0]
+  if { !(($command == "connect" && [llength $words] == 4) || ($command == "disconnect" && [llength $words] == 3)) } {
+    lappend failures "line $number: unread change '$line'"
+    continue
+  }
+  lassign $words command inst_name pin_name net_name
+  set inst [$block findInst $inst_name]
+  if { $inst == "NULL" } {
+    lappend failures "line $number: no instance $inst_name"
+    continue
+  }
+  set iterm [$inst findITerm $pin_name]
+  if { $iterm == "NULL" } {
+    lappend failures "line $number: $inst_name has no pin $pin_name"
+    continue
+  }
+
+  if { $command == "connect" && [string match pin:* $net_name] } {
+    set reference [string range $net_name 4 end]
+    set slash [string last / $reference]
+    set other [$block findInst [string range $reference 0 [expr { $slash - 1 }]]]
+    set other_pin [expr { $other == "NULL" ? "NULL" : [$other findITerm [string range $reference [expr { $slash + 1 }] end]] }]
+    if { $other_pin == "NULL" || [$other_pin getNet] == "NULL" } {
+      lappend failures "line $number: no net on $reference"
+      continue
+    }
+    set net_name [[$other_pin getNet] getName]
+  }
+
+  # Spares and their ties are kept from repair, which also bars edits
+  $inst setDoNotTouch 0
+  set old [$iterm getNet]
+  if { $old != "NULL" } {
+    $old setDoNotTouch 0
+    dict set touched [$old getName] 1
+    $iterm disconnect
+  }
+  if { $command == "connect" } {
+    set net [$block findNet $net_name]
+    if { $net == "NULL" } {
+      set net [odb::dbNet_create $block $net_name]
+    }
+    $net setDoNotTouch 0
+    $iterm connect $net
+    dict set touched $net_name 1
+  }
+  puts "ECO: $line"
+}
+close $stream
+
+# Every touched net keeps exactly one driver once it has loads
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  if { $net == "NULL" } {
+    continue
+  }
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "INPUT" } {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if { $drivers > 1 || ($drivers == 0 && $loads > 0) } {
+    lappend failures "net $net_name has $drivers drivers and $loads loads"
+  }
+}
+
+# ROUTING
+# Old wires of every touched net go, and the router joins their pins anew.
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  if { $net == "NULL" } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc [file join $out_dir drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(OR_SEED) -verbose 1
+set antennas [check_antennas -report_file [file join $out_dir antennas.rpt]]
+
+# CHECKS
+set after [placement_snapshot $block]
+if { [dict size $after] != [dict size $before] } {
+  lappend failures "instances: [dict size $before] before, [dict size $after] after"
+}
+set moved 0
+dict for { name entry } $before {
+  if { ![dict exists $after $name] } {
+    lappend failures "instance $name is gone"
+  } elseif { [dict get $after $name] != $entry } {
+    incr moved
+    if { $moved <= 5 } {
+      lappend failures "instance $name changed from {$entry} to {[dict get $after $name]}"
+    }
+  }
+}
+puts "ECO: [dict size $after] instances, $moved changed in master or placement"
+
+set violations 0
+if { [file exists [file join $out_dir drc.rpt]] } {
+  set report [open [file join $out_dir drc.rpt]]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+puts "ECO: $violations router violations, $antennas antenna violations"
+if { $violations > 0 } {
+  lappend failures "$violations router violations"
+}
+if { $antennas > 0 } {
+  lappend failures "$antennas antenna violations"
+}
+
+# TIMING ON THE NEW WIRES
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file join $out_dir eco.spef]
+read_spef [file join $out_dir eco.spef]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO: setup slack %.3f ns, hold slack %.3f ns" $setup $hold]
+if { $setup < 0 } {
+  lappend failures [format "setup slack %.3f ns" $setup]
+}
+if { $hold < 0 } {
+  lappend failures [format "hold slack %.3f ns" $hold]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set limits [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] }]
+puts "ECO: $limits slew, capacitance and fanout violations"
+if { $limits > 0 } {
+  lappend failures "$limits slew, capacitance and fanout violations"
+}
+foreach net_name [dict keys $touched] {
+  if { [$block findNet $net_name] != "NULL" } {
+    report_net -digits 3 $net_name
+  }
+}
+
+# RESULTS
+write_db [file join $out_dir eco.odb]
+write_def [file join $out_dir eco.def]
+write_verilog [file join $out_dir eco.v]
+foreach failure $failures {
+  puts "ECO FAIL $failure"
+}
+if { $failures != {} } {
+  puts "ECO: FAIL, [llength $failures] failures"
+  exit 1
+}
+puts "ECO: PASS, [dict size $touched] nets rerouted"
