@@ -9,6 +9,12 @@ synth = "$build/synth/nene_edch.v"
 def = "$build/layout/results/ihp-sg13g2/nene_edch/base/6_final.def"
 gds = "$build/layout/results/ihp-sg13g2/nene_edch/base/6_final.gds"
 
+# ELECTRICAL RULES
+# The block's slew rule, which the constraints set for data nets; clock nets
+# have a tighter one there.
+[timing]
+max_slew_ns = 1.2
+
 # MODES
 [[mode]]
 name = "func"
