@@ -1,9 +1,9 @@
 # PORT GATE FIT ON EXTRACTED WIRES
 # The split port gates were delayed on placement estimates after the tree.
 # Routed wires move a gate and its registers by up to 0.1 ns against that
-# estimate, so the delay cell in front of each gate's clock pin is chosen
-# again here, on the extracted parasitics, before the last repair. Every
-# choice keeps the same nets, or adds or drops one net of a single pin.
+# estimate, so the delay cells in front of each gate's clock pin are chosen
+# again here, on the extracted parasitics. A choice only adds or removes
+# cells between a clock pin and the tree's leaf net.
 #
 # Both corners are loaded. The latest arrival is the slow corner's late one
 # and the earliest the fast corner's early one, and the constraints derate
