@@ -20,3 +20,6 @@ signoff-7977297,sign-off (whole run),1.683,0.000,0.086,,0,706760
 route-05,detailed route,1.370,0.000,,,0,
 signoff-0421777,sign-off (whole run),1.773,0.000,0.084,,0,732047
 signoff-dc8d5f0,sign-off (whole run),1.727,0.000,0.077,,0,728445
+route-06,detailed route,1.258,0.000,0.094,,0,738503
+skew-02,detailed route,1.258,0.000,0.094,,0,738503
+eco-01,metal-only ECO,1.258,0.000,0.094,,0,738503

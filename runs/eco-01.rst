@@ -1,0 +1,111 @@
+eco-01: spare cells and a trial metal-only ECO
+==============================================
+
+After release a fix must reach the chip through its metal masks alone, so the
+layout now carries spare cells, and ``make eco-metal`` applies a change on
+metal only to a copy of the final database.
+
+Spare cells
+-----------
+
+``flow/spares.tcl`` creates 20 groups after the power grid and holds them
+firm through global placement. The detailed placement step frees them again,
+so the legalizer moves them into rows next to where they were put. Twelve
+groups stand on two lines across the band, at a third and two thirds of its
+height, and one stands beyond the capture rows of each of the eight SRAMs,
+in front of the middle of its output pins.
+
+=====================  =====  ======================================
+cell                   count  connection
+=====================  =====  ======================================
+``sg13g2_inv_2``       80     input on its own tie-low cell
+``sg13g2_nand2_1``     80     inputs on their own tie-low cell
+``sg13g2_nor2_1``      80     inputs on their own tie-low cell
+``sg13g2_mux2_1``      40     inputs on their own tie-low cell
+``sg13g2_sdfrbp_1``    40     data tied low, reset tied high, on a chain
+``sg13g2_slgcp_1``     20     clock from core_clk, test enable scan_en
+=====================  =====  ======================================
+
+That is 340 cells, 1.0% of the 33,756 logic cells, with 320 tie cells
+beside them, 5,846 um2 and 2,322 um2. Outputs of the spare logic are left
+open. The spare logic, its ties and the tie nets are don't-touch, so repair
+neither sizes nor removes them. Flops and gates stay free, since the tree
+builder must connect their clock pins, and repair did size one spare flop
+up to ``sg13g2_sdfrbp_2``. The clock gate is the design's own instantiated
+cell, which the platform bars only from synthesis and repair.
+
+The spare flops are on the scan chains. They are scan flops created before
+the stitching after the first global placement, which puts them into the
+chains by location like every other flop, so the chains stay balanced (722
+and 723 flops) and the floorplan check's chain coverage passes. Each group's
+gate takes its enable from the group's second flop, whose data input is tied
+low, so the gate closes at the first edge that it passes and the flops hold.
+
+A first version tied the gate's enable low. The timer then stopped the clock
+at every spare gate in both modes, and sign-off's constrained check failed
+on the next flop of each chain:
+
+.. code-block:: text
+
+   fail endpoints/func: 18 endpoints are unconstrained: u_back.u_backend.u_derate.error[9]$_DFFE_PP0P_/SCD, ...
+   fail endpoints/shift: 18 endpoints are unconstrained: ...
+
+With the enable on the second flop, that check passed (19 of 19 items),
+as did structure, slack, electrical and clocks, with no ``[[allow]]`` entry.
+
+The ECO stage
+-------------
+
+``flow/eco_metal.tcl`` runs on ``6_final.odb`` through the flow's run target.
+A change file holds one ``connect INSTANCE PIN NET`` or ``disconnect
+INSTANCE PIN`` a line. The script starts an incremental global route, applies
+the lines, removes the wires of every touched net, ends the global route and
+runs the detailed route. It writes ``eco.odb``, ``eco.def``, ``eco.v`` and
+``eco.spef`` to ``build/eco/NAME`` and fails when:
+
+- an instance was added, removed, resized, moved or turned,
+- a touched net has two drivers, or loads and no driver,
+- the router or the antenna check reports a violation,
+- setup or hold slack on the new extraction is negative, or a slew,
+  capacitance or fanout limit is broken.
+
+The release build never applies a change. Only ``make eco-metal
+ECO=eco/NAME`` does, into its own folder.
+
+Trial
+-----
+
+``eco/trial/change.txt`` puts two spare inverters of group ``band0`` in front
+of the D input of ``u_back.u_symbol_buf.write_data[10]``, which keeps the
+function. It ran on the final layout of run record skew-02 in 12 seconds:
+
+.. code-block:: text
+
+   ECO: 260677 instances, 0 changed in master or placement
+   ECO: 0 router violations, 0 antenna violations
+   ECO: setup slack 1.258 ns, hold slack 0.094 ns
+   ECO: 0 slew, capacitance and fanout violations
+   ECO: PASS, 5 nets rerouted
+
+The worst slacks equal those of the final layout, as the register had over
+10 ns to spare. A bad change that drives the same register's data net from
+a third spare inverter failed as it must:
+
+.. code-block:: text
+
+   ECO FAIL net net14915 has 2 drivers and 2 loads
+   ECO: FAIL, 1 failures
+
+Not checked
+-----------
+
+- The trial's database was not streamed to GDS, and DRC and LVS of the
+  KLayout decks were not run on it. Sign-off was not run on it either, so
+  no sign-off configuration with a ``[frozen]`` table exists for an ECO yet.
+- The stage compares cells, not wires: the router may move wires of
+  untouched nets near the changed ones, and the base layers were not
+  compared.
+- The spare flops add a little clock load to the free-running tree, as each
+  gate's clock pin is a sink. Power was not measured again.
+- Equivalence of the final netlist with the spares was not proved in this
+  run (see route-06 for what was run).
