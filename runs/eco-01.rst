@@ -53,6 +53,14 @@ on the next flop of each chain:
 With the enable on the second flop, that check passed (19 of 19 items),
 as did structure, slack, electrical and clocks, with no ``[[allow]]`` entry.
 
+The project's own checks passed on this layout with the spares in it:
+
+- floorplan check, 57 of 57, with chain coverage and balance,
+- scan shift through all nine chains on the placed and the routed netlist,
+  with both bad inputs caught,
+- four-state reset check on the routed netlist,
+- equivalence of the placed netlist with the RTL (EQUIVALENT).
+
 The ECO stage
 -------------
 
@@ -107,5 +115,5 @@ Not checked
   compared.
 - The spare flops add a little clock load to the free-running tree, as each
   gate's clock pin is a sink. Power was not measured again.
-- Equivalence of the final netlist with the spares was not proved in this
-  run (see route-06 for what was run).
+- Sign-off's equiv and rtl checks, which compare the final netlist register
+  by register, were not run with the spare flops in it.
