@@ -104,6 +104,37 @@ a third spare inverter failed as it must:
    ECO FAIL net net14915 has 2 drivers and 2 loads
    ECO: FAIL, 1 failures
 
+Power
+-----
+
+The own power check on the final layout of this branch fails both ratios.
+The clock tree's share rose in every workload, most in idle:
+
+==========  ==========================  ==========================
+workload    signoff-03 cells (clock)    this branch cells (clock)
+==========  ==========================  ==========================
+sustained   3.8479 mW (1.3114 mW)       4.0481 mW (1.4769 mW)
+idle        0.4809 mW (0.2312 mW)       0.8371 mW (0.5586 mW)
+partial     1.4935 mW (0.6778 mW)       1.7789 mW (0.9235 mW)
+==========  ==========================  ==========================
+
+.. code-block:: text
+
+   FAIL idle / sustained 20.7% (at most 15%)
+   FAIL partial / sustained 43.9% (at most 40%)
+
+About 0.25 to 0.33 mW was added to the free-running part of the tree. Two
+changes of this branch put load there: each spare group's clock gate hangs
+on the free-running core_clk, so the tree now reaches 20 sinks spread over
+the whole band, and the port fit (skew-02) puts chains of ``buf_4`` and
+``buf_8`` in front of 23 port gates, which also run free. Neither has been
+measured alone yet. The spare gates' own power is 1.27 uW each.
+
+The fix is not made here. The spare gates can take their clock from a
+gated branch that is off in idle (a top gate's output, which scan_en opens
+in shift), and the fit can be held to the small delay cells and buffers.
+Both need the power check again, about 30 minutes.
+
 Not checked
 -----------
 
@@ -113,7 +144,5 @@ Not checked
 - The stage compares cells, not wires: the router may move wires of
   untouched nets near the changed ones, and the base layers were not
   compared.
-- The spare flops add a little clock load to the free-running tree, as each
-  gate's clock pin is a sink. Power was not measured again.
 - Sign-off's equiv and rtl checks, which compare the final netlist register
   by register, were not run with the spare flops in it.

@@ -102,3 +102,6 @@ Open points
   about 3 minutes with two rounds.
 - The port gates of ``ring_in_*`` are fitted too, although their bound is
   1 ns.
+- The chains of ``buf_4`` and ``buf_8`` sit on the free-running clock. The
+  power check on this layout fails both ratios (run record eco-01), and
+  these chains are one of the two suspects.
