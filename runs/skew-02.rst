@@ -98,6 +98,12 @@ Open points
 - The goal of 0.18 ns is met after one extra round here, but the routed
   result still differs from the trial by up to 0.03 ns. A layout whose
   families span more than 0.36 ns cannot meet it by delay cells alone.
+  A build of the same scripts without the spare cells, made only to
+  measure power, ended at 0.212 ns after three rounds, by the fit's own
+  reading. The own check on that build agreed: cs_in_* at -0.212 ns (88 ps
+  of margin, short of the 100 ps asked for) and smp_* at -0.198 ns at the
+  slow corner. So the 131 ps above hold for this layout, not for every
+  build of these scripts.
 - Each round adds a detailed route of the changed nets. The route stage took
   about 3 minutes with two rounds.
 - The port gates of ``ring_in_*`` are fitted too, although their bound is
