@@ -123,17 +123,18 @@ partial     1.4935 mW (0.6778 mW)       1.7789 mW (0.9235 mW)
    FAIL idle / sustained 20.7% (at most 15%)
    FAIL partial / sustained 43.9% (at most 40%)
 
-About 0.25 to 0.33 mW was added to the free-running part of the tree. Two
-changes of this branch put load there: each spare group's clock gate hangs
-on the free-running core_clk, so the tree now reaches 20 sinks spread over
-the whole band, and the port fit (skew-02) puts chains of ``buf_4`` and
-``buf_8`` in front of 23 port gates, which also run free. Neither has been
-measured alone yet. The spare gates' own power is 1.27 uW each.
+A build of the same scripts with the spare hooks taken out of the flow
+settings, in a build folder of its own, gave 0.4621 mW in idle (clock tree
+0.2067 mW), below signoff-03. The spares alone therefore cost about
+0.37 mW in idle. Each spare group's clock gate hangs on the free-running
+core_clk, so the tree now reaches 20 sinks spread over the whole band and
+beside the SRAMs, and all of that wiring toggles in every workload. The
+gates' own power is only 1.27 uW each.
 
-The fix is not made here. The spare gates can take their clock from a
-gated branch that is off in idle (a top gate's output, which scan_en opens
-in shift), and the fit can be held to the small delay cells and buffers.
-Both need the power check again, about 30 minutes.
+The fix is not made here. The spare gates should take their clock from a
+gated branch that is off in idle and partial load (a top gate's output,
+which scan_en opens in shift), or the spare flops and gates should leave
+the tree. Either needs the power check again, about 30 minutes.
 
 Not checked
 -----------

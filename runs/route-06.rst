@@ -79,8 +79,9 @@ Unchecked and weaknesses
   (``g_finger[5].u_finger.operand_a[3]``). The cause was not found: the
   spare flops and gates add 20 scattered sinks to the tree, and the rule
   changes what repair does around the tree, but no build separated the two.
-- The power ratios fail on this layout (run record eco-01). The slew rule
-  adds data buffers only, which are not where the extra power is.
+- The power ratios fail on this layout (run record eco-01), because of the
+  spare cells. A build with the slew rule and without spares measured
+  0.4621 mW in idle, below signoff-03's 0.4809 mW.
 - Capacitance has no rule of the block's own, only the cells' tables.
 - The data rule was chosen as a tenth of the period and not derived from a
   noise or reliability figure, since the specification gives none.

@@ -109,5 +109,6 @@ Open points
 - The port gates of ``ring_in_*`` are fitted too, although their bound is
   1 ns.
 - The chains of ``buf_4`` and ``buf_8`` sit on the free-running clock. The
-  power check on this layout fails both ratios (run record eco-01), and
-  these chains are one of the two suspects.
+  build without spares, which has them, measured 0.4621 mW in idle against
+  0.4809 mW in signoff-03, so they are not what fails the power ratios in
+  run record eco-01.
