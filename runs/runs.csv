@@ -25,3 +25,6 @@ power-05b,detailed route,1.464,0.000,0.100,,0,730008
 power-05c,detailed route,1.210,0.000,0.105,,0,728946
 power-05c59,detailed route,1.418,0.000,0.104,,0,730264
 power-05c61,detailed route,1.348,0.000,0.096,,0,731820
+route-06,detailed route,1.258,0.000,0.094,,0,738503
+skew-02,detailed route,1.258,0.000,0.094,,0,738503
+eco-01,metal-only ECO,1.258,0.000,0.094,,0,738503
