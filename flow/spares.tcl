@@ -50,11 +50,17 @@ foreach { kind name count } $logic_cells {
   }
 }
 
+# The spare gates hang below the back-end top gate, which is closed in idle
+# and opens only on cycles with work, so their clock pins cost no power
+# while the block waits. On the free-running clock their 20 branches across
+# the band cost about 0.37 mW in every workload. In shift scan_en opens
+# every gate.
 set scan_enable [[$block findBTerm scan_en] getNet]
-set clock [[$block findBTerm core_clk] getNet]
-if { $scan_enable == "NULL" || $clock == "NULL" } {
-  utl::error FLW 962 "scan_en or core_clk has no net for the spare flops."
+set back_gate [$block findInst u_back.u_back_gate.u_cell]
+if { $scan_enable == "NULL" || $back_gate == "NULL" } {
+  utl::error FLW 962 "scan_en or the back-end top gate is missing for the spare flops."
 }
+set clock [[$back_gate findITerm GCLK] getNet]
 
 # SITES
 # Twelve groups stand on two lines across the band, a third and two thirds
