@@ -158,6 +158,24 @@ $(STAMPS)/finish: $(ROUTED_DB) $(FLOW_CONFIG) tools/tools.mk FORCE
 $(FINAL_FILES) &: $(STAMPS)/finish
 	$(run_finishing)
 
+# METAL FILL
+# Fill on Metal1 to TopMetal1 and on the front-end layers for the kit's
+# density rules, added to the GDS alone. Sign-off reads the filled GDS.
+FILL_DIR := $(BUILD)/fill
+FILLED_GDS := $(FILL_DIR)/$(TOP).gds
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: fill
+
+fill: $(FILLED_GDS)
+
+$(FILLED_GDS): $(RESULTS_DIR)/6_final.gds scripts/fill/fill.py
+	mkdir -p $(FILL_DIR)
+	$(KLAYOUT_PYTHON) scripts/fill/fill.py --gds $< --top $(TOP) --threads $(THREADS) \
+	  --out $(FILL_DIR)/part.gds --report $(FILL_DIR)/density.rpt > $(FILL_DIR)/fill.log 2>&1; \
+	  status=$$?; tail -12 $(FILL_DIR)/fill.log; test $$status -eq 0
+	mv $(FILL_DIR)/part.gds $@
+
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at each corner, routed netlist, SPEF and SDC
 views: $(VIEWS_DIR)/done
@@ -231,7 +249,7 @@ signoff:
 
 signoff-run: $(SIGNOFF_DIR)/full.log
 
-$(STAMPS)/signoff: $(FINAL_FILES) $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES) $(FLOW_SDC) $(MODE_SDC) $(SIGNOFF_FILES) FORCE
+$(STAMPS)/signoff: $(FINAL_FILES) $(FILLED_GDS) $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES) $(FLOW_SDC) $(MODE_SDC) $(SIGNOFF_FILES) FORCE
 	$(refresh_stamp)
 
 $(SIGNOFF_DIR)/full.log: $(STAMPS)/signoff
