@@ -424,6 +424,57 @@ $(RESET_DIR)/slow.log $(RESET_DIR)/fast.log: $(RESET_DIR)/%.log: $(RESULTS_DIR)/
 	  status=$$?; grep -E '^(setup|hold): worst|^reset timing' $@.part; test $$status -eq 0
 	mv $@.part $@
 
+# IR DROP UNDER THE CHIP'S STRAPS
+# Static drop of each rail at sustained power and the typical corner, fed
+# only where the chip's TopMetal2 straps cross the block's TopMetal1 stripes,
+# with the block at four heights under the straps. A pitch wider than the
+# block leaves a rail without a feed at some height, and that run must fail.
+IR_DIR := $(BUILD)/ir
+IR_SUPPLY_V := 1.20
+IR_LIMIT_PCT := 3
+IR_STRAP_PITCH := 2000
+IR_STRAP_WIDTH := 10
+IR_WIDE_PITCH := 2400
+IR_PHASES := 0 0.25 0.5 0.75
+IR_SAIF := $(BUILD)/power/final/sustained.saif
+IR_INPUTS := $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef $(IR_SAIF) \
+  scripts/ir/ir.tcl scripts/power/power.tcl constraints/nene_edch_func.sdc
+
+.PHONY: ir ir-wide
+
+ir: ir-wide $(IR_DIR)/straps/ir.log
+
+ir-wide: $(IR_DIR)/wide/ir.log
+
+# The activity of the routed netlist, also before the final layout exists
+ifneq ($(POWER_STAGE),final)
+$(IR_SAIF): $(RESULTS_DIR)/6_final.spef
+	$(MAKE) --no-print-directory POWER_STAGE=final $@
+endif
+
+# $(1) strap pitch in um
+define run_ir
+	mkdir -p $(@D)
+	OUT_DIR=$(@D) SUPPLY_V=$(IR_SUPPLY_V) LIMIT_PCT=$(IR_LIMIT_PCT) STRAP_PITCH=$(1) \
+	  STRAP_WIDTH=$(IR_STRAP_WIDTH) STRAP_PHASES="$(IR_PHASES)" POWER_SCRIPT=scripts/power/power.tcl \
+	  WORKLOAD=sustained REPORT_PREFIX=$(@D)/sustained TOP=$(TOP) NETLIST=$(RESULTS_DIR)/6_final.v \
+	  DEF=$(RESULTS_DIR)/6_final.def SPEF=$(RESULTS_DIR)/6_final.spef \
+	  LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" LIB_FILES="$(CELL_LIB_TYP) $(MACRO_LIBS_TYP)" \
+	  SDC=constraints/nene_edch_func.sdc RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl SAIF=$(IR_SAIF) SCOPE=$(BENCH_TOP)/dut \
+	  openroad -no_init -no_splash -exit scripts/ir/ir.tcl > $@.part 2>&1
+endef
+
+$(IR_DIR)/straps/ir.log: $(IR_INPUTS)
+	$(call run_ir,$(IR_STRAP_PITCH)); \
+	  status=$$?; grep -E '^(ir:|FAIL|IR )' $@.part; test $$status -eq 0
+	mv $@.part $@
+
+# Passes only when the check fails, and for want of a feed
+$(IR_DIR)/wide/ir.log: $(IR_INPUTS)
+	$(call run_ir,$(IR_WIDE_PITCH)); \
+	  status=$$?; grep -E '^(FAIL|IR )' $@.part; test $$status -eq 1 && grep -q 'has no feed' $@.part
+	mv $@.part $@
+
 # PROTOCOL MODELS
 # Run by hand, outside CI
 model:
