@@ -12,10 +12,10 @@ import klayout.db as db
 # the rails, and on the front-end layers fill stays clear of every cell.
 LAYERS = {
     "Metal1": dict(layer=8, size=(2.0, 2.0), pitch=(2.6, 3.78), space=0.6, macros=True, devices=False, rows=True),
-    "Metal2": dict(layer=10, size=(2.5, 2.5), pitch=(3.5, 3.5), space=1.0, macros=True, devices=False),
-    "Metal3": dict(layer=30, size=(2.5, 2.5), pitch=(3.5, 3.5), space=1.0, macros=True, devices=False),
-    "Metal4": dict(layer=50, size=(2.5, 2.5), pitch=(3.5, 3.5), space=1.0, macros=True, devices=False),
-    "Metal5": dict(layer=67, size=(2.5, 2.5), pitch=(3.5, 3.5), space=1.0, macros=False, devices=False),
+    "Metal2": dict(layer=10, size=(3.0, 3.0), pitch=(3.8, 3.8), space=0.8, macros=True, devices=False),
+    "Metal3": dict(layer=30, size=(3.0, 3.0), pitch=(3.8, 3.8), space=0.8, macros=True, devices=False),
+    "Metal4": dict(layer=50, size=(3.0, 3.0), pitch=(3.8, 3.8), space=0.8, macros=True, devices=False),
+    "Metal5": dict(layer=67, size=(3.5, 3.5), pitch=(4.1, 4.1), space=0.6, macros=False, devices=False),
     "TopMetal1": dict(layer=126, size=(8.0, 8.0), pitch=(11.5, 11.5), space=3.5, macros=False, devices=False),
     "Activ": dict(layer=1, size=(2.0, 2.0), pitch=(3.0, 3.0), space=1.0, macros=True, devices=True),
     "GatPoly": dict(layer=5, size=(1.4, 1.4), pitch=(2.4, 2.4), space=1.2, macros=True, devices=True),
