@@ -7,7 +7,10 @@ build = "build"
 [files]
 synth = "$build/synth/nene_edch.v"
 def = "$build/layout/results/ihp-sg13g2/nene_edch/base/6_final.def"
-gds = "$build/layout/results/ihp-sg13g2/nene_edch/base/6_final.gds"
+gds = "$build/fill/nene_edch.gds"
+
+[decks]
+density = true
 
 # MODES
 [[mode]]
