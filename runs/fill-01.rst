@@ -136,7 +136,21 @@ Sign-off's DRC
 The run on the filled GDS was
 ``signoff run signoff/nene_edch.toml -D build=build --only drc,lvs --out
 build/so-drc -j 4``, started at 14:32 UTC on a machine shared with other
-runs. DRC_OUTCOME
+runs. It did not finish before this record was written, so DRC and LVS
+with the fill in are unchecked. The command spent about 44 minutes on the
+filled GDS (0.83 million more shapes in the top cell) before its decks
+started at 15:16, and at 15:30 the density deck was still at its Metal1
+window rule, with the extra rules running beside it:
+
+.. code-block:: text
+
+   15:17:06 : Executing rule AFil.g
+   15:19:41 : Executing rule AFil.g3
+   15:24:09 : Executing rule M5.k
+   15:24:09 : Executing rule M1Fil.h
+
+The run was stopped there. A run of the whole deck should be given well
+over an hour.
 
 Two density rules cannot pass on this block, whatever its fill:
 
