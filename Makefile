@@ -159,6 +159,24 @@ $(STAMPS)/finish: $(ROUTED_DB) $(FLOW_CONFIG) tools/tools.mk FORCE
 $(FINAL_FILES) &: $(STAMPS)/finish
 	$(run_finishing)
 
+# METAL FILL
+# Fill on Metal1 to TopMetal1 and on the front-end layers for the kit's
+# density rules, added to the GDS alone. Sign-off reads the filled GDS.
+FILL_DIR := $(BUILD)/fill
+FILLED_GDS := $(FILL_DIR)/$(TOP).gds
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: fill
+
+fill: $(FILLED_GDS)
+
+$(FILLED_GDS): $(RESULTS_DIR)/6_final.gds scripts/fill/fill.py
+	mkdir -p $(FILL_DIR)
+	$(KLAYOUT_PYTHON) scripts/fill/fill.py --gds $< --top $(TOP) --threads $(THREADS) \
+	  --out $(FILL_DIR)/part.gds --report $(FILL_DIR)/density.rpt > $(FILL_DIR)/fill.log 2>&1; \
+	  status=$$?; tail -12 $(FILL_DIR)/fill.log; test $$status -eq 0
+	mv $(FILL_DIR)/part.gds $@
+
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at each corner, routed netlist, SPEF and SDC. The
 # timing models are of the functional mode.
@@ -239,7 +257,7 @@ $(SIGNOFF_DIR)/function.log: $(STAMPS)/function
 # Every part runs, also after a failure, and the last line counts them.
 # RECORD=--record writes the run's figures to runs/signoff.csv
 RECORD ?=
-SIGNOFF_STAGES := fourstate-routed scan-routed port-skew reset-timing power gated-flops signoff-run
+SIGNOFF_STAGES := fourstate-routed scan-routed port-skew reset-timing power gated-flops ir check-liberty check-abutment signoff-run
 
 signoff:
 	@passed=0; failed=0; \
@@ -252,7 +270,7 @@ signoff:
 
 signoff-run: $(SIGNOFF_DIR)/full.log
 
-$(STAMPS)/signoff: $(FINAL_FILES) $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES) $(FLOW_SDC) $(MODE_SDC) $(SIGNOFF_FILES) FORCE
+$(STAMPS)/signoff: $(FINAL_FILES) $(FILLED_GDS) $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES) $(FLOW_SDC) $(MODE_SDC) $(SIGNOFF_FILES) FORCE
 	$(refresh_stamp)
 
 $(SIGNOFF_DIR)/full.log: $(STAMPS)/signoff
@@ -584,6 +602,58 @@ eco-metal: $(ECO_DIR)/eco.log
 
 $(ECO_DIR)/eco.log: $(FINAL_FILES) $(ECO)/change.txt $(ECO_SCRIPT) tools/tools.mk
 	$(run_eco_metal)
+
+
+# IR DROP UNDER THE CHIP'S STRAPS
+# Static drop of each rail at sustained power and the typical corner, fed
+# only where the chip's TopMetal2 straps cross the block's TopMetal1 stripes,
+# with the block at four heights under the straps. A pitch wider than the
+# block leaves a rail without a feed at some height, and that run must fail.
+IR_DIR := $(BUILD)/ir
+IR_SUPPLY_V := 1.20
+IR_LIMIT_PCT := 3
+IR_STRAP_PITCH := 2000
+IR_STRAP_WIDTH := 10
+IR_WIDE_PITCH := 2400
+IR_PHASES := 0 0.25 0.5 0.75
+IR_SAIF := $(BUILD)/power/final/sustained.saif
+IR_INPUTS := $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef $(IR_SAIF) \
+  scripts/ir/ir.tcl scripts/power/power.tcl constraints/nene_edch_func.sdc
+
+.PHONY: ir ir-wide
+
+ir: ir-wide $(IR_DIR)/straps/ir.log
+
+ir-wide: $(IR_DIR)/wide/ir.log
+
+# The activity of the routed netlist, also before the final layout exists
+ifneq ($(POWER_STAGE),final)
+$(IR_SAIF): $(RESULTS_DIR)/6_final.spef
+	$(MAKE) --no-print-directory POWER_STAGE=final $@
+endif
+
+# $(1) strap pitch in um
+define run_ir
+	mkdir -p $(@D)
+	OUT_DIR=$(@D) SUPPLY_V=$(IR_SUPPLY_V) LIMIT_PCT=$(IR_LIMIT_PCT) STRAP_PITCH=$(1) \
+	  STRAP_WIDTH=$(IR_STRAP_WIDTH) STRAP_PHASES="$(IR_PHASES)" POWER_SCRIPT=scripts/power/power.tcl \
+	  WORKLOAD=sustained REPORT_PREFIX=$(@D)/sustained TOP=$(TOP) NETLIST=$(RESULTS_DIR)/6_final.v \
+	  DEF=$(RESULTS_DIR)/6_final.def SPEF=$(RESULTS_DIR)/6_final.spef \
+	  LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" LIB_FILES="$(CELL_LIB_TYP) $(MACRO_LIBS_TYP)" \
+	  SDC=constraints/nene_edch_func.sdc RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl SAIF=$(IR_SAIF) SCOPE=$(BENCH_TOP)/dut \
+	  openroad -no_init -no_splash -exit scripts/ir/ir.tcl > $@.part 2>&1
+endef
+
+$(IR_DIR)/straps/ir.log: $(IR_INPUTS)
+	$(call run_ir,$(IR_STRAP_PITCH)); \
+	  status=$$?; grep -E '^(ir:|FAIL|IR )' $@.part; test $$status -eq 0
+	mv $@.part $@
+
+# Passes only when the check fails, and for want of a feed
+$(IR_DIR)/wide/ir.log: $(IR_INPUTS)
+	$(call run_ir,$(IR_WIDE_PITCH)); \
+	  status=$$?; grep -E '^(FAIL|IR )' $@.part; test $$status -eq 1 && grep -q 'has no feed' $@.part
+	mv $@.part $@
 
 # PROTOCOL MODELS
 # Run by hand, outside CI

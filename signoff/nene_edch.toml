@@ -7,7 +7,10 @@ build = "build"
 [files]
 synth = "$build/synth/nene_edch.v"
 def = "$build/layout/results/ihp-sg13g2/nene_edch/base/6_final.def"
-gds = "$build/layout/results/ihp-sg13g2/nene_edch/base/6_final.gds"
+gds = "$build/fill/nene_edch.gds"
+
+[decks]
+density = true
 
 # ELECTRICAL RULES
 # The block's slew rule, which the constraints set for data nets; clock nets
@@ -178,4 +181,12 @@ build = "cp build/power/final/sustained.saif build/power/final/idle.saif"
 command = "make -o build/layout/results/ihp-sg13g2/nene_edch/base/6_final.v -o build/layout/results/ihp-sg13g2/nene_edch/base/6_final.def -o build/layout/results/ihp-sg13g2/nene_edch/base/6_final.spef build/power/final/ratios.log"
 says = "FAIL idle / sustained"
 needs = ["build/layout/results/ihp-sg13g2/nene_edch/base/6_final.v", "build/layout/results/ihp-sg13g2/nene_edch/base/6_final.def", "build/layout/results/ihp-sg13g2/nene_edch/base/6_final.spef", "build/power/final/sustained.saif", "build/power/final/idle.saif", "build/power/final/partial.saif"]
+release = true
+
+[[fault]]
+name = "straps_wider_than_the_block"
+build = "sed -i 's/^IR_STRAP_PITCH := .*/IR_STRAP_PITCH := 2400/' Makefile"
+command = "make -o build/layout/results/ihp-sg13g2/nene_edch/base/6_final.def -o build/layout/results/ihp-sg13g2/nene_edch/base/6_final.spef -o build/power/final/sustained.saif build/ir/straps/ir.log"
+says = "IR FAIL"
+needs = ["build/layout/results/ihp-sg13g2/nene_edch/base/6_final.v", "build/layout/results/ihp-sg13g2/nene_edch/base/6_final.def", "build/layout/results/ihp-sg13g2/nene_edch/base/6_final.spef", "build/power/final/sustained.saif"]
 release = true
