@@ -26,7 +26,7 @@ run (``+case=NAME``) or flow run that covers it.
      - ``smp_tti_num`` is the TTI count modulo 40. The generator loads the
        configured state for chip 7,680 x subframe, and pilots are indexed by
        slot 3 x subframe + k.
-     - ``sustained`` (subframes 0, 3, 1) and ``harq`` (subframes 3, 4, 0,
+     - ``sustained`` (subframes 0, 3, 1, 4) and ``harq`` (subframes 3, 4, 0,
        2), each subframe with its own x state, every soft bit compared with
        the model
    * - R2
@@ -351,6 +351,97 @@ synchronizer.
      - minor
      - Reworded.
      - none needed
+
+Reading of the signed-off layout
+--------------------------------
+
+A reading of the first signed-off layout (run record signoff-03) as a
+production hand-off, with nothing run, found nine cases. Each was entered
+here before the closure work and is covered by the run or check named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The partial ratio passed at 38.8% of 40%, while builds that differ
+       only in a few gates' placement moved it by about 1.5 points, so an
+       unrelated rebuild could fail it.
+     - serious
+     - Finger gates and distant front-end unit gates stand beside the
+       front-end gate, so their branches toggle only when they are open.
+       Spare clock gates hang below the back-end gate.
+     - ``make power`` on three builds that differ in placement density
+       (run record power-05) and on the final layout (signoff-04)
+   * - L2
+     - The pass-through gates' clock-pin delay was fitted on the placement
+       estimate. Routed wires move it by up to 0.1 ns against a 69 ps
+       margin.
+     - moderate
+     - The delay cells of port gates and early output registers are fitted
+       again on the extracted routed wires after detailed routing.
+     - ``make port-skew`` at both corners (run records skew-02, signoff-04)
+   * - L3
+     - No maximum transition was set. Data slews near 2 ns at the slow
+       corner passed only Liberty's 2.5 ns.
+     - moderate
+     - The constraints set 1.2 ns on data nets and 0.4 ns on clock nets,
+       and sign-off's slew bar is tightened to 1.2 ns.
+     - sign-off electrical (run records route-06, signoff-04)
+   * - L4
+     - The core_clk latency spread from 1.45 to 2.62 ns, and routing added
+       307 hold buffers.
+     - moderate
+     - Read: the SRAM clock pins are the earliest and the pass-through
+       input registers the latest. The early SRAM clocks are kept, as they
+       give the read capture and the SRAM input hold their margin.
+     - ``make clock-report`` (run record clock-01)
+   * - L5
+     - No fill, and density never checked. A chip fill around the block
+       cannot mend an empty band or channel below the minimum density.
+     - serious
+     - ``make fill`` adds fill to the final GDS, and sign-off's DRC runs
+       the kit's density rules. TopMetal2 stays empty for the chip.
+     - sign-off drc with density (run records fill-01, signoff-04)
+   * - L6
+     - Static IR assumed a feed at every TopMetal1 pin, while the chip
+       feeds only where its TopMetal2 straps cross.
+     - moderate
+     - Own analysis with a stated strap pattern and the widest pitch.
+     - ``make ir``, which also fails at a pitch wider than the block (run
+       record ir-01)
+   * - L7
+     - No spare cells, so no metal-only ECO after release.
+     - moderate
+     - 340 spare cells in 20 groups over the band and beside the SRAM
+       capture registers, and a scripted metal-only ECO stage.
+     - ``make eco-metal`` on a trial change outside the release build (run
+       record eco-01)
+   * - L8
+     - Both mutant draws passed at their bar, the delay-line clock-enable
+       survivor was untested power intent, the bench near 40 s left RSN 3
+       out, the ring clock was never asynchronous in the bench, two
+       outcomes were unspecified, and CI neither ran the model self-check
+       nor regenerated the cases.
+     - moderate
+     - Bench SRAM models that check macro clocks and the delay-line read
+       window, new runs, the outcomes settled, two CI stages.
+     - sign-off bench and mutants; runs ``sustained`` (RSN 0 to 3),
+       ``cut_reset``, ``ring`` at 50 ns and 200 ns; CI stages
+       ``model-check`` and ``cases-check`` (run records bench-01, bench-02,
+       mutants-02)
+   * - L9
+     - The hand-off views were written only into the build folder, and the
+       abutment of the chip-sum pins between copies was unchecked.
+     - moderate
+     - Committed LEF and timing models with a rebuilt check, an own check of
+       the models against the extracted layout, and facing chip-sum pins.
+     - sign-off rebuilt; ``make check-liberty``, ``make check-abutment``
 
 Where the rows stand
 --------------------
