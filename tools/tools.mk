@@ -94,7 +94,7 @@ define run_views
 	$(call run_view,slow,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW))
 	$(call run_view,typ,$(CELL_LIB_TYP) $(MACRO_LIBS_TYP))
 	$(call run_view,fast,$(CELL_LIB_FAST) $(MACRO_LIBS_FAST))
-	cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(FILLED_GDS) $(VIEWS_DIR)/$(TOP).gds
 	cp $(RESULTS_DIR)/6_final.v $(VIEWS_DIR)/$(TOP).v
 	cp $(RESULTS_DIR)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
 	cp $(RESULTS_DIR)/6_final.sdc $(VIEWS_DIR)/$(TOP).sdc
