@@ -185,7 +185,7 @@ VIEW_CONSTRAINTS := constraints/nene_edch_func.sdc
 views: $(VIEWS_DIR)/done
 
 $(STAMPS)/views: STAMP_WORDS = $(TOOL_VERSIONS)
-$(STAMPS)/views: $(FINAL_FILES) $(VIEW_SCRIPT) $(VIEW_CONSTRAINTS) $(FLOW_SDC) tools/tools.mk FORCE
+$(STAMPS)/views: $(FINAL_FILES) $(FILLED_GDS) $(VIEW_SCRIPT) $(VIEW_CONSTRAINTS) $(FLOW_SDC) tools/tools.mk FORCE
 	$(refresh_stamp)
 
 $(VIEWS_DIR)/done: $(STAMPS)/views
@@ -257,7 +257,7 @@ $(SIGNOFF_DIR)/function.log: $(STAMPS)/function
 # Every part runs, also after a failure, and the last line counts them.
 # RECORD=--record writes the run's figures to runs/signoff.csv
 RECORD ?=
-SIGNOFF_STAGES := fourstate-routed scan-routed port-skew reset-timing power gated-flops ir check-liberty check-abutment signoff-run
+SIGNOFF_STAGES := views fourstate-routed scan-routed port-skew reset-timing power gated-flops ir check-liberty check-abutment signoff-run
 
 signoff:
 	@passed=0; failed=0; \

@@ -190,3 +190,22 @@ command = "make -o build/layout/results/ihp-sg13g2/nene_edch/base/6_final.def -o
 says = "IR FAIL"
 needs = ["build/layout/results/ihp-sg13g2/nene_edch/base/6_final.v", "build/layout/results/ihp-sg13g2/nene_edch/base/6_final.def", "build/layout/results/ihp-sg13g2/nene_edch/base/6_final.spef", "build/power/final/sustained.saif"]
 release = true
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models equal the ones built from this
+# layout
+[[rebuilt]]
+committed = "views/nene_edch.lef"
+built = "$build/views/nene_edch.lef"
+
+[[rebuilt]]
+committed = "views/nene_edch_slow.lib"
+built = "$build/views/nene_edch_slow.lib"
+
+[[rebuilt]]
+committed = "views/nene_edch_typ.lib"
+built = "$build/views/nene_edch_typ.lib"
+
+[[rebuilt]]
+committed = "views/nene_edch_fast.lib"
+built = "$build/views/nene_edch_fast.lib"
