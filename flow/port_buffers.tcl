@@ -2,7 +2,9 @@
 # Each output port's buffer goes beside its pin, so that the wire across the
 # band lies between the register and the buffer. The block's timing models
 # replace the load of a port's last driver with the chip's load and would
-# leave a wire behind that driver out of the clock-to-output delay.
+# leave a wire behind that driver out of the clock-to-output delay. The
+# buffer and its net are kept from the timing repair, whose rebuffering
+# would otherwise put a new last driver back across the band.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
@@ -26,6 +28,8 @@ foreach bterm [$block getBTerms] {
   set y [expr { min(max([$pin yCenter] - $height / 2, [$core yMin]), [$core yMax] - $height) }]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  $net setDoNotTouch 1
   incr moved
 }
 puts "port buffers: $moved output buffers moved beside their pins"

@@ -228,8 +228,10 @@ proc port_fit_means { } {
 # cells first, so that a buffer drives the gate's clock pin wherever there
 # is one. The weakest buffer is left out: its delay grew by up to 0.05 ns
 # once its output was routed, which the trial without wires cannot see.
+# The fourfold and eightfold buffers are left out too: these cells sit on
+# the free-running clock, where 23 of them drew 88 uW in every workload.
 set ::fit_chains {{}}
-set fit_masters { sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 }
+set fit_masters { sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 }
 foreach first $fit_masters {
   lappend ::fit_chains [list $first]
   foreach second [lrange $fit_masters [lsearch $fit_masters $first] end] {
