@@ -50,7 +50,10 @@ Clocks, resets and modes
        on its own scan chains.
 
 Every crossing between the two clocks, and both reset inputs, are bounded by a
-10 ns maximum delay. Each domain's reset alone is specified in the interface
+10 ns maximum delay. Transitions are held to 1.2 ns on data nets, about a
+tenth of the ``core_clk`` period, and to 0.4 ns on clock nets, which keeps
+short-circuit power down and the timing tables within their characterized
+range. Each domain's reset alone is specified in the interface
 notes. In short, a port whose logic is in reset accepts nothing, the other
 domain keeps running, and output-port registers take a reset that asserts at
 their clock edge, so a reset never changes a chip-level output between edges.
@@ -674,10 +677,14 @@ few cycles per 22, so the always-running part decides the idle ratio.
   access) and the ring-to-core control (a request until its acknowledge, a
   drop pulse, or reset). Holding a symbol bank alone does not open the back
   end, so in partial its tree runs only while a TTI is passed.
-* Each finger has a coarse gate below the front-end gate and beside the
-  finger. It is open while the finger is weighted and otherwise only for the
-  finger's reads, slot edge and weight update, so an unassigned finger stops.
-  The finger's own nine gates sit below it.
+* Each finger has a coarse gate below the front-end gate. It is open while
+  the finger is weighted and otherwise only for the finger's reads, slot edge
+  and weight update, so an unassigned finger stops. The finger's own nine
+  gates sit below it. Every finger gate, and every front-end unit gate whose
+  registers lie more than 600 um away, stands beside the front-end gate, so
+  its branch toggles only while it is open.
+* The spare cells' clock gates sit below the back-end gate, so their
+  branches stop while the block waits.
 * Every unit and SRAM gate, its enable register and every valid flag sit below
   these. The configuration registers' gates sit below the control gate, so they
   are off the free-running tree. Enables come from registered finger state and
