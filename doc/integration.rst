@@ -198,14 +198,47 @@ three workloads, from ``make power`` on the layout of commit 0485d10.
 Power grid and fill
 -------------------
 
-* TopMetal2 strap pitch: *to be added from the static IR-drop analysis with
-  the chip's strap pattern.*
-* Metal fill: *to be added.*
+The block's supply pins are its TopMetal1 stripes, 2.2 um wide over its whole
+height, with VDD and VSS alternating every 37.8 um and 42 stripes per rail.
+The chip feeds them from horizontal TopMetal2 straps through TopVia2 wherever
+a strap crosses a stripe of its own net. The block draws nothing on TopMetal2.
+
+``make ir`` solves each rail at sustained power (typical corner) with feeds
+only at those crossings, for straps 10 um wide with VDD and VSS alternating and
+each rail repeating at a pitch P, with the block at four heights under the
+straps. The drop stays below 0.1% of the supply on each rail for every pitch
+up to 2,120 um (run record ir-01), so the drop does not limit the pitch. What
+does is that each rail needs at least one strap wholly across the block
+wherever it is placed, so P must be at most the block's height less the strap
+width, 2,129 um. The chip's own drop down to the straps adds to the block's,
+and the two must share the specification's 3%.
+
+``make fill`` adds fill squares to the final GDS on Metal1 to TopMetal1,
+Activ and GatPoly, in the block's top cell only, clear of the SRAMs on the
+layers that they obstruct, of the pins and of every cell on the front-end
+layers (run record fill-01). The hand-off GDS is the filled one. TopMetal2
+stays empty, and Activ stays below the kit's global minimum, as listed under
+Known weaknesses. The chip's fill must keep out of the block's outline.
 
 Spare cells and ECO
 -------------------
 
-*To be added: the spare cells and the metal-only ECO stage.*
+The layout carries 340 spare cells, 1.0% of the logic cells, in 20 groups:
+twelve on two lines across the band and one beyond the capture rows of each
+SRAM. Each group holds four ``sg13g2_inv_2``, four ``sg13g2_nand2_1``, four
+``sg13g2_nor2_1``, two ``sg13g2_mux2_1``, two ``sg13g2_sdfrbp_1`` and one
+``sg13g2_slgcp_1``. The spare logic has its inputs on tie-low cells and its
+outputs open. The spare flops are on the scan chains. Each group's clock gate
+hangs below the back-end gate and takes its enable from the group's second
+flop, whose data input is tied low, so the gate closes at the first edge and
+the spares hold. Spare instances are named ``spare_GROUP_KIND_N``.
+
+``make eco-metal ECO=eco/NAME`` applies a change file to a copy of the final
+database on metal only. Each line is ``connect INSTANCE PIN NET`` or
+``disconnect INSTANCE PIN``. The touched nets are routed again, and the stage
+fails when a cell was added, moved or resized, when a net has two drivers or
+none, on a router or antenna violation, on negative slack or on a broken slew
+rule (run record eco-01). The release build never applies a change.
 
 Known weaknesses
 ----------------

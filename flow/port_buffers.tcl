@@ -1,10 +1,12 @@
 # OUTPUT PORT BUFFERS
-# Each output port's buffer goes beside its pin, so that the wire across the
-# band lies between the register and the buffer. The block's timing models
-# replace the load of a port's last driver with the chip's load and would
-# leave a wire behind that driver out of the clock-to-output delay. The
-# buffer and its net are kept from the timing repair, whose rebuffering
-# would otherwise put a new last driver back across the band.
+# Each output port's last buffer or inverter goes beside its pin, so that
+# the wire across the band lies between the register and that driver. The
+# block's timing models replace the load of a port's last driver with the
+# chip's load and would leave a wire behind it out of the clock-to-output
+# delay. Placement's repair has already turned a few port buffers into
+# inverter pairs. The driver and its net are kept from the timing repair,
+# whose rebuffering would otherwise put a new last driver back across the
+# band.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
@@ -18,7 +20,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set inst [$driver getInst]
-  if { ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [$inst isFixed] } {
+  if { ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [$inst isFixed] } {
     continue
   }
   set pin [$bterm getBBox]
@@ -32,6 +34,6 @@ foreach bterm [$block getBTerms] {
   $net setDoNotTouch 1
   incr moved
 }
-puts "port buffers: $moved output buffers moved beside their pins"
+puts "port buffers: $moved output drivers moved beside their pins"
 detailed_placement
 check_placement
