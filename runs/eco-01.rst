@@ -131,10 +131,14 @@ core_clk, so the tree now reaches 20 sinks spread over the whole band and
 beside the SRAMs, and all of that wiring toggles in every workload. The
 gates' own power is only 1.27 uW each.
 
-The fix is not made here. The spare gates should take their clock from a
-gated branch that is off in idle and partial load (a top gate's output,
-which scan_en opens in shift), or the spare flops and gates should leave
-the tree. Either needs the power check again, about 30 minutes.
+The spare gates now take their clock from the back-end top gate, which is
+closed in idle and opens only on cycles with work, and which scan_en opens in
+shift. On the next layout (the one of run record signoff-04, built from the
+same spare scripts) the back-end gate's branch, spare gates included, drew
+0.02 uW in idle, and the idle figure was 0.570 mW. What remains of the
+difference to the layout without spares lies in the free-running tree, whose
+buffers rose from 45 to 53 between the two layouts; the spares are no longer
+on it.
 
 Not checked
 -----------
