@@ -133,9 +133,9 @@ gates' own power is only 1.27 uW each.
 
 The spare gates now take their clock from the back-end top gate, which is
 closed in idle and opens only on cycles with work, and which scan_en opens in
-shift. On the next layout (the one of run record signoff-04, built from the
-same spare scripts) the back-end gate's branch, spare gates included, drew
-0.02 uW in idle, and the idle figure was 0.570 mW. What remains of the
+shift. On a build of commit 226ecbe, with the same spare scripts, the back-end
+gate's branch, spare gates included, drew 0.02 uW in idle, and the idle figure
+was 0.570 mW. What remains of the
 difference to the layout without spares lies in the free-running tree, whose
 buffers rose from 45 to 53 between the two layouts; the spares are no longer
 on it.
