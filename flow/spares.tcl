@@ -218,4 +218,7 @@ set total 0
 dict for { kind count } $created {
   incr total $count
 }
+# The grid's connection rules were applied before the spares existed
+global_connect
+
 puts "Spares: $total spare cells in [llength $sites] groups ([join [lmap { kind count } $created { string cat $count " " $kind }] {, }])"
