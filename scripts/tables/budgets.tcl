@@ -56,7 +56,7 @@ proc at_mean_arrival { clock } {
 }
 
 foreach command { set_clock_uncertainty set_propagated_clock set_timing_derate set_driving_cell set_load
-                  set_max_delay set_false_path all_clocks all_inputs all_outputs } {
+                  set_max_delay set_false_path set_max_transition all_clocks all_inputs all_outputs current_design } {
   proc $command { args } {}
 }
 
