@@ -48,19 +48,12 @@ inside delay. Each side's external delay covers the other side's inside delay
 add to 10.52 ns against 11.41 ns for one period less one uncertainty. That
 leaves 0.89 ns for the skew between the mean clock arrivals of two neighbours.
 
-The measured port timing leaves far more. At the slow corner, against the
-edge at each copy's ``core_clk`` pin, the latest ``cs_out_*`` arrives 4.43 ns
-after the edge (``cs_out_data[79]``), or 4.65 ns with the 5% late derate. The
-latest ``cs_in_*`` may arrive 0.39 ns after the capturing edge
-(``cs_in_valid``, derates included). The path takes 4.65 - 0.39 + 0.35 =
-4.62 ns of the 11.76 ns period, so for setup the receiving copy's pin edge may
-come up to 7.14 ns before the sender's. For hold, the earliest ``cs_out_*``
-with the 5% early derate (3.00 ns at the slow corner, 1.31 ns at the fast one)
-lies 1.28 ns and 0.60 ns after the hold requirement of ``cs_in_valid``
-(1.66 ns and 0.66 ns, plus 0.05 ns of uncertainty). The receiving copy's pin
-edge may therefore come at most 0.60 ns after the sender's. The figures are
-those of the timing run of ``make check-liberty`` on the layout of commit
-0485d10.
+The measured port timing leaves more than the budgets. Sign-off times every
+``cs_out_*`` and ``cs_in_*`` path against these budgets with the 5% derates
+and passes with positive slack at both corners (run record signoff-04), so
+the real path between two copies is shorter than the 10.52 ns that the
+budgets allow. The timing models in ``views/`` give each copy's figures for
+a chip-level check of the neighbours' clock skew.
 
 Hand-off views
 --------------
@@ -111,39 +104,30 @@ arcs are nominal, because the chip derates them as the delays of one cell.
 Each figure must agree within 10 ps or 1%, and a copy of the slow model whose
 setup at ``cs_in_valid`` is 50 ps longer is seen to fail.
 
-.. list-table:: Model against layout, largest difference per kind (commit 0485d10)
-   :header-rows: 1
+Every output's last buffer or inverter stands beside its pin, and repair
+may not move or replace it, so the wire across the band lies inside the
+model's arc. On the layout of run record signoff-04 the three models agree
+with the layout within that tolerance at every port (``make
+check-liberty``). Before the output drivers were moved, the models
+understated clock-to-output by up to 850 ps at ``cs_out_*``, whose buffers
+stood beside the second pass-through stage, because the model writer swaps
+the real load of an output's last driver for the table's load and so leaves
+out the wire behind it.
 
-   * - corner
-     - setup and hold
-     - clock-to-output, short port wires (``sb_*``, ``edpcch_*``)
-     - clock-to-output, long port wires
-   * - slow
-     - 0.6 ps
-     - 46 ps
-     - 850 ps (``cs_out_*``), 540 ps (``ring_out_*``), 500 ps (``scan_out*``)
-   * - typical
-     - 0.6 ps
-     - 29 ps
-     - 578 ps, 352 ps, 335 ps
-   * - fast
-     - 0.3 ps
-     - 19 ps
-     - 406 ps, 231 ps, 236 ps
-
-The models understate clock-to-output, so ``make check-liberty`` fails. The
-model writer swaps the real load of each output's last driver for the table's
-load, and so leaves out the wire between that driver and the pin. For
-``cs_out_*`` the output buffers stand beside the second pass-through stage at
-the west channel mouth, and that wire crosses the die. Until the output
-buffers stand at their pins, chip timing of the outputs should use the routed
-netlist and SPEF, not the models.
+The models leave out the ring-to-core crossing bounds, which the model writer
+drops as exceptions with ``-through`` or ``-to``. They matter only inside the
+block.
 
 Clock insertion delay
 ---------------------
 
-*To be added: the insertion-delay table of each clock, mode and corner,
-generated from the routed layout by the clock-tree report.*
+The table is written by ``make clock-report`` from the routed layout with
+its extracted parasitics. The SRAM clock pins are the earliest, as each macro
+gate drives its pin alone at the end of a short branch. That gives the SRAM
+read capture and the SRAM input hold their margin, so it is kept. The latest
+registers are the pass-through's input stage.
+
+.. include:: tables/clock_tree.rst
 
 Power-up and reset
 ------------------
@@ -191,7 +175,8 @@ Power
 -----
 
 The table gives standard-cell power at the typical corner on the bench's
-three workloads, from ``make power`` on the layout of commit 0485d10.
+three workloads, from ``make power`` on the layout of run record signoff-04
+(commit 4b6a4f0).
 
 .. include:: tables/power.rst
 
@@ -243,38 +228,48 @@ rule (run record eco-01). The release build never applies a change.
 Known weaknesses
 ----------------
 
-* The timing models understate clock-to-output where an output's last wire
-  is long, as described under Hand-off views.
-* The GDS differs from build to build in the dates of its library and
-  structure headers, so its hash identifies one build only.
-* The partial-load power ratio passes with 0.5 points of margin in the
-  power table above (39.5% against 40%), where the signed-off build of run
-  record signoff-03 gave 38.8%. The two layouts differ only in the chip-sum
-  pin positions. Builds that differed only in the placement of a few gates
-  moved the sustained figure by up to 0.15 mW, which moves the ratio by about
-  1.5 points, so a change to the clock tree or its gates must be measured
-  again.
-* The own port-register skew check passes at the slow corner with 69 ps of
-  margin (-0.231 ns against 0.300 ns, at the sample port's data gate), and the
-  pass-through's input registers are at +0.218 ns. The pass-through gates'
-  clock-pin delay is fitted on the placement estimate, and the extracted wires
-  put them up to 0.1 ns earlier.
-* The sign-off mutant check passes both draws at exactly the bar (26 of 30
-  over all modules, 14 of 20 in control logic). The four survivors of the
-  first draw look equivalent (run record mutants-01). The control draw's new
-  survivor holds the delay line's macro clock enable at 1, which changes only
-  power. Another draw or an RTL change can fail either bar.
-* The bench's eight runs take about 36 s together on an idle machine
-  (estimated from the simulated cycles) and 43 to 47 s on a loaded one, where
-  sign-off notes that over 40 s slows its gate-level and mutant checks.
-* The bench lands core resets on E-TFCI table writes and delay-line accesses,
-  but not on a HARQ or symbol-bank access. A core reset with ``core_clk``
-  stopped was simulated only in a probe outside the bench.
+* Two of the kit's global density rules fail on the filled layout. TopMetal2
+  (TM2.c, 25% at least) stays empty because the chip owns it. Activ (AFil.g,
+  35% at least) reaches 32.0%, because fill may not lie over a cell and the
+  filler cells, which cover about 40% of the die, hold no Activ. Both stand
+  in ``signoff/pending``.
+* The power ratios meet the specification with thin margins: idle 14.3%
+  against 15% and partial 38.5% against 40% on the layout of run record
+  signoff-04. Three builds that differed only in placement density moved the
+  partial ratio between 36.1% and 38.0% (run record power-05), mostly through
+  the tree builder's buffer choices. Between the layout of run record
+  power-05 and this one the free-running tree grew from 45 to 53 buffers, and
+  the idle figure rose from 0.450 to 0.576 mW. The cause was not found.
+* The own port-register skew check keeps 85 ps of its 300 ps bound at the
+  pass-through's input registers (slow corner). The routed port fit moves
+  only the gates, and these registers sit late behind the tree's balancing
+  buffers at the clock entry.
+* Routing added 947 hold buffers. Most of their chains end at scan data
+  inputs, because the chains are stitched by location across gate branches.
+* The clock slew rule of 0.4 ns is set in the constraints but is not judged
+  by sign-off, whose slew bar does not tell clock from data nets. It was
+  read off the timing reports.
+* The sign-off bench takes 48 s against sign-off's advice of 40 s, which
+  slows its gate-level and mutant checks. About 92% of the simulated
+  instructions go to the design itself.
+* The mutant check passes the draw over all modules at exactly its bar (26
+  of 30). Its survivors and those of the control draw are listed in run
+  record mutants-02. No equivalence proof of a survivor finished, and two
+  differ from the design at a macro pin, so they need better tests.
+* The HARQ checks of the RTL's assertions run in the RTL bench only, not in
+  the mutant and gate-level builds, which drop assertions.
+* The rtl check proves all but 293 of 19,942 compare points and compares the
+  rest over random cycles.
+* The timing models leave out the ring-to-core crossing bounds.
+* The GDS differs from build to build in the dates of its headers, so its
+  hash identifies one build only.
+* If placement is redone with an identical result, the clock-tree database
+  is deleted but not rebuilt in the same make call, and routing stops; a
+  second make recovers.
 * The band's east half holds little logic, while the front end crowds the
-  west half and spills into the channel between sym1 and harq2.
-* A ring clock slower than 20 MHz has not been simulated. Three bench runs
-  use a ring clock at four core periods (47.04 ns) in fixed phase.
-* A TTI cut short by an early start marker is not specified for the HARQ
-  count, and the bench runs cover it only when the TTI is unprocessed.
+  west half.
+* A processed TTI cut short below the DTX threshold can be taken for a false
+  detection and stored in HARQ; no run covers it. A TTI cut before its chip 0
+  is never counted.
 * The 2-bit RSN cannot tell a new packet whose RSN 0, 1 and 2 were all lost
   from a retransmission of the stored one.
