@@ -28,3 +28,4 @@ power-05c61,detailed route,1.348,0.000,0.096,,0,731820
 route-06,detailed route,1.258,0.000,0.094,,0,738503
 skew-02,detailed route,1.258,0.000,0.094,,0,738503
 eco-01,metal-only ECO,1.258,0.000,0.094,,0,738503
+signoff-4b6a4f0,sign-off (whole run),1.878,0.000,0.084,,15,740353

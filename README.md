@@ -10,59 +10,84 @@ holds eight copies. The block, `nene_edch`, is hardened flat on IHP SG13G2 at
 
 ![Layout of nene_edch](doc/layout.png)
 
-The picture is made by `make picture` from the routed layout of commit dc8d5f0: the six 2048-word SRAMs in two rows with their pins facing the central band, the delay line and the E-TFCI table in the band, the logic in its west and middle part, and the power grid over all.
+The picture is made by `make picture` from the routed layout of commit
+4b6a4f0: the six 2048-word SRAMs in two rows with their pins facing the
+central band, the delay line and the E-TFCI table in the band, the logic in
+its west and middle part, and the power grid over all. Fill is not drawn.
 
-The design is **signed off**. `make signoff`, run in a clean checkout of
-commit dc8d5f0, rebuilt the layout, gave SIGNOFF PASS from the sign-off
-command's whole run (28 passed), and passed every own check on the same
-layout: idle and partial power ratios, flops behind clock gates,
-port-register skew, core reset timing, four-state reset and scan shift. That
-run had no copy of the specification's locked limits beside the checkout, so
-its lock check was not applicable; a second whole run on the same layout with
-the locked limits in place compared them and its figures with the recorded
-ones, and gave SIGNOFF PASS with 30 passed (run record signoff-03). `signoff/pending` stays empty. The thin margins that remain are
-listed in the integration notes (*nene-edch integration notes*, Known
-weaknesses).
+**Status: not signed off.** The figures below come from run record
+signoff-04, on commit 4b6a4f0. The sign-off command's whole run gave SIGNOFF FAIL with 29 checks passed and two failed: drc, on four window density rules besides the two listed ones, and faults, where three planted faults did not make their checks run again. Both are mended in later commits that change no layout (the window rules are now listed in `signoff/pending`, and a rerun of the faults on the same build caught four of five), but no whole run has been made since.
 
-The RTL was frozen at commit 7c9faf6 and changed once since, at 3e6beb5, so
-that the core reset reaches the logic only at a clock edge with the SRAM
-clocks stopped an edge earlier (*Design review*, row S2). The outline was
-computed from the frozen netlist, a 1.5:1 core at 54% starting utilization
-(577,103 um2 of cells and 3,057,811 um2 of macros), and is fixed in the flow
-settings: core 3177.60 um x 2116.80 um (6.726 mm2), die 3197.76 um x
-2139.48 um (6.842 mm2).
+Closed in that run: timing in both modes at both corners, port budgets and
+skew, the slew rule of 1.2 ns, the power ratios of the specification, flops
+behind clock gates, LVS of the filled layout and DRC but for density,
+equivalence, the bench, coverage and mutants, the committed hand-off views,
+IR drop with the chip's straps, and every own check.
+
+Open:
+
+- Six of the kit's density rules fail on the filled layout and stand in
+  `signoff/pending`. TopMetal2 (rule TM2.c) is the chip's layer and stays
+  empty, and sign-off allows no rule waiver on IHP. Activ (rule AFil.g) reaches
+  32.0% against 35%, because fill may not lie over a cell and the filler
+  cells hold no Activ. Thirteen 800 um windows over the band hold less than
+  25% of Metal2 to Metal5 (rules M2Fil.h to M5Fil.h), because the fill
+  squares do not fit between the routes there.
+- The scan-shift fault (scan enable tied low at one flop) was caught in the
+  whole run but not in the rerun of the faults on the same build; the cause
+  was not found.
+- The closure targets set beside the specification's limits are missed on
+  this layout: idle 14.3% (goal 13.5%), partial 38.5% (goal 37.5%), port
+  skew margin 85 ps (goal 100 ps), bench time 48 s (goal 30 s).
+- Release 1.0 was not made, since a release run allows nothing on
+  `signoff/pending`.
+
+The RTL was frozen at commit 7c9faf6 and changed once since, at 3e6beb5
+(*Design review*, row S2). The outline was computed from the frozen netlist, a
+1.5:1 core at 54% starting utilization, and is fixed: core 3177.60 um x
+2116.80 um, die 3197.76 um x 2139.48 um (6.842 mm2, the locked die-area goal).
 
 ## Targets and results
 
-Figures from `make signoff RECORD=--record` in a clean checkout of commit dc8d5f0: the sign-off command's whole run and the project's own checks on the layout that it built (run record signoff-03). `runs/signoff.csv` holds the recorded figures.
+Figures from run record signoff-04: `make signoff` in a clean checkout of
+commit 4b6a4f0 with the locked limits beside it. `runs/signoff.csv` holds the
+recorded figures.
 
 | target | limit | result | source |
 |---|---|---|---|
-| `core_clk` setup, slow corner, both modes | 11.76 ns (85 MHz), slack >= 0 | +1.727 ns | sign-off slack |
-| hold, slow and fast corners | slack >= 0 | +0.077 ns (fast) | sign-off slack |
-| logic cells | planned 32,000, ceiling 64,000 | 33,756 (10 fingers) | sign-off size |
+| `core_clk` setup, slow corner, both modes | 11.76 ns (85 MHz), slack >= 0 | +1.878 ns | sign-off slack |
+| hold, slow and fast corners | slack >= 0 | +0.084 ns (fast) | sign-off slack |
+| logic cells | planned 32,000, ceiling 64,000 | 33,756 (10 fingers, 340 spares) | sign-off size |
+| die area | at most 6,841,600 um2 | 6,841,563 um2 | sign-off goals |
 | soft bits of a TTI out after its last chip | 30,000 cycles | 13,579 | bench `sustained`, sign-off goals |
-| static IR drop per rail | 3% | 0.028% (fed at every TopMetal1 pin) | sign-off ir |
-| starting utilization | 54% | 54.0% at the floorplan, 56.3% placed | flow, sign-off placement |
-| idle power against sustained | 15% | 12.5% | `make power`, run signoff-03 |
-| partial power against sustained | 40% | 38.8% | `make power`, run signoff-03 |
-| flops behind clock gates | 85% | 99.8% (5,855 of 5,869) | `make gated-flops` |
-| standard-cell and SRAM power, sustained | | 4.07 mW | sign-off power |
-| port registers off the mean clock arrival | 500 ps (sign-off), 300 ps with gates (own) | 0.183 ns sign-off, 0.231 ns own | sign-off clocks, `make port-skew` |
-| DRC, LVS, antennas, routing | clean | 0 violations, LVS 12 of 12 | sign-off drc, lvs, antenna, routing |
+| static IR drop per rail, fed at every TopMetal1 pin | 3% | 0.045% | sign-off ir |
+| static IR drop per rail, fed only under TopMetal2 straps every 2,000 um | 3% | VDD 0.101%, VSS 0.111%; straps up to 2,129 um apart | `make ir` |
+| idle power against sustained | 15% (goal 13.5%) | 14.3% | `make power` |
+| partial power against sustained | 40% (goal 37.5%) | 38.5% | `make power` |
+| standard-cell and SRAM power, typical corner | | sustained 4.015 + 0.367 mW, partial 1.547 + 0.097 mW, idle 0.576 + 0.010 mW | `make power` |
+| flops behind clock gates | 85% | 99.8% | `make gated-flops` |
+| port registers off the mean clock arrival | 500 ps (sign-off), 300 ps with gates (own, goal 200 ps) | 210 ps sign-off, 215 ps own (`cs_in_*`, slow) | sign-off clocks, `make port-skew` |
+| worst slew, data nets | 1.2 ns | inside 1.2 ns at both corners | sign-off electrical |
+| DRC with density, LVS, antennas, routing | clean | LVS 12 of 12, antennas and routing clean; DRC clean but for 15 density markers (TM2.c, AFil.g, M2Fil.h to M5Fil.h) | sign-off drc, lvs, antenna, routing |
 | coverage of lines and branches | 90% | 99.3%, 98.0% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 86.7%, 70% | sign-off mutants, run mutants-01 |
+| mutants caught, all and control | 85%, 70% | 86.7% (26 of 30), 75% (15 of 20) | sign-off mutants |
+| bench time | 40 s (goal 30 s) | 48 s | sign-off bench |
 | final netlist against the RTL and the synthesized netlist | equal | equal (rtl 7 of 7, equiv 6 of 6) | sign-off rtl, equiv |
-| scan shift through every chain | all chains | 9 chains, 5,858 flops, 0 mismatches | `make scan-routed` |
-| core reset timed through the flops' clear arcs to gate enables and SRAM pins | slack >= 0 | setup +1.920 ns (slow), hold +0.848 ns (fast) | `make reset-timing` |
-| four-state reset check | no unknown control output | pass on the RTL, synthesized and routed netlists | `make fourstate`, `make fourstate-routed` |
+| committed LEF and timing models | equal to a fresh build | 4 of 4 | sign-off rebuilt |
+| timing models against the extracted layout | 10 ps or 1% | within tolerance at every port, slow, typical and fast | `make check-liberty` |
+| chip-sum pins face each other across the block | 0 offset | 97 pairs, 0 nm | `make check-abutment` |
+| scan shift through every chain | all chains | 9 chains, 0 mismatches | `make scan-routed` |
+| core reset through the flops' clear arcs | slack >= 0 | setup +1.679 ns (slow), hold +0.748 ns (fast) | `make reset-timing` |
+| four-state reset check | no unknown control output | pass on the routed netlist | `make fourstate-routed` |
+| planted faults of the own checks | each caught | 4 of 5 caught on the same build after the log fix; 2 more at a release only, not run | sign-off faults |
 
-The power ratios count standard-cell power at the typical corner from
-gate-level simulation of the routed netlist with one nominal extraction. The
-rtl check proves all but 293 of its 19,942 compare points and compares those
-(such as the fingers' multiply-accumulate terms) over 20,000 random cycles,
-which is not a proof. DRC did not check density, and metal
-fill is not inserted.
+The power figures count standard-cell power at the typical corner from
+gate-level simulation of the routed netlist with one nominal extraction.
+Three builds that differed only in placement density gave partial ratios of
+36.1% to 38.0% and idle ratios of 11.6% to 12.3% (run record power-05), so a
+rebuild moves the ratios by up to about two points. The rtl check proves all
+but a few hundred compare points and compares those over random cycles,
+which is not a proof.
 
 ## Building
 
@@ -80,7 +105,12 @@ folder. Each stage is redone when the content of its inputs changes.
 | `make ci` | the test command: bench, coverage and mutants on the RTL under sign-off, four-state check, placement, placed-design checks, equivalence of the placed netlist, early sign-off, floorplan and scan checks |
 | `make synth` | synthesis and the cell count by module |
 | `make place` | floorplan, macros, pins, power grid, scan, placement |
-| `make signoff` | every level to GDS and the whole sign-off run with the project's own checks (power ratios, flops behind gates, port skew, core reset timing, four-state, scan shift) |
+| `make model-check`, `make cases-check` | the model's self-check; the case generator must write exactly the committed cases (both in CI) |
+| `make signoff` | every level to GDS, the fill and the views, the project's own checks (four-state, scan shift, port skew, core reset timing, power ratios, flops behind gates, IR under the chip's straps, timing models, pin abutment), then the sign-off command's whole run |
+| `make views`, `make views-commit` | the hand-off views into `build/views/`; the LEF and timing models copied into `views/` |
+| `make fill` | fill on the final GDS, which sign-off and the views use |
+| `make clock-report`, `make tables` | the clock insertion-delay table and the pin, scan and power tables of the integration notes |
+| `make eco-metal ECO=eco/NAME` | a metal-only change on the spare cells, applied to a copy of the final database |
 | `make model` | the Murphi protocol models (outside CI) |
 | `python3 model/test_model.py` | the reference model's self-check |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
@@ -92,13 +122,15 @@ The test command is `make ci`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `nene_edch` |
-| `tb/` | the self-checking bench and the benches of the own checks |
+| `tb/` | the self-checking bench, its SRAM models with the macro clock and read-window checks, and the benches of the own checks |
 | `model/` | the bit-exact reference model, the transmitter, the case generator, and the Murphi models |
 | `tests/cases/` | bench cases written by the model's generator |
 | `constraints/` | SDC by mode |
 | `flow/` | flow settings and the floorplan, macro, pin, grid, scan, clock, repair and routing scripts |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the fill, the tables, and the fault plants for sign-off |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `doc/` | specification, interface notes, design review, protocol models |
+| `doc/` | specification, interface notes, integration notes and their generated tables, design review, protocol models |
+| `views/` | the committed LEF abstract and timing models, written by `make views-commit` |
+| `eco/` | change files of metal-only ECOs; `eco/trial` is a trial kept out of the release build |
 | `runs/` | the run table and the records of runs that decided something |
 | `tools/` | everything that names the team's tools |
