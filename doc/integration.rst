@@ -228,11 +228,15 @@ rule (run record eco-01). The release build never applies a change.
 Known weaknesses
 ----------------
 
-* Two of the kit's global density rules fail on the filled layout. TopMetal2
-  (TM2.c, 25% at least) stays empty because the chip owns it. Activ (AFil.g,
-  35% at least) reaches 32.0%, because fill may not lie over a cell and the
-  filler cells, which cover about 40% of the die, hold no Activ. Both stand
-  in ``signoff/pending``.
+* Six of the kit's density rules fail on the filled layout (run record
+  signoff-04). TopMetal2 (TM2.c, 25% at least) stays empty because the chip
+  owns it. Activ (AFil.g, 35% at least) reaches 32.0%, because fill may not
+  lie over a cell and the filler cells, which cover about 40% of the die,
+  hold no Activ. Thirteen 800 um windows over the west and middle of the
+  band hold less than 25% of Metal2 to Metal5 (M2Fil.h to M5Fil.h), because
+  the fill squares do not fit between the routes there; a finer fill lattice
+  is the fix. All stand in ``signoff/pending``, and the chip's fill cannot
+  mend them inside the block's outline.
 * The power ratios meet the specification with thin margins: idle 14.3%
   against 15% and partial 38.5% against 40% on the layout of run record
   signoff-04. Three builds that differed only in placement density moved the
