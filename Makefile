@@ -320,8 +320,13 @@ scan: $(SCAN_NETLIST)
 	$(call run_scan,$(SCAN_DIR)/chains,$(SCAN_NETLIST))
 	$(call run_scan_broken,$(SCAN_DIR)/broken,$(SCAN_NETLIST),$(SCAN_DIR)/chains)
 
+# The checks are called here and not through a second make, which would not
+# inherit -o and could rebuild the routed netlist over a planted fault.
+SCAN_ROUTED_DIR := $(BUILD)/scan_routed
+
 scan-routed: $(RESULTS_DIR)/6_final.v
-	$(MAKE) --no-print-directory scan SCAN_NETLIST=$< SCAN_DIR=$(BUILD)/scan_routed
+	$(call run_scan,$(SCAN_ROUTED_DIR)/chains,$<)
+	$(call run_scan_broken,$(SCAN_ROUTED_DIR)/broken,$<,$(SCAN_ROUTED_DIR)/chains)
 
 # POWER
 # Standard-cell power at the typical corner on the bench's three workloads,
