@@ -140,7 +140,9 @@ reason = "the read result and the refusal are held in the core while the acknowl
 # Each fault damages one built file of the routed layout in the copy, and the
 # own check must then fail. make is told to take the damaged file as it is
 # (-o), so that no stage is rebuilt over the fault, and the check's own log
-# from the clean run is removed, so that the check runs again.
+# from the clean run is removed, so that the check runs again. Note that -o
+# also keeps make from remaking anything on account of that file, so a
+# report made from the damaged activity file is removed too.
 [[fault]]
 name = "fourstate_fifo_count_without_reset"
 build = "python3 scripts/faults/set_pin.py build/layout/results/ihp-sg13g2/nene_edch/base/6_final.v --instances 'u_back\\.u_backend\\.u_derate\\.u_output_fifo\\.count\\[\\d\\]\\$_DFFE_PP0P_' --pin RESET_B --net \"1'b1\""
@@ -178,8 +180,8 @@ needs = ["build/layout/results/ihp-sg13g2/nene_edch/base/6_final.v", "build/layo
 
 [[fault]]
 name = "idle_activity_of_sustained"
-build = "cp build/power/final/sustained.saif build/power/final/idle.saif && rm -f build/power/final/ratios.log"
-command = "make -o build/layout/results/ihp-sg13g2/nene_edch/base/6_final.v -o build/layout/results/ihp-sg13g2/nene_edch/base/6_final.def -o build/layout/results/ihp-sg13g2/nene_edch/base/6_final.spef build/power/final/ratios.log"
+build = "cp build/power/final/sustained.saif build/power/final/idle.saif && rm -f build/power/final/idle.power.rpt build/power/final/ratios.log"
+command = "make -o build/layout/results/ihp-sg13g2/nene_edch/base/6_final.v -o build/layout/results/ihp-sg13g2/nene_edch/base/6_final.def -o build/layout/results/ihp-sg13g2/nene_edch/base/6_final.spef -o build/power/final/sustained.saif -o build/power/final/idle.saif -o build/power/final/partial.saif build/power/final/ratios.log"
 says = "FAIL idle / sustained"
 needs = ["build/layout/results/ihp-sg13g2/nene_edch/base/6_final.v", "build/layout/results/ihp-sg13g2/nene_edch/base/6_final.def", "build/layout/results/ihp-sg13g2/nene_edch/base/6_final.spef", "build/power/final/sustained.saif", "build/power/final/idle.saif", "build/power/final/partial.saif"]
 release = true
