@@ -63,12 +63,17 @@ Fix
   command now keeps the three activity files with ``-o``. Because ``-o`` also
   stops make from remaking anything on account of a file, the plant removes
   the idle power report, which is then made again from the planted activity.
-* The other plants were read for the same weakness. The four-state check is
-  a phony target that clears its own folder, and the gated-flop, port-skew
-  and reset-timing plants remove their check's log and keep every built
-  input with ``-o``. The strap plant edits the Makefile, removes its log and
-  keeps its built inputs with ``-o``. None of them has a rule that can rebuild
-  the damaged file, so they were left as they are.
+* The gated-flop, port-skew, reset-timing, idle-activity and strap plants
+  removed their check's log in the plant's build step, so in the clean copy
+  make found the log of an earlier run and ran nothing. The clean copy then
+  passed on whatever log the build held, even one from an older layout,
+  since every built input is kept with ``-o``. The log is now removed by the
+  command, so the check runs, and must pass, in the clean copy too.
+* The other plants were read for a damaged file that make could rebuild.
+  The four-state check is a phony target in one make that clears its own
+  folder. The gated-flop, port-skew, reset-timing and strap checks keep
+  every built input with ``-o``, and the strap plant damages the Makefile
+  alone. None of them was changed beyond the log removal.
 
 Results
 -------
@@ -105,10 +110,23 @@ stamps, so the placement stamp is stale against every checkout below.
      - caught, chain 6 with 1,095 mismatches
      - none
      - 5 of 5, 122 s
+   * - logs removed by the command, first
+     - 57b0007
+     - caught, chain 6 with 1,095 mismatches
+     - none
+     - 5 of 5, 123 s
+   * - logs removed by the command, second
+     - 57b0007
+     - caught, chain 6 with 1,095 mismatches
+     - none
+     - 5 of 5, 129 s
 
 The five plants run in each were the four-state reset, scan enable,
 free-running finger clock, loaded port register clock and loaded core reset
-net. Each after-fix run caught them with these lines:
+net. At 57b0007 each clean copy printed its own check's pass line
+(``FOURSTATE PASS``, ``SCAN PASS``, ``PASS gated flip-flops 99.8%``,
+``port skew slow: PASS, worst +0.215 ns`` and ``reset timing slow: PASS``),
+and each after-fix run caught the plants with these lines:
 
 .. code-block:: text
 
@@ -134,7 +152,11 @@ Not run
      idle            4.0148      1.6871     0.3668      4.3816  build/power/final/idle.saif
      FAIL idle / sustained 100.0% (at most 15%)
 
-  The strap plant, unchanged, was run by hand in the same copy and failed
-  with ``IR FAIL straps every 2400 um``.
+  The clean command, run by hand in the same copy with the stamp still
+  stale, made only the idle report again and passed with ``PASS idle /
+  sustained 14.3% (at most 15%)``. The strap plant was run by hand in the
+  same copy and failed with ``IR FAIL straps every 2400 um``. That run
+  removed the log in the plant, as before 57b0007, and its clean command was
+  not run by hand.
 
 * No whole sign-off run was made after this change.
