@@ -61,8 +61,8 @@ Fix
   of them make would simulate all three workloads again in the copy (about
   35 minutes) and write a fresh ``idle.saif`` over the planted one. The
   command now keeps the three activity files with ``-o``. Because ``-o`` also
-  stops make from remaking anything on account of a file, the plant removes
-  the idle power report, which is then made again from the planted activity.
+  stops make from remaking anything on account of a file, the idle power
+  report is removed with the log and made again from the planted activity.
 * The gated-flop, port-skew, reset-timing, idle-activity and strap plants
   removed their check's log in the plant's build step, so in the clean copy
   make found the log of an earlier run and ran nothing. The clean copy then
