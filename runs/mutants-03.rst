@@ -30,9 +30,9 @@ design, the bench and the SRAM models, and added three running hashes:
   mask), also while the macro is idle.
 
 All eleven runs were made with no mutant and with each survivor switched on,
-from the random start that sign-off's mutant runs use (start 1). Mutants 0 and
-95 were also run from random starts 2 to 4 in ``resets``, ``register_resets``
-and ``partial``. In each of these runs every hash equals the one of the same
+from the random start that sign-off's mutant runs use (start 1). Mutant 0 was
+also run from random starts 2, 3 and 4 (in ``resets``, ``register_resets`` and
+``partial``), and mutant 95 from starts 2 and 4. In each of these runs every hash equals the one of the same
 run with no mutant, so not one output value, macro access or idle pin change
 differs. The probe does tell caught mutants apart. Mutant 1 in ``sustained``
 and mutant 2 in ``invalid`` give other output hashes, and their runs fail.
@@ -111,7 +111,10 @@ Survivors
      - Traced, no difference. The unit clock can stop with part of a word
        collected, but only while no value arrives, and an arriving value
        reopens it. No register of the unit would change in the cycles it
-       misses.
+       misses. A proof with ``tools/mutant_equivalence.sh`` at a budget of
+       900 s (mutants-02 gave it 271 s) was again inconclusive, because the
+       search for a relation between the registers used up its share at
+       751 s.
      - no
    * - 110
      - ``front_busy`` ignored at the pass end
@@ -148,9 +151,24 @@ made after the traces, repeated the draw, the survivors and the scores:
      - 75% (15 of 20)
      - 75% (15 of 20)
 
-Sign-off's bench check on the same tree passed its 15 items in 35 s, with the
-runs taking 43 s in all, at a load average of 2.6 to 3.2 on the machine's 15
-cores. That figure is unchanged by this record.
+Sign-off's bench check on the same tree passed its 15 items twice, and its
+figure moved with the load on the machine's 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench check
+     - load average (1 minute)
+     - runs in all
+     - check
+   * - before the traces
+     - 2.6 to 3.2
+     - 43 s
+     - 35 s
+   * - after the proof attempt
+     - 5.9 to 6.3
+     - 51 s
+     - 37 s
 
 Weaknesses
 ----------
