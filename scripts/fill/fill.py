@@ -17,9 +17,32 @@ LAYERS = {
     "Metal4": dict(layer=50, size=(3.0, 3.0), pitch=(3.8, 3.8), space=0.8, macros=True, devices=False),
     "Metal5": dict(layer=67, size=(3.5, 3.5), pitch=(4.1, 4.1), space=0.6, macros=False, devices=False),
     "TopMetal1": dict(layer=126, size=(8.0, 8.0), pitch=(11.5, 11.5), space=3.5, macros=False, devices=False),
-    "Activ": dict(layer=1, size=(2.0, 2.0), pitch=(3.0, 3.0), space=1.0, macros=True, devices=True),
+    "Activ": dict(layer=1, size=(4.0, 4.0), pitch=(4.6, 4.6), space=1.0, macros=True, devices=True),
     "GatPoly": dict(layer=5, size=(1.4, 1.4), pitch=(2.4, 2.4), space=1.2, macros=True, devices=True),
 }
+
+# SECOND PASS
+# The squares above need gaps of 4.6 um or more, which the routed band
+# seldom has, so its 800 um windows stayed below the kit's 25% on Metal2 to
+# Metal5. Stripes of the minimum fill width then run along each layer's
+# routing direction in the gaps that are left, cut into pieces of at most
+# 20 um. Activ gets small squares where its large ones did not fit.
+STRIPES = {
+    "Metal2": dict(vertical=True),
+    "Metal3": dict(vertical=False),
+    "Metal4": dict(vertical=True),
+    "Metal5": dict(vertical=False),
+}
+STRIPE_WIDTH = 1.0
+STRIPE_PITCH = 1.5
+STRIPE_SPACE = 0.6
+STRIPE_LENGTH = (1.0, 20.0)
+STRIPE_CUT = 0.6
+FILL_SPACE = 0.5
+SMALL = {
+    "Activ": dict(size=(2.0, 2.0), pitch=(3.0, 3.0)),
+}
+
 FILL = 22
 NO_FILL = 23
 PIN = 2
@@ -75,22 +98,13 @@ def shapes_near(layer, datatype, box, skip_macros):
     return db.Region(shapes)
 
 
-def fill_tile(job):
-    name, tile = job
-    rules = LAYERS[name]
-    layer = rules["layer"]
-    width, height = (um(value, LAYOUT) for value in rules["size"])
-    step_x, step_y = (um(value, LAYOUT) for value in rules["pitch"])
-    space = um(rules["space"], LAYOUT)
-    near = tile.enlarged(max(width, height) + um(6.0, LAYOUT))
-
-    # LATTICE
-    # A fixed lattice, so a rerun gives the same shapes. Each tile takes the
-    # points that lie in it, and a shape must lie wholly in the die.
+def lattice(tile, size, pitch, rows, space):
+    width, height = (um(value, LAYOUT) for value in size)
+    step_x, step_y = (um(value, LAYOUT) for value in pitch)
     origin_x = DIE.left
     origin_y = DIE.bottom
-    if rules.get("rows"):
-        origin_y = um(ROW_ORIGIN_Y + (ROW_HEIGHT - rules["size"][1]) / 2.0, LAYOUT)
+    if rows:
+        origin_y = um(ROW_ORIGIN_Y + (ROW_HEIGHT - size[1]) / 2.0, LAYOUT)
     area = DIE.enlarged(-max(space, um(1.0, LAYOUT)))
     candidates = db.Region()
     first_x = origin_x + -(-(tile.left - origin_x) // step_x) * step_x
@@ -101,6 +115,73 @@ def fill_tile(job):
             if area.contains(box.p1) and area.contains(box.p2):
                 candidates.insert(box)
     candidates.merged_semantics = False
+    return candidates
+
+
+def stripes(tile, vertical, blocked, space):
+    width = um(STRIPE_WIDTH, LAYOUT)
+    step = um(STRIPE_PITCH, LAYOUT)
+    shortest, longest = (um(value, LAYOUT) for value in STRIPE_LENGTH)
+    cut = um(STRIPE_CUT, LAYOUT)
+    area = DIE.enlarged(-max(space, um(1.0, LAYOUT)))
+    low, high = (tile.left, tile.right) if vertical else (tile.bottom, tile.top)
+    start, stop = (max(tile.bottom, area.bottom), min(tile.top, area.top)) if vertical \
+        else (max(tile.left, area.left), min(tile.right, area.right))
+    origin = DIE.left if vertical else DIE.bottom
+    tracks = {}
+    position = origin + -(-(low - origin) // step) * step
+    while position + width <= high:
+        inside = area.left <= position and position + width <= area.right if vertical \
+            else area.bottom <= position and position + width <= area.top
+        if inside:
+            tracks[position] = []
+        position += step
+    if not tracks or start >= stop:
+        return []
+    columns = db.Region()
+    for position in tracks:
+        columns.insert(db.Box(position, start, position + width, stop) if vertical
+                       else db.Box(start, position, stop, position + width))
+    for piece in (blocked & columns).each():
+        box = piece.bbox()
+        position = origin + (((box.left if vertical else box.bottom) - origin) // step) * step
+        if position in tracks:
+            tracks[position].append((box.bottom, box.top) if vertical else (box.left, box.right))
+
+    # Free spans of each track, cut into pieces
+    placed = []
+    for position, taken in tracks.items():
+        taken.sort()
+        free_start = start
+        for begin, end in taken + [(stop, stop)]:
+            span_end = min(begin, stop)
+            while span_end - free_start >= shortest:
+                piece_end = min(span_end, free_start + longest)
+                if vertical:
+                    placed.append((position, free_start, position + width, piece_end))
+                else:
+                    placed.append((free_start, position, piece_end, position + width))
+                free_start = piece_end + cut
+            free_start = max(free_start, end)
+    return placed
+
+
+def fill_tile(job):
+    name, kind, tile = job
+    rules = dict(LAYERS[name])
+    if kind == "small":
+        rules.update(SMALL[name])
+    layer = rules["layer"]
+    width, height = (um(value, LAYOUT) for value in rules["size"])
+    space = um(STRIPE_SPACE if kind == "stripes" else rules["space"], LAYOUT)
+    near = tile.enlarged(max(width, height) + um(6.0, LAYOUT))
+
+    # LATTICE
+    # A fixed lattice, so a rerun gives the same shapes. Each tile takes the
+    # points that lie in it, and a shape must lie wholly in the die.
+    candidates = None
+    if kind != "stripes":
+        candidates = lattice(tile, rules["size"], rules["pitch"], rules.get("rows"), space)
 
     # KEEP-OUTS
     # Front-end fill goes only where no cell lies, which rules out most
@@ -116,6 +197,7 @@ def fill_tile(job):
             return []
         near = candidates.bbox().enlarged(max(width, height) + um(6.0, LAYOUT))
     blocked = shapes_near(layer, 0, near, rules["macros"]).sized(space)
+    blocked += shapes_near(layer, FILL, near, False).sized(um(FILL_SPACE, LAYOUT))
     blocked += shapes_near(layer, NO_FILL, near, False)
     blocked += shapes_near(*TRANS, near, False).sized(um(TRANS_MARGIN, LAYOUT))
     if not rules["devices"]:
@@ -125,21 +207,23 @@ def fill_tile(job):
         blocked += MACROS
     for (other_layer, other_datatype), distance in FRONT_END_SPACE.get(name, []):
         blocked += shapes_near(other_layer, other_datatype, near, True).sized(um(distance, LAYOUT))
+    if kind == "stripes":
+        return stripes(tile, STRIPES[name]["vertical"], blocked & db.Region(near), space)
     placed = [shape.bbox() for shape in candidates.not_interacting(blocked).each()]
     return [(box.left, box.bottom, box.right, box.top) for box in placed]
 
 
-def fill_layers(names, tile_size, threads):
+def fill_layers(names, kind, tile_size, threads):
     step = um(tile_size, LAYOUT)
     jobs = []
     for name in names:
         for y in range(DIE.bottom, DIE.top, step):
             for x in range(DIE.left, DIE.right, step):
-                jobs.append((name, db.Box(x, y, min(x + step, DIE.right), min(y + step, DIE.top))))
+                jobs.append((name, kind, db.Box(x, y, min(x + step, DIE.right), min(y + step, DIE.top))))
     with multiprocessing.get_context("fork").Pool(threads) as pool:
         results = pool.map(fill_tile, jobs, chunksize=1)
     counts = {}
-    for (name, tile), boxes in zip(jobs, results):
+    for (name, kind, tile), boxes in zip(jobs, results):
         target = TOP.shapes(LAYOUT.layer(LAYERS[name]["layer"], FILL))
         for box in boxes:
             target.insert(db.Box(*box))
@@ -196,8 +280,16 @@ def main():
     # FILL
     # GatPoly fill keeps its distance to the Activ fill, so it comes last
     started = time.time()
-    counts = fill_layers([name for name in LAYERS if name != "GatPoly"], TILE_SIZE, args.threads)
-    counts.update(fill_layers(["GatPoly"], TILE_SIZE, args.threads))
+    counts = {}
+    passes = [
+        ([name for name in LAYERS if name != "GatPoly"], "lattice"),
+        (list(STRIPES) + list(SMALL), None),
+        (["GatPoly"], "lattice"),
+    ]
+    for names, kind in passes:
+        for name in names:
+            found = fill_layers([name], kind or ("stripes" if name in STRIPES else "small"), TILE_SIZE, args.threads)
+            counts[name] = counts.get(name, 0) + found[name]
     print("fill: %d shapes in %.0f s" % (sum(counts.values()), time.time() - started), flush=True)
 
     after = densities(LAYOUT, TOP, store, DIE)
