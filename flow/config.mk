@@ -100,3 +100,4 @@ export ROUTED_HOLD_MARGIN = 0.05
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/fill_windows.tcl
