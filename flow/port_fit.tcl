@@ -202,6 +202,15 @@ proc port_fit_registers { } {
   return [lsort -unique $found]
 }
 
+# Room that a clock's port skew limit leaves beyond the core's 0.3 ns
+# (ring_clk's limit is 2% of its 50 ns period). Families within the goal
+# plus that room keep no delay cells, since each cell runs on the
+# free-running clock in every workload.
+proc fit_room { clock_name } {
+  set period [get_property [get_clocks $clock_name] period]
+  expr { max(0.02 * $period, 0.3) - 0.3 }
+}
+
 proc port_fit_means { } {
   set ::fit_means [dict create]
   foreach clock [all_clocks] {
@@ -265,7 +274,14 @@ proc port_fit_round { gate_names within } {
     foreach offset [concat [dict get $offsets slow] [dict get $offsets fast]] {
       set worst [expr { max($worst, abs($offset)) }]
     }
-    if { $worst <= $within || ([$gate findITerm GCLK] == "NULL" && $worst <= $::port_fit_goal) } {
+    set clock_name [get_name [lindex [get_property [get_pins $name/CLK] clocks] 0]]
+    set room [fit_room $clock_name]
+    if { $worst <= $within || ([$gate findITerm GCLK] == "NULL" && $worst <= $::port_fit_goal) \
+        || ($room > 0 && $worst <= $::port_fit_goal + $room) } {
+      if { $room > 0 && $start != {} } {
+        fit_remove $gate
+        puts [format "Port fit: %s from {%s} to {}, worst %.3f ns within the clock's limit" $name $start $worst]
+      }
       continue
     }
     fit_remove $gate
@@ -313,7 +329,7 @@ proc port_fit_round { gate_names within } {
 }
 
 # Offsets of every gate and its latest register at both corners; returns
-# the worst distance from the mean.
+# the worst distance from the mean, less the room of a wider limit.
 proc port_fit_report { gate_names label } {
   set block [ord::get_db_block]
   port_fit_means
@@ -328,13 +344,13 @@ proc port_fit_report { gate_names label } {
     foreach offset [list $slow_early $slow_late $fast_early $fast_late] {
       set own [expr { max($own, abs($offset)) }]
     }
-    set worst [expr { max($worst, $own) }]
+    set worst [expr { max($worst, $own - [fit_room $clock_name]) }]
     if { [$gate findITerm GCLK] == "NULL" && $own <= $::port_fit_goal && [fit_chain $gate] == {} } {
       continue
     }
     puts [format "Port fit %s: %s behind {%s}, gate %+.3f / %+.3f ns, registers up to %+.3f / %+.3f ns (slow / fast)" \
       $label $name [fit_chain $gate] $slow_early $fast_early $slow_late $fast_late]
   }
-  puts [format "Port fit %s: worst %.3f ns from the mean" $label $worst]
+  puts [format "Port fit %s: worst %.3f ns from the mean, beyond a wider limit's room" $label $worst]
   return $worst
 }

@@ -51,3 +51,33 @@ if { $members == 0 } {
 }
 puts [format "Regions: %d pass-through cells in %.1f %.1f %.1f %.1f" $members \
   [expr { double($x1) / $dbu }] [expr { double($y1) / $dbu }] [expr { double($x2) / $dbu }] [expr { double($y2) / $dbu }]]
+
+# SAMPLE INPUT REGION
+# The sample counter, the smp_valid and smp_tti_* port registers and their
+# port gates hang on the free-running clock like the pass-through, and so
+# does the core reset synchronizer. Left free, the placer took them 600 um
+# down the band, and the free-running tree followed them there. They stand
+# beside the pass-through region instead, under the clock and reset pins.
+# The sample data registers and their gates stay in the north channel
+# under their own pins.
+set width [expr { round(260 * $dbu) }]
+set sample_x1 $x2
+set sample_x2 [expr { min([$core xMax], $sample_x1 + $width) }]
+set region [odb::dbRegion_create $block sample_input]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $sample_x1 $y1 $sample_x2 $y2
+set group [odb::dbGroup_create $region sample_input]
+set members 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ([string match u_front.u_sample_in.* $name] && ![string match u_front.u_sample_in.sample_data* $name] \
+      && ![string match u_front.u_sample_in.u_data_gate.* $name]) || [string match u_core_reset.* $name] } {
+    $group addInst $inst
+    incr members
+  }
+}
+if { $members == 0 } {
+  utl::error FLW 983 "No sample input cells found for the region."
+}
+puts [format "Regions: %d sample input cells in %.1f %.1f %.1f %.1f" $members \
+  [expr { double($sample_x1) / $dbu }] [expr { double($y1) / $dbu }] [expr { double($sample_x2) / $dbu }] [expr { double($y2) / $dbu }]]

@@ -23,7 +23,8 @@ estimate_parasitics -placement
 # the extracted wires, on which the registers come out about 0.1 ns later
 # and the gates up to 0.07 ns earlier than the placement estimate gives.
 # Hold into the gate's enable shrinks by the inserted delay and is
-# repaired below.
+# repaired below. A clock with a wider limit than 0.3 ns (ring_clk) gets
+# no buffer while its family lies within the extra room.
 proc mean_arrival { pin } {
   expr { ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0 }
 }
@@ -54,10 +55,11 @@ foreach gate_name $::port_gate_names {
     lappend registers [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
   set base [string map {. _ \\ {} [ _ ] _} $gate_name]
+  set room [expr { max(0.02 * [get_property [get_clocks $clock_name] period], 0.3) - 0.3 }]
   for { set step 0 } { $step < 8 } { incr step } {
     set early [expr { [mean_arrival $clock_pin] - $mean }]
     set late [tcl::mathfunc::max {*}[lmap pin $registers {expr { [mean_arrival $pin] - $mean }}]]
-    if { $early + $late >= -2 * $centre_offset } {
+    if { $early + $late >= -2 * $centre_offset || max(abs($early), abs($late)) <= $room } {
       break
     }
     lassign [[$gate findITerm CLK] getAvgXY] found x y
