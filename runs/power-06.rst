@@ -238,6 +238,7 @@ Open points
 * The hold buffers rose by 124 and the register skew at the slow corner
   widened to 0.526 ns. The latest registers are still the pass-through's
   input stage.
-* Not run on this layout: the sign-off command, DRC and LVS, the scan and
-  four-state simulations and the IR check. The placed design's own checks
-  (constraints, supplies, floorplan and chains) pass.
+* Not run on this layout: the sign-off command, DRC and LVS and the IR
+  check. The placed design's own checks (constraints, supplies, floorplan
+  and chains), the scan shift through all nine chains and the four-state
+  simulation on the routed netlist pass.
