@@ -63,6 +63,9 @@ PICTURE := $(BUILD)/final.png
 EQUIV_DIR := $(BUILD)/equivalence
 BENCH_DIR := $(BUILD)/bench
 SIGNOFF_DIR := $(BUILD)/signoff
+# The whole run's DRC of the filled GDS spends about five hours of decks;
+# eight of them side by side bring it near its longest deck, about 70 minutes.
+SIGNOFF_JOBS := 8
 STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
@@ -275,7 +278,7 @@ $(STAMPS)/signoff: $(FINAL_FILES) $(FILLED_GDS) $(DESIGN) $(RTL_FILES) $(BENCH_F
 
 $(SIGNOFF_DIR)/full.log: $(STAMPS)/signoff
 	mkdir -p $(SIGNOFF_DIR)
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_DIR)/full -j $(THREADS) $(RECORD) > $@.part 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_DIR)/full -j $(SIGNOFF_JOBS) $(RECORD) > $@.part 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|ERROR|N/A) |^ +(fail|error|note)|^SIGNOFF' $@.part; test $$status -eq 0
 	mv $@.part $@
 
