@@ -375,9 +375,13 @@ here before the closure work and is covered by the run or check named.
      - serious
      - Finger gates and distant front-end unit gates stand beside the
        front-end gate, so their branches toggle only when they are open.
-       Spare clock gates hang below the back-end gate.
+       Spare clock gates hang below the back-end gate. The sample counter,
+       its port registers and the core reset synchronizer are placed at the
+       clock entry, so the free-running tree stays short, and ring-clock
+       port gates get no delay cells inside their wider limit.
      - ``make power`` on three builds that differ in placement density
-       (run record power-05) and on the final layout (signoff-04)
+       (run record power-05), on two after the placement region (power-06)
+       and on the final layout (signoff-05)
    * - L2
      - The pass-through gates' clock-pin delay was fitted on the placement
        estimate. Routed wires move it by up to 0.1 ns against a 69 ps
@@ -405,9 +409,13 @@ here before the closure work and is covered by the run or check named.
      - No fill, and density never checked. A chip fill around the block
        cannot mend an empty band or channel below the minimum density.
      - serious
-     - ``make fill`` adds fill to the final GDS, and sign-off's DRC runs
-       the kit's density rules. TopMetal2 stays empty for the chip.
-     - sign-off drc with density (run records fill-01, signoff-04)
+     - ``make fill`` adds fill to the final GDS, with stripes between the
+       routes and Activ in rows left without filler cells, and sign-off's
+       DRC runs the kit's density rules. TopMetal2 stays empty for the
+       chip, and its rule stands in the pending list, as sign-off allows
+       no waiver on IHP.
+     - sign-off drc with density (run records fill-01, fill-02,
+       signoff-05)
    * - L6
      - Static IR assumed a feed at every TopMetal1 pin, while the chip
        feeds only where its TopMetal2 straps cross.

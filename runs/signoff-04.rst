@@ -162,7 +162,9 @@ What the figures say
   found the check's log of the clean run newer than the damaged input and ran
   nothing. Each plant now removes that log. A rerun of the faults alone on
   the same build then caught four of five; the scan-enable plant, caught in
-  the whole run, was not caught in the rerun, and the cause was not found.
+  the whole run, was not caught in the rerun. Run record faults-01 found the
+  cause later: the scan check started a second make, which dropped ``-o``
+  and rebuilt the layout over the plant from a stale stamp.
 
 Not run
 -------
