@@ -25,8 +25,11 @@ LAYERS = {
 # The squares above need gaps of 4.6 um or more, which the routed band
 # seldom has, so its 800 um windows stayed below the kit's 25% on Metal2 to
 # Metal5. Stripes of the minimum fill width then run along each layer's
-# routing direction in the gaps that are left, cut into pieces of at most
-# 20 um. Activ gets small squares where its large ones did not fit.
+# routing direction in the gaps that are left. The kit allows no fill shape
+# longer than 5 um, so each track is cut into slots of 4.4 um on a fixed
+# 5 um lattice. A slot that a tile edge splits joins up again, and pieces of
+# neighbouring slots never come closer than the slot gap. Activ gets small
+# squares where its large ones did not fit.
 STRIPES = {
     "Metal2": dict(vertical=True),
     "Metal3": dict(vertical=False),
@@ -36,7 +39,8 @@ STRIPES = {
 STRIPE_WIDTH = 1.0
 STRIPE_PITCH = 1.5
 STRIPE_SPACE = 0.6
-STRIPE_LENGTH = (1.0, 20.0)
+STRIPE_SHORTEST = 1.0
+STRIPE_SLOT = 5.0
 STRIPE_CUT = 0.6
 FILL_SPACE = 0.5
 SMALL = {
@@ -121,7 +125,8 @@ def lattice(tile, size, pitch, rows, space):
 def stripes(tile, vertical, blocked, space):
     width = um(STRIPE_WIDTH, LAYOUT)
     step = um(STRIPE_PITCH, LAYOUT)
-    shortest, longest = (um(value, LAYOUT) for value in STRIPE_LENGTH)
+    shortest = um(STRIPE_SHORTEST, LAYOUT)
+    slot = um(STRIPE_SLOT, LAYOUT)
     cut = um(STRIPE_CUT, LAYOUT)
     area = DIE.enlarged(-max(space, um(1.0, LAYOUT)))
     low, high = (tile.left, tile.right) if vertical else (tile.bottom, tile.top)
@@ -148,20 +153,24 @@ def stripes(tile, vertical, blocked, space):
         if position in tracks:
             tracks[position].append((box.bottom, box.top) if vertical else (box.left, box.right))
 
-    # Free spans of each track, cut into pieces
+    # Free spans of each track, cut at the slots
+    along = DIE.bottom if vertical else DIE.left
     placed = []
     for position, taken in tracks.items():
         taken.sort()
         free_start = start
         for begin, end in taken + [(stop, stop)]:
             span_end = min(begin, stop)
-            while span_end - free_start >= shortest:
-                piece_end = min(span_end, free_start + longest)
-                if vertical:
-                    placed.append((position, free_start, position + width, piece_end))
-                else:
-                    placed.append((free_start, position, piece_end, position + width))
-                free_start = piece_end + cut
+            slot_start = along + ((free_start - along) // slot) * slot
+            while slot_start < span_end:
+                piece_start = max(free_start, slot_start)
+                piece_end = min(span_end, slot_start + slot - cut)
+                if piece_end - piece_start >= shortest:
+                    if vertical:
+                        placed.append((position, piece_start, position + width, piece_end))
+                    else:
+                        placed.append((piece_start, position, piece_end, position + width))
+                slot_start += slot
             free_start = max(free_start, end)
     return placed
 
