@@ -198,12 +198,16 @@ wherever it is placed, so P must be at most the block's height less the strap
 width, 2,129 um. The chip's own drop down to the straps adds to the block's,
 and the two must share the specification's 3%.
 
-``make fill`` adds fill squares to the final GDS on Metal1 to TopMetal1,
-Activ and GatPoly, in the block's top cell only, clear of the SRAMs on the
-layers that they obstruct, of the pins and of every cell on the front-end
-layers (run record fill-01). The hand-off GDS is the filled one. TopMetal2
-stays empty, and Activ stays below the kit's global minimum, as listed under
-Known weaknesses. The chip's fill must keep out of the block's outline.
+``make fill`` adds fill to the final GDS on Metal1 to TopMetal1, Activ and
+GatPoly, in the block's top cell only, clear of the SRAMs on the layers that
+they obstruct, of the pins and of every cell on the front-end layers (run
+records fill-01 and fill-02). Squares go first, then 1 um stripes along the
+routing direction of Metal2 to Metal5 in the gaps between the routes. Rows
+further than 20 um from every cell carry no filler cells, and Activ fill
+takes their place, because the filler cells and the SRAMs alone leave the
+die below the kit's 35% of Activ. The hand-off GDS is the filled one.
+TopMetal2 stays empty, as listed under Known weaknesses. The chip's fill
+must keep out of the block's outline.
 
 Spare cells and ECO
 -------------------
@@ -228,27 +232,24 @@ rule (run record eco-01). The release build never applies a change.
 Known weaknesses
 ----------------
 
-* Six of the kit's density rules fail on the filled layout (run record
-  signoff-04). TopMetal2 (TM2.c, 25% at least) stays empty because the chip
-  owns it. Activ (AFil.g, 35% at least) reaches 32.0%, because fill may not
-  lie over a cell and the filler cells, which cover about 40% of the die,
-  hold no Activ. Thirteen 800 um windows over the west and middle of the
-  band hold less than 25% of Metal2 to Metal5 (M2Fil.h to M5Fil.h), because
-  the fill squares do not fit between the routes there; a finer fill lattice
-  is the fix. All stand in ``signoff/pending``, and the chip's fill cannot
-  mend them inside the block's outline.
-* The power ratios meet the specification with thin margins: idle 14.3%
-  against 15% and partial 38.5% against 40% on the layout of run record
-  signoff-04. Three builds that differed only in placement density moved the
-  partial ratio between 36.1% and 38.0% (run record power-05), mostly through
-  the tree builder's buffer choices. Between the layout of run record
-  power-05 and this one the free-running tree grew from 45 to 53 buffers, and
-  the idle figure rose from 0.450 to 0.576 mW. The cause was not found.
-* The own port-register skew check keeps 85 ps of its 300 ps bound at the
-  pass-through's input registers (slow corner). The routed port fit moves
-  only the gates, and these registers sit late behind the tree's balancing
-  buffers at the clock entry.
-* Routing added 947 hold buffers. Most of their chains end at scan data
+* The kit's global TopMetal2 density rule (TM2.c, 25% at least) fails,
+  because the chip owns that layer and the block leaves it empty. Sign-off
+  allows no rule waiver on IHP, so the rule stands in ``signoff/pending``.
+  Every other density rule of the kit passes on the filled layout (run
+  record fill-02).
+* The power ratios meet the specification and the closure goals on the
+  final layout: idle 13.2% and partial 36.1% (run records power-06 and
+  signoff-05). Builds that differ only in placement move them by up to
+  about two points (power-05, power-06), mostly through where the placer
+  puts the logic on the free-running clock and the tree builder's buffer
+  choices.
+* The own port-register skew check keeps 91 ps of its 300 ps bound at the
+  pass-through's input registers (slow corner), short of a 100 ps goal.
+  The routed port fit moves only the gates, in steps of about one buffer
+  delay, and each port family spans about 0.33 ns.
+* The 23 delay cells in front of the core_clk port gates run on the
+  free-running clock and draw about 47 uW in every workload.
+* Routing added 1,071 hold buffers. Most of their chains end at scan data
   inputs, because the chains are stitched by location across gate branches.
 * The clock slew rule of 0.4 ns is set in the constraints but is not judged
   by sign-off, whose slew bar does not tell clock from data nets. It was
@@ -257,9 +258,9 @@ Known weaknesses
   slows its gate-level and mutant checks. About 92% of the simulated
   instructions go to the design itself.
 * The mutant check passes the draw over all modules at exactly its bar (26
-  of 30). Its survivors and those of the control draw are listed in run
-  record mutants-02. No equivalence proof of a survivor finished, and two
-  differ from the design at a macro pin, so they need better tests.
+  of 30). The nine survivors of both draws were traced at every port and
+  SRAM pin in every run, and none differs there from the design (run record
+  mutants-03). No equivalence proof of a survivor finished.
 * The HARQ checks of the RTL's assertions run in the RTL bench only, not in
   the mutant and gate-level builds, which drop assertions.
 * The rtl check proves all but 293 of 19,942 compare points and compares the
