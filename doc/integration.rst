@@ -235,8 +235,10 @@ Known weaknesses
 * The kit's global TopMetal2 density rule (TM2.c, 25% at least) fails,
   because the chip owns that layer and the block leaves it empty. Sign-off
   allows no rule waiver on IHP, so the rule stands in ``signoff/pending``.
-  Every other density rule of the kit passes on the filled layout (run
-  record fill-02).
+  Every other density rule of the kit passed in sign-off's DRC of the first
+  stripe fill, and the final fill, which mends that fill's length rule, was
+  checked on crops and by our own reading of its windows (run record
+  fill-02). Sign-off's DRC of the final fill has not been run to its end.
 * The power ratios meet the specification and the closure goals on the
   final layout: idle 13.2% and partial 36.1% (run records power-06 and
   signoff-05). Builds that differ only in placement move them by up to

@@ -11,36 +11,39 @@ holds eight copies. The block, `nene_edch`, is hardened flat on IHP SG13G2 at
 ![Layout of nene_edch](doc/layout.png)
 
 The picture is made by `make picture` from the routed layout of commit
-4b6a4f0: the six 2048-word SRAMs in two rows with their pins facing the
+43309eb: the six 2048-word SRAMs in two rows with their pins facing the
 central band, the delay line and the E-TFCI table in the band, the logic in
 its west and middle part, and the power grid over all. Fill is not drawn.
 
 **Status: not signed off.** The figures below come from run record
-signoff-04, on commit 4b6a4f0. The sign-off command's whole run gave SIGNOFF FAIL with 29 checks passed and two failed: drc, on four window density rules besides the two listed ones, and faults, where three planted faults did not make their checks run again. Both are mended in later commits that change no layout (the window rules are now listed in `signoff/pending`, and a rerun of the faults on the same build caught four of five), but no whole run has been made since.
+signoff-05, on commit 43309eb: `make signoff` built the layout, the fill
+and the views and passed every own check, but the sign-off command's whole
+run did not finish. It had passed 26 checks when it was stopped, and its
+drc, lvs, mutants and faults had given no verdict, so nothing on this
+commit is judged by a whole run. The last whole run, signoff-04 on commit
+4b6a4f0, gave SIGNOFF FAIL on density rules and faults, both mended since.
 
-Closed in that run: timing in both modes at both corners, port budgets and
-skew, the slew rule of 1.2 ns, the power ratios of the specification, flops
-behind clock gates, LVS of the filled layout and DRC but for density,
-equivalence, the bench, coverage and mutants, the committed hand-off views,
-IR drop with the chip's straps, and every own check.
+Passed on this commit: timing in both modes at both corners, port budgets
+and skew, the slew rule of 1.2 ns, the power ratios of the specification
+and the closure goals for them, flops behind clock gates, equivalence, the
+bench and coverage, the committed hand-off views, IR drop with the chip's
+straps, and every own check. The density rules but TopMetal2's and LVS
+passed in sign-off's drc and lvs of the first stripe fill on the layout of
+signoff-04 (run record fill-02); the final fill mends the fill length rule
+that failed there, checked on crops only.
 
 Open:
 
-- Six of the kit's density rules fail on the filled layout and stand in
-  `signoff/pending`. TopMetal2 (rule TM2.c) is the chip's layer and stays
-  empty, and sign-off allows no rule waiver on IHP. Activ (rule AFil.g) reaches
-  32.0% against 35%, because fill may not lie over a cell and the filler
-  cells hold no Activ. Thirteen 800 um windows over the band hold less than
-  25% of Metal2 to Metal5 (rules M2Fil.h to M5Fil.h), because the fill
-  squares do not fit between the routes there.
-- The scan-shift fault (scan enable tied low at one flop) was caught in the
-  whole run but not in the rerun of the faults on the same build; the cause
-  was not found.
-- The closure targets set beside the specification's limits are missed on
-  this layout: idle 14.3% (goal 13.5%), partial 38.5% (goal 37.5%), port
-  skew margin 85 ps (goal 100 ps), bench time 48 s (goal 30 s).
-- Release 1.0 was not made, since a release run allows nothing on
-  `signoff/pending`.
+- A whole sign-off run of this commit, with DRC and LVS of the final fill,
+  the mutants and the planted faults.
+- The kit's global TopMetal2 density rule (TM2.c) fails and stands in
+  `signoff/pending` with a `tool:` reason. TopMetal2 is the chip's layer and
+  stays empty, as the specification asks, and sign-off allows no rule
+  waiver on IHP. This one row keeps the block from SIGNOFF PASS, and a
+  release run, which allows nothing on the pending list, was not made.
+- Two closure goals set beside the specification's limits are missed: the
+  port skew margin is 91 ps (goal 100 ps), and the sign-off bench took 48 s
+  in signoff-04 (goal 30 s).
 
 The RTL was frozen at commit 7c9faf6 and changed once since, at 3e6beb5
 (*Design review*, row S2). The outline was computed from the frozen netlist, a
@@ -49,45 +52,46 @@ The RTL was frozen at commit 7c9faf6 and changed once since, at 3e6beb5
 
 ## Targets and results
 
-Figures from run record signoff-04: `make signoff` in a clean checkout of
-commit 4b6a4f0 with the locked limits beside it. `runs/signoff.csv` holds the
-recorded figures.
+Figures from run record signoff-05: `make signoff` in a clean checkout of
+commit 43309eb with the locked limits beside it, its own checks, and a run of
+sign-off's checks named in the source column on the same build. Rows marked
+signoff-04 come from the last whole run, on commit 4b6a4f0, and
+`runs/signoff.csv` holds that run's recorded figures.
 
 | target | limit | result | source |
 |---|---|---|---|
-| `core_clk` setup, slow corner, both modes | 11.76 ns (85 MHz), slack >= 0 | +1.878 ns | sign-off slack |
-| hold, slow and fast corners | slack >= 0 | +0.084 ns (fast) | sign-off slack |
+| `core_clk` setup, slow corner, both modes | 11.76 ns (85 MHz), slack >= 0 | +1.707 ns | sign-off slack |
+| hold, slow and fast corners | slack >= 0 | +0.082 ns (fast) | sign-off slack |
 | logic cells | planned 32,000, ceiling 64,000 | 33,756 (10 fingers, 340 spares) | sign-off size |
-| die area | at most 6,841,600 um2 | 6,841,563 um2 | sign-off goals |
+| die area | at most 6,841,600 um2 | 6,841,543 um2 | sign-off goals |
 | soft bits of a TTI out after its last chip | 30,000 cycles | 13,579 | bench `sustained`, sign-off goals |
-| static IR drop per rail, fed at every TopMetal1 pin | 3% | 0.045% | sign-off ir |
-| static IR drop per rail, fed only under TopMetal2 straps every 2,000 um | 3% | VDD 0.101%, VSS 0.111%; straps up to 2,129 um apart | `make ir` |
-| idle power against sustained | 15% (goal 13.5%) | 14.3% | `make power` |
-| partial power against sustained | 40% (goal 37.5%) | 38.5% | `make power` |
-| standard-cell and SRAM power, typical corner | | sustained 4.015 + 0.367 mW, partial 1.547 + 0.097 mW, idle 0.576 + 0.010 mW | `make power` |
+| static IR drop per rail, fed at every TopMetal1 pin | 3% | VDD 0.042%, VSS 0.043% | sign-off ir |
+| static IR drop per rail, fed only under TopMetal2 straps every 2,000 um | 3% | VDD 0.104%, VSS 0.104%; straps up to 2,129 um apart | `make ir` |
+| idle power against sustained | 15% (goal 13.5%) | 13.2% | `make power` |
+| partial power against sustained | 40% (goal 37.5%) | 36.1% | `make power` |
+| standard-cell and SRAM power, typical corner | | sustained 3.866 + 0.367 mW, partial 1.397 + 0.097 mW, idle 0.510 + 0.010 mW | `make power` |
 | flops behind clock gates | 85% | 99.8% | `make gated-flops` |
-| port registers off the mean clock arrival | 500 ps (sign-off), 300 ps with gates (own, goal 200 ps) | 210 ps sign-off, 215 ps own (`cs_in_*`, slow) | sign-off clocks, `make port-skew` |
-| worst slew, data nets | 1.2 ns | inside 1.2 ns at both corners | sign-off electrical |
-| DRC with density, LVS, antennas, routing | clean | LVS 12 of 12, antennas and routing clean; DRC clean but for 15 density markers (TM2.c, AFil.g, M2Fil.h to M5Fil.h) | sign-off drc, lvs, antenna, routing |
+| port registers off the mean clock arrival | 500 ps (sign-off), 300 ps with gates (own, goal 200 ps) | 182 ps sign-off, 209 ps own (`cs_in_*`, slow) | sign-off clocks, `make port-skew` |
+| worst slew, data nets | 1.2 ns | inside 1.2 ns at both corners (electrical 19 of 19) | sign-off electrical |
+| DRC with density, LVS, antennas, routing | clean | antennas and routing clean; DRC and LVS of the final fill not finished; on the first stripe fill (signoff-04 layout) LVS 12 of 12 and every density rule but TM2.c passed, and the fill length rule failed, mended since | sign-off drc, lvs, antenna, routing |
 | coverage of lines and branches | 90% | 99.3%, 98.0% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 86.7% (26 of 30), 75% (15 of 20) | sign-off mutants |
-| bench time | 40 s (goal 30 s) | 48 s | sign-off bench |
+| mutants caught, all and control | 85%, 70% | 86.7% (26 of 30), 75% (15 of 20), signoff-04 and mutants-03 | sign-off mutants |
+| bench time | 40 s (goal 30 s) | 48 s (signoff-04) | sign-off bench |
 | final netlist against the RTL and the synthesized netlist | equal | equal (rtl 7 of 7, equiv 6 of 6) | sign-off rtl, equiv |
 | committed LEF and timing models | equal to a fresh build | 4 of 4 | sign-off rebuilt |
 | timing models against the extracted layout | 10 ps or 1% | within tolerance at every port, slow, typical and fast | `make check-liberty` |
-| chip-sum pins face each other across the block | 0 offset | 97 pairs, 0 nm | `make check-abutment` |
+| chip-sum pins face each other across the block | 0 offset | pass, 0 nm | `make check-abutment` |
 | scan shift through every chain | all chains | 9 chains, 0 mismatches | `make scan-routed` |
-| core reset through the flops' clear arcs | slack >= 0 | setup +1.679 ns (slow), hold +0.748 ns (fast) | `make reset-timing` |
+| core reset through the flops' clear arcs | slack >= 0 | setup +1.127 ns (slow), hold +0.952 ns (fast) | `make reset-timing` |
 | four-state reset check | no unknown control output | pass on the routed netlist | `make fourstate-routed` |
-| planted faults of the own checks | each caught | 4 of 5 caught on the same build after the log fix; 2 more at a release only, not run | sign-off faults |
+| planted faults of the own checks | each caught | 5 of 5 in four runs of the faults alone (faults-01); 2 more at a release only, not run | sign-off faults |
 
 The power figures count standard-cell power at the typical corner from
 gate-level simulation of the routed netlist with one nominal extraction.
-Three builds that differed only in placement density gave partial ratios of
-36.1% to 38.0% and idle ratios of 11.6% to 12.3% (run record power-05), so a
-rebuild moves the ratios by up to about two points. The rtl check proves all
-but a few hundred compare points and compares those over random cycles,
-which is not a proof.
+Builds that differed only in placement density moved the ratios by up to
+about two points (run records power-05 and power-06). The rtl check proves
+all but a few hundred compare points and compares those over random
+cycles, which is not a proof.
 
 ## Building
 
