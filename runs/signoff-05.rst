@@ -36,7 +36,9 @@ is what it had printed by then:
    PASS  size, structure, bench, antenna, placement, grid, crossings,
          parasitics, electrical, slack, corners, equiv, constrained, clocks,
          exceptions, sdc, coverage, macros, gatesim, power, routing, rtl, ir
-   not finished: drc, lvs, mutants, faults, goals, levels, record
+   PASS  mutants      2 of 2 items passed
+   PASS  lvs          12 of 12 items passed
+   not finished: drc, faults, goals, levels, record
 
 So no verdict was given, nothing was recorded in ``runs/signoff.csv``, and
 the pending list was not judged. A run of some checks alone on the same
@@ -52,8 +54,11 @@ own output folder) gave the figures below:
    pass drop/VDD: 0.0415 % (at most 3); drop/VSS: 0.043083 %
    pass lines: 99.306 %, branches: 98.032 %
 
-The DRC of the final fill was judged only on crops by the kit's fill
-tables (run record fill-02). The DRC and LVS of the first stripe fill, on
+The mutants gave 26 of 30 (86.7%) and 15 of 20 (75%), with the survivors of
+run record mutants-03. Of the DRC decks, two of the extra rules had ended
+with no marker; the others were still running. The DRC of the final fill
+was otherwise judged only on crops by the kit's fill tables (run record
+fill-02). The DRC and LVS of the first stripe fill, on
 the signoff-04 layout with the open Activ rows, passed LVS and every density
 rule but TopMetal2's, and failed the fill length rule that the final fill
 mends.
@@ -135,7 +140,7 @@ Before and after
      - 0 but TopMetal2
    * - mutants, all and control
      - 86.7%, 75%
-     - not finished
+     - 86.7%, 75%
      -
    * - bench time (sign-off)
      - 48 s
@@ -163,8 +168,8 @@ What the figures say
 Not run
 -------
 
-* The whole run did not finish: drc, lvs, mutants, faults, goals, levels
-  and record have no verdict on this commit. It must be made again.
+* The whole run did not finish: drc, faults, goals, levels and record have
+  no verdict on this commit. It must be made again.
 * ``signoff run --release``: a release allows nothing on
   ``signoff/pending``, where the TopMetal2 row stands. The two faults that
   are planted only at a release (power ratios, IR) were therefore not run by

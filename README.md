@@ -18,24 +18,24 @@ its west and middle part, and the power grid over all. Fill is not drawn.
 **Status: not signed off.** The figures below come from run record
 signoff-05, on commit 43309eb: `make signoff` built the layout, the fill
 and the views and passed every own check, but the sign-off command's whole
-run did not finish. It had passed 26 checks when it was stopped, and its
-drc, lvs, mutants and faults had given no verdict, so nothing on this
-commit is judged by a whole run. The last whole run, signoff-04 on commit
+run did not finish. It had passed 28 checks, LVS of the final fill and the
+mutants among them, when it was stopped, and its drc and faults had given
+no verdict, so nothing on this commit is judged by a whole run. The last whole run, signoff-04 on commit
 4b6a4f0, gave SIGNOFF FAIL on density rules and faults, both mended since.
 
 Passed on this commit: timing in both modes at both corners, port budgets
 and skew, the slew rule of 1.2 ns, the power ratios of the specification
 and the closure goals for them, flops behind clock gates, equivalence, the
-bench and coverage, the committed hand-off views, IR drop with the chip's
-straps, and every own check. The density rules but TopMetal2's and LVS
-passed in sign-off's drc and lvs of the first stripe fill on the layout of
-signoff-04 (run record fill-02); the final fill mends the fill length rule
-that failed there, checked on crops only.
+bench, coverage and mutants, LVS of the filled layout, the committed
+hand-off views, IR drop with the chip's straps, and every own check. The
+density rules but TopMetal2's passed in sign-off's drc of the first stripe
+fill on the layout of signoff-04 (run record fill-02); the final fill mends
+the fill length rule that failed there, checked on crops only.
 
 Open:
 
-- A whole sign-off run of this commit, with DRC and LVS of the final fill,
-  the mutants and the planted faults.
+- A whole sign-off run of this commit, with DRC of the final fill and the
+  planted faults.
 - The kit's global TopMetal2 density rule (TM2.c) fails and stands in
   `signoff/pending` with a `tool:` reason. TopMetal2 is the chip's layer and
   stays empty, as the specification asks, and sign-off allows no rule
@@ -73,9 +73,9 @@ signoff-04 come from the last whole run, on commit 4b6a4f0, and
 | flops behind clock gates | 85% | 99.8% | `make gated-flops` |
 | port registers off the mean clock arrival | 500 ps (sign-off), 300 ps with gates (own, goal 200 ps) | 182 ps sign-off, 209 ps own (`cs_in_*`, slow) | sign-off clocks, `make port-skew` |
 | worst slew, data nets | 1.2 ns | inside 1.2 ns at both corners (electrical 19 of 19) | sign-off electrical |
-| DRC with density, LVS, antennas, routing | clean | antennas and routing clean; DRC and LVS of the final fill not finished; on the first stripe fill (signoff-04 layout) LVS 12 of 12 and every density rule but TM2.c passed, and the fill length rule failed, mended since | sign-off drc, lvs, antenna, routing |
+| DRC with density, LVS, antennas, routing | clean | LVS 12 of 12, antennas and routing clean; DRC of the final fill not finished; on the first stripe fill (signoff-04 layout) every density rule but TM2.c passed, and the fill length rule failed, mended since | sign-off drc, lvs, antenna, routing |
 | coverage of lines and branches | 90% | 99.3%, 98.0% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 86.7% (26 of 30), 75% (15 of 20), signoff-04 and mutants-03 | sign-off mutants |
+| mutants caught, all and control | 85%, 70% | 86.7% (26 of 30), 75% (15 of 20) | sign-off mutants |
 | bench time | 40 s (goal 30 s) | 48 s (signoff-04) | sign-off bench |
 | final netlist against the RTL and the synthesized netlist | equal | equal (rtl 7 of 7, equiv 6 of 6) | sign-off rtl, equiv |
 | committed LEF and timing models | equal to a fresh build | 4 of 4 | sign-off rebuilt |
