@@ -55,10 +55,11 @@ own output folder) gave the figures below:
    pass lines: 99.306 %, branches: 98.032 %
 
 The mutants gave 26 of 30 (86.7%) and 15 of 20 (75%), with the survivors of
-run record mutants-03. Of the DRC decks, two of the extra rules had ended
-with no marker; the others were still running. The DRC of the final fill
-was otherwise judged only on crops by the kit's fill tables (run record
-fill-02). The DRC and LVS of the first stripe fill, on
+run record mutants-03. Of the ten DRC decks of the final fill, seven had
+ended: the density deck with one marker, TM2.c (the pending row), and the
+back-end, wells and four of the six extra decks with none. The front-end
+deck and two extra decks were still running, and the fill tables of the
+kit had also been run on two crops (run record fill-02). The DRC and LVS of the first stripe fill, on
 the signoff-04 layout with the open Activ rows, passed LVS and every density
 rule but TopMetal2's, and failed the fill length rule that the final fill
 mends.
@@ -136,7 +137,7 @@ Before and after
      - 35%, 25%
    * - density markers
      - 15 (6 rules)
-     - not judged (run unfinished)
+     - 1 (TM2.c) in seven of ten decks; three unfinished
      - 0 but TopMetal2
    * - mutants, all and control
      - 86.7%, 75%

@@ -27,10 +27,10 @@ Passed on this commit: timing in both modes at both corners, port budgets
 and skew, the slew rule of 1.2 ns, the power ratios of the specification
 and the closure goals for them, flops behind clock gates, equivalence, the
 bench, coverage and mutants, LVS of the filled layout, the committed
-hand-off views, IR drop with the chip's straps, and every own check. The
-density rules but TopMetal2's passed in sign-off's drc of the first stripe
-fill on the layout of signoff-04 (run record fill-02); the final fill mends
-the fill length rule that failed there, checked on crops only.
+hand-off views, IR drop with the chip's straps, and every own check. Of the
+DRC decks of the final fill, the density deck and six others had ended when
+the run was stopped, with no marker but TopMetal2's density rule; the
+front-end deck and two extra decks had not.
 
 Open:
 
@@ -73,7 +73,7 @@ signoff-04 come from the last whole run, on commit 4b6a4f0, and
 | flops behind clock gates | 85% | 99.8% | `make gated-flops` |
 | port registers off the mean clock arrival | 500 ps (sign-off), 300 ps with gates (own, goal 200 ps) | 182 ps sign-off, 209 ps own (`cs_in_*`, slow) | sign-off clocks, `make port-skew` |
 | worst slew, data nets | 1.2 ns | inside 1.2 ns at both corners (electrical 19 of 19) | sign-off electrical |
-| DRC with density, LVS, antennas, routing | clean | LVS 12 of 12, antennas and routing clean; DRC of the final fill not finished; on the first stripe fill (signoff-04 layout) every density rule but TM2.c passed, and the fill length rule failed, mended since | sign-off drc, lvs, antenna, routing |
+| DRC with density, LVS, antennas, routing | clean | LVS 12 of 12, antennas and routing clean; DRC: 7 of 10 decks ended, no marker but TM2.c (pending); front-end and two extra decks not finished | sign-off drc, lvs, antenna, routing |
 | coverage of lines and branches | 90% | 99.3%, 98.0% | sign-off coverage |
 | mutants caught, all and control | 85%, 70% | 86.7% (26 of 30), 75% (15 of 20) | sign-off mutants |
 | bench time | 40 s (goal 30 s) | 48 s (signoff-04) | sign-off bench |
