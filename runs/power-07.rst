@@ -109,7 +109,11 @@ Not checked
 * The worst setup path of the 0.60 build was not read, so the loss of
   0.33 ns at 0.61 was not traced.
 * In the idle workload 27,252 of the 45,306 nets are unknown for more than
-  half the window (27,181 at 0.60). Why was not traced.
+  half the window (27,181 at 0.60). The count falls with the work done
+  (13,412 in partial, 758 in sustained at 0.61), which points to data
+  registers without reset that the workload never loads. The power script
+  counts no toggle on an unknown net, as for a held register. This was not
+  traced net by net.
 * A density given on the make command line does not enter the place
   stage's stamp, so make keeps the placement of the build folder. The
   stamp was deleted by hand to rebuild placement at 0.61.
