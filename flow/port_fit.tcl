@@ -237,9 +237,16 @@ proc port_fit_means { } {
 # cells first, so that a buffer drives the gate's clock pin wherever there
 # is one. The weakest buffer is left out: its delay grew by up to 0.05 ns
 # once its output was routed, which the trial without wires cannot see.
-# The fourfold and eightfold buffers are left out too: these cells sit on
-# the free-running clock, where 23 of them drew 88 uW in every workload.
+# The eightfold buffer is left out: these cells sit on the free-running
+# clock, where 23 of them drew 88 uW in every workload.
+#
+# A family that spans more than about 0.33 ns falls between two steps of
+# these chains. A fourfold buffer at the gate end is about 0.03 ns slower
+# than the twofold one, so a chain that ends in one is tried only for a
+# family that no other chain brings within the goal. It draws about 1 uW
+# more than the twofold buffer.
 set ::fit_chains {{}}
+set ::fit_strong sg13g2_buf_4
 set fit_masters { sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 }
 foreach first $fit_masters {
   lappend ::fit_chains [list $first]
@@ -248,6 +255,11 @@ foreach first $fit_masters {
     foreach third [lrange $fit_masters [lsearch $fit_masters $second] end] {
       lappend ::fit_chains [list $first $second $third]
     }
+  }
+}
+foreach chain $::fit_chains {
+  if { [llength $chain] < 3 } {
+    lappend ::fit_chains [concat $chain $::fit_strong]
   }
 }
 
@@ -295,6 +307,7 @@ proc port_fit_round { gate_names within } {
     }
 
     set best {}
+    set strong {}
     foreach chain [dict keys $delays] {
       set worst 0.0
       foreach corner { slow fast } {
@@ -306,9 +319,16 @@ proc port_fit_round { gate_names within } {
       if { $chain == $start } {
         set before $worst
       }
-      if { $best == {} || $worst < [lindex $best 0] } {
+      if { $chain != $start && $::fit_strong in $chain } {
+        if { $strong == {} || $worst < [lindex $strong 0] } {
+          set strong [list $worst $chain]
+        }
+      } elseif { $best == {} || $worst < [lindex $best 0] } {
         set best [list $worst $chain]
       }
+    }
+    if { [lindex $best 0] > $::port_fit_goal && $strong != {} && [lindex $strong 0] < [lindex $best 0] - 0.005 } {
+      set best $strong
     }
     lassign $best worst chain
     if { $worst > $before - 0.005 } {
