@@ -242,11 +242,11 @@ proc port_fit_means { } {
 #
 # A family that spans more than about 0.33 ns falls between two steps of
 # these chains. A fourfold buffer at the gate end is about 0.03 ns slower
-# than the twofold one, so a chain that ends in one is tried only for a
-# family that no other chain brings within the goal. It draws about 1 uW
-# more than the twofold buffer.
+# than the twofold one, but draws 1.6 uW more, so a chain that ends in one
+# is tried only for a family that no other chain brings within 0.19 ns.
 set ::fit_chains {{}}
 set ::fit_strong sg13g2_buf_4
+set ::fit_strong_beyond 0.19
 set fit_masters { sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 }
 foreach first $fit_masters {
   lappend ::fit_chains [list $first]
@@ -327,7 +327,7 @@ proc port_fit_round { gate_names within } {
         set best [list $worst $chain]
       }
     }
-    if { [lindex $best 0] > $::port_fit_goal && $strong != {} && [lindex $strong 0] < [lindex $best 0] - 0.005 } {
+    if { [lindex $best 0] > $::fit_strong_beyond && $strong != {} && [lindex $strong 0] < [lindex $best 0] - 0.005 } {
       set best $strong
     }
     lassign $best worst chain
