@@ -34,3 +34,4 @@ power-06d59,detailed route,1.094,0.000,0.097,,0,743257
 fill-02,fill (first stripes; drc and lvs of the signoff-04 layout),1.878,0.000,0.084,,124754,740353
 signoff-05,sign-off (whole run not finished),1.707,0.000,0.082,,,742298
 power-07,detailed route,0.795,0.000,0.097,,0,740839
+skew-03,detailed route,1.126,0.000,0.091,,0,742282
