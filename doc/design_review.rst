@@ -380,16 +380,19 @@ here before the closure work and is covered by the run or check named.
        clock entry, so the free-running tree stays short, and ring-clock
        port gates get no delay cells inside their wider limit.
      - ``make power`` on three builds that differ in placement density
-       (run record power-05), on two after the placement region (power-06)
-       and on the final layout (signoff-05)
+       (run record power-05), on three after the placement region
+       (power-06, power-07) and on the final layout (signoff-06)
    * - L2
      - The pass-through gates' clock-pin delay was fitted on the placement
        estimate. Routed wires move it by up to 0.1 ns against a 69 ps
        margin.
      - moderate
      - The delay cells of port gates and early output registers are fitted
-       again on the extracted routed wires after detailed routing.
-     - ``make port-skew`` at both corners (run records skew-02, signoff-04)
+       again on the extracted routed wires after detailed routing. Chains
+       that end in a fourfold buffer fill the step between two lighter
+       chains.
+     - ``make port-skew`` at both corners (run records skew-02, skew-03,
+       signoff-06)
    * - L3
      - No maximum transition was set. Data slews near 2 ns at the slow
        corner passed only Liberty's 2.5 ns.

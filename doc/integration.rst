@@ -240,18 +240,20 @@ Known weaknesses
   checked on crops and by our own reading of its windows (run record
   fill-02). Sign-off's DRC of the final fill has not been run to its end.
 * The power ratios meet the specification and the closure goals on the
-  final layout: idle 13.2% and partial 36.1% (run records power-06 and
-  signoff-05). Builds that differ only in placement move them by up to
-  about two points (power-05, power-06), mostly through where the placer
-  puts the logic on the free-running clock and the tree builder's buffer
-  choices.
-* The own port-register skew check keeps 91 ps of its 300 ps bound at the
-  pass-through's input registers (slow corner), short of a 100 ps goal.
-  The routed port fit moves only the gates, in steps of about one buffer
-  delay, and each port family spans about 0.33 ns.
-* The 23 delay cells in front of the core_clk port gates run on the
-  free-running clock and draw about 47 uW in every workload.
-* Routing added 1,071 hold buffers. Most of their chains end at scan data
+  final layout: idle 13.3% and partial 36.2% (run records skew-03 and
+  signoff-06). Three builds of the final placement scripts that differ only
+  in placement density spread them by 0.3 and 0.6 points (power-07).
+  Earlier scripts moved them by up to about two points (power-05), mostly
+  through where the placer put the logic on the free-running clock.
+* The own port-register skew check keeps 109 ps of its 300 ps bound at the
+  pass-through's input registers (slow corner), 9 ps over the 100 ps goal
+  on one build. Each port family spans about 0.33 ns and the routed fit
+  moves only the gates, so another build can fall either side of the goal
+  (run record skew-03).
+* The 22 delay cells in front of the core_clk port gates, four of them
+  fourfold buffers, run on the free-running clock and draw about 50 uW in
+  every workload.
+* Routing added 1,067 hold buffers. Most of their chains end at scan data
   inputs, because the chains are stitched by location across gate branches.
 * The clock slew rule of 0.4 ns is set in the constraints but is not judged
   by sign-off, whose slew bar does not tell clock from data nets. It was
