@@ -418,7 +418,7 @@ here before the closure work and is covered by the run or check named.
        chip, and its rule stands in the pending list, as sign-off allows
        no waiver on IHP.
      - sign-off drc with density (run records fill-01, fill-02,
-       signoff-05)
+       signoff-07)
    * - L6
      - Static IR assumed a feed at every TopMetal1 pin, while the chip
        feeds only where its TopMetal2 straps cross.

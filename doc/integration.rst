@@ -235,10 +235,9 @@ Known weaknesses
 * The kit's global TopMetal2 density rule (TM2.c, 25% at least) fails,
   because the chip owns that layer and the block leaves it empty. Sign-off
   allows no rule waiver on IHP, so the rule stands in ``signoff/pending``.
-  Every other density rule of the kit passed in sign-off's DRC of the first
-  stripe fill, and the final fill, which mends that fill's length rule, was
-  checked on crops and by our own reading of its windows (run record
-  fill-02). Sign-off's DRC of the final fill has not been run to its end.
+  It is the one marker of sign-off's DRC of the final fill, with the kit's
+  density rules on (run records signoff-06 and signoff-07), so the block's
+  best verdict is SIGNOFF OPEN.
 * The power ratios meet the specification and the closure goals on the
   final layout: idle 13.3% and partial 36.2% (run records skew-03 and
   signoff-06). Three builds of the final placement scripts that differ only
@@ -258,8 +257,9 @@ Known weaknesses
 * The clock slew rule of 0.4 ns is set in the constraints but is not judged
   by sign-off, whose slew bar does not tell clock from data nets. It was
   read off the timing reports.
-* The sign-off bench takes 48 s against sign-off's advice of 40 s, which
-  slows its gate-level and mutant checks. About 92% of the simulated
+* The sign-off bench took 59 s on a loaded machine (signoff-07), against
+  sign-off's advice of 40 s and a closure goal of 30 s, which slows its
+  gate-level and mutant checks. About 92% of the simulated
   instructions go to the design itself.
 * The mutant check passes the draw over all modules at exactly its bar (26
   of 30). The nine survivors of both draws were traced at every port and

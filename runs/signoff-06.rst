@@ -35,7 +35,7 @@ other density rule passed on the final fill, as did the fill length and
 spacing rules that the first stripe fill failed (fill-02). LVS passed 12 of
 12 on the filled layout. The five fault plants of a normal run were each
 caught, in 154 s. Of the other 28 checks none failed. The bench
-took 59 s of runs in all, on a machine that also ran a second layout build.
+took 59 s of runs in all, on a machine that also ran other builds.
 
 Own checks
 ----------

@@ -11,39 +11,26 @@ holds eight copies. The block, `nene_edch`, is hardened flat on IHP SG13G2 at
 ![Layout of nene_edch](doc/layout.png)
 
 The picture is made by `make picture` from the routed layout of commit
-43309eb: the six 2048-word SRAMs in two rows with their pins facing the
+169cb42: the six 2048-word SRAMs in two rows with their pins facing the
 central band, the delay line and the E-TFCI table in the band, the logic in
 its west and middle part, and the power grid over all. Fill is not drawn.
 
-**Status: not signed off.** The figures below come from run record
-signoff-05, on commit 43309eb: `make signoff` built the layout, the fill
-and the views and passed every own check, but the sign-off command's whole
-run did not finish. It had passed 28 checks, LVS of the final fill and the
-mutants among them, when it was stopped, and its drc and faults had given
-no verdict, so nothing on this commit is judged by a whole run. The last whole run, signoff-04 on commit
-4b6a4f0, gave SIGNOFF FAIL on density rules and faults, both mended since.
-
-Passed on this commit: timing in both modes at both corners, port budgets
-and skew, the slew rule of 1.2 ns, the power ratios of the specification
-and the closure goals for them, flops behind clock gates, equivalence, the
-bench, coverage and mutants, LVS of the filled layout, the committed
-hand-off views, IR drop with the chip's straps, and every own check. Of the
-DRC decks of the final fill, the density deck and six others had ended when
-the run was stopped, with no marker but TopMetal2's density rule; the
-front-end deck and two extra decks had not.
+**Status: not signed off.** `make signoff` in a clean checkout of commit
+169cb42, with an empty build folder and the locked limits beside it, passed
+every own check and gave SIGNOFF OPEN (run record signoff-07): 30 of
+sign-off's checks passed, and the one marker of its DRC of the filled
+layout is the kit's global TopMetal2 density rule, which stands on the
+pending list. Commits after 169cb42 change documents and run records only.
 
 Open:
 
-- A whole sign-off run of this commit, with DRC of the final fill and the
-  planted faults.
 - The kit's global TopMetal2 density rule (TM2.c) fails and stands in
   `signoff/pending` with a `tool:` reason. TopMetal2 is the chip's layer and
   stays empty, as the specification asks, and sign-off allows no rule
   waiver on IHP. This one row keeps the block from SIGNOFF PASS, and a
-  release run, which allows nothing on the pending list, was not made.
-- Two closure goals set beside the specification's limits are missed: the
-  port skew margin is 91 ps (goal 100 ps), and the sign-off bench took 48 s
-  in signoff-04 (goal 30 s).
+  release run, which allows nothing on the pending list, fails on it.
+- The sign-off bench took 59 s of runs on a loaded machine, against a
+  closure goal of 30 s and sign-off's advice of 40 s.
 
 The RTL was frozen at commit 7c9faf6 and changed once since, at 3e6beb5
 (*Design review*, row S2). The outline was computed from the frozen netlist, a
@@ -52,11 +39,10 @@ The RTL was frozen at commit 7c9faf6 and changed once since, at 3e6beb5
 
 ## Targets and results
 
-Figures from run record signoff-05: `make signoff` in a clean checkout of
-commit 43309eb with the locked limits beside it, its own checks, and a run of
-sign-off's checks named in the source column on the same build. Rows marked
-signoff-04 come from the last whole run, on commit 4b6a4f0, and
-`runs/signoff.csv` holds that run's recorded figures.
+Figures from run record signoff-07: `make signoff RECORD=--record` in a
+clean checkout of commit 169cb42 with the locked limits beside it, that is
+the sign-off command's whole run and the project's own checks on the same
+build. `runs/signoff.csv` holds the run's recorded figures.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -67,16 +53,16 @@ signoff-04 come from the last whole run, on commit 4b6a4f0, and
 | soft bits of a TTI out after its last chip | 30,000 cycles | 13,579 | bench `sustained`, sign-off goals |
 | static IR drop per rail, fed at every TopMetal1 pin | 3% | VDD 0.042%, VSS 0.043% | sign-off ir |
 | static IR drop per rail, fed only under TopMetal2 straps every 2,000 um | 3% | VDD 0.104%, VSS 0.104%; straps up to 2,129 um apart | `make ir` |
-| idle power against sustained | 15% (goal 13.5%) | 13.2% | `make power` |
-| partial power against sustained | 40% (goal 37.5%) | 36.1% | `make power` |
-| standard-cell and SRAM power, typical corner | | sustained 3.866 + 0.367 mW, partial 1.397 + 0.097 mW, idle 0.510 + 0.010 mW | `make power` |
+| idle power against sustained | 15% (goal 13.5%) | 13.3% | `make power` |
+| partial power against sustained | 40% (goal 37.5%) | 36.2% | `make power` |
+| standard-cell and SRAM power, typical corner | | sustained 3.870 + 0.367 mW, partial 1.402 + 0.097 mW, idle 0.514 + 0.010 mW | `make power` |
 | flops behind clock gates | 85% | 99.8% | `make gated-flops` |
-| port registers off the mean clock arrival | 500 ps (sign-off), 300 ps with gates (own, goal 200 ps) | 182 ps sign-off, 209 ps own (`cs_in_*`, slow) | sign-off clocks, `make port-skew` |
-| worst slew, data nets | 1.2 ns | inside 1.2 ns at both corners (electrical 19 of 19) | sign-off electrical |
-| DRC with density, LVS, antennas, routing | clean | LVS 12 of 12, antennas and routing clean; DRC: 7 of 10 decks ended, no marker but TM2.c (pending); front-end and two extra decks not finished | sign-off drc, lvs, antenna, routing |
+| port registers off the mean clock arrival | 500 ps (sign-off), 300 ps with gates (own, goal 200 ps) | 155 ps sign-off, 191 ps own (`cs_in_*`, slow) | sign-off clocks, `make port-skew` |
+| worst slew, data nets | 1.2 ns | 1.051 ns slow, 0.115 ns fast (electrical 19 of 19) | sign-off electrical |
+| DRC with density, LVS, antennas, routing | clean | LVS 12 of 12, antennas and routing clean; DRC with density on the filled layout: one marker, TM2.c (pending, `tool:`) | sign-off drc, lvs, antenna, routing |
 | coverage of lines and branches | 90% | 99.3%, 98.0% | sign-off coverage |
 | mutants caught, all and control | 85%, 70% | 86.7% (26 of 30), 75% (15 of 20) | sign-off mutants |
-| bench time | 40 s (goal 30 s) | 48 s (signoff-04) | sign-off bench |
+| bench time | 40 s (goal 30 s) | 59 s, loaded machine (missed) | sign-off bench |
 | final netlist against the RTL and the synthesized netlist | equal | equal (rtl 7 of 7, equiv 6 of 6) | sign-off rtl, equiv |
 | committed LEF and timing models | equal to a fresh build | 4 of 4 | sign-off rebuilt |
 | timing models against the extracted layout | 10 ps or 1% | within tolerance at every port, slow, typical and fast | `make check-liberty` |
@@ -84,12 +70,13 @@ signoff-04 come from the last whole run, on commit 4b6a4f0, and
 | scan shift through every chain | all chains | 9 chains, 0 mismatches | `make scan-routed` |
 | core reset through the flops' clear arcs | slack >= 0 | setup +1.127 ns (slow), hold +0.952 ns (fast) | `make reset-timing` |
 | four-state reset check | no unknown control output | pass on the routed netlist | `make fourstate-routed` |
-| planted faults of the own checks | each caught | 5 of 5 in four runs of the faults alone (faults-01); 2 more at a release only, not run | sign-off faults |
+| planted faults of the own checks | each caught | 5 of 5 in the whole run; 7 of 7 in a release run on the layout of signoff-06, which fails on TM2.c | sign-off faults |
 
 The power figures count standard-cell power at the typical corner from
 gate-level simulation of the routed netlist with one nominal extraction.
-Builds that differed only in placement density moved the ratios by up to
-about two points (run records power-05 and power-06). The rtl check proves
+Three builds of the final placement scripts that differ only in placement
+density spread the ratios by 0.3 points (idle) and 0.6 points (partial) (run
+record power-07). The rtl check proves
 all but a few hundred compare points and compares those over random
 cycles, which is not a proof.
 
