@@ -107,5 +107,5 @@ Open points
   differs from the routed result by up to about 17 ps, and no spread over
   several builds was measured for this figure.
 * The four fourfold buffers add about 5 uW to every workload.
-* DRC, LVS and the IR check were not run on this build. They run in the
-  whole sign-off run of the commit.
+* DRC, LVS and the IR check were not run on this build. The whole run of
+  the commit, signoff-07, ran them on a clean build of the same layout.
