@@ -65,7 +65,7 @@ BENCH_DIR := $(BUILD)/bench
 SIGNOFF_DIR := $(BUILD)/signoff
 # The whole run's DRC of the filled GDS spends about five hours of decks;
 # eight of them side by side bring it near its longest deck, about 70 minutes.
-SIGNOFF_JOBS := 8
+SIGNOFF_JOBS ?= 8
 STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
@@ -180,6 +180,18 @@ $(FILLED_GDS): $(RESULTS_DIR)/6_final.gds scripts/fill/fill.py
 	  status=$$?; tail -12 $(FILL_DIR)/fill.log; test $$status -eq 0
 	mv $(FILL_DIR)/part.gds $@
 
+# TopVia2 and TopMetal2 stay empty for the chip's straps and fill. This
+# check stands in for the kit's TopMetal2 density rule, which only the chip
+# can meet.
+.PHONY: check-top-layers
+
+check-top-layers: $(FILL_DIR)/top_layers.log
+
+$(FILL_DIR)/top_layers.log: $(FILLED_GDS) scripts/fill/check_top_layers.py
+	$(KLAYOUT_PYTHON) scripts/fill/check_top_layers.py --gds $< --top $(TOP) > $@.part 2>&1; \
+	  status=$$?; cat $@.part; test $$status -eq 0
+	mv $@.part $@
+
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at each corner, routed netlist, SPEF and SDC. The
 # timing models are of the functional mode.
@@ -260,7 +272,8 @@ $(SIGNOFF_DIR)/function.log: $(STAMPS)/function
 # Every part runs, also after a failure, and the last line counts them.
 # RECORD=--record writes the run's figures to runs/signoff.csv
 RECORD ?=
-SIGNOFF_STAGES := views fourstate-routed scan-routed port-skew reset-timing power gated-flops ir check-liberty check-abutment signoff-run
+SIGNOFF_STAGES := views fourstate-routed scan-routed port-skew reset-timing power gated-flops ir check-liberty check-abutment \
+  check-top-layers signoff-run
 
 signoff:
 	@passed=0; failed=0; \
@@ -279,7 +292,30 @@ $(STAMPS)/signoff: $(FINAL_FILES) $(FILLED_GDS) $(DESIGN) $(RTL_FILES) $(BENCH_F
 $(SIGNOFF_DIR)/full.log: $(STAMPS)/signoff
 	mkdir -p $(SIGNOFF_DIR)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_DIR)/full -j $(SIGNOFF_JOBS) $(RECORD) > $@.part 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|ERROR|N/A) |^ +(fail|error|note)|^SIGNOFF' $@.part; test $$status -eq 0
+	  status=$$?; grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +(fail|error|note)|^SIGNOFF' $@.part; test $$status -eq 0
+	mv $@.part $@
+
+# The kit's density rules are rules of the chip. They run on the same filled
+# GDS in a variant of the block's configuration, whose TopMetal2 row stays
+# open because the chip alone draws that layer.
+.PHONY: signoff-density signoff-release
+DENSITY_CONFIG := signoff/nene_edch-density.toml
+
+signoff-density: $(SIGNOFF_DIR)/density.log
+
+$(SIGNOFF_DIR)/density.log: $(STAMPS)/signoff $(DENSITY_CONFIG)
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run $(DENSITY_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_DIR)/density -j $(SIGNOFF_JOBS) > $@.part 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +(fail|error|note)|^SIGNOFF' $@.part; test $$status -eq 0
+	mv $@.part $@
+
+# The release bars: nothing may stand open for the block
+signoff-release: $(SIGNOFF_DIR)/release.log
+
+$(SIGNOFF_DIR)/release.log: $(STAMPS)/signoff
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_DIR)/release -j $(SIGNOFF_JOBS) --release > $@.part 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +(fail|error|note)|^SIGNOFF' $@.part; test $$status -eq 0
 	mv $@.part $@
 
 # SIMULATION

@@ -9,9 +9,6 @@ synth = "$build/synth/nene_edch.v"
 def = "$build/layout/results/ihp-sg13g2/nene_edch/base/6_final.def"
 gds = "$build/fill/nene_edch.gds"
 
-[decks]
-density = true
-
 # ELECTRICAL RULES
 # The block's slew rule, which the constraints set for data nets; clock nets
 # have a tighter one there.
@@ -194,6 +191,13 @@ command = "rm -f build/ir/straps/ir.log && make -o build/layout/results/ihp-sg13
 says = "IR FAIL"
 needs = ["build/layout/results/ihp-sg13g2/nene_edch/base/6_final.v", "build/layout/results/ihp-sg13g2/nene_edch/base/6_final.def", "build/layout/results/ihp-sg13g2/nene_edch/base/6_final.spef", "build/power/final/sustained.saif"]
 release = true
+
+[[fault]]
+name = "topmetal2_shape_in_block"
+build = "python3 scripts/faults/add_shape.py build/fill/nene_edch.gds --top nene_edch --layer 134/0 --box 1500,1000,1510,1010"
+command = "rm -f build/fill/top_layers.log && make -o build/fill/nene_edch.gds build/fill/top_layers.log"
+says = "TOP LAYERS FAIL"
+needs = ["build/fill/nene_edch.gds"]
 
 # HAND-OFF VIEWS
 # The committed abstract and timing models equal the ones built from this
