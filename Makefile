@@ -273,7 +273,7 @@ $(SIGNOFF_DIR)/function.log: $(STAMPS)/function
 # RECORD=--record writes the run's figures to runs/signoff.csv
 RECORD ?=
 SIGNOFF_STAGES := views fourstate-routed scan-routed port-skew reset-timing power gated-flops ir check-liberty check-abutment \
-  check-top-layers signoff-run
+  check-top-layers signoff-run handoff
 
 signoff:
 	@passed=0; failed=0; \
@@ -598,6 +598,46 @@ check-abutment-moved: $(COMMITTED_VIEWS)/$(TOP).lef scripts/abut/check_abutment.
 	python3 scripts/abut/check_abutment.py --lef $(ABUT_DIR)/moved.lef > $(ABUT_DIR)/moved.log; \
 	  status=$$?; grep '^FAIL' $(ABUT_DIR)/moved.log; \
 	  test $$status -eq 1 && grep -qF 'FAIL $(subst out,in,$(ABUT_MOVED_PIN)) spans' $(ABUT_DIR)/moved.log
+
+# HAND-OFF SET
+# Everything that chip integration takes, from one build, in one folder
+# with the sha256 of each file. The parasitics are the flow's extraction,
+# which the own checks and the power figures use, and the whole sign-off
+# run's parasitics at each of its timing corners, so make signoff comes
+# first. The power reports and activity files are those of the first seed.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func shift
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_DIR)/MANIFEST.sha256
+
+$(HANDOFF_DIR)/MANIFEST.sha256: $(VIEWS_DIR)/done $(FILLED_GDS) $(FINAL_FILES) $(MODE_SDC) $(FLOW_SDC) scripts/handoff/mode_sdc.tcl \
+  $(foreach workload,$(POWER_WORKLOADS),$(BUILD)/power/final/$(workload).power.rpt $(BUILD)/power/final/$(workload).saif)
+	@for corner in $(HANDOFF_CORNERS); do test -s $(SIGNOFF_DIR)/full/parasitics/$$corner.spef || \
+	  { echo "handoff: no sign-off parasitics at $$corner: make signoff-run first"; exit 1; }; done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/layout $(HANDOFF_DIR)/timing $(HANDOFF_DIR)/parasitics $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/power
+	cp $(FILLED_GDS) $(VIEWS_DIR)/$(TOP).lef $(RESULTS_DIR)/6_final.def $(HANDOFF_DIR)/layout/
+	cp $(RESULTS_DIR)/6_final.v $(HANDOFF_DIR)/layout/$(TOP).v
+	mv $(HANDOFF_DIR)/layout/6_final.def $(HANDOFF_DIR)/layout/$(TOP).def
+	cp $(addprefix $(VIEWS_DIR)/$(TOP)_,slow.lib typ.lib fast.lib) $(HANDOFF_DIR)/timing/
+	cp $(RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/parasitics/$(TOP)_flow.spef
+	for corner in $(HANDOFF_CORNERS); do cp $(SIGNOFF_DIR)/full/parasitics/$$corner.spef $(HANDOFF_DIR)/parasitics/$(TOP)_$$corner.spef; done
+	for mode in $(HANDOFF_MODES); do \
+	  LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" LIB_FILES="$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)" DEF=$(RESULTS_DIR)/6_final.def \
+	  MODE_SDC=constraints/$(TOP)_$$mode.sdc OUT_SDC=$(HANDOFF_DIR)/constraints/$(TOP)_$$mode.sdc \
+	  openroad -no_init -no_splash -exit scripts/handoff/mode_sdc.tcl > $(HANDOFF_DIR)/constraints/$$mode.log 2>&1; \
+	  status=$$?; tail -1 $(HANDOFF_DIR)/constraints/$$mode.log; test $$status -eq 0 && test -s $(HANDOFF_DIR)/constraints/$(TOP)_$$mode.sdc || exit 1; \
+	  rm $(HANDOFF_DIR)/constraints/$$mode.log; \
+	done
+	cp $(foreach workload,$(POWER_WORKLOADS),$(BUILD)/power/final/$(workload).power.rpt $(BUILD)/power/final/$(workload).saif) $(HANDOFF_DIR)/power/
+	git rev-parse HEAD > $(HANDOFF_DIR)/commit
+	git status --porcelain --untracked-files=no | grep -q . && echo "with uncommitted changes" >> $(HANDOFF_DIR)/commit || true
+	cd $(HANDOFF_DIR) && find . -type f ! -name 'MANIFEST.sha256*' | sort | sed 's|^\./||' | xargs sha256sum > MANIFEST.sha256.part
+	mv $(HANDOFF_DIR)/MANIFEST.sha256.part $@
+	@echo "handoff: $$(wc -l < $@) files in $(HANDOFF_DIR)"
 
 # INTEGRATION TABLES
 # Pins, scan chains and power of the final layout, written into the
