@@ -746,7 +746,13 @@ model:
 
 # CI
 # Every stage runs, also after a failure, and the last line counts them
-CI_STAGES := model-check cases-check function fourstate place check-placed equivalence early check-floorplan scan
+CI_STAGES := model-check cases-check configs function fourstate place check-placed equivalence early check-floorplan scan
+
+# The block's configuration and its density variant are read
+.PHONY: configs
+
+configs:
+	for config in $(SIGNOFF_CONFIG) $(DENSITY_CONFIG); do signoff validate $$config || exit 1; done
 
 ci:
 	@passed=0; failed=0; \
