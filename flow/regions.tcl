@@ -1,3 +1,40 @@
+# Cells whose names match a pattern of keep and none of drop are grouped in
+# an inclusive region over the box, given in database units.
+proc create_region { name box keep drop error_id cells } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $box x1 y1 x2 y2
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region $name]
+
+  set members 0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    set member 0
+    foreach pattern $keep {
+      if { [string match $pattern $inst_name] } {
+        set member 1
+      }
+    }
+    foreach pattern $drop {
+      if { [string match $pattern $inst_name] } {
+        set member 0
+      }
+    }
+    if { $member } {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if { $members == 0 } {
+    utl::error FLW $error_id "No $cells cells found for the region."
+  }
+  puts [format "Regions: %d %s cells in %.1f %.1f %.1f %.1f" $members $cells \
+    [expr { double($x1) / $dbu }] [expr { double($y1) / $dbu }] [expr { double($x2) / $dbu }] [expr { double($y2) / $dbu }]]
+}
+
 # PASS-THROUGH REGION
 # The chip-sum stages carry the same traffic in every workload, and their
 # registers hang on the free-running clock through port-enabled gates. Their
@@ -35,22 +72,7 @@ set x2 [expr { min([$core xMax], $x1 + $width) }]
 set y2 $band_top
 set y1 [expr { $y2 - $height }]
 
-set region [odb::dbRegion_create $block pass_through]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region $x1 $y1 $x2 $y2
-set group [odb::dbGroup_create $region pass_through]
-set members 0
-foreach inst [$block getInsts] {
-  if { [string match u_chipsum.* [$inst getName]] } {
-    $group addInst $inst
-    incr members
-  }
-}
-if { $members == 0 } {
-  utl::error FLW 981 "No pass-through cells found for the region."
-}
-puts [format "Regions: %d pass-through cells in %.1f %.1f %.1f %.1f" $members \
-  [expr { double($x1) / $dbu }] [expr { double($y1) / $dbu }] [expr { double($x2) / $dbu }] [expr { double($y2) / $dbu }]]
+create_region pass_through [list $x1 $y1 $x2 $y2] {u_chipsum.*} {} 981 pass-through
 
 # SAMPLE INPUT REGION
 # The sample counter, the smp_valid and smp_tti_* port registers and their
@@ -63,21 +85,5 @@ puts [format "Regions: %d pass-through cells in %.1f %.1f %.1f %.1f" $members \
 set width [expr { round(260 * $dbu) }]
 set sample_x1 $x2
 set sample_x2 [expr { min([$core xMax], $sample_x1 + $width) }]
-set region [odb::dbRegion_create $block sample_input]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region $sample_x1 $y1 $sample_x2 $y2
-set group [odb::dbGroup_create $region sample_input]
-set members 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ([string match u_front.u_sample_in.* $name] && ![string match u_front.u_sample_in.sample_data* $name] \
-      && ![string match u_front.u_sample_in.u_data_gate.* $name]) || [string match u_core_reset.* $name] } {
-    $group addInst $inst
-    incr members
-  }
-}
-if { $members == 0 } {
-  utl::error FLW 983 "No sample input cells found for the region."
-}
-puts [format "Regions: %d sample input cells in %.1f %.1f %.1f %.1f" $members \
-  [expr { double($sample_x1) / $dbu }] [expr { double($y1) / $dbu }] [expr { double($sample_x2) / $dbu }] [expr { double($y2) / $dbu }]]
+create_region sample_input [list $sample_x1 $y1 $sample_x2 $y2] {u_front.u_sample_in.* u_core_reset.*} \
+  {u_front.u_sample_in.sample_data* u_front.u_sample_in.u_data_gate.*} 983 "sample input"
