@@ -40,8 +40,14 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(shell command -v $(LAYOUT)) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(TOP).v) SDC_FILE=$(abspath $(SYNTH_DIR)/$(TOP).sdc)
 
+# Only the files of steps 1 to 3 are removed. make has read the dates of the
+# later stages' databases already and would not rebuild them in this call,
+# so they stay, and their own stamps redo them when the placement changes.
+LAYOUT_FOLDERS := $(foreach folder,results logs reports,$(LAYOUT_DIR)/$(folder)/ihp-sg13g2/$(TOP)/base)
+
 define run_placement
-	rm -rf $(LAYOUT_DIR)
+	rm -f $(PLACED_DEF) $(PLACED_NETLIST)
+	rm -rf $(addsuffix /[123]_*,$(LAYOUT_FOLDERS)) $(RESULTS_DIR)/clock_period.txt
 	mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_MAKE) place > $(LAYOUT_DIR)/flow.log 2>&1 || { tail -40 $(LAYOUT_DIR)/flow.log; exit 1; }
 	ODB=$(RESULTS_DIR)/3_place.odb DEF=$(PLACED_DEF) NETLIST=$(PLACED_NETLIST) \
