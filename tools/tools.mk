@@ -40,6 +40,20 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(shell command -v $(LAYOUT)) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(TOP).v) SDC_FILE=$(abspath $(SYNTH_DIR)/$(TOP).sdc)
 
+# FLOW SETTINGS
+# Every variable that the flow configuration sets, as the flow's own make
+# prints it after the command line and the environment, for the layout
+# stamps. It is read once in a make call.
+FLOW_SETTING_NAMES := $(shell sed -nE 's/^(export +)?([A-Z_][A-Z0-9_]*) *[:?+]?=.*/\2/p' $(FLOW_CONFIG))
+
+define read_flow_settings
+$(if $(FLOW_SETTING_NAMES),,$(error no flow settings found in $(FLOW_CONFIG)))
+$(eval FLOW_SETTINGS := $(subst $(CURDIR),.,$(shell $(LAYOUT_MAKE) -s $(addprefix print-,$(FLOW_SETTING_NAMES)))))
+$(if $(filter 0,$(.SHELLSTATUS)),,$(error flow settings of $(FLOW_CONFIG) unreadable))
+endef
+
+FLOW_SETTINGS = $(strip $(read_flow_settings))$(FLOW_SETTINGS)
+
 # Only the files of steps 1 to 3 are removed. make has read the dates of the
 # later stages' databases already and would not rebuild them in this call,
 # so they stay, and their own stamps redo them when the placement changes.
