@@ -80,6 +80,8 @@ all: ci
 # STAMPS
 # A stamp holds a hash of its inputs' content and is rewritten only when that
 # changes, so a stage is redone for new content and never for a new date.
+# The layout stamps also hold the flow's settings as the flow reads them, so
+# a setting given on the command line or in the environment counts too.
 define refresh_stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_WORDS)'; } | sha256sum > $@.new
@@ -100,7 +102,7 @@ $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc $(SYNTH_DIR)/reference.v &: $(STAM
 # PLACEMENT
 place: $(PLACED_DEF)
 
-$(STAMPS)/place: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS)
+$(STAMPS)/place: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTINGS)
 $(STAMPS)/place: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc $(FLOW_CONFIG) $(FLOW_HOOKS) tools/tools.mk tools/export.tcl FORCE
 	$(refresh_stamp)
 
@@ -122,6 +124,7 @@ $(BUILD)/check_placed.log: $(STAMPS)/check_placed
 
 check-floorplan: $(BUILD)/check_floorplan.log
 
+$(STAMPS)/check_floorplan: STAMP_WORDS = $(FLOW_SETTINGS)
 $(STAMPS)/check_floorplan: $(PLACED_DEF) $(SYNTH_DIR)/$(TOP).v $(FLOW_CONFIG) $(FLOW_HOOKS) scripts/check_floorplan.tcl FORCE
 	$(refresh_stamp)
 
@@ -136,7 +139,7 @@ $(BUILD)/check_floorplan.log: $(STAMPS)/check_floorplan
 # only when that database or its own settings change.
 cts: $(CTS_DB)
 
-$(STAMPS)/cts: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS)
+$(STAMPS)/cts: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTINGS)
 $(STAMPS)/cts: $(PLACED_DEF) $(SYNTH_DIR)/$(TOP).sdc $(FLOW_CONFIG) $(CTS_HOOKS) tools/tools.mk FORCE
 	$(refresh_stamp)
 
@@ -145,7 +148,7 @@ $(CTS_DB): $(STAMPS)/cts
 
 route: $(ROUTED_DB)
 
-$(STAMPS)/route: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS)
+$(STAMPS)/route: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTINGS)
 $(STAMPS)/route: $(CTS_DB) $(FLOW_CONFIG) $(ROUTE_HOOKS) tools/tools.mk FORCE
 	$(refresh_stamp)
 
@@ -155,7 +158,7 @@ $(ROUTED_DB): $(STAMPS)/route
 # Extraction, the final database, netlist and DEF, and the GDS merge
 gds: $(RESULTS_DIR)/6_final.gds
 
-$(STAMPS)/finish: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS)
+$(STAMPS)/finish: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTINGS)
 $(STAMPS)/finish: $(ROUTED_DB) $(FLOW_CONFIG) tools/tools.mk FORCE
 	$(refresh_stamp)
 
