@@ -82,8 +82,11 @@ all: ci
 # changes, so a stage is redone for new content and never for a new date.
 # The layout stamps also hold the flow's settings as the flow reads them, so
 # a setting given on the command line or in the environment counts too.
+# A stamp whose input has gone fails instead of hashing the rest. Only a
+# recipe that deletes another rule's target can cause that.
 define refresh_stamp
 	@mkdir -p $(@D)
+	@for input in $(filter-out FORCE,$^); do test -e $$input || { echo "$(@F): $$input is missing"; exit 1; }; done
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_WORDS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): new inputs"; fi
 endef
