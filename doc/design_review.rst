@@ -414,11 +414,12 @@ here before the closure work and is covered by the run or check named.
      - serious
      - ``make fill`` adds fill to the final GDS, with stripes between the
        routes and Activ in rows left without filler cells, and sign-off's
-       DRC runs the kit's density rules. TopMetal2 stays empty for the
-       chip, and its rule stands in the pending list, as sign-off allows
-       no waiver on IHP.
-     - sign-off drc with density (run records fill-01, fill-02,
-       signoff-07)
+       DRC runs the kit's density rules in the ``nene_edch-density``
+       configuration. TopMetal2 stays empty for the chip, which fills it
+       over the block, so its rule stands open there, as sign-off allows
+       no waiver on IHP. ``make check-top-layers`` stands in for it.
+     - sign-off drc in ``nene_edch-density`` and ``make check-top-layers``
+       (run records fill-01, fill-02, signoff-08)
    * - L6
      - Static IR assumed a feed at every TopMetal1 pin, while the chip
        feeds only where its TopMetal2 straps cross.

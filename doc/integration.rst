@@ -19,9 +19,11 @@ Placement of the copies
   north edge. The top clock gates and both pass-through stages stand where
   that channel meets the band, so the bus wires cross the die from there to
   the east edge.
-* TopMetal2 is left empty for the chip's straps. The block's supply pins are
-  TopMetal1 vertical stripes, which the chip feeds where its TopMetal2 straps
-  cross them.
+* TopMetal2 is left empty for the chip's straps and fill. The block's supply
+  pins are TopMetal1 vertical stripes, which the chip feeds where its
+  TopMetal2 straps cross them. The chip must also fill TopMetal2 over the
+  block, beside its straps, to the kit's TopMetal2 density (see Power grid
+  and fill).
 
 The pin table below is generated from the routed layout by ``make tables``.
 Supply pins are not listed.
@@ -65,8 +67,31 @@ holds no netlist, GDS or SPEF. ``make views`` writes all of them into
 models into ``views/``. Sign-off compares the committed files with the ones
 just built, so they must be committed again after every change to the
 layout. Two builds of one commit in two folders gave identical LEF and
-Liberty files. ``make build-products`` prints the commit, the command and
-the SHA-256 of the netlist, GDS, SPEF and SDC for the release notes.
+Liberty files.
+
+``make handoff`` writes the whole hand-off set of one build into
+``build/handoff/``, with ``MANIFEST.sha256`` for ``sha256sum -c`` and the
+commit that it was built from. It runs at the end of ``make signoff``,
+because it takes the parasitics of sign-off's whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - files
+   * - ``layout/``
+     - the filled GDS, the routed DEF and netlist, the LEF abstract
+   * - ``timing/``
+     - the three timing models
+   * - ``parasitics/``
+     - the flow's extraction (``_flow.spef``), which the project's own
+       checks and power figures use, and sign-off's extraction at each
+       timing corner (slow, typical, fast)
+   * - ``constraints/``
+     - the SDC of each mode (``func``, ``shift``), written out whole on the
+       routed design
+   * - ``power/``
+     - the power report and the activity file of each workload
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +119,9 @@ the SHA-256 of the netlist, GDS, SPEF and SDC for the release notes.
      - the routed flow constraints, with ``scan_en`` and ``scan_mode`` free
 
 The per-mode constraints that sign-off reads are in ``constraints/``. The SPEF
-is one nominal extraction, so chip-level timing should extract its own
-parasitics for each RC corner.
+in ``build/views/`` is the flow's one nominal extraction. The hand-off set
+adds sign-off's extraction at each timing corner, which is what the block
+was signed off with.
 
 ``make check-liberty`` compares every port of each committed model with a
 timing run of the routed layout with its extracted parasitics at the same
@@ -205,9 +231,20 @@ records fill-01 and fill-02). Squares go first, then 1 um stripes along the
 routing direction of Metal2 to Metal5 in the gaps between the routes. Rows
 further than 20 um from every cell carry no filler cells, and Activ fill
 takes their place, because the filler cells and the SRAMs alone leave the
-die below the kit's 35% of Activ. The hand-off GDS is the filled one.
-TopMetal2 stays empty, as listed under Known weaknesses. The chip's fill
-must keep out of the block's outline.
+die below the kit's 35% of Activ. The hand-off GDS is the filled one, and
+the chip's fill must keep out of the block's outline on every layer up to
+TopMetal1.
+
+TopVia2 and TopMetal2 stay empty, and ``make check-top-layers`` checks that
+the filled GDS holds no shape on either of them at any depth of its
+hierarchy. The kit's global TopMetal2 rule (TM2.c) asks for 25% of that layer
+over the die, so the chip must fill TopMetal2 over each copy to the kit's
+density, beside its straps. The kit's other density rules are met by the
+block's own fill. Sign-off checks the block as a plain block, with the kit's
+main and extra DRC rules and LVS on the filled GDS. The kit's density rules
+run on the same GDS in a second configuration of the block,
+``nene_edch-density`` (``make signoff-density``), where TM2.c is the one
+open item.
 
 Spare cells and ECO
 -------------------
@@ -232,12 +269,11 @@ rule (run record eco-01). The release build never applies a change.
 Known weaknesses
 ----------------
 
-* The kit's global TopMetal2 density rule (TM2.c, 25% at least) fails,
-  because the chip owns that layer and the block leaves it empty. Sign-off
-  allows no rule waiver on IHP, so the rule stands in ``signoff/pending``.
-  It is the one marker of sign-off's DRC of the final fill, with the kit's
-  density rules on (run records signoff-06 and signoff-07), so the block's
-  best verdict is SIGNOFF OPEN.
+* The kit's global TopMetal2 density rule (TM2.c, 25% at least) fails on
+  the block alone, because the chip owns that layer and the block leaves it
+  empty. Sign-off allows no rule waiver on IHP, so the rule stands open in
+  ``signoff/pending`` for the density configuration only, and the chip's
+  TopMetal2 fill over the block must meet it.
 * The power ratios meet the specification and the closure goals on the
   final layout: idle 13.3% and partial 36.2% (run records skew-03 and
   signoff-06). Three builds of the final placement scripts that differ only
@@ -272,9 +308,6 @@ Known weaknesses
 * The timing models leave out the ring-to-core crossing bounds.
 * The GDS differs from build to build in the dates of its headers, so its
   hash identifies one build only.
-* If placement is redone with an identical result, the clock-tree database
-  is deleted but not rebuilt in the same make call, and routing stops; a
-  second make recovers.
 * The band's east half holds little logic, while the front end crowds the
   west half.
 * A processed TTI cut short below the DTX threshold can be taken for a false
