@@ -173,9 +173,14 @@ eqcheck: equivalence
 # A run of the RTL finds where the window starts (the first TTI start marker,
 # after reset and programming). The netlist then runs with the kit's cell
 # models and writes the activity of every net of the design from there on.
+# The netlist runs in two states, with every register and memory word of the
+# design drawn from the start seed, so that no net is unknown in the window.
+# The runs of the two seeds go side by side, each on THREADS threads.
+POWER_RUNS = $(POWER_DIR):$(word 1,$(POWER_START_SEEDS)) $(POWER_SECOND_DIR):$(word 2,$(POWER_START_SEEDS))
+
 define run_power_activity
-	rm -rf $(POWER_DIR)/$*
-	mkdir -p $(POWER_DIR)/$*
+	rm -rf $(POWER_DIR)/$* $(POWER_SECOND_DIR)/$*
+	mkdir -p $(POWER_DIR)/$* $(POWER_SECOND_DIR)/$*
 	printf '%s\n' $(RTL_FILES) $(BENCH_FILES) $(CELL_MODELS) > $(POWER_DIR)/$*/rtl.f
 	$(SIMULATOR) sim -f $(POWER_DIR)/$*/rtl.f --top $(BENCH_TOP) --threads $(THREADS) --seed 1 \
 	  +case=$* +case_dir=$(POWER_CASES) +period_ns=$(CORE_PERIOD) > $(POWER_DIR)/$*/rtl.log 2>&1; \
@@ -183,10 +188,21 @@ define run_power_activity
 	python3 scripts/power/activity_window.py --stim $(POWER_CASES)/$*/stim.hex --log $(POWER_DIR)/$*/rtl.log \
 	  --period-ns $(CORE_PERIOD) > $(POWER_DIR)/$*/window_ps
 	printf '%s\n' $(POWER_NETLIST) $(BENCH_FILES) $(CELL_MODELS) > $(POWER_DIR)/$*/netlist.f
-	$(SIMULATOR) sim -f $(POWER_DIR)/$*/netlist.f --top $(BENCH_TOP) --threads $(THREADS) --seed 1 -nospecify \
-	  +case=$* +case_dir=$(POWER_CASES) +period_ns=$(CORE_PERIOD) \
-	  --activity $@.part --activity-scope $(BENCH_TOP).dut --activity-from $$(cat $(POWER_DIR)/$*/window_ps) \
-	  > $(POWER_DIR)/$*/netlist.log 2>&1; \
-	  status=$$?; test $$status -eq 0 && test "$$(tail -1 $(POWER_DIR)/$*/netlist.log)" = "BENCH PASS" || { tail -5 $(POWER_DIR)/$*/netlist.log; exit 1; }
-	mv $@.part $@
+	pids=""; \
+	for run in $(POWER_RUNS); do \
+	  folder=$${run%:*}; \
+	  $(SIMULATOR) sim -f $(POWER_DIR)/$*/netlist.f --top $(BENCH_TOP) --threads $(THREADS) --seed 1 -nospecify \
+	    --two-state=random:$${run##*:} --two-state-module $(TOP) \
+	    +case=$* +case_dir=$(POWER_CASES) +period_ns=$(CORE_PERIOD) \
+	    --activity $$folder/$*.saif.part --activity-scope $(BENCH_TOP).dut --activity-from $$(cat $(POWER_DIR)/$*/window_ps) \
+	    > $$folder/$*/netlist.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for run in $(POWER_RUNS); do \
+	  folder=$${run%:*}; last=$$(tail -1 $$folder/$*/netlist.log); echo "$$folder/$*: seed $${run##*:}: $$last"; \
+	  test "$$last" = "BENCH PASS" || { tail -5 $$folder/$*/netlist.log; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+	for run in $(POWER_RUNS); do mv $${run%:*}/$*.saif.part $${run%:*}/$*.saif || exit 1; done
 endef
