@@ -356,30 +356,39 @@ $(error POWER_STAGE is synth, place or final, not $(POWER_STAGE))
 endif
 POWER_DIR := $(BUILD)/power/$(POWER_STAGE)
 
+# Registers and memories without reset start from random values, and every
+# workload runs once for each start seed. The first seed's files keep the
+# stage folder's names, and the second seed's lie in its own subfolder.
+POWER_START_SEEDS := 1 2
+POWER_SECOND_DIR := $(POWER_DIR)/seed2
+POWER_FOLDERS := $(POWER_DIR) $(POWER_SECOND_DIR)
+
 .PHONY: power gated-flops
-.SECONDARY: $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload).saif)
+.SECONDARY: $(foreach folder,$(POWER_FOLDERS),$(foreach workload,$(POWER_WORKLOADS),$(folder)/$(workload).saif))
 
 power: $(POWER_DIR)/ratios.log $(POWER_DIR)/gated_flops.log
 
-$(STAMPS)/power_activity_$(POWER_STAGE): STAMP_WORDS = $(TOOL_VERSIONS) $(POWER_NETLIST)
+$(STAMPS)/power_activity_$(POWER_STAGE): STAMP_WORDS = $(TOOL_VERSIONS) $(POWER_NETLIST) $(POWER_START_SEEDS)
 $(STAMPS)/power_activity_$(POWER_STAGE): $(POWER_NETLIST) $(BENCH_FILES) $(RTL_FILES) \
   $(foreach workload,$(POWER_WORKLOADS),$(wildcard $(POWER_CASES)/$(workload)/*.hex)) \
   scripts/power/activity_window.py tools/tools.mk FORCE
 	$(refresh_stamp)
 
-$(POWER_DIR)/%.saif: $(STAMPS)/power_activity_$(POWER_STAGE)
+$(POWER_DIR)/%.saif $(POWER_SECOND_DIR)/%.saif: $(STAMPS)/power_activity_$(POWER_STAGE)
 	$(run_power_activity)
 
+# The stem is seed2/WORKLOAD for the second seed's reports
 $(POWER_DIR)/%.power.rpt: $(POWER_DIR)/%.saif $(POWER_DEF) $(POWER_SPEF) scripts/power/power.tcl $(FLOW_SDC) $(MODE_SDC)
-	WORKLOAD=$* REPORT_PREFIX=$(POWER_DIR)/$* TOP=$(TOP) NETLIST=$(POWER_NETLIST) DEF=$(POWER_DEF) SPEF=$(POWER_SPEF) \
+	WORKLOAD=$(notdir $*) REPORT_PREFIX=$(POWER_DIR)/$* TOP=$(TOP) NETLIST=$(POWER_NETLIST) DEF=$(POWER_DEF) SPEF=$(POWER_SPEF) \
 	  LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" LIB_FILES="$(CELL_LIB_TYP) $(MACRO_LIBS_TYP)" \
 	  SDC=constraints/nene_edch_func.sdc RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
 	  SAIF=$< SCOPE=$(BENCH_TOP)/dut \
 	  openroad -no_init -no_splash -exit scripts/power/power.tcl > $(POWER_DIR)/$*.power.log 2>&1; \
 	  status=$$?; tail -3 $(POWER_DIR)/$*.power.log; test $$status -eq 0
 
-$(POWER_DIR)/ratios.log: $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload).power.rpt) scripts/power/power_ratios.py
-	python3 scripts/power/power_ratios.py --reports $(POWER_DIR) > $@.part 2>&1; \
+$(POWER_DIR)/ratios.log: $(foreach folder,$(POWER_FOLDERS),$(foreach workload,$(POWER_WORKLOADS),$(folder)/$(workload).power.rpt)) \
+  scripts/power/power_ratios.py
+	python3 scripts/power/power_ratios.py --reports $(POWER_FOLDERS) > $@.part 2>&1; \
 	  status=$$?; cat $@.part; test $$status -eq 0
 	mv $@.part $@
 

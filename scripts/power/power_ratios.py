@@ -70,28 +70,26 @@ def read_report(path, workload):
                           f"{trailer['sram_power_w']:.4e} W")
     return {"cells": cells, "sram": groups["Macro"], "clock": groups["Clock"], "total": total,
             "design": header["design"], "wires": header["wires"], "clocks": header["clocks"],
-            "activity": header["activity"], "srams": header["sram_instances"]}
+            "activity": header["activity"], "srams": header["sram_instances"],
+            "unknown": header["nets_mostly_unknown"]}
 
 
-def main():
-    parser = argparse.ArgumentParser(
-        description="Check the idle and partial workloads' standard-cell power against the sustained "
-                    "workload's, from the three power reports.")
-    parser.add_argument("--reports", required=True, help="folder of WORKLOAD.power.rpt")
-    arguments = parser.parse_args()
-
+def check_folder(folder):
     results = {}
     failures = []
     for workload in ("sustained",) + tuple(name for name, _ in TARGETS):
         try:
-            results[workload] = read_report(os.path.join(arguments.reports, f"{workload}.power.rpt"), workload)
+            results[workload] = read_report(os.path.join(folder, f"{workload}.power.rpt"), workload)
         except ReportError as error:
             failures.append(str(error))
 
-    print(f"{'workload':10} {'cells (mW)':>11} {'clock (mW)':>11} {'SRAM (mW)':>10} {'total (mW)':>11}  activity")
+    print(f"reports {folder}")
+    print(f"{'workload':10} {'cells (mW)':>11} {'clock (mW)':>11} {'SRAM (mW)':>10} {'total (mW)':>11} "
+          f"{'unknown':>8}  activity")
     for workload, result in results.items():
         print(f"{workload:10} {result['cells'] * 1e3:11.4f} {result['clock'] * 1e3:11.4f} "
-              f"{result['sram'] * 1e3:10.4f} {result['total'] * 1e3:11.4f}  {result['activity']}")
+              f"{result['sram'] * 1e3:10.4f} {result['total'] * 1e3:11.4f} {result['unknown']:>8}  "
+              f"{result['activity']}")
     for key in ("design", "wires", "clocks"):
         values = {result[key] for result in results.values()}
         if len(values) > 1:
@@ -102,7 +100,14 @@ def main():
     if len(srams) > 1 or "0" in srams:
         failures.append(f"SRAM instances in the reports: {', '.join(sorted(srams))}")
 
-    print()
+    # A net that is unknown for most of the window counts no toggle, so a
+    # ratio over such nets is not a measured figure
+    for workload, result in results.items():
+        if not result["unknown"].isdigit():
+            failures.append(f"{workload}: nets_mostly_unknown is not a count: {result['unknown']}")
+        elif int(result["unknown"]) > 0:
+            failures.append(f"{workload}: {result['unknown']} nets are unknown for more than half the window")
+
     verdicts = []
     for workload, limit in TARGETS:
         if workload not in results or "sustained" not in results:
@@ -115,7 +120,29 @@ def main():
         print(f"FAIL power: {failure}")
     for verdict in verdicts:
         print(verdict)
-    return 0 if not failures and all(verdict.startswith("PASS") for verdict in verdicts) else 1
+    print()
+    return results, not failures and all(verdict.startswith("PASS") for verdict in verdicts)
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Check the idle and partial workloads' standard-cell power against the sustained "
+                    "workload's, from the three power reports of each folder.")
+    parser.add_argument("--reports", required=True, nargs="+",
+                        help="folders of WORKLOAD.power.rpt, one for each start seed")
+    arguments = parser.parse_args()
+
+    passed = True
+    designs = set()
+    for folder in arguments.reports:
+        results, folder_passed = check_folder(folder)
+        passed = passed and folder_passed
+        designs |= {result["design"] for result in results.values()}
+    if len(designs) > 1:
+        print(f"FAIL power: the folders' reports are of different designs: {'; '.join(sorted(designs))}")
+        passed = False
+    print(f"{'PASS' if passed else 'FAIL'} power ratios of every report folder")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":
