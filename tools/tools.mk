@@ -170,39 +170,49 @@ tools:
 eqcheck: equivalence
 
 # POWER ACTIVITY
-# A run of the RTL finds where the window starts (the first TTI start marker,
-# after reset and programming). The netlist then runs with the kit's cell
-# models and writes the activity of every net of the design from there on.
-# The netlist runs in two states, with every register and memory word of the
-# design drawn from the start seed, so that no net is unknown in the window.
-# The runs of the two seeds go side by side, each on THREADS threads.
+# A run of the RTL for each workload finds where its window starts (the first
+# TTI start marker, after reset and programming). The netlist then runs with
+# the kit's cell models and writes the activity of every net of the design
+# from there on. The netlist runs in two states, with every register and
+# memory word of the design drawn from the start seed, so that no net is
+# unknown in the window. A two-state run keeps to one core whatever its
+# thread count, so the six runs of the three workloads and two seeds go side
+# by side on one thread each.
 POWER_RUNS = $(POWER_DIR):$(word 1,$(POWER_START_SEEDS)) $(POWER_SECOND_DIR):$(word 2,$(POWER_START_SEEDS))
 
 define run_power_activity
-	rm -rf $(POWER_DIR)/$* $(POWER_SECOND_DIR)/$*
-	mkdir -p $(POWER_DIR)/$* $(POWER_SECOND_DIR)/$*
-	printf '%s\n' $(RTL_FILES) $(BENCH_FILES) $(CELL_MODELS) > $(POWER_DIR)/$*/rtl.f
-	$(SIMULATOR) sim -f $(POWER_DIR)/$*/rtl.f --top $(BENCH_TOP) --threads $(THREADS) --seed 1 \
-	  +case=$* +case_dir=$(POWER_CASES) +period_ns=$(CORE_PERIOD) > $(POWER_DIR)/$*/rtl.log 2>&1; \
-	  status=$$?; test $$status -eq 0 && test "$$(tail -1 $(POWER_DIR)/$*/rtl.log)" = "BENCH PASS" || { tail -5 $(POWER_DIR)/$*/rtl.log; exit 1; }
-	python3 scripts/power/activity_window.py --stim $(POWER_CASES)/$*/stim.hex --log $(POWER_DIR)/$*/rtl.log \
-	  --period-ns $(CORE_PERIOD) > $(POWER_DIR)/$*/window_ps
-	printf '%s\n' $(POWER_NETLIST) $(BENCH_FILES) $(CELL_MODELS) > $(POWER_DIR)/$*/netlist.f
+	rm -rf $(foreach folder,$(POWER_FOLDERS),$(addprefix $(folder)/,$(POWER_WORKLOADS)))
+	for workload in $(POWER_WORKLOADS); do \
+	  mkdir -p $(POWER_DIR)/$$workload $(POWER_SECOND_DIR)/$$workload; \
+	  printf '%s\n' $(RTL_FILES) $(BENCH_FILES) $(CELL_MODELS) > $(POWER_DIR)/$$workload/rtl.f; \
+	  $(SIMULATOR) sim -f $(POWER_DIR)/$$workload/rtl.f --top $(BENCH_TOP) --threads $(THREADS) --seed 1 \
+	    +case=$$workload +case_dir=$(POWER_CASES) +period_ns=$(CORE_PERIOD) > $(POWER_DIR)/$$workload/rtl.log 2>&1; \
+	  status=$$?; test $$status -eq 0 && test "$$(tail -1 $(POWER_DIR)/$$workload/rtl.log)" = "BENCH PASS" || { tail -5 $(POWER_DIR)/$$workload/rtl.log; exit 1; }; \
+	  python3 scripts/power/activity_window.py --stim $(POWER_CASES)/$$workload/stim.hex --log $(POWER_DIR)/$$workload/rtl.log \
+	    --period-ns $(CORE_PERIOD) > $(POWER_DIR)/$$workload/window_ps || exit 1; \
+	  printf '%s\n' $(POWER_NETLIST) $(BENCH_FILES) $(CELL_MODELS) > $(POWER_DIR)/$$workload/netlist.f; \
+	done
 	pids=""; \
 	for run in $(POWER_RUNS); do \
-	  folder=$${run%:*}; \
-	  $(SIMULATOR) sim -f $(POWER_DIR)/$*/netlist.f --top $(BENCH_TOP) --threads $(THREADS) --seed 1 -nospecify \
-	    --two-state=random:$${run##*:} --two-state-module $(TOP) \
-	    +case=$* +case_dir=$(POWER_CASES) +period_ns=$(CORE_PERIOD) \
-	    --activity $$folder/$*.saif.part --activity-scope $(BENCH_TOP).dut --activity-from $$(cat $(POWER_DIR)/$*/window_ps) \
-	    > $$folder/$*/netlist.log 2>&1 & pids="$$pids $$!"; \
+	  for workload in $(POWER_WORKLOADS); do \
+	    folder=$${run%:*}; \
+	    $(SIMULATOR) sim -f $(POWER_DIR)/$$workload/netlist.f --top $(BENCH_TOP) --threads 1 --seed 1 -nospecify \
+	      --two-state=random:$${run##*:} --two-state-module $(TOP) \
+	      +case=$$workload +case_dir=$(POWER_CASES) +period_ns=$(CORE_PERIOD) \
+	      --activity $$folder/$$workload.saif.part --activity-scope $(BENCH_TOP).dut \
+	      --activity-from $$(cat $(POWER_DIR)/$$workload/window_ps) > $$folder/$$workload/netlist.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
 	done; \
 	failed=0; \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
 	for run in $(POWER_RUNS); do \
-	  folder=$${run%:*}; last=$$(tail -1 $$folder/$*/netlist.log); echo "$$folder/$*: seed $${run##*:}: $$last"; \
-	  test "$$last" = "BENCH PASS" || { tail -5 $$folder/$*/netlist.log; failed=1; }; \
+	  for workload in $(POWER_WORKLOADS); do \
+	    log=$${run%:*}/$$workload/netlist.log; last=$$(tail -1 $$log); echo "$$workload, seed $${run##*:}: $$last"; \
+	    test "$$last" = "BENCH PASS" || { tail -5 $$log; failed=1; }; \
+	  done; \
 	done; \
 	test $$failed -eq 0
-	for run in $(POWER_RUNS); do mv $${run%:*}/$*.saif.part $${run%:*}/$*.saif || exit 1; done
+	for run in $(POWER_RUNS); do \
+	  for workload in $(POWER_WORKLOADS); do mv $${run%:*}/$$workload.saif.part $${run%:*}/$$workload.saif || exit 1; done; \
+	done
 endef
