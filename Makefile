@@ -363,8 +363,11 @@ POWER_START_SEEDS := 1 2
 POWER_SECOND_DIR := $(POWER_DIR)/seed2
 POWER_FOLDERS := $(POWER_DIR) $(POWER_SECOND_DIR)
 
+POWER_SAIFS := $(foreach folder,$(POWER_FOLDERS),$(foreach workload,$(POWER_WORKLOADS),$(folder)/$(workload).saif))
+POWER_REPORT_INPUTS := $(POWER_DEF) $(POWER_SPEF) scripts/power/power.tcl $(FLOW_SDC) $(MODE_SDC)
+
 .PHONY: power gated-flops
-.SECONDARY: $(foreach folder,$(POWER_FOLDERS),$(foreach workload,$(POWER_WORKLOADS),$(folder)/$(workload).saif))
+.SECONDARY: $(POWER_SAIFS)
 
 power: $(POWER_DIR)/ratios.log $(POWER_DIR)/gated_flops.log
 
@@ -374,17 +377,35 @@ $(STAMPS)/power_activity_$(POWER_STAGE): $(POWER_NETLIST) $(BENCH_FILES) $(RTL_F
   scripts/power/activity_window.py tools/tools.mk FORCE
 	$(refresh_stamp)
 
-$(POWER_DIR)/%.saif $(POWER_SECOND_DIR)/%.saif: $(STAMPS)/power_activity_$(POWER_STAGE)
+$(POWER_SAIFS) &: $(STAMPS)/power_activity_$(POWER_STAGE)
 	$(run_power_activity)
 
-# The stem is seed2/WORKLOAD for the second seed's reports
-$(POWER_DIR)/%.power.rpt: $(POWER_DIR)/%.saif $(POWER_DEF) $(POWER_SPEF) scripts/power/power.tcl $(FLOW_SDC) $(MODE_SDC)
-	WORKLOAD=$(notdir $*) REPORT_PREFIX=$(POWER_DIR)/$* TOP=$(TOP) NETLIST=$(POWER_NETLIST) DEF=$(POWER_DEF) SPEF=$(POWER_SPEF) \
-	  LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" LIB_FILES="$(CELL_LIB_TYP) $(MACRO_LIBS_TYP)" \
-	  SDC=constraints/nene_edch_func.sdc RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
-	  SAIF=$< SCOPE=$(BENCH_TOP)/dut \
-	  openroad -no_init -no_splash -exit scripts/power/power.tcl > $(POWER_DIR)/$*.power.log 2>&1; \
-	  status=$$?; tail -3 $(POWER_DIR)/$*.power.log; test $$status -eq 0
+# One timing session for each report, the three workloads of a seed side by
+# side. Each seed's reports are a group of their own, so that the first
+# seed's reports never need the second seed's activity files.
+# $(1) folder of the activity files and reports
+define run_power_reports
+	pids=""; \
+	for workload in $(POWER_WORKLOADS); do \
+	  WORKLOAD=$$workload REPORT_PREFIX=$(1)/$$workload TOP=$(TOP) NETLIST=$(POWER_NETLIST) DEF=$(POWER_DEF) SPEF=$(POWER_SPEF) \
+	    LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" LIB_FILES="$(CELL_LIB_TYP) $(MACRO_LIBS_TYP)" \
+	    SDC=constraints/nene_edch_func.sdc RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+	    SAIF=$(1)/$$workload.saif SCOPE=$(BENCH_TOP)/dut \
+	    openroad -no_init -no_splash -exit scripts/power/power.tcl > $(1)/$$workload.power.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for workload in $(POWER_WORKLOADS); do tail -3 $(1)/$$workload.power.log; done; \
+	test $$failed -eq 0
+endef
+
+$(addprefix $(POWER_DIR)/,$(POWER_WORKLOADS:=.power.rpt)) &: $(addprefix $(POWER_DIR)/,$(POWER_WORKLOADS:=.saif)) \
+  $(POWER_REPORT_INPUTS)
+	$(call run_power_reports,$(POWER_DIR))
+
+$(addprefix $(POWER_SECOND_DIR)/,$(POWER_WORKLOADS:=.power.rpt)) &: $(addprefix $(POWER_SECOND_DIR)/,$(POWER_WORKLOADS:=.saif)) \
+  $(POWER_REPORT_INPUTS)
+	$(call run_power_reports,$(POWER_SECOND_DIR))
 
 $(POWER_DIR)/ratios.log: $(foreach folder,$(POWER_FOLDERS),$(foreach workload,$(POWER_WORKLOADS),$(folder)/$(workload).power.rpt)) \
   scripts/power/power_ratios.py
@@ -600,10 +621,13 @@ $(TABLES_DIR)/scan_chains.rst: $(TABLES_BUILD)/chains.txt constraints/nene_edch_
 	python3 scripts/tables/scan_table.py --chains $< --sdc constraints/nene_edch_shift.sdc --output $@ \
 	  --generator "make tables (scripts/tables/scan_table.py)"
 
+TABLES_POWER_FOLDERS := $(BUILD)/power/final $(BUILD)/power/final/seed2
+
 $(TABLES_DIR)/power.rst: $(RESULTS_DIR)/6_final.spef scripts/tables/power_table.py scripts/tables/rst.py
-	$(MAKE) --no-print-directory POWER_STAGE=final $(foreach workload,$(POWER_WORKLOADS),$(BUILD)/power/final/$(workload).power.rpt)
+	$(MAKE) --no-print-directory POWER_STAGE=final \
+	  $(foreach folder,$(TABLES_POWER_FOLDERS),$(foreach workload,$(POWER_WORKLOADS),$(folder)/$(workload).power.rpt))
 	mkdir -p $(@D)
-	python3 scripts/tables/power_table.py --reports $(BUILD)/power/final --output $@ \
+	python3 scripts/tables/power_table.py --reports $(TABLES_POWER_FOLDERS) --seeds $(POWER_START_SEEDS) --output $@ \
 	  --generator "make tables (scripts/tables/power_table.py)"
 
 # METAL-ONLY ECO
