@@ -17,15 +17,20 @@ WORKLOADS = (
 
 def main():
     parser = argparse.ArgumentParser(description="Write the power table of the three workloads.")
-    parser.add_argument("--reports", required=True, help="folder of WORKLOAD.power.rpt")
+    parser.add_argument("--reports", required=True, nargs="+", help="folders of WORKLOAD.power.rpt")
+    parser.add_argument("--seeds", required=True, nargs="+", help="the start seed of each folder")
     parser.add_argument("--output", required=True)
     parser.add_argument("--generator", required=True)
     arguments = parser.parse_args()
+    if len(arguments.seeds) != len(arguments.reports):
+        print("power table: one start seed is needed for each report folder")
+        return 1
 
     results = {}
     try:
-        for workload, _ in WORKLOADS:
-            results[workload] = read_report(os.path.join(arguments.reports, f"{workload}.power.rpt"), workload)
+        for seed, folder in zip(arguments.seeds, arguments.reports):
+            for workload, _ in WORKLOADS:
+                results[workload, seed] = read_report(os.path.join(folder, f"{workload}.power.rpt"), workload)
     except ReportError as error:
         print(f"power table: {error}")
         return 1
@@ -34,21 +39,24 @@ def main():
             print(f"power table: the reports differ in {key}")
             return 1
 
-    sustained = results["sustained"]["cells"]
     rows = []
     for workload, description in WORKLOADS:
-        result = results[workload]
-        rows.append([workload, description, f"{result['cells'] * 1e3:.3f}", f"{result['clock'] * 1e3:.3f}",
-                     f"{result['sram'] * 1e3:.3f}", f"{100 * result['cells'] / sustained:.1f}%"])
+        for index, seed in enumerate(arguments.seeds):
+            result = results[workload, seed]
+            sustained = results["sustained", seed]["cells"]
+            rows.append([workload if index == 0 else "", description if index == 0 else "", seed,
+                         f"{result['cells'] * 1e3:.3f}", f"{result['clock'] * 1e3:.3f}",
+                         f"{result['sram'] * 1e3:.3f}", f"{100 * result['cells'] / sustained:.1f}%"])
     table = list_table("Power at the typical corner",
-                       ["workload", "traffic", "standard cells (mW)", "of which clock network (mW)", "SRAMs (mW)",
-                        "cells against sustained"],
-                       rows, widths=[11, 33, 13, 13, 11, 13])
-    sample = results["sustained"]
+                       ["workload", "traffic", "start seed", "standard cells (mW)", "of which clock network (mW)",
+                        "SRAMs (mW)", "cells against sustained"],
+                       rows, widths=[11, 30, 7, 13, 13, 11, 13])
+    sample = results["sustained", arguments.seeds[0]]
     note = (f"Each workload is timed on the activity of its bench run, on {os.path.basename(sample['design'])} "
-            f"with {sample['clocks']} clocks, and its wires are {sample['wires']}.")
+            f"with {sample['clocks']} clocks, and its wires are {sample['wires']}. Registers and memory words "
+            f"without reset start from random values of the seed given.")
     write_table(arguments.output, arguments.generator, note, table)
-    print(f"power table: {len(rows)} workloads written to {arguments.output}")
+    print(f"power table: {len(rows)} rows written to {arguments.output}")
     return 0
 
 
