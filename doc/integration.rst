@@ -175,8 +175,10 @@ Power
 -----
 
 The table gives standard-cell power at the typical corner on the bench's
-three workloads, from ``make power`` on the layout of run record signoff-04
-(commit 4b6a4f0).
+three workloads, from ``make power`` on the layout of commit 169cb42 (run
+record power-08). Registers and memory words without reset start from random
+values, and each workload ran with two start seeds, as the Power section of
+the specification describes.
 
 .. include:: tables/power.rst
 
@@ -239,8 +241,13 @@ Known weaknesses
   density rules on (run records signoff-06 and signoff-07), so the block's
   best verdict is SIGNOFF OPEN.
 * The power ratios meet the specification and the closure goals on the
-  final layout: idle 13.3% and partial 36.2% (run records skew-03 and
-  signoff-06). Three builds of the final placement scripts that differ only
+  final layout: idle 13.3% and partial 36.8% with both start seeds (run
+  record power-08). In partial, the operand multiplexer and the accumulator
+  sum of the eight unassigned fingers, and the combiner's multiplexers of
+  their results, switch on shared selects every 22 cycles between registers
+  without reset that the workload never loads. That costs 0.023 mW and 0.6
+  points of partial, which the start from X had hidden.
+  Three builds of the final placement scripts that differ only
   in placement density spread them by 0.3 and 0.6 points (power-07).
   Earlier scripts moved them by up to about two points (power-05), mostly
   through where the placer put the logic on the free-running clock.

@@ -670,6 +670,18 @@ The power targets count standard-cell power at the typical corner on the
 bench's activity. Activity is low even at full load, because a finger works a
 few cycles per 22, so the always-running part decides the idle ratio.
 
+The activity of each workload comes from a gate-level simulation of the
+netlist, from the first TTI start marker to the end of the bench run. A
+register or SRAM word without reset may hold any value at power-up, and the
+workloads leave those values open. We therefore start every register and
+memory word of the simulation from random values and run each workload with
+two seeds:
+
+* both seeds must meet the idle and partial limits,
+* a net counts no toggle while its value is unknown, so the ratio check fails
+  if any net is unknown for more than half the window,
+* the seeds are fixed in the build, so a run repeats exactly.
+
 * Three top clock gates take ``core_clk`` where its channel from the north
   pin enters the band: front end (a finger enabled, or a TTI still being
   despread), back end (reset, a TTI start, opening or end, a symbol write, a
