@@ -37,3 +37,4 @@ power-07,detailed route,0.795,0.000,0.097,,0,740839
 skew-03,detailed route,1.126,0.000,0.091,,0,742282
 signoff-06,sign-off (whole run),1.707,0.000,0.082,,1,742298
 signoff-07,sign-off (whole run),1.707,0.000,0.082,,1,742282
+power-08,detailed route,1.126,0.000,0.091,,0,742282
