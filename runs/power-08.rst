@@ -22,18 +22,19 @@ in ``build/power/final``, and the second seed's lie in
 either misses a limit or if any net is unknown for more than half the window.
 On the reports from X it fails on all three workloads for that reason.
 
-The run used commit 92c2408 on a copy of the routed build of commit 169cb42,
+The run used commit 81f9559 on a copy of the routed build of commit 169cb42,
 whose layout equals that of the base. ``make power`` ran with ``THREADS=4``
 after ``build/power/final`` was deleted, with the final netlist, DEF and SPEF
 held as they were (``-o``), so that the layout was not redone. It took
-23 min 14 s of wall time. The sustained runs set that length at 17.7 min.
+23.2 min of wall time, of which the sustained runs took 17.7 min.
 
 Results
 -------
 
 Every one of the six netlist runs ended in ``BENCH PASS``, and no net is
-unknown for more than half the window in any report. Each SAIF was the same
-byte for byte in a second run with four threads a run.
+unknown for more than half the window in any report. The sustained and idle
+SAIFs of both seeds came out the same byte for byte in earlier runs with four
+threads each.
 
 .. code-block:: text
 
@@ -89,21 +90,21 @@ Standard-cell and SRAM power are in mW. The unknown nets are the reports'
      - 36.8%
      - 36.8%
 
-The unknown nets of idle were held registers. From the random start the
-same nets stand still, and the idle toggle count changed by 5 of 15.0
-million (14 with seed 2). Both ratios meet the specification and the closure
+The unknown nets of idle were held registers. None of them toggles from the
+random start, and the idle toggle count changed by 5 of 15.0 million (14
+with seed 2). Both ratios meet the specification and the closure
 goals of 13.5% and 37.5%.
 
 Partial rose by 0.023 mW (0.6 points). Of the 13,357 nets that were unknown,
-3,912 now toggle, all in the front end: about 450 in each of the eight
-unassigned fingers (2 to 9) and 85 in the combiner, most of them every 22
-cycles. The finger's operand multiplexer (select ``term_operand``) and its
+3,912 now toggle: 389 to 454 in each of the eight unassigned fingers (2 to
+9), 85 in the combiner, 264 in the HARQ unit and 119 elsewhere. In the
+fingers and the combiner most of them toggle once every 22 cycles. The finger's operand multiplexer (select ``term_operand``) and its
 accumulator sum (select ``mac_subtract``) follow selects that all fingers
 share, while their data are the finger's own ``a_re``, ``b_im``,
 ``edpcch_re`` and result registers, which have no reset and which partial
 never loads. The combiner's multiplexers of the finger results do the same.
-By module the fingers gained about 2 uW each and the combiner 5.8 uW, and
-nothing else moved by more than 0.5 uW. The RTL is frozen, so this stays.
+By module the fingers gained 1.7 to 2.6 uW each and the combiner 5.8 uW,
+and no other module moved by more than 0.5 uW (HARQ +0.49 uW). The RTL is frozen, so this stays.
 
 Sustained moved by less than 0.1%, because every finger is loaded there.
 The IR check (``make ir``) ran on the new sustained activity and passed,
@@ -123,8 +124,8 @@ out, as they are not in the faults' lists of files.
   than the build's reports, the second seed's reports must be timed again
   and need their activity files, so make reran the simulation and wrote over
   the planted file. With the second seed's three activity files added to the
-  command's ``-o`` list and to its files, the clean copy passed and the
-  planted copy failed in that case too.
+  command's ``-o`` list and to its files (and so present in the copy), the
+  clean copy passed and the planted copy failed in that case too.
 * ``straps_wider_than_the_block`` reads only the first seed's sustained
   activity, which keeps its name, and its Makefile section did not change.
 
