@@ -23,9 +23,10 @@ either misses a limit or if any net is unknown for more than half the window.
 On the reports from X it fails on all three workloads for that reason.
 
 The run used commit 81f9559 on a copy of the routed build of commit 169cb42,
-whose layout equals that of the base. ``make power`` ran with ``THREADS=4``
-after ``build/power/final`` was deleted, with the final netlist, DEF and SPEF
-held as they were (``-o``), so that the layout was not redone. It took
+whose layout equals that of commit a0d13dd. ``make power`` ran with
+``THREADS=4`` after ``build/power/final`` was deleted, with the final
+netlist, DEF and SPEF held as they were (``-o``), so that the layout was not
+redone. It took
 23.2 min of wall time, of which the sustained runs took 17.7 min.
 
 Results
@@ -92,19 +93,21 @@ Standard-cell and SRAM power are in mW. The unknown nets are the reports'
 
 The unknown nets of idle were held registers. None of them toggles from the
 random start, and the idle toggle count changed by 5 of 15.0 million (14
-with seed 2). Both ratios meet the specification and the closure
-goals of 13.5% and 37.5%.
+with seed 2). Both ratios meet the specification and the closure goals of
+13.5% and 37.5%.
 
 Partial rose by 0.023 mW (0.6 points). Of the 13,357 nets that were unknown,
 3,912 now toggle: 389 to 454 in each of the eight unassigned fingers (2 to
 9), 85 in the combiner, 264 in the HARQ unit and 119 elsewhere. In the
-fingers and the combiner most of them toggle once every 22 cycles. The finger's operand multiplexer (select ``term_operand``) and its
-accumulator sum (select ``mac_subtract``) follow selects that all fingers
-share, while their data are the finger's own ``a_re``, ``b_im``,
-``edpcch_re`` and result registers, which have no reset and which partial
-never loads. The combiner's multiplexers of the finger results do the same.
-By module the fingers gained 1.7 to 2.6 uW each and the combiner 5.8 uW,
-and no other module moved by more than 0.5 uW (HARQ +0.49 uW). The RTL is frozen, so this stays.
+fingers and the combiner most of them toggle once every 22 cycles. The
+finger's operand multiplexer (select ``term_operand``) and its accumulator
+sum (select ``mac_subtract``) follow selects that all fingers share, while
+their data are the finger's own ``a_re``, ``b_im``, ``edpcch_re`` and result
+registers, which have no reset and which partial never loads. The
+combiner's multiplexers of the finger results do the same. By module the
+fingers gained 1.7 to 2.6 uW each and the combiner 5.8 uW, and no other
+module moved by more than 0.5 uW (HARQ +0.49 uW). The RTL is frozen, so
+this stays.
 
 Sustained moved by less than 0.1%, because every finger is loaded there.
 The IR check (``make ir``) ran on the new sustained activity and passed,
@@ -122,12 +125,15 @@ out, as they are not in the faults' lists of files.
   passed and the planted copy printed ``FAIL idle / sustained 100.0%``, when
   the copy kept the files' dates. In a copy whose project files are newer
   than the build's reports, the second seed's reports must be timed again
-  and need their activity files, so make reran the simulation and wrote over
-  the planted file. With the second seed's three activity files added to the
-  command's ``-o`` list and to its files (and so present in the copy), the
-  clean copy passed and the planted copy failed in that case too.
+  and need their activity files. Make's dry run then plans the simulations
+  again, which would write over the planted file, so that case was not run
+  with the present command. With the second seed's three activity files
+  added to the command's ``-o`` list and to its files (and so present in the
+  copy), the clean copy passed and the planted copy failed in that case.
 * ``straps_wider_than_the_block`` reads only the first seed's sustained
   activity, which keeps its name, and its Makefile section did not change.
+  Its command was not run. ``make ir`` fails the same pitch in its own
+  wide run, as above.
 
 Not checked
 -----------
