@@ -138,8 +138,9 @@ out, as they are not in the faults' lists of files.
 Not checked
 -----------
 
-* The sign-off command itself was not run, so its faults group was not seen
-  with these files.
+* Sign-off plants these two faults only in a release run, which takes
+  every check and cannot be narrowed, so its faults group was not run with
+  these files.
 * The power stage was not run on the placed or the synthesized netlist.
 * ``make tables`` was not run, because its inner make carries no ``-o`` and
   would redo the layout after the change of the simulator's recipe. The power
