@@ -179,9 +179,9 @@ needs = ["build/layout/results/ihp-sg13g2/nene_edch/base/6_final.v", "build/layo
 [[fault]]
 name = "idle_activity_of_sustained"
 build = "cp build/power/final/sustained.saif build/power/final/idle.saif"
-command = "rm -f build/power/final/idle.power.rpt build/power/final/ratios.log && make -o build/layout/results/ihp-sg13g2/nene_edch/base/6_final.v -o build/layout/results/ihp-sg13g2/nene_edch/base/6_final.def -o build/layout/results/ihp-sg13g2/nene_edch/base/6_final.spef -o build/power/final/sustained.saif -o build/power/final/idle.saif -o build/power/final/partial.saif build/power/final/ratios.log"
+command = "rm -f build/power/final/idle.power.rpt build/power/final/ratios.log && make -o build/layout/results/ihp-sg13g2/nene_edch/base/6_final.v -o build/layout/results/ihp-sg13g2/nene_edch/base/6_final.def -o build/layout/results/ihp-sg13g2/nene_edch/base/6_final.spef -o build/power/final/sustained.saif -o build/power/final/idle.saif -o build/power/final/partial.saif -o build/power/final/seed2/sustained.saif -o build/power/final/seed2/idle.saif -o build/power/final/seed2/partial.saif build/power/final/ratios.log"
 says = "FAIL idle / sustained"
-needs = ["build/layout/results/ihp-sg13g2/nene_edch/base/6_final.v", "build/layout/results/ihp-sg13g2/nene_edch/base/6_final.def", "build/layout/results/ihp-sg13g2/nene_edch/base/6_final.spef", "build/power/final/sustained.saif", "build/power/final/idle.saif", "build/power/final/partial.saif"]
+needs = ["build/layout/results/ihp-sg13g2/nene_edch/base/6_final.v", "build/layout/results/ihp-sg13g2/nene_edch/base/6_final.def", "build/layout/results/ihp-sg13g2/nene_edch/base/6_final.spef", "build/power/final/sustained.saif", "build/power/final/idle.saif", "build/power/final/partial.saif", "build/power/final/seed2/sustained.saif", "build/power/final/seed2/idle.saif", "build/power/final/seed2/partial.saif"]
 release = true
 
 [[fault]]
