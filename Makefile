@@ -303,7 +303,8 @@ $(SIGNOFF_DIR)/full.log: $(STAMPS)/signoff
 
 # The kit's density rules are rules of the chip. They run on the same filled
 # GDS in a variant of the block's configuration, whose TopMetal2 row stays
-# open because the chip alone draws that layer.
+# open because the chip alone draws that layer. The variant keeps its own
+# rows in runs/signoff.csv, which RECORD=--record writes as for the block.
 .PHONY: signoff-density signoff-release
 DENSITY_CONFIG := signoff/nene_edch-density.toml
 
@@ -311,7 +312,7 @@ signoff-density: $(SIGNOFF_DIR)/density.log
 
 $(SIGNOFF_DIR)/density.log: $(STAMPS)/signoff $(DENSITY_CONFIG)
 	mkdir -p $(SIGNOFF_DIR)
-	signoff run $(DENSITY_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_DIR)/density -j $(SIGNOFF_JOBS) > $@.part 2>&1; \
+	signoff run $(DENSITY_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_DIR)/density -j $(SIGNOFF_JOBS) $(RECORD) > $@.part 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +(fail|error|note)|^SIGNOFF' $@.part; test $$status -eq 0
 	mv $@.part $@
 
