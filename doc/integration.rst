@@ -300,7 +300,7 @@ Known weaknesses
 * The clock slew rule of 0.4 ns is set in the constraints but is not judged
   by sign-off, whose slew bar does not tell clock from data nets. It was
   read off the timing reports.
-* The sign-off bench took 59 s on a loaded machine (signoff-07), against
+* The sign-off bench took 50 s on a loaded machine (signoff-08), against
   sign-off's advice of 40 s and a closure goal of 30 s, which slows its
   gate-level and mutant checks. About 92% of the simulated
   instructions go to the design itself.
@@ -313,6 +313,8 @@ Known weaknesses
 * The rtl check proves all but 293 of 19,942 compare points and compares the
   rest over random cycles.
 * The timing models leave out the ring-to-core crossing bounds.
+* The fill is drawn in the GDS alone. Neither the flow's SPEF nor
+  sign-off's extraction holds its capacitance.
 * The GDS differs from build to build in the dates of its headers, so its
   hash identifies one build only.
 * The band's east half holds little logic, while the front end crowds the

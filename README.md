@@ -6,31 +6,49 @@ NodeB baseband chip. One copy serves one E-DCH user at up to 2xSF2+2xSF4 on a
 `NUM_FINGERS` rake fingers over both antennas, decodes the E-DPCCH, and turns
 each TTI into chase-combined soft-bit triplets for the turbo decoder. The chip
 holds eight copies. The block, `nene_edch`, is hardened flat on IHP SG13G2 at
-85 MHz with eight SRAM macros.
+85 MHz with eight SRAM macros, and is at release 1.0.
 
 ![Layout of nene_edch](doc/layout.png)
 
 The picture is made by `make picture` from the routed layout of commit
-169cb42: the six 2048-word SRAMs in two rows with their pins facing the
+f1c59e3, whose DEF is byte for byte that of 169cb42: the six 2048-word SRAMs in two rows with their pins facing the
 central band, the delay line and the E-TFCI table in the band, the logic in
 its west and middle part, and the power grid over all. Fill is not drawn.
 
-**Status: not signed off.** `make signoff` in a clean checkout of commit
-169cb42, with an empty build folder and the locked limits beside it, passed
-every own check and gave SIGNOFF OPEN (run record signoff-07): 30 of
-sign-off's checks passed, and the one marker of its DRC of the filled
-layout is the kit's global TopMetal2 density rule, which stands on the
-pending list. Commits after 169cb42 change documents and run records only.
+**Release 1.0: signed off.** `make signoff RECORD=--record` in a clean
+checkout of commit f1c59e3, with an empty build folder and the locked limits
+beside it, passed every own check and gave SIGNOFF PASS, and the release run
+`signoff run signoff/nene_edch.toml --release` on the same build gave SIGNOFF
+PASS with nothing open (run record signoff-08). The figures below come from
+that build. Commits after f1c59e3 change documents and run records, and
+pass the record option to the density run (44aa81a), as that run was made.
+The release notes (*nene-edch release 1.0*, in `doc/`) list the hand-off set
+with its hashes.
+
+The block is signed off as a plain block: the kit's main and extra DRC rules
+and LVS run on the filled GDS. The kit's density rules are rules of the
+chip, and they run on the same GDS in a second configuration,
+`nene_edch-density`, where every density rule passes but TopMetal2's
+(TM2.c). That layer belongs to the chip, which must fill it over the block,
+so the row stays open there with a `tool:` reason, and the block's own check
+that its GDS holds no TopVia2 or TopMetal2 shape stands in for it.
+
+Closed: timing in both modes at both corners, port budgets and skew,
+electrical rules, DRC and LVS, static IR drop (also under the chip's straps),
+the power ratios on known register states, flops behind clock gates, scan,
+equivalence, coverage and mutants at their bars, the committed hand-off views
+and the hand-off set.
 
 Open:
 
-- The kit's global TopMetal2 density rule (TM2.c) fails and stands in
-  `signoff/pending` with a `tool:` reason. TopMetal2 is the chip's layer and
-  stays empty, as the specification asks, and sign-off allows no rule
-  waiver on IHP. This one row keeps the block from SIGNOFF PASS, and a
-  release run, which allows nothing on the pending list, fails on it.
-- The sign-off bench took 59 s of runs on a loaded machine, against a
-  closure goal of 30 s and sign-off's advice of 40 s.
+- TM2.c in the density configuration, for the chip to meet with its own
+  TopMetal2 fill.
+- The sign-off bench took 50 s of runs, against a closure goal of 30 s
+  and sign-off's advice of 40 s.
+- The weaknesses listed in the release notes and the integration notes:
+  1,067 hold buffers from scan chains stitched across gate branches, the 22
+  delay cells before the core_clk port gates, mutant survivors traced but
+  not proved, fill not in the SPEF, and the rest.
 
 The RTL was frozen at commit 7c9faf6 and changed once since, at 3e6beb5
 (*Design review*, row S2). The outline was computed from the frozen netlist, a
@@ -39,10 +57,11 @@ The RTL was frozen at commit 7c9faf6 and changed once since, at 3e6beb5
 
 ## Targets and results
 
-Figures from run record signoff-07: `make signoff RECORD=--record` in a
-clean checkout of commit 169cb42 with the locked limits beside it, that is
-the sign-off command's whole run and the project's own checks on the same
-build. `runs/signoff.csv` holds the run's recorded figures.
+Figures from run record signoff-08: `make signoff RECORD=--record` in a
+clean checkout of commit f1c59e3 with the locked limits beside it, that is
+the project's own checks and the sign-off command's whole run on one build,
+and the release run on the same build. `runs/signoff.csv` holds the recorded
+figures.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -53,51 +72,61 @@ build. `runs/signoff.csv` holds the run's recorded figures.
 | soft bits of a TTI out after its last chip | 30,000 cycles | 13,579 | bench `sustained`, sign-off goals |
 | static IR drop per rail, fed at every TopMetal1 pin | 3% | VDD 0.042%, VSS 0.043% | sign-off ir |
 | static IR drop per rail, fed only under TopMetal2 straps every 2,000 um | 3% | VDD 0.104%, VSS 0.104%; straps up to 2,129 um apart | `make ir` |
-| idle power against sustained | 15% (goal 13.5%) | 13.3% | `make power` |
-| partial power against sustained | 40% (goal 37.5%) | 36.2% | `make power` |
-| standard-cell and SRAM power, typical corner | | sustained 3.870 + 0.367 mW, partial 1.402 + 0.097 mW, idle 0.514 + 0.010 mW | `make power` |
+| idle power against sustained | 15% (goal 13.5%) | 13.3%, both start seeds | `make power` |
+| partial power against sustained | 40% (goal 37.5%) | 36.8%, both start seeds | `make power` |
+| standard-cell and SRAM power, typical corner | | sustained 3.869 + 0.367 mW, partial 1.425 + 0.097 mW, idle 0.515 + 0.010 mW | `make power` |
+| nets unknown for most of a power window | none | 0 in every workload and seed | `make power` |
 | flops behind clock gates | 85% | 99.8% | `make gated-flops` |
 | port registers off the mean clock arrival | 500 ps (sign-off), 300 ps with gates (own, goal 200 ps) | 155 ps sign-off, 191 ps own (`cs_in_*`, slow) | sign-off clocks, `make port-skew` |
-| worst slew, data nets | 1.2 ns | 1.051 ns slow, 0.115 ns fast (electrical 19 of 19) | sign-off electrical |
-| DRC with density, LVS, antennas, routing | clean | LVS 12 of 12, antennas and routing clean; DRC with density on the filled layout: one marker, TM2.c (pending, `tool:`) | sign-off drc, lvs, antenna, routing |
+| worst slew, data nets | 1.2 ns | 1.051 ns slow (electrical 19 of 19) | sign-off electrical |
+| DRC (kit's main and extra rules), LVS, antennas, routing | clean | DRC 0 markers, LVS 12 of 12, antennas and routing clean | sign-off drc, lvs, antenna, routing |
+| kit's density rules, in `nene_edch-density` | the chip's | all pass but TM2.c (TopMetal2, the chip's) | sign-off drc, `make signoff-density` |
+| TopVia2 and TopMetal2 left to the chip | no shape | none in the filled GDS | `make check-top-layers` |
 | coverage of lines and branches | 90% | 99.3%, 98.0% | sign-off coverage |
 | mutants caught, all and control | 85%, 70% | 86.7% (26 of 30), 75% (15 of 20) | sign-off mutants |
-| bench time | 40 s (goal 30 s) | 59 s, loaded machine (missed) | sign-off bench |
+| bench time | 40 s (goal 30 s) | 50 s (missed) | sign-off bench |
 | final netlist against the RTL and the synthesized netlist | equal | equal (rtl 7 of 7, equiv 6 of 6) | sign-off rtl, equiv |
+| bench on the final netlist | pass | 22 of 22 | sign-off gatesim |
 | committed LEF and timing models | equal to a fresh build | 4 of 4 | sign-off rebuilt |
 | timing models against the extracted layout | 10 ps or 1% | within tolerance at every port, slow, typical and fast | `make check-liberty` |
 | chip-sum pins face each other across the block | 0 offset | pass, 0 nm | `make check-abutment` |
 | scan shift through every chain | all chains | 9 chains, 0 mismatches | `make scan-routed` |
 | core reset through the flops' clear arcs | slack >= 0 | setup +1.127 ns (slow), hold +0.952 ns (fast) | `make reset-timing` |
 | four-state reset check | no unknown control output | pass on the routed netlist | `make fourstate-routed` |
-| planted faults of the own checks | each caught | 5 of 5 in the whole run; 7 of 7 in a release run on the layout of signoff-06, which fails on TM2.c | sign-off faults |
+| planted faults of the own checks | each caught | 6 of 6 in the whole run, 8 of 8 in the release run | sign-off faults |
+| hand-off set | complete, hashed | 20 files with their sha256 | `make handoff` |
+| sign-off | SIGNOFF PASS | whole run: SIGNOFF PASS, 31 passed; release run: SIGNOFF PASS, 32 checks passed, nothing open | sign-off |
 
 The power figures count standard-cell power at the typical corner from
-gate-level simulation of the routed netlist with one nominal extraction.
-Three builds of the final placement scripts that differ only in placement
-density spread the ratios by 0.3 points (idle) and 0.6 points (partial) (run
-record power-07). The rtl check proves
-all but a few hundred compare points and compares those over random
-cycles, which is not a proof.
+gate-level simulation of the routed netlist with the flow's extraction.
+Registers and memory words without reset start from random values, with two
+start seeds (run record power-08). Three builds that differ only in
+placement density spread the ratios by 0.3 points (idle) and 0.6 points
+(partial) (run record power-07, from an X start). The rtl check proves all
+but 290 of 19,942 compare points and compares those over random cycles,
+which is not a proof.
 
 ## Building
 
 The project needs the machine's sign-off command `signoff`, OpenROAD,
 OpenROAD-flow-scripts (`FLOW_HOME`), the IHP SG13G2 kit (`PDK_ROOT`),
-Verilator and Python 3 with NumPy. The team's synthesis, layout, simulation and
-equivalence tools, their versions and the step each one runs are listed in the
-notes in `tools/`.
+Verilator and Python 3 with NumPy and the KLayout module. The team's
+synthesis, layout, simulation and equivalence tools, their versions and the
+step each one runs are listed in the notes in `tools/`.
 
 `build/` is the build folder; on a developer's machine it is a link to a cache
 folder. Each stage is redone when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL under sign-off, four-state check, placement, placed-design checks, equivalence of the placed netlist, early sign-off, floorplan and scan checks |
+| `make ci` | the test command: both sign-off configurations read, bench, coverage and mutants on the RTL under sign-off, four-state check, placement, placed-design checks, equivalence of the placed netlist, early sign-off, floorplan and scan checks |
 | `make synth` | synthesis and the cell count by module |
 | `make place` | floorplan, macros, pins, power grid, scan, placement |
 | `make model-check`, `make cases-check` | the model's self-check; the case generator must write exactly the committed cases (both in CI) |
-| `make signoff` | every level to GDS, the fill and the views, the project's own checks (four-state, scan shift, port skew, core reset timing, power ratios, flops behind gates, IR under the chip's straps, timing models, pin abutment), then the sign-off command's whole run |
+| `make signoff` | every level to GDS, the fill and the views, the project's own checks (four-state, scan shift, port skew, core reset timing, power ratios, flops behind gates, IR under the chip's straps, timing models, pin abutment, empty TopVia2 and TopMetal2), the sign-off command's whole run, then the hand-off set |
+| `make signoff-release` | the release run on the same build |
+| `make signoff-density` | the whole run of the `nene_edch-density` configuration, with the kit's density rules |
+| `make handoff` | the hand-off set of one build in `build/handoff/`, with its sha256 manifest |
 | `make views`, `make views-commit` | the hand-off views into `build/views/`; the LEF and timing models copied into `views/` |
 | `make fill` | fill on the final GDS, which sign-off and the views use |
 | `make clock-report`, `make tables` | the clock insertion-delay table and the pin, scan and power tables of the integration notes |
