@@ -11,9 +11,10 @@ holds eight copies. The block, `nene_edch`, is hardened flat on IHP SG13G2 at
 ![Layout of nene_edch](doc/layout.png)
 
 The picture is made by `make picture` from the routed layout of commit
-f1c59e3, whose DEF is byte for byte that of 169cb42: the six 2048-word SRAMs in two rows with their pins facing the
-central band, the delay line and the E-TFCI table in the band, the logic in
-its west and middle part, and the power grid over all. Fill is not drawn.
+f1c59e3, whose DEF is byte for byte that of 169cb42: the six 2048-word SRAMs
+in two rows with their pins facing the central band, the delay line and the
+E-TFCI table in the band, the logic in its west and middle part, and the power
+grid over all. Fill is not drawn.
 
 **Release 1.0: signed off.** `make signoff RECORD=--record` in a clean
 checkout of commit f1c59e3, with an empty build folder and the locked limits
