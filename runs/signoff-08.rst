@@ -131,11 +131,10 @@ under its narrowed row, and the record check failed because
 The variant is a configuration of its own for the record, as for the lock.
 ``make signoff-density`` now passes ``RECORD`` on (44aa81a), and the run was
 made again on the same build with the same command and ``--record``, from
-10:07 to @DENS_END@, with four jobs beside the release run:
-
-.. code-block:: text
-
-@DENS_LINES@
+10:07, with four jobs beside the release run. The machine was shut down at
+about 11:10 with that run unfinished, and its result and the build folder
+were lost with it. The three runs were made again on a new build, with the
+density run recorded, in run record signoff-09.
 
 The block's own run does not see the narrowed row: a probe with a row
 under ``nene_edch-density`` on a check that passes got the note that the
@@ -159,7 +158,7 @@ Before and after
      - SIGNOFF PASS, 32 passed, 8 of 8 faults
    * - density configuration
      - (density in the whole run)
-     - @DENSITY@
+     - not recorded (the run was cut off; see signoff-09)
    * - DRC markers of the block
      - 1 (TM2.c)
      - 0
@@ -189,3 +188,6 @@ Not met, and not run
 * The release run left out the kit's extra DRC rules, as sign-off does for
   a release of over 10,000 cells; the whole run included them.
 
+* The recorded density run did not finish: the machine was shut down
+  during it, so this record holds no verdict of ``nene_edch-density`` with
+  its rows in ``runs/signoff.csv``. Signoff-09 made it.
