@@ -300,7 +300,8 @@ Known weaknesses
 * The clock slew rule of 0.4 ns is set in the constraints but is not judged
   by sign-off, whose slew bar does not tell clock from data nets. It was
   read off the timing reports.
-* The sign-off bench took 50 s on a loaded machine (signoff-08), against
+* The sign-off bench took 38.4 s and 43.0 s in two runs on a shared
+  machine (signoff-09) and 50 s on a busier one (signoff-08), against
   sign-off's advice of 40 s and a closure goal of 30 s, which slows its
   gate-level and mutant checks. About 92% of the simulated
   instructions go to the design itself.
@@ -310,7 +311,7 @@ Known weaknesses
   mutants-03). No equivalence proof of a survivor finished.
 * The HARQ checks of the RTL's assertions run in the RTL bench only, not in
   the mutant and gate-level builds, which drop assertions.
-* The rtl check proves all but 293 of 19,942 compare points and compares the
+* The rtl check proves all but 290 of 19,942 compare points and compares the
   rest over random cycles.
 * The timing models leave out the ring-to-core crossing bounds.
 * The fill is drawn in the GDS alone. Neither the flow's SPEF nor

@@ -3,16 +3,21 @@ nene-edch release 1.0
 
 Release 1.0 is the ``nene_edch`` block that chip integration takes: one E-DCH
 user's receiver, hardened flat on IHP SG13G2 at 85 MHz with eight SRAM
-macros, signed off as a plain block. It is built from commit f1c59e3. The
-release commit is the one whose message names release 1.0. The commits
-between f1c59e3 and it change documents and run records, and pass the record
-option to the density run (44aa81a), as that run was made.
+macros, signed off as a plain block. It is built from commit a48b86c, whose
+sources are those of f1c59e3: the commits between the two change documents,
+run records and the tools notes, and pass the record option to the density
+run (44aa81a). The release commit is the one whose message names release
+1.0; the commits between a48b86c and it change documents and run records
+only.
 
 Sign-off
 --------
 
-Three runs were made on one build of f1c59e3, in a clean checkout with an
-empty build folder and the locked limits beside it (run record signoff-08).
+Three runs were made on one build of a48b86c, in a clean checkout with an
+empty build folder and the locked limits beside it (run record signoff-09).
+Run record signoff-08 holds the same whole run and release run on an
+earlier build of f1c59e3, whose recorded density run was cut off with the
+machine.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +38,7 @@ empty build folder and the locked limits beside it (run record signoff-08).
    * - ``make signoff-density RECORD=--record``
      - the whole run again in the ``nene_edch-density`` configuration, with
        the kit's density rules on the same filled GDS
-     - @DENSITY@
+     - SIGNOFF OPEN, 30 checks passed, TM2.c the one open item
 
 The kit's density rules are rules of the whole chip. On the block alone
 every one of them passes but TM2.c, the global TopMetal2 density of at
@@ -46,7 +51,7 @@ TopMetal2 shape.
 Targets
 -------
 
-Figures of the build of f1c59e3 (run record signoff-08).
+Figures of the build of a48b86c (run record signoff-09).
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +123,7 @@ Figures of the build of f1c59e3 (run record signoff-08).
      - sign-off mutants
    * - bench time
      - 40 s (goal 30 s)
-     - 50 s (missed)
+     - 38.4 s whole run, 43.0 s density run (goal missed)
      - sign-off bench
    * - scan shift through every chain
      - all chains
@@ -159,9 +164,10 @@ Open and known weaknesses
 
 * TM2.c stands open in the density configuration, for the chip's TopMetal2
   fill to meet.
-* The sign-off bench took 50 s of runs, against a closure goal of 30 s
-  and sign-off's advice of 40 s. About 92% of the simulated instructions
-  are the design's own evaluation.
+* The sign-off bench took 38.4 s of runs in the whole run and 43.0 s in the
+  density run (50 s in signoff-08), against a closure goal of 30 s and
+  sign-off's advice of 40 s; the time follows the machine's load. About 92%
+  of the simulated instructions are the design's own evaluation.
 * Routing added 1,067 hold buffers. Most of their chains end at scan data
   inputs, because the chains are stitched by location across gate branches.
 * The 22 delay cells in front of the core_clk port gates, four of them
@@ -183,12 +189,12 @@ Open and known weaknesses
   aim of 0.18 ns without an error.
 * The clock slew rule of 0.4 ns is set in the constraints but not judged by
   sign-off, whose slew bar does not tell clock from data nets.
-* The rtl check proves all but 293 of 19,942 compare points and compares the
+* The rtl check proves all but 290 of 19,942 compare points and compares the
   rest over random cycles.
 * The HARQ checks of the RTL's assertions run in the RTL bench only.
 * The timing models leave out the ring-to-core crossing bounds.
-* The GDS differs from build to build in the dates of its headers, so its
-  hash identifies one build only.
+* The GDS and sign-off's three SPEF files differ from build to build in the
+  dates of their headers, so their hashes identify one build only.
 * The band's east half holds little logic, while the front end crowds the
   west half.
 * A processed TTI cut short below the DTX threshold can be taken for a false
@@ -204,7 +210,7 @@ Open and known weaknesses
 Hand-off set
 ------------
 
-``make handoff`` wrote the set from the build of f1c59e3 into
+``make handoff`` wrote the set from the build of a48b86c into
 ``build/handoff/``. The netlist, GDS, SPEF and activity files are build
 products and are not committed. The LEF and the timing models are also
 committed in ``views/``, equal to the ones below. Its manifest, checked with
@@ -212,17 +218,17 @@ committed in ``views/``, equal to the ones below. Its manifest, checked with
 
 .. code-block:: text
 
-   75695d1a772c6b62b3f7efa127c85665d3ac556fabd5e2fd602f55a739a6ff75  commit
+   f8655c0cc7217ba482ef78738a3dc963454d5649b5345b98e156c8aa319d560c  commit
    0d7c6b54cc1aa3e93f1df20902462c4fac2c38dea4adf0e77d6ce7d915747348  constraints/nene_edch_func.sdc
    3f768f652a903e0d3a4af731f7d1fa23193090d7eaaa1cf43d3614819b24b547  constraints/nene_edch_shift.sdc
    8f645453e72366fbdf594a51618e89cddb6a0d40c66fa67e351b950f88398e64  layout/nene_edch.def
-   ce96f25fea5726f227259081bd5128636bb55fa231c39b7ad061b2557359e5c6  layout/nene_edch.gds
+   793341e1be5cd18f12155aec88d2492d2fd67515821dd584daf7256c493e66bf  layout/nene_edch.gds
    a35d2673d7afbce5a48fc506cc08e6f554db7931027533bcdfb94162755da110  layout/nene_edch.lef
    257239be836167402f417118cac59d320534901fbe0805ae70ebe685edc87a95  layout/nene_edch.v
-   f9b84f4f621ac8f2f05d7a3867748a29d3c5e10f6fe30520b3fc2ccb916a9b2a  parasitics/nene_edch_fast_1p32V_m40C.spef
+   91da76a4eef14ed635a1e78141e04fe6cb2b4f001aa505c51bb039dc5ee695dd  parasitics/nene_edch_fast_1p32V_m40C.spef
    e0f539a98faa40ea10dcab29ddc281d12edbd9d0edf7d21c40436b5b15e968cd  parasitics/nene_edch_flow.spef
-   f47d7db39ccbf2388bfd2978257eb1cd1ac3eeee157015dfe9eec03b400da982  parasitics/nene_edch_slow_1p08V_125C.spef
-   d535470dba455be92b6ef4138ff004b33bb74a356a37e2293338bcfcf13bd0b7  parasitics/nene_edch_typ_1p20V_25C.spef
+   b03e1d471d4cfcb84813f408996ff50f0e6c563c9dee62652641a159cc47a729  parasitics/nene_edch_slow_1p08V_125C.spef
+   03247ffbe7cd39c4341c4b55a27f435dc9f6df11a08dfed28175166e56706bee  parasitics/nene_edch_typ_1p20V_25C.spef
    2ce74ee25fc73f8f297b52eb68e1936e5d41da5c7f072809bdc8e48ee8600d4c  power/idle.power.rpt
    6410ba338c845c80169f21fa75fb51269944f59126757c94d6eb1dc5c55b6193  power/idle.saif
    453f07f17a0c825ea26172f0bbfd63e4cb66802ce772e654929e977add94e1d9  power/partial.power.rpt
@@ -245,6 +251,6 @@ and an empty build folder:
    make signoff-release            # the release run
    make signoff-density RECORD=--record   # the density configuration
 
-The layout takes about 10 minutes, the own checks about 50, and each
-sign-off run up to two hours of its eight jobs. The stages, the tools and
+The layout takes 6 to 10 minutes, the own checks 35 to 50, and each
+sign-off run one to one and a half hours (signoff-08, signoff-09). The stages, the tools and
 their versions are described in the project's README and tools notes.

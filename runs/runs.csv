@@ -40,3 +40,4 @@ signoff-07,sign-off (whole run),1.707,0.000,0.082,,1,742282
 build-01,detailed route,1.126,0.000,0.091,,0,742282
 power-08,detailed route,1.126,0.000,0.091,,0,742282
 signoff-08,sign-off (whole run),1.707,0.000,0.082,,0,742282
+signoff-09,sign-off (whole run),1.707,0.000,0.082,,0,742282

@@ -17,12 +17,13 @@ E-TFCI table in the band, the logic in its west and middle part, and the power
 grid over all. Fill is not drawn.
 
 **Release 1.0: signed off.** `make signoff RECORD=--record` in a clean
-checkout of commit f1c59e3, with an empty build folder and the locked limits
-beside it, passed every own check and gave SIGNOFF PASS, and the release run
+checkout of commit a48b86c, with an empty build folder and the locked limits
+beside it, passed every own check and gave SIGNOFF PASS; the release run
 `signoff run signoff/nene_edch.toml --release` on the same build gave SIGNOFF
-PASS with nothing open (run record signoff-08). The figures below come from
-that build. Commits after f1c59e3 change documents and run records, and
-pass the record option to the density run (44aa81a), as that run was made.
+PASS with nothing open; and the density configuration's run, recorded on the
+same build, gave SIGNOFF OPEN with TM2.c as its one open item (run record
+signoff-09). The figures below come from that build. The sources of a48b86c
+are those of f1c59e3; later commits change documents and run records only.
 The release notes (*nene-edch release 1.0*, in `doc/`) list the hand-off set
 with its hashes.
 
@@ -44,8 +45,9 @@ Open:
 
 - TM2.c in the density configuration, for the chip to meet with its own
   TopMetal2 fill.
-- The sign-off bench took 50 s of runs, against a closure goal of 30 s
-  and sign-off's advice of 40 s.
+- The sign-off bench took 38.4 s of runs in the whole run and 43.0 s in the
+  density run, against a closure goal of 30 s and sign-off's advice of
+  40 s.
 - The weaknesses listed in the release notes and the integration notes:
   1,067 hold buffers from scan chains stitched across gate branches, the 22
   delay cells before the core_clk port gates, mutant survivors traced but
@@ -58,8 +60,8 @@ The RTL was frozen at commit 7c9faf6 and changed once since, at 3e6beb5
 
 ## Targets and results
 
-Figures from run record signoff-08: `make signoff RECORD=--record` in a
-clean checkout of commit f1c59e3 with the locked limits beside it, that is
+Figures from run record signoff-09: `make signoff RECORD=--record` in a
+clean checkout of commit a48b86c with the locked limits beside it, that is
 the project's own checks and the sign-off command's whole run on one build,
 and the release run on the same build. `runs/signoff.csv` holds the recorded
 figures.
@@ -81,11 +83,11 @@ figures.
 | port registers off the mean clock arrival | 500 ps (sign-off), 300 ps with gates (own, goal 200 ps) | 155 ps sign-off, 191 ps own (`cs_in_*`, slow) | sign-off clocks, `make port-skew` |
 | worst slew, data nets | 1.2 ns | 1.051 ns slow (electrical 19 of 19) | sign-off electrical |
 | DRC (kit's main and extra rules), LVS, antennas, routing | clean | DRC 0 markers, LVS 12 of 12, antennas and routing clean | sign-off drc, lvs, antenna, routing |
-| kit's density rules, in `nene_edch-density` | the chip's | all pass but TM2.c (TopMetal2, the chip's) | sign-off drc, `make signoff-density` |
+| kit's density rules, in `nene_edch-density` | the chip's | all pass but TM2.c (TopMetal2, the chip's); SIGNOFF OPEN, 30 passed, TM2.c the one open item | sign-off drc, `make signoff-density` |
 | TopVia2 and TopMetal2 left to the chip | no shape | none in the filled GDS | `make check-top-layers` |
 | coverage of lines and branches | 90% | 99.3%, 98.0% | sign-off coverage |
 | mutants caught, all and control | 85%, 70% | 86.7% (26 of 30), 75% (15 of 20) | sign-off mutants |
-| bench time | 40 s (goal 30 s) | 50 s (missed) | sign-off bench |
+| bench time | 40 s (goal 30 s) | 38.4 s whole run, 43.0 s density run (goal missed) | sign-off bench |
 | final netlist against the RTL and the synthesized netlist | equal | equal (rtl 7 of 7, equiv 6 of 6) | sign-off rtl, equiv |
 | bench on the final netlist | pass | 22 of 22 | sign-off gatesim |
 | committed LEF and timing models | equal to a fresh build | 4 of 4 | sign-off rebuilt |
