@@ -252,5 +252,6 @@ and an empty build folder:
    make signoff-density RECORD=--record   # the density configuration
 
 The layout takes 6 to 10 minutes, the own checks 35 to 50, and each
-sign-off run one to one and a half hours (signoff-08, signoff-09). The stages, the tools and
-their versions are described in the project's README and tools notes.
+sign-off run one to one and a half hours (signoff-08, signoff-09). The
+stages, the tools and their versions are described in the project's README
+and tools notes.

@@ -98,7 +98,7 @@ figures.
 | four-state reset check | no unknown control output | pass on the routed netlist | `make fourstate-routed` |
 | planted faults of the own checks | each caught | 6 of 6 in the whole run, 8 of 8 in the release run | sign-off faults |
 | hand-off set | complete, hashed | 20 files with their sha256 | `make handoff` |
-| sign-off | SIGNOFF PASS | whole run: SIGNOFF PASS, 31 passed; release run: SIGNOFF PASS, 32 checks passed, nothing open | sign-off |
+| sign-off | SIGNOFF PASS | whole run: SIGNOFF PASS, 31 passed; release run: SIGNOFF PASS, 32 checks passed, nothing open; density configuration: SIGNOFF OPEN, 30 passed, TM2.c open | sign-off |
 
 The power figures count standard-cell power at the typical corner from
 gate-level simulation of the routed netlist with the flow's extraction.
