@@ -138,13 +138,23 @@ continuous and carries one sample per half-chip, 15,360 per TTI.
   that number modulo 5.
 * A TTI that reaches 15,360 samples without a new start marker is followed by
   one numbered one higher (modulo 40).
-* A start marker earlier than that restarts the count. The window of the
-  delay line is then not continuous for 64 chips.
-* A processed TTI cut short by such a marker is still reported once, after
-  half-chip 125 of the new TTI, and counts once for its HARQ process as that
-  report says. Its result and soft bits are not specified, except that with
-  DTX_THRESHOLD above 3,840 it is reported as DTX (see *nene-edch
-  specification*, TTI cut short).
+* A start marker on the sample after a TTI's 15,360th is on time. An earlier
+  one is early: it restarts the count, and the window of the delay line is
+  then not continuous for 64 chips.
+* A processed TTI is in flight from its chip 0 (half-chip 127) to its chip
+  7,679 (half-chip 125 of the next TTI). One that is in flight when an early
+  marker comes is cut. It is reported once, in TTI order, after half-chip 125
+  of the new TTI, always as DTX with ``dropped`` 0 (``edpcch_data`` = 0x800),
+  whatever DTX_THRESHOLD is. It counts once for its HARQ process as a DTX TTI,
+  delivers no soft bits, leaves the HARQ store and the dropped-TTI count as
+  they were, and its symbol bank is free again before the next TTI needs one.
+  Which TTI a marker cuts, for each position, is given in *nene-edch
+  specification*, TTI cut short.
+* A TTI cut before its chip 0 produces nothing and is never counted. An
+  unprocessed TTI cut after its chip 0 counts once for its process.
+* At the first slot boundary after an early marker, chip 0 of the TTI that
+  the marker starts, every finger is fresh, so slot 0 of that TTI carries zero
+  weight.
 * Samples are kept only while a finger is enabled, or while a TTI is still
   being despread. A TTI is processed only when a finger is effectively enabled
   at its chip 0, which comes 127 half-chips after its start marker.
@@ -204,7 +214,8 @@ is 0 until the next result.
 A TTI is dropped when its E-TFCI entry is not accepted (see *nene-edch
 specification*, E-TFCI table) or when both symbol banks were busy at its chip
 0. A dropped TTI clears its HARQ process, so the next TTI of that process
-overwrites.
+overwrites. A TTI cut short by an early start marker is never dropped: it is
+reported as DTX.
 
 Chip-sum pass-through
 ---------------------
@@ -402,9 +413,13 @@ Where requests meet
    * - the front end comes on after idle
      - a finger becomes effective at the first slot boundary that follows 128
        written samples and a TTI's chip 0
-   * - a start marker while a processed TTI is despread
-     - the cut TTI is decided after half-chip 125 of the new TTI and counts
-       for its HARQ process as its report says; the report is DTX when
-       DTX_THRESHOLD is above 3,840 and not specified otherwise
+   * - an early start marker while a processed TTI is in flight
+     - the TTI is cut, decided after half-chip 125 of the new TTI and reported
+       as DTX with ``dropped`` 0; it steps its process's count, delivers
+       nothing, writes no HARQ word and frees its symbol bank
+   * - an early start marker at half-chip 126 or 127 of the TTI after a
+       processed one
+     - the processed TTI has had its chip 7,679 and is decided as usual; the
+       new TTI is cut before its chip 0 and never counted
    * - two ring frames in the ring
      - not allowed; the host waits for each frame to return

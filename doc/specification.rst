@@ -195,7 +195,9 @@ with ``smp_tti_start`` sets ``p`` to 0 and takes ``smp_tti_num`` as the TTI
 number (the TTI count modulo 40, so the HARQ process is the number modulo 8 and
 the subframe the number modulo 5). Any other sample advances ``p``. From 15,359
 it wraps to 0, and the number then advances by one modulo 40. Before the first
-start marker after a core reset no TTI is known.
+start marker after a core reset no TTI is known. A start marker on the sample
+that follows ``p`` = 15,359 is on time, since ``p`` would wrap there anyway.
+Any other start marker is early and cuts a TTI short (see TTI cut short).
 
 The delay line holds 128 half-chip positions for each antenna. A sample is
 written twice, once per antenna, at address ``{antenna, p[6:0]}`` with Q in the
@@ -207,11 +209,15 @@ despreads one chip ``n`` of TTI ``T``:
 
 * for ``p`` >= 127, ``T`` is the TTI that ``p`` belongs to and
   ``n = (p - 127) / 2``,
-* for ``p`` < 127, ``T`` is the previous TTI and ``n = (p + 15233) / 2``.
+* for ``p`` < 127, ``T`` is the previous TTI and ``n = (p + 15233) / 2``, but
+  only while ``T`` is in flight.
 
-So chip 0 of a TTI is despread at ``p`` = 127 and its chip 7,679 at ``p`` = 125
-of the next TTI. The antenna stream is continuous, and the sender keeps sending
-samples after a TTI so that its last chips are despread. A finger with delay
+A TTI is in flight from its chip-0 event to its chip-7,679 event, which ends
+it. So chip 0 of a TTI is despread at ``p`` = 127 and its chip 7,679 at ``p`` =
+125 of the next TTI, and once chip 7,679 is despread the samples up to ``p`` =
+126 give no chip event, also after an early start marker. The antenna stream
+is continuous, and the sender keeps sending samples after a TTI so that its
+last chips are despread. A finger with delay
 ``d`` (0 to 127 half-chips) on antenna ``a`` takes chip ``n`` from the sample at
 position ``2n + d``, address ``{a, (2n + d) mod 128}``. At the chip event the
 window holds positions ``2n`` to ``2n + 127``.
@@ -274,6 +280,11 @@ the fingers run only then, or while a TTI is still being despread.
 * A finger is fresh in a slot when it is enabled and was not enabled in the
   previous slot, or its antenna changed, or its delay moved by more than one
   half-chip. A tracking step of one half-chip keeps the estimate.
+* Every finger is fresh at the first slot boundary after an early start
+  marker. That boundary is chip 0 of the TTI that the marker starts (or of a
+  later one, if more early markers follow before it), so slot 0 of that TTI
+  carries zero weight. The slot that the marker cut has only part of its
+  pilots, and before symbol 7 its sums are not yet scaled.
 
 Register writes between boundaries wait for the next boundary. A TTI is
 processed, that is despread into the symbol buffer, decoded and reported, only
@@ -288,20 +299,98 @@ comes before the decision of TTI ``t``.
 TTI cut short
 ~~~~~~~~~~~~~
 
-A start marker before a TTI's 15,360th half-chip restarts ``p`` but not the
-chip events, which follow the new ``p`` as above. An unprocessed TTI cut after
-its chip 0 counts once for its process like any unprocessed TTI.
+An early start marker restarts ``p`` and with it the chip events, which follow
+the new ``p`` as above. A TTI that has not reached its chip 0 when the marker
+comes produces nothing and is never counted. An unprocessed TTI cut after its
+chip 0 counts once for its process like any unprocessed TTI. A processed TTI
+that is in flight when an early marker comes is cut, and the rest of this
+section is about such a TTI.
 
-A processed TTI that is cut keeps its place in the back end's queue. The
-new TTI's half-chips 1 to 125 give its chip indices 7,617 to 7,679, and at
-index 7,679 it is decided like any processed TTI. So it is reported once, and
-its process follows the report: a DTX report steps the count, a dropped one
-clears the stored flag and a delivered one stores the TTI. Its symbols and
-E-DPCCH values mix the two TTIs with what its symbol bank and the decoder's
-input held from earlier TTIs, so its report and soft bits are not specified. No E-DPCCH metric can exceed 3,840
-(30 x 128), so with DTX_THRESHOLD above 3,840 the cut TTI is reported as DTX
-and steps its count. A finger that stays enabled weights slot 0 of the new TTI
-with the estimate of the cut slot, so that slot is not specified either.
+Which TTI a marker cuts follows from the in-flight rule. We write "a marker at
+half-chip ``h``" for a marker on the sample that would have been half-chip
+``h``. For a processed TTI ``T`` followed on time by ``T + 1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - marker at
+     - outcome
+   * - half-chip 128 to 15,359 of ``T``
+     - ``T`` is cut
+   * - half-chip 1 to 125 of ``T + 1``
+     - ``T`` is cut, since its chip 7,679 is not yet despread, and ``T + 1``
+       is cut before its chip 0
+   * - half-chip 126 or 127 of ``T + 1``
+     - ``T`` has left flight and is decided as usual, and ``T + 1`` is cut
+       before its chip 0
+   * - half-chip 128 or later of ``T + 1``
+     - ``T + 1`` is cut if it is processed
+
+The new TTI's half-chips 1 to 125 give the cut TTI's chip indices 7,617 to
+7,679, some of which may have been despread before. Its chip-7,679 event, at
+half-chip 125 of the new TTI unless a further early marker comes first, ends
+its flight. Its symbols and E-DPCCH values are never used. The cut TTI is
+handed over at the end of its last pair like any processed TTI and then:
+
+* It is decided once, in TTI order, within about 620 cycles of its hand-over
+  (see Decision).
+* It is reported as DTX whatever the decoder's metric and DTX_THRESHOLD, with
+  ``dtx`` 1, ``dropped`` 0, happy bit 0, RSN 0 and E-TFCI 0 (``edpcch_data`` =
+  0x800). ``dropped`` is 0 also when the TTI found no free symbol bank, and
+  the dropped-TTI count of the STATUS register does not step.
+* Its process steps its count as after any DTX TTI. The stored flag, the stored
+  RSN and the stored E-TFCI stay as they were.
+* It delivers no soft bits, and no HARQ word is read or written for it.
+* Its symbol bank is freed at its chip-7,679 event. The bank becomes free
+  instead of full at the hand-over that follows that event, so the next TTI
+  never finds it taken (see Symbol ping-pong).
+
+The TTI that an early marker starts is processed or not by the usual rule at
+its chip 0, and every finger is fresh there (see Assignment and slot
+boundaries).
+
+Cut state
+^^^^^^^^^
+
+The cut state has three parts: whether a TTI is in flight, the cut of the TTI
+being despread, and the cut of the TTI being decided. The cut of the TTI being
+despread is held in two registers, because the next TTI's chip 0 can come
+before the hand-over. The four registers take the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - set or taken
+     - cleared
+   * - in flight (``chips_started``)
+     - set at a chip-0 event
+     - at a chip-7,679 event
+   * - cut of the TTI in flight (``cut_flight``)
+     - taken from the in-flight register at every early marker, so set when
+       the marker comes while a TTI is in flight
+     - at a chip-0 event
+   * - cut of the TTI that ended last (``cut_ended``)
+     - taken from ``cut_flight`` at every chip-7,679 event
+     -
+   * - cut of the TTI being decided (``cut_decided``)
+     - taken from ``cut_ended`` at every hand-over
+     -
+
+The first three change only at the count edge of a sample (a marker, a
+chip-0 event or a chip-7,679 event), and a marker never shares its sample with
+either event. The hand-over comes 20 to 30 cycles after the chip-7,679 event,
+depending on the code set, and the next chip-7,679 event at least 1,280 cycles
+after it, so ``cut_ended`` is steady at every hand-over. Hence:
+
+* A marker in the same cycle as a hand-over, or anywhere between a chip-7,679
+  event and its hand-over, never changes the cut of the TTI handed over. It
+  cuts the next TTI if that TTI is in flight, that is, if its chip 0 came
+  before the marker, and otherwise it cuts nothing. The next chip 0 comes at
+  least 20 cycles after the chip-7,679 event, so the earliest marker that cuts
+  the next TTI (at its half-chip 128) comes at least 30 cycles after it.
+* The decision of a TTI reads ``cut_decided``, which stays steady until the
+  next hand-over, and no hand-over comes before the decision is made.
 
 Despreading
 ~~~~~~~~~~~
@@ -502,8 +591,9 @@ Decision
 
 Each processed TTI is decided in TTI order once its symbols are complete:
 
-1. The E-DPCCH is decoded. A DTX TTI is reported as DTX, steps its process's
-   count and delivers nothing.
+1. The E-DPCCH is decoded. A DTX TTI, and every processed TTI cut short (see
+   TTI cut short), is reported as DTX, steps its process's count and delivers
+   nothing.
 2. Otherwise the entry is looked up. If the TTI was not written (ping-pong) or
    the entry is not accepted, the TTI is reported dropped, its process's stored
    flag is cleared, and nothing is delivered.
@@ -592,11 +682,16 @@ Each of the two symbol banks is free, filling or full. At chip 0 of a processed
 TTI the front end takes a free bank, and if neither is free the TTI is not
 written and is reported dropped. Its E-DPCCH is still decoded. A bank becomes
 full at the end of its TTI and free after the pass, or right after the decision
-of a DTX or dropped TTI. The last chip of a TTI is despread only about 20
-cycles before the next TTI's chip 0, so its last symbol writes can come after
-the next TTI has taken a bank. Symbol writes therefore go to the oldest filling
-bank. A bank is given only when the front end saw one free, so the two sides
-never disagree about a TTI that was not written. Under long ``sb_ready`` back-pressure the older TTI
+of a DTX or dropped TTI. The end of a TTI is its hand-over, when its last
+symbols and E-DPCCH values leave the combiner, 20 to 30 cycles after its
+chip-7,679 event. The bank of a TTI cut short becomes free at its hand-over
+instead of full, because nothing of it will be read.
+
+The last chip of a TTI is despread only about 20 cycles before the next TTI's
+chip 0, so its last symbol writes can come after the next TTI has taken a
+bank. Symbol writes therefore go to the oldest filling bank. A bank is given
+only when the front end saw one free, so the two sides never disagree about a
+TTI that was not written. Under long ``sb_ready`` back-pressure the older TTI
 finishes and the newer one is dropped.
 
 Memories
