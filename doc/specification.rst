@@ -371,17 +371,18 @@ before the hand-over. The four registers take the core reset.
        the marker comes while a TTI is in flight
      - at a chip-0 event
    * - cut of the TTI that ended last (``cut_ended``)
-     - taken from ``cut_flight`` at every chip-7,679 event
+     - taken from ``cut_flight`` at every sample at ``p`` = 125, which is the
+       chip-7,679 event whenever a TTI is in flight
      -
    * - cut of the TTI being decided (``cut_decided``)
      - taken from ``cut_ended`` at every hand-over
      -
 
 The first three change only at the count edge of a sample (a marker, a
-chip-0 event or a chip-7,679 event), and a marker never shares its sample with
-either event. The hand-over comes 20 to 30 cycles after the chip-7,679 event,
-depending on the code set, and the next chip-7,679 event at least 1,280 cycles
-after it, so ``cut_ended`` is steady at every hand-over. Hence:
+chip-0 event or a sample at ``p`` = 125), and a marker never shares its sample
+with either event. The hand-over comes 20 to 30 cycles after the chip-7,679
+event, depending on the code set, and the next sample at ``p`` = 125 at least
+1,260 cycles after it, so ``cut_ended`` is steady at every hand-over. Hence:
 
 * A marker in the same cycle as a hand-over, or anywhere between a chip-7,679
   event and its hand-over, never changes the cut of the TTI handed over. It
