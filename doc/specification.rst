@@ -380,7 +380,7 @@ before the hand-over. The four registers take the core reset.
 
 The first three change only at the count edge of a sample (a marker, a
 chip-0 event or a sample at ``p`` = 125), and a marker never shares its sample
-with either event. The hand-over comes 20 to 30 cycles after the chip-7,679
+with either event. The hand-over comes 19 to 25 cycles after the chip-7,679
 event, depending on the code set, and the next sample at ``p`` = 125 at least
 1,260 cycles after it, so ``cut_ended`` is steady at every hand-over. Hence:
 
@@ -684,7 +684,7 @@ TTI the front end takes a free bank, and if neither is free the TTI is not
 written and is reported dropped. Its E-DPCCH is still decoded. A bank becomes
 full at the end of its TTI and free after the pass, or right after the decision
 of a DTX or dropped TTI. The end of a TTI is its hand-over, when its last
-symbols and E-DPCCH values leave the combiner, 20 to 30 cycles after its
+symbols and E-DPCCH values leave the combiner, 19 to 25 cycles after its
 chip-7,679 event. The bank of a TTI cut short becomes free at its hand-over
 instead of full, because nothing of it will be read.
 
@@ -792,7 +792,10 @@ two seeds:
   registers lie more than 600 um away, stands beside the front-end gate, so
   its branch toggles only while it is open.
 * The spare cells' clock gates sit below the back-end gate, so their
-  branches stop while the block waits.
+  branches stop while the block waits. Of the registers that the cut state
+  adds, the three in the sample input run on the sample counter's clock like
+  the counter, and ``cut_decided`` on a back-end gate that opens at the
+  hand-over.
 * Every unit and SRAM gate, its enable register and every valid flag sit below
   these. The configuration registers' gates sit below the control gate, so they
   are off the free-running tree. Enables come from registered finger state and
