@@ -36,6 +36,8 @@ RANDOM_READY_SHARE = 1 / 3     # lowest share of high cycles assumed for random 
 WINDOW_GUARD = 8               # samples by which a late enable must fall inside the window
 INFINITY = 1 << 62
 
+RELEASES = ("1.0", "1.1")
+
 
 class ModelError(Exception):
     pass
@@ -346,11 +348,23 @@ def truncate(current, previous, position, sample):
     current.cut_sample = sample
 
 
-def walk_samples(stimulus, registers, core_resets, num_fingers):
+def cut_early(current, flight, sample):
+    """Release 1.1: an early start marker cuts the TTI in flight, which runs on to its chip 7,679
+    over the new TTI's first half-chips, and the TTI whose chip 0 has not come yet."""
+    if flight is not None and not flight.truncated:
+        flight.truncated = True
+        flight.cut_sample = sample
+    if current.chip0_sample < 0:
+        current.truncated = True
+        current.cut_sample = sample
+
+
+def walk_samples(stimulus, registers, core_resets, num_fingers, release="1.0"):
     """Follow the TTI position counter and the chip events sample by sample."""
     cycles = stimulus.cycle
     ttis = []
     current = previous = None
+    flight = None                # release 1.1: from its chip-0 event to its chip-7,679 event
     known = False
     position = 0
     epoch = 0
@@ -367,10 +381,10 @@ def walk_samples(stimulus, registers, core_resets, num_fingers):
     for i in range(len(cycles)):
         cycle = int(cycles[i])
         while reset_index < len(resets) and resets[reset_index].position <= i:
-            for tti in (current, previous):
+            for tti in (current, previous, flight):
                 if tti is not None and tti.done_sample < 0:
                     tti.killed = True
-            current = previous = None
+            current = previous = flight = None
             known = False
             epoch += 1
             window_count = 0
@@ -394,7 +408,10 @@ def walk_samples(stimulus, registers, core_resets, num_fingers):
 
         if stimulus.start[i]:
             if known and position != TTI_SAMPLES - 1:
-                truncate(current, previous, position, i)
+                if release == "1.1":
+                    cut_early(current, flight, i)
+                else:
+                    truncate(current, previous, position, i)
             previous = current
             current = Tti(len(ttis), int(stimulus.number[i]), i, True, epoch)
             ttis.append(current)
@@ -415,6 +432,11 @@ def walk_samples(stimulus, registers, core_resets, num_fingers):
         if position >= CHIP0_POSITION:
             tti = current
             chip = (position - CHIP0_POSITION) // 2
+        elif release == "1.1":
+            tti = flight
+            chip = (position + TTI_SAMPLES - CHIP0_POSITION) // 2
+            if tti is None:
+                continue
         else:
             tti = previous
             chip = (position + TTI_SAMPLES - CHIP0_POSITION) // 2
@@ -424,6 +446,7 @@ def walk_samples(stimulus, registers, core_resets, num_fingers):
         if chip == 0:
             code_valid = front_on and window_count >= WINDOW_SAMPLES
             tti.chip0_sample = i
+            flight = tti
             # A front end that was surely off within the window leaves it short of full, whenever
             # the enables landed. Otherwise front_on must be settled over the whole window.
             late = any(registers.front_surely_off(int(cycles[j]))
@@ -459,6 +482,7 @@ def walk_samples(stimulus, registers, core_resets, num_fingers):
                 tti.processed = any(finger.enabled for finger in slot)
         if chip == TTI_CHIPS - 1:
             tti.done_sample = i
+            flight = None
 
     return ttis, accepted
 
@@ -789,8 +813,11 @@ class Result:
 
 class Model:
     def __init__(self, words, num_fingers=NUM_FINGERS, dump_handle=None, dump_ttis=None,
-                 expected_drops=None, ring_period_ns=RING_CYCLE_NS):
+                 expected_drops=None, ring_period_ns=RING_CYCLE_NS, release="1.0"):
+        if release not in RELEASES:
+            raise ModelError(f"unknown release {release}")
         self.words = words
+        self.release = release
         self.timing = RingTiming(ring_period_ns)
         self.num_fingers = num_fingers
         self.dump = Dump(dump_handle, dump_ttis)
@@ -800,7 +827,7 @@ class Model:
         stimulus = parse(self.words)
         core_resets, ring_resets, ops = ring_schedule(stimulus.events, self.timing)
         registers = RegisterFile(ops, core_resets, self.num_fingers)
-        ttis, accepted = walk_samples(stimulus, registers, core_resets, self.num_fingers)
+        ttis, accepted = walk_samples(stimulus, registers, core_resets, self.num_fingers, self.release)
         samples_i, samples_q = antenna_samples(stimulus.data)
         cycles = stimulus.cycle
 
@@ -866,7 +893,10 @@ class Model:
                     held = []
                     previous_end = 0
                     epoch = tti.epoch
-                end = self.decide_cut(tti, registers, backend, stimulus, held, previous_end, apply_until, resets)
+                if self.release == "1.1":
+                    end = self.decide_cut_early(tti, backend, stimulus, previous_end, apply_until, resets)
+                else:
+                    end = self.decide_cut(tti, registers, backend, stimulus, held, previous_end, apply_until, resets)
                 previous_end = max(previous_end, end)
                 continue
             if tti.truncated:
@@ -973,6 +1003,28 @@ class Model:
         held.append((decision_first, decision_last))
         return decision_last
 
+    def decide_cut_early(self, tti, backend, stimulus, previous_end, apply_until, resets):
+        """Release 1.1: a processed TTI cut short is reported as DTX at its chip-7,679 event, in TTI
+        order, whatever its E-DPCCH holds. Its process steps its count, and its symbol bank is
+        freed at that event, before the next chip 0 can take a bank."""
+        cycles = stimulus.cycle
+        if tti.done_sample < 0:
+            raise ModelError(f"TTI {tti.index} is cut short and its chip index does not reach 7,679")
+        decision_first = int(cycles[tti.done_sample])
+        decision_last = max(decision_first, previous_end) + DECISION_CYCLES
+        apply_until(decision_first)
+        if resets and resets[0].assert_cycle <= decision_last:
+            raise ModelError(f"core reset meets the decision of cut TTI {tti.index}")
+        tti.decoded = {"dtx": True, "etfci": 0, "rsn": 0, "happy": 0, "metric": None}
+        tti.report = report_word(1, 0, 0, 0, 0)
+        process = backend.processes[tti.process]
+        process.count = min(process.count + 1, 3)
+        backend.reports.append(tti.report)
+        if self.dump.wants(tti):
+            self.dump.line(f"DECIDE tti={tti.index} number={tti.number} process={tti.process} cut=1 "
+                           f"report=0x{tti.report:03x} combine=0")
+        return decision_last
+
     def table_access(self, op, backend):
         if op.address == REG_STATUS:
             if op.read:
@@ -1059,6 +1111,9 @@ def main():
     parser.add_argument("--dump-tti", metavar="N", type=int, nargs="+",
                         help="restrict the dump to these TTI indices (order of TTIs seen by the block)")
     parser.add_argument("--num-fingers", type=int, default=NUM_FINGERS)
+    parser.add_argument("--release", choices=RELEASES, default="1.0",
+                        help="behaviour at early start markers: 1.0 decides only what its specification gives "
+                             "and stops otherwise, 1.1 cuts the TTI in flight and reports it as DTX")
     parser.add_argument("--ring-period-ns", type=float, default=RING_CYCLE_NS,
                         help="ring clock period of the run, which stretches the ring's latency bounds")
     parser.add_argument("--ystate", action="store_true",
@@ -1077,7 +1132,7 @@ def main():
     handle = open(arguments.dump, "w") if arguments.dump else None
     try:
         result = Model(stimulus, arguments.num_fingers, handle, arguments.dump_tti,
-                       ring_period_ns=arguments.ring_period_ns).run()
+                       ring_period_ns=arguments.ring_period_ns, release=arguments.release).run()
     except ModelError as error:
         print(f"model error: {error}")
         return 1

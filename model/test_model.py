@@ -9,8 +9,8 @@ import edch_stim as stim
 from edch_common import (CHANNEL_BITS, CODE_SET_BITS, COLUMN_PERMUTATION, REG_XSTATE,
                          antipodal, edpcch_codeword, entry_accepted, entry_word,
                          interleaver_times, punctured_parities)
-from edch_rx import Model, decode_edpcch
-from gen_cases import Case
+from edch_rx import Model, ModelError, decode_edpcch
+from gen_cases import Case, case_early_harq, case_early_next, case_early_tail
 from edch_tx import Gains, collect_bits, physical_channels
 
 FAULT = False
@@ -137,7 +137,62 @@ def test_interleaver():
     return None
 
 
-TESTS = [test_decoder, test_puncturing, test_interleaver, test_high_snr]
+# EARLY START MARKERS
+def unweighted_slot0(tti):
+    positions = [p for p in range(4) if tti.symbols[p].any()]
+    first_slot = tti.symbols[positions, :SLOT_PAIRS]
+    return positions and not first_slot.any() and tti.symbols[positions, SLOT_PAIRS:].any()
+
+
+SLOT_PAIRS = 1280
+DTX_REPORT = 0x800
+
+
+def test_early_markers():
+    outcomes = {}
+    for builder in (case_early_harq, case_early_next, case_early_tail):
+        case = builder()
+        result = case.generate()
+        outcomes[case.name] = (case, result)
+
+        # release 1.0 leaves these outcomes open and must stop rather than guess
+        try:
+            Model(case.words).run()
+            return f"{case.name}: the release 1.0 model decided the cut TTIs"
+        except ModelError:
+            pass
+
+        cut = [tti for tti in result.ttis if tti.truncated and tti.processed]
+        if not cut or any(tti.report != DTX_REPORT for tti in cut):
+            return f"{case.name}: cut TTIs {[tti.index for tti in cut]} not all reported as DTX"
+        if len(result.reports) != sum(1 for tti in result.ttis if tti.processed and tti.done_sample >= 0):
+            return f"{case.name}: {len(result.reports)} reports for the processed TTIs"
+        for tti in result.ttis:
+            marker_before = tti.index > 0 and result.ttis[tti.index - 1].truncated
+            if tti.delivered and marker_before and not unweighted_slot0(tti):
+                return f"{case.name}: TTI {tti.index} after an early marker weights its slot 0"
+
+    # a cut RSN 1 counts, so RSN 2 combines
+    case, result = outcomes["early_harq"]
+    delivered = [tti for tti in result.ttis if tti.delivered]
+    if [tti.combine for tti in delivered] != [False, True]:
+        return f"early_harq: combine decisions {[tti.combine for tti in delivered]}"
+
+    # half-chips 126 and 127 cut nothing in flight, 128 cuts the next TTI, 1 and 125 the one before
+    case, result = outcomes["early_next"]
+    kinds = [(tti.processed, tti.truncated, tti.delivered) for tti in result.ttis if tti.first_sample >= case.preroll]
+    if kinds[:7] != [(True, False, True), (False, True, False), (True, False, True), (False, True, False),
+                     (True, False, True), (True, True, False), (True, False, True)]:
+        return f"early_next: TTI outcomes {kinds[:7]}"
+    case, result = outcomes["early_tail"]
+    kinds = [(tti.processed, tti.truncated, tti.delivered) for tti in result.ttis if tti.first_sample >= case.preroll]
+    if kinds[:5] != [(True, True, False), (False, True, False), (True, True, False), (False, True, False),
+                     (True, False, True)]:
+        return f"early_tail: TTI outcomes {kinds[:5]}"
+    return None
+
+
+TESTS = [test_decoder, test_puncturing, test_interleaver, test_high_snr, test_early_markers]
 
 
 def main():
