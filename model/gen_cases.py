@@ -10,7 +10,7 @@ from dataclasses import dataclass
 import numpy as np
 
 import edch_stim as stim
-from edch_common import (CODE_SET_BITS, CODE_SET_CHANNELS, CODE_SET_POSITIONS, CONTROL_SF,
+from edch_common import (CHIP0_POSITION, CODE_SET_BITS, CODE_SET_CHANNELS, CODE_SET_POSITIONS, CONTROL_SF,
                          LAST_CHIP_POSITION, PILOT, PILOTS_PER_SLOT, SLOT_CHIPS, YSTATE,
                          REG_CONFIG, REG_DTX_THRESHOLD, REG_ETFCI, REG_FINGER, REG_RING_STATUS,
                          REG_SCRATCH, REG_STATUS, REG_XSTATE, SUBFRAMES, TTI_CHIPS, TTI_NUMBERS,
@@ -59,6 +59,7 @@ class TtiPlan:
     happy: int = 0
     packet: str | None = None
     chips: int = TTI_CHIPS
+    half_chips: int | None = None    # samples before the next start marker, where that is odd
     mark: bool = False
     expect: str = "delivered"        # delivered, dtx, dropped, none
     combine: bool | None = None
@@ -82,10 +83,11 @@ class Registers:
 
 
 class Case:
-    def __init__(self, name, seed, minimum_spacing=False):
+    def __init__(self, name, seed, minimum_spacing=False, release="1.0"):
         self.name = name
         self.seed = seed
         self.minimum_spacing = minimum_spacing
+        self.release = release
         setup_rng = np.random.default_rng([seed, 0])
         self.code_number = int(setup_rng.integers(0, 1 << 24))
         self.xstates = tuple(xstate_for_code(self.code_number, sf) for sf in range(SUBFRAMES))
@@ -124,8 +126,14 @@ class Case:
         self.packets[name] = Packet(etfci, coded_packet(rng, nt))
 
     def tti(self, number, **options):
-        self.ttis.append(TtiPlan(number, **options))
+        plan = TtiPlan(number, **options)
+        if plan.half_chips is not None:
+            plan.chips = (plan.half_chips + 1) // 2
+        self.ttis.append(plan)
         return len(self.ttis) - 1
+
+    def model(self, words, **options):
+        return Model(words, release=self.release, **options)
 
     def at(self, tti, position, kind, *payload):
         self.actions.append(Action(tti, position, kind, payload))
@@ -164,7 +172,7 @@ class Case:
         position = self.preroll
         for plan in self.ttis:
             plan.first_sample = position
-            position += 2 * plan.chips
+            position += 2 * plan.chips if plan.half_chips is None else plan.half_chips
         if self.tail is None:
             self.tail = self.default_tail()
         self.total = position + self.tail + self.tail % 2
@@ -209,7 +217,19 @@ class Case:
             raise CaseError("tail longer than one TTI")
         transmitter = Transmitter(self.xstates, self.gains)
         chips = transmitter.chip_stream(segments, np.random.default_rng([self.seed, 3]))
-        received = receive(chips, -64, self.paths, self.noise, self.total, np.random.default_rng([self.seed, 4]))
+
+        # A TTI cut after an odd number of half-chips is sent to its next whole chip, and the
+        # sample in excess is taken out, so that the next TTI starts on its start marker.
+        excess = []
+        sent = self.preroll
+        for plan in self.ttis:
+            if plan.half_chips is not None and plan.half_chips % 2:
+                excess.append(sent + plan.half_chips)
+            sent += 2 * plan.chips
+        received = receive(chips, -64, self.paths, self.noise, self.total + len(excess),
+                           np.random.default_rng([self.seed, 4]))
+        if excess:
+            received = np.delete(received, excess, axis=1)
         words, clipped = quantize(received)
         self.clipped = clipped
         return words
@@ -314,7 +334,7 @@ class Case:
         """Pick shifts so that estimates, symbols and ec use their range with little saturation."""
         self.registers = Registers()
         words, _ = self.build(samples)
-        front = Model(words).front()
+        front = self.model(words).front()
         pilots = [abs(value) for tti in front.ttis if tti.processed for pair in tti.pilot_sums for value in pair]
         if not pilots:
             return
@@ -324,7 +344,7 @@ class Case:
         self.registers.est_shift = est_shift if self.fixed_est_shift is None else self.fixed_est_shift
 
         words, _ = self.build(samples)
-        front = Model(words).front()
+        front = self.model(words).front()
         symbols, control = [], []
         for tti in front.ttis:
             plan = self.plan_for(tti)
@@ -382,7 +402,7 @@ class Case:
             path.gain *= self.pilot_target / (2 * PILOTS_PER_SLOT * CONTROL_SF * self.gains.dpcch * abs(path.gain))
         samples = self.samples().astype(np.int64)
 
-        front = Model(self.build(samples.astype(np.uint64))[0]).front()
+        front = self.model(self.build(samples.astype(np.uint64))[0]).front()
         for tti in front.ttis:
             if not tti.complete or not tti.processed:
                 continue
@@ -411,7 +431,7 @@ class Case:
                         raise CaseError(f"{self.name}: pilot sum of finger {f} in slot {slot} stays {error} off")
 
         samples = samples.astype(np.uint64)
-        front = Model(self.build(samples)[0]).front()
+        front = self.model(self.build(samples)[0]).front()
         sums = {pair[0] for tti in front.ttis if tti.complete and tti.processed for pair in tti.pilot_sums}
         if sums != {self.pilot_target}:
             raise CaseError(f"{self.name}: pilot sums {sorted(sums)} after aiming at {self.pilot_target}")
@@ -428,7 +448,7 @@ class Case:
         self.tune(samples)
         words, ring_index = self.build(samples)
 
-        result = Model(words, expected_drops=self.expected_drops).run()
+        result = self.model(words, expected_drops=self.expected_drops).run()
         for op, index in zip(result.ops, ring_index):
             hold = op.event.fields["hold"]
             if op.read:
@@ -438,7 +458,7 @@ class Case:
         words = self.add_marks(words, result)
         self.check(result)
 
-        again = Model(words, expected_drops=self.expected_drops).run()
+        again = self.model(words, expected_drops=self.expected_drops).run()
         if again.reports != result.reports or again.triplets != result.triplets:
             raise CaseError("second model run differs")
         for op in again.ops:
@@ -467,7 +487,7 @@ class Case:
             if outcome != plan.expect:
                 raise CaseError(f"{self.name}: TTI {plan.number} at sample {plan.first_sample} "
                                 f"is {outcome}, planned {plan.expect}")
-            if outcome == "none":
+            if outcome == "none" or tti.truncated:
                 continue
             decoded = tti.decoded
             if plan.edch and (decoded["dtx"] or (decoded["etfci"], decoded["rsn"], decoded["happy"])
@@ -849,6 +869,117 @@ def case_ring():
                     "at 50 ns too")
 
 
+# EARLY START MARKERS
+# Release 1.1: a processed TTI in flight (chip 0 to chip 7,679) when an early start marker comes is
+# reported as DTX at its chip 7,679 and counts for its process, and slot 0 of the next TTI has zero
+# weight. Chip 0 is despread at half-chip 127 and chip 7,679 at half-chip 125 of the next TTI.
+SLOT_BEFORE_SCALING = CHIP0_POSITION + 2 * (SLOT_CHIPS + 1000)    # slot 1, pilot symbol 3
+SLOT_AFTER_SCALING = CHIP0_POSITION + 2 * (SLOT_CHIPS + 2200)     # slot 1, symbol 8
+
+
+def early_setup(case, code_set_max, entries, fingers):
+    standard_setup(case, code_set_max, fingers, entries)
+    case.gains = Gains(dpcch=1.0, edpcch=2.0, sf2=4.0, sf4=4.0)
+
+
+def case_early_harq():
+    case = Case("early_harq", 121, minimum_spacing=True, release="1.1")
+    case.description = ("process 1 holds packet A; the marker of the next TTI cuts A's RSN 1 at half-chip 8,001, "
+                        "in slot 1 before its estimate is scaled, while the back end is idle, under the tuned "
+                        "DTX_THRESHOLD; the cut TTI is DTX and counts, so RSN 2 combines onto A with slot 0 unweighted")
+    case.add_paths(0, (20,), (1.0,))
+    case.add_paths(1, (52,), (1.0,))
+    early_setup(case, 1, {60: entry_word(1, 1500, 660)}, [(0, 20), (1, 52)])
+    case.add_packet("a", 60)
+    case.tti(1, edch=True, etfci=60, rsn=0, happy=1, packet="a", combine=False)
+    case.tti(9, edch=True, etfci=60, rsn=1, happy=0, packet="a", half_chips=8001, expect="dtx")
+    case.tti(17, edch=True, etfci=60, rsn=2, happy=1, packet="a", combine=True)
+    return case
+
+
+def case_early_next():
+    case = Case("early_next", 122, minimum_spacing=True, release="1.1")
+    case.description = ("markers at half-chips 126, 127 and 128 of the TTI after a delivered one: at 126 and 127 "
+                        "the last TTI is decided once and the cut TTI never reaches chip 0; at 128 the cut TTI "
+                        "is DTX and frees its bank at its chip 7,679, during the previous pass, so the next TTI "
+                        "is written; every TTI after a marker has slot 0 unweighted")
+    case.add_paths(0, (7, 41), (1.0, 0.4))
+    case.add_paths(1, (88,), (1.0,))
+    early_setup(case, 3, {127: entry_word(3, 5760, 5760)}, [(0, 7), (0, 41), (1, 88)])
+    for name in "acef":
+        case.add_packet(name, 127)
+    case.tti(0, edch=True, etfci=127, rsn=0, happy=1, packet="a", combine=False)
+    case.tti(1, marker=False, half_chips=126, expect="none")
+    case.tti(2, edch=True, etfci=127, rsn=0, happy=0, packet="c", combine=False)
+    case.tti(3, marker=False, half_chips=127, expect="none")
+    case.tti(4, edch=True, etfci=127, rsn=0, happy=1, packet="e", combine=False)
+    case.tti(5, marker=False, half_chips=128, expect="dtx")
+    case.tti(6, edch=True, etfci=127, rsn=0, happy=0, packet="f", combine=False)
+    return case
+
+
+def case_early_tail():
+    case = Case("early_tail", 123, minimum_spacing=True, release="1.1")
+    case.description = ("markers at half-chips 1 and 125 of the TTI after a whole one carrying data, which is then "
+                        "still in flight: it is DTX at its chip 7,679, despread again over the new TTI's first "
+                        "half-chips, and the TTI after the marker is delivered with slot 0 unweighted")
+    case.add_paths(0, (66,), (1.0,))
+    case.add_paths(1, (3, 17), (1.0, 0.5))
+    early_setup(case, 1, {60: entry_word(1, 1500, 660)}, [(0, 66), (1, 3), (1, 17)])
+    for name in "abc":
+        case.add_packet(name, 60)
+    case.tti(0, edch=True, etfci=60, rsn=0, happy=1, packet="a", expect="dtx")
+    case.tti(1, marker=False, half_chips=1, expect="none")
+    case.tti(2, edch=True, etfci=60, rsn=0, happy=0, packet="b", expect="dtx")
+    case.tti(3, marker=False, half_chips=125, expect="none")
+    case.tti(4, edch=True, etfci=60, rsn=0, happy=1, packet="c", combine=False)
+    return case
+
+
+def case_early_estimate():
+    case = Case("early_estimate", 124, minimum_spacing=True, release="1.1")
+    case.description = ("markers in slot 1 before its estimate is scaled (pilot symbol 3) and after it (symbol 8); "
+                        "each cut TTI carries data and the next TTI is delivered with slot 0 unweighted; "
+                        "DTX_THRESHOLD is above every metric while the cut TTIs are decided, so that only the "
+                        "weighting of the next TTI is tested")
+    case.add_paths(0, (30, 31), (1.0, 0.3))
+    case.add_paths(1, (110,), (1.0,))
+    early_setup(case, 2, {77: entry_word(2, 3000, 1320)}, [(0, 30), (1, 110)])
+    for name in "abcd":
+        case.add_packet(name, 77)
+    before = case.tti(8, edch=True, etfci=77, rsn=0, happy=1, packet="a", half_chips=SLOT_BEFORE_SCALING,
+                      expect="dtx")
+    first = case.tti(9, edch=True, etfci=77, rsn=0, happy=0, packet="b", combine=False)
+    after = case.tti(10, edch=True, etfci=77, rsn=0, happy=1, packet="c", half_chips=SLOT_AFTER_SCALING,
+                     expect="dtx")
+    case.tti(11, edch=True, etfci=77, rsn=0, happy=0, packet="d", combine=False)
+    case.at(before, 100, "threshold", "always")
+    case.at(first, 2000, "threshold", "tuned")
+    case.at(after, 1000, "threshold", "always")
+    case.at(after + 1, 2000, "threshold", "tuned")
+    return case
+
+
+def case_early_pass():
+    case = Case("early_pass", 125, minimum_spacing=True, release="1.1")
+    case.description = ("two markers 60 half-chips apart, the first at half-chip 600 of a processed TTI while the "
+                        "previous TTI's pass holds the other bank; the cut TTI is decided once, after half-chip 125 "
+                        "of the TTI after the second marker, which takes the freed bank and is delivered; "
+                        "DTX_THRESHOLD is above every metric while the cut TTI is decided")
+    case.add_paths(0, (57,), (1.0,))
+    case.add_paths(1, (12, 13), (1.0, 0.3))
+    early_setup(case, 3, {127: entry_word(3, 5760, 5760)}, [(0, 57), (1, 12)])
+    for name in "ab":
+        case.add_packet(name, 127)
+    case.tti(16, edch=True, etfci=127, rsn=0, happy=1, packet="a", combine=False)
+    cut = case.tti(17, marker=False, half_chips=600, expect="dtx")
+    case.tti(20, half_chips=60, expect="none")
+    last = case.tti(21, edch=True, etfci=127, rsn=0, happy=0, packet="b", combine=False)
+    case.at(cut, 530, "threshold", "always")
+    case.at(last, 2000, "threshold", "tuned")
+    return case
+
+
 CASES = {
     "sustained": case_sustained,
     "idle": case_idle,
@@ -860,6 +991,11 @@ CASES = {
     "register_resets": case_register_resets,
     "cut_reset": case_cut_reset,
     "ring": case_ring,
+    "early_harq": case_early_harq,
+    "early_next": case_early_next,
+    "early_tail": case_early_tail,
+    "early_estimate": case_early_estimate,
+    "early_pass": case_early_pass,
 }
 
 
