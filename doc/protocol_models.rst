@@ -11,9 +11,10 @@ two HARQ processes, two symbol banks, and two E-TFCI entries in the message
 model.
 
 ``make model`` runs them, outside CI. The rules they check are in the
-specification (*TTI back end*) and the interface (*Where requests meet*), and
-rows R2, R4 and R5 of the design review are the cases that they were written
-for.
+specification (*TTI back end*, *TTI cut short*) and the interface (*Where
+requests meet*). Rows R2, R4 and R5 of the design review are the cases that
+they were written for, and rows E1 to E5 those of the early start markers that
+release 1.1 settles.
 
 Running the models
 ------------------
@@ -125,6 +126,75 @@ What we decided in this model:
   comes after the previous TTI's end.
 - The lookup and the decision are one step here. The cycle model splits them.
 
+Early start markers
+~~~~~~~~~~~~~~~~~~~
+
+A switch (``RELEASE_11``) selects the rules of release 1.1 or those of release
+1.0 at an early start marker. The front end follows the samples of the TTI
+being sampled in three steps of its position ``p``: before half-chip 125,
+where the TTI before it may still be in flight, half-chips 125 to 127, after
+the chip-7,679 event and before chip 0, and from chip 0 on, where the sampled
+TTI is in flight. An early marker can come in each of them, and so at every
+position relative to chip 0 and chip 7,679 of the TTIs around it. It starts a
+TTI of either process.
+
+.. list-table::
+   :header-rows: 1
+
+   * - message
+     - release 1.1
+     - release 1.0
+   * - early marker while a TTI is in flight
+     - the TTI is cut
+     - the TTI runs on, and its symbols and E-DPCCH mix two TTIs, so its
+       decision may find DTX, an E-TFCI and RSN of any value, or a drop
+   * - early marker with no TTI in flight
+     - the sampled TTI is cut before its chip 0 and never counted
+     - the same
+   * - chip 7,679 at half-chip 125
+     - ends the TTI in flight, and frees the bank of a cut TTI; with no TTI in
+       flight there is no chip event
+     - ends the TTI in flight; with none, the chip events despread the TTI that
+       ended last a second time and end it again
+   * - decision of a cut TTI
+     - DTX, the count steps, no pass
+     - as for any TTI
+
+Three timing facts are kept. A whole TTI (15,360 half-chips) lasts longer than
+a hand-over, a decision and a pass that ``sb_ready`` does not stall. At each
+decision the environment says whether the TTI's pass will be stalled. And two
+chip-7,679 events are at least 125 half-chips apart, so the hand-over and the
+decision of one TTI come before the next chip-7,679 event. The model then
+checks in addition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - how it is checked
+   * - each TTI decided exactly once, in order
+     - a TTI that reaches the decision a second time is an error; the decision
+       slot is fed in TTI order as before
+   * - cut state
+     - the decision of a processed TTI must find it cut exactly when a marker
+       came while it was in flight
+   * - symbol banks at chip 0
+     - a processed TTI finds a free bank unless a pass is stalled
+   * - HARQ rule
+     - as before: combining must find the packet's own data from the same entry
+
+What we decided in this model:
+
+- The bank of a cut TTI is freed at its chip-7,679 event, and the symbol writes
+  of the cut TTI that come after that event are discarded. They would otherwise
+  land in the bank that the next TTI may already have taken. The data would
+  not suffer, because the next TTI writes those words again at its end, but the
+  ownership rule of the symbol banks would not hold.
+- A TTI cut before its chip 0 is not a TTI of the transmitter either, so the
+  transmitter's RSN does not step for it.
+- A marker that cuts a packet's TTI counts as one of the packet's lost TTIs,
+  and no packet loses more than two.
+
 Cycle model
 -----------
 
@@ -191,7 +261,11 @@ What we decided in this model:
 Results
 -------
 
-All sixteen runs give the expected result, in 2 minutes 56 s on four threads.
+All twenty-two runs give the expected result, in 6 minutes 32 s on a shared
+machine (load about 12), with the passing runs on four threads. The message
+model with early start markers has 6.6 million states and takes about two
+minutes, up from 289,352 states and 3 s before release 1.1. The runs of the
+rules before release 1.1 leave the markers out.
 
 .. list-table::
    :header-rows: 1
@@ -204,48 +278,78 @@ All sixteen runs give the expected result, in 2 minutes 56 s on four threads.
    * - ``messages``
      -
      - pass
-     - 289,352
-     - 3
+     - 6,600,192
+     - 138
    * - ``messages_rule_before_review``
      - combining rule before row R2
      - mixes two packets
-     - 149,420
-     - 3
+     - 400,062
+     - 9
    * - ``messages_three_misses``
      - three lost TTIs a packet
      - mixes two packets
-     - 338,398
-     - 7
+     - 665,969
+     - 19
    * - ``messages_no_table_clear``
      - no clear on a table write
      - mixes two table entries
-     - 38,113
-     - 0
+     - 94,665
+     - 2
    * - ``messages_unprocessed_unseen``
      - unprocessed TTIs do not reach the back end
      - mixes two packets
-     - 83,446
-     - 1
+     - 252,033
+     - 6
    * - ``messages_decision_after_pass``
      - decision waits for the running pass
      - decision slot overrun
-     - 8,136
+     - 23,128
      - 0
    * - ``messages_newest_fill_bank``
      - writes go to the newest FILLING bank
      - write in a bank not owned
-     - 312
+     - 463
      - 0
+   * - ``messages_release_10``
+     - release 1.0 at early markers
+     - a TTI decided twice
+     - 39,781
+     - 1
+   * - ``messages_release_10_in_flight``
+     - release 1.0, markers only while a TTI is in flight
+     - no bank, no pass stalled
+     - 308,662
+     - 6
+   * - ``messages_release_10_in_flight_dtx``
+     - release 1.0, markers only in flight, cut TTIs DTX
+     - no bank, no pass stalled
+     - 50,556
+     - 1
+   * - ``messages_release_10_cut_data``
+     - release 1.0, markers only in flight, no drop check
+     - mixes two packets
+     - 848,923
+     - 18
+   * - ``messages_one_cut_flag``
+     - one flag for the cut state
+     - cut state of another TTI
+     - 11,735
+     - 0
+   * - ``messages_cut_bank_at_hand_over``
+     - cut TTI's bank freed at its hand-over
+     - no bank, no pass stalled
+     - 57,730
+     - 1
    * - ``pipeline``
      -
      - pass
      - 476,064
-     - 31
+     - 30
    * - ``pipeline_short_lookup``
      - two-cycle lookup, clear wins
      - pass
      - 238,496
-     - 18
+     - 17
    * - ``pipeline_write_in_lookup``
      - ring write not held
      - mixes two table entries
@@ -260,7 +364,7 @@ All sixteen runs give the expected result, in 2 minutes 56 s on four threads.
      - ring write not held, two-cycle lookup, clear wins
      - pass
      - 219,600
-     - 19
+     - 17
    * - ``pipeline_allocate_on_current``
      - bank given on the current bank state
      - front and back end disagree
@@ -270,7 +374,7 @@ All sixteen runs give the expected result, in 2 minutes 56 s on four threads.
      - pipeline keeps moving in a stall
      - HARQ read and write in one cycle
      - 410,431
-     - 18
+     - 14
    * - ``pipeline_pass_overlaps_drain``
      - pass starts before the drain
      - HARQ read and write in one cycle
@@ -391,6 +495,72 @@ and 2. At RSN 3 B cannot be told from A's retransmission, and it combines. The
 message model therefore allows two such losses a packet. A ``harq`` run with
 B's first three TTIs lost would show the combination that the rule prescribes.
 
+Early start markers
+~~~~~~~~~~~~~~~~~~~
+
+The runs on the rules of release 1.0 give the faults of design review rows E1
+to E5 as counterexamples, and each became a bench case on the same TTIs. The
+traces are shortened from ``trace.txt``.
+
+**A finished TTI despread again (row E2).** Process 0's TTI ends whole and is
+handed over. A marker then comes at half-chip 126 of the next TTI, when no TTI
+is in flight. On release 1.0 the chip events of half-chips 1 to 125 run on with
+the finished TTI's context, so it reaches chip 7,679 a second time::
+
+  TTI of process 0 (unprocessed), whole; chip 7,679; marker at half-chip 126
+  fe_tti_done, decision; chip 7,679 again, fe_tti_done, decision
+  error: a TTI is decided twice
+
+The case ``early_next`` sends markers at half-chips 126 and 127 after a
+delivered TTI. On release 1.0 the chips despread again reach the finished
+TTI's E-DPCCH sums before the decoder reads them, so its first decision is
+already wrong.
+
+**A cut TTI keeps its bank (row E4).** With DTX_THRESHOLD above 3,840, so that
+release 1.0 reports every cut TTI as DTX, the cut TTI still holds its bank
+until its decision::
+
+  TTI 0 delivered, its pass runs; TTI 1 takes the other bank at chip 0
+  marker at half-chip 128 or later of TTI 1; chip 7,679 of TTI 1
+  chip 0 of TTI 2, before TTI 1's decision
+  error: a TTI finds no symbol bank while no pass is stalled
+
+The cases ``early_pass`` (two markers 60 half-chips apart, the first at
+half-chip 600) and ``early_next`` (marker at half-chip 128) cover it.
+
+**A cut TTI decoded as data (the cut TTI delivered, row E1).** With the drop
+check off, the next fault is the mixed TTI itself. A processed TTI cut after its
+chip 0 is decoded from mixed E-DPCCH sums as RSN 0 and stored. The next TTI of
+the process, cut the same way, is decoded as RSN 1 and combines onto it::
+
+  error: combining mixes two packets
+
+The case ``early_harq`` cuts the RSN 1 TTI of a stored packet at half-chip
+8,001 under the tuned threshold, and expects RSN 2 to combine with the stored
+data. ``early_tail`` cuts two whole TTIs at half-chips 1 and 125 of the next
+TTI. Row E1 is the same outcome on the ECO netlist, where a marker that the
+spare flops miss leaves the TTI to be decided as on release 1.0.
+
+**One flag for the cut state (row E5).** A single flag, set by a marker while a
+TTI is in flight and taken at the hand-over, passes the cut of one TTI to
+another::
+
+  TTI 0 ends (chip 7,679); chip 0 of TTI 1; marker cuts TTI 1
+  fe_tti_done of TTI 0 takes the flag
+  error: the cut state reaches the decision of another TTI
+
+The specification holds the cut state in three parts, one in each record of
+the model. At the minimum spacing the marker at half-chip 128 of ``early_next``
+comes about 30 cycles after chip 7,679, close to the hand-over.
+
+**The bank of a cut TTI freed at its hand-over.** The hand-over comes 20 to 30
+cycles after the chip-7,679 event, and the next chip 0 as early as 20 cycles
+after it, at the 10-cycle minimum spacing. If the bank of a cut TTI became free
+only at its hand-over, the trace of row E4 would still drop TTI 2 when the
+previous pass holds the other bank. The model therefore frees the bank at the
+chip-7,679 event. ``early_pass`` and ``early_next`` run at the minimum spacing
+with 2xSF2+2xSF4, which has the latest hand-over.
+
 What the models leave out
 -------------------------
 
@@ -408,6 +578,16 @@ What the models leave out
   such a frame is executed after the reset, refused, or both.
 - Ring reads of the table, the ``STATUS`` counters, and a second ring frame in
   flight.
+- The message model has no symbols and no channel estimates, so the fresh
+  rule after an early marker (row E3) is left to the reference model and the
+  ``early_estimate`` case. The position of a marker is one of three steps, and
+  the order of a marker, a chip 0 and a hand-over is free, which covers a
+  marker in the cycle of a hand-over.
+- A TTI cut before its chip 0 is not a TTI of the model's transmitter. A sender
+  that counts it would step its RSN where the receiver does not: a new packet
+  sent at RSN 0 in such a TTI would come back at RSN 1 and combine onto the
+  stored packet. The specification keeps release 1.0's rule, under which such
+  a TTI is never counted.
 - Two E-TFCI entries in the cycle model. With two, the model ran past five
   minutes (3.5 million states, most of the time in the liveness proof), so it
   keeps one entry, and writes to another entry are left to the message model.

@@ -10,6 +10,13 @@ const
   UNPROCESSED_REACH_BACK_END: true;
   DECISION_DURING_PASS: true;
   FILL_BANKS_IN_ORDER: true;
+  RELEASE_11: true;                 -- false selects release 1.0 at early start markers
+  MARKERS_IN_FLIGHT: true;          -- markers while a TTI is in flight
+  MARKERS_BEFORE_CHIP0: true;       -- markers between a chip 7,679 and the next chip 0
+  CUT_DECODED_AS_DATA: true;        -- release 1.0 only: false is a DTX_THRESHOLD above 3,840
+  ONE_CUT_FLAG: false;              -- one cut flag, taken at the hand-over, instead of one per TTI
+  DROP_CHECK: true;                 -- a TTI finds a bank unless a pass is stalled
+  CUT_BANK_AT_HAND_OVER: false;     -- a cut TTI's bank is freed at its hand-over, not its chip 7,679
 
 type
   process_t: 0..PROCESSES-1;
@@ -21,6 +28,9 @@ type
 
   bank_state_t: enum { FREE, FILLING, FULL };
   outcome_t: enum { UNPROCESSED, DTX, DETECTED };
+
+  -- half-chips of the TTI being sampled: 0 to 125, 126 and 127, from 127 on
+  phase_t: enum { BEFORE_LAST_CHIP, BEFORE_CHIP0, AFTER_CHIP0 };
 
   transmitter_t: record
     active: boolean;
@@ -40,6 +50,10 @@ type
     current_packet: boolean;        -- still the transmitter's packet
     first_write: boolean;
     last_write: boolean;
+    cut: boolean;                   -- cut state as the block holds it
+    was_cut: boolean;               -- an early marker came while it was in flight
+    mixed: boolean;                 -- release 1.0: its symbols and E-DPCCH mix two TTIs
+    again: boolean;                 -- release 1.0: a TTI despread a second time
   end;
 
   -- due is min(last_rsn + count, 3), the only value of the pair that the rule reads
@@ -56,14 +70,24 @@ type
     bank: bank_t;
   end;
 
+  pass_t: record
+    valid: boolean;
+    bank: bank_t;
+    stalled: boolean;               -- held up by sb_ready
+    late: boolean;                  -- a whole TTI has gone by since its decision
+  end;
+
 var
   -- TRANSMITTER OF THE WATCHED PROCESS
   transmitter: transmitter_t;
 
   -- FRONT END
-  next_process: process_t;
-  current: tti_t;                   -- TTI being despread
+  phase: phase_t;
+  sampled: process_t;               -- process of the TTI whose samples arrive
+  current: tti_t;                   -- TTI in flight, from chip 0 to chip 7,679
   ending: tti_t;                    -- last chip despread, fe_tti_done not yet sent
+  last_ended: tti_t;                -- release 1.0: what the chip events despread after it
+  cut_flag: boolean;                -- with ONE_CUT_FLAG only
 
   -- BACK END
   bank: array [bank_t] of bank_state_t;
@@ -72,7 +96,7 @@ var
   decoded: tti_t;                         -- E-DPCCH decoded, decision pending
   harq: harq_t;
   accepted: array [etfci_t] of boolean;
-  passes: array [slot_t] of bank_ref_t;   -- delivered TTIs, oldest first
+  passes: array [slot_t] of pass_t;       -- delivered TTIs, oldest first
   pass_running: boolean;
 
 -- FUNCTIONS AND PROCEDURES
@@ -102,6 +126,22 @@ begin
   t.valid := false;
 end;
 
+procedure clear_pass(s: slot_t);
+begin
+  undefine passes[s];
+  passes[s].valid := false;
+end;
+
+function late_pass(): boolean;
+begin
+  return exists s: slot_t do passes[s].valid & passes[s].late end;
+end;
+
+function stalled_pass(): boolean;
+begin
+  return exists s: slot_t do passes[s].valid & passes[s].stalled end;
+end;
+
 procedure clear_harq();
 begin
   undefine harq;
@@ -122,10 +162,14 @@ procedure start_tti(var t: tti_t; processed: boolean);
 var b: bank_t;
 begin
   t.valid := true;
-  t.process := next_process;
+  t.process := sampled;
   t.first_write := false;
   t.last_write := false;
   t.written := false;
+  t.cut := false;
+  t.was_cut := false;
+  t.mixed := false;
+  t.again := false;
 
   -- bank allocation at fe_tti_open
   if processed then
@@ -135,6 +179,9 @@ begin
     elsif bank[last_bank] = FREE then
       t.written := true;
       b := last_bank;
+    end;
+    if DROP_CHECK & !t.written & !stalled_pass() then
+      error "a TTI finds no symbol bank while no pass is stalled";
     end;
     if t.written then
       t.bank := b;
@@ -151,7 +198,7 @@ begin
   end;
 
   current := t;
-  next_process := (next_process + 1) % PROCESSES;
+  phase := AFTER_CHIP0;
 end;
 
 procedure start_watched_tti(sent: boolean; processed: boolean; detected: boolean);
@@ -227,7 +274,7 @@ end;
 procedure deliver_watched(t: tti_t);
 var combine: boolean;
 begin
-  if !t.current_packet then
+  if !t.current_packet & !t.mixed then
     error "decision comes after the transmitter moved on";
   end;
   step_count(t);
@@ -241,7 +288,7 @@ begin
   cover "a retransmission at RSN 3 is combined" combine & t.rsn = 3;
   cover "a new packet overwrites a stored one" !combine & harq.stored & !harq.current_packet;
   if combine then
-    if !harq.current_packet then
+    if !harq.current_packet | t.mixed then
       error "combining mixes two packets";
     end;
     if !harq.current_entry then
@@ -251,11 +298,11 @@ begin
   harq.stored := true;
   harq.due := t.rsn;
   harq.etfci := t.etfci;
-  harq.current_packet := true;
+  harq.current_packet := !t.mixed;
   harq.current_entry := true;
 end;
 
-procedure decide();
+procedure decide(stall: boolean);
 var t: tti_t;
 var s: slot_t;
 begin
@@ -263,7 +310,24 @@ begin
   t := decoded;
   clear_tti(decoded);
 
+  if t.again then
+    error "a TTI is decided twice";
+  end;
+  if RELEASE_11 & t.outcome != UNPROCESSED & t.cut != t.was_cut then
+    error "the cut state reaches the decision of another TTI";
+  end;
+
   if t.outcome = UNPROCESSED then
+    step_count(t);
+    return;
+  end;
+
+  -- the bank of a cut TTI was freed at its chip 7,679
+  if RELEASE_11 & t.cut then
+    cover "a cut TTI is decided" true;
+    if t.written then
+      error "a cut TTI still holds its bank at the decision";
+    end;
     step_count(t);
     return;
   end;
@@ -292,6 +356,8 @@ begin
   end;
   passes[s].valid := true;
   passes[s].bank := t.bank;
+  passes[s].stalled := stall;
+  passes[s].late := false;
 end;
 
 -- STARTSTATE
@@ -300,9 +366,12 @@ begin
   undefine transmitter;
   transmitter.active := false;
   clear_harq();
-  next_process := 0;
+  phase := BEFORE_CHIP0;
+  sampled := 0;
   clear_tti(current);
   clear_tti(ending);
+  clear_tti(last_ended);
+  cut_flag := false;
   clear_tti(decoded);
   for b: bank_t do
     bank[b] := FREE;
@@ -311,8 +380,7 @@ begin
   for s: slot_t do
     undefine fill[s];
     fill[s].valid := false;
-    undefine passes[s];
-    passes[s].valid := false;
+    clear_pass(s);
   end;
   pass_running := false;
   for e: etfci_t do
@@ -324,7 +392,7 @@ end;
 ruleset processed: boolean; detected: boolean do
 
   rule "TTI start, no packet"
-    !current.valid & next_process = WATCHED & !detected
+    phase = BEFORE_CHIP0 & !late_pass() & sampled = WATCHED & !detected
   ==>
   begin
     if transmitter.active then
@@ -336,7 +404,7 @@ ruleset processed: boolean; detected: boolean do
   end;
 
   rule "TTI start, retransmission"
-    !current.valid & next_process = WATCHED & transmitter.active
+    phase = BEFORE_CHIP0 & !late_pass() & sampled = WATCHED & transmitter.active
     & (processed & detected | silent_allowed())
   ==>
   begin
@@ -347,7 +415,7 @@ ruleset processed: boolean; detected: boolean do
   end;
 
   rule "TTI start, retransmission not sent"
-    !current.valid & next_process = WATCHED & transmitter.active & !detected
+    phase = BEFORE_CHIP0 & !late_pass() & sampled = WATCHED & transmitter.active & !detected
     & silent_allowed()
   ==>
   begin
@@ -359,7 +427,7 @@ ruleset processed: boolean; detected: boolean do
 
   ruleset e: etfci_t do
     rule "TTI start, new packet"
-      !current.valid & next_process = WATCHED
+      phase = BEFORE_CHIP0 & !late_pass() & sampled = WATCHED
     ==>
     begin
       if transmitter.active then
@@ -377,7 +445,7 @@ end;
 -- OTHER PROCESSES: ANY OUTCOME
 ruleset outcome: outcome_t; e: etfci_t do
   rule "TTI start, other process"
-    !current.valid & next_process != WATCHED & (outcome = DETECTED | e = 0)
+    phase = BEFORE_CHIP0 & !late_pass() & sampled != WATCHED & (outcome = DETECTED | e = 0)
   ==>
   var t: tti_t;
   begin
@@ -399,14 +467,91 @@ begin
   current.first_write := true;
 end;
 
--- the previous TTI's fe_tti_done and decision come long before this TTI's last chip
-rule "last chip"
-  current.valid & !ending.valid & !decision_ready()
+-- A whole TTI lasts far longer than a decision, a hand-over or a pass that is not stalled.
+rule "TTI end on time"
+  phase = AFTER_CHIP0 & !ending.valid & !decision_ready()
   & (!current.written | current.first_write)
 ==>
 begin
-  ending := current;
-  clear_tti(current);
+  for s: slot_t do
+    if passes[s].valid & !passes[s].stalled then
+      passes[s].late := true;
+    end;
+  end;
+  phase := BEFORE_LAST_CHIP;
+  sampled := (current.process + 1) % PROCESSES;
+end;
+
+-- The chip-7,679 event at half-chip 125 ends the TTI in flight. The previous TTI's hand-over
+-- and decision come well before it, since chip-7,679 events are at least 125 half-chips apart.
+rule "chip 7,679"
+  phase = BEFORE_LAST_CHIP & !ending.valid & !decision_ready()
+  & (!current.valid | !current.written | current.first_write)
+==>
+begin
+  phase := BEFORE_CHIP0;
+  if current.valid then
+    ending := current;
+    clear_tti(current);
+    if ONE_CUT_FLAG then
+      ending.cut := cut_flag;
+    end;
+    last_ended := ending;
+    if RELEASE_11 & ending.cut & ending.written & !CUT_BANK_AT_HAND_OVER then
+      cover "a cut TTI frees its bank at its chip 7,679" true;
+      if fill_bank() != ending.bank | bank[ending.bank] != FILLING then
+        error "a cut TTI frees a bank that it does not fill";
+      end;
+      bank[ending.bank] := FREE;
+      retire_fill();
+      ending.written := false;
+    end;
+  elsif !RELEASE_11 & last_ended.valid then
+    -- chip events run on with the last TTI's context
+    ending := last_ended;
+    ending.again := true;
+  end;
+end;
+
+-- A marker while a TTI is in flight cuts it. The TTI being sampled, if its chip 0 has not
+-- come yet, is cut before its chip 0 and never counted.
+ruleset p: process_t; mixed_outcome: outcome_t; r: rsn_t; e: etfci_t do
+  rule "early start marker"
+    (current.valid & MARKERS_IN_FLIGHT | !current.valid & MARKERS_BEFORE_CHIP0)
+    & (mixed_outcome = DTX & r = 0 & e = 0
+       | !RELEASE_11 & CUT_DECODED_AS_DATA & mixed_outcome = DETECTED
+         & current.valid & !current.was_cut & current.outcome != UNPROCESSED)
+    & !(current.valid & !current.was_cut & watched_detected(current) & transmitter.active
+        & !silent_allowed())
+  ==>
+  begin
+    if current.valid & !current.was_cut then
+      cover "a marker cuts the sampled TTI after its chip 0" phase = AFTER_CHIP0;
+      cover "a marker cuts the TTI before the sampled one" phase = BEFORE_LAST_CHIP;
+      cover "a marker comes while a hand-over is pending" ending.valid;
+      current.was_cut := true;
+      if watched_detected(current) & transmitter.active then
+        transmitter.misses := transmitter.misses + 1;
+      end;
+      if ONE_CUT_FLAG then
+        cut_flag := true;
+      elsif RELEASE_11 then
+        current.cut := true;
+      end;
+      if !RELEASE_11 & current.outcome != UNPROCESSED then
+        current.outcome := mixed_outcome;
+        current.mixed := true;
+        if mixed_outcome = DETECTED then
+          current.rsn := r;
+          current.etfci := e;
+          current.current_packet := false;
+        end;
+      end;
+    end;
+    cover "a marker comes between a chip 7,679 and the next chip 0" phase = BEFORE_CHIP0;
+    phase := BEFORE_LAST_CHIP;
+    sampled := p;
+  end;
 end;
 
 rule "last symbol write"
@@ -435,22 +580,33 @@ begin
       if b != ending.bank | bank[b] != FILLING then
         error "fe_tti_done marks another TTI's bank FULL";
       end;
-      bank[b] := FULL;
+      if RELEASE_11 & ending.cut then
+        bank[b] := FREE;
+        ending.written := false;
+      else
+        bank[b] := FULL;
+      end;
       retire_fill();
     end;
     decoded := ending;
     decoded.first_write := false;
     decoded.last_write := false;
+    if ONE_CUT_FLAG then
+      decoded.cut := cut_flag;
+      cut_flag := false;
+    end;
     clear_tti(ending);
   end;
 end;
 
 -- BACK END RULES
-rule "decision"
-  decision_ready()
-==>
-begin
-  decide();
+ruleset stall: boolean do
+  rule "decision"
+    decision_ready()
+  ==>
+  begin
+    decide(stall);
+  end;
 end;
 
 rule "pass start"
@@ -469,8 +625,7 @@ rule "pass end"
 begin
   bank[passes[0].bank] := FREE;
   passes[0] := passes[1];
-  undefine passes[1];
-  passes[1].valid := false;
+  clear_pass(1);
   pass_running := false;
 end;
 
@@ -502,7 +657,10 @@ begin
   clear_harq();
   clear_tti(current);
   clear_tti(ending);
+  clear_tti(last_ended);
+  cut_flag := false;
   clear_tti(decoded);
+  phase := BEFORE_CHIP0;
   for b: bank_t do
     bank[b] := FREE;
   end;
@@ -510,8 +668,7 @@ begin
   for s: slot_t do
     undefine fill[s];
     fill[s].valid := false;
-    undefine passes[s];
-    passes[s].valid := false;
+    clear_pass(s);
   end;
   pass_running := false;
 end;

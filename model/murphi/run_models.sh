@@ -95,16 +95,32 @@ run() {
 }
 
 # MESSAGE MODEL
+# The runs of the rules before release 1.1 leave early start markers out, which keeps their
+# counterexamples as they were and their time short.
 run messages harq_messages.m pass
-run messages_rule_before_review harq_messages.m "combining mixes two packets" SPEC_RULE=false
-run messages_three_misses harq_messages.m "combining mixes two packets" SILENT_MISSES=3
+no_markers="MARKERS_IN_FLIGHT=false MARKERS_BEFORE_CHIP0=false"
+run messages_rule_before_review harq_messages.m "combining mixes two packets" SPEC_RULE=false $no_markers
+run messages_three_misses harq_messages.m "combining mixes two packets" SILENT_MISSES=3 $no_markers
 run messages_no_table_clear harq_messages.m "combining mixes data of two table entries" \
-  CLEAR_ON_TABLE_WRITE=false
+  CLEAR_ON_TABLE_WRITE=false $no_markers
 run messages_unprocessed_unseen harq_messages.m "combining mixes two packets" \
-  UNPROCESSED_REACH_BACK_END=false
+  UNPROCESSED_REACH_BACK_END=false $no_markers
 run messages_decision_after_pass harq_messages.m "still waits for its decision" \
-  DECISION_DURING_PASS=false
-run messages_newest_fill_bank harq_messages.m "does not own" FILL_BANKS_IN_ORDER=false
+  DECISION_DURING_PASS=false $no_markers
+run messages_newest_fill_bank harq_messages.m "does not own" FILL_BANKS_IN_ORDER=false $no_markers
+
+# EARLY START MARKERS ON THE RULES OF RELEASE 1.0, AND TWO WAYS TO HOLD THE CUT STATE
+run messages_release_10 harq_messages.m "a TTI is decided twice" RELEASE_11=false
+run messages_release_10_in_flight harq_messages.m "no symbol bank while no pass is stalled" \
+  RELEASE_11=false MARKERS_BEFORE_CHIP0=false
+run messages_release_10_in_flight_dtx harq_messages.m "no symbol bank while no pass is stalled" \
+  RELEASE_11=false MARKERS_BEFORE_CHIP0=false CUT_DECODED_AS_DATA=false
+run messages_release_10_cut_data harq_messages.m "combining mixes two packets" \
+  RELEASE_11=false MARKERS_BEFORE_CHIP0=false DROP_CHECK=false
+run messages_one_cut_flag harq_messages.m "the cut state reaches the decision of another TTI" \
+  ONE_CUT_FLAG=true
+run messages_cut_bank_at_hand_over harq_messages.m "no symbol bank while no pass is stalled" \
+  CUT_BANK_AT_HAND_OVER=true
 
 # CYCLE MODEL
 run pipeline harq_pipeline.m pass
