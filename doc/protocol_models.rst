@@ -261,10 +261,10 @@ What we decided in this model:
 Results
 -------
 
-All twenty-two runs give the expected result, in 6 minutes 32 s on a shared
-machine (load about 12), with the passing runs on four threads. The message
-model with early start markers has 6.6 million states and takes about two
-minutes, up from 289,352 states and 3 s before release 1.1. The runs of the
+All twenty-two runs give the expected result, in 4 minutes 54 s on a shared
+machine (load about 8), with the passing runs on four threads. The message
+model with early start markers has 3.6 million states and takes about a
+minute, up from 289,352 states and 3 s before release 1.1. The runs of the
 rules before release 1.1 leave the markers out.
 
 .. list-table::
@@ -278,37 +278,37 @@ rules before release 1.1 leave the markers out.
    * - ``messages``
      -
      - pass
-     - 6,600,192
-     - 138
+     - 3,599,392
+     - 63
    * - ``messages_rule_before_review``
      - combining rule before row R2
      - mixes two packets
-     - 400,062
-     - 9
+     - 282,446
+     - 6
    * - ``messages_three_misses``
      - three lost TTIs a packet
      - mixes two packets
-     - 665,969
-     - 19
+     - 427,591
+     - 11
    * - ``messages_no_table_clear``
      - no clear on a table write
      - mixes two table entries
-     - 94,665
-     - 2
+     - 76,540
+     - 3
    * - ``messages_unprocessed_unseen``
      - unprocessed TTIs do not reach the back end
      - mixes two packets
-     - 252,033
-     - 6
+     - 183,234
+     - 4
    * - ``messages_decision_after_pass``
      - decision waits for the running pass
      - decision slot overrun
-     - 23,128
-     - 0
+     - 19,457
+     - 1
    * - ``messages_newest_fill_bank``
      - writes go to the newest FILLING bank
      - write in a bank not owned
-     - 463
+     - 454
      - 0
    * - ``messages_release_10``
      - release 1.0 at early markers
@@ -329,22 +329,22 @@ rules before release 1.1 leave the markers out.
      - release 1.0, markers only in flight, no drop check
      - mixes two packets
      - 848,923
-     - 18
+     - 17
    * - ``messages_one_cut_flag``
      - one flag for the cut state
      - cut state of another TTI
-     - 11,735
+     - 10,348
      - 0
    * - ``messages_cut_bank_at_hand_over``
      - cut TTI's bank freed at its hand-over
      - no bank, no pass stalled
-     - 57,730
+     - 46,670
      - 1
    * - ``pipeline``
      -
      - pass
      - 476,064
-     - 30
+     - 29
    * - ``pipeline_short_lookup``
      - two-cycle lookup, clear wins
      - pass
@@ -374,7 +374,7 @@ rules before release 1.1 leave the markers out.
      - pipeline keeps moving in a stall
      - HARQ read and write in one cycle
      - 410,431
-     - 14
+     - 15
    * - ``pipeline_pass_overlaps_drain``
      - pass starts before the drain
      - HARQ read and write in one cycle

@@ -905,8 +905,9 @@ class Model:
                     apply_until(int(cycles[tti.chip0_sample]))
                     backend.unprocessed(tti)
                     continue
+                # Release 1.1 states that such a TTI is never counted.
                 apply_until(int(cycles[tti.cut_sample]))
-                if backend.processes[tti.process].stored:
+                if backend.processes[tti.process].stored and self.release == "1.0":
                     raise ModelError(f"TTI {tti.index} is cut short before its chip 0 while its process "
                                      f"holds data, and the specification gives it no count")
             if not tti.complete:

@@ -75,12 +75,13 @@ Message model
 
 The message model now sends early markers at every position around chip 0 and
 chip 7,679 (*Protocol models*, early start markers). On release 1.1 rules it
-passes, 6,600,192 states in 138 s on four threads. On release 1.0 rules it gives
+passes, 3,599,392 states in 63 s on four threads. On release 1.0 rules it gives
 a TTI decided twice (39,781 states), a TTI that finds no bank while no pass is
 stalled (308,662 states, and 50,556 with every cut TTI DTX), and, with that
 check off, a cut TTI stored and combined (848,923 states). One flag for the cut
-state passes the cut to the wrong TTI (11,735 states). All twenty-two runs took
-6 minutes 32 s. The counterexamples map to the cases above: the decided-twice
+state passes the cut to the wrong TTI (10,348 states), and a cut TTI's bank
+freed only at its hand-over drops the next TTI (46,670 states). All twenty-two
+runs took 4 minutes 54 s. The counterexamples map to the cases above: the decided-twice
 trace to ``early_next``, the missing bank to ``early_pass`` and the marker at
 half-chip 128 of ``early_next``, the stored cut TTI to ``early_harq`` and
 ``early_tail``, and the single flag to the marker at half-chip 128, which at the

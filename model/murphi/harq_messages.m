@@ -496,7 +496,9 @@ begin
     if ONE_CUT_FLAG then
       ending.cut := cut_flag;
     end;
-    last_ended := ending;
+    if !RELEASE_11 then
+      last_ended := ending;
+    end;
     if RELEASE_11 & ending.cut & ending.written & !CUT_BANK_AT_HAND_OVER then
       cover "a cut TTI frees its bank at its chip 7,679" true;
       if fill_bank() != ending.bank | bank[ending.bank] != FILLING then
