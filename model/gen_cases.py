@@ -884,16 +884,18 @@ def early_setup(case, code_set_max, entries, fingers):
 
 def case_early_harq():
     case = Case("early_harq", 121, minimum_spacing=True, release="1.1")
-    case.description = ("process 1 holds packet A; the marker of the next TTI cuts A's RSN 1 at half-chip 8,001, "
-                        "in slot 1 before its estimate is scaled, while the back end is idle, under the tuned "
-                        "DTX_THRESHOLD; the cut TTI is DTX and counts, so RSN 2 combines onto A with slot 0 unweighted")
+    case.description = ("process 1 holds packet A; a marker cuts A's RSN 1 at half-chip 8,001, in slot 1 before "
+                        "its estimate is scaled, while the back end is idle, under the tuned DTX_THRESHOLD; a TTI "
+                        "of process 1 cut 60 half-chips later, before its chip 0, is not counted; the cut TTI is DTX "
+                        "and counts, so RSN 2 combines onto A with slot 0 unweighted")
     case.add_paths(0, (20,), (1.0,))
     case.add_paths(1, (52,), (1.0,))
     early_setup(case, 1, {60: entry_word(1, 1500, 660)}, [(0, 20), (1, 52)])
     case.add_packet("a", 60)
     case.tti(1, edch=True, etfci=60, rsn=0, happy=1, packet="a", combine=False)
     case.tti(9, edch=True, etfci=60, rsn=1, happy=0, packet="a", half_chips=8001, expect="dtx")
-    case.tti(17, edch=True, etfci=60, rsn=2, happy=1, packet="a", combine=True)
+    case.tti(17, half_chips=60, expect="none")
+    case.tti(25, edch=True, etfci=60, rsn=2, happy=1, packet="a", combine=True)
     return case
 
 

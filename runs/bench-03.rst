@@ -27,13 +27,15 @@ half-chip ``h``.
      - rows
      - stimulus cycles
    * - ``early_harq``
-     - half-chip 8,001 of process 1's RSN 1 TTI
+     - half-chip 8,001 of process 1's RSN 1 TTI, then a second marker 60
+       half-chips later
      - packet A stored at RSN 0; its RSN 1 TTI is cut in slot 1 before the
        estimate is scaled, while the back end is idle, under the tuned
-       DTX_THRESHOLD of 326; the cut TTI is DTX and counts, so RSN 2 combines
-       onto A, with slot 0 unweighted
+       DTX_THRESHOLD of 320; a TTI of process 1 cut before its chip 0 is not
+       counted; the cut TTI is DTX and counts, so RSN 2 combines onto A, with
+       slot 0 unweighted
      - E1, E3
-     - 406,770
+     - 407,370
    * - ``early_next``
      - half-chips 126, 127 and 128 of the TTI after a delivered one
      - at 126 and 127 the last TTI is decided once and the new TTI never
@@ -99,7 +101,7 @@ Every new case fails on the release 1.0 RTL, each at its first mismatch:
      - first mismatch
      - row
    * - ``early_harq``
-     - cycle 254,064, ``edpcch_data`` of result 1: expected 0x800 (DTX), seen
+     - cycle 254,664, ``edpcch_data`` of result 1: expected 0x800 (DTX), seen
        0x4E7 (dropped, RSN 1, E-TFCI 103); the cut TTI was decoded from mixed
        sums and its drop clears the stored packet that RSN 2 should combine onto
      - E1
@@ -157,8 +159,8 @@ All sixteen runs pass on the patched RTL.
      - cycles
      - seconds
    * - ``early_harq``
-     - 414,944
-     - 7.9
+     - 415,544
+     - 9.7
    * - ``early_next``
      - 652,709
      - 14.8
@@ -182,9 +184,11 @@ sample input) is caught by ``early_next`` on the patched RTL, at result 0
 Bench time
 ----------
 
-The runs add 2,412,041 cycles to the 3,829,418 of release 1.0, so the bench
-of release 1.1 runs 6,241,459 cycles. Its sixteen runs took 159.8 s on the
-loaded machine, 51.7 s of it the new ones, each compiled anew. At the pace of
+The runs add 2,412,641 cycles to the 3,829,418 of release 1.0, so the bench
+of release 1.1 runs 6,242,059 cycles. Its sixteen runs took 161.6 s on the
+loaded machine, 53.5 s of it the new ones, each compiled anew. ``early_harq``
+gained its second marker after the whole run and was run again alone, on both
+RTL versions, and its figures here are from that run. At the pace of
 bench-02 (57 s of runs for release 1.0 in sign-off) that is about 93 s, far
 over the 40 s that the design description sets. Each new case carries the
 fewest whole TTIs that its checks need: a delivered TTI before a marker where
