@@ -133,13 +133,14 @@ model's single-flag run does, and the marker at half-chip 128 of
 
 The bench check that the patch adds follows the position counter from the
 samples that the block takes and lets each E-DPCCH result take one chip-7,679
-event of a TTI in flight from the 4,000 cycles before it. We saw it fail once,
+event of a TTI in flight from the 2,000 cycles before it, the time for which
+the specification holds a TTI's E-DPCCH values for its decision. We saw it fail once,
 on ``early_next`` on the release 1.0 RTL with the result and triplet
 comparisons switched off in a scratch copy of the bench:
 
 .. code-block:: text
 
-   at 3892248.360 ns, core cycle 330974, ring cycle 77845: E-DPCCH result 2 (X5c (dtx 0 dropped x happy 0 rsn 0 etfci 92)) follows no chip 7,679 of a TTI in flight within 4000 cycles: a TTI decided twice or decided outside flight
+   at 3892248.360 ns, core cycle 330974, ring cycle 77845: E-DPCCH result 2 (X5c (dtx 0 dropped x happy 0 rsn 0 etfci 92)) follows no chip 7,679 of a TTI in flight within 2000 cycles: a TTI decided twice or decided outside flight
 
 That is the second decision of the TTI before the marker at half-chip 127. With
 the comparisons on, the first mismatch above comes earlier. The ten release 1.0
@@ -150,7 +151,9 @@ test fails on a model whose marker does not cut the TTI before it
 Release 1.1 RTL
 ---------------
 
-All sixteen runs pass on the patched RTL.
+All sixteen runs pass on the patched RTL with the final bench patch and
+cases. The same bench on the release 1.0 RTL passes the eleven runs of release
+1.0 and fails the five new ones at the mismatches above.
 
 .. list-table::
    :header-rows: 1
@@ -160,22 +163,22 @@ All sixteen runs pass on the patched RTL.
      - seconds
    * - ``early_harq``
      - 415,544
-     - 9.7
+     - 8.4
    * - ``early_next``
      - 652,709
-     - 14.8
+     - 19.1
    * - ``early_tail``
      - 490,294
-     - 10.1
+     - 13.0
    * - ``early_estimate``
      - 506,295
-     - 10.9
+     - 11.6
    * - ``early_pass``
      - 347,799
-     - 8.0
+     - 8.4
    * - the eleven runs of release 1.0
      - 3,829,418
-     - 108.1
+     - 109.8
 
 Survivor 95 of release 1.0's control draw (``started_next`` stuck at 1 in the
 sample input) is caught by ``early_next`` on the patched RTL, at result 0
@@ -185,10 +188,8 @@ Bench time
 ----------
 
 The runs add 2,412,641 cycles to the 3,829,418 of release 1.0, so the bench
-of release 1.1 runs 6,242,059 cycles. Its sixteen runs took 161.6 s on the
-loaded machine, 53.5 s of it the new ones, each compiled anew. ``early_harq``
-gained its second marker after the whole run and was run again alone, on both
-RTL versions, and its figures here are from that run. At the pace of
+of release 1.1 runs 6,242,059 cycles. Its sixteen runs took 170.3 s on the
+loaded machine, 60.5 s of it the new ones, each compiled anew. At the pace of
 bench-02 (57 s of runs for release 1.0 in sign-off) that is about 93 s, far
 over the 40 s that the design description sets. Each new case carries the
 fewest whole TTIs that its checks need: a delivered TTI before a marker where
@@ -210,8 +211,10 @@ Not checked and weaknesses
   ``early_next`` run at that spacing with 2xSF2+2xSF4 and pass, but the message
   model drops the next TTI when its chip 0 comes before the hand-over. The
   specification does not say which of the two comes first.
-- The bench check's 4,000 cycles are the model's decision bound, not a limit of
-  the specification, which gives about 620 cycles.
+- The bench check's window of 2,000 cycles is loose against the about 620
+  cycles in which the specification decides a TTI, so a second decision within
+  that window of an unprocessed TTI's end would pass it. The result
+  comparisons still catch any extra result.
 - Coverage and mutants of the patched RTL were not run here. Neither were the
   cases on the ECO netlist.
 - The times were taken on a machine shared by several runs and move with its

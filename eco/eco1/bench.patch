@@ -7,7 +7,7 @@
 +  localparam int TTI_SAMPLES = 15360;
 +  localparam int CHIP0_POSITION = 127;
 +  localparam int LAST_CHIP_POSITION = 125;     // chip 7,679, in the next TTI
-+  localparam longint unsigned DECISION_LIMIT = 4000;
++  localparam longint unsigned DECISION_LIMIT = 2000;    // E-DPCCH values are held this long for the decision
    localparam int FIRST_RING_RESET_CYCLES = 6;
  
    localparam logic [3:0] OP_SAMPLE = 4'd1;
