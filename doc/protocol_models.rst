@@ -553,13 +553,14 @@ The specification holds the cut state in three parts, one in each record of
 the model. At the minimum spacing the marker at half-chip 128 of ``early_next``
 comes about 30 cycles after chip 7,679, close to the hand-over.
 
-**The bank of a cut TTI freed at its hand-over.** The hand-over comes 20 to 30
-cycles after the chip-7,679 event, and the next chip 0 as early as 20 cycles
-after it, at the 10-cycle minimum spacing. If the bank of a cut TTI became free
-only at its hand-over, the trace of row E4 would still drop TTI 2 when the
-previous pass holds the other bank. The model therefore frees the bank at the
-chip-7,679 event. ``early_pass`` and ``early_next`` run at the minimum spacing
-with 2xSF2+2xSF4, which has the latest hand-over.
+**The bank of a cut TTI freed at its hand-over.** The hand-over comes 19 to 25
+cycles after the chip-7,679 event, by code set, and the next chip 0 as early as
+20 cycles after it, at the 10-cycle minimum spacing. If the bank of a cut TTI
+became free only at its hand-over, and the bank of the next chip 0 were taken
+before it, the trace of row E4 would still drop TTI 2 when the previous pass
+holds the other bank. The model therefore frees the bank at the chip-7,679
+event. ``early_pass`` and ``early_next`` run at the minimum spacing with
+2xSF2+2xSF4, which has the latest hand-over.
 
 What the models leave out
 -------------------------
