@@ -584,6 +584,9 @@ What the models leave out
   ``early_estimate`` case. The position of a marker is one of three steps, and
   the order of a marker, a chip 0 and a hand-over is free, which covers a
   marker in the cycle of a hand-over.
+- The cycle model has no early markers. The order of a cut TTI's hand-over and
+  the next chip 0 at the minimum spacing, which decides whether the next TTI
+  finds the freed bank, is left to the bench cases at that spacing.
 - A TTI cut before its chip 0 is not a TTI of the model's transmitter. A sender
   that counts it would step its RSN where the receiver does not: a new packet
   sent at RSN 0 in such a TTI would come back at RSN 1 and combine onto the
