@@ -894,7 +894,7 @@ class Model:
                     previous_end = 0
                     epoch = tti.epoch
                 if self.release == "1.1":
-                    end = self.decide_cut_early(tti, backend, stimulus, previous_end, apply_until, resets)
+                    end = self.decide_cut_early(tti, backend, stimulus, held, previous_end, apply_until, resets)
                 else:
                     end = self.decide_cut(tti, registers, backend, stimulus, held, previous_end, apply_until, resets)
                 previous_end = max(previous_end, end)
@@ -1004,13 +1004,19 @@ class Model:
         held.append((decision_first, decision_last))
         return decision_last
 
-    def decide_cut_early(self, tti, backend, stimulus, previous_end, apply_until, resets):
+    def decide_cut_early(self, tti, backend, stimulus, held, previous_end, apply_until, resets):
         """Release 1.1: a processed TTI cut short is reported as DTX at its chip-7,679 event, in TTI
         order, whatever its E-DPCCH holds. Its process steps its count, and its symbol bank is
         freed at that event, before the next chip 0 can take a bank."""
         cycles = stimulus.cycle
         if tti.done_sample < 0:
             raise ModelError(f"TTI {tti.index} is cut short and its chip index does not reach 7,679")
+
+        # Whether it found a bank changes nothing at the ports, and is kept for the cases only.
+        chip0 = int(cycles[tti.chip0_sample])
+        certain = sum(1 for low, high in held if low > chip0)
+        possible = sum(1 for low, high in held if high > chip0)
+        tti.written = False if certain >= 2 else True if possible <= 1 else None
         decision_first = int(cycles[tti.done_sample])
         decision_last = max(decision_first, previous_end) + DECISION_CYCLES
         apply_until(decision_first)

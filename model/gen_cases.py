@@ -63,6 +63,7 @@ class TtiPlan:
     mark: bool = False
     expect: str = "delivered"        # delivered, dtx, dropped, none
     combine: bool | None = None
+    written: bool | None = None      # whether the TTI finds a symbol bank at its chip 0
     first_sample: int = 0
 
 
@@ -487,6 +488,8 @@ class Case:
             if outcome != plan.expect:
                 raise CaseError(f"{self.name}: TTI {plan.number} at sample {plan.first_sample} "
                                 f"is {outcome}, planned {plan.expect}")
+            if plan.written is not None and tti is not None and tti.written != plan.written:
+                raise CaseError(f"{self.name}: TTI {plan.number} written {tti.written}, planned {plan.written}")
             if outcome == "none" or tti.truncated:
                 continue
             decoded = tti.decoded
@@ -982,6 +985,26 @@ def case_early_pass():
     return case
 
 
+def case_early_no_bank():
+    case = Case("early_no_bank", 126, minimum_spacing=True, release="1.1")
+    case.description = ("sb_ready low holds both symbol banks, so a processed TTI finds none at its chip 0; a marker "
+                        "cuts it and it is reported as DTX with dropped 0, and the STATUS read at the end finds the "
+                        "dropped-TTI count still 0")
+    case.add_paths(0, (95,), (1.0,))
+    case.add_paths(1, (44, 46), (1.0, 0.3))
+    early_setup(case, 1, {34: entry_word(1, 1500, 660)}, [(0, 95), (1, 44)])
+    for name in "abc":
+        case.add_packet(name, 34)
+    first = case.tti(3, edch=True, etfci=34, rsn=0, happy=1, packet="a", combine=False)
+    case.tti(4, marker=False, edch=True, etfci=34, rsn=0, happy=0, packet="b", combine=False)
+    cut = case.tti(5, marker=False, edch=True, etfci=34, rsn=0, happy=1, packet="c", half_chips=3000, expect="dtx",
+                   written=False)
+    case.tti(13, chips=400, expect="none")
+    case.at(first, 8000, "ready", stim.READY_LOW, 0)
+    case.at(cut, 300, "ready", stim.READY_HIGH, 0)
+    return case
+
+
 CASES = {
     "sustained": case_sustained,
     "idle": case_idle,
@@ -998,6 +1021,7 @@ CASES = {
     "early_tail": case_early_tail,
     "early_estimate": case_early_estimate,
     "early_pass": case_early_pass,
+    "early_no_bank": case_early_no_bank,
 }
 
 

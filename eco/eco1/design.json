@@ -83,7 +83,8 @@
       "+case=early_next +seed=7 +ring_ratio=4",
       "+case=early_tail +seed=8 +ring_ratio=4",
       "+case=early_estimate +seed=9 +ring_ratio=4",
-      "+case=early_pass +seed=10 +ring_ratio=4"
+      "+case=early_pass +seed=10 +ring_ratio=4",
+      "+case=early_no_bank +seed=11 +ring_ratio=4"
     ]
   },
   "spec": "doc/specification.rst",
