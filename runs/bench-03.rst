@@ -3,7 +3,7 @@ bench-03: early start markers on the release 1.0 and 1.1 RTL
 
 Release 1.1 settles what an early start marker does (specification, TTI cut
 short). We added its rules to the message model and to the reference model
-(``--release 1.1``), wrote five cases with the generator, and added one check to
+(``--release 1.1``), wrote six cases with the generator, and added one check to
 the bench in ``eco/eco1/bench.patch``. Each new case ran once on the release
 1.0 RTL (``rtl/`` of 8bcd848) with the patched bench, and then every case ran
 on the RTL with ``eco/eco1/rtl.patch`` of 473055e applied to a copy. All runs
@@ -66,8 +66,15 @@ half-chip ``h``.
        TTI is decided
      - E4
      - 333,360
+   * - ``early_no_bank``
+     - half-chip 3,000 of a TTI that found no bank
+     - ``sb_ready`` low holds both banks, so the TTI finds none at its chip 0;
+       when cut it is reported as DTX with ``dropped`` 0, and STATUS at the end
+       shows the dropped-TTI count still 0
+     - E1
+     - 364,760
 
-``make cases-check`` still writes exactly the committed tree, now with the five
+``make cases-check`` still writes exactly the committed tree, now with the six
 new folders, and the ten cases of release 1.0 are byte for byte as before. The
 generator run takes about 10 s. ``make model-check`` passed five tests, among
 them the new ``test_early_markers``.
@@ -126,6 +133,10 @@ Every new case fails on the release 1.0 RTL, each at its first mismatch:
        (dropped); the cut TTI holds its bank until its decision while the
        previous pass holds the other
      - E4
+   * - ``early_no_bank``
+     - cycle 357,654, ``edpcch_data`` of result 2: expected 0x800, seen 0x402
+       (dropped, E-TFCI 2); the cut TTI is decided from mixed sums
+     - E1
 
 Row E5 is a property of the fix, so no release 1.0 run shows it. The message
 model's single-flag run does, and the marker at half-chip 128 of
@@ -151,9 +162,10 @@ test fails on a model whose marker does not cut the TTI before it
 Release 1.1 RTL
 ---------------
 
-All sixteen runs pass on the patched RTL with the final bench patch and
-cases. The same bench on the release 1.0 RTL passes the eleven runs of release
-1.0 and fails the five new ones at the mismatches above.
+All seventeen runs pass on the patched RTL with the final bench patch. The
+same bench on the release 1.0 RTL passes the eleven runs of release 1.0 and
+fails the new ones at the mismatches above. ``early_no_bank`` was written
+after that whole run and ran alone on both RTL versions.
 
 .. list-table::
    :header-rows: 1
@@ -176,21 +188,24 @@ cases. The same bench on the release 1.0 RTL passes the eleven runs of release
    * - ``early_pass``
      - 347,799
      - 8.4
+   * - ``early_no_bank``
+     - 372,934
+     - 13.4
    * - the eleven runs of release 1.0
      - 3,829,418
      - 109.8
 
 Survivor 95 of release 1.0's control draw (``started_next`` stuck at 1 in the
 sample input) is caught by ``early_next`` on the patched RTL, at result 0
-(expected 0x27F, seen 0x800). The other four cases pass with it.
+(expected 0x27F, seen 0x800). The other five cases pass with it.
 
 Bench time
 ----------
 
-The runs add 2,412,641 cycles to the 3,829,418 of release 1.0, so the bench
-of release 1.1 runs 6,242,059 cycles. Its sixteen runs took 170.3 s on the
-loaded machine, 60.5 s of it the new ones, each compiled anew. At the pace of
-bench-02 (57 s of runs for release 1.0 in sign-off) that is about 93 s, far
+The runs add 2,785,575 cycles to the 3,829,418 of release 1.0, so the bench
+of release 1.1 runs 6,614,993 cycles. Its seventeen runs took 183.7 s on the
+loaded machine, 73.9 s of it the new ones, each compiled anew. At the pace of
+bench-02 (57 s of runs for release 1.0 in sign-off) that is about 98 s, far
 over the 40 s that the design description sets. Each new case carries the
 fewest whole TTIs that its checks need: a delivered TTI before a marker where
 its decision is checked, and one after it where slot 0 is checked.
@@ -204,7 +219,7 @@ Not checked and weaknesses
   case ran on a netlist here.
 - ``early_estimate`` and ``early_pass`` raise DTX_THRESHOLD while their cut
   TTIs are decided, so DTX whatever the threshold is tested only by
-  ``early_harq``, ``early_next`` and ``early_tail``.
+  ``early_harq``, ``early_next``, ``early_tail`` and ``early_no_bank``.
 - The specification frees a cut TTI's bank at its hand-over, 19 to 25 cycles
   after chip 7,679, and the next chip 0 comes 20 cycles after chip 7,679 at the
   minimum spacing. ``early_pass`` and the marker at half-chip 128 of
