@@ -26,7 +26,7 @@ PICTURE_SCRIPT := $(FLOW_SCRIPTS)picture.tcl
 ECO_SCRIPT := $(FLOW_SCRIPTS)eco_metal.tcl
 FLOW_HOOKS := $(filter-out $(CTS_HOOKS) $(ROUTE_HOOKS) $(VIEW_SCRIPT) $(PICTURE_SCRIPT) $(ECO_SCRIPT),$(wildcard $(FLOW_SCRIPTS)*.tcl))
 SIGNOFF_CONFIG := signoff/nene_edch.toml
-SIGNOFF_FILES := $(SIGNOFF_CONFIG) signoff/nene_edch.limits.toml $(wildcard signoff/pending)
+SIGNOFF_FILES := $(SIGNOFF_CONFIG) signoff/nene_edch.common.toml signoff/nene_edch.limits.toml $(wildcard signoff/pending)
 
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -165,8 +165,16 @@ $(STAMPS)/finish: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTINGS)
 $(STAMPS)/finish: $(ROUTED_DB) $(FLOW_CONFIG) tools/tools.mk FORCE
 	$(refresh_stamp)
 
+# FINAL_SET=given takes the final set and the filled GDS as they are in the
+# build folder, as the checks of release 1.1 do with the ECO's layout, so
+# that no layout stage runs there.
+ifeq ($(FINAL_SET),given)
+$(FINAL_FILES):
+	@echo "$@ is missing: the final set of $(BUILD) is given, not built here"; exit 1
+else
 $(FINAL_FILES) &: $(STAMPS)/finish
 	$(run_finishing)
+endif
 
 # METAL FILL
 # Fill on Metal1 to TopMetal1 and on the front-end layers for the kit's
@@ -179,12 +187,17 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 fill: $(FILLED_GDS)
 
+ifeq ($(FINAL_SET),given)
+$(FILLED_GDS):
+	@echo "$@ is missing: the filled GDS of $(BUILD) is given, not built here"; exit 1
+else
 $(FILLED_GDS): $(RESULTS_DIR)/6_final.gds scripts/fill/fill.py
 	mkdir -p $(FILL_DIR)
 	$(KLAYOUT_PYTHON) scripts/fill/fill.py --gds $< --top $(TOP) --threads $(THREADS) \
 	  --out $(FILL_DIR)/part.gds --report $(FILL_DIR)/density.rpt > $(FILL_DIR)/fill.log 2>&1; \
 	  status=$$?; tail -12 $(FILL_DIR)/fill.log; test $$status -eq 0
 	mv $(FILL_DIR)/part.gds $@
+endif
 
 # TopVia2 and TopMetal2 stay empty for the chip's straps and fill. This
 # check stands in for the kit's TopMetal2 density rule, which only the chip
@@ -216,7 +229,7 @@ $(VIEWS_DIR)/done: $(STAMPS)/views
 # The LEF and the timing models are committed, and sign-off compares them
 # with the ones just built. Netlist, GDS and SPEF stay in the build folder,
 # and build-products prints their hashes for the release notes.
-COMMITTED_VIEWS := views
+COMMITTED_VIEWS ?= views
 VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_typ.lib $(TOP)_fast.lib
 BUILD_PRODUCTS := $(TOP).v $(TOP).gds $(TOP).spef $(TOP).sdc
 
@@ -273,22 +286,57 @@ $(SIGNOFF_DIR)/function.log: $(STAMPS)/function
 	  status=$$?; tail -25 $@.part; test $$status -eq 0
 	mv $@.part $@
 
-# The own checks on the routed netlist, then the whole run on the final
-# layout, whose planted faults damage the own checks' built inputs in a copy.
-# Every part runs, also after a failure, and the last line counts them.
-# RECORD=--record writes the run's figures to runs/signoff.csv
+# The own checks of each release on its routed layout, then the whole runs
+# of both releases side by side, whose planted faults damage the own checks'
+# built inputs in a copy, then the hand-off sets, which take the runs'
+# parasitics. Release 1.1 is built first, from its patched sources to its
+# ECO layout and fill. Every part runs, also after a failure, and the last
+# line counts them. RECORD=--record writes both runs' figures to
+# runs/signoff.csv.
 RECORD ?=
 SIGNOFF_STAGES := views fourstate-routed scan-routed port-skew reset-timing power gated-flops ir check-liberty check-abutment \
-  check-top-layers signoff-run handoff
+  check-top-layers
+ECO1_BUILT_STAGES := eco1-src eco1-synth eco1-layout eco1-fill
+HANDOFF_STAGES := handoff eco1-handoff
+
+# $(1) targets, each made in a make of its own and counted
+define count_stages
+for stage in $(1); do \
+  if $(MAKE) --no-print-directory $$stage; then passed=$$((passed + 1)); \
+  else failed=$$((failed + 1)); echo "signoff: $$stage failed"; fi; \
+done
+endef
+
+# Two sign-off runs at once, one for each release, with half of SIGNOFF_JOBS
+# each, since a run holds up to 17 GB. Each one's lines are printed when both
+# have ended. $(1) and $(2) the targets, counted as for count_stages.
+define side_by_side
+share=$$(( ($(SIGNOFF_JOBS) + 1) / 2 )); \
+mkdir -p $(SIGNOFF_DIR); \
+$(MAKE) --no-print-directory SIGNOFF_JOBS=$$share $(1) > $(SIGNOFF_DIR)/$(1).out 2>&1 & first=$$!; \
+$(MAKE) --no-print-directory SIGNOFF_JOBS=$$share $(2) > $(SIGNOFF_DIR)/$(2).out 2>&1 & second=$$!; \
+for run in $(1):$$first $(2):$$second; do \
+  wait $${run##*:}; status=$$?; cat $(SIGNOFF_DIR)/$${run%:*}.out; \
+  if test $$status -eq 0; then passed=$$((passed + 1)); \
+  else failed=$$((failed + 1)); echo "signoff: $${run%:*} failed"; fi; \
+done
+endef
 
 signoff:
 	@passed=0; failed=0; \
-	for stage in $(SIGNOFF_STAGES); do \
-	  if $(MAKE) --no-print-directory $$stage; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "signoff: $$stage failed"; fi; \
-	done; \
+	$(call count_stages,$(SIGNOFF_STAGES) $(ECO1_BUILT_STAGES) $(addprefix eco1-,$(SIGNOFF_STAGES))); \
+	$(call side_by_side,signoff-run,eco1-signoff-run); \
+	$(call count_stages,$(HANDOFF_STAGES)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# $(1) configuration, $(2) run folder, $(3) more options
+define run_signoff
+	mkdir -p $(dir $(2))
+	signoff run $(1) -D build=$(BUILD) --out $(2) -j $(SIGNOFF_JOBS) $(3) > $@.part 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +(fail|error|note)|^SIGNOFF' $@.part; test $$status -eq 0
+	mv $@.part $@
+endef
 
 signoff-run: $(SIGNOFF_DIR)/full.log
 
@@ -296,34 +344,35 @@ $(STAMPS)/signoff: $(FINAL_FILES) $(FILLED_GDS) $(DESIGN) $(RTL_FILES) $(BENCH_F
 	$(refresh_stamp)
 
 $(SIGNOFF_DIR)/full.log: $(STAMPS)/signoff
-	mkdir -p $(SIGNOFF_DIR)
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_DIR)/full -j $(SIGNOFF_JOBS) $(RECORD) > $@.part 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +(fail|error|note)|^SIGNOFF' $@.part; test $$status -eq 0
-	mv $@.part $@
+	$(call run_signoff,$(SIGNOFF_CONFIG),$(SIGNOFF_DIR)/full,$(RECORD))
 
 # The kit's density rules are rules of the chip. They run on the same filled
-# GDS in a variant of the block's configuration, whose TopMetal2 row stays
-# open because the chip alone draws that layer. The variant keeps its own
-# rows in runs/signoff.csv, which RECORD=--record writes as for the block.
-.PHONY: signoff-density signoff-release
+# GDS in a variant of each release's configuration, whose TopMetal2 row
+# stays open because the chip alone draws that layer. The variants keep their
+# own rows in runs/signoff.csv, which RECORD=--record writes as for the block.
+.PHONY: signoff-density signoff-release density-run release-run
 DENSITY_CONFIG := signoff/nene_edch-density.toml
 
-signoff-density: $(SIGNOFF_DIR)/density.log
+signoff-density:
+	@passed=0; failed=0; \
+	$(call side_by_side,density-run,eco1-density-run); \
+	test $$failed -eq 0
+
+density-run: $(SIGNOFF_DIR)/density.log
 
 $(SIGNOFF_DIR)/density.log: $(STAMPS)/signoff $(DENSITY_CONFIG)
-	mkdir -p $(SIGNOFF_DIR)
-	signoff run $(DENSITY_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_DIR)/density -j $(SIGNOFF_JOBS) $(RECORD) > $@.part 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +(fail|error|note)|^SIGNOFF' $@.part; test $$status -eq 0
-	mv $@.part $@
+	$(call run_signoff,$(DENSITY_CONFIG),$(SIGNOFF_DIR)/density,$(RECORD))
 
-# The release bars: nothing may stand open for the block
-signoff-release: $(SIGNOFF_DIR)/release.log
+# The release bars: nothing may stand open for either release
+signoff-release:
+	@passed=0; failed=0; \
+	$(call side_by_side,release-run,eco1-release-run); \
+	test $$failed -eq 0
+
+release-run: $(SIGNOFF_DIR)/release.log
 
 $(SIGNOFF_DIR)/release.log: $(STAMPS)/signoff
-	mkdir -p $(SIGNOFF_DIR)
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_DIR)/release -j $(SIGNOFF_JOBS) --release > $@.part 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +(fail|error|note)|^SIGNOFF' $@.part; test $$status -eq 0
-	mv $@.part $@
+	$(call run_signoff,$(SIGNOFF_CONFIG),$(SIGNOFF_DIR)/release,--release)
 
 # SIMULATION
 bench: $(BENCH_DIR)/done
@@ -381,7 +430,7 @@ scan-routed: $(RESULTS_DIR)/6_final.v
 # layout exists, else the placed one, or the synthesized one on request.
 POWER_WORKLOADS := sustained idle partial
 POWER_CASES ?= tests/cases
-POWER_STAGE ?= $(if $(wildcard $(RESULTS_DIR)/6_final.spef),final,place)
+POWER_STAGE ?= $(if $(filter given,$(FINAL_SET))$(wildcard $(RESULTS_DIR)/6_final.spef),final,place)
 ifeq ($(POWER_STAGE),synth)
 POWER_NETLIST := $(SYNTH_DIR)/$(TOP).v
 POWER_DEF :=
@@ -779,6 +828,90 @@ $(IR_DIR)/wide/ir.log: $(IR_INPUTS)
 	  status=$$?; grep -E '^(FAIL|IR )' $@.part; test $$status -eq 1 && grep -q 'has no feed' $@.part
 	mv $@.part $@
 
+# RELEASE 1.1
+# Release 1.0's sources with the ECO's patches applied to a copy, which the
+# ECO's design description names. The frozen rtl/ and tb/ are never patched.
+# A patch must apply exactly (no fuzz) and touch only rtl/ or tb/.
+ECO1 := eco/eco1
+ECO1_BUILD := $(BUILD)/eco1
+ECO1_DESIGN ?= $(ECO1)/design.json
+ECO1_PATCHES ?= $(ECO1)/rtl.patch $(ECO1)/bench.patch
+ECO1_SRC := $(ECO1_BUILD)/src
+
+.PHONY: eco1-src eco1-synth
+
+eco1-src: $(ECO1_SRC)/done
+
+$(STAMPS)/eco1_src: $(ECO1_PATCHES) $(sort $(wildcard rtl/* tb/*)) FORCE
+	$(refresh_stamp)
+
+$(ECO1_SRC)/done: $(STAMPS)/eco1_src
+	rm -rf $(ECO1_SRC) $(ECO1_SRC).part
+	mkdir -p $(ECO1_SRC).part
+	cp -r rtl tb $(ECO1_SRC).part/
+	for patch in $(ECO1_PATCHES); do \
+	  test -s $$patch || { echo "$$patch: empty, nothing to apply"; continue; }; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SRC).part < $$patch || exit 1; \
+	done
+	test "$$(ls $(ECO1_SRC).part)" = "$$(printf 'rtl\ntb')" || { echo "patches reach beyond rtl/ and tb/:" $$(ls $(ECO1_SRC).part); exit 1; }
+	mv $(ECO1_SRC).part $(ECO1_SRC)
+	touch $@
+
+# The release's own targets on the ECO's build folder, its final set and
+# filled GDS given by the ECO stage, and its views committed in views/eco1.
+# Synthesis of the patched RTL there is release 1.1's files.synth.
+ECO1_VIEWS := views/eco1
+ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) DESIGN=$(ECO1_DESIGN) FINAL_SET=given COMMITTED_VIEWS=$(ECO1_VIEWS)
+ECO1_TARGETS := synth $(SIGNOFF_STAGES) views-commit handoff
+
+.PHONY: $(addprefix eco1-,$(ECO1_TARGETS))
+
+$(addprefix eco1-,$(ECO1_TARGETS)): eco1-%: eco1-src
+	$(ECO1_MAKE) $*
+
+# SIGN-OFF OF RELEASE 1.1
+# The same limits and rules as release 1.0 on the ECO's layout, with the
+# frozen table against release 1.0's final layout. The runs see the whole
+# build folder, as release 1.0's do.
+ECO1_CONFIG := signoff/nene_edch-eco1.toml
+ECO1_DENSITY_CONFIG := signoff/nene_edch-eco1-density.toml
+ECO1_SIGNOFF_FILES := $(ECO1_CONFIG) $(filter-out $(SIGNOFF_CONFIG),$(SIGNOFF_FILES))
+ECO1_SIGNOFF_DIR := $(ECO1_BUILD)/signoff
+ECO1_LAYOUT := $(patsubst $(BUILD)/%,$(ECO1_BUILD)/%,$(FINAL_FILES) $(FILLED_GDS))
+
+.PHONY: eco1-function eco1-signoff-run eco1-density-run eco1-release-run
+
+$(STAMPS)/eco1_function: $(ECO1_DESIGN) $(STAMPS)/eco1_src $(CASE_FILES) $(ECO1_SIGNOFF_FILES) FORCE
+	$(refresh_stamp)
+
+# The design's description and the bench on the patched RTL
+eco1-function: $(ECO1_SIGNOFF_DIR)/function.log
+
+$(ECO1_SIGNOFF_DIR)/function.log: $(STAMPS)/eco1_function $(ECO1_SRC)/done
+	mkdir -p $(ECO1_SIGNOFF_DIR)
+	signoff run $(ECO1_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(ECO1_SIGNOFF_DIR)/function -j $(THREADS) > $@.part 2>&1; \
+	  status=$$?; tail -25 $@.part; test $$status -eq 0
+	mv $@.part $@
+
+$(STAMPS)/eco1_signoff: $(ECO1_LAYOUT) $(RESULTS_DIR)/6_final.def $(ECO1_BUILD)/synth/$(TOP).v $(ECO1_DESIGN) $(STAMPS)/eco1_src \
+  $(CASE_FILES) $(FLOW_SDC) $(MODE_SDC) $(ECO1_SIGNOFF_FILES) FORCE
+	$(refresh_stamp)
+
+eco1-signoff-run: $(ECO1_SIGNOFF_DIR)/full.log
+
+$(ECO1_SIGNOFF_DIR)/full.log: $(STAMPS)/eco1_signoff $(ECO1_SRC)/done
+	$(call run_signoff,$(ECO1_CONFIG),$(ECO1_SIGNOFF_DIR)/full,$(RECORD))
+
+eco1-density-run: $(ECO1_SIGNOFF_DIR)/density.log
+
+$(ECO1_SIGNOFF_DIR)/density.log: $(STAMPS)/eco1_signoff $(ECO1_DENSITY_CONFIG) $(ECO1_SRC)/done
+	$(call run_signoff,$(ECO1_DENSITY_CONFIG),$(ECO1_SIGNOFF_DIR)/density,$(RECORD))
+
+eco1-release-run: $(ECO1_SIGNOFF_DIR)/release.log
+
+$(ECO1_SIGNOFF_DIR)/release.log: $(STAMPS)/eco1_signoff $(ECO1_SRC)/done
+	$(call run_signoff,$(ECO1_CONFIG),$(ECO1_SIGNOFF_DIR)/release,--release)
+
 # PROTOCOL MODELS
 # Run by hand, outside CI
 model:
@@ -786,13 +919,14 @@ model:
 
 # CI
 # Every stage runs, also after a failure, and the last line counts them
-CI_STAGES := model-check cases-check configs function fourstate place check-placed equivalence early check-floorplan scan
+CI_STAGES := model-check cases-check configs eco1-src function eco1-function fourstate place check-placed equivalence early \
+  check-floorplan scan
 
-# The block's configuration and its density variant are read
+# Both releases' configurations and their density variants are read
 .PHONY: configs
 
 configs:
-	for config in $(SIGNOFF_CONFIG) $(DENSITY_CONFIG); do signoff validate $$config || exit 1; done
+	for config in $(SIGNOFF_CONFIG) $(DENSITY_CONFIG) $(ECO1_CONFIG) $(ECO1_DENSITY_CONFIG); do signoff validate $$config || exit 1; done
 
 ci:
 	@passed=0; failed=0; \
