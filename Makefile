@@ -390,6 +390,9 @@ $(BENCH_DIR)/done: $(STAMPS)/bench
 # and on the synthesized netlist; scan shift through every stitched chain.
 FOURSTATE_DIR := $(BUILD)/fourstate
 SCAN_DIR := $(BUILD)/scan
+# The own checks' benches are read from the folder of the design's bench,
+# so that a release with a patched bench checks with its own copies.
+CHECK_BENCH_DIR := $(patsubst %/,%,$(dir $(firstword $(BENCH_FILES))))
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_TRACE = python3 scripts/scan/trace_chains.py --top $(TOP) $(addprefix --liberty ,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)) \
   --clock core_clk:0-7 --clock ring_clk:8
