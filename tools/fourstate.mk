@@ -8,7 +8,7 @@ FOURSTATE_OPTIONS := -D FUNCTIONAL --timescale 1ns/1ps -nospecify --threads $(TH
 define run_fourstate
 	rm -rf $(1)
 	mkdir -p $(1)
-	@printf '%s\n' tb/fourstate_tb.sv $(2) $(CELL_MODELS) > $(1)/files.f
+	@printf '%s\n' $(CHECK_BENCH_DIR)/fourstate_tb.sv $(2) $(CELL_MODELS) > $(1)/files.f
 	@$(SIMULATOR) sim -f $(1)/files.f --top fourstate_tb $(FOURSTATE_OPTIONS) > $(1)/run.log 2>&1; \
 	  status=$$?; echo "$(notdir $(1)):"; grep '^FOURSTATE' $(1)/run.log || tail -5 $(1)/run.log; \
 	  test $$status -eq 0 && grep -qx 'FOURSTATE PASS' $(1)/run.log
@@ -22,7 +22,7 @@ define run_fourstate_mutants
 	  mkdir -p $$folder/rtl; \
 	  cp $(RTL_FILES) $$folder/rtl/; \
 	  python3 scripts/fourstate/drop_reset.py $$file $$register $$folder/rtl/$$(basename $$file) || exit 1; \
-	  printf '%s\n' tb/fourstate_tb.sv $(addprefix $$folder/rtl/,$(notdir $(RTL_FILES))) $(CELL_MODELS) > $$folder/files.f; \
+	  printf '%s\n' $(CHECK_BENCH_DIR)/fourstate_tb.sv $(addprefix $$folder/rtl/,$(notdir $(RTL_FILES))) $(CELL_MODELS) > $$folder/files.f; \
 	  $(SIMULATOR) sim -f $$folder/files.f --top fourstate_tb $(FOURSTATE_OPTIONS) > $$folder/run.log 2>&1; \
 	  status=$$?; grep '^FOURSTATE miss' $$folder/run.log; \
 	  if test $$status -ne 0 && grep -q '^FOURSTATE FAIL' $$folder/run.log; then \

@@ -10,7 +10,7 @@ define run_scan
 	mkdir -p $(1)
 	@$(SCAN_TRACE) --netlist $(2) --report $(1)/chains.txt --chains $(1)/chains.hex --order $(1)/order.txt; \
 	  echo $$? > $(1)/trace.status
-	@printf '%s\n' tb/scan_shift_tb.sv $(2) $(CELL_MODELS) > $(1)/files.f
+	@printf '%s\n' $(CHECK_BENCH_DIR)/scan_shift_tb.sv $(2) $(CELL_MODELS) > $(1)/files.f
 	@$(SIMULATOR) sim -f $(1)/files.f --top scan_shift_tb $(SCAN_OPTIONS) +chains=$(1)/chains.hex > $(1)/run.log 2>&1; \
 	  status=$$?; grep '^SCAN' $(1)/run.log || tail -5 $(1)/run.log; \
 	  test $$status -eq 0 && grep -qx 'SCAN PASS' $(1)/run.log && test "$$(cat $(1)/trace.status)" = 0
@@ -28,7 +28,7 @@ define run_scan_broken
 	@python3 scripts/scan/break_chain.py $(2) SCE "1'b0" $(1)/enable/netlist.v --order $(3)/order.txt --chain 0 \
 	  --top $(TOP) $(addprefix --liberty ,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)) || exit 1; \
 	  $(SCAN_TRACE) --netlist $(1)/enable/netlist.v --report $(1)/enable/chains.txt --chains $(1)/enable/chains.hex > /dev/null || exit 1; \
-	  printf '%s\n' tb/scan_shift_tb.sv $(1)/enable/netlist.v $(CELL_MODELS) > $(1)/enable/files.f; \
+	  printf '%s\n' $(CHECK_BENCH_DIR)/scan_shift_tb.sv $(1)/enable/netlist.v $(CELL_MODELS) > $(1)/enable/files.f; \
 	  $(SIMULATOR) sim -f $(1)/enable/files.f --top scan_shift_tb $(SCAN_OPTIONS) +chains=$(1)/enable/chains.hex > $(1)/enable/run.log 2>&1; \
 	  status=$$?; grep '^SCAN chain 0' $(1)/enable/run.log; \
 	  if test $$status -ne 0 && grep -q '^SCAN FAIL' $(1)/enable/run.log; then echo "scan enable tied low: caught"; \
