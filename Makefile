@@ -323,7 +323,7 @@ done
 endef
 
 signoff:
-	@passed=0; failed=0; \
+	+@passed=0; failed=0; \
 	$(call count_stages,$(SIGNOFF_STAGES) $(ECO1_BUILT_STAGES) $(addprefix eco1-,$(SIGNOFF_STAGES))); \
 	$(call side_by_side,signoff-run,eco1-signoff-run); \
 	$(call count_stages,$(HANDOFF_STAGES)); \
@@ -354,7 +354,7 @@ $(SIGNOFF_DIR)/full.log: $(STAMPS)/signoff
 DENSITY_CONFIG := signoff/nene_edch-density.toml
 
 signoff-density:
-	@passed=0; failed=0; \
+	+@passed=0; failed=0; \
 	$(call side_by_side,density-run,eco1-density-run); \
 	test $$failed -eq 0
 
@@ -365,7 +365,7 @@ $(SIGNOFF_DIR)/density.log: $(STAMPS)/signoff $(DENSITY_CONFIG)
 
 # The release bars: nothing may stand open for either release
 signoff-release:
-	@passed=0; failed=0; \
+	+@passed=0; failed=0; \
 	$(call side_by_side,release-run,eco1-release-run); \
 	test $$failed -eq 0
 
@@ -865,12 +865,19 @@ $(ECO1_SRC)/done: $(STAMPS)/eco1_src
 # Synthesis of the patched RTL there is release 1.1's files.synth.
 ECO1_VIEWS := views/eco1
 ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) DESIGN=$(ECO1_DESIGN) FINAL_SET=given COMMITTED_VIEWS=$(ECO1_VIEWS)
-ECO1_TARGETS := synth $(SIGNOFF_STAGES) views-commit handoff
+ECO1_TARGETS := $(SIGNOFF_STAGES) views-commit handoff
 
 .PHONY: $(addprefix eco1-,$(ECO1_TARGETS))
 
 $(addprefix eco1-,$(ECO1_TARGETS)): eco1-%: eco1-src
 	$(ECO1_MAKE) $*
+
+# The sub-make redoes synthesis only for new content, and only then does
+# the netlist's date change.
+eco1-synth: $(ECO1_BUILD)/synth/$(TOP).v
+
+$(ECO1_BUILD)/synth/$(TOP).v: eco1-src
+	$(ECO1_MAKE) synth
 
 # SIGN-OFF OF RELEASE 1.1
 # The same limits and rules as release 1.0 on the ECO's layout, with the
@@ -897,7 +904,7 @@ $(ECO1_SIGNOFF_DIR)/function.log: $(STAMPS)/eco1_function $(ECO1_SRC)/done
 	mv $@.part $@
 
 $(STAMPS)/eco1_signoff: $(ECO1_LAYOUT) $(RESULTS_DIR)/6_final.def $(ECO1_BUILD)/synth/$(TOP).v $(ECO1_DESIGN) $(STAMPS)/eco1_src \
-  $(CASE_FILES) $(FLOW_SDC) $(MODE_SDC) $(ECO1_SIGNOFF_FILES) FORCE
+  $(CASE_FILES) $(FLOW_SDC) $(MODE_SDC) $(ECO1_SIGNOFF_FILES) $(wildcard $(ECO1_VIEWS)/*) FORCE
 	$(refresh_stamp)
 
 eco1-signoff-run: $(ECO1_SIGNOFF_DIR)/full.log
