@@ -289,14 +289,14 @@ $(SIGNOFF_DIR)/function.log: $(STAMPS)/function
 # The own checks of each release on its routed layout, then the whole runs
 # of both releases side by side, whose planted faults damage the own checks'
 # built inputs in a copy, then the hand-off sets, which take the runs'
-# parasitics. Release 1.1 is built first, from its patched sources to its
-# ECO layout and fill. Every part runs, also after a failure, and the last
-# line counts them. RECORD=--record writes both runs' figures to
-# runs/signoff.csv.
+# parasitics. Release 1.1 is built after release 1.0's checks, from its
+# patched sources to its ECO layout and fill, whose masks are compared with
+# release 1.0's. Every part runs, also after a failure, and the last line
+# counts them. RECORD=--record writes both runs' figures to runs/signoff.csv.
 RECORD ?=
 SIGNOFF_STAGES := views fourstate-routed scan-routed port-skew reset-timing power gated-flops ir check-liberty check-abutment \
   check-top-layers
-ECO1_BUILT_STAGES := eco1-src eco1-synth eco1-layout eco1-fill
+ECO1_BUILT_STAGES := eco1-src eco1-synth eco1-layout eco1-fill eco1-masks
 HANDOFF_STAGES := handoff eco1-handoff
 
 # $(1) targets, each made in a make of its own and counted

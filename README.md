@@ -133,7 +133,7 @@ Its own checks are release 1.0's targets, made there on the ECO's layout.
 | `make synth` | synthesis and the cell count by module |
 | `make place` | floorplan, macros, pins, power grid, scan, placement |
 | `make model-check`, `make cases-check` | the model's self-check; the case generator must write exactly the committed cases (both in CI) |
-| `make signoff` | both releases: every level to GDS, the fill and the views of release 1.0; the patched sources, their synthesis, the ECO's layout and fill of release 1.1; the project's own checks on each layout (four-state, scan shift, port skew, core reset timing, power ratios, flops behind gates, IR under the chip's straps, timing models, pin abutment, empty TopVia2 and TopMetal2); the sign-off command's whole runs of `nene_edch` and `nene_edch-eco1` side by side; then both hand-off sets |
+| `make signoff` | both releases: every level to GDS, the fill and the views of release 1.0; the patched sources, their synthesis, the ECO's layout, fill and mask comparison of release 1.1; the project's own checks on each layout (four-state, scan shift, port skew, core reset timing, power ratios, flops behind gates, IR under the chip's straps, timing models, pin abutment, empty TopVia2 and TopMetal2); the sign-off command's whole runs of `nene_edch` and `nene_edch-eco1` side by side; then both hand-off sets |
 | `make signoff-release` | the release runs of both releases on the same build, side by side |
 | `make signoff-density` | the whole runs of `nene_edch-density` and `nene_edch-eco1-density`, with the kit's density rules, side by side |
 | `make handoff`, `make eco1-handoff` | the hand-off set of release 1.0 in `build/handoff/` and of release 1.1 in `build/eco1/handoff/`, each with its sha256 manifest |
