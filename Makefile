@@ -887,7 +887,7 @@ ECO1_CONFIG := signoff/nene_edch-eco1.toml
 ECO1_DENSITY_CONFIG := signoff/nene_edch-eco1-density.toml
 ECO1_SIGNOFF_FILES := $(ECO1_CONFIG) $(filter-out $(SIGNOFF_CONFIG),$(SIGNOFF_FILES))
 ECO1_SIGNOFF_DIR := $(ECO1_BUILD)/signoff
-ECO1_LAYOUT := $(patsubst $(BUILD)/%,$(ECO1_BUILD)/%,$(FINAL_FILES) $(FILLED_GDS))
+ECO1_LAYOUT_SET := $(patsubst $(BUILD)/%,$(ECO1_BUILD)/%,$(FINAL_FILES) $(FILLED_GDS))
 
 .PHONY: eco1-function eco1-signoff-run eco1-density-run eco1-release-run
 
@@ -903,7 +903,7 @@ $(ECO1_SIGNOFF_DIR)/function.log: $(STAMPS)/eco1_function $(ECO1_SRC)/done
 	  status=$$?; tail -25 $@.part; test $$status -eq 0
 	mv $@.part $@
 
-$(STAMPS)/eco1_signoff: $(ECO1_LAYOUT) $(RESULTS_DIR)/6_final.def $(ECO1_BUILD)/synth/$(TOP).v $(ECO1_DESIGN) $(STAMPS)/eco1_src \
+$(STAMPS)/eco1_signoff: $(ECO1_LAYOUT_SET) $(RESULTS_DIR)/6_final.def $(ECO1_BUILD)/synth/$(TOP).v $(ECO1_DESIGN) $(STAMPS)/eco1_src \
   $(CASE_FILES) $(FLOW_SDC) $(MODE_SDC) $(ECO1_SIGNOFF_FILES) $(wildcard $(ECO1_VIEWS)/*) FORCE
 	$(refresh_stamp)
 
