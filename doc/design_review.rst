@@ -455,6 +455,87 @@ here before the closure work and is covered by the run or check named.
        the models against the extracted layout, and facing chip-sum pins.
      - sign-off rebuilt; ``make check-liberty``, ``make check-abutment``
 
+Review of functional ECO 1
+--------------------------
+
+Release 1.1 changes the handling of early start markers as a metal-only ECO
+on release 1.0's layout. The plan of that change was reviewed by a reviewer
+who had no part in it and was given the requirements, the plan, the released
+specification, interface and integration notes, run record eco-01 and the
+RTL. The plan was then fixed, and the specification (*TTI cut short*) was
+written from the fixed plan. Rows E1 to E4 are defects of release 1.0 that the
+cases of run record bench-03 show, and E5 is a trap of the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - E1
+     - The spare flops sit behind group gates clocked from the back end's
+       gated clock, which opens for about 8 cycles in 440 while a TTI
+       fills, and an early marker is visible for one cycle. A marker in a
+       processed TTI would be missed about 98% of the time, and the TTI
+       decided as in release 1.0, where a cut TTI at the normal DTX_THRESHOLD
+       can be delivered and combined onto its process's stored packet.
+     - serious
+     - Every new register gets an edge in every cycle where it can change.
+       The three cut registers of the sample input run on the sample
+       counter's clock, rebuilt in the change file from the free-running
+       clock and the sample strobe, and the decision's cut register has a
+       group gate of its own enabled by the hand-over. The RTL patch has the
+       same clocking, and equivalence proves the two equal.
+     - cases ``early_harq`` (marker while the back end is idle),
+       ``early_tail`` and ``early_no_bank`` on the 1.1 RTL and the ECO
+       netlist (run record bench-03, eco-02)
+   * - E2
+     - A marker after the last TTI's chip 7,679 and before the next chip 0
+       (at half-chip 126 of TTI T+1) restarted ``p`` with ``chips_started``
+       still set, so T's chips 7,617 to 7,679 were despread again over its
+       own bank words, T was decided and reported twice, and its process
+       stepped twice.
+     - serious
+     - A TTI is in flight from its chip-0 event to its chip-7,679 event, and
+       chip events with ``p`` < 127 occur only while one is in flight.
+       ``chips_started`` became the in-flight register.
+     - case ``early_next`` (half-chips 126, 127 and 128) and ``early_tail``
+       (1 and 125); message model with early markers, where each TTI is
+       decided once
+   * - E3
+     - The TTI that starts at an early marker weighted its slot 0 with the
+       cut slot's partial pilot sums, unscaled before symbol 7 and saturated
+       towards 45 degrees, and was still delivered on its sound E-DPCCH
+       symbols.
+     - serious
+     - Every finger is fresh at the first slot boundary after an early
+       marker, so that slot carries zero weight.
+     - case ``early_estimate`` (markers before and after symbol 7) and
+       ``early_harq``
+   * - E4
+     - A cut TTI's bank stayed full until its decision, about 620 cycles
+       after its last chip. With T-1's pass still holding the other bank the
+       new TTI found none, was dropped and cleared its process's stored flag.
+     - moderate
+     - A cut TTI's bank is freed when it ends, and becomes free instead of
+       full at its hand-over, before the next TTI can ask for one.
+     - cases ``early_pass`` and ``early_next`` (marker at half-chip 128
+       during the previous pass)
+   * - E5
+     - One register cannot hold the cut state: the chip-7,679 event, the
+       hand-over 19 to 25 cycles later, and markers at half-chips 126 and
+       128 of the next TTI fall within a few cycles, and the decision comes
+       about 620 cycles later.
+     - moderate
+     - In flight, the cut of the TTI in flight, the cut of the TTI that
+       ended last and the cut of the TTI being decided are separate
+       registers, and the specification states the same-cycle cases.
+     - message model run with one cut register, which fails; case
+       ``early_next`` (half-chip 128) on the 1.1 RTL and the ECO netlist
+
 Where the rows stand
 --------------------
 
