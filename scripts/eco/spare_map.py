@@ -17,6 +17,11 @@ OUTPUT_PIN = {"inv": "Y", "nand": "Y", "nor": "Y", "mux": "X"}
 # driver already has its own load.
 LIMIT_UM = {"inv": 1200.0, "nand": 650.0, "mux": 650.0, "nor": 330.0, "flop": 650.0, "fixed": 350.0}
 MAX_FANOUT = 8
+GROUP_COST_UM = 300.0
+# A group gate joins a clock net only this close, as the clock slew rule at
+# the typical corner leaves a leaf little room
+MAX_CLOCK_UM = 150.0
+STARTS = 8
 DETOUR = 1.15
 
 
@@ -178,9 +183,10 @@ def main():
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--header", default="")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--moves", type=int, default=200000)
+    parser.add_argument("--moves", type=int, default=80000)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--names", help="writes each new register and clock gate of the RTL with the spare cell that stands for it")
     args = parser.parse_args()
 
     sizes, lib_outputs, lib_inputs = read_lef(args.lef)
@@ -213,7 +219,9 @@ def main():
     known = set(inputs) | set(outputs)
     flop_ports = set()
     for flop in spec["flops"]:
-        flop_ports |= {flop["d"], flop["q"]} | ({flop["qn"]} if "qn" in flop else set())
+        flop_ports |= {flop["q"]} | ({flop["qn"]} if "qn" in flop else set())
+        if "/" not in flop["d"]:
+            flop_ports.add(flop["d"])
         if flop["enable"] != "high" and "/" not in flop["enable"]:
             flop_ports.add(flop["enable"])
     for port in inputs:
@@ -265,7 +273,7 @@ def main():
     net_terms = defaultdict(lambda: {"driver": None, "loads": [], "fixed": [], "driver_kind": None})
     port_of_flop_q = {flop["q"]: flop_base + i for i, flop in enumerate(spec["flops"])}
     port_of_flop_qn = {flop["qn"]: flop_base + i for i, flop in enumerate(spec["flops"]) if "qn" in flop}
-    port_of_flop_d = {flop["d"]: flop_base + i for i, flop in enumerate(spec["flops"])}
+    port_of_flop_d = {flop["d"]: flop_base + i for i, flop in enumerate(spec["flops"]) if "/" not in flop["d"]}
     port_of_enable = defaultdict(list)
     for i, flop in enumerate(spec["flops"]):
         if flop["enable"] != "high" and "/" not in flop["enable"]:
@@ -355,10 +363,12 @@ def main():
 
     def candidates(ref):
         if ref not in tree_cache:
-            tree_cache[ref] = [(net, net_box(net), len(nets[net])) for net in tree_nets(ref)]
+            tree_cache[ref] = [(net, net_box(net), len(nets[net]) - 1) for net in tree_nets(ref)]
         return tree_cache[ref]
 
     def nearest(ref, point, extra, used):
+        if ref == "keep":
+            return (0.0, None)
         best = None
         for net, box, count in candidates(ref):
             if count + used.get(net, 0) + extra > MAX_FANOUT:
@@ -371,7 +381,6 @@ def main():
         return best
 
     # ASSIGNMENT
-    random.seed(args.seed)
     place = {}
     taken = set()
     flop_group = {}
@@ -404,17 +413,24 @@ def main():
         xs = [p[0] for p in points]
         ys = [p[1] for p in points]
         length = (max(xs) - min(xs) + max(ys) - min(ys)) * DETOUR
+        # The fourth power makes the longest nets dominate, as a repeater or a
+        # slow edge follows from them and not from the total length
         limit = LIMIT_UM[terms["driver_kind"]]
-        return length + 8.0 * max(0.0, length - limit)
+        return length + limit * (length / limit) ** 4 + 8.0 * max(0.0, length - limit)
 
     def control_cost(node):
         flop = nodes[node]["flop"]
         point = slot_position(place[node])
         # The clock branch binds hardest: the clock slew rule is a few times tighter
         cost = nearest(flop["clock"], point, 0, {})[0] * 6.0 + nearest(flop["reset"], point, 0, {})[0]
-        if "/" in flop["enable"]:
-            inst, pin = split_ref(flop["enable"], cells)
-            cost += box_distance(point, net_box(pin_net[(inst, pin)]))
+        for key in ("enable", "d"):
+            if "/" in flop[key]:
+                inst, pin = split_ref(flop[key], cells)
+                cost += box_distance(point, net_box(pin_net[(inst, pin)]))
+        # Each group used costs a clock branch and a load on the clock net
+        group = flop_group.get(node)
+        if not any(other != node and flop_group.get(other) == group for other in flop_group):
+            cost += GROUP_COST_UM
         return cost
 
     def node_cost(node):
@@ -438,80 +454,193 @@ def main():
 
     def compatible(node, group, leaving=None):
         flop = nodes[node]["flop"]
+        if nearest(flop["clock"], slot_position(f"spare_{group}_gate"), 0, {})[0] > MAX_CLOCK_UM:
+            return False
         for other, other_group in flop_group.items():
             if other_group == group and other not in (node, leaving) and group_key(nodes[other]["flop"]) != group_key(flop):
                 return False
         return True
 
-    for node in range(len(nodes)):
-        kind = nodes[node]["kind"]
-        target = anchor(node)
-        if kind == "flop":
-            options = []
-            for group in groups:
-                if not compatible(node, group):
-                    continue
-                free = [slot for slot in flop_slots[group] if slot not in taken]
-                if free:
-                    place[node] = free[0]
-                    options.append((math.dist(target, slot_position(free[0])) + control_cost(node), free[0], group))
-                    del place[node]
-            if not options:
-                fail("no spare register left")
-            _, slot, group = min(options)
-            flop_group[node] = group
-        else:
-            free = [slot for slot in slots[kind] if slot not in taken]
-            if not free:
-                fail(f"no spare {kind} left")
-            slot = min(free, key=lambda s: math.dist(target, slot_position(s)))
-        place[node] = slot
-        taken.add(slot)
-
-    # Moves: a node goes to a free slot of its kind or swaps with a node of
-    # its kind; only the nets of the two nodes are costed again.
-    temperature = 200.0
-    movable = list(range(len(nodes)))
-    all_flop_slots = [slot for group in groups for slot in flop_slots[group]]
-    slot_group = {slot: group for group in groups for slot in flop_slots[group]}
-    for step in range(args.moves if movable else 0):
-        node = random.choice(movable)
-        kind = nodes[node]["kind"]
-        slot = random.choice(all_flop_slots if kind == "flop" else slots[kind])
-        if slot == place[node]:
-            continue
-        other = next((n for n in movable if place[n] == slot), None)
-        if kind == "flop":
-            new_group, old_group = slot_group[slot], flop_group[node]
-            if not compatible(node, new_group, leaving=other):
-                continue
-            if other is not None and not compatible(other, old_group, leaving=node):
-                continue
-        touched = {node} | ({other} if other is not None else set())
-        before = sum(node_cost(n) for n in touched)
-        old = place[node]
-        place[node] = slot
-        if other is not None:
-            place[other] = old
-        if kind == "flop":
-            flop_group[node] = slot_group[slot]
-            if other is not None:
-                flop_group[other] = slot_group[old]
-        after = sum(node_cost(n) for n in touched)
-        if after > before and random.random() > math.exp((before - after) / temperature):
-            place[node] = old
-            if other is not None:
-                place[other] = slot
+    def anneal(seed):
+        random.seed(seed)
+        place.clear()
+        taken.clear()
+        flop_group.clear()
+        for node in range(len(nodes)):
+            kind = nodes[node]["kind"]
+            target = anchor(node)
             if kind == "flop":
-                flop_group[node] = slot_group[old]
-                if other is not None:
-                    flop_group[other] = slot_group[slot]
-        else:
-            taken.discard(old)
+                options = []
+                for group in groups:
+                    if not compatible(node, group):
+                        continue
+                    free = [slot for slot in flop_slots[group] if slot not in taken]
+                    if free:
+                        place[node] = free[0]
+                        flop_group[node] = group
+                        options.append((math.dist(target, slot_position(free[0])) + control_cost(node), free[0], group))
+                        del place[node]
+                        del flop_group[node]
+                if not options:
+                    fail("no spare register left")
+                _, slot, group = min(options)
+                flop_group[node] = group
+            else:
+                free = [slot for slot in slots[kind] if slot not in taken]
+                if not free:
+                    fail(f"no spare {kind} left")
+                slot = min(free, key=lambda s: math.dist(target, slot_position(s)))
+            place[node] = slot
             taken.add(slot)
+
+        # Moves: a node goes to a free slot of its kind or swaps with a node of
+        # its kind; only the nets of the two nodes are costed again.
+        temperature = 200.0
+        cooling = math.exp(math.log(1.0 / temperature) / max(1, args.moves))
+        movable = list(range(len(nodes)))
+        all_flop_slots = [slot for group in groups for slot in flop_slots[group]]
+        slot_group = {slot: group for group in groups for slot in flop_slots[group]}
+        for step in range(args.moves if movable else 0):
+            node = random.choice(movable)
+            kind = nodes[node]["kind"]
+            slot = random.choice(all_flop_slots if kind == "flop" else slots[kind])
+            if slot == place[node]:
+                continue
+            other = next((n for n in movable if place[n] == slot), None)
+            if kind == "flop":
+                new_group, old_group = slot_group[slot], flop_group[node]
+                if not compatible(node, new_group, leaving=other):
+                    continue
+                if other is not None and not compatible(other, old_group, leaving=node):
+                    continue
+            touched = {node} | ({other} if other is not None else set())
+            if kind == "flop":
+                touched |= {n for n, g in flop_group.items() if g in (slot_group[slot], flop_group[node])}
+            before = sum(node_cost(n) for n in touched)
+            old = place[node]
+            place[node] = slot
             if other is not None:
-                taken.add(old)
-        temperature = max(1.0, temperature * 0.99997)
+                place[other] = old
+            if kind == "flop":
+                flop_group[node] = slot_group[slot]
+                if other is not None:
+                    flop_group[other] = slot_group[old]
+            after = sum(node_cost(n) for n in touched)
+            if after > before and random.random() > math.exp((before - after) / temperature):
+                place[node] = old
+                if other is not None:
+                    place[other] = slot
+                if kind == "flop":
+                    flop_group[node] = slot_group[old]
+                    if other is not None:
+                        flop_group[other] = slot_group[slot]
+            else:
+                taken.discard(old)
+                taken.add(slot)
+                if other is not None:
+                    taken.add(old)
+            temperature = max(1.0, temperature * cooling)
+
+
+    # Polish: each node in turn takes the slot of its kind, free or swapped,
+    # that lowers the cost most, until no move helps
+    def polish():
+        all_flop_slots = [slot for group in groups for slot in flop_slots[group]]
+        slot_group = {slot: group for group in groups for slot in flop_slots[group]}
+        occupant = {slot: node for node, slot in place.items()}
+        improved = True
+        while improved:
+            improved = False
+            for node in range(len(nodes)):
+                kind = nodes[node]["kind"]
+                best_move = None
+                for slot in (all_flop_slots if kind == "flop" else slots[kind]):
+                    if slot == place[node]:
+                        continue
+                    other = occupant.get(slot)
+                    old = place[node]
+                    if kind == "flop":
+                        if not compatible(node, slot_group[slot], leaving=other):
+                            continue
+                        if other is not None and not compatible(other, slot_group[old], leaving=node):
+                            continue
+                    touched = {node} | ({other} if other is not None else set())
+                    if kind == "flop":
+                        touched |= {n for n, g in flop_group.items() if g in (slot_group[slot], flop_group[node])}
+                    before = sum(node_cost(n) for n in touched)
+                    place[node] = slot
+                    if other is not None:
+                        place[other] = old
+                    if kind == "flop":
+                        flop_group[node] = slot_group[slot]
+                        if other is not None:
+                            flop_group[other] = slot_group[old]
+                    after = sum(node_cost(n) for n in touched)
+                    place[node] = old
+                    if other is not None:
+                        place[other] = slot
+                    if kind == "flop":
+                        flop_group[node] = slot_group[old]
+                        if other is not None:
+                            flop_group[other] = slot_group[slot]
+                    if after < before - 1e-6 and (best_move is None or after - before < best_move[0]):
+                        best_move = (after - before, slot, other)
+                if best_move:
+                    _, slot, other = best_move
+                    old = place[node]
+                    place[node] = slot
+                    occupant[slot] = node
+                    if other is not None:
+                        place[other] = old
+                        occupant[old] = other
+                    else:
+                        del occupant[old]
+                        taken.discard(old)
+                        taken.add(slot)
+                    if kind == "flop":
+                        flop_group[node] = slot_group[slot]
+                        if other is not None:
+                            flop_group[other] = slot_group[old]
+                    improved = True
+
+    # Several starts from their own seeds; the best has the fewest nets over
+    # their driver's limit, then the shortest worst net against its limit
+    def score():
+        over = 0
+        worst = 0.0
+        for index, (net, terms) in enumerate(net_list):
+            members = set(terms["loads"])
+            if terms["driver"] is not None:
+                members.add(terms["driver"])
+            points = list(terms["fixed"]) + [node_position(node) for node in members]
+            if "tap" in terms and points:
+                points.append(tap_point(terms["tap"], points))
+            if len(points) < 2:
+                continue
+            xs = [p[0] for p in points]
+            ys = [p[1] for p in points]
+            ratio = (max(xs) - min(xs) + max(ys) - min(ys)) * DETOUR / LIMIT_UM[terms["driver_kind"]]
+            over += ratio > 1.0
+            worst = max(worst, ratio)
+        total = sum(net_cost(index) for index in range(len(net_list)))
+        total += sum(control_cost(node) for node in range(flop_base, len(nodes)))
+        return (over, round(worst, 3), total)
+
+    best = None
+    for start in range(STARTS):
+        anneal(args.seed * 100 + start)
+        polish()
+        result = score()
+        if best is None or result < best[0]:
+            best = (result, dict(place), set(taken), dict(flop_group))
+        print(f"start {start}: {result[0]} nets over their limit, worst {result[1]:.2f} of its limit")
+    _, kept_place, kept_taken, kept_groups = best
+    place.clear()
+    place.update(kept_place)
+    taken.clear()
+    taken.update(kept_taken)
+    flop_group.clear()
+    flop_group.update(kept_groups)
 
     # REPEATERS
     # A net still over its driver's limit gets a pair of spare inverters: one
@@ -576,7 +705,7 @@ def main():
             return new_net[net]
         if net in port_of_flop_q:
             new_net[net] = f"pin:{place[port_of_flop_q[net]]}/Q"
-        elif net in inputs:
+        elif net in inputs and net not in port_of_flop_qn:
             inst, pin = sources[net]
             new_net[net] = f"pin:{inst}/{pin}"
         elif net in ("1'b0", "1'b1"):
@@ -664,17 +793,23 @@ def main():
         group = flop_group[node]
         label = flop["label"] or flop["name"]
         point = slot_position(slot)
-        sections[label].append(f"connect {slot} D {load_net(flop['d'], node=node)}")
+        if "/" in flop["d"]:
+            inst, pin = split_ref(flop["d"], cells)
+            sections[label].append(f"connect {slot} D pin:{inst}/{pin}")
+        else:
+            sections[label].append(f"connect {slot} D {load_net(flop['d'], node=node)}")
         _, reset_net = nearest(flop["reset"], point, 1, used_reset)
         used_reset[reset_net] = used_reset.get(reset_net, 0) + 1
         driver = next(((inst, pin) for inst, pin in nets[reset_net] if pin in lib_outputs.get(cells.get(inst, ("",))[0], ())), None)
         reference = f"pin:{driver[0]}/{driver[1]}" if driver else reset_net
         sections[label].append(f"connect {slot} RESET_B {reference}")
-        if "qn" in flop:
+        if "qn" in flop and flop["qn"] in inputs and net_terms[resolve(flop["qn"])]["loads"]:
             sections[label].append(f"connect {slot} Q_N {net_name(flop['qn'])}")
         if group not in group_lines:
             gate = f"spare_{group}_gate"
             distance, clock_net = nearest(flop["clock"], slot_position(gate), 1, used_clock)
+            if clock_net is None:
+                clock_net = pin_net[(gate, "CLK")]
             used_clock[clock_net] = used_clock.get(clock_net, 0) + 1
             driver = next(((inst, pin) for inst, pin in nets[clock_net] if pin in lib_outputs.get(cells.get(inst, ("",))[0], ())), None)
             reference = f"pin:{driver[0]}/{driver[1]}" if driver else clock_net
@@ -685,7 +820,9 @@ def main():
                 enable = f"pin:{inst}/{pin}"
             else:
                 enable = load_net(flop["enable"], node=node)
-            group_lines[group] = [f"connect {gate} CLK {reference}", f"connect {gate} GATE {enable}"]
+            group_lines[group] = [f"connect {gate} GATE {enable}"]
+            if flop["clock"] != "keep":
+                group_lines[group].insert(0, f"connect {gate} CLK {reference}")
             sections[label] += group_lines[group]
             report.append(f"group {group}: clock net {clock_net} ({distance:.0f} um from the gate)")
 
@@ -743,6 +880,12 @@ def main():
         report.append(f"net {net}: {length:.0f} um, driven by {kind}{flag}")
     for node in range(len(nodes)):
         report.append(f"place {nodes[node]['name']} ({nodes[node]['kind']}) on {place[node]} at {slot_position(place[node])[0]:.0f} {slot_position(place[node])[1]:.0f}")
+    if args.names:
+        with open(args.names, "w") as out:
+            for i, flop in enumerate(spec["flops"]):
+                out.write(f"{flop['name']} {place[flop_base + i]}\n")
+                if "gate" in flop:
+                    out.write(f"{flop['gate']} spare_{flop_group[flop_base + i]}_gate\n")
     text = "\n".join(report) + "\n"
     if args.report:
         open(args.report, "w").write(text)
