@@ -236,3 +236,36 @@ define run_power_activity
 	  for workload in $(POWER_WORKLOADS); do mv $${run%:*}/$$workload.saif.part $${run%:*}/$$workload.saif || exit 1; done; \
 	done
 endef
+
+# ECO EQUIVALENCE
+# The ECO netlist against the netlist synthesized from the patched RTL,
+# register by register. The new registers and gates are named after their
+# spare cells and the unused spares taken out (eco_names.py); clock gates that
+# the layout cloned, and group gates rebuilt as copies of a gate of the RTL,
+# are taken to power up alike. $(1) folder, $(2) resynthesized netlist,
+# $(3) ECO netlist, $(4) change file, $(5) names file of the spare mapping
+define run_eco_equivalence
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	python3 tools/drop_port.py scan_out $(2) > $(1)/golden.v
+	python3 tools/drop_port.py scan_out $(3) > $(1)/netlist.v
+	python3 tools/eco_names.py $(1)/golden.v $(1)/netlist.v $(4) $(5) $(1)/in/golden.v $(1)/in/netlist.v
+	cp $(dir $(2))reference.v.boxes $(1)/in/
+	{ echo "input_paths:"; \
+	  echo "  - ['in/golden.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(realpath $(lib))'))]"; \
+	  echo "registers: paired"; \
+	  echo "cloned_gates: allow"; \
+	  echo "clock: ['core_clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equivalence.log"; } > $(1)/job.yaml
+	cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h "Verdict" run.log || tail -5 run.log; test $$status -eq 0
+endef
