@@ -897,6 +897,8 @@ def main():
         report.append(f"place {nodes[node]['name']} ({nodes[node]['kind']}) on {place[node]} at {slot_position(place[node])[0]:.0f} {slot_position(place[node])[1]:.0f}")
     if args.names:
         with open(args.names, "w") as out:
+            if args.header:
+                out.write(f"# {args.header}\n")
             for i, flop in enumerate(spec["flops"]):
                 out.write(f"{flop['name']} {place[flop_base + i]}\n")
                 if "gate" in flop:
