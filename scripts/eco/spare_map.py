@@ -737,6 +737,7 @@ def main():
     for index, first, second in repeaters:
         net, terms = net_list[index]
         base = net_name(net).replace("pin:", "").replace("/", "_").replace("\\", "")
+        base = base[len(args.prefix) + 1:] if base.startswith(args.prefix + "_") else base
         near = f"{args.prefix}_{re.sub(r'[^A-Za-z0-9_]', '_', base)}_rep_near"
         far = f"{args.prefix}_{re.sub(r'[^A-Za-z0-9_]', '_', base)}_rep_far"
         far_net[net] = (net_name(net), first, near, second, far)
