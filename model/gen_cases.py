@@ -879,129 +879,133 @@ def case_ring():
 SLOT_BEFORE_SCALING = CHIP0_POSITION + 2 * (SLOT_CHIPS + 1000)    # slot 1, pilot symbol 3
 SLOT_AFTER_SCALING = CHIP0_POSITION + 2 * (SLOT_CHIPS + 2200)     # slot 1, symbol 8
 
-
-def early_setup(case, code_set_max, entries, fingers):
-    standard_setup(case, code_set_max, fingers, entries)
-    case.gains = Gains(dpcch=1.0, edpcch=2.0, sf2=4.0, sf4=4.0)
+EARLY_ENTRIES = {60: entry_word(1, 1500, 660), 77: entry_word(2, 3000, 1320), 127: entry_word(3, 5760, 5760)}
 
 
-def case_early_harq():
-    case = Case("early_harq", 121, minimum_spacing=True, release="1.1")
-    case.description = ("process 1 holds packet A; a marker cuts A's RSN 1 at half-chip 8,001, in slot 1 before "
-                        "its estimate is scaled, while the back end is idle, under the tuned DTX_THRESHOLD; a TTI "
-                        "of process 1 cut 60 half-chips later, before its chip 0, is not counted; the cut TTI is DTX "
-                        "and counts, so RSN 2 combines onto A with slot 0 unweighted")
-    case.add_paths(0, (20,), (1.0,))
-    case.add_paths(1, (52,), (1.0,))
-    early_setup(case, 1, {60: entry_word(1, 1500, 660)}, [(0, 20), (1, 52)])
-    case.add_packet("a", 60)
-    case.tti(1, edch=True, etfci=60, rsn=0, happy=1, packet="a", combine=False)
-    case.tti(9, edch=True, etfci=60, rsn=1, happy=0, packet="a", half_chips=8001, expect="dtx")
-    case.tti(17, half_chips=60, expect="none")
-    case.tti(25, edch=True, etfci=60, rsn=2, happy=1, packet="a", combine=True)
-    return case
+# One stimulus carries every scenario in turn. A scenario that opens with a delivered TTI takes
+# over the last TTI of the scenario before it, which is delivered after a marker and carries a
+# start marker of its own, so its number and data are free.
+def opening(case, lead, number, **options):
+    if lead is None:
+        return case.tti(number, **options)
+    plan = case.ttis[lead]
+    if not plan.marker or plan.expect != "delivered" or plan.half_chips is not None:
+        raise CaseError(f"{case.name}: TTI {plan.number} cannot open the next scenario")
+    plan.number = number
+    for key, value in options.items():
+        setattr(plan, key, value)
+    return lead
 
 
-def case_early_next():
-    case = Case("early_next", 122, minimum_spacing=True, release="1.1")
-    case.description = ("markers at half-chips 126, 127 and 128 of the TTI after a delivered one: at 126 and 127 "
-                        "the last TTI is decided once and the cut TTI never reaches chip 0; at 128 the cut TTI "
-                        "is DTX and frees its bank at its chip 7,679, during the previous pass, so the next TTI "
-                        "is written; every TTI after a marker has slot 0 unweighted")
-    case.add_paths(0, (7, 41), (1.0, 0.4))
-    case.add_paths(1, (88,), (1.0,))
-    early_setup(case, 3, {127: entry_word(3, 5760, 5760)}, [(0, 7), (0, 41), (1, 88)])
-    for name in "acef":
-        case.add_packet(name, 127)
-    case.tti(0, edch=True, etfci=127, rsn=0, happy=1, packet="a", combine=False)
-    case.tti(1, marker=False, half_chips=126, expect="none")
-    case.tti(2, edch=True, etfci=127, rsn=0, happy=0, packet="c", combine=False)
-    case.tti(3, marker=False, half_chips=127, expect="none")
-    case.tti(4, edch=True, etfci=127, rsn=0, happy=1, packet="e", combine=False)
-    case.tti(5, marker=False, half_chips=128, expect="dtx")
-    case.tti(6, edch=True, etfci=127, rsn=0, happy=0, packet="f", combine=False)
-    return case
+def packet(case, name, etfci):
+    case.add_packet(name, etfci)
+    return dict(edch=True, etfci=etfci, packet=name)
 
 
-def case_early_tail():
-    case = Case("early_tail", 123, minimum_spacing=True, release="1.1")
-    case.description = ("markers at half-chips 1 and 125 of the TTI after a whole one carrying data, which is then "
-                        "still in flight: it is DTX at its chip 7,679, despread again over the new TTI's first "
-                        "half-chips, and the TTI after the marker is delivered with slot 0 unweighted")
-    case.add_paths(0, (66,), (1.0,))
-    case.add_paths(1, (3, 17), (1.0, 0.5))
-    early_setup(case, 1, {60: entry_word(1, 1500, 660)}, [(0, 66), (1, 3), (1, 17)])
-    for name in "abc":
-        case.add_packet(name, 60)
-    case.tti(0, edch=True, etfci=60, rsn=0, happy=1, packet="a", expect="dtx")
+def early_tail(case, lead):
+    """Markers at half-chips 1 and 125 of the TTI after a whole one carrying data, which is then
+    still in flight: it is DTX, its last chips despread again over the new TTI's first half-chips."""
+    case.tti(0, rsn=0, happy=1, expect="dtx", **packet(case, "tail_a", 60))
     case.tti(1, marker=False, half_chips=1, expect="none")
-    case.tti(2, edch=True, etfci=60, rsn=0, happy=0, packet="b", expect="dtx")
+    case.tti(2, rsn=0, happy=0, expect="dtx", **packet(case, "tail_b", 60))
     case.tti(3, marker=False, half_chips=125, expect="none")
-    case.tti(4, edch=True, etfci=60, rsn=0, happy=1, packet="c", combine=False)
-    return case
+    return case.tti(4, rsn=0, happy=1, combine=False, **packet(case, "tail_c", 60))
 
 
-def case_early_estimate():
-    case = Case("early_estimate", 124, minimum_spacing=True, release="1.1")
-    case.description = ("markers in slot 1 before its estimate is scaled (pilot symbol 3) and after it (symbol 8); "
-                        "each cut TTI carries data and the next TTI is delivered with slot 0 unweighted; "
-                        "DTX_THRESHOLD is above every metric while the cut TTIs are decided, so that only the "
-                        "weighting of the next TTI is tested")
-    case.add_paths(0, (30, 31), (1.0, 0.3))
-    case.add_paths(1, (110,), (1.0,))
-    early_setup(case, 2, {77: entry_word(2, 3000, 1320)}, [(0, 30), (1, 110)])
-    for name in "abcd":
-        case.add_packet(name, 77)
-    before = case.tti(8, edch=True, etfci=77, rsn=0, happy=1, packet="a", half_chips=SLOT_BEFORE_SCALING,
-                      expect="dtx")
-    first = case.tti(9, edch=True, etfci=77, rsn=0, happy=0, packet="b", combine=False)
-    after = case.tti(10, edch=True, etfci=77, rsn=0, happy=1, packet="c", half_chips=SLOT_AFTER_SCALING,
-                     expect="dtx")
-    case.tti(11, edch=True, etfci=77, rsn=0, happy=0, packet="d", combine=False)
-    case.at(before, 100, "threshold", "always")
+def early_harq(case, lead):
+    """Process 1 holds packet A; a marker cuts A's RSN 1 at half-chip 8,001, in slot 1 before its
+    estimate is scaled, while the back end is idle; a TTI of process 1 cut 60 half-chips later,
+    before its chip 0, is not counted; the cut TTI is DTX and counts, so RSN 2 combines onto A."""
+    data = packet(case, "harq_a", 60)
+    opening(case, lead, 1, rsn=0, happy=1, combine=False, **data)
+    case.tti(9, rsn=1, happy=0, half_chips=8001, expect="dtx", **data)
+    case.tti(17, half_chips=60, expect="none")
+    return case.tti(25, rsn=2, happy=1, combine=True, **data)
+
+
+def early_estimate(case, lead):
+    """Markers in slot 1 before its estimate is scaled (pilot symbol 3) and after it (symbol 8);
+    the TTI after each is delivered with slot 0 unweighted, and DTX_THRESHOLD is above every
+    metric while the cut TTIs are decided, so that only the weighting is tested."""
+    before = case.tti(8, rsn=0, happy=1, half_chips=SLOT_BEFORE_SCALING, expect="dtx",
+                      **packet(case, "estimate_a", 77))
+    first = case.tti(9, rsn=0, happy=0, combine=False, **packet(case, "estimate_b", 77))
+    after = case.tti(10, rsn=0, happy=1, half_chips=SLOT_AFTER_SCALING, expect="dtx",
+                     **packet(case, "estimate_c", 77))
+    last = case.tti(11, rsn=0, happy=0, combine=False, **packet(case, "estimate_d", 77))
+
+    # raised after the decision of the TTI before, which ends some 200 half-chips in
+    case.at(before, 1000, "threshold", "always")
     case.at(first, 2000, "threshold", "tuned")
     case.at(after, 1000, "threshold", "always")
-    case.at(after + 1, 2000, "threshold", "tuned")
-    return case
+    case.at(last, 2000, "threshold", "tuned")
+    return last
 
 
-def case_early_pass():
-    case = Case("early_pass", 125, minimum_spacing=True, release="1.1")
-    case.description = ("two markers 60 half-chips apart, the first at half-chip 600 of a processed TTI while the "
-                        "previous TTI's pass holds the other bank; the cut TTI is decided once, after half-chip 125 "
-                        "of the TTI after the second marker, which takes the freed bank and is delivered; "
-                        "DTX_THRESHOLD is above every metric while the cut TTI is decided")
-    case.add_paths(0, (57,), (1.0,))
-    case.add_paths(1, (12, 13), (1.0, 0.3))
-    early_setup(case, 3, {127: entry_word(3, 5760, 5760)}, [(0, 57), (1, 12)])
-    for name in "ab":
-        case.add_packet(name, 127)
-    case.tti(16, edch=True, etfci=127, rsn=0, happy=1, packet="a", combine=False)
+def early_next(case, lead):
+    """Markers at half-chips 126, 127 and 128 of the TTI after a delivered one: at 126 and 127 the
+    last TTI is decided once and the cut TTI never reaches chip 0; at 128 the cut TTI is DTX and
+    frees its bank during the previous pass, so the next TTI is written."""
+    opening(case, lead, 0, rsn=0, happy=1, combine=False, **packet(case, "next_a", 127))
+    case.tti(1, marker=False, half_chips=126, expect="none")
+    case.tti(2, rsn=0, happy=0, combine=False, **packet(case, "next_c", 127))
+    case.tti(3, marker=False, half_chips=127, expect="none")
+    case.tti(4, rsn=0, happy=1, combine=False, **packet(case, "next_e", 127))
+    case.tti(5, marker=False, half_chips=128, expect="dtx")
+    return case.tti(6, rsn=0, happy=0, combine=False, **packet(case, "next_f", 127))
+
+
+def early_pass(case, lead):
+    """Two markers 60 half-chips apart, the first at half-chip 600 of a processed TTI while the
+    previous pass holds the other bank; the cut TTI is decided once, after half-chip 125 of the
+    TTI after the second marker, which takes the freed bank."""
+    opening(case, lead, 16, rsn=0, happy=1, combine=False, **packet(case, "pass_a", 127))
     cut = case.tti(17, marker=False, half_chips=600, expect="dtx")
     case.tti(20, half_chips=60, expect="none")
-    last = case.tti(21, edch=True, etfci=127, rsn=0, happy=0, packet="b", combine=False)
+    last = case.tti(21, rsn=0, happy=0, combine=False, **packet(case, "pass_b", 127))
     case.at(cut, 530, "threshold", "always")
     case.at(last, 2000, "threshold", "tuned")
-    return case
+    return last
 
 
-def case_early_no_bank():
-    case = Case("early_no_bank", 126, minimum_spacing=True, release="1.1")
-    case.description = ("sb_ready low holds both symbol banks, so a processed TTI finds none at its chip 0; a marker "
-                        "cuts it and it is reported as DTX with dropped 0, and the STATUS read at the end finds the "
-                        "dropped-TTI count still 0")
-    case.add_paths(0, (95,), (1.0,))
-    case.add_paths(1, (44, 46), (1.0, 0.3))
-    early_setup(case, 1, {34: entry_word(1, 1500, 660)}, [(0, 95), (1, 44)])
-    for name in "abc":
-        case.add_packet(name, 34)
-    first = case.tti(3, edch=True, etfci=34, rsn=0, happy=1, packet="a", combine=False)
-    case.tti(4, marker=False, edch=True, etfci=34, rsn=0, happy=0, packet="b", combine=False)
-    cut = case.tti(5, marker=False, edch=True, etfci=34, rsn=0, happy=1, packet="c", half_chips=3000, expect="dtx",
-                   written=False)
-    case.tti(13, chips=400, expect="none")
+def early_no_bank(case, lead):
+    """sb_ready low holds both symbol banks, so a processed TTI finds none at its chip 0; a marker
+    cuts it and it is DTX with dropped 0, and STATUS at the end shows no dropped TTI."""
+    first = opening(case, lead, 3, rsn=0, happy=1, combine=False, **packet(case, "no_bank_a", 60))
+    case.tti(4, marker=False, rsn=0, happy=0, combine=False, **packet(case, "no_bank_b", 60))
+    cut = case.tti(5, marker=False, rsn=0, happy=1, half_chips=3000, expect="dtx", written=False,
+                   **packet(case, "no_bank_c", 60))
+    last = case.tti(13, chips=400, expect="none")
     case.at(first, 8000, "ready", stim.READY_LOW, 0)
     case.at(cut, 300, "ready", stim.READY_HIGH, 0)
+    return last
+
+
+# The held banks of early_no_bank drop any TTI that follows soon after, so it comes last.
+EARLY_SCENARIOS = {
+    "early_tail": early_tail,
+    "early_harq": early_harq,
+    "early_estimate": early_estimate,
+    "early_next": early_next,
+    "early_pass": early_pass,
+    "early_no_bank": early_no_bank,
+}
+
+
+def case_early_markers(scenarios=tuple(EARLY_SCENARIOS)):
+    name = "early_markers" if len(scenarios) > 1 else scenarios[0]
+    case = Case(name, 127, minimum_spacing=True, release="1.1")
+    case.description = (f"release 1.1 early start markers at the minimum spacing, the scenarios {', '.join(scenarios)} "
+                        "one after another in one stimulus")
+    case.add_paths(0, (7, 41), (1.0, 0.4))
+    case.add_paths(1, (88,), (1.0,))
+    standard_setup(case, 3, [(0, 7), (0, 41), (1, 88)], dict(EARLY_ENTRIES))
+    case.gains = Gains(dpcch=1.0, edpcch=2.0, sf2=4.0, sf4=4.0)
+    lead = None
+    for scenario in scenarios:
+        if scenario not in EARLY_SCENARIOS:
+            raise CaseError(f"unknown early-marker scenario {scenario}")
+        lead = EARLY_SCENARIOS[scenario](case, lead)
     return case
 
 
@@ -1016,12 +1020,7 @@ CASES = {
     "register_resets": case_register_resets,
     "cut_reset": case_cut_reset,
     "ring": case_ring,
-    "early_harq": case_early_harq,
-    "early_next": case_early_next,
-    "early_tail": case_early_tail,
-    "early_estimate": case_early_estimate,
-    "early_pass": case_early_pass,
-    "early_no_bank": case_early_no_bank,
+    "early_markers": case_early_markers,
 }
 
 
@@ -1031,23 +1030,30 @@ def main():
     parser.add_argument("cases", nargs="*", help=f"cases to write (default all: {', '.join(CASES)})")
     parser.add_argument("--output", default=CASES_FOLDER, help="folder that receives one folder per case")
     parser.add_argument("--list", action="store_true", help="list the cases and what each covers")
+    parser.add_argument("--scenario", action="append", choices=list(EARLY_SCENARIOS), default=[],
+                        help="also write this early-marker scenario alone, as a case of its own name")
     arguments = parser.parse_args()
     if arguments.list:
         for name, builder in CASES.items():
             print(f"{name:14} {builder().description}")
+        for name, scenario in EARLY_SCENARIOS.items():
+            print(f"{name:14} {' '.join(scenario.__doc__.split())}")
         return 0
 
-    names = arguments.cases or list(CASES)
+    builders = dict(CASES)
+    for scenario in arguments.scenario:
+        builders[scenario] = lambda scenario=scenario: case_early_markers((scenario,))
+    names = arguments.cases + arguments.scenario if arguments.cases or arguments.scenario else list(CASES)
     total_cycles = 0
     total_bytes = 0
     print(f"{'case':14} {'samples':>8} {'cycles':>9} {'reports':>7} {'triplets':>8} {'bytes':>9} "
           f"{'shifts s/e/h':>12} {'dtx thr':>7} {'raw BER':>8} {'clip':>5} {'time':>5}")
     failed = False
     for name in names:
-        if name not in CASES:
+        if name not in builders:
             parser.error(f"unknown case {name}")
         started = time.time()
-        case = CASES[name]()
+        case = builders[name]()
         folder = os.path.join(arguments.output, name)
         try:
             result = case.generate(folder)

@@ -10,7 +10,7 @@ from edch_common import (CHANNEL_BITS, CODE_SET_BITS, COLUMN_PERMUTATION, REG_XS
                          antipodal, edpcch_codeword, entry_accepted, entry_word,
                          interleaver_times, punctured_parities)
 from edch_rx import Model, ModelError, decode_edpcch
-from gen_cases import Case, case_early_harq, case_early_next, case_early_tail
+from gen_cases import Case, case_early_markers
 from edch_tx import Gains, collect_bits, physical_channels
 
 FAULT = False
@@ -150,8 +150,8 @@ DTX_REPORT = 0x800
 
 def test_early_markers():
     outcomes = {}
-    for builder in (case_early_harq, case_early_next, case_early_tail):
-        case = builder()
+    for scenario in ("early_harq", "early_next", "early_tail"):
+        case = case_early_markers((scenario,))
         result = case.generate()
         outcomes[case.name] = (case, result)
 

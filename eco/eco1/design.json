@@ -79,12 +79,7 @@
       "+case=cut_reset +seed=5 +ring_ratio=4",
       "+case=ring +ring_period_ns=50",
       "+case=ring +ring_period_ns=200",
-      "+case=early_harq +seed=6 +ring_ratio=4",
-      "+case=early_next +seed=7 +ring_ratio=4",
-      "+case=early_tail +seed=8 +ring_ratio=4",
-      "+case=early_estimate +seed=9 +ring_ratio=4",
-      "+case=early_pass +seed=10 +ring_ratio=4",
-      "+case=early_no_bank +seed=11 +ring_ratio=4"
+      "+case=early_markers +seed=6 +ring_ratio=4"
     ]
   },
   "spec": "doc/specification.rst",
