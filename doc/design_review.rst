@@ -464,7 +464,7 @@ who had no part in it and was given the requirements, the plan, the released
 specification, interface and integration notes, run record eco-01 and the
 RTL. The plan was then fixed, and the specification (*TTI cut short*) was
 written from the fixed plan. Rows E1 to E4 are defects of release 1.0 that the
-cases of run record bench-03 show, and E5 is a trap of the fix.
+scenarios of run record bench-03 show, and E5 is a trap of the fix.
 
 .. list-table::
    :header-rows: 1
@@ -489,9 +489,9 @@ cases of run record bench-03 show, and E5 is a trap of the fix.
        clock and the sample strobe, and the decision's cut register has a
        group gate of its own enabled by the hand-over. The RTL patch has the
        same clocking, and equivalence proves the two equal.
-     - cases ``early_harq`` (marker while the back end is idle),
-       ``early_tail`` and ``early_no_bank`` on the 1.1 RTL and the ECO
-       netlist (run record bench-03, eco-02)
+     - scenarios ``early_harq`` (marker while the back end is idle),
+       ``early_tail`` and ``early_no_bank`` of the case ``early_markers``
+       on the 1.1 RTL and the ECO netlist (run record bench-03, eco-02)
    * - E2
      - A marker after the last TTI's chip 7,679 and before the next chip 0
        (at half-chip 126 of TTI T+1) restarted ``p`` with ``chips_started``
@@ -502,7 +502,7 @@ cases of run record bench-03 show, and E5 is a trap of the fix.
      - A TTI is in flight from its chip-0 event to its chip-7,679 event, and
        chip events with ``p`` < 127 occur only while one is in flight.
        ``chips_started`` became the in-flight register.
-     - case ``early_next`` (half-chips 126, 127 and 128) and ``early_tail``
+     - scenarios ``early_next`` (half-chips 126, 127 and 128) and ``early_tail``
        (1 and 125); message model with early markers, where each TTI is
        decided once
    * - E3
@@ -513,7 +513,7 @@ cases of run record bench-03 show, and E5 is a trap of the fix.
      - serious
      - Every finger is fresh at the first slot boundary after an early
        marker, so that slot carries zero weight.
-     - case ``early_estimate`` (markers before and after symbol 7) and
+     - scenarios ``early_estimate`` (markers before and after symbol 7) and
        ``early_harq``
    * - E4
      - A cut TTI's bank stayed full until its decision, about 620 cycles
@@ -522,7 +522,7 @@ cases of run record bench-03 show, and E5 is a trap of the fix.
      - moderate
      - A cut TTI's bank is freed when it ends, and becomes free instead of
        full at its hand-over, before the next TTI can ask for one.
-     - cases ``early_pass`` and ``early_next`` (marker at half-chip 128
+     - scenarios ``early_pass`` and ``early_next`` (marker at half-chip 128
        during the previous pass)
    * - E5
      - One register cannot hold the cut state: the chip-7,679 event, the
@@ -533,7 +533,7 @@ cases of run record bench-03 show, and E5 is a trap of the fix.
      - In flight, the cut of the TTI in flight, the cut of the TTI that
        ended last and the cut of the TTI being decided are separate
        registers, and the specification states the same-cycle cases.
-     - message model run with one cut register, which fails; case
+     - message model run with one cut register, which fails; scenario
        ``early_next`` (half-chip 128) on the 1.1 RTL and the ECO netlist
 
 Where the rows stand

@@ -511,10 +511,11 @@ the finished TTI's context, so it reaches chip 7,679 a second time::
   fe_tti_done, decision; chip 7,679 again, fe_tti_done, decision
   error: a TTI is decided twice
 
-The case ``early_next`` sends markers at half-chips 126 and 127 after a
-delivered TTI. On release 1.0 the chips despread again reach the finished
-TTI's E-DPCCH sums before the decoder reads them, so its first decision is
-already wrong.
+The bench case ``early_markers`` runs six scenarios of early markers one after
+another, each named below. Its scenario ``early_next`` sends markers at
+half-chips 126 and 127 after a delivered TTI. On release 1.0 the chips despread
+again reach the finished TTI's E-DPCCH sums before the decoder reads them, so
+its first decision is already wrong.
 
 **A cut TTI keeps its bank (row E4).** With DTX_THRESHOLD above 3,840, so that
 release 1.0 reports every cut TTI as DTX, the cut TTI still holds its bank
@@ -525,7 +526,7 @@ until its decision::
   chip 0 of TTI 2, before TTI 1's decision
   error: a TTI finds no symbol bank while no pass is stalled
 
-The cases ``early_pass`` (two markers 60 half-chips apart, the first at
+The scenarios ``early_pass`` (two markers 60 half-chips apart, the first at
 half-chip 600) and ``early_next`` (marker at half-chip 128) cover it.
 
 **A cut TTI decoded as data (the cut TTI delivered, row E1).** With the drop
@@ -535,7 +536,7 @@ the process, cut the same way, is decoded as RSN 1 and combines onto it::
 
   error: combining mixes two packets
 
-The case ``early_harq`` cuts the RSN 1 TTI of a stored packet at half-chip
+The scenario ``early_harq`` cuts the RSN 1 TTI of a stored packet at half-chip
 8,001 under the tuned threshold, and expects RSN 2 to combine with the stored
 data. ``early_tail`` cuts two whole TTIs at half-chips 1 and 125 of the next
 TTI. Row E1 is the same outcome on the ECO netlist, where a marker that the
@@ -581,12 +582,12 @@ What the models leave out
   flight.
 - The message model has no symbols and no channel estimates, so the fresh
   rule after an early marker (row E3) is left to the reference model and the
-  ``early_estimate`` case. The position of a marker is one of three steps, and
+  ``early_estimate`` scenario. The position of a marker is one of three steps, and
   the order of a marker, a chip 0 and a hand-over is free, which covers a
   marker in the cycle of a hand-over.
 - The cycle model has no early markers. The order of a cut TTI's hand-over and
   the next chip 0 at the minimum spacing, which decides whether the next TTI
-  finds the freed bank, is left to the bench cases at that spacing.
+  finds the freed bank, is left to the bench scenarios at that spacing.
 - A TTI cut before its chip 0 is not a TTI of the model's transmitter. A sender
   that counts it would step its RSN where the receiver does not: a new packet
   sent at RSN 0 in such a TTI would come back at RSN 1 and combine onto the
