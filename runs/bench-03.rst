@@ -187,9 +187,11 @@ result and triplet comparisons switched off in a scratch copy of the bench:
 
 That is the second decision of the TTI before the marker at half-chip 127. With
 the comparisons on, the first mismatch above comes earlier. The ten release 1.0
-cases pass on the release 1.0 RTL with the patched bench, and the model test
-fails on a model whose marker does not cut the TTI before it
-(``early_tail: TTI 0 at sample 1288 is delivered, planned dtx``).
+cases passed on the release 1.0 RTL with the patched bench in the earlier whole
+run. Neither they nor the bench patch changed, so that run was not repeated.
+The model test, now on the scenarios alone, fails on a scratch copy of the
+model whose marker does not cut the TTI before it
+(``early_tail: TTI 0 at sample 1388 is delivered, planned dtx``).
 
 Release 1.1 RTL
 ---------------
