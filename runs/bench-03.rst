@@ -228,6 +228,15 @@ With the simulator of ``make bench``, ``early_markers`` alone took 59.4 s with
 its compile, against 73.9 s for the six separate cases before, and the whole run
 of twelve took 216 s.
 
+Survivor 95 of release 1.0's control draw (``started_next`` stuck at 1 in the
+sample input) was put by hand into a scratch copy of the patched RTL.
+``early_markers`` catches it in its scenario ``early_next``, as the former case
+did:
+
+.. code-block:: text
+
+   at 14060579.400 ns, core cycle 1195628, ring cycle 298907: E-DPCCH result 8: expected 27f (dtx 0 dropped 0 happy 1 rsn 0 etfci 127), got 800 (dtx 1 dropped 0 happy 0 rsn 0 etfci 0)
+
 Bench time
 ----------
 
@@ -254,9 +263,7 @@ Not checked and weaknesses
   and one tuned DTX_THRESHOLD (310). ``early_harq``, ``early_tail``,
   ``early_estimate`` and ``early_no_bank`` ran at CODE_SET_MAX 1 or 2 as
   separate cases, so that setting is no longer covered by them.
-- Survivor 95 of release 1.0's control draw (``started_next`` stuck at 1) was
-  caught by the former case ``early_next`` on the patched RTL. It was not run
-  again on ``early_markers``, and no mutant or coverage run was made here.
+- No mutant or coverage run of the sign-off was made here.
 - Row E1 proper, a marker that the spare flops miss, needs the ECO netlist. No
   run of ``early_markers`` was made on a netlist.
 - ``early_estimate`` and ``early_pass`` raise DTX_THRESHOLD while their cut
