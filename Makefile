@@ -714,19 +714,166 @@ $(TABLES_DIR)/power.rst: $(RESULTS_DIR)/6_final.spef scripts/tables/power_table.
 	  --generator "make tables (scripts/tables/power_table.py)"
 
 # METAL-ONLY ECO
-# A change file from eco/ applied to a copy of the final database: pins are
-# reconnected to spare cells and the touched nets routed again, with no
-# cell added or moved. The release build never applies one.
-ECO ?= eco/trial
-ECO_DIR := $(BUILD)/eco/$(notdir $(ECO))
+# Release 1.1 is release 1.0's final database with a change on metal alone:
+# pins are reconnected to spare cells and the touched nets routed again, with
+# no cell added, removed, moved or resized. The ECO's layout is a final set
+# with the flow's own file names, under a work folder of its own, so that
+# the checks of the final layout run on it unchanged with BUILD=$(ECO1_DIR).
+# The release build never applies a change.
+ECO1_CHANGES ?= eco/eco1/change.txt
+ECO1_DIR := $(BUILD)/eco1
+ECO1_LAYOUT_DIR := $(ECO1_DIR)/layout
+ECO1_RESULTS := $(ECO1_LAYOUT_DIR)/results/ihp-sg13g2/$(TOP)/base
+ECO1_FINAL_FILES := $(addprefix $(ECO1_RESULTS)/6_final.,odb def v sdc spef gds)
+ECO1_STAGE_DIR := $(ECO1_DIR)/stage
+ECO1_STAGE_LISTS := $(addprefix $(ECO1_STAGE_DIR)/,touched_nets.txt clock_pins.txt)
+ECO1_LAYOUT_MAKE = $(LAYOUT_MAKE) WORK_HOME=$(abspath $(ECO1_LAYOUT_DIR))
+# New wires stay on Metal2 to Metal4, so that Metal5 and Via4 can hold with
+# TopMetal1 and TopVia1 above them
+ECO1_TOP_LAYER := Metal4
 
-.PHONY: eco-metal
+.PHONY: eco1-layout eco1-fill eco1-masks eco1-bad-change
 
-eco-metal: $(ECO_DIR)/eco.log
+eco1-layout: $(ECO1_STAGE_DIR)/nets.log $(ECO1_STAGE_DIR)/timing/done
 
-$(ECO_DIR)/eco.log: $(FINAL_FILES) $(ECO)/change.txt $(ECO_SCRIPT) tools/tools.mk
+$(STAMPS)/eco1_layout: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTINGS) $(ECO1_TOP_LAYER)
+$(STAMPS)/eco1_layout: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.sdc $(ECO1_CHANGES) $(ECO_SCRIPT) \
+  $(FLOW_CONFIG) $(FLOW_SCRIPTS)fastroute.tcl tools/tools.mk tools/eco_routing.tcl FORCE
+	$(refresh_stamp)
+
+$(ECO1_FINAL_FILES) $(ECO1_STAGE_LISTS) &: $(STAMPS)/eco1_layout
 	$(run_eco_metal)
 
+# Only the touched nets may change their pins, and the report tells the
+# layers of their new wires and the nets that the router moved besides.
+$(STAMPS)/eco1_nets: $(RESULTS_DIR)/6_final.def $(ECO1_RESULTS)/6_final.def $(ECO1_STAGE_LISTS) scripts/eco/nets.py FORCE
+	$(refresh_stamp)
+
+$(ECO1_STAGE_DIR)/nets.log: $(STAMPS)/eco1_nets
+	python3 scripts/eco/nets.py --released $(RESULTS_DIR)/6_final.def --changed $(ECO1_RESULTS)/6_final.def \
+	  --touched $(ECO1_STAGE_DIR)/touched_nets.txt > $@.part 2>&1; \
+	  status=$$?; cat $@.part; test $$status -eq 0
+	mv $@.part $@
+
+# ECO TIMING
+# Setup and hold in both modes at the slow and the fast corner, one session
+# each with its own extraction, and the limits on every touched net. The
+# same sessions on release 1.0's layout give the figures before the change.
+ECO_TIMING_RUNS := slow:func slow:shift fast:func fast:shift
+ECO_RC_SCALE_slow := 1.12
+ECO_RC_SCALE_fast := 0.88
+ECO_SLEW_RULE := 1.2
+ECO_TIMING_INPUTS := $(MODE_SDC) $(FLOW_SDC) scripts/eco/eco_timing.tcl
+
+# $(1) DEF, $(2) folder, $(3) touched nets, $(4) changed clock pins
+define run_eco_timing
+	rm -rf $(2)
+	mkdir -p $(2)
+	pids=""; \
+	for run in $(ECO_TIMING_RUNS); do \
+	  corner=$${run%:*}; mode=$${run#*:}; \
+	  if [ $$corner = slow ]; then libs="$(SKEW_LIBS_slow)"; scale=$(ECO_RC_SCALE_slow); \
+	  else libs="$(SKEW_LIBS_fast)"; scale=$(ECO_RC_SCALE_fast); fi; \
+	  CORNER=$$corner MODE=$$mode LEF_FILES="$(SKEW_LEFS)" LIB_FILES="$$libs" DEF=$(1) SDC=constraints/$(TOP)_$$mode.sdc \
+	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules RC_SCALE=$$scale SLEW_RULE=$(ECO_SLEW_RULE) OUT_DIR=$(2) \
+	    TOUCHED_NETS=$(3) CLOCK_PINS=$(4) openroad -no_init -no_splash -threads 1 -exit scripts/eco/eco_timing.tcl \
+	    > $(2)/$$corner.$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for run in $(subst :,.,$(ECO_TIMING_RUNS)); do grep -E '^timing [a-z]+ [a-z]+: ' $(2)/$$run.log | grep -v ':   sink'; done; \
+	test $$failed -eq 0
+endef
+
+$(STAMPS)/eco1_release_timing: $(RESULTS_DIR)/6_final.def $(ECO_TIMING_INPUTS) FORCE
+	$(refresh_stamp)
+
+$(ECO1_DIR)/release_timing/done: $(STAMPS)/eco1_release_timing
+	$(call run_eco_timing,$(RESULTS_DIR)/6_final.def,$(@D),,)
+	touch $@
+
+$(STAMPS)/eco1_timing: $(ECO1_RESULTS)/6_final.def $(ECO1_STAGE_LISTS) $(ECO_TIMING_INPUTS) FORCE
+	$(refresh_stamp)
+
+$(ECO1_STAGE_DIR)/timing/done: $(STAMPS)/eco1_timing $(ECO1_DIR)/release_timing/done
+	@echo "before the change:"
+	@for run in $(subst :,.,$(ECO_TIMING_RUNS)); do grep -E '^timing [a-z]+ [a-z]+: setup' $(ECO1_DIR)/release_timing/$$run.log; done
+	@echo "after the change:"
+	$(call run_eco_timing,$(ECO1_RESULTS)/6_final.def,$(@D),$(ECO1_STAGE_DIR)/touched_nets.txt,$(ECO1_STAGE_DIR)/clock_pins.txt)
+	touch $@
+
+# ECO FILL
+# The release's fill script on the ECO's GDS. Its lattice is fixed, so the
+# fill differs from the release's only where the new wires stand.
+ECO1_FILL_DIR := $(ECO1_DIR)/fill
+ECO1_FILLED_GDS := $(ECO1_FILL_DIR)/$(TOP).gds
+
+eco1-fill: $(ECO1_FILL_DIR)/top_layers.log
+
+$(STAMPS)/eco1_fill: $(ECO1_RESULTS)/6_final.gds scripts/fill/fill.py FORCE
+	$(refresh_stamp)
+
+$(ECO1_FILLED_GDS): $(STAMPS)/eco1_fill
+	mkdir -p $(ECO1_FILL_DIR)
+	$(KLAYOUT_PYTHON) scripts/fill/fill.py --gds $(ECO1_RESULTS)/6_final.gds --top $(TOP) --threads $(THREADS) \
+	  --out $(ECO1_FILL_DIR)/part.gds --report $(ECO1_FILL_DIR)/density.rpt > $(ECO1_FILL_DIR)/fill.log 2>&1; \
+	  status=$$?; tail -12 $(ECO1_FILL_DIR)/fill.log; test $$status -eq 0
+	mv $(ECO1_FILL_DIR)/part.gds $@
+
+$(STAMPS)/eco1_top_layers: $(ECO1_FILLED_GDS) scripts/fill/check_top_layers.py FORCE
+	$(refresh_stamp)
+
+$(ECO1_FILL_DIR)/top_layers.log: $(STAMPS)/eco1_top_layers
+	$(KLAYOUT_PYTHON) scripts/fill/check_top_layers.py --gds $(ECO1_FILLED_GDS) --top $(TOP) > $@.part 2>&1; \
+	  status=$$?; cat $@.part; test $$status -eq 0
+	mv $@.part $@
+
+# MASKS
+# Every GDS layer of the ECO's filled GDS against the release's, by shape
+# count and XOR area. A base layer that differs fails, as do TopMetal1 and
+# TopVia1, the top of the grid, which the change must leave as released.
+# A copy of the ECO's GDS with one Activ square added must fail.
+ECO1_MASKS_DIR := $(ECO1_DIR)/masks
+ECO1_HELD_MASKS := TopMetal1,TopVia1
+ECO1_PLANTED_SHAPE := --layer 1/0 --box 1000,1000,1004,1004
+ECO1_MASKS = $(KLAYOUT_PYTHON) scripts/eco/masks.py --top $(TOP) --layer-names $(PLATFORM_DIR)/sg13g2.lyp \
+  --hold $(ECO1_HELD_MASKS) --released $(FILLED_GDS)
+
+eco1-masks: $(ECO1_MASKS_DIR)/planted.log $(ECO1_MASKS_DIR)/masks.log
+
+$(STAMPS)/eco1_masks: $(FILLED_GDS) $(ECO1_FILLED_GDS) scripts/eco/masks.py FORCE
+	$(refresh_stamp)
+
+$(ECO1_MASKS_DIR)/masks.log: $(STAMPS)/eco1_masks
+	mkdir -p $(@D)
+	$(ECO1_MASKS) --changed $(ECO1_FILLED_GDS) --report $(@D)/masks.rpt > $@.part 2>&1; \
+	  status=$$?; cat $@.part; test $$status -eq 0
+	mv $@.part $@
+
+$(STAMPS)/eco1_planted: $(ECO1_FILLED_GDS) scripts/eco/masks.py scripts/faults/add_shape.py FORCE
+	$(refresh_stamp)
+
+$(ECO1_MASKS_DIR)/planted.log: $(STAMPS)/eco1_planted
+	mkdir -p $(@D)
+	cp $(ECO1_FILLED_GDS) $(@D)/planted.gds
+	python3 scripts/faults/add_shape.py $(@D)/planted.gds --top $(TOP) $(ECO1_PLANTED_SHAPE)
+	$(ECO1_MASKS) --changed $(@D)/planted.gds --report $(@D)/planted.rpt > $@.part 2>&1; \
+	  status=$$?; grep -E '^(FAIL|masks:)' $@.part; test $$status -eq 1 && grep -q '^FAIL base or marker mask Activ differs' $@.part
+	rm $(@D)/planted.gds
+	mv $@.part $@
+
+# A change that resizes a cell, names a pin that its cell lacks and drives
+# one net twice must stop the stage before it routes.
+ECO1_BAD_CHANGES := eco/trial/bad.txt
+
+eco1-bad-change: $(ECO1_DIR)/bad/eco.log
+
+$(STAMPS)/eco1_bad: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.sdc $(ECO1_BAD_CHANGES) $(ECO_SCRIPT) tools/tools.mk \
+  tools/eco_routing.tcl FORCE
+	$(refresh_stamp)
+
+$(ECO1_DIR)/bad/eco.log: $(STAMPS)/eco1_bad
+	$(call run_eco_bad,$(ECO1_DIR)/bad,$(ECO1_BAD_CHANGES))
 
 # IR DROP UNDER THE CHIP'S STRAPS
 # Static drop of each rail at sustained power and the typical corner, fed

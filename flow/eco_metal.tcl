@@ -1,9 +1,9 @@
 # METAL-ONLY ECO
-# Reconnects pins of the routed database as a change file lists them and
+# Reconnects pins of the released database as a change file lists them and
 # routes the touched nets again. A change may create nets, never cells, and
 # no cell may move, so the base layers of the released layout stay valid.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design $::env(ECO_START).odb $::env(ECO_START).sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -32,7 +32,13 @@ global_route -start_incremental
 # leaves a pin open. NET may be given as pin:INSTANCE/PIN, the net on that
 # pin when the line is read, since repair renames the nets it splits.
 # Blank lines and lines starting with # are skipped.
+proc is_clock_pin { iterm } {
+  set port [lindex [get_lib_pins -quiet */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+  expr { $port != "" && [get_property $port is_clock] }
+}
+
 set touched [dict create]
+set clock_pins {}
 set stream [open $::env(ECO_CHANGES)]
 set number 0
 while { [gets $stream line] >= 0 } {
@@ -58,6 +64,10 @@ while { [gets $stream line] >= 0 } {
     lappend failures "line $number: $inst_name has no pin $pin_name"
     continue
   }
+  if { [$iterm getSigType] in {POWER GROUND} } {
+    lappend failures "line $number: $inst_name/$pin_name is a supply pin"
+    continue
+  }
 
   if { $command == "connect" && [string match pin:* $net_name] } {
     set reference [string range $net_name 4 end]
@@ -70,6 +80,13 @@ while { [gets $stream line] >= 0 } {
     }
     set net_name [[$other_pin getNet] getName]
   }
+  if { $command == "connect" } {
+    set net [$block findNet $net_name]
+    if { $net != "NULL" && ([$net isSpecial] || [$net getSigType] in {POWER GROUND}) } {
+      lappend failures "line $number: $net_name is a supply net"
+      continue
+    }
+  }
 
   # Spares and their ties are kept from repair, which also bars edits
   $inst setDoNotTouch 0
@@ -80,19 +97,28 @@ while { [gets $stream line] >= 0 } {
     $iterm disconnect
   }
   if { $command == "connect" } {
-    set net [$block findNet $net_name]
     if { $net == "NULL" } {
       set net [odb::dbNet_create $block $net_name]
     }
     $net setDoNotTouch 0
     $iterm connect $net
     dict set touched $net_name 1
+    if { [is_clock_pin $iterm] } {
+      lappend clock_pins "$inst_name/$pin_name"
+    }
   }
   puts "ECO: $line"
 }
 close $stream
 
-# Every touched net keeps exactly one driver once it has loads
+# NETS AFTER THE CHANGES
+# Every touched net keeps exactly one driver once it has loads. A net left
+# with no pin at all is removed. One left with only its driver, such as a
+# tie cell's net once its loads have moved, keeps the driver and loses its
+# wires. A net that now reaches a clock pin is marked as a clock net, so
+# that it is routed and written like the tree's own.
+set empty {}
+set unloaded {}
 foreach net_name [dict keys $touched] {
   set net [$block findNet $net_name]
   if { $net == "NULL" } {
@@ -100,11 +126,15 @@ foreach net_name [dict keys $touched] {
   }
   set drivers 0
   set loads 0
+  set clocked 0
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       incr drivers
     } else {
       incr loads
+      if { [is_clock_pin $iterm] } {
+        set clocked 1
+      }
     }
   }
   foreach bterm [$net getBTerms] {
@@ -116,11 +146,36 @@ foreach net_name [dict keys $touched] {
   }
   if { $drivers > 1 || ($drivers == 0 && $loads > 0) } {
     lappend failures "net $net_name has $drivers drivers and $loads loads"
+  } elseif { $drivers == 0 && $loads == 0 } {
+    lappend empty $net
+  } elseif { $loads == 0 } {
+    lappend unloaded $net_name
+  }
+  if { $clocked && [$net getSigType] != "CLOCK" } {
+    $net setSigType CLOCK
   }
 }
+puts "ECO: [llength $unloaded] nets left with their driver alone: [join $unloaded { }]"
+
+# A change that fails here is not routed
+proc finish { failures } {
+  foreach failure $failures {
+    puts "ECO FAIL $failure"
+  }
+  if { $failures != {} } {
+    puts "ECO: FAIL, [llength $failures] failures"
+    exit 1
+  }
+}
+finish $failures
 
 # ROUTING
 # Old wires of every touched net go, and the router joins their pins anew.
+# The touched nets are kept below the top layer of the ECO by the router's
+# own setting for single nets, from a hook, so that the masks above can stay
+# as released. The detailed route keeps the flow's top layer, as a lower
+# one would reroute every net with wires above it.
+set rerouted {}
 foreach net_name [dict keys $touched] {
   set net [$block findNet $net_name]
   if { $net == "NULL" } {
@@ -130,7 +185,14 @@ foreach net_name [dict keys $touched] {
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
   }
+  if { [lsearch -exact $empty $net] >= 0 } {
+    odb::dbNet_destroy $net
+  } else {
+    lappend rerouted $net_name
+  }
 }
+set ::eco_nets $rerouted
+source_env_var_if_exists ECO_ROUTING_TCL
 global_route -end_incremental
 detailed_route -output_drc [file join $out_dir drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(OR_SEED) -verbose 1
@@ -168,40 +230,14 @@ if { $antennas > 0 } {
   lappend failures "$antennas antenna violations"
 }
 
-# TIMING ON THE NEW WIRES
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file join $out_dir eco.spef]
-read_spef [file join $out_dir eco.spef]
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO: setup slack %.3f ns, hold slack %.3f ns" $setup $hold]
-if { $setup < 0 } {
-  lappend failures [format "setup slack %.3f ns" $setup]
-}
-if { $hold < 0 } {
-  lappend failures [format "hold slack %.3f ns" $hold]
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set limits [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] }]
-puts "ECO: $limits slew, capacitance and fanout violations"
-if { $limits > 0 } {
-  lappend failures "$limits slew, capacitance and fanout violations"
-}
-foreach net_name [dict keys $touched] {
-  if { [$block findNet $net_name] != "NULL" } {
-    report_net -digits 3 $net_name
-  }
-}
-
 # RESULTS
-write_db [file join $out_dir eco.odb]
-write_def [file join $out_dir eco.def]
-write_verilog [file join $out_dir eco.v]
-foreach failure $failures {
-  puts "ECO FAIL $failure"
-}
-if { $failures != {} } {
-  puts "ECO: FAIL, [llength $failures] failures"
-  exit 1
-}
-puts "ECO: PASS, [dict size $touched] nets rerouted"
+# The touched nets and the clock pins that changed go to the timing report.
+write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+set listing [open [file join $out_dir touched_nets.txt] w]
+puts $listing [join [lsort $rerouted] \n]
+close $listing
+set listing [open [file join $out_dir clock_pins.txt] w]
+puts $listing [join [lsort $clock_pins] \n]
+close $listing
+finish $failures
+puts "ECO: PASS, [llength $rerouted] nets rerouted"
