@@ -731,18 +731,22 @@ ECO1_LAYOUT_MAKE = $(LAYOUT_MAKE) WORK_HOME=$(abspath $(ECO1_LAYOUT_DIR))
 # New wires stay on Metal2 to Metal4, so that Metal5 and Via4 can hold with
 # TopMetal1 and TopVia1 above them
 ECO1_TOP_LAYER := Metal4
+ECO1_WIRES ?= keep
+
+include tools/eco.mk
 
 .PHONY: eco1-layout eco1-fill eco1-masks eco1-bad-change
 
 eco1-layout: $(ECO1_STAGE_DIR)/nets.log $(ECO1_STAGE_DIR)/timing/done
 
-$(STAMPS)/eco1_layout: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTINGS) $(ECO1_TOP_LAYER)
-$(STAMPS)/eco1_layout: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.sdc $(ECO1_CHANGES) $(ECO_SCRIPT) \
-  $(FLOW_CONFIG) $(FLOW_SCRIPTS)fastroute.tcl tools/tools.mk tools/eco_routing.tcl FORCE
+$(STAMPS)/eco1_layout: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTINGS) $(ECO1_TOP_LAYER) $(ECO1_WIRES)
+$(STAMPS)/eco1_layout: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.sdc $(RESULTS_DIR)/6_final.def $(ECO1_CHANGES) $(ECO_SCRIPT) \
+  scripts/eco/layer_nets.py \
+  $(FLOW_CONFIG) $(FLOW_SCRIPTS)fastroute.tcl tools/tools.mk tools/eco.mk tools/eco_routing.tcl tools/eco_wiring.tcl FORCE
 	$(refresh_stamp)
 
 $(ECO1_FINAL_FILES) $(ECO1_STAGE_LISTS) &: $(STAMPS)/eco1_layout
-	$(run_eco_metal)
+	$(run_eco1_layout)
 
 # Only the touched nets may change their pins, and the report tells the
 # layers of their new wires and the nets that the router moved besides.
@@ -868,8 +872,8 @@ ECO1_BAD_CHANGES := eco/trial/bad.txt
 
 eco1-bad-change: $(ECO1_DIR)/bad/eco.log
 
-$(STAMPS)/eco1_bad: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.sdc $(ECO1_BAD_CHANGES) $(ECO_SCRIPT) tools/tools.mk \
-  tools/eco_routing.tcl FORCE
+$(STAMPS)/eco1_bad: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.sdc $(RESULTS_DIR)/6_final.def $(ECO1_BAD_CHANGES) \
+  $(ECO_SCRIPT) scripts/eco/layer_nets.py tools/tools.mk tools/eco.mk tools/eco_routing.tcl tools/eco_wiring.tcl FORCE
 	$(refresh_stamp)
 
 $(ECO1_DIR)/bad/eco.log: $(STAMPS)/eco1_bad

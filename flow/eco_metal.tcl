@@ -170,11 +170,22 @@ proc finish { failures } {
 finish $failures
 
 # ROUTING
-# Old wires of every touched net go, and the router joins their pins anew.
-# The touched nets are kept below the top layer of the ECO by the router's
-# own setting for single nets, from a hook, so that the masks above can stay
-# as released. The detailed route keeps the flow's top layer, as a lower
+# With ECO_WIRES set to keep, nets keep their wires: the router joins the
+# new pins to them and trims what led to pins that have left, so that wires
+# away from the change stay as released. With renew, every touched net is
+# routed anew. The touched nets are held below the top layer of the ECO by
+# the router's own setting for single nets, from a hook, except kept nets
+# that already have wires above it (ECO_HIGH_NETS), which the setting would
+# reroute whole. The detailed route keeps the flow's top layer, as a lower
 # one would reroute every net with wires above it.
+set high [dict create]
+if { $::env(ECO_WIRES) == "keep" && [env_var_exists_and_non_empty ECO_HIGH_NETS] } {
+  set stream [open $::env(ECO_HIGH_NETS)]
+  foreach net_name [regexp -all -inline {\S+} [read $stream]] {
+    dict set high $net_name 1
+  }
+  close $stream
+}
 set rerouted {}
 foreach net_name [dict keys $touched] {
   set net [$block findNet $net_name]
@@ -182,7 +193,7 @@ foreach net_name [dict keys $touched] {
     continue
   }
   set wire [$net getWire]
-  if { $wire != "NULL" } {
+  if { $wire != "NULL" && ($::env(ECO_WIRES) == "renew" || [lsearch -exact $empty $net] >= 0) } {
     odb::dbWire_destroy $wire
   }
   if { [lsearch -exact $empty $net] >= 0 } {
@@ -191,7 +202,13 @@ foreach net_name [dict keys $touched] {
     lappend rerouted $net_name
   }
 }
-set ::eco_nets $rerouted
+set ::eco_nets {}
+foreach net_name $rerouted {
+  if { ![dict exists $high $net_name] } {
+    lappend ::eco_nets $net_name
+  }
+}
+puts "ECO: [expr { [llength $rerouted] - [llength $::eco_nets] }] touched nets keep their wires above $::env(ECO_TOP_LAYER)"
 source_env_var_if_exists ECO_ROUTING_TCL
 global_route -end_incremental
 detailed_route -output_drc [file join $out_dir drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
@@ -228,6 +245,14 @@ if { $violations > 0 } {
 }
 if { $antennas > 0 } {
   lappend failures "$antennas antenna violations"
+}
+
+# Opens, dead ends and loops of metal, where the router has a check for them
+set ::eco_wiring_faults 0
+source_env_var_if_exists ECO_WIRING_TCL
+puts "ECO: $::eco_wiring_faults wiring faults"
+if { $::eco_wiring_faults > 0 } {
+  lappend failures "$::eco_wiring_faults wiring faults"
 }
 
 # RESULTS

@@ -122,7 +122,7 @@ def main():
         area = difference.merged().area() * released.dbu * released.dbu
         name = names.get(key, "%d/%d" % key)
         mask = name.split(".")[0]
-        changed_here = area > 0 or cell_faults[key] or moved_count[key] > 0
+        changed_here = area > 0 or len(cell_faults[key]) > 0
         rows.append((mask, name, key, first.count(), second.count(), moved_count[key], len(cell_faults[key]), area, changed_here))
 
     masks = {}
