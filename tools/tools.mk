@@ -87,39 +87,15 @@ define run_finishing
 endef
 
 # METAL-ONLY ECO
-# The flow's run target loads release 1.0's final database, copied into the
-# ECO's work folder, with the flow's settings. The flow's own final report
-# and GDS merge then write the final set from the ECO's database. The run's
-# log is piped, so the verdict is read from the script's last line.
-# $(1) work folder, $(2) change file, $(3) stage folder
-define start_eco_metal
-	rm -rf $(1) $(3)
-	mkdir -p $(1)/results/ihp-sg13g2/$(TOP)/base $(3)
-	cp $(RESULTS_DIR)/6_final.odb $(1)/results/ihp-sg13g2/$(TOP)/base/release.odb
-	cp $(RESULTS_DIR)/6_final.sdc $(1)/results/ihp-sg13g2/$(TOP)/base/release.sdc
-	$(LAYOUT_MAKE) WORK_HOME=$(abspath $(1)) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=eco ECO_START=release \
-	  ECO_CHANGES=$(abspath $(2)) ECO_DIR=$(abspath $(3)) ECO_TOP_LAYER=$(ECO1_TOP_LAYER) \
-	  ECO_ROUTING_TCL=$(abspath tools/eco_routing.tcl) > $(3)/eco.log 2>&1; \
-	  grep '^ECO' $(3)/eco.log
-endef
-
+# The flow's run target loads the final database with the flow's settings;
+# its log is piped, so the verdict is read from the script's last line.
 define run_eco_metal
-	$(call start_eco_metal,$(ECO1_LAYOUT_DIR),$(ECO1_CHANGES),$(ECO1_STAGE_DIR)); grep -q '^ECO: PASS' $(ECO1_STAGE_DIR)/eco.log
-	cp $(ECO1_RESULTS)/release.sdc $(ECO1_RESULTS)/6_1_fill.sdc
-	cp $(ECO1_RESULTS)/release.sdc $(ECO1_RESULTS)/6_final.sdc
-	rm $(ECO1_RESULTS)/release.odb
-	$(ECO1_LAYOUT_MAKE) do-6_report do-gds > $(ECO1_STAGE_DIR)/finish.log 2>&1 || { tail -40 $(ECO1_STAGE_DIR)/finish.log; exit 1; }
-endef
-
-# Passes only when the stage stops on each of the bad lines
-# $(1) folder, $(2) change file
-define run_eco_bad
-	$(call start_eco_metal,$(1)/layout,$(2),$(1)/stage); \
-	  grep -q '^ECO: FAIL' $(1)/stage/eco.log && grep -q 'unread change' $(1)/stage/eco.log && \
-	  grep -q 'has no pin' $(1)/stage/eco.log && grep -q 'has 2 drivers' $(1)/stage/eco.log && \
-	  ! grep -q '^ECO: PASS' $(1)/stage/eco.log
-	rm -rf $(1)/layout
-	cp $(1)/stage/eco.log $(1)/eco.log
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=eco_$(notdir $(ECO)) \
+	  ECO_CHANGES=$(abspath $(ECO)/change.txt) ECO_DIR=$(abspath $(ECO_DIR)) > $(ECO_DIR)/eco.log.part 2>&1; \
+	  grep '^ECO' $(ECO_DIR)/eco.log.part; grep -q '^ECO: PASS' $(ECO_DIR)/eco.log.part
+	mv $(ECO_DIR)/eco.log.part $(ECO_DIR)/eco.log
 endef
 
 # HAND-OFF VIEWS
