@@ -57,18 +57,32 @@ if { $unclocked != {} } {
 }
 
 # TOUCHED NETS
-# Worst slew, load and fanout of each net that the change touched, against
-# the limits of the constraints and of Liberty, as the timer reads them
-proc check_values { text key } {
-  set values {}
-  foreach { match value } [regexp -all -inline -line "^$key\\s+(-?\[0-9.\]+)" $text] {
-    lappend values $value
+# Worst slew, load and fanout of each net that the change touched, and the
+# least slack to the limits of the constraints and of Liberty, as the timer
+# reads them. A net left with its driver alone has a slew check only.
+proc section_value { text section key } {
+  set start [string first $section $text]
+  if { $start < 0 } {
+    return ""
   }
-  return $values
+  set rest [string range $text [expr { $start + [string length $section] }] end]
+  set next [string first "\n\nmax " $rest]
+  if { $next >= 0 } {
+    set rest [string range $rest 0 $next]
+  }
+  if { [regexp -line "^$key\\s+(-?\[0-9.\]+)" $rest match value] } {
+    return $value
+  }
+  return ""
 }
 
-set worst [dict create slew 0.0 slew_net "" capacitance 0.0 capacitance_net "" fanout 0 fanout_net ""]
-set limit_slack ""
+set kinds { slew "max slew" capacitance "max capacitance" fanout "max fanout" }
+set worst [dict create]
+set least [dict create]
+foreach { kind section } $kinds {
+  dict set worst $kind [list 0 ""]
+  dict set least $kind [list "" ""]
+}
 set touched {}
 if { [info exists ::env(TOUCHED_NETS)] && $::env(TOUCHED_NETS) ne "" } {
   set stream [open $::env(TOUCHED_NETS)]
@@ -85,35 +99,39 @@ foreach name $touched {
   sta::redirect_string_begin
   report_check_types -net $net -max_slew -max_capacitance -max_fanout -verbose -digits 4
   set text [sta::redirect_string_end]
-  set slacks [check_values $text Slack]
-  if { $slacks == {} } {
+  set read 0
+  foreach { kind section } $kinds {
+    set value [section_value $text $section $kind]
+    set slack [section_value $text $section Slack]
+    if { $value eq "" || $slack eq "" } {
+      continue
+    }
+    incr read
+    if { $value > [lindex [dict get $worst $kind] 0] } {
+      dict set worst $kind [list $value $name]
+    }
+    set before [lindex [dict get $least $kind] 0]
+    if { $before eq "" || $slack < $before } {
+      dict set least $kind [list $slack $name]
+    }
+    if { $slack < 0 } {
+      puts "$label: FAIL, $section broken on $name"
+      puts $text
+      incr failures
+    }
+  }
+  if { $read == 0 } {
     puts "$label: FAIL, no limit read for $name"
-    incr failures
-    continue
-  }
-  foreach key { slew capacitance fanout } {
-    set value [lindex [lsort -real -decreasing [check_values $text $key]] 0]
-    if { $value ne "" && $value > [dict get $worst $key] } {
-      dict set worst $key $value
-      dict set worst ${key}_net $name
-    }
-  }
-  foreach slack $slacks {
-    if { $limit_slack eq "" || $slack < $limit_slack } {
-      set limit_slack $slack
-    }
-  }
-  if { [lindex [lsort -real $slacks] 0] < 0 } {
-    puts "$label: FAIL, limit broken on $name"
-    puts $text
     incr failures
   }
 }
-puts [format "%s: %d touched nets, worst slew %.3f ns (%s), load %.4f pF (%s), fanout %d (%s), least limit slack %s" \
-  $label [llength $touched] [dict get $worst slew] [dict get $worst slew_net] [dict get $worst capacitance] \
-  [dict get $worst capacitance_net] [dict get $worst fanout] [dict get $worst fanout_net] \
-  [expr { $limit_slack eq "" ? "none" : $limit_slack }]]
-if { [dict get $worst slew] > $::env(SLEW_RULE) } {
+puts "$label: [llength $touched] touched nets"
+foreach { kind section } $kinds {
+  lassign [dict get $worst $kind] value name
+  lassign [dict get $least $kind] slack slack_name
+  puts [format "%s: worst %s %s (%s), least slack to the limit %s (%s)" $label $kind $value $name $slack $slack_name]
+}
+if { [lindex [dict get $worst slew] 0] > $::env(SLEW_RULE) } {
   puts "$label: FAIL, slew above the $::env(SLEW_RULE) ns rule"
   incr failures
 }
