@@ -808,13 +808,16 @@ $(ECO1_STAGE_DIR)/timing/done: $(STAMPS)/eco1_timing $(ECO1_DIR)/release_timing/
 
 # ECO FILL
 # The release's fill script on the ECO's GDS. Its lattice is fixed, so the
-# fill differs from the release's only where the new wires stand.
+# metal fill differs from the release's only where the new wires stand. The
+# front-end fill (Activ and GatPoly) is the release's own, since no cell
+# moved, and a rerun would move a few squares beside new vias.
 ECO1_FILL_DIR := $(ECO1_DIR)/fill
 ECO1_FILLED_GDS := $(ECO1_FILL_DIR)/$(TOP).gds
+ECO1_RELEASE_FILL := 1/22 5/22
 
 eco1-fill: $(ECO1_FILL_DIR)/top_layers.log
 
-$(STAMPS)/eco1_fill: $(ECO1_RESULTS)/6_final.gds scripts/fill/fill.py FORCE
+$(STAMPS)/eco1_fill: $(ECO1_RESULTS)/6_final.gds $(FILLED_GDS) scripts/fill/fill.py scripts/eco/release_fill.py FORCE
 	$(refresh_stamp)
 
 $(ECO1_FILLED_GDS): $(STAMPS)/eco1_fill
@@ -822,6 +825,8 @@ $(ECO1_FILLED_GDS): $(STAMPS)/eco1_fill
 	$(KLAYOUT_PYTHON) scripts/fill/fill.py --gds $(ECO1_RESULTS)/6_final.gds --top $(TOP) --threads $(THREADS) \
 	  --out $(ECO1_FILL_DIR)/part.gds --report $(ECO1_FILL_DIR)/density.rpt > $(ECO1_FILL_DIR)/fill.log 2>&1; \
 	  status=$$?; tail -12 $(ECO1_FILL_DIR)/fill.log; test $$status -eq 0
+	$(KLAYOUT_PYTHON) scripts/eco/release_fill.py --released $(FILLED_GDS) --gds $(ECO1_FILL_DIR)/part.gds --top $(TOP) \
+	  --layers $(ECO1_RELEASE_FILL) | tee -a $(ECO1_FILL_DIR)/fill.log
 	mv $(ECO1_FILL_DIR)/part.gds $@
 
 $(STAMPS)/eco1_top_layers: $(ECO1_FILLED_GDS) scripts/fill/check_top_layers.py FORCE
