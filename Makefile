@@ -729,7 +729,8 @@ ECO1_STAGE_DIR := $(ECO1_DIR)/stage
 ECO1_STAGE_LISTS := $(addprefix $(ECO1_STAGE_DIR)/,touched_nets.txt clock_pins.txt)
 ECO1_LAYOUT_MAKE = $(LAYOUT_MAKE) WORK_HOME=$(abspath $(ECO1_LAYOUT_DIR))
 # New wires stay on Metal2 to Metal4, so that Metal5 and Via4 can hold with
-# TopMetal1 and TopVia1 above them
+# TopMetal1 and TopVia1 above them. Touched nets keep their wires where the
+# change leaves them (keep) or are routed anew (renew).
 ECO1_TOP_LAYER := Metal4
 ECO1_WIRES ?= keep
 

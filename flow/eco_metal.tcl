@@ -233,11 +233,17 @@ dict for { name entry } $before {
 }
 puts "ECO: [dict size $after] instances, $moved changed in master or placement"
 
-set violations 0
+# A report that is not empty counts at least once, also in a form that the
+# count does not read
+set violations 1
 if { [file exists [file join $out_dir drc.rpt]] } {
   set report [open [file join $out_dir drc.rpt]]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  set text [read $report]
   close $report
+  set violations [regexp -all -line {^\s*violation type:} $text]
+  if { $violations == 0 && [string trim $text] ne "" } {
+    set violations 1
+  }
 }
 puts "ECO: $violations router violations, $antennas antenna violations"
 if { $violations > 0 } {
