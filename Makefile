@@ -296,7 +296,7 @@ $(SIGNOFF_DIR)/function.log: $(STAMPS)/function
 RECORD ?=
 SIGNOFF_STAGES := views fourstate-routed scan-routed port-skew reset-timing power gated-flops ir check-liberty check-abutment \
   check-top-layers
-ECO1_BUILT_STAGES := eco1-src eco1-synth eco1-layout eco1-fill eco1-masks
+ECO1_BUILT_STAGES := eco1-src eco1-change-check eco1-synth eco1-layout eco1-bad-change eco1-equivalence eco1-fill eco1-masks
 HANDOFF_STAGES := handoff eco1-handoff
 
 # $(1) targets, each made in a make of its own and counted
@@ -1035,6 +1035,37 @@ eco1-synth: $(ECO1_BUILD)/synth/$(TOP).v
 
 $(ECO1_BUILD)/synth/$(TOP).v: eco1-src
 	$(ECO1_MAKE) synth
+
+# The change file and its names file are generated from the ECO's logic and
+# the spare cells of release 1.0's final DEF, and generating them again must
+# give the committed files.
+ECO1_MAPPING_DIR := $(ECO1_BUILD)/mapping
+
+.PHONY: eco1-change-check eco1-equivalence
+
+eco1-change-check: $(ECO1_MAPPING_DIR)/done
+
+$(STAMPS)/eco1_mapping: $(RESULTS_DIR)/6_final.def $(ECO1)/logic.sv $(ECO1)/spares.txt scripts/eco/spare_map.py \
+  tools/eco_logic.tcl tools/eco.mk FORCE
+	$(refresh_stamp)
+
+$(ECO1_MAPPING_DIR)/done: $(STAMPS)/eco1_mapping
+	$(call run_eco_mapping,$(ECO1),$(ECO1_MAPPING_DIR),$(RESULTS_DIR)/6_final.def)
+	cmp $(ECO1_MAPPING_DIR)/change.txt $(ECO1_CHANGES)
+	cmp $(ECO1_MAPPING_DIR)/names.txt $(ECO1)/names.txt
+	touch $@
+
+# The ECO's routed netlist against the patched RTL's netlist, register by
+# register, with the new registers paired to their spare cells
+eco1-equivalence: $(ECO1_BUILD)/equivalence/done
+
+$(STAMPS)/eco1_equivalence: $(ECO1_BUILD)/synth/$(TOP).v $(ECO1_RESULTS)/6_final.v $(ECO1_CHANGES) $(ECO1)/names.txt \
+  tools/eco_names.py tools/drop_port.py tools/eco.mk FORCE
+	$(refresh_stamp)
+
+$(ECO1_BUILD)/equivalence/done: $(STAMPS)/eco1_equivalence
+	$(call run_eco_equivalence,$(ECO1_BUILD)/equivalence,$(ECO1_BUILD)/synth/$(TOP).v,$(ECO1_RESULTS)/6_final.v,$(ECO1_CHANGES),$(ECO1)/names.txt)
+	touch $@
 
 # SIGN-OFF OF RELEASE 1.1
 # The same limits and rules as release 1.0 on the ECO's layout, with the
