@@ -191,9 +191,12 @@ ifeq ($(FINAL_SET),given)
 $(FILLED_GDS):
 	@echo "$@ is missing: the filled GDS of $(BUILD) is given, not built here"; exit 1
 else
-$(FILLED_GDS): $(RESULTS_DIR)/6_final.gds scripts/fill/fill.py
+$(STAMPS)/fill: $(RESULTS_DIR)/6_final.gds scripts/fill/fill.py FORCE
+	$(refresh_stamp)
+
+$(FILLED_GDS): $(STAMPS)/fill
 	mkdir -p $(FILL_DIR)
-	$(KLAYOUT_PYTHON) scripts/fill/fill.py --gds $< --top $(TOP) --threads $(THREADS) \
+	$(KLAYOUT_PYTHON) scripts/fill/fill.py --gds $(RESULTS_DIR)/6_final.gds --top $(TOP) --threads $(THREADS) \
 	  --out $(FILL_DIR)/part.gds --report $(FILL_DIR)/density.rpt > $(FILL_DIR)/fill.log 2>&1; \
 	  status=$$?; tail -12 $(FILL_DIR)/fill.log; test $$status -eq 0
 	mv $(FILL_DIR)/part.gds $@
