@@ -94,7 +94,7 @@ endef
 # SYNTHESIS
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(STAMPS)/synth: STAMP_WORDS = $(TOOL_VERSIONS) $(DONT_USE_CELLS)
+$(STAMPS)/synth: private STAMP_WORDS = $(TOOL_VERSIONS) $(DONT_USE_CELLS)
 $(STAMPS)/synth: $(DESIGN) $(RTL_FILES) $(FLOW_SDC) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) $(MACRO_LEFS) \
   tools/tools.mk tools/synth.tcl scripts/cell_counts.py FORCE
 	$(refresh_stamp)
@@ -105,7 +105,7 @@ $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc $(SYNTH_DIR)/reference.v &: $(STAM
 # PLACEMENT
 place: $(PLACED_DEF)
 
-$(STAMPS)/place: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTINGS)
+$(STAMPS)/place: private STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTINGS)
 $(STAMPS)/place: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc $(FLOW_CONFIG) $(FLOW_HOOKS) tools/tools.mk tools/export.tcl FORCE
 	$(refresh_stamp)
 
@@ -127,7 +127,7 @@ $(BUILD)/check_placed.log: $(STAMPS)/check_placed
 
 check-floorplan: $(BUILD)/check_floorplan.log
 
-$(STAMPS)/check_floorplan: STAMP_WORDS = $(FLOW_SETTINGS)
+$(STAMPS)/check_floorplan: private STAMP_WORDS = $(FLOW_SETTINGS)
 $(STAMPS)/check_floorplan: $(PLACED_DEF) $(SYNTH_DIR)/$(TOP).v $(FLOW_CONFIG) $(FLOW_HOOKS) scripts/check_floorplan.tcl FORCE
 	$(refresh_stamp)
 
@@ -142,7 +142,7 @@ $(BUILD)/check_floorplan.log: $(STAMPS)/check_floorplan
 # only when that database or its own settings change.
 cts: $(CTS_DB)
 
-$(STAMPS)/cts: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTINGS)
+$(STAMPS)/cts: private STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTINGS)
 $(STAMPS)/cts: $(PLACED_DEF) $(SYNTH_DIR)/$(TOP).sdc $(FLOW_CONFIG) $(CTS_HOOKS) tools/tools.mk FORCE
 	$(refresh_stamp)
 
@@ -151,7 +151,7 @@ $(CTS_DB): $(STAMPS)/cts
 
 route: $(ROUTED_DB)
 
-$(STAMPS)/route: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTINGS)
+$(STAMPS)/route: private STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTINGS)
 $(STAMPS)/route: $(CTS_DB) $(FLOW_CONFIG) $(ROUTE_HOOKS) tools/tools.mk FORCE
 	$(refresh_stamp)
 
@@ -161,7 +161,7 @@ $(ROUTED_DB): $(STAMPS)/route
 # Extraction, the final database, netlist and DEF, and the GDS merge
 gds: $(RESULTS_DIR)/6_final.gds
 
-$(STAMPS)/finish: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTINGS)
+$(STAMPS)/finish: private STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTINGS)
 $(STAMPS)/finish: $(ROUTED_DB) $(FLOW_CONFIG) tools/tools.mk FORCE
 	$(refresh_stamp)
 
@@ -221,7 +221,7 @@ VIEW_CONSTRAINTS := constraints/nene_edch_func.sdc
 
 views: $(VIEWS_DIR)/done
 
-$(STAMPS)/views: STAMP_WORDS = $(TOOL_VERSIONS)
+$(STAMPS)/views: private STAMP_WORDS = $(TOOL_VERSIONS)
 $(STAMPS)/views: $(FINAL_FILES) $(FILLED_GDS) $(VIEW_SCRIPT) $(VIEW_CONSTRAINTS) $(FLOW_SDC) tools/tools.mk FORCE
 	$(refresh_stamp)
 
@@ -257,7 +257,7 @@ $(PICTURE): $(RESULTS_DIR)/6_final.def $(PICTURE_SCRIPT)
 # The last netlist of the flow against the RTL
 equivalence: $(EQUIV_DIR)/proved
 
-$(STAMPS)/equivalence: STAMP_WORDS = $(TOOL_VERSIONS)
+$(STAMPS)/equivalence: private STAMP_WORDS = $(TOOL_VERSIONS)
 $(STAMPS)/equivalence: $(PLACED_NETLIST) $(SYNTH_DIR)/reference.v tools/tools.mk tools/drop_port.py FORCE
 	$(refresh_stamp)
 
@@ -380,7 +380,7 @@ $(SIGNOFF_DIR)/release.log: $(STAMPS)/signoff
 # SIMULATION
 bench: $(BENCH_DIR)/done
 
-$(STAMPS)/bench: STAMP_WORDS = $(TOOL_VERSIONS)
+$(STAMPS)/bench: private STAMP_WORDS = $(TOOL_VERSIONS)
 $(STAMPS)/bench: $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES) tools/tools.mk FORCE
 	$(refresh_stamp)
 
@@ -469,7 +469,7 @@ POWER_REPORT_INPUTS := $(POWER_DEF) $(POWER_SPEF) scripts/power/power.tcl $(FLOW
 
 power: $(POWER_DIR)/ratios.log $(POWER_DIR)/gated_flops.log
 
-$(STAMPS)/power_activity_$(POWER_STAGE): STAMP_WORDS = $(TOOL_VERSIONS) $(POWER_NETLIST) $(POWER_START_SEEDS)
+$(STAMPS)/power_activity_$(POWER_STAGE): private STAMP_WORDS = $(TOOL_VERSIONS) $(POWER_NETLIST) $(POWER_START_SEEDS)
 $(STAMPS)/power_activity_$(POWER_STAGE): $(POWER_NETLIST) $(BENCH_FILES) $(RTL_FILES) \
   $(foreach workload,$(POWER_WORKLOADS),$(wildcard $(POWER_CASES)/$(workload)/*.hex)) \
   scripts/power/activity_window.py tools/tools.mk FORCE
@@ -795,7 +795,7 @@ include tools/eco.mk
 
 eco1-layout: $(ECO1_STAGE_DIR)/nets.log $(ECO1_STAGE_DIR)/timing/done
 
-$(STAMPS)/eco1_layout: STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTINGS) $(ECO1_TOP_LAYER) $(ECO1_WIRES)
+$(STAMPS)/eco1_layout: private STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTINGS) $(ECO1_TOP_LAYER) $(ECO1_WIRES)
 $(STAMPS)/eco1_layout: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.sdc $(RESULTS_DIR)/6_final.def $(ECO1_CHANGES) $(ECO_SCRIPT) \
   scripts/eco/layer_nets.py \
   $(FLOW_CONFIG) $(FLOW_SCRIPTS)fastroute.tcl tools/tools.mk tools/eco.mk tools/eco_routing.tcl tools/eco_wiring.tcl FORCE
