@@ -465,6 +465,41 @@ def main():
                 return False
         return True
 
+    # MOVES
+    # A node goes to a slot of its kind, and the node already there, if any,
+    # takes its old slot
+    all_flop_slots = [slot for group in groups for slot in flop_slots[group]]
+    slot_group = {slot: group for group in groups for slot in flop_slots[group]}
+
+    def allowed(node, slot, other):
+        if nodes[node]["kind"] != "flop":
+            return True
+        if not compatible(node, slot_group[slot], leaving=other):
+            return False
+        return other is None or compatible(other, flop_group[node], leaving=node)
+
+    def move(node, slot, other):
+        old = place[node]
+        place[node] = slot
+        if other is not None:
+            place[other] = old
+        if nodes[node]["kind"] == "flop":
+            flop_group[node] = slot_group[slot]
+            if other is not None:
+                flop_group[other] = slot_group[old]
+        return old
+
+    # Only the nets of the two nodes, and of the flops in the groups they
+    # leave or join, are costed again. The move stays made.
+    def try_move(node, slot, other):
+        touched = {node} | ({other} if other is not None else set())
+        if nodes[node]["kind"] == "flop":
+            touched |= {n for n, g in flop_group.items() if g in (slot_group[slot], flop_group[node])}
+        before = sum(node_cost(n) for n in touched)
+        old = move(node, slot, other)
+        after = sum(node_cost(n) for n in touched)
+        return old, before, after
+
     def anneal(seed):
         random.seed(seed)
         place.clear()
@@ -497,13 +532,10 @@ def main():
             place[node] = slot
             taken.add(slot)
 
-        # Moves: a node goes to a free slot of its kind or swaps with a node of
-        # its kind; only the nets of the two nodes are costed again.
+        # Random moves, a worse one taken at the temperature's odds
         temperature = 200.0
         cooling = math.exp(math.log(1.0 / temperature) / max(1, args.moves))
         movable = list(range(len(nodes)))
-        all_flop_slots = [slot for group in groups for slot in flop_slots[group]]
-        slot_group = {slot: group for group in groups for slot in flop_slots[group]}
         for step in range(args.moves if movable else 0):
             node = random.choice(movable)
             kind = nodes[node]["kind"]
@@ -511,33 +543,11 @@ def main():
             if slot == place[node]:
                 continue
             other = next((n for n in movable if place[n] == slot), None)
-            if kind == "flop":
-                new_group, old_group = slot_group[slot], flop_group[node]
-                if not compatible(node, new_group, leaving=other):
-                    continue
-                if other is not None and not compatible(other, old_group, leaving=node):
-                    continue
-            touched = {node} | ({other} if other is not None else set())
-            if kind == "flop":
-                touched |= {n for n, g in flop_group.items() if g in (slot_group[slot], flop_group[node])}
-            before = sum(node_cost(n) for n in touched)
-            old = place[node]
-            place[node] = slot
-            if other is not None:
-                place[other] = old
-            if kind == "flop":
-                flop_group[node] = slot_group[slot]
-                if other is not None:
-                    flop_group[other] = slot_group[old]
-            after = sum(node_cost(n) for n in touched)
+            if not allowed(node, slot, other):
+                continue
+            old, before, after = try_move(node, slot, other)
             if after > before and random.random() > math.exp((before - after) / temperature):
-                place[node] = old
-                if other is not None:
-                    place[other] = slot
-                if kind == "flop":
-                    flop_group[node] = slot_group[old]
-                    if other is not None:
-                        flop_group[other] = slot_group[slot]
+                move(node, old, other)
             else:
                 taken.discard(old)
                 taken.add(slot)
@@ -549,8 +559,6 @@ def main():
     # Polish: each node in turn takes the slot of its kind, free or swapped,
     # that lowers the cost most, until no move helps
     def polish():
-        all_flop_slots = [slot for group in groups for slot in flop_slots[group]]
-        slot_group = {slot: group for group in groups for slot in flop_slots[group]}
         occupant = {slot: node for node, slot in place.items()}
         improved = True
         while improved:
@@ -562,49 +570,22 @@ def main():
                     if slot == place[node]:
                         continue
                     other = occupant.get(slot)
-                    old = place[node]
-                    if kind == "flop":
-                        if not compatible(node, slot_group[slot], leaving=other):
-                            continue
-                        if other is not None and not compatible(other, slot_group[old], leaving=node):
-                            continue
-                    touched = {node} | ({other} if other is not None else set())
-                    if kind == "flop":
-                        touched |= {n for n, g in flop_group.items() if g in (slot_group[slot], flop_group[node])}
-                    before = sum(node_cost(n) for n in touched)
-                    place[node] = slot
-                    if other is not None:
-                        place[other] = old
-                    if kind == "flop":
-                        flop_group[node] = slot_group[slot]
-                        if other is not None:
-                            flop_group[other] = slot_group[old]
-                    after = sum(node_cost(n) for n in touched)
-                    place[node] = old
-                    if other is not None:
-                        place[other] = slot
-                    if kind == "flop":
-                        flop_group[node] = slot_group[old]
-                        if other is not None:
-                            flop_group[other] = slot_group[slot]
+                    if not allowed(node, slot, other):
+                        continue
+                    old, before, after = try_move(node, slot, other)
+                    move(node, old, other)
                     if after < before - 1e-6 and (best_move is None or after - before < best_move[0]):
                         best_move = (after - before, slot, other)
                 if best_move:
                     _, slot, other = best_move
-                    old = place[node]
-                    place[node] = slot
+                    old = move(node, slot, other)
                     occupant[slot] = node
                     if other is not None:
-                        place[other] = old
                         occupant[old] = other
                     else:
                         del occupant[old]
                         taken.discard(old)
                         taken.add(slot)
-                    if kind == "flop":
-                        flop_group[node] = slot_group[slot]
-                        if other is not None:
-                            flop_group[other] = slot_group[old]
                     improved = True
 
     # Several starts from their own seeds; the best has the fewest nets over
