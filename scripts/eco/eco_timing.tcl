@@ -83,12 +83,18 @@ foreach { kind section } $kinds {
   dict set worst $kind [list 0 ""]
   dict set least $kind [list "" ""]
 }
-set touched {}
-if { [info exists ::env(TOUCHED_NETS)] && $::env(TOUCHED_NETS) ne "" } {
-  set stream [open $::env(TOUCHED_NETS)]
-  set touched [regexp -all -inline {\S+} [read $stream]]
+# Names in the file that an environment variable gives, none where it is unset
+proc listed_names { name } {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    return {}
+  }
+  set stream [open $::env($name)]
+  set names [regexp -all -inline {\S+} [read $stream]]
   close $stream
+  return $names
 }
+
+set touched [listed_names TOUCHED_NETS]
 foreach name $touched {
   set net [get_nets -quiet $name]
   if { $net == "" } {
@@ -147,28 +153,23 @@ if { $limits > 0 } {
 # CLOCK PINS THAT CHANGED
 # Clock arrival at each changed clock pin, and at the registers behind it
 # where it is a clock gate's input
-if { [info exists ::env(CLOCK_PINS)] && $::env(CLOCK_PINS) ne "" } {
-  set stream [open $::env(CLOCK_PINS)]
-  set names [regexp -all -inline {\S+} [read $stream]]
-  close $stream
-  foreach name $names {
-    set pin [get_pins -quiet $name]
-    if { $pin == "" } {
-      continue
-    }
-    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
-    puts [format "%s: clock pin %s, %s, arrival %s ns" $label $name [join $clocks {, }] [get_property $pin arrival_max_rise]]
-    set inst [get_cells -of_objects $pin]
-    foreach output [get_pins -quiet -of_objects $inst -filter "direction == output"] {
-      foreach sink [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"] {
-        if { [get_property $sink is_register_clock] } {
-          set clocks [lmap clock [get_property $sink clocks] { get_name $clock }]
-          puts [format "%s:   sink %s, %s, arrival %s ns" $label [get_full_name $sink] [join $clocks {, }] \
-            [get_property $sink arrival_max_rise]]
-          if { $clocks == {} } {
-            puts "$label: FAIL, no clock through [get_full_name $inst]"
-            incr failures
-          }
+foreach name [listed_names CLOCK_PINS] {
+  set pin [get_pins -quiet $name]
+  if { $pin == "" } {
+    continue
+  }
+  set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  puts [format "%s: clock pin %s, %s, arrival %s ns" $label $name [join $clocks {, }] [get_property $pin arrival_max_rise]]
+  set inst [get_cells -of_objects $pin]
+  foreach output [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    foreach sink [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"] {
+      if { [get_property $sink is_register_clock] } {
+        set clocks [lmap clock [get_property $sink clocks] { get_name $clock }]
+        puts [format "%s:   sink %s, %s, arrival %s ns" $label [get_full_name $sink] [join $clocks {, }] \
+          [get_property $sink arrival_max_rise]]
+        if { $clocks == {} } {
+          puts "$label: FAIL, no clock through [get_full_name $inst]"
+          incr failures
         }
       }
     }
