@@ -341,9 +341,10 @@ handed over at the end of its last pair like any processed TTI and then:
 * Its process steps its count as after any DTX TTI. The stored flag, the stored
   RSN and the stored E-TFCI stay as they were.
 * It delivers no soft bits, and no HARQ word is read or written for it.
-* Its symbol bank is freed at its chip-7,679 event. The bank becomes free
-  instead of full at the hand-over that follows that event, so the next TTI
-  never finds it taken (see Symbol ping-pong).
+* Its symbol bank is freed when its flight ends. The bank becomes free
+  instead of full at the hand-over that follows its chip-7,679 event, and
+  the next TTI asks for a bank only after that hand-over, so it never finds
+  the cut TTI's bank taken (see Symbol ping-pong).
 
 The TTI that an early marker starts is processed or not by the usual rule at
 its chip 0, and every finger is fresh there (see Assignment and slot
