@@ -432,8 +432,8 @@ here before the closure work and is covered by the run or check named.
      - moderate
      - 340 spare cells in 20 groups over the band and beside the SRAM
        capture registers, and a scripted metal-only ECO stage.
-     - ``make eco-metal`` on a trial change outside the release build (run
-       record eco-01)
+     - the ECO stage on trial changes (run records eco-01, eco-02), and
+       ``make eco1-layout`` on the change of release 1.1 (signoff-10)
    * - L8
      - Both mutant draws passed at their bar, the delay-line clock-enable
        survivor was untested power intent, the bench near 40 s left RSN 3
@@ -491,7 +491,8 @@ scenarios of run record bench-03 show, and E5 is a trap of the fix.
        same clocking, and equivalence proves the two equal.
      - scenarios ``early_harq`` (marker while the back end is idle),
        ``early_tail`` and ``early_no_bank`` of the case ``early_markers``
-       on the 1.1 RTL and the ECO netlist (run record bench-03, eco-02)
+       on the 1.1 RTL and the ECO netlist (run records bench-03 and
+       signoff-10, whose gate-level check runs it on the ECO netlist)
    * - E2
      - A marker after the last TTI's chip 7,679 and before the next chip 0
        (at half-chip 126 of TTI T+1) restarted ``p`` with ``chips_started``

@@ -174,3 +174,177 @@ Verification of the change
   chip-7,679 event of a TTI in flight.
 * The ECO's routed netlist is proved equal, register by register, to the
   netlist synthesized from the patched RTL (``make eco1-equivalence``).
+
+Status and sign-off
+-------------------
+
+Release 1.1 is built and checked, but not yet signed off. Its sign-off
+must come from a clean checkout with an empty build folder, and that run
+has not been made. Run record signoff-10 holds what was run, on a
+developer's build folder that held release 1.0's build of signoff-09:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - run
+     - what it checks
+     - verdict
+   * - own checks of release 1.1
+     - four-state, scan shift, port skew, core reset timing, power ratios
+       on two start seeds, flops behind gates, IR under the chip's straps,
+       timing models against the layout, pin abutment, empty TopVia2 and
+       TopMetal2, the change file generated again, equivalence, masks
+     - all pass
+   * - ``signoff run signoff/nene_edch-eco1.toml --record``
+     - the whole run of release 1.1, with the frozen table against release
+       1.0's final DEF and the cell goals
+     - SIGNOFF PASS, 32 passed
+   * - ``signoff run signoff/nene_edch.toml --record``
+     - release 1.0's whole run on the same build
+     - SIGNOFF PASS, 31 passed
+
+The release run and the density run of release 1.1 are not recorded yet.
+
+Targets
+-------
+
+Figures of release 1.1 from run record signoff-10, against release 1.0's
+from signoff-09.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - target
+     - limit
+     - release 1.1
+     - release 1.0
+   * - ``core_clk`` setup, slow corner
+     - slack >= 0 at 11.76 ns
+     - +1.707 ns (func), +4.839 ns (shift)
+     - +1.707 ns, +4.852 ns
+   * - hold, slow and fast corners
+     - slack >= 0
+     - +0.082 ns (fast), +0.288 ns (slow)
+     - +0.082 ns, +0.296 ns
+   * - cells added, removed, moved, resized
+     - 0 each
+     - 0, 0, 0, 0 (98 nets rerouted)
+     -
+   * - soft bits of a TTI out after its last chip
+     - 30,000 cycles
+     - 13,579
+     - 13,579
+   * - static IR drop per rail
+     - 3%
+     - 0.043% fed at every pin, 0.104% under straps every 2,000 um
+     - the same
+   * - idle power against sustained
+     - 15% (goal 13.5%)
+     - 13.6%, both seeds (goal missed by 0.1 point)
+     - 13.3%
+   * - partial power against sustained
+     - 40% (goal 37.5%)
+     - 37.1%, both seeds
+     - 36.8%
+   * - standard-cell power, typical corner
+     -
+     - sustained 3.882, partial 1.438, idle 0.528 mW
+     - 3.869, 1.425, 0.515 mW
+   * - flops behind clock gates
+     - 85%
+     - 99.8%
+     - 99.8%
+   * - port registers off the mean clock arrival
+     - 500 ps, own 300 ps (goal 200 ps)
+     - 173 ps, own 207 ps
+     - 155 ps, own 191 ps
+   * - worst data slew
+     - 1.2 ns
+     - 1.051 ns (slow); 1.02 ns on the worst touched net
+     - 1.051 ns
+   * - DRC (main and extra rules), LVS
+     - clean
+     - 0 markers, 12 of 12
+     - the same
+   * - coverage of lines and branches
+     - 90%
+     - 99.4%, 98.2%
+     - 99.3%, 98.0%
+   * - mutants caught, all and control
+     - 85%, 70%
+     - 86.7%, 80%
+     - 86.7%, 75%
+   * - bench time
+     - 40 s (goal 30 s)
+     - 70 s for 12 runs (missed)
+     - 45 s for 11 runs on the same machine (missed)
+   * - scan shift through every chain
+     - all chains
+     - 9 chains, 0 mismatches, chain order as released
+     - the same
+   * - planted faults
+     - each caught
+     - 6 of 6 (whole run)
+     - 6 of 6
+
+Closed and open
+---------------
+
+Closed on release 1.1's layout, on the build of signoff-10: timing in both
+modes at both corners, port budgets and skew, electrical rules, DRC and
+LVS, static IR drop, the power ratios within the specification's limits,
+flops behind gates, scan, equivalence (sign-off's rtl and equiv, and the
+team's own register-by-register proof), coverage and mutants at their bars,
+the frozen table and the cell goals, the committed views of release 1.1.
+
+Open:
+
+* Sign-off of release 1.1 from a clean checkout: ``make signoff
+  RECORD=--record``, the release runs and the density runs have not been
+  made on an empty build folder.
+* Idle power is 13.6% of sustained, under the specification's 15% but 0.1
+  point over the closure goal of 13.5% (*Design review*, row L1). The gates
+  of groups sram1 and band8 switch at every sample on a free-running leaf
+  that the change lengthened from 554 to 1,093 um, which costs 13 uW in
+  every workload.
+* The own port-register skew check keeps 93 ps of its 300 ps bound, 7 ps
+  under the review's aim of 100 ps (row L2). The same clock leaf feeds
+  pass-through input registers, which now lie 207 ps after their family's
+  mean.
+* Metal5 and Via4 change (10 vias and about 102 um2 of drawing): five
+  touched nets already ran on Metal5 and were not held below it.
+* The bench takes 70 s for its 12 runs, against 40 s.
+* The timing models of release 1.1 differ from release 1.0's by up to
+  57 ps at the slow corner, so the chip must time with release 1.1's.
+* Release 1.0's weaknesses stand (*nene-edch release 1.0*, Open and known
+  weaknesses), apart from the cut-TTI item, which this release removes.
+
+Hand-off set
+------------
+
+``make eco1-handoff`` writes release 1.1's set into
+``build/eco1/handoff/`` from the ECO's layout, with the parasitics of its
+whole run and its manifest ``MANIFEST.sha256``. The set written on the
+build of signoff-10 names a commit with uncommitted run records, so its
+hashes are not quoted here; the set of the clean-checkout run will be.
+Release 1.1's LEF is byte for byte release 1.0's, and its timing models are
+committed in ``views/eco1/``.
+
+Rebuilding
+----------
+
+Both releases build from one checkout, with the locked limits beside it and
+an empty build folder:
+
+.. code-block:: sh
+
+   make signoff RECORD=--record           # both releases: layout, ECO, own checks, whole runs, hand-off sets
+   make signoff-release                   # the release runs of both, side by side
+   make signoff-density RECORD=--record   # both density configurations
+
+Release 1.0 is built from ``rtl/``, ``tb/`` and ``design.json`` as frozen.
+Release 1.1 is built from release 1.0's final database with
+``eco/eco1/change.txt``, and its RTL and bench are the copies in
+``build/eco1/src/`` that ``make eco1-src`` patches.

@@ -6,7 +6,9 @@ NodeB baseband chip. One copy serves one E-DCH user at up to 2xSF2+2xSF4 on a
 `NUM_FINGERS` rake fingers over both antennas, decodes the E-DPCCH, and turns
 each TTI into chase-combined soft-bit triplets for the turbo decoder. The chip
 holds eight copies. The block, `nene_edch`, is hardened flat on IHP SG13G2 at
-85 MHz with eight SRAM macros, and is at release 1.0.
+85 MHz with eight SRAM macros. Release 1.0 is signed off. Release 1.1,
+release 1.0 with a metal-only ECO for early TTI start markers, is built and
+checked but not yet signed off.
 
 ![Layout of nene_edch](doc/layout.png)
 
@@ -27,6 +29,18 @@ are those of f1c59e3; later commits change documents and run records only.
 The release notes (*nene-edch release 1.0*, in `doc/`) list the hand-off set
 with its hashes.
 
+**Release 1.1: built, not yet signed off.** Release 1.1 changes how an early
+TTI start marker cuts a TTI short (*nene-edch release 1.1*, in `doc/`), on
+metal alone: the patched RTL is `eco/eco1/rtl.patch`, and the layout change
+is `eco/eco1/change.txt` on release 1.0's final database, using 36 of the
+340 spare cells. On a developer's build of commit 842c791 (run record
+signoff-10) every own check passed on the ECO's layout, and the whole run
+of `nene_edch-eco1` gave SIGNOFF PASS, 32 passed, with the frozen table met
+(no cell added, removed, moved or resized; pins, placement, base layers,
+TopMetal1 and TopVia1 unchanged). Its release run, its density run and the
+run from a clean checkout are still to be made, so the figures below stay
+release 1.0's, and release 1.1's are in its release notes.
+
 The block is signed off as a plain block: the kit's main and extra DRC rules
 and LVS run on the filled GDS. The kit's density rules are rules of the
 chip, and they run on the same GDS in a second configuration,
@@ -43,6 +57,10 @@ and the hand-off set.
 
 Open:
 
+- Release 1.1's sign-off from a clean checkout, with its release and
+  density runs. On its developer build, idle power rose to 13.6% (goal
+  13.5%, limit 15%) and the own port-skew check keeps 93 ps of its bound
+  (aim 100 ps).
 - TM2.c in the density configuration, for the chip to meet with its own
   TopMetal2 fill.
 - The sign-off bench took 38.4 s of runs in the whole run and 43.0 s in the
@@ -164,6 +182,6 @@ The test command is `make ci`.
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface notes, integration notes and their generated tables, design review, protocol models |
 | `views/` | the committed LEF abstract and timing models, written by `make views-commit` |
-| `eco/` | change files of metal-only ECOs; `eco/trial` is a trial kept out of the release build |
+| `eco/` | release 1.1's ECO in `eco/eco1/` (RTL and bench patches, design description, the ECO's logic, its change and names files); trial and faulty change files in `eco/trial/` |
 | `runs/` | the run table and the records of runs that decided something |
 | `tools/` | everything that names the team's tools |
