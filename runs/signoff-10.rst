@@ -168,12 +168,25 @@ traced those at every port and SRAM pin with no difference). Release 1.0's
 ninth, ``started_next`` stuck at 1 in the sample input, is now caught by
 ``early_markers``, which lifts the control draw from 15 to 16 of 20.
 
+Release runs
+------------
+
+Release 1.0's release run, ``signoff run signoff/nene_edch.toml --release``
+from 19:51 to 20:39 UTC with seven jobs on the same build, gave the verdict
+of signoff-09 again:
+
+.. code-block:: text
+
+   PASS  faults       8 of 8 items passed, 559 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS nene_edch: 32 passed; not applicable: frozen, levels
+
 Not run
 -------
 
-- The release runs and the density runs of release 1.1 on this build, and
-  any run from a clean checkout with an empty build folder. Release 1.1 is
-  therefore not signed off.
+- The density runs of both releases on this build, and any run from a
+  clean checkout with an empty build folder. Release 1.1 is therefore not
+  signed off.
 - The hand-off sets were written (``make handoff``, ``make eco1-handoff``),
   but release 1.1's set names commit 4a939da with this record's rows not
   yet committed, so it identifies this build only.
