@@ -200,11 +200,16 @@ developer's build folder that held release 1.0's build of signoff-09:
      - the whole run of release 1.1, with the frozen table against release
        1.0's final DEF and the cell goals
      - SIGNOFF PASS, 32 passed
-   * - ``signoff run signoff/nene_edch.toml --record``
-     - release 1.0's whole run on the same build
-     - SIGNOFF PASS, 31 passed
+   * - ``signoff run signoff/nene_edch-eco1.toml --release``
+     - the release bars, nothing open; the kit's main DRC rules, all eight
+       planted faults, the recorded figures
+     - SIGNOFF PASS, 33 passed, nothing open
+   * - ``signoff run signoff/nene_edch.toml``, whole and ``--release``
+     - release 1.0's runs on the same build
+     - SIGNOFF PASS, 31 and 32 passed
 
-The release run and the density run of release 1.1 are not recorded yet.
+The density run of release 1.1 and every run from a clean checkout are
+still to be made.
 
 Targets
 -------
@@ -286,8 +291,8 @@ from signoff-09.
      - the same
    * - planted faults
      - each caught
-     - 6 of 6 (whole run)
-     - 6 of 6
+     - 6 of 6 (whole run), 8 of 8 (release run)
+     - 6 of 6, 8 of 8
 
 Closed and open
 ---------------
@@ -303,7 +308,8 @@ Open:
 
 * Sign-off of release 1.1 from a clean checkout: ``make signoff
   RECORD=--record``, the release runs and the density runs have not been
-  made on an empty build folder.
+  made on an empty build folder, and the density run of release 1.1 has
+  not been recorded on any build.
 * Idle power is 13.6% of sustained, under the specification's 15% but 0.1
   point over the closure goal of 13.5% (*Design review*, row L1). The gates
   of groups sram1 and band8 switch at every sample on a free-running leaf

@@ -181,6 +181,21 @@ of signoff-09 again:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS nene_edch: 32 passed; not applicable: frozen, levels
 
+Release 1.1's release run, ``signoff run signoff/nene_edch-eco1.toml
+--release`` from 20:29 to 21:07 UTC with seven jobs on the same build,
+passed with nothing open. As for release 1.0, the kit's extra DRC rules are
+left out of a release of over 10,000 cells, and the two faults planted only
+at a release (idle activity, straps wider than the block) were caught on
+the ECO's build folder:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 354 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS nene_edch-eco1: 33 passed; not applicable: levels
+
 Not run
 -------
 
