@@ -312,13 +312,17 @@ Open:
   not been recorded on any build.
 * Idle power is 13.6% of sustained, under the specification's 15% but 0.1
   point over the closure goal of 13.5% (*Design review*, row L1). The gates
-  of groups sram1 and band8 switch at every sample on a free-running leaf
-  that the change lengthened from 554 to 1,093 um, which costs 13 uW in
-  every workload.
+  of groups sram1 and band8 switch at every sample on the free-running net
+  ``clknet_leaf_3_core_clk``, which the change lengthened from 554 to
+  1,093 um, and that costs 13 uW in every workload.
 * The own port-register skew check keeps 93 ps of its 300 ps bound, 7 ps
-  under the review's aim of 100 ps (row L2). The same clock leaf feeds
-  pass-through input registers, which now lie 207 ps after their family's
-  mean.
+  under the review's aim of 100 ps (row L2). Despite its name, that net
+  drives the next clock buffers of three branches and the sample counter's
+  gate, so its longer wire delays them, and the pass-through's input
+  registers now lie up to 207 ps after their family's mean (their clock
+  path was not traced).
+  Hanging the two gates on a true leaf of the tree should recover both
+  figures; it has not been tried.
 * Metal5 and Via4 change (10 vias and about 102 um2 of drawing): five
   touched nets already ran on Metal5 and were not held below it.
 * The bench takes 70 s for its 12 runs, against 40 s.

@@ -75,13 +75,18 @@ figures as signoff-09. On release 1.1:
 Each planted copy of an own check failed as it must. Against release 1.0 the
 change costs 13 uW of standard-cell power in every workload, 11 uW of it in
 the clock network: the gates of groups sram1 and band8 switch at every
-sample, and their free-running leaf grew from 554 to 1,093 um. That moves
-idle from 13.3% to 13.6%, 0.1 point over the review's closure goal of 13.5%
-(row L1), and partial from 36.8% to 37.1%, still under its goal of 37.5%.
-The same leaf feeds pass-through input registers, whose clock now comes
-0.207 ns after the family's mean, against 0.191 ns before it at the gate:
-the own bound of 300 ps keeps 93 ps, 7 ps under the review's aim of 100 ps
-(row L2). Both limits of the specification hold.
+sample, and the free-running net they hang on, ``clknet_leaf_3_core_clk``,
+grew from 554 to 1,093 um. That moves idle from 13.3% to 13.6%, 0.1 point
+over the review's closure goal of 13.5% (row L1), and partial from 36.8% to
+37.1%, still under its goal of 37.5%. Despite its name the net drives the
+next clock buffers of three branches and the sample counter's gate, so its
+longer wire delays all of them. The pass-through's input registers now
+take their clock up to 0.207 ns after their family's mean (in release 1.0
+the worst was their input gate, 0.191 ns before it), so the own bound of
+300 ps keeps 93 ps, 7 ps under the review's aim of 100 ps (row L2). We take
+the longer net as the cause, as the change moved no other clock wire, but
+did not trace the register's clock path. Both limits of the specification
+hold.
 
 Whole runs
 ----------
