@@ -885,16 +885,16 @@ EARLY_ENTRIES = {60: entry_word(1, 1500, 660), 77: entry_word(2, 3000, 1320), 12
 # One stimulus carries every scenario in turn. A scenario that opens with a delivered TTI takes
 # over the last TTI of the scenario before it, which is delivered after a marker and carries a
 # start marker of its own, so its number and data are free.
-def opening(case, lead, number, **options):
-    if lead is None:
+def opening(case, previous, number, **options):
+    if previous is None:
         return case.tti(number, **options)
-    plan = case.ttis[lead]
+    plan = case.ttis[previous]
     if not plan.marker or plan.expect != "delivered" or plan.half_chips is not None:
         raise CaseError(f"{case.name}: TTI {plan.number} cannot open the next scenario")
     plan.number = number
     for key, value in options.items():
         setattr(plan, key, value)
-    return lead
+    return previous
 
 
 def packet(case, name, etfci):
@@ -902,7 +902,7 @@ def packet(case, name, etfci):
     return dict(edch=True, etfci=etfci, packet=name)
 
 
-def early_tail(case, lead):
+def early_tail(case, previous):
     """Markers at half-chips 1 and 125 of the TTI after a whole one carrying data, which is then
     still in flight: it is DTX, its last chips despread again over the new TTI's first half-chips."""
     case.tti(0, rsn=0, happy=1, expect="dtx", **packet(case, "tail_a", 60))
@@ -912,18 +912,18 @@ def early_tail(case, lead):
     return case.tti(4, rsn=0, happy=1, combine=False, **packet(case, "tail_c", 60))
 
 
-def early_harq(case, lead):
+def early_harq(case, previous):
     """Process 1 holds packet A; a marker cuts A's RSN 1 at half-chip 8,001, in slot 1 before its
     estimate is scaled, while the back end is idle; a TTI of process 1 cut 60 half-chips later,
     before its chip 0, is not counted; the cut TTI is DTX and counts, so RSN 2 combines onto A."""
     data = packet(case, "harq_a", 60)
-    opening(case, lead, 1, rsn=0, happy=1, combine=False, **data)
+    opening(case, previous, 1, rsn=0, happy=1, combine=False, **data)
     case.tti(9, rsn=1, happy=0, half_chips=8001, expect="dtx", **data)
     case.tti(17, half_chips=60, expect="none")
     return case.tti(25, rsn=2, happy=1, combine=True, **data)
 
 
-def early_estimate(case, lead):
+def early_estimate(case, previous):
     """Markers in slot 1 before its estimate is scaled (pilot symbol 3) and after it (symbol 8);
     the TTI after each is delivered with slot 0 unweighted, and DTX_THRESHOLD is above every
     metric while the cut TTIs are decided, so that only the weighting is tested."""
@@ -942,11 +942,11 @@ def early_estimate(case, lead):
     return last
 
 
-def early_next(case, lead):
+def early_next(case, previous):
     """Markers at half-chips 126, 127 and 128 of the TTI after a delivered one: at 126 and 127 the
     last TTI is decided once and the cut TTI never reaches chip 0; at 128 the cut TTI is DTX and
     frees its bank during the previous pass, so the next TTI is written."""
-    opening(case, lead, 0, rsn=0, happy=1, combine=False, **packet(case, "next_a", 127))
+    opening(case, previous, 0, rsn=0, happy=1, combine=False, **packet(case, "next_a", 127))
     case.tti(1, marker=False, half_chips=126, expect="none")
     case.tti(2, rsn=0, happy=0, combine=False, **packet(case, "next_c", 127))
     case.tti(3, marker=False, half_chips=127, expect="none")
@@ -955,11 +955,11 @@ def early_next(case, lead):
     return case.tti(6, rsn=0, happy=0, combine=False, **packet(case, "next_f", 127))
 
 
-def early_pass(case, lead):
+def early_pass(case, previous):
     """Two markers 60 half-chips apart, the first at half-chip 600 of a processed TTI while the
     previous pass holds the other bank; the cut TTI is decided once, after half-chip 125 of the
     TTI after the second marker, which takes the freed bank."""
-    opening(case, lead, 16, rsn=0, happy=1, combine=False, **packet(case, "pass_a", 127))
+    opening(case, previous, 16, rsn=0, happy=1, combine=False, **packet(case, "pass_a", 127))
     cut = case.tti(17, marker=False, half_chips=600, expect="dtx")
     case.tti(20, half_chips=60, expect="none")
     last = case.tti(21, rsn=0, happy=0, combine=False, **packet(case, "pass_b", 127))
@@ -968,10 +968,10 @@ def early_pass(case, lead):
     return last
 
 
-def early_no_bank(case, lead):
+def early_no_bank(case, previous):
     """sb_ready low holds both symbol banks, so a processed TTI finds none at its chip 0; a marker
     cuts it and it is DTX with dropped 0, and STATUS at the end shows no dropped TTI."""
-    first = opening(case, lead, 3, rsn=0, happy=1, combine=False, **packet(case, "no_bank_a", 60))
+    first = opening(case, previous, 3, rsn=0, happy=1, combine=False, **packet(case, "no_bank_a", 60))
     case.tti(4, marker=False, rsn=0, happy=0, combine=False, **packet(case, "no_bank_b", 60))
     cut = case.tti(5, marker=False, rsn=0, happy=1, half_chips=3000, expect="dtx", written=False,
                    **packet(case, "no_bank_c", 60))
@@ -1001,11 +1001,11 @@ def case_early_markers(scenarios=tuple(EARLY_SCENARIOS)):
     case.add_paths(1, (88,), (1.0,))
     standard_setup(case, 3, [(0, 7), (0, 41), (1, 88)], dict(EARLY_ENTRIES))
     case.gains = Gains(dpcch=1.0, edpcch=2.0, sf2=4.0, sf4=4.0)
-    lead = None
+    previous = None
     for scenario in scenarios:
         if scenario not in EARLY_SCENARIOS:
             raise CaseError(f"unknown early-marker scenario {scenario}")
-        lead = EARLY_SCENARIOS[scenario](case, lead)
+        previous = EARLY_SCENARIOS[scenario](case, previous)
     return case
 
 

@@ -203,7 +203,6 @@ sign-off's design and bench checks:
 .. code-block:: text
 
    signoff run signoff/nene_edch-eco1.toml --only lock,design,bench --out build/signoff/bench2-check -D build=build -j 4
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 2 s
    PASS  bench        16 of 16 items passed, 48 s
            note: the runs took 63 s in all; over 40 s makes gatesim and mutants slow

@@ -26,7 +26,7 @@ ran again. Its fill ran again once, since its rule now goes by content
    ECO: PASS, 93 nets rerouted
    nets: PASS (5 more nets moved by the router, special nets unchanged)
    timing slow func: PASS ... timing fast shift: PASS
-   eqcheck Verdict: EQUIVALENT (exit 0): register by register, scan_en=0
+   equivalence of the ECO netlist, register by register, scan_en = 0: equivalent
    TOP LAYERS PASS: no TopVia2 or TopMetal2 shape in nene_edch
    masks changed: Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4
    masks held: Activ, Cont, DigiBnd, GatPoly, Metal1, NWell, Recog, SRAM, TEXT, TopMetal1, TopVia1, pSD, prBoundary
