@@ -208,7 +208,9 @@ developer's build folder that held release 1.0's build of signoff-09:
      - release 1.0's runs on the same build
      - SIGNOFF PASS, 31 and 32 passed
 
-The density run of release 1.1 and every run from a clean checkout are
+Its density configuration, ``nene_edch-eco1-density``, gave SIGNOFF OPEN
+on the same build with TM2.c, the chip's TopMetal2 density, as its one open
+item (31 passed), as for release 1.0. Every run from a clean checkout is
 still to be made.
 
 Targets
@@ -308,8 +310,8 @@ Open:
 
 * Sign-off of release 1.1 from a clean checkout: ``make signoff
   RECORD=--record``, the release runs and the density runs have not been
-  made on an empty build folder, and the density run of release 1.1 has
-  not been recorded on any build.
+  made on an empty build folder.
+* TM2.c in the density configuration, for the chip's TopMetal2 fill.
 * Idle power is 13.6% of sustained, under the specification's 15% but 0.1
   point over the closure goal of 13.5% (*Design review*, row L1). The gates
   of groups sram1 and band8 switch at every sample on the free-running net

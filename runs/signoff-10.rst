@@ -201,12 +201,28 @@ the ECO's build folder:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS nene_edch-eco1: 33 passed; not applicable: levels
 
+Density run
+-----------
+
+Release 1.1's density configuration, ``make eco1-density-run
+RECORD=--record`` from 20:40 to 21:26 UTC with six jobs on the same build,
+ran the kit's density rules on the ECO's filled GDS. TM2.c is its one open
+item, under the same ``tool:`` row as release 1.0's, and the run wrote the
+variant's 17 rows to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 2257 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1598.88, 1069.74) in nene_edch [open: tool: ...]
+   PASS  faults       6 of 6 items passed, 56 s
+   SIGNOFF OPEN nene_edch-eco1-density (not signed off): 31 passed; open: drc; not applicable: levels, record
+
 Not run
 -------
 
-- The density runs of both releases on this build, and any run from a
-  clean checkout with an empty build folder. Release 1.1 is therefore not
-  signed off.
+- Release 1.0's density run on this build, and any run from a clean
+  checkout with an empty build folder. Release 1.1 is therefore not signed
+  off.
 - The hand-off sets were written (``make handoff``, ``make eco1-handoff``),
   but release 1.1's set names commit 4a939da with this record's rows not
   yet committed, so it identifies this build only.

@@ -50,3 +50,20 @@ nene_edch-eco1,setup_slack_ns,1.70742
 nene_edch-eco1,synth_cells,35912
 nene_edch-eco1,timed_endpoints,27808
 nene_edch-eco1,wire_length_um,3.08582e+06
+nene_edch-eco1-density,bench_cycles,720313
+nene_edch-eco1-density,bench_drain_cycles,13579
+nene_edch-eco1-density,bench_stim_end_ns,8.38112e+06
+nene_edch-eco1-density,bench_stim_start_ns,75987
+nene_edch-eco1-density,cell_area_um2,742282
+nene_edch-eco1-density,core_area_um2,6.72634e+06
+nene_edch-eco1-density,die_area_um2,6.84154e+06
+nene_edch-eco1-density,excepted_endpoints,2798
+nene_edch-eco1-density,exceptions,7
+nene_edch-eco1-density,hold_slack_ns,0.08159
+nene_edch-eco1-density,max_delays_ns,10
+nene_edch-eco1-density,period_ns,11.76
+nene_edch-eco1-density,power_mw,4.14272
+nene_edch-eco1-density,setup_slack_ns,1.70742
+nene_edch-eco1-density,synth_cells,35912
+nene_edch-eco1-density,timed_endpoints,27808
+nene_edch-eco1-density,wire_length_um,3.08582e+06

@@ -38,9 +38,10 @@ signoff-10) every own check passed on the ECO's layout, and the whole run
 of `nene_edch-eco1` gave SIGNOFF PASS, 32 passed, with the frozen table met
 (no cell added, removed, moved or resized; pins, placement, base layers,
 TopMetal1 and TopVia1 unchanged), and its release run on the same build
-gave SIGNOFF PASS, 33 passed, with nothing open. Its density run and the
-runs from a clean checkout are still to be made, so the figures below stay
-release 1.0's, and release 1.1's are in its release notes.
+gave SIGNOFF PASS, 33 passed, with nothing open, and its density run
+SIGNOFF OPEN with TM2.c its one open item. The runs from a clean checkout
+are still to be made, so the figures below stay release 1.0's, and release
+1.1's are in its release notes.
 
 The block is signed off as a plain block: the kit's main and extra DRC rules
 and LVS run on the filled GDS. The kit's density rules are rules of the
