@@ -78,7 +78,8 @@
       "+case=register_resets +ring_ratio=4",
       "+case=cut_reset +seed=5 +ring_ratio=4",
       "+case=ring +ring_period_ns=50",
-      "+case=ring +ring_period_ns=200"
+      "+case=ring +ring_period_ns=200",
+      "+case=early_markers +seed=6 +ring_ratio=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,6 +11,7 @@ module edch_backend_decision (
 
   // front end, with fe_tti_done
   input  logic        fe_tti_done,
+  input  logic        fe_tti_cut,
   input  logic [5:0]  fe_tti_num,
   input  logic        fe_tti_written,
   input  logic [1:0]  fe_tti_code_set,
@@ -116,7 +117,29 @@ module edch_backend_decision (
     end
   end
 
+  // CUT OF THE TTI DECIDED
+  // Taken at every hand-over on a gate of its own, so that it changes only then.
+  logic cut_clk;
+  logic cut_decided;
+
+  edch_clock_gate u_cut_gate (
+    .clk         (clk),
+    .enable      (fe_tti_done),
+    .test_enable (scan_en),
+    .gated_clk   (cut_clk)
+  );
+
+  always_ff @(posedge cut_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_decided <= 1'b0;
+    end else begin
+      cut_decided <= fe_tti_cut;
+    end
+  end
+
   // TTI RECORD
+  // A cut TTI is reported as DTX and its bank is already free, so it is
+  // recorded as not written and releases nothing at its decision.
   logic [2:0]  tti_process;
   logic        tti_written;
   logic [1:0]  tti_code_set;
@@ -130,12 +153,12 @@ module edch_backend_decision (
   always_ff @(posedge unit_clk) begin
     if (decoder_start) begin
       tti_process  <= fe_tti_num[2:0];
-      tti_written  <= fe_tti_written;
+      tti_written  <= fe_tti_written & ~fe_tti_cut;
       tti_code_set <= fe_tti_code_set;
       tti_bank     <= fill_bank;
     end
     if (lookup_request) begin
-      result_dtx   <= decoder_dtx;
+      result_dtx   <= decoder_dtx | cut_decided;
       result_etfci <= decoder_etfci;
       result_rsn   <= decoder_rsn;
       result_happy <= decoder_happy;

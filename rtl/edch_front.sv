@@ -30,6 +30,7 @@ module edch_front #(
   output logic [10:0]              fe_sym_addr,
   output logic [59:0]              fe_sym_wdata,
   output logic                     fe_tti_done,
+  output logic                     fe_tti_cut,
   output logic [5:0]               fe_tti_num,
   output logic                     fe_tti_written,
   output logic [1:0]               fe_tti_code_set,
@@ -66,6 +67,7 @@ module edch_front #(
   logic [12:0] chip_index;
   logic [5:0]  tti_num;
   logic        code_valid;
+  logic        early_start;
 
   edch_sample_in u_sample_in (
     .clk             (clk),
@@ -86,7 +88,9 @@ module edch_front #(
     .tti_num         (tti_num),
     .code_valid      (code_valid),
     .chip0_pulse     (fe_tti_chip0),
-    .chip0_processed (fe_chip0_processed)
+    .chip0_processed (fe_chip0_processed),
+    .early_start     (early_start),
+    .cut_ended       (fe_tti_cut)
   );
 
   assign fe_chip0_process = tti_num[2:0];
@@ -131,6 +135,7 @@ module edch_front #(
     .chip_index         (chip_index),
     .tti_num            (tti_num),
     .code_valid         (code_valid),
+    .early_start        (early_start),
     .front_on           (front_on),
     .cfg_code_set_max   (cfg_code_set_max),
     .cfg_est_shift      (cfg_est_shift),

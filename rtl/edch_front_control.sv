@@ -11,6 +11,7 @@ module edch_front_control #(
   input  logic [12:0] chip_index,
   input  logic [5:0]  tti_num,
   input  logic        code_valid,
+  input  logic        early_start,
   input  logic        front_on,
   input  logic [1:0]  cfg_code_set_max,
   input  logic [3:0]  cfg_est_shift,
@@ -124,7 +125,7 @@ module edch_front_control #(
       subframe             <= 3'(tti_num % 6'd5);
       chip_slot            <= slot_decode;
       chip_symbol_in_slot  <= symbol_in_slot_decode;
-      chip_slot_first_pair <= (chip_index[7:0] == 8'd1) & (symbol_in_slot_decode == 4'd0);
+      chip_slot_first_pair <= ((chip_index[7:0] == 8'd1) & (symbol_in_slot_decode == 4'd0)) | ((chip_index == 13'd0) & early_start);
       chip_symbol_first    <= chip_index[7:1] == 7'd0;
       chip_symbol_last     <= chip_index[7:1] == 7'd127;
       chip_second_half     <= chip_index[7];
@@ -268,6 +269,9 @@ module edch_front_control #(
     end
   end
 
+  // After an early start marker the weight update also runs at chip 0, which
+  // clears every finger's pilot sums, so slot 0 is weighted with a zero estimate.
+  // The last terms of the previous pair have loaded their weights by then.
   assign weight_update = chip_go & chip_slot_first_pair;
 
   // TERM SEQUENCE

@@ -21,7 +21,9 @@ module edch_sample_in (
   output logic [5:0]  tti_num,
   output logic        code_valid,
   output logic        chip0_pulse,     // chip 0 of every numbered TTI, front end on or off
-  output logic        chip0_processed
+  output logic        chip0_processed,
+  output logic        early_start,     // the TTI began at an early start marker
+  output logic        cut_ended        // cut of the TTI whose chip 7,679 came last
 );
 
   localparam logic [13:0] LAST_POSITION = 14'd15359;
@@ -77,7 +79,8 @@ module edch_sample_in (
   logic        count_clk;
   logic [13:0] tti_position;
   logic        tti_known;
-  logic        chips_started;
+  logic        chips_started;           // a TTI is in flight
+  logic        cut_flight;              // the TTI in flight was cut
   logic [7:0]  window_count;
 
   logic [13:0] position_next;
@@ -86,6 +89,9 @@ module edch_sample_in (
   logic        started_next;
   logic        event_next;
   logic        chip_zero_next;
+  logic        flight_end_next;
+  logic        at_last;
+  logic        early_marker;
   logic [12:0] pair_position;
   logic [12:0] index_next;
   logic [7:0]  window_next;
@@ -97,6 +103,9 @@ module edch_sample_in (
     .gated_clk   (count_clk)
   );
 
+  assign at_last      = tti_position == LAST_POSITION;
+  assign early_marker = start_q & ~at_last;
+
   always_comb begin
     position_next = tti_position + 14'd1;
     num_next      = tti_num;
@@ -105,7 +114,7 @@ module edch_sample_in (
       position_next = 14'd0;
       num_next      = num_q;
       known_next    = 1'b1;
-    end else if (tti_position == LAST_POSITION) begin
+    end else if (at_last) begin
       position_next = 14'd0;
       num_next      = (tti_num == 6'd39) ? 6'd0 : tti_num + 6'd1;
     end
@@ -116,8 +125,16 @@ module edch_sample_in (
   assign pair_position  = position_next[13:1];
   assign index_next     = (pair_position >= 13'd63) ? pair_position - 13'd63 : pair_position + 13'd7617;
   assign chip_zero_next = known_next & (position_next == 14'd127);
-  assign started_next   = chips_started | chip_zero_next;
-  assign event_next     = known_next & position_next[0] & ((position_next >= 14'd127) | chips_started);
+
+  // A TTI is in flight from its chip 0 to its chip 7,679, at position 125 of the
+  // next count. Positions below 127 give chip events only while one is in flight,
+  // so an early marker after chip 7,679 never despreads that TTI again. The chip
+  // index register holds 7,679 at positions 124 and 125, so the end is taken from
+  // it and the low position bit, which a metal-only change can reach in place of
+  // a 14-bit compare.
+  assign flight_end_next = ~start_q & ~tti_position[0] & (chip_index == 13'd7679);
+  assign started_next    = (chips_started | chip_zero_next) & ~flight_end_next;
+  assign event_next      = known_next & position_next[0] & ((position_next >= 14'd127) | chips_started);
 
   // WINDOW
   always_comb begin
@@ -135,6 +152,9 @@ module edch_sample_in (
       tti_num       <= 6'd0;
       tti_known     <= 1'b0;
       chips_started <= 1'b0;
+      cut_flight    <= 1'b0;
+      cut_ended     <= 1'b0;
+      early_start   <= 1'b0;
       chip_event    <= 1'b0;
       chip_index    <= 13'd0;
       window_count  <= 8'd0;
@@ -151,6 +171,22 @@ module edch_sample_in (
         code_valid <= 1'b0;
       end else if (chip_zero_next) begin
         code_valid <= window_next[7];
+      end
+
+      // The cut of a TTI moves on at its chip 7,679, so that it waits there for
+      // the hand-over while the next TTI may already be in flight.
+      if (early_marker) begin
+        cut_flight <= chips_started;
+      end else if (chip_zero_next) begin
+        cut_flight <= 1'b0;
+      end
+      if (flight_end_next) begin
+        cut_ended <= cut_flight;
+      end
+      if (at_last) begin
+        early_start <= 1'b0;
+      end else if (start_q) begin
+        early_start <= 1'b1;
       end
     end
   end

@@ -8,6 +8,7 @@ module edch_symbol_buf (
   // front end
   input  logic        fe_tti_open,
   input  logic        fe_tti_done,
+  input  logic        fe_tti_cut,     // the TTI that fe_tti_done closes was cut short
   input  logic        fe_tti_written,
   input  logic        fe_sym_we,
   input  logic [10:0] fe_sym_addr,
@@ -51,8 +52,9 @@ module edch_symbol_buf (
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       bank_next[bank] = bank_state[bank];
+      // Nothing of a cut TTI is read, so its bank is given back at once.
       if (close & (fill_bank == 1'(bank)) & (bank_state[bank] == FILLING)) begin
-        bank_next[bank] = FULL;
+        bank_next[bank] = fe_tti_cut ? FREE : FULL;
       end
       if (release_banks[bank]) begin
         bank_next[bank] = FREE;

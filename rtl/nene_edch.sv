@@ -150,6 +150,7 @@ module nene_edch #(
   logic [10:0]  fe_sym_addr;
   logic [59:0]  fe_sym_wdata;
   logic         fe_tti_done;
+  logic         fe_tti_cut;
   logic [5:0]   fe_tti_num;
   logic         fe_tti_written;
   logic [1:0]   fe_tti_code_set;
@@ -183,6 +184,7 @@ module nene_edch #(
     .fe_sym_addr        (fe_sym_addr),
     .fe_sym_wdata       (fe_sym_wdata),
     .fe_tti_done        (fe_tti_done),
+    .fe_tti_cut         (fe_tti_cut),
     .fe_tti_num         (fe_tti_num),
     .fe_tti_written     (fe_tti_written),
     .fe_tti_code_set    (fe_tti_code_set),
@@ -204,6 +206,7 @@ module nene_edch #(
     .fe_sym_addr        (fe_sym_addr),
     .fe_sym_wdata       (fe_sym_wdata),
     .fe_tti_done        (fe_tti_done),
+    .fe_tti_cut         (fe_tti_cut),
     .fe_tti_num         (fe_tti_num),
     .fe_tti_written     (fe_tti_written),
     .fe_tti_code_set    (fe_tti_code_set),
