@@ -184,8 +184,10 @@ Register ring
   its write was done, so a refused frame is not proof that nothing was written.
 * After a ring reset, the frame that was in the node does not come back and
   must be sent again.
-* CONFIG, XSTATE and DTX_THRESHOLD are changed only while no finger is
-  enabled. Finger registers take effect at the next slot boundary.
+* The host changes CONFIG, XSTATE and DTX_THRESHOLD only when every finger's
+  enable has been clear for one TTI (15,360 samples) and 1,000 ``core_clk``
+  cycles, so that the last processed TTI has ended and been decided.
+  Finger registers take effect at the next slot boundary.
 * After idle, enable fingers at least 128 samples and one TTI start before the
   TTI that must be processed.
 

@@ -166,8 +166,9 @@ Soft bits
 ---------
 
 ``sb_*`` is a valid/ready interface. A triplet is transferred in a cycle with
-``sb_valid`` and ``sb_ready`` high. While ``sb_valid`` is high and ``sb_ready``
-low, ``sb_data``, ``sb_first`` and ``sb_last`` hold. While ``sb_valid`` is low
+``sb_valid`` and ``sb_ready`` high. ``sb_valid`` stays high until its triplet
+is transferred. While ``sb_valid`` is high and ``sb_ready`` low, ``sb_data``,
+``sb_first`` and ``sb_last`` hold. While ``sb_valid`` is low
 they keep the last triplet transferred, and after a core reset they are 0 until
 the next triplet.
 
@@ -191,7 +192,9 @@ order, each TTI's after its E-DPCCH result.
 E-DPCCH result
 --------------
 
-``edpcch_valid`` is high for one cycle per processed TTI, in TTI order.
+``edpcch_valid`` is high for one cycle per processed TTI, in TTI order, at
+most 650 cycles after the TTI's hand-over, which comes 19 to 25 cycles after
+its chip 7,679 is despread (125 half-chips into the next TTI).
 Between pulses ``edpcch_data`` keeps the last result, and after a core reset it
 is 0 until the next result.
 
@@ -203,7 +206,8 @@ is 0 until the next result.
    * - 11
      - ``dtx``: no E-DPCCH was detected; all other fields are 0
    * - 10
-     - ``dropped``: the TTI's soft bits will not be delivered
+     - ``dropped``: the TTI's soft bits will not be delivered. A dropped TTI
+       reports its decoded happy bit, RSN and E-TFCI.
    * - 9
      - happy bit
    * - 8:7
@@ -246,12 +250,15 @@ bytes on six consecutive cycles with ``ring_in_valid`` high.
 * A gap inside a frame discards the partial frame.
 * The host sends a frame only after the previous one has come back, so one
   frame at a time is in the ring.
-* A node sends every frame on ``ring_out_*`` as six consecutive bytes within 64
-  ``ring_clk`` cycles after its last byte came in.
+* A node sends every frame on ``ring_out_*`` as six consecutive bytes, so
+  that the frame's last byte leaves within 64 ``ring_clk`` cycles after its
+  last byte came in.
 * A frame with done set is forwarded unchanged. A frame with done clear and
   hops not zero is forwarded with hops decremented.
 * A frame with done clear and hops zero is for this node. A write stores the
   data and a read replaces the data with the register's value. Done is set.
+* Addresses 0x40 to 0x7F are the ring node's, and every other address, known
+  or not, is core-side.
 * A core-side address while the core is in reset is refused: refused and done
   are set, the data is returned unchanged and nothing is written.
 * An unknown address ignores a write and reads as 0, and done is set.
@@ -298,7 +305,8 @@ by the ring reset and are served during a core reset.
      - core
    * - 0x40
      - RING_STATUS, read only
-     - [0] core in reset, [15:8] refused frames (saturating at 255)
+     - [0] core in reset, [15:8] frames that this node refused (saturating at
+       255)
      - 0
      - ring
    * - 0x41
@@ -313,9 +321,11 @@ by the ring reset and are served during a core reset.
      - core
 
 CONFIG, the XSTATE registers and DTX_THRESHOLD are read while TTIs are
-despread and decided. The host changes them only while no finger is enabled,
-so that no TTI uses a mixture of old and new values. Finger registers may be
-written at any time and take effect at the next slot boundary.
+despread and decided. The host changes CONFIG, XSTATE and DTX_THRESHOLD only when every finger's
+enable has been clear for one TTI (15,360 samples) and 1,000 ``core_clk``
+cycles, so that the last processed TTI has ended and been decided. Finger
+registers may be written at any time and take effect at the next slot
+boundary.
 
 Registers of fingers at or above ``NUM_FINGERS`` read as 0 and ignore writes.
 Bits not listed read as 0. The E-TFCI table is an SRAM and keeps its contents
@@ -354,7 +364,8 @@ Core reset alone
 * The ring keeps forwarding. Frames for core-side addresses are refused from
   the fall of ``core_rst_n``, also while ``core_clk`` is stopped, until the core
   is out of reset, so no write is silently lost. The host sees the
-  refused flag and sends the frame again.
+  refused flag and sends the frame again. A frame whose last byte comes three
+  ``ring_clk`` cycles or more after the logic leaves reset is served.
 * A frame whose request to the core is waiting when the node sees the core in
   reset is refused after 7 ring cycles of that reset, unless the core answers
   first. A shorter core reset is ridden out, and the core then refuses the

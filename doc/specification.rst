@@ -332,7 +332,7 @@ half-chip 125 of the new TTI unless a further early marker comes first, ends
 its flight. Its symbols and E-DPCCH values are never used. The cut TTI is
 handed over at the end of its last pair like any processed TTI and then:
 
-* It is decided once, in TTI order, within about 620 cycles of its hand-over
+* It is decided once, in TTI order, at most 650 cycles after its hand-over
   (see Decision).
 * It is reported as DTX whatever the decoder's metric and DTX_THRESHOLD, with
   ``dtx`` 1, ``dropped`` 0, happy bit 0, RSN 0 and E-TFCI 0 (``edpcch_data`` =
@@ -630,9 +630,10 @@ RSN 0 comes back with RSN 1 and overwrites. The 2-bit RSN limits this. A new pac
 transmissions at RSN 0, 1 and 2 are all lost comes back at RSN 3 and cannot be
 told from the old packet's retransmission, so it combines onto it.
 
-Each processed TTI is decided within about 620 cycles of its symbols being
-complete, whether or not a pass is running, because its E-DPCCH soft values are
-held for only 2,000 cycles. Only the pass waits for the previous one.
+Each processed TTI is decided at most 650 cycles after its hand-over (19 to
+25 cycles after its chip-7,679 event), whether or not a pass is running,
+because its E-DPCCH soft values are held for only 2,000 cycles. Only the pass
+waits for the previous one.
 
 The pass
 ~~~~~~~~
