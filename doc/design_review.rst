@@ -537,6 +537,120 @@ scenarios of run record bench-03 show, and E5 is a trap of the fix.
      - message model run with one cut register, which fails; scenario
        ``early_next`` (half-chip 128) on the 1.1 RTL and the ECO netlist
 
+Review of the 3GPP coding change
+--------------------------------
+
+The specification had defined the DPCCH pilot pattern, the E-DPCCH code and
+the E-DCH rate matching and bit collection by tables of its own, so a user
+equipment that follows 3GPP was not received. Rows G1 to G3 are those faults,
+and G4 a fault of the hand-off constraints found with them. The changed plan
+was reviewed by a reviewer who had no part in it and was given the
+requirements, the specification and the interface notes. Rows G5 to G11 are
+that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The pilot table was not the six-pilot pattern of TS 25.211: slot by
+       slot the two patterns correlate 2, 0, -2, -2, 2, 4, -2, -2, -4, 2, -2,
+       -2, 6, 2, 4 out of 6, so the estimate is zero in frame slot 1 and has
+       the wrong sign in 8 of 15 slots. A standard user on two paths was
+       decoded as DTX or with a wrong E-TFCI in each of four TTIs.
+     - serious
+     - The 15 pilot words of TS 25.211 for six pilot bits.
+     - ``standard_user``; model self-test of the table
+   * - G2
+     - The E-DPCCH used masks of its own. Every sum of them has rank 4 but
+       the sum of all four, which has rank 2, so the code has minimum
+       distance 8 over 32 bits and 7 over the 30 sent. It is not the code of
+       TS 25.212, so a standard user's control word is decoded wrongly or as
+       DTX.
+     - serious
+     - The (32,10) TFCI basis and the information-bit order of TS 25.212,
+       coding for E-DPCCH. The decoder's transforms stay, with the received
+       values placed by the basis's first five columns and the masks and
+       output bits taken from the same table.
+     - ``standard_user`` with the control words E-TFCI 0x44, RSN 3, happy 1
+       and E-TFCI 0, RSN 0, happy 0; model self-test of distance 12 over 32
+       bits and 10 over 30
+   * - G3
+     - The pass punctured parities with one ``e`` over both streams and took
+       the channel bits triplet by triplet. TS 25.212 gives each parity
+       stream its own ``e`` (parity 1 loses ``ceil(np / 2)`` with ``a`` = 2,
+       parity 2 ``floor(np / 2)`` with ``a`` = 1) and collects the systematic
+       bits first and then the parity bits alternately, parity 2 first. Every
+       delivered soft bit of a standard user came from the wrong channel bit.
+     - serious
+     - The pass reads channel bit ``k``, ``nt + 2 i1 + 1`` or ``nt + 2 i2``
+       for each value and keeps the HARQ store and the output in triplet
+       order.
+     - every delivered TTI of every bench run; runs with odd and even ``np``
+       on each code set; model self-test of the counts and the fill
+   * - G4
+     - The hand-off SDC of each mode was written before the clock tree: no
+       propagated clock, and the port budgets, which count from the mean
+       clock arrival, reduced to the clock alone. Timed with propagated
+       clocks, every budget moved by the mean insertion delay (2.24 ns slow,
+       0.95 ns fast).
+     - serious
+     - The recipe sets the clock tree as built and reads the parasitics
+       before the mode's constraints.
+     - own check of the written SDC, seen to fail on release 1.0's
+   * - G5
+     - An entry was accepted only with ``np`` <= ``nt``, a code rate of at
+       most 1/2. At 2xSF2+2xSF4 a block of 11,484 bits gives ``nt`` = 11,520
+       and ``np`` = 23,040, so the peak rate of the largest code set was
+       dropped.
+     - moderate
+     - Entries with ``np`` <= 2 ``nt`` are accepted. The pass, the HARQ
+       region and the output need no other change, since the values stay
+       ``Nch`` and the triplets at most 11,520.
+     - run with ``np`` > ``nt``
+   * - G6
+     - The decoder was given at most 1,200 cycles, and the decision within
+       about 620, of which decoding is the first step.
+     - moderate
+     - One figure for the decoder and one bound for the decision.
+     - bench timing of every report
+   * - G7
+     - Code sets were not nested. A user whose largest set is 2xSF2 sends
+       smaller blocks on 1xSF4 or 2xSF4, but ``CODE_SET_MAX`` = 2 wrote only
+       positions 0 and 1, so such a TTI was dropped.
+     - moderate
+     - Every code set up to ``CODE_SET_MAX`` is accepted, and the positions
+       of all of them are written.
+     - run with ``CODE_SET_MAX`` = 2 and 1xSF4 and 2xSF4 entries
+   * - G8
+     - XSTATE1 to XSTATE4 reset to the subframe-0 state of code 0, which is
+       right only for subframe 0.
+     - minor
+     - The interface says that the host writes all five.
+     - none needed
+   * - G9
+     - The pass did not say whether a triplet carries the new or the combined
+       value.
+     - minor
+     - The specification says the stored values after the update.
+     - ``harq``
+   * - G10
+     - The pilot pattern holds only for a DPCCH slot format with six pilot
+       bits, and the interface did not say so.
+     - minor
+     - The interface states the slot format.
+     - none needed
+   * - G11
+     - The layout of an E-TFCI entry stood only in the specification.
+     - minor
+     - The interface gives it in the register table.
+     - none needed
+
 Where the rows stand
 --------------------
 

@@ -133,6 +133,11 @@ Antenna samples
 cycles apart, and nominally 11.07 cycles (7.68 Msample/s). The stream is
 continuous and carries one sample per half-chip, 15,360 per TTI.
 
+The user's uplink follows 3GPP as *nene-edch specification* cites it. Its
+DPCCH must use a slot format with six pilot bits (slot format 0 of TS 25.211),
+since the channel estimate correlates with that pilot pattern, and its
+E-DPDCH a code set of the E-TFCI table up to ``CODE_SET_MAX``.
+
 * A sample with ``smp_tti_start`` is half-chip 0 of a TTI whose number is
   ``smp_tti_num``. The HARQ process is that number modulo 8 and the subframe
   that number modulo 5.
@@ -217,8 +222,7 @@ is 0 until the next result.
 
 A TTI is dropped when its E-TFCI entry is not accepted (see *nene-edch
 specification*, E-TFCI table) or when both symbol banks were busy at its chip
-0. A dropped TTI clears its HARQ process, so the next TTI of that process
-overwrites. A TTI cut short by an early start marker is never dropped: it is
+0. A dropped TTI clears its HARQ process, so the next TTI of that process overwrites. A TTI cut short by an early start marker is never dropped: it is
 reported as DTX.
 
 Chip-sum pass-through
@@ -289,7 +293,8 @@ by the ring reset and are served during a core reset.
      - core
    * - 0x02 to 0x06
      - XSTATE0 to XSTATE4
-     - [24:0], x state of the long code at subframe 0 to 4
+     - [24:0], x state of the long code at subframe 0 to 4; the reset value
+       is code 0's state at subframe 0, so the host writes all five
      - 0x1000000
      - core
    * - 0x10 + f
@@ -316,7 +321,9 @@ by the ring reset and are served during a core reset.
      - ring
    * - 0x80 + e
      - ETFCI e
-     - E-TFCI table entry ``e`` (0 to 127)
+     - E-TFCI table entry ``e`` (0 to 127): [1:0] code set (0 = 1xSF4,
+       1 = 2xSF4, 2 = 2xSF2, 3 = 2xSF2+2xSF4), [15:2] ``nt`` triplets,
+       [30:16] ``np`` punctured parity bits, [31] valid
      - kept
      - core
 

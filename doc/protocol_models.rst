@@ -122,7 +122,7 @@ What we decided in this model:
   transmitter's next TTI of that process.
 - Times are not counted, but two facts of the timing are kept: a decision that
   can be made comes before the next TTI's end (the decoder and lookup need at
-  most 1,200 cycles of a 170,000-cycle TTI), and a TTI's first symbol write
+  most 650 cycles of a 170,000-cycle TTI), and a TTI's first symbol write
   comes after the previous TTI's end.
 - The lookup and the decision are one step here. The cycle model splits them.
 

@@ -236,7 +236,9 @@ macro has no collision handling.
 Long scrambling code
 --------------------
 
-The code is the uplink long code built from two 25-stage sequences:
+The code is the uplink long scrambling code of TS 25.213 (*Spreading and
+modulation (FDD)*, section 4.3.2.2, *Long scrambling sequence*), built from
+two 25-stage sequences:
 
 * ``x(i+25) = x(i+3) xor x(i)``,
 * ``y(i+25) = y(i+3) xor y(i+2) xor y(i+1) xor y(i)``, with ``y(0..24)`` all
@@ -408,7 +410,10 @@ For the SF256 control symbol ``q = floor(n / 256)`` (30 a TTI, 10 a slot):
 * ``E(q)`` is the same sum with the sign ``+1`` for ``n mod 256 < 128`` and
   ``-1`` above (E-DPCCH, C256,1).
 
-The four E-DPDCH positions are numbered as follows.
+The codes and branches are those of TS 25.213 for the DPCCH, E-DPCCH and
+E-DPDCH without a DPDCH (section 4.2.1, *Dedicated physical channels*, and
+the code allocation of section 4.3.1.2). The four E-DPDCH positions are
+numbered as follows.
 
 .. list-table::
    :header-rows: 1
@@ -432,9 +437,15 @@ The four E-DPDCH positions are numbered as follows.
 Channel estimate
 ~~~~~~~~~~~~~~~~
 
-The DPCCH is on the Q branch. Symbols 0 to 5 of each slot are pilots. Pilot
-``k`` of the slot with frame index ``3 (num mod 5) + floor(n / 2560)`` is bit
-``k`` of the pattern below. The other four DPCCH symbols are not used.
+The DPCCH is on the Q branch. Symbols 0 to 5 of each slot are pilots, as in
+the uplink DPCCH slot formats with six pilot bits (TS 25.211, *Physical
+channels and mapping of transport channels onto physical channels (FDD)*,
+section 5.2.1, *Dedicated uplink physical channels*). Pilot ``k`` of the slot
+with frame index ``3 (num mod 5) + floor(n / 2560)`` is bit ``k`` of the
+pattern below, which is the pilot bit pattern of that section for six pilot
+bits. Bits 0 and 3 are 1 in every slot, and bits 1, 2, 4 and 5 carry the frame
+synchronization words C1, C2, C3 and C4. The other four DPCCH symbols are not
+used.
 
 .. list-table::
    :header-rows: 1
@@ -456,21 +467,21 @@ The DPCCH is on the Q branch. Symbols 0 to 5 of each slot are pilots. Pilot
      - 13
      - 14
    * - pilot bits 5..0
-     - 3B
-     - 2D
-     - 1E
-     - 35
-     - 27
-     - 0F
-     - 39
-     - 16
-     - 2A
-     - 1D
-     - 33
-     - 25
-     - 0B
-     - 3C
+     - 1F
      - 19
+     - 2D
+     - 09
+     - 2B
+     - 1F
+     - 0F
+     - 0B
+     - 1D
+     - 3F
+     - 2D
+     - 3B
+     - 0B
+     - 39
+     - 39
 
 Over the six pilots of a slot the finger sums ``H = sum p_k (-j) D(q)`` with
 ``p_k`` the antipodal pilot value, in 20-bit accumulators. The estimate made in
@@ -486,7 +497,8 @@ that holds the chips:
 
 * ``y0 = Re A hr + Im A hi`` and ``y1 = Im A hr - Re A hi``,
 * ``y2 = Re B hr + Im B hi`` and ``y3 = Im B hr - Re B hi``,
-* ``F_p(k) = rs(y_p, 4, 14)`` for the positions of ``CODE_SET_MAX`` only,
+* ``F_p(k) = rs(y_p, 4, 14)`` for the positions of ``CODE_SET_MAX`` only (see
+  E-TFCI table),
 * for the E-DPCCH, ``E10 = (rs(Re E, 7, 10), rs(Im E, 7, 10))``,
   ``ye = Re E10 hr + Im E10 hi`` and ``Fe(q) = rs(ye, 4, 14)``.
 
@@ -503,35 +515,62 @@ The combiner sums the fingers exactly in 18 bits and rounds:
 
 Symbol ``k`` of position ``p`` goes to word ``p x 384 + floor(k / 10)`` of the
 TTI's bank, lane ``k mod 10`` at bits ``6 lane + 5`` to ``6 lane``. Bits 63 to 60
-are zero. Only the positions of ``CODE_SET_MAX``, sampled at chip 0, are
-written. The 30 E-DPCCH soft values are handed to the decoder with the TTI.
+are zero. Only the positions of ``CODE_SET_MAX`` (see E-TFCI table), sampled
+at chip 0, are written. The 30 E-DPCCH soft values are handed to the decoder with the TTI.
 
 E-DPCCH code and decoder
 ------------------------
 
-The ten information bits are ``x0..x6`` = E-TFCI bits 0 to 6, ``x7``, ``x8`` =
-RSN bits 0 and 1, and ``x9`` = happy bit. For ``i`` = 0 to 31 with bits
-``i0..i4`` the code uses four quadratic masks:
+The E-DPCCH is coded as in TS 25.212 (*Multiplexing and channel coding
+(FDD)*, section 4.9, *Coding for E-DPCCH*). Its ten information bits are
+``a0`` to ``a9``, where ``a0`` is the happy bit, ``a1`` and ``a2`` are RSN bits 0
+and 1, and ``a3`` to ``a9`` are E-TFCI bits 0 to 6. So ``a_n`` is bit ``n`` of the
+10-bit number ``{etfci, rsn, happy}``. The code bits are
 
-* ``Q6 = i0 i1 xor i2 i3`` and ``Q7 = i1 i2 xor i3 i4``,
-* ``Q8 = i0 i2 xor i1 i4`` and ``Q9 = i0 i3 xor i2 i4``,
-* ``b_i = (x0 i0 xor ... xor x4 i4) xor x5 xor x6 Q6 xor x7 Q7 xor x8 Q8 xor
-  x9 Q9``.
+* ``b_i = (a0 M(i,0) xor ... xor a9 M(i,9))`` for ``i`` = 0 to 29,
 
-Bits ``b_0`` to ``b_29`` are sent, ``b_i`` as E-DPCCH symbol ``i`` of the TTI,
-and the last two are punctured. This is a second-order Reed-Muller subcode
-with the first-order code in ``x0`` to ``x5`` and the masks in ``x6`` to
-``x9``.
+with the basis sequences ``M(i,n)`` of the (32,10) TFCI code (TS 25.212,
+section 4.3.3, *Coding of Transport-Format-Combination Indicator (TFCI)*).
+Bit ``b_i`` is E-DPCCH symbol ``i`` of the TTI. Rows 30 and 31 of the basis
+are not sent.
 
-The decoder takes ``r_i = ec(i)`` with ``r_30 = r_31 = 0``. For each of the 16
-mask combinations ``m`` (bit 0 selects ``Q6``, bit 3 ``Q9``) it removes the mask
-from the signs and runs a 32-point fast Hadamard transform ``F_m(j)``. It keeps
-the first largest ``|F_m(j)|`` in the order ``m`` outer, ``j`` inner. Then
-``x0..x4`` are the bits of ``j``, ``x5`` is 1 when ``F`` is negative, and
-``x6..x9`` are the bits of ``m``. If the largest magnitude is below
+The basis has a simple structure, which the decoder uses:
+
+* columns 0 to 4 of row ``i``, read as the 5-bit number ``v(i)`` with column 0
+  as bit 0, give ``v(i) = i + 1`` for ``i`` = 0 to 14 and ``v(i) = i + 2`` for ``i``
+  = 15 to 29, so rows 0 to 29 cover every ``v`` but 0 and 16,
+* column 5 is all ones,
+* columns 6 to 9 are the masks. Bit ``i`` of the words below is ``M(i,n)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - rows 29..0
+   * - 6
+     - 3B83E30A
+   * - 7
+     - 38EDD9C0
+   * - 8
+     - 35364FA8
+   * - 9
+     - 22BD761C
+
+The 32-bit code has minimum distance 12 and the 30 bits sent have 10. The
+first-order part (columns 0 to 5) is a Hadamard code over ``v``, whatever the
+masks are.
+
+The decoder places ``r(v(i)) = ec(i)`` for ``i`` = 0 to 29 and ``r(0) = r(16) =
+0``. For each of the 16 mask combinations ``m`` (bit 0 selects column 6, bit 3
+column 9) it removes the mask from the signs and runs a 32-point fast Hadamard
+transform ``F_m(j) = sum r(v) s_m(v) (-1)^(j . v)`` over ``v``, where ``s_m(v)``
+is -1 when the selected columns add to 1 in the row of ``v``. It keeps the
+first largest ``|F_m(j)|`` in the order ``m`` outer, ``j`` inner. Then ``a0`` to
+``a4`` are the bits of ``j``, ``a5`` is 1 when ``F`` is negative, and ``a6`` to
+``a9`` are the bits of ``m``. If the largest magnitude is below
 ``DTX_THRESHOLD`` the TTI is DTX, and E-TFCI, RSN and happy bit are reported as
-zero. The transforms are 13 bits wide and the decoder takes at most 1,200
-cycles.
+zero. The transforms are 13 bits wide. The decoder gives its result 610
+cycles after its start, which is the TTI's hand-over.
 
 E-TFCI table
 ------------
@@ -577,13 +616,20 @@ The table is 128 entries of 32 bits, two to a word of the 64x64 SRAM (entry
      - (0, SF2), (1, SF2), (2, SF4), (3, SF4)
      - 11,520
 
-An entry is accepted when it is valid, ``nt`` >= 1, ``np`` <= ``nt``,
-``3 nt - np = Nch`` of its code set, and its positions lie within those of the
-TTI's ``CODE_SET_MAX``. Every symbol and HARQ address of the pass is then
-bounded by the code set's count, so an unwritten or inconsistent entry can
-neither hang the back end nor reach another process's region. A TTI whose entry
-fails is dropped. The largest entry of 2xSF2+2xSF4 has ``nt`` = 5,760 and
-``np`` = 5,760.
+``CODE_SET_MAX`` is the user's largest code set. A user sends smaller blocks
+on smaller code sets (TS 25.212, *Determination of SF, modulation scheme and
+number of PhCHs needed* under section 4.8.4), so the fingers despread and the
+combiner writes the positions of every code set up to ``CODE_SET_MAX``:
+position 2 for 0, positions 2 and 3 for 1, and all four for 2 and 3.
+
+An entry is accepted when it is valid, ``nt`` >= 1, ``np`` <= 2 ``nt``,
+``3 nt - np = Nch`` of its code set, and its code set is at most the TTI's
+``CODE_SET_MAX``. Every symbol and HARQ address of the pass is then bounded by
+the code set's count, so an unwritten or inconsistent entry can neither hang
+the back end nor reach another process's region. A TTI whose entry fails is
+dropped. Since ``np`` <= 2 ``nt``, ``nt`` is at most ``Nch``. The largest entry
+of 2xSF2+2xSF4 has ``nt`` = 11,520 and ``np`` = 23,040, which leaves the
+systematic bits alone.
 
 TTI back end
 ------------
@@ -638,30 +684,52 @@ waits for the previous one.
 The pass
 ~~~~~~~~
 
-The back end works in channel-bit order throughout, one channel bit a cycle at
-most, so no second pass over the HARQ store is needed.
+The coding chain that the pass undoes is that of TS 25.212, section 4.8,
+*Coding for E-DCH*. The cell sends redundancy version 0 only, and the block
+takes entries with puncturing alone (``np`` >= 0), so the chain is:
 
-* Channel bit ``u_tot`` (0 to ``Nch - 1``) lies in physical channel ``j`` at
-  local index ``u``. With ``U_j`` = 3,840 (SF2) or 1,920 (SF4) and
-  ``R_j = U_j / 30``, ``r = floor(u / 30)``, ``c = u mod 30`` and the channel's
-  time index is ``t = PINV[c] R_j + r``.
-* ``P`` = <0, 20, 10, 5, 15, 25, 3, 13, 23, 8, 18, 28, 1, 11, 21, 6, 16, 26, 4,
+* Bit separation (*HARQ bit separation*, as for the HS-DSCH): triplet ``k``
+  (0 to ``nt - 1``) is the systematic bit ``s_k``, parity 1 bit ``p1_k`` and
+  parity 2 bit ``p2_k``.
+* Rate matching (*HARQ rate matching stage*, with ``s`` = 1 and ``r`` = 0):
+  systematic bits are never punctured. Parity 1 loses ``d1 = ceil(np / 2)``
+  bits and parity 2 loses ``d2 = floor(np / 2)``. Each parity stream ``y`` has
+  its own ``e``, with ``a1`` = 2 and ``a2`` = 1. It starts at ``nt``, and for
+  ``k`` = 0 to ``nt - 1`` in turn ``e = e - a_y d_y``, and if ``e <= 0`` then
+  ``p_y,k`` is punctured and ``e = e + a_y nt``. A punctured parity takes no
+  channel bit and is output as 0.
+* Bit collection (*HARQ bit collection*, one row for BPSK): channel bits 0 to
+  ``nt - 1`` are ``s_0`` to ``s_(nt-1)``. From channel bit ``nt`` on, the parity
+  bits that are sent alternate, starting with parity 2. The ``i``-th parity 2
+  bit sent is channel bit ``nt + 2i`` and the ``i``-th parity 1 bit sent is
+  channel bit ``nt + 2i + 1``. Parity 2 sends as many bits as parity 1 or one
+  more, so the ``Nch = 3 nt - np`` channel bits are filled exactly.
+* Physical channel segmentation, interleaving and mapping (sections 4.8.5 to
+  4.8.7): channel bit ``u_tot`` lies in physical channel ``j`` at local index
+  ``u``, in the order of the code set's table. With ``U_j`` = 3,840 (SF2) or
+  1,920 (SF4) and ``R_j = U_j / 30``, ``r = floor(u / 30)``, ``c = u mod 30``,
+  and the channel's time index is ``t = PINV[c] R_j + r``.
+  ``P`` = <0, 20, 10, 5, 15, 25, 3, 13, 23, 8, 18, 28, 1, 11, 21, 6, 16, 26, 4,
   14, 24, 19, 9, 29, 12, 2, 7, 22, 27, 17> is the column permutation of the
-  30-column second interleaver and ``PINV`` its inverse.
+  30-column second interleaver (section 4.2.11, *2nd interleaving*) and
+  ``PINV`` its inverse.
+
+The pass takes the values in triplet order, one a cycle at most: for each
+``k`` the systematic value, then parity 1 if it is sent, then parity 2 if it is
+sent. Value ``n`` of the pass (``n`` = 0 to ``Nch - 1``) is read at channel bit
+``k`` for ``s_k``, ``nt + 2 i1 + 1`` for the ``i1``-th parity 1 bit sent, and
+``nt + 2 i2`` for the ``i2``-th parity 2 bit sent. So the pass needs no second
+sweep over the HARQ store.
+
 * The new soft value is ``v = rs(sym_p(t), 1, 5)`` on an SF2 channel and
   ``v = rs(sym_p(2t) - sym_p(2t+1), 2, 5)`` on an SF4 channel, which is the SF4
   folding.
 * Process ``h`` keeps its values in bank ``h / 2`` from word ``(h mod 2) 1024``,
-  value ``u_tot`` in word ``floor(u_tot / 12)``, lane ``u_tot mod 12`` at bits
+  value ``n`` in word ``floor(n / 12)``, lane ``n mod 12`` at bits
   ``5 lane + 4`` to ``5 lane``. The stored value becomes ``sat(v + stored, 5)``
   when combining and ``v`` otherwise, and every word of the TTI is written.
-* Triplet ``k`` (0 to ``nt - 1``) takes the channel bits in the order
-  systematic, parity 1, parity 2. Parity ``m`` (``2k`` for parity 1, ``2k + 1``
-  for parity 2) is punctured by the rate-matching rule with ``e`` starting at
-  ``2 nt``: for each ``m`` in turn ``e = e - np``, and if ``e <= 0`` the parity
-  is punctured, takes no channel bit and is output as 0, and ``e = e + 2 nt``.
-  Exactly ``np`` parities are punctured, so the pass uses exactly ``Nch``
-  channel bits.
+* Triplet ``k`` leaves with the stored values of ``s_k``, ``p1_k`` and ``p2_k``
+  after the update, and 0 for a punctured parity.
 
 The triplet leaves on ``sb_data`` as {systematic, parity 1, parity 2}, with
 ``sb_first`` on the first and ``sb_last`` on the last triplet of the TTI.
@@ -751,15 +819,17 @@ From the last half-chip of a TTI at ``smp_*`` to its last triplet accepted on
    * - 64-chip window and finger and combiner flush
      - 1,450
    * - E-DPCCH decoding and E-TFCI lookup
-     - 1,200
+     - 620
    * - one streamed pass over 11,520 channel bits, with pipeline
      - 11,620
    * - total with ``sb_ready`` held high
      - about 14,300
 
-The pass stalls only on ``sb_ready``. With the largest entry 5,760 triplets
-leave in 11,520 cycles, so ``sb_ready`` may be low for up to about 15,000
-cycles of a TTI before the figure reaches the limit.
+The pass stalls only on ``sb_ready``. It takes one channel bit a cycle, and
+at most one triplet leaves a cycle. At the largest code set the 11,520 channel
+bits take 11,520 cycles, and at most 11,520 triplets leave in them, so
+``sb_ready`` may be low for up to about 15,000 cycles of a TTI before the
+figure reaches the limit.
 
 Power
 -----
