@@ -210,21 +210,21 @@ module edch_front_control #(
 
   always_comb begin
     case (slot_in_frame)
-      4'd0:    pilot_word = 8'h3B;
-      4'd1:    pilot_word = 8'h2D;
-      4'd2:    pilot_word = 8'h1E;
-      4'd3:    pilot_word = 8'h35;
-      4'd4:    pilot_word = 8'h27;
-      4'd5:    pilot_word = 8'h0F;
-      4'd6:    pilot_word = 8'h39;
-      4'd7:    pilot_word = 8'h16;
-      4'd8:    pilot_word = 8'h2A;
-      4'd9:    pilot_word = 8'h1D;
-      4'd10:   pilot_word = 8'h33;
-      4'd11:   pilot_word = 8'h25;
+      4'd0:    pilot_word = 8'h1F;
+      4'd1:    pilot_word = 8'h19;
+      4'd2:    pilot_word = 8'h2D;
+      4'd3:    pilot_word = 8'h09;
+      4'd4:    pilot_word = 8'h2B;
+      4'd5:    pilot_word = 8'h1F;
+      4'd6:    pilot_word = 8'h0F;
+      4'd7:    pilot_word = 8'h0B;
+      4'd8:    pilot_word = 8'h1D;
+      4'd9:    pilot_word = 8'h3F;
+      4'd10:   pilot_word = 8'h2D;
+      4'd11:   pilot_word = 8'h3B;
       4'd12:   pilot_word = 8'h0B;
-      4'd13:   pilot_word = 8'h3C;
-      default: pilot_word = 8'h19;
+      4'd13:   pilot_word = 8'h39;
+      default: pilot_word = 8'h39;
     endcase
   end
 
