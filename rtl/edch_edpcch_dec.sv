@@ -1,4 +1,4 @@
-// E-DPCCH maximum-likelihood decoder over the (30,10) Reed-Muller subcode.
+// E-DPCCH maximum-likelihood decoder over the (30,10) code of the TFCI basis.
 module edch_edpcch_dec (
     input  logic         clk,
     input  logic         rst_n,
@@ -35,20 +35,22 @@ module edch_edpcch_dec (
     );
 
     // MASK PATTERNS
-    // Bit i of mask_sign(m) is the mask value M_m(i) for codeword position i.
+    // Basis columns M6 to M9 by Hadamard position: bit v holds the column at the row i sent at
+    // position v (v = i + 1 below row 15, i + 2 from it). Positions 0 and 16 carry no symbol.
+    localparam logic [31:0] MASK_COLUMN [4] = '{
+        32'hEE0EC614,
+        32'hE3B6B380,
+        32'hD4D89F50,
+        32'h8AF4EC38
+    };
+
     function automatic logic [31:0] mask_sign(input logic [3:0] mask);
         logic [31:0] pattern;
-        logic        i0, i1, i2, i3, i4;
-        for (int i = 0; i < 32; i++) begin
-            i0 = i[0];
-            i1 = i[1];
-            i2 = i[2];
-            i3 = i[3];
-            i4 = i[4];
-            pattern[i] = (mask[0] & ((i0 & i1) ^ (i2 & i3)))
-                       ^ (mask[1] & ((i1 & i2) ^ (i3 & i4)))
-                       ^ (mask[2] & ((i0 & i2) ^ (i1 & i4)))
-                       ^ (mask[3] & ((i0 & i3) ^ (i2 & i4)));
+        pattern = '0;
+        for (int b = 0; b < 4; b++) begin
+            if (mask[b]) begin
+                pattern = pattern ^ MASK_COLUMN[b];
+            end
         end
         return pattern;
     endfunction
@@ -107,6 +109,10 @@ module edch_edpcch_dec (
     end
 
     // TRANSFORM ARRAY
+    function automatic int symbol_row(input int position);
+        return (position < 16) ? position - 1 : position - 2;
+    endfunction
+
     // One constant-geometry stage: out[2k] = in[k] + in[k+16], out[2k+1] = in[k] - in[k+16].
     // Five passes give the Walsh-Hadamard transform in natural order.
     // In SCAN the array shifts down by one, so value[0] walks j = 0..31.
@@ -114,14 +120,12 @@ module edch_edpcch_dec (
         for (int i = 0; i < 32; i++) begin
             case (state)
                 LOAD: begin
-                    if (i < 30) begin
-                        if (signs[i]) begin
-                            value[i] <= -WIDTH'($signed(ec_soft[8*i +: 8]));
-                        end else begin
-                            value[i] <= WIDTH'($signed(ec_soft[8*i +: 8]));
-                        end
-                    end else begin
+                    if ((i == 0) || (i == 16)) begin
                         value[i] <= '0;
+                    end else if (signs[i]) begin
+                        value[i] <= -WIDTH'($signed(ec_soft[8*symbol_row(i) +: 8]));
+                    end else begin
+                        value[i] <= WIDTH'($signed(ec_soft[8*symbol_row(i) +: 8]));
                     end
                 end
                 STAGE: begin
@@ -194,9 +198,9 @@ module edch_edpcch_dec (
             if (finish_q) begin
                 dtx <= !detected;
                 if (detected) begin
-                    etfci <= {best_mask[0], best_negative, best_index};
-                    rsn   <= best_mask[2:1];
-                    happy <= best_mask[3];
+                    etfci <= {best_mask, best_negative, best_index[4:3]};
+                    rsn   <= best_index[2:1];
+                    happy <= best_index[0];
                 end else begin
                     etfci <= '0;
                     rsn   <= '0;
