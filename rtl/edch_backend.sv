@@ -219,6 +219,8 @@ module edch_backend (
     .scan_en      (scan_en),
     .start        (pass_start),
     .code_set     (code_set),
+    .nt           (nt),
+    .np           (np),
     .read_enable  (read_enable),
     .read_address (read_address),
     .read_data    (read_data),

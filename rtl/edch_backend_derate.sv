@@ -9,7 +9,7 @@ module edch_backend_derate (
   input  logic [13:0] nt,
   input  logic [14:0] np,
 
-  // combined soft values in channel-bit order
+  // combined soft values in triplet order
   input  logic        bit_valid,
   input  logic [4:0]  bit_value,
   output logic        bit_ready,
@@ -37,8 +37,6 @@ module edch_backend_derate (
   logic        complete;
 
   slot_t       slot;
-  logic [16:0] error;           // e of the puncturing rule at the start of the triplet
-  logic [15:0] step_punctured;  // 2nt - 2np
   logic [13:0] remaining;
   logic        first;
   logic [4:0]  systematic;
@@ -54,49 +52,68 @@ module edch_backend_derate (
   );
 
   // PUNCTURING
-  // With np <= nt at most one parity bit of a triplet is punctured, so both flags follow from e at once.
-  // They are taken with the systematic bit and held, so e is only compared or added in one cycle.
-  logic punctured1;
-  logic punctured2;
-  logic punctured1_held;
-  logic punctured2_held;
+  // Each parity stream has its own e, held as it is before the step of the current triplet.
+  // Parity 1 steps by 2 ceil(np / 2), parity 2 by floor(np / 2).
+  logic signed [16:0] error1;
+  logic signed [16:0] error2;
+  logic signed [16:0] error1_stepped;
+  logic signed [16:0] error2_stepped;
+  logic signed [16:0] error1_next;
+  logic signed [16:0] error2_next;
+  logic [16:0]        drop1;
+  logic [16:0]        drop2;
+  logic               punctured1;
+  logic               punctured2;
+  logic               triplet_end;
 
-  assign punctured1 = (error <= {2'd0, np});
-  assign punctured2 = ~punctured1 & (error <= {1'b0, np, 1'b0});
+  assign drop1          = {2'd0, np} + {16'd0, np[0]};
+  assign drop2          = {3'd0, np[14:1]};
+  assign error1_stepped = error1 - $signed(drop1);
+  assign error2_stepped = error2 - $signed(drop2);
+  assign punctured1     = error1_stepped[16] | (error1_stepped == 17'sd0);
+  assign punctured2     = error2_stepped[16] | (error2_stepped == 17'sd0);
+  assign error1_next    = error1_stepped + (punctured1 ? $signed({2'd0, nt, 1'b0}) : 17'sd0);
+  assign error2_next    = error2_stepped + (punctured2 ? $signed({3'd0, nt}) : 17'sd0);
+
+  always_comb begin
+    case (slot)
+      SYSTEMATIC: triplet_end = punctured1 & punctured2;
+      PARITY1:    triplet_end = punctured2;
+      default:    triplet_end = 1'b1;
+    endcase
+  end
 
   // TRIPLETS
   assign bit_ready = active & ~fifo_full;
   assign take      = bit_valid & bit_ready;
-  assign complete  = take & (((slot == PARITY1) & punctured2_held) | (slot == PARITY2));
+  assign complete  = take & triplet_end;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      active          <= 1'b0;
-      slot            <= SYSTEMATIC;
-      first           <= 1'b0;
-      remaining       <= 14'd0;
-      error           <= 17'd0;
-      punctured1_held <= 1'b0;
-      punctured2_held <= 1'b0;
+      active    <= 1'b0;
+      slot      <= SYSTEMATIC;
+      first     <= 1'b0;
+      remaining <= 14'd0;
+      error1    <= 17'sd0;
+      error2    <= 17'sd0;
     end else if (start) begin
       active    <= 1'b1;
       slot      <= SYSTEMATIC;
       first     <= 1'b1;
       remaining <= nt;
-      error     <= {2'd0, nt, 1'b0};
+      error1    <= $signed({3'd0, nt});
+      error2    <= $signed({3'd0, nt});
     end else if (take) begin
       case (slot)
         SYSTEMATIC: begin
-          punctured1_held <= punctured1;
-          punctured2_held <= punctured2;
-          slot            <= punctured1 ? PARITY2 : PARITY1;
-        end
-        PARITY1: begin
-          if (punctured2_held) begin
-            slot <= SYSTEMATIC;
-          end else begin
+          if (~punctured1) begin
+            slot <= PARITY1;
+          end else if (~punctured2) begin
             slot <= PARITY2;
           end
+        end
+        PARITY1: begin
+          slot <= punctured2 ? SYSTEMATIC : PARITY2;
         end
         default: begin
           slot <= SYSTEMATIC;
@@ -106,19 +123,13 @@ module edch_backend_derate (
         first     <= 1'b0;
         remaining <= remaining - 14'd1;
         active    <= (remaining != 14'd1);
-        if (punctured1_held | punctured2_held) begin
-          error <= error + {1'b0, step_punctured};
-        end else begin
-          error <= error - {1'b0, np, 1'b0};
-        end
+        error1    <= error1_next;
+        error2    <= error2_next;
       end
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    if (start) begin
-      step_punctured <= {1'b0, nt, 1'b0} - {np, 1'b0};
-    end
     if (take & (slot == SYSTEMATIC)) begin
       systematic <= bit_value;
     end
@@ -133,15 +144,20 @@ module edch_backend_derate (
   logic        port_load;
   logic        port_clk;
 
+  // A punctured parity leaves as 0.
   always_comb begin
-    triplet = {first, remaining == 14'd1, systematic, 5'd0, 5'd0};
-    if (slot == PARITY1) begin
-      triplet[9:5] = bit_value;
-    end else begin
-      triplet[4:0] = bit_value;
-      if (~punctured1_held) begin
-        triplet[9:5] = parity1;
+    triplet = {first, remaining == 14'd1, systematic, parity1, bit_value};
+    case (slot)
+      SYSTEMATIC: triplet[14:10] = bit_value;
+      PARITY1:    triplet[9:5] = bit_value;
+      default:    begin
       end
+    endcase
+    if (punctured1) begin
+      triplet[9:5] = 5'd0;
+    end
+    if (punctured2) begin
+      triplet[4:0] = 5'd0;
     end
   end
 
@@ -188,6 +204,7 @@ module edch_backend_derate (
 
   // CHECKS
   assert property (@(posedge unit_clk) disable iff (rst_n !== 1'b1) ~active | ({1'b0, nt} >= np));
-  assert property (@(posedge unit_clk) disable iff (rst_n !== 1'b1) ~active | (error != 17'd0));
+  assert property (@(posedge unit_clk) disable iff (rst_n !== 1'b1) ~active | (error1 > 17'sd0));
+  assert property (@(posedge unit_clk) disable iff (rst_n !== 1'b1) ~active | (error2 > 17'sd0));
 
 endmodule

@@ -1,4 +1,4 @@
-// Pass front: channel bits in order, their de-interleaved symbol reads, SF4 folding and rounding.
+// Pass front: symbol reads in triplet order, de-interleaving, SF4 folding and rounding.
 module edch_backend_pass (
   input  logic        clk,
   input  logic        rst_n,
@@ -7,13 +7,15 @@ module edch_backend_pass (
   // held from start to the end of the pass
   input  logic        start,
   input  logic [1:0]  code_set,
+  input  logic [13:0] nt,
+  input  logic [14:0] np,
 
   // symbol bank read; the word is valid three cycles after read_enable
   output logic        read_enable,
   output logic [10:0] read_address,
   input  logic [63:0] read_data,
 
-  // new soft values in channel-bit order
+  // new soft values in triplet order
   output logic        value_valid,
   output logic [4:0]  value,
   input  logic        value_ready,
@@ -44,35 +46,20 @@ module edch_backend_pass (
 
   localparam logic [415:0] COLUMN_BASE = column_bases();
 
-  // CHANNEL SEQUENCE
-  function automatic logic [1:0] first_position(input logic [1:0] set);
-    return set[1] ? 2'd0 : 2'd2;
-  endfunction
-
-  function automatic logic [1:0] last_position(input logic [1:0] set);
-    case (set)
-      2'd0:    return 2'd2;
-      2'd2:    return 2'd1;
-      default: return 2'd3;
-    endcase
-  endfunction
+  typedef enum logic [1:0] {
+    SYSTEMATIC,
+    PARITY1,
+    PARITY2
+  } stream_t;
 
   logic        unit_clk;
   logic        active;
-  logic [2:0]  outstanding;
+  logic [3:0]  outstanding;
   logic        issue;
   logic        pop;
+  logic        triplet_end;
 
-  logic [1:0]  position;
-  logic [4:0]  column;
-  logic [6:0]  row;
-  logic [3:0]  row_lane;       // (row * symbols per bit) mod 10
-  logic [10:0] row_word;       // position * 384 + (row * symbols per bit) / 10
-  logic        fold;           // SF4 channel: two symbols a bit
-  logic        row_end;
-  logic        channel_end;
-
-  assign busy = active | (outstanding != 3'd0);
+  assign busy = active | (outstanding != 4'd0);
 
   edch_clock_gate u_unit_gate (
     .clk         (clk),
@@ -81,51 +68,181 @@ module edch_backend_pass (
     .gated_clk   (unit_clk)
   );
 
-  // Six values can be on their way to the skid buffer, so issue stops at six outstanding.
-  assign issue       = active & (outstanding != 3'd6);
-  assign fold        = position[1];
-  assign row_end     = (column == 5'd29);
-  assign channel_end = row_end & (row == (fold ? 7'd63 : 7'd127));
+  // PUNCTURING
+  // Each parity stream has its own e, held as it is before the step of the current triplet.
+  // Parity 1 steps by 2 ceil(np / 2), parity 2 by floor(np / 2).
+  logic signed [16:0] error1;
+  logic signed [16:0] error2;
+  logic signed [16:0] error1_stepped;
+  logic signed [16:0] error2_stepped;
+  logic signed [16:0] error1_next;
+  logic signed [16:0] error2_next;
+  logic [16:0]        drop1;
+  logic [16:0]        drop2;
+  logic               punctured1;
+  logic               punctured2;
+
+  assign drop1          = {2'd0, np} + {16'd0, np[0]};
+  assign drop2          = {3'd0, np[14:1]};
+  assign error1_stepped = error1 - $signed(drop1);
+  assign error2_stepped = error2 - $signed(drop2);
+  assign punctured1     = error1_stepped[16] | (error1_stepped == 17'sd0);
+  assign punctured2     = error2_stepped[16] | (error2_stepped == 17'sd0);
+  assign error1_next    = error1_stepped + (punctured1 ? $signed({2'd0, nt, 1'b0}) : 17'sd0);
+  assign error2_next    = error2_stepped + (punctured2 ? $signed({3'd0, nt}) : 17'sd0);
+
+  // TRIPLET ORDER
+  // One channel-bit counter a stream: systematic bits from 0, parity 2 from nt and parity 1 from nt + 1,
+  // the parity counters two channel bits a step.
+  stream_t     stream;
+  logic [13:0] remaining;
+  logic [13:0] systematic_bit;
+  logic [13:0] parity1_bit;
+  logic [13:0] parity2_bit;
+  logic [13:0] channel_bit;
+
+  always_comb begin
+    case (stream)
+      SYSTEMATIC: triplet_end = punctured1 & punctured2;
+      PARITY1:    triplet_end = punctured2;
+      default:    triplet_end = 1'b1;
+    endcase
+  end
+
+  always_comb begin
+    case (stream)
+      SYSTEMATIC: channel_bit = systematic_bit;
+      PARITY1:    channel_bit = parity1_bit;
+      default:    channel_bit = parity2_bit;
+    endcase
+  end
+
+  // Eight values can be on their way to the skid buffer, so issue stops at eight outstanding.
+  assign issue = active & (outstanding != 4'd8);
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      active   <= 1'b0;
-      position <= 2'd0;
-      column   <= 5'd0;
-      row      <= 7'd0;
-      row_lane <= 4'd0;
-      row_word <= 11'd0;
+      active         <= 1'b0;
+      stream         <= SYSTEMATIC;
+      remaining      <= 14'd0;
+      error1         <= 17'sd0;
+      error2         <= 17'sd0;
+      systematic_bit <= 14'd0;
+      parity1_bit    <= 14'd0;
+      parity2_bit    <= 14'd0;
     end else if (start) begin
-      active   <= 1'b1;
-      position <= first_position(code_set);
-      column   <= 5'd0;
-      row      <= 7'd0;
-      row_lane <= 4'd0;
-      row_word <= code_set[1] ? 11'd0 : 11'd768;
+      active         <= 1'b1;
+      stream         <= SYSTEMATIC;
+      remaining      <= nt;
+      error1         <= $signed({3'd0, nt});
+      error2         <= $signed({3'd0, nt});
+      systematic_bit <= 14'd0;
+      parity1_bit    <= nt + 14'd1;
+      parity2_bit    <= nt;
     end else if (issue) begin
-      if (channel_end) begin
-        active   <= (position != last_position(code_set));
-        position <= position + 2'd1;
-        column   <= 5'd0;
-        row      <= 7'd0;
-        row_lane <= 4'd0;
-        row_word <= {position + 2'd1, 9'd0} - {2'd0, position + 2'd1, 7'd0};
-      end else if (row_end) begin
-        column <= 5'd0;
-        row    <= row + 7'd1;
-        if (row_lane + (fold ? 4'd2 : 4'd1) >= 4'd10) begin
-          row_lane <= row_lane + (fold ? 4'd2 : 4'd1) - 4'd10;
-          row_word <= row_word + 11'd1;
-        end else begin
-          row_lane <= row_lane + (fold ? 4'd2 : 4'd1);
+      case (stream)
+        SYSTEMATIC: begin
+          systematic_bit <= systematic_bit + 14'd1;
+          if (~punctured1) begin
+            stream <= PARITY1;
+          end else if (~punctured2) begin
+            stream <= PARITY2;
+          end
         end
-      end else begin
-        column <= column + 5'd1;
+        PARITY1: begin
+          parity1_bit <= parity1_bit + 14'd2;
+          stream      <= punctured2 ? SYSTEMATIC : PARITY2;
+        end
+        default: begin
+          parity2_bit <= parity2_bit + 14'd2;
+          stream      <= SYSTEMATIC;
+        end
+      endcase
+      if (triplet_end) begin
+        remaining <= remaining - 14'd1;
+        active    <= (remaining != 14'd1);
+        error1    <= error1_next;
+        error2    <= error2_next;
       end
     end
   end
 
+  // PHYSICAL CHANNEL
+  // Channel bit to position and local index u, by the code set's channel sequence.
+  logic [1:0]  channel_position;
+  logic [11:0] channel_local;
+
+  always_comb begin
+    channel_position = 2'd2;
+    channel_local    = channel_bit[11:0];
+    case (code_set)
+      2'd0: begin
+      end
+      2'd1: begin
+        if (channel_bit >= 14'd1920) begin
+          channel_position = 2'd3;
+          channel_local    = 12'(channel_bit - 14'd1920);
+        end
+      end
+      2'd2: begin
+        channel_position = 2'd0;
+        if (channel_bit >= 14'd3840) begin
+          channel_position = 2'd1;
+          channel_local    = 12'(channel_bit - 14'd3840);
+        end
+      end
+      default: begin
+        if (channel_bit >= 14'd9600) begin
+          channel_position = 2'd3;
+          channel_local    = 12'(channel_bit - 14'd9600);
+        end else if (channel_bit >= 14'd7680) begin
+          channel_local = 12'(channel_bit - 14'd7680);
+        end else if (channel_bit >= 14'd3840) begin
+          channel_position = 2'd1;
+          channel_local    = 12'(channel_bit - 14'd3840);
+        end else begin
+          channel_position = 2'd0;
+        end
+      end
+    endcase
+  end
+
+  // ADDRESS PIPELINE
+  // Local index u to row u / 30 and column u mod 30, then to the symbol index 128 PINV[c] + r
+  // (2r on SF4), split into word and lane.
+  logic        local_valid;
+  logic [1:0]  local_position;
+  logic [11:0] local_index;
+  logic        place_valid;
+  logic [1:0]  place_position;
+  logic [6:0]  place_row;
+  logic [4:0]  place_column;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_valid <= 1'b0;
+      place_valid <= 1'b0;
+    end else begin
+      local_valid <= issue;
+      place_valid <= local_valid;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (issue) begin
+      local_position <= channel_position;
+      local_index    <= channel_local;
+    end
+    if (local_valid) begin
+      place_position <= local_position;
+      place_row      <= 7'(local_index / 12'd30);
+      place_column   <= 5'(local_index % 12'd30);
+    end
+  end
+
   // READ REQUEST
+  logic        fold;
+  logic [6:0]  row_symbols;
   logic [12:0] column_base;
   logic [4:0]  lane_sum;
   logic        lane_carry;
@@ -133,21 +250,24 @@ module edch_backend_pass (
   logic [3:0]  request_lane [4];
   logic [3:0]  request_fold;
 
-  assign column_base = COLUMN_BASE[13*column +: 13];
-  assign lane_sum    = {1'b0, column_base[3:0]} + {1'b0, row_lane};
+  assign fold        = place_position[1];
+  assign row_symbols = fold ? {place_row[5:0], 1'b0} : place_row;
+  assign column_base = COLUMN_BASE[13*place_column +: 13];
+  assign lane_sum    = {1'b0, column_base[3:0]} + 5'(row_symbols % 7'd10);
   assign lane_carry  = (lane_sum >= 5'd10);
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_valid <= 4'd0;
     end else begin
-      request_valid <= {request_valid[2:0], issue};
+      request_valid <= {request_valid[2:0], place_valid};
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    if (issue) begin
-      read_address    <= row_word + {2'd0, column_base[12:4]} + {10'd0, lane_carry};
+    if (place_valid) begin
+      read_address    <= ({place_position, 9'd0} - {2'd0, place_position, 7'd0}) + {2'd0, column_base[12:4]}
+                       + 11'(row_symbols / 7'd10) + {10'd0, lane_carry};
       request_lane[0] <= lane_carry ? lane_sum[3:0] - 4'd10 : lane_sum[3:0];
       request_fold[0] <= fold;
     end
@@ -190,7 +310,7 @@ module edch_backend_pass (
 
   edch_backend_fifo #(
     .WIDTH (5),
-    .DEPTH (6)
+    .DEPTH (8)
   ) u_skid (
     .clk       (unit_clk),
     .rst_n     (rst_n),
@@ -204,11 +324,11 @@ module edch_backend_pass (
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      outstanding <= 3'd0;
+      outstanding <= 4'd0;
     end else if (issue & ~pop) begin
-      outstanding <= outstanding + 3'd1;
+      outstanding <= outstanding + 4'd1;
     end else if (pop & ~issue) begin
-      outstanding <= outstanding - 3'd1;
+      outstanding <= outstanding - 4'd1;
     end
   end
 

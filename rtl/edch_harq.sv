@@ -11,12 +11,12 @@ module edch_harq (
   input  logic       combine,
   input  logic [9:0] words,           // channel bits / 12
 
-  // new soft values in channel-bit order
+  // new soft values in triplet order
   input  logic       value_valid,
   input  logic [4:0] value,
   output logic       value_ready,
 
-  // combined soft values in channel-bit order
+  // combined soft values in triplet order
   output logic       combined_valid,
   output logic [4:0] combined_value,
   input  logic       combined_ready,
