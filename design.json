@@ -77,9 +77,9 @@
       "+case=table_resets +ring_ratio=4",
       "+case=register_resets +ring_ratio=4",
       "+case=cut_reset +seed=5 +ring_ratio=4",
-      "+case=ring +ring_period_ns=50",
       "+case=ring +ring_period_ns=200",
-      "+case=early_markers +seed=6 +ring_ratio=4"
+      "+case=early_markers +seed=6 +ring_ratio=4",
+      "+case=standard_user +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

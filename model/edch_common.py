@@ -18,8 +18,11 @@ TTI_NUMBERS = 40
 SUBFRAMES = 5
 PROCESSES = 8
 
-PILOT = (0x3B, 0x2D, 0x1E, 0x35, 0x27, 0x0F, 0x39, 0x16,
-         0x2A, 0x1D, 0x33, 0x25, 0x0B, 0x3C, 0x19)
+# Pilot patterns for Npilot = 6 of the 3GPP specification Physical channels and mapping of
+# transport channels onto physical channels (FDD), clause Dedicated uplink physical channels.
+# Bit k is pilot k of the slot.
+PILOT = (0x1F, 0x19, 0x2D, 0x09, 0x2B, 0x1F, 0x0F, 0x0B,
+         0x1D, 0x3F, 0x2D, 0x3B, 0x0B, 0x39, 0x39)
 
 COLUMN_PERMUTATION = (0, 20, 10, 5, 15, 25, 3, 13, 23, 8, 18, 28, 1, 11, 21,
                       6, 16, 26, 4, 14, 24, 19, 9, 29, 12, 2, 7, 22, 27, 17)
@@ -164,29 +167,57 @@ def scrambling_code(xstate, ystate):
 
 
 # E-DPCCH CODE
-def _index_bits(i):
-    return [(i >> k) & 1 for k in range(5)]
+# Basis sequences for the (32,10) TFCI code of the 3GPP specification Multiplexing and channel
+# coding (FDD), clause Coding of transport-format-combination indicator (TFCI), which the E-DPCCH
+# coding takes over. Row i holds M_i,0 to M_i,9.
+BASIS = np.array([[int(bit) for bit in row.split()] for row in """
+1 0 0 0 0 1 0 0 0 0
+0 1 0 0 0 1 1 0 0 0
+1 1 0 0 0 1 0 0 0 1
+0 0 1 0 0 1 1 0 1 1
+1 0 1 0 0 1 0 0 0 1
+0 1 1 0 0 1 0 0 1 0
+1 1 1 0 0 1 0 1 0 0
+0 0 0 1 0 1 0 1 1 0
+1 0 0 1 0 1 1 1 1 0
+0 1 0 1 0 1 1 0 1 1
+1 1 0 1 0 1 0 0 1 1
+0 0 1 1 0 1 0 1 1 0
+1 0 1 1 0 1 0 1 0 1
+0 1 1 1 0 1 1 0 0 1
+1 1 1 1 0 1 1 1 1 1
+1 0 0 0 1 1 1 1 0 0
+0 1 0 0 1 1 1 1 0 1
+1 1 0 0 1 1 1 0 1 0
+0 0 1 0 1 1 0 1 1 1
+1 0 1 0 1 1 0 1 0 1
+0 1 1 0 1 1 0 0 1 1
+1 1 1 0 1 1 0 1 1 1
+0 0 0 1 1 1 0 1 0 0
+1 0 0 1 1 1 1 1 0 1
+0 1 0 1 1 1 1 0 1 0
+1 1 0 1 1 1 1 0 0 1
+0 0 1 1 1 1 0 0 1 0
+1 0 1 1 1 1 1 1 0 0
+0 1 1 1 1 1 1 1 1 0
+1 1 1 1 1 1 1 1 1 1
+0 0 0 0 0 1 0 0 0 0
+0 0 0 0 1 1 1 0 0 0
+""".strip().splitlines()], dtype=np.int64)
 
-
-def _masks(i):
-    i0, i1, i2, i3, i4 = _index_bits(i)
-    return ((i0 & i1) ^ (i2 & i3), (i1 & i2) ^ (i3 & i4),
-            (i0 & i2) ^ (i1 & i4), (i0 & i3) ^ (i2 & i4))
-
-
-MASK_BITS = np.array([_masks(i) for i in range(32)], dtype=np.int64)  # [i, mask 6..9]
-INDEX_BITS = np.array([_index_bits(i) for i in range(32)], dtype=np.int64)
+SENT_CODE_BITS = 30
+# Hadamard position of row i: columns 0..4 read as a 5-bit number
+HADAMARD_POSITION = BASIS[:, :5] @ (1 << np.arange(5))
+INDEX_BITS = np.array([[(v >> k) & 1 for k in range(5)] for v in range(32)], dtype=np.int64)
 
 
 def information_bits(etfci, rsn, happy):
-    return [(etfci >> k) & 1 for k in range(7)] + [rsn & 1, (rsn >> 1) & 1, happy & 1]
+    word = ((etfci & 0x7F) << 3) | ((rsn & 3) << 1) | (happy & 1)
+    return np.array([(word >> n) & 1 for n in range(10)], dtype=np.int64)
 
 
 def edpcch_codeword(etfci, rsn, happy):
-    x = information_bits(etfci, rsn, happy)
-    linear = (INDEX_BITS @ np.array(x[:5])) & 1
-    masks = (MASK_BITS @ np.array(x[6:10])) & 1
-    return linear ^ x[5] ^ masks
+    return (BASIS @ information_bits(etfci, rsn, happy)) & 1
 
 
 # E-TFCI TABLE
@@ -206,21 +237,33 @@ def entry_accepted(word, code_set_max):
 
 
 # RATE MATCHING
-def punctured_parities(nt, np_bits):
-    punctured = np.zeros(2 * nt, dtype=bool)
-    e = 2 * nt
-    for m in range(2 * nt):
-        e -= np_bits
+def punctured_parity(nt, deletions, a):
+    punctured = np.zeros(nt, dtype=bool)
+    e = nt
+    for k in range(nt):
+        e -= a * deletions
         if e <= 0:
-            punctured[m] = True
-            e += 2 * nt
+            punctured[k] = True
+            e += a * nt
     return punctured
 
 
 def triplet_present(nt, np_bits):
     present = np.ones((nt, 3), dtype=bool)
-    present[:, 1:] = ~punctured_parities(nt, np_bits).reshape(nt, 2)
+    present[:, 1] = ~punctured_parity(nt, (np_bits + 1) // 2, 2)
+    present[:, 2] = ~punctured_parity(nt, np_bits // 2, 1)
     return present
+
+
+# BIT COLLECTION
+def channel_positions(nt, np_bits):
+    """Channel bit of each transmitted value, in triplet order (s_k, p1_k, p2_k for k = 0..nt-1)."""
+    present = triplet_present(nt, np_bits)
+    position = np.zeros((nt, 3), dtype=np.int64)
+    position[:, 0] = np.arange(nt)
+    position[:, 1] = nt + 2 * (np.cumsum(present[:, 1]) - 1) + 1
+    position[:, 2] = nt + 2 * (np.cumsum(present[:, 2]) - 1)
+    return position[present]
 
 
 # SECOND INTERLEAVER

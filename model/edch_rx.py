@@ -7,17 +7,18 @@ from dataclasses import dataclass, field
 import numpy as np
 
 import edch_stim as stim
-from edch_common import (CHANNEL_BITS, CHIP0_POSITION, CODE_SET_BITS, CODE_SET_CHANNELS,
+from edch_common import (BASIS, CHANNEL_BITS, CHIP0_POSITION, CODE_SET_BITS, CODE_SET_CHANNELS,
                          CODE_SET_POSITIONS, CONFIG_RESET, CONTROL_SF, CONTROL_SYMBOLS,
-                         DTX_THRESHOLD_RESET, HARQ_VALUES_PER_WORD, INDEX_BITS, MASK_BITS,
+                         DTX_THRESHOLD_RESET, HADAMARD_POSITION, HARQ_VALUES_PER_WORD, INDEX_BITS,
                          PILOT, PILOTS_PER_SLOT, POSITIONS, PROCESSES, REG_CONFIG,
                          REG_DTX_THRESHOLD, REG_ETFCI, REG_FINGER, REG_RING_STATUS,
-                         REG_SCRATCH, REG_STATUS, REG_XSTATE, SLOT_CHIPS,
+                         REG_SCRATCH, REG_STATUS, REG_XSTATE, SENT_CODE_BITS, SLOT_CHIPS,
                          SLOTS_PER_TTI, SUBFRAMES, SYMBOLS_PER_POSITION, SYMBOLS_PER_SLOT,
                          TTI_CHIPS, TTI_NUMBERS, TTI_SAMPLES, WINDOW_SAMPLES,
-                         WORDS_PER_POSITION, XSTATE_RESET, YSTATE, antipodal, config_fields,
-                         entry_accepted, entry_fields, finger_fields, interleaver_times, rs,
-                         register_mask, sat, scrambling_code, triplet_present)
+                         WORDS_PER_POSITION, XSTATE_RESET, YSTATE, antipodal, channel_positions,
+                         config_fields, entry_accepted, entry_fields, finger_fields,
+                         interleaver_times, register_mask, rs, sat, scrambling_code,
+                         triplet_present)
 
 NUM_FINGERS = 10
 
@@ -628,22 +629,31 @@ def symbol_words(symbols, positions):
 
 
 # E-DPCCH DECODER
-HADAMARD = antipodal((INDEX_BITS @ INDEX_BITS.T) & 1)     # (-1)^popcount(i AND j)
-MASK_SIGNS = np.stack([antipodal((MASK_BITS @ np.array([(m >> k) & 1 for k in range(4)])) & 1)
-                       for m in range(16)])
+HADAMARD = antipodal((INDEX_BITS @ INDEX_BITS.T) & 1)     # (-1)^popcount(v AND j)
+SENT_POSITIONS = HADAMARD_POSITION[:SENT_CODE_BITS]
+
+
+def mask_signs(mask):
+    selected = np.array([(mask >> b) & 1 for b in range(4)])
+    signs = np.ones(32, dtype=np.int64)
+    signs[SENT_POSITIONS] = antipodal((BASIS[:SENT_CODE_BITS, 6:] @ selected) & 1)
+    return signs
+
+
+MASK_SIGNS = np.stack([mask_signs(mask) for mask in range(16)])
 
 
 def decode_edpcch(ec, threshold):
     received = np.zeros(32, dtype=np.int64)
-    received[:CONTROL_SYMBOLS] = ec
+    received[SENT_POSITIONS] = ec
     transforms = (received * MASK_SIGNS) @ HADAMARD
     best = int(np.argmax(np.abs(transforms)))   # first of equal maxima, m outer and j inner
     mask, j = divmod(best, 32)
     value = int(transforms[mask, j])
     metric = abs(value)
-    etfci = j | (int(value < 0) << 5) | ((mask & 1) << 6)
-    rsn = (mask >> 1) & 3
-    happy = (mask >> 3) & 1
+    happy = j & 1
+    rsn = (j >> 1) & 3
+    etfci = (mask << 3) | (int(value < 0) << 2) | (j >> 3)
     dtx = metric < threshold
     return {"dtx": dtx, "etfci": etfci, "rsn": rsn, "happy": happy,
             "metric": metric, "mask": mask, "j": j, "value": value}
@@ -774,7 +784,7 @@ class BackEnd:
                 values.append(rs(symbols[times], 1, 5))
             else:
                 values.append(rs(symbols[2 * times] - symbols[2 * times + 1], 2, 5))
-        values = np.concatenate(values)
+        values = np.concatenate(values)[channel_positions(nt, np_bits)]
         memory = self.memory[tti.process, :len(values)]
         if tti.combine:
             if (memory == -99).any():

@@ -3,9 +3,9 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from edch_common import (CHANNEL_BITS, CODE_SET_BITS, CODE_SET_CHANNELS, CONTROL_SF,
-                         PILOT, PILOTS_PER_SLOT, SUBFRAMES, SYMBOLS_PER_SLOT, TTI_CHIPS,
-                         YSTATE, antipodal, edpcch_codeword, interleaver_times,
-                         scrambling_code, triplet_present)
+                         PILOT, PILOTS_PER_SLOT, SENT_CODE_BITS, SUBFRAMES, SYMBOLS_PER_SLOT,
+                         TTI_CHIPS, YSTATE, antipodal, channel_positions, edpcch_codeword,
+                         interleaver_times, scrambling_code, triplet_present)
 
 
 @dataclass
@@ -49,7 +49,9 @@ def coded_packet(rng, nt):
 def collect_bits(triplets, np_bits):
     nt = len(triplets)
     present = triplet_present(nt, np_bits)
-    return triplets[present]
+    channel_bits = np.zeros(3 * nt - np_bits, dtype=np.int64)
+    channel_bits[channel_positions(nt, np_bits)] = triplets[present]
+    return channel_bits
 
 
 def physical_channels(code_set, channel_bits):
@@ -87,7 +89,7 @@ def tti_chips(signal, xstates, gains, rng):
     quadrature += gains.dpcch * antipodal(dpcch_bits(rng, subframe))[control]
 
     if signal.edch:
-        edpcch = antipodal(edpcch_codeword(signal.etfci, signal.rsn, signal.happy))[:30]
+        edpcch = antipodal(edpcch_codeword(signal.etfci, signal.rsn, signal.happy))[:SENT_CODE_BITS]
         ovsf = np.where(chips % CONTROL_SF < CONTROL_SF // 2, 1, -1)
         in_phase += gains.edpcch * edpcch[control] * ovsf
 

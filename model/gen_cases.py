@@ -10,12 +10,13 @@ from dataclasses import dataclass
 import numpy as np
 
 import edch_stim as stim
-from edch_common import (CHIP0_POSITION, CODE_SET_BITS, CODE_SET_CHANNELS, CODE_SET_POSITIONS, CONTROL_SF,
-                         LAST_CHIP_POSITION, PILOT, PILOTS_PER_SLOT, SLOT_CHIPS, YSTATE,
+from edch_common import (CHIP0_POSITION, CODE_SET_BITS, CODE_SET_CHANNELS, CODE_SET_POSITIONS, CONFIG_RESET,
+                         CONTROL_SF, DTX_THRESHOLD_RESET, LAST_CHIP_POSITION, PILOT, PILOTS_PER_SLOT, SLOT_CHIPS, YSTATE,
                          REG_CONFIG, REG_DTX_THRESHOLD, REG_ETFCI, REG_FINGER, REG_RING_STATUS,
                          REG_SCRATCH, REG_STATUS, REG_XSTATE, SUBFRAMES, TTI_CHIPS, TTI_NUMBERS,
-                         TTI_SAMPLES, WINDOW_SAMPLES, config_word, entry_fields, entry_word,
-                         finger_word, rs, scrambling_code, to_signed, xstate_for_code)
+                         TTI_SAMPLES, WINDOW_SAMPLES, config_fields, config_word, entry_fields, entry_word,
+                         finger_word, rs, scrambling_code, to_signed, triplet_present,
+                         xstate_for_code)
 from edch_rx import (CONFIG_MARGIN_CYCLES, DECISION_CYCLES, FRAME_CYCLES, NUM_FINGERS, RESET_EXIT_EDGES,
                      Model, ModelError, RingTiming, decode_edpcch)
 from edch_tx import (Gains, Path, Segment, Transmitter, TtiSignal, coded_packet, collect_bits,
@@ -84,10 +85,11 @@ class Registers:
 
 
 class Case:
-    def __init__(self, name, seed, minimum_spacing=False, release="1.0"):
+    def __init__(self, name, seed, minimum_spacing=False, release="1.0", varied_spacing=False):
         self.name = name
         self.seed = seed
         self.minimum_spacing = minimum_spacing
+        self.varied_spacing = varied_spacing
         self.release = release
         setup_rng = np.random.default_rng([seed, 0])
         self.code_number = int(setup_rng.integers(0, 1 << 24))
@@ -95,7 +97,7 @@ class Case:
         self.phase_rng = np.random.default_rng([seed, 1])
         self.gains = Gains()
         self.paths = []
-        self.signal_rms = 20.0
+        self.signal_rms = 20.0           # None: path and channel gains are amplitudes in LSB
         self.noise = 5.0
         self.fingers = []
         self.code_set_max = 3
@@ -113,6 +115,8 @@ class Case:
         self.registers = Registers()
         self.fixed_est_shift = None
         self.pilot_target = None         # real part given to every pilot sum
+        self.tuned = True                # False: the registers keep the values set in the case
+        self.exact_bits = False          # every transmitted soft bit must have the sent sign
         self.description = ""
 
     # SCENARIO BUILDING
@@ -163,6 +167,8 @@ class Case:
     def gap(self, index):
         if self.minimum_spacing:
             return 10
+        if self.varied_spacing:
+            return 10 + index % 3
         return 11 + ((index + 1) * 7 // 100 - index * 7 // 100)
 
     def layout(self):
@@ -194,6 +200,8 @@ class Case:
                          collect_bits(packet.triplets, np_bits))
 
     def scale_paths(self):
+        if self.signal_rms is None:
+            return
         data_plans = [plan for plan in self.ttis if plan.edch]
         power = self.gains.dpcch ** 2
         if data_plans:
@@ -446,7 +454,8 @@ class Case:
             samples = self.samples()
         else:
             samples = self.aim_pilots()
-        self.tune(samples)
+        if self.tuned:
+            self.tune(samples)
         words, ring_index = self.build(samples)
 
         result = self.model(words, expected_drops=self.expected_drops).run()
@@ -516,6 +525,13 @@ class Case:
         known = soft != 0
         self.bit_errors[0] += int(np.count_nonzero((soft < 0)[known] != bits[known].astype(bool)))
         self.bit_errors[1] += int(np.count_nonzero(known))
+        if self.exact_bits:
+            _, nt, np_bits, _ = entry_fields(self.entries[plan.etfci])
+            present = triplet_present(nt, np_bits)
+            wrong = np.count_nonzero(np.where(bits == 1, soft >= 0, soft <= 0)[present])
+            if wrong or soft[~present].any():
+                raise CaseError(f"{self.name}: TTI {plan.number} has {wrong} soft bits without the sent sign, "
+                                f"{np.count_nonzero(soft[~present])} punctured bits not 0")
 
 
 class SweepCase:
@@ -872,6 +888,38 @@ def case_ring():
                     "at 50 ns too")
 
 
+# A user as the air interface sends it: reset registers, both resets released at power-up, samples
+# every 10 to 12 cycles. Every code set has an odd np, so parity 1 loses one bit more than
+# parity 2 and the last channel bit is a parity-2 bit.
+STANDARD_ENTRIES = {0x44: entry_word(3, 5759, 5757), 0x00: entry_word(0, 799, 477),
+                    0x2B: entry_word(1, 1499, 657), 0x75: entry_word(2, 3001, 1323)}
+
+
+def case_standard_user():
+    case = Case("standard_user", 114, varied_spacing=True)
+    case.description = ("one user on two paths with amplitudes in LSB, CONFIG and DTX_THRESHOLD at reset, "
+                        "a TTI of DPCCH alone, then four TTIs of 2xSF2+2xSF4, 1xSF4, 2xSF4 and 2xSF2 with odd np, E-TFCI 0x44 RSN 3 "
+                        "happy 1 and E-TFCI 0 RSN 0 happy 0 among them, every soft bit as sent")
+    case.add_paths(0, (19,), (1.0,))
+    case.add_paths(1, (86,), (1.0,))
+    case.signal_rms = None
+    case.gains = Gains(dpcch=10.0, edpcch=18.0, sf2=14.0, sf4=14.0)
+    case.noise = 0.5
+    code_set_max, sym_shift, ec_shift, est_shift = config_fields(CONFIG_RESET)
+    standard_setup(case, code_set_max, [(0, 19), (1, 86)], STANDARD_ENTRIES)
+    case.registers = Registers(sym_shift, ec_shift, est_shift, DTX_THRESHOLD_RESET)
+    case.tuned = False
+    case.exact_bits = True
+
+    # Slot 0 after the fingers come on has no estimate and gives zero soft bits, so a TTI of
+    # DPCCH alone comes first.
+    case.tti(4, expect="dtx")
+    for name, (etfci, rsn, happy) in zip("abcd", ((0x44, 3, 1), (0x00, 0, 0), (0x2B, 1, 1), (0x75, 2, 0))):
+        case.add_packet(name, etfci)
+        case.tti(4 + len(case.ttis), edch=True, etfci=etfci, rsn=rsn, happy=happy, packet=name, combine=False)
+    return case
+
+
 # EARLY START MARKERS
 # Release 1.1: a processed TTI in flight (chip 0 to chip 7,679) when an early start marker comes is
 # reported as DTX at its chip 7,679 and counts for its process, and slot 0 of the next TTI has zero
@@ -1021,6 +1069,7 @@ CASES = {
     "cut_reset": case_cut_reset,
     "ring": case_ring,
     "early_markers": case_early_markers,
+    "standard_user": case_standard_user,
 }
 
 

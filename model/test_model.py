@@ -6,12 +6,13 @@ import time
 import numpy as np
 
 import edch_stim as stim
-from edch_common import (CHANNEL_BITS, CODE_SET_BITS, COLUMN_PERMUTATION, REG_XSTATE,
-                         antipodal, edpcch_codeword, entry_accepted, entry_word,
-                         interleaver_times, punctured_parities)
-from edch_rx import Model, ModelError, decode_edpcch
+from edch_common import (BASIS, CHANNEL_BITS, CODE_SET_BITS, COLUMN_PERMUTATION,
+                         HADAMARD_POSITION, PILOT, REG_XSTATE, SENT_CODE_BITS, antipodal,
+                         channel_positions, edpcch_codeword, entry_accepted, entry_word,
+                         interleaver_times, triplet_present)
+from edch_rx import BackEnd, Dump, Model, ModelError, Tti, decode_edpcch
 from gen_cases import Case, case_early_markers
-from edch_tx import Gains, collect_bits, physical_channels
+from edch_tx import Gains, coded_packet, collect_bits, physical_channels
 
 FAULT = False
 
@@ -23,8 +24,8 @@ def high_snr_case():
     case.add_paths(1, (71,), (1.0,))
     case.code_set_max = 3
     case.fingers = [(0, 6), (1, 71)]
-    case.entries = {120: entry_word(3, 5760, 5760), 77: entry_word(2, 3000, 1320),
-                    34: entry_word(1, 1500, 660), 20: entry_word(0, 800, 480)}
+    case.entries = {120: entry_word(3, 5760, 5760), 77: entry_word(2, 3001, 1323),
+                    34: entry_word(1, 1500, 660), 20: entry_word(0, 799, 477)}
     case.gains = Gains(dpcch=1.0, edpcch=2.0, sf2=4.0, sf4=4.0)
     case.noise = 0.7
     for name, etfci in (("a", 120), ("b", 77), ("c", 34), ("d", 20)):
@@ -79,11 +80,34 @@ def entry_code_set(case, plan):
     return case.entries[plan.etfci] & 3
 
 
-# E-DPCCH DECODER
+# E-DPCCH CODE
+def test_code():
+    problems = []
+    if not (BASIS[:, 5] == 1).all():
+        problems.append("column 5 is not all ones")
+    expected = [i + 1 for i in range(15)] + [i + 2 for i in range(15, 30)] + [0, 16]
+    if HADAMARD_POSITION.tolist() != expected:
+        problems.append(f"columns 0..4 give positions {HADAMARD_POSITION.tolist()}")
+
+    # The code is linear, so its distances are the weights of its nonzero words.
+    words = np.array([[(word >> n) & 1 for n in range(10)] for word in range(1024)])
+    codewords = (words @ BASIS.T) & 1
+    distance = int(codewords[1:].sum(axis=1).min())
+    if distance != 12:
+        problems.append(f"32-bit minimum distance {distance}")
+    distance = int(codewords[1:, :SENT_CODE_BITS].sum(axis=1).min())
+    if distance != 10:
+        problems.append(f"30-bit minimum distance {distance}")
+    weights = sorted(set(codewords.sum(axis=1).tolist()))
+    if weights != [0, 12, 16, 20, 32]:
+        problems.append(f"32-bit code weights {weights}")
+    return "; ".join(problems) or None
+
+
 def test_decoder():
     for word in range(1024):
-        etfci, rsn, happy = word & 0x7F, (word >> 7) & 3, (word >> 9) & 1
-        received = antipodal(edpcch_codeword(etfci, rsn, happy))[:30] * 50
+        etfci, rsn, happy = word >> 3, (word >> 1) & 3, word & 1
+        received = antipodal(edpcch_codeword(etfci, rsn, happy))[:SENT_CODE_BITS] * 50
         decoded = decode_edpcch(received, 1)
         if (decoded["etfci"], decoded["rsn"], decoded["happy"], decoded["dtx"]) != (etfci, rsn, happy, False):
             return f"word {word:03x} decoded as {decoded}"
@@ -92,7 +116,27 @@ def test_decoder():
     return None
 
 
-# RATE MATCHING
+# DPCCH PILOTS
+# Frame synchronization words, slot 0 first
+SYNC_WORDS = {1: "100011110101100", 2: "101001101110000", 4: "110001001101011", 5: "001010000111011"}
+
+
+def test_pilots():
+    for slot, word in enumerate(PILOT):
+        if word & 0x09 != 0x09:
+            return f"slot {slot}: pilot word {word:02x} has bit 0 or 3 clear"
+    for bit, sequence in SYNC_WORDS.items():
+        column = "".join(str((word >> bit) & 1) for word in PILOT)
+        if column != sequence:
+            return f"pilot bit {bit} over the slots is {column}, not {sequence}"
+        chips = antipodal([int(c) for c in sequence])
+        correlation = [int(chips @ np.roll(chips, shift)) for shift in range(15)]
+        if correlation != [15] + [-1] * 14:
+            return f"pilot bit {bit}: periodic autocorrelation {correlation}"
+    return None
+
+
+# RATE MATCHING AND BIT COLLECTION
 def test_puncturing():
     checked = 0
     for code_set, channel_bits in enumerate(CODE_SET_BITS):
@@ -100,17 +144,59 @@ def test_puncturing():
             np_bits = 3 * nt - channel_bits
             if not 0 <= np_bits <= nt:
                 continue
+            entry = f"cs {code_set} nt {nt} np {np_bits}"
             if not entry_accepted(entry_word(code_set, nt, np_bits), 3):
-                return f"entry cs {code_set} nt {nt} np {np_bits} not accepted"
-            punctured = punctured_parities(nt, np_bits)
-            if np.count_nonzero(punctured) != np_bits:
-                return f"cs {code_set} nt {nt} np {np_bits}: {np.count_nonzero(punctured)} punctured"
-            triplets = np.zeros((nt, 3), dtype=np.int64)
-            if len(collect_bits(triplets, np_bits)) != channel_bits:
-                return f"cs {code_set} nt {nt} np {np_bits}: channel bit count differs"
+                return f"entry {entry} not accepted"
+            present = triplet_present(nt, np_bits)
+            lost = (nt - present.sum(axis=0)).tolist()
+            if lost != [0, (np_bits + 1) // 2, np_bits // 2]:
+                return f"{entry}: systematic, parity 1 and parity 2 lose {lost} bits"
+
+            positions = channel_positions(nt, np_bits)
+            if not np.array_equal(np.sort(positions), np.arange(channel_bits)):
+                return f"{entry}: transmitted bits do not fill the {channel_bits} channel bits exactly"
+            stream = np.broadcast_to(np.arange(3), (nt, 3))[present]
+            for number, offset in ((1, 1), (2, 0)):
+                sent = positions[stream == number]
+                if not np.array_equal(sent, nt + offset + 2 * np.arange(len(sent))):
+                    return f"{entry}: parity {number} is not on every second channel bit from {nt + offset}"
             checked += 1
     if checked != 4164:
         return f"{checked} accepted entries, 4164 expected"
+    return None
+
+
+# ROUND TRIP WITHOUT NOISE
+def test_round_trip():
+    rng = np.random.default_rng(11)
+    backend = BackEnd(Dump(None))
+    entries = [(0, 800, 480), (0, 799, 477), (1, 1500, 660), (1, 1499, 657), (2, 3000, 1320),
+               (2, 3001, 1323), (3, 5760, 5760), (3, 5759, 5757), (0, 641, 3), (2, 2560, 0)]
+    for code_set, nt, np_bits in entries:
+        sent = coded_packet(rng, nt)
+        tti = Tti(0, 0, 0, True, 0)
+        tti.symbols = np.zeros((4, CHANNEL_BITS[2]), dtype=np.int64)
+        for position, (sf, symbols) in physical_channels(code_set, collect_bits(sent, np_bits)).items():
+            if sf == 2:
+                tti.symbols[position] = 8 * symbols
+            else:
+                tti.symbols[position, 0::2] = 8 * symbols
+                tti.symbols[position, 1::2] = -8 * symbols
+        first = len(backend.triplets)
+        backend.run_pass(tti, entry_word(code_set, nt, np_bits))
+        words = np.array(backend.triplets[first:])
+        soft = np.stack([(words >> shift) & 31 for shift in (10, 5, 0)], axis=1)
+        soft = np.where(soft > 15, soft - 32, soft)
+        expected = np.where(triplet_present(nt, np_bits), 4 * antipodal(sent), 0)
+        if not np.array_equal(soft, expected):
+            wrong = np.count_nonzero(soft != expected)
+            return f"cs {code_set} nt {nt} np {np_bits}: {wrong} of {3 * nt} soft bits differ from those sent"
+
+    for etfci, rsn, happy in ((0x44, 3, 1), (0, 0, 0)):
+        received = 20 * antipodal(edpcch_codeword(etfci, rsn, happy))[:SENT_CODE_BITS]
+        decoded = decode_edpcch(received, 400)
+        if (decoded["dtx"], decoded["etfci"], decoded["rsn"], decoded["happy"]) != (False, etfci, rsn, happy):
+            return f"E-TFCI {etfci} RSN {rsn} happy {happy} decoded as {decoded}"
     return None
 
 
@@ -192,7 +278,8 @@ def test_early_markers():
     return None
 
 
-TESTS = [test_decoder, test_puncturing, test_interleaver, test_high_snr, test_early_markers]
+TESTS = [test_code, test_decoder, test_pilots, test_puncturing, test_round_trip, test_interleaver,
+         test_high_snr, test_early_markers]
 
 
 def main():
