@@ -33,6 +33,9 @@ POSITIONS = 4
 SYMBOLS_PER_POSITION = TTI_CHIPS // 2
 WORDS_PER_POSITION = SYMBOLS_PER_POSITION // 10
 CODE_SET_POSITIONS = ((2,), (2, 3), (0, 1), (0, 1, 2, 3))
+# A user sends smaller blocks on smaller code sets, so every set up to CODE_SET_MAX is written
+WRITTEN_POSITIONS = tuple(tuple(sorted(set().union(*CODE_SET_POSITIONS[:code_set_max + 1])))
+                          for code_set_max in range(len(CODE_SET_POSITIONS)))
 CODE_SET_CHANNELS = (
     ((2, 4),),
     ((2, 4), (3, 4)),
@@ -231,21 +234,17 @@ def entry_fields(word):
 
 def entry_accepted(word, code_set_max):
     code_set, nt, np_bits, valid = entry_fields(word)
-    return (valid == 1 and nt >= 1 and np_bits <= nt
+    return (valid == 1 and nt >= 1 and np_bits <= 2 * nt
             and 3 * nt - np_bits == CODE_SET_BITS[code_set]
-            and set(CODE_SET_POSITIONS[code_set]) <= set(CODE_SET_POSITIONS[code_set_max]))
+            and code_set <= code_set_max)
 
 
 # RATE MATCHING
+# The e rule in closed form. With deletions <= nt, e stays in (0, a nt] after each step, so
+# the punctures up to and including bit k number floor(((k + 1) a deletions - nt) / (a nt)) + 1.
 def punctured_parity(nt, deletions, a):
-    punctured = np.zeros(nt, dtype=bool)
-    e = nt
-    for k in range(nt):
-        e -= a * deletions
-        if e <= 0:
-            punctured[k] = True
-            e += a * nt
-    return punctured
+    count = (np.arange(nt + 1) * a * deletions - nt) // (a * nt) + 1
+    return np.diff(count) > 0
 
 
 def triplet_present(nt, np_bits):

@@ -8,17 +8,17 @@ import numpy as np
 
 import edch_stim as stim
 from edch_common import (BASIS, CHANNEL_BITS, CHIP0_POSITION, CODE_SET_BITS, CODE_SET_CHANNELS,
-                         CODE_SET_POSITIONS, CONFIG_RESET, CONTROL_SF, CONTROL_SYMBOLS,
-                         DTX_THRESHOLD_RESET, HADAMARD_POSITION, HARQ_VALUES_PER_WORD, INDEX_BITS,
+                         CONFIG_RESET, CONTROL_SF, CONTROL_SYMBOLS, DTX_THRESHOLD_RESET,
+                         HADAMARD_POSITION, HARQ_VALUES_PER_WORD, INDEX_BITS,
                          PILOT, PILOTS_PER_SLOT, POSITIONS, PROCESSES, REG_CONFIG,
                          REG_DTX_THRESHOLD, REG_ETFCI, REG_FINGER, REG_RING_STATUS,
                          REG_SCRATCH, REG_STATUS, REG_XSTATE, SENT_CODE_BITS, SLOT_CHIPS,
                          SLOTS_PER_TTI, SUBFRAMES, SYMBOLS_PER_POSITION, SYMBOLS_PER_SLOT,
                          TTI_CHIPS, TTI_NUMBERS, TTI_SAMPLES, WINDOW_SAMPLES,
-                         WORDS_PER_POSITION, XSTATE_RESET, YSTATE, antipodal, channel_positions,
-                         config_fields, entry_accepted, entry_fields, finger_fields,
-                         interleaver_times, register_mask, rs, sat, scrambling_code,
-                         triplet_present)
+                         WORDS_PER_POSITION, WRITTEN_POSITIONS, XSTATE_RESET, YSTATE, antipodal,
+                         channel_positions, config_fields, entry_accepted, entry_fields,
+                         finger_fields, interleaver_times, register_mask, rs, sat,
+                         scrambling_code, triplet_present)
 
 NUM_FINGERS = 10
 
@@ -514,7 +514,7 @@ class Dump:
 
 def despread(tti, samples_i, samples_q, accepted, states, dump, num_fingers):
     code_set_max, sym_shift, ec_shift, est_shift = config_fields(tti.config)
-    positions = CODE_SET_POSITIONS[code_set_max]
+    positions = WRITTEN_POSITIONS[code_set_max]
     a, s = scrambling_code(tti.xstate, YSTATE[tti.subframe])
     combined = np.zeros((POSITIONS, SYMBOLS_PER_POSITION), dtype=np.int64)
     combined_control = np.zeros(CONTROL_SYMBOLS, dtype=np.int64)
@@ -1121,7 +1121,7 @@ def main():
                              "per slot and finger a SLOT line (configuration, fresh flag, weight used, pilot "
                              "sums, estimate made); CTRL lines with the SF256 sums, the 10-bit E-DPCCH value and "
                              "Fe per control symbol; FP lines with F_p of every finger and chip pair k "
-                             "(positions 0..3, '-' outside the maximum code set); SYM lines with symbol buffer "
+                             "(positions 0..3, '-' for positions not written); SYM lines with symbol buffer "
                              "words and addresses; EC lines with the combined sum and ec per control symbol; "
                              "DEC lines with the best mask, index, transform value and metric; DECIDE lines "
                              "with the report and combine decision; HARQ lines with the words written back")

@@ -10,12 +10,12 @@ from dataclasses import dataclass
 import numpy as np
 
 import edch_stim as stim
-from edch_common import (CHIP0_POSITION, CODE_SET_BITS, CODE_SET_CHANNELS, CODE_SET_POSITIONS, CONFIG_RESET,
+from edch_common import (CHIP0_POSITION, CODE_SET_BITS, CODE_SET_CHANNELS, CONFIG_RESET,
                          CONTROL_SF, DTX_THRESHOLD_RESET, LAST_CHIP_POSITION, PILOT, PILOTS_PER_SLOT, SLOT_CHIPS, YSTATE,
                          REG_CONFIG, REG_DTX_THRESHOLD, REG_ETFCI, REG_FINGER, REG_RING_STATUS,
                          REG_SCRATCH, REG_STATUS, REG_XSTATE, SUBFRAMES, TTI_CHIPS, TTI_NUMBERS,
-                         TTI_SAMPLES, WINDOW_SAMPLES, config_fields, config_word, entry_fields, entry_word,
-                         finger_word, rs, scrambling_code, to_signed, triplet_present,
+                         TTI_SAMPLES, WINDOW_SAMPLES, WRITTEN_POSITIONS, config_fields, config_word,
+                         entry_fields, entry_word, finger_word, rs, scrambling_code, to_signed, triplet_present,
                          xstate_for_code)
 from edch_rx import (CONFIG_MARGIN_CYCLES, DECISION_CYCLES, FRAME_CYCLES, NUM_FINGERS, RESET_EXIT_EDGES,
                      Model, ModelError, RingTiming, decode_edpcch)
@@ -31,7 +31,7 @@ DTX_THRESHOLD_ALWAYS = 0x1FFF      # above any E-DPCCH metric, so every TTI is D
 # A table read aimed at a decision can land its request in the six cycles from the lookup request
 # on, in which the back end holds ring accesses off. Both figures are latencies of the RTL, read
 # off its simulation: from the sample that carries a TTI's last chip to the lookup request (two
-# cycles more for each position of CODE_SET_MAX), and from queueing a frame to its table request
+# cycles more for each written position), and from queueing a frame to its table request
 # (up to three cycles more, by the ring clock's phase). A change of either moves the reads off the
 # lock, where they are still plain reads, so each case spreads its aims over some 40 cycles.
 LOOKUP_AFTER_LAST_CHIP = 629
@@ -281,7 +281,7 @@ class Case:
                 address, offset = action.payload
                 last_chip = plan.first_sample + TTI_SAMPLES + LAST_CHIP_POSITION
                 lookup = int(cycles[last_chip]) + LOOKUP_AFTER_LAST_CHIP + offset \
-                    + 2 * len(CODE_SET_POSITIONS[self.code_set_max])
+                    + 2 * len(WRITTEN_POSITIONS[self.code_set_max])
                 queued = lookup - TABLE_REQUEST_CYCLES
                 sample = int(np.searchsorted(cycles, queued, side="right")) - 1
                 after[sample].append(("ring", address, 0, True, queued - int(cycles[sample])))
@@ -359,7 +359,7 @@ class Case:
             plan = self.plan_for(tti)
             if not tti.processed or tti.combined is None or plan is None or not plan.edch:
                 continue
-            positions = CODE_SET_POSITIONS[self.code_set_max]
+            positions = WRITTEN_POSITIONS[self.code_set_max]
             symbols.append(np.abs(tti.combined[list(positions)]).ravel())
             control.append(np.abs(tti.combined_control))
         if symbols:

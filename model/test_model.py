@@ -7,8 +7,8 @@ import numpy as np
 
 import edch_stim as stim
 from edch_common import (BASIS, CHANNEL_BITS, CODE_SET_BITS, COLUMN_PERMUTATION,
-                         HADAMARD_POSITION, PILOT, REG_XSTATE, SENT_CODE_BITS, antipodal,
-                         channel_positions, edpcch_codeword, entry_accepted, entry_word,
+                         HADAMARD_POSITION, PILOT, REG_XSTATE, SENT_CODE_BITS, WRITTEN_POSITIONS,
+                         antipodal, channel_positions, edpcch_codeword, entry_accepted, entry_word,
                          interleaver_times, triplet_present)
 from edch_rx import BackEnd, Dump, Model, ModelError, Tti, decode_edpcch
 from gen_cases import Case, case_early_markers
@@ -136,13 +136,43 @@ def test_pilots():
     return None
 
 
+# E-TFCI ENTRIES
+def test_acceptance():
+    problems = []
+    for code_set, channel_bits in enumerate(CODE_SET_BITS):
+        # 3 nt - np = Nch puts np = 2 nt at nt = Nch and np = 2 nt + 1 at nt = Nch + 1
+        if not entry_accepted(entry_word(code_set, channel_bits, 2 * channel_bits), 3):
+            problems.append(f"cs {code_set} np = 2 nt refused")
+        if entry_accepted(entry_word(code_set, channel_bits + 1, 2 * channel_bits + 3), 3):
+            problems.append(f"cs {code_set} np = 2 nt + 1 accepted")
+    for code_set, channel_bits in enumerate(CODE_SET_BITS):
+        nt = channel_bits // 2
+        accepted = entry_accepted(entry_word(code_set, nt, 3 * nt - channel_bits), 2)
+        if accepted != (code_set <= 2):
+            problems.append(f"cs {code_set} {'accepted' if accepted else 'refused'} at CODE_SET_MAX 2")
+    if WRITTEN_POSITIONS != ((2,), (2, 3), (0, 1, 2, 3), (0, 1, 2, 3)):
+        problems.append(f"written positions {WRITTEN_POSITIONS}")
+    return "; ".join(problems) or None
+
+
 # RATE MATCHING AND BIT COLLECTION
+def e_rule(nt, deletions, a):
+    punctured = np.zeros(nt, dtype=bool)
+    e = nt
+    for k in range(nt):
+        e -= a * deletions
+        if e <= 0:
+            punctured[k] = True
+            e += a * nt
+    return punctured
+
+
 def test_puncturing():
     checked = 0
     for code_set, channel_bits in enumerate(CODE_SET_BITS):
-        for nt in range(1, channel_bits // 2 + 1):
+        for nt in range(1, channel_bits + 1):
             np_bits = 3 * nt - channel_bits
-            if not 0 <= np_bits <= nt:
+            if not 0 <= np_bits <= 2 * nt:
                 continue
             entry = f"cs {code_set} nt {nt} np {np_bits}"
             if not entry_accepted(entry_word(code_set, nt, np_bits), 3):
@@ -151,6 +181,11 @@ def test_puncturing():
             lost = (nt - present.sum(axis=0)).tolist()
             if lost != [0, (np_bits + 1) // 2, np_bits // 2]:
                 return f"{entry}: systematic, parity 1 and parity 2 lose {lost} bits"
+            # the e rule step by step at both ends and on every 50th entry
+            if nt % 50 == 0 or np_bits < 4 or np_bits > 2 * nt - 4:
+                for number, deletions, a in ((1, (np_bits + 1) // 2, 2), (2, np_bits // 2, 1)):
+                    if not np.array_equal(present[:, number], ~e_rule(nt, deletions, a)):
+                        return f"{entry}: parity {number} differs from the e rule"
 
             positions = channel_positions(nt, np_bits)
             if not np.array_equal(np.sort(positions), np.arange(channel_bits)):
@@ -161,8 +196,8 @@ def test_puncturing():
                 if not np.array_equal(sent, nt + offset + 2 * np.arange(len(sent))):
                     return f"{entry}: parity {number} is not on every second channel bit from {nt + offset}"
             checked += 1
-    if checked != 4164:
-        return f"{checked} accepted entries, 4164 expected"
+    if checked != 16644:
+        return f"{checked} accepted entries, 16644 expected"
     return None
 
 
@@ -171,7 +206,8 @@ def test_round_trip():
     rng = np.random.default_rng(11)
     backend = BackEnd(Dump(None))
     entries = [(0, 800, 480), (0, 799, 477), (1, 1500, 660), (1, 1499, 657), (2, 3000, 1320),
-               (2, 3001, 1323), (3, 5760, 5760), (3, 5759, 5757), (0, 641, 3), (2, 2560, 0)]
+               (2, 3001, 1323), (3, 5760, 5760), (3, 5759, 5757), (0, 641, 3), (2, 2560, 0),
+               (3, 11520, 23040), (1, 2001, 2163), (0, 1919, 3837)]
     for code_set, nt, np_bits in entries:
         sent = coded_packet(rng, nt)
         tti = Tti(0, 0, 0, True, 0)
@@ -278,7 +314,7 @@ def test_early_markers():
     return None
 
 
-TESTS = [test_code, test_decoder, test_pilots, test_puncturing, test_round_trip, test_interleaver,
+TESTS = [test_code, test_decoder, test_pilots, test_acceptance, test_puncturing, test_round_trip, test_interleaver,
          test_high_snr, test_early_markers]
 
 
