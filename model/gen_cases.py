@@ -801,19 +801,27 @@ def case_harq():
 def case_invalid():
     case = Case("invalid", 106, minimum_spacing=True)
     case.description = ("inconsistent entry, code set outside CODE_SET_MAX, false detection on an all-ones entry, "
-                        "TTI count from 39 to 0 without a start marker, a table read in each decision")
+                        "TTI count from 39 to 0 without a start marker, a table read in each decision; then at "
+                        "CODE_SET_MAX 2 a TTI of 1xSF4 and one of 2xSF4 with nt < np < 2 nt delivered")
     case.add_paths(0, (8,), (1.0,))
     case.add_paths(1, (90,), (1.0,))
-    standard_setup(case, 1, [(0, 8), (1, 90)],
-                   {50: entry_word(1, 1300, 100), 51: entry_word(2, 3000, 1320), 52: entry_word(1, 1500, 660)})
+    standard_setup(case, 2, [(0, 8), (1, 90)],
+                   {50: entry_word(1, 1300, 100), 51: entry_word(3, 5760, 5760), 52: entry_word(1, 1500, 660),
+                    53: entry_word(0, 701, 183), 54: entry_word(1, 2001, 2163)})
     case.gains = Gains(dpcch=1.0, edpcch=1.5, sf2=0.0, sf4=3.5)
     case.add_packet("a", 52)
+    case.add_packet("b", 53)
+    case.add_packet("c", 54)
     decisions = [case.tti(39, edch=True, etfci=50, rsn=0, happy=1, packet="a", expect="dropped"),
                  case.tti(0, marker=False, edch=True, etfci=51, rsn=0, happy=0, packet="a", expect="dropped"),
                  case.tti(1, marker=False, expect="dropped")]
     case.false_detection = True
     for tti, offset in zip(decisions, (4, 0, 8)):
         case.at(tti, 0, "aim", REG_ETFCI + 52, offset)
+
+    # smaller blocks on the nested code sets
+    case.tti(2, marker=False, edch=True, etfci=53, rsn=0, happy=1, packet="b", combine=False)
+    case.tti(3, marker=False, edch=True, etfci=54, rsn=1, happy=0, packet="c", combine=False)
     return case
 
 
@@ -890,16 +898,19 @@ def case_ring():
 
 # A user as the air interface sends it: reset registers, both resets released at power-up, samples
 # every 10 to 12 cycles. Every code set has an odd np, so parity 1 loses one bit more than
-# parity 2 and the last channel bit is a parity-2 bit.
+# parity 2 and the last channel bit is a parity-2 bit. The largest entry of 2xSF2+2xSF4 comes
+# last, with every parity bit punctured.
 STANDARD_ENTRIES = {0x44: entry_word(3, 5759, 5757), 0x00: entry_word(0, 799, 477),
-                    0x2B: entry_word(1, 1499, 657), 0x75: entry_word(2, 3001, 1323)}
+                    0x2B: entry_word(1, 1499, 657), 0x75: entry_word(2, 3001, 1323),
+                    0x7F: entry_word(3, 11520, 23040)}
 
 
 def case_standard_user():
     case = Case("standard_user", 114, varied_spacing=True)
     case.description = ("one user on two paths with amplitudes in LSB, CONFIG and DTX_THRESHOLD at reset, "
-                        "a TTI of DPCCH alone, then four TTIs of 2xSF2+2xSF4, 1xSF4, 2xSF4 and 2xSF2 with odd np, E-TFCI 0x44 RSN 3 "
-                        "happy 1 and E-TFCI 0 RSN 0 happy 0 among them, every soft bit as sent")
+                        "a TTI of DPCCH alone, then four TTIs of 2xSF2+2xSF4, 1xSF4, 2xSF4 and 2xSF2 with odd np, "
+                        "E-TFCI 0x44 RSN 3 happy 1 and E-TFCI 0 RSN 0 happy 0 among them, and 2xSF2+2xSF4 with "
+                        "every parity bit punctured, every soft bit as sent")
     case.add_paths(0, (19,), (1.0,))
     case.add_paths(1, (86,), (1.0,))
     case.signal_rms = None
@@ -914,7 +925,8 @@ def case_standard_user():
     # Slot 0 after the fingers come on has no estimate and gives zero soft bits, so a TTI of
     # DPCCH alone comes first.
     case.tti(4, expect="dtx")
-    for name, (etfci, rsn, happy) in zip("abcd", ((0x44, 3, 1), (0x00, 0, 0), (0x2B, 1, 1), (0x75, 2, 0))):
+    blocks = ((0x44, 3, 1), (0x00, 0, 0), (0x2B, 1, 1), (0x75, 2, 0), (0x7F, 0, 1))
+    for name, (etfci, rsn, happy) in zip("abcde", blocks):
         case.add_packet(name, etfci)
         case.tti(4 + len(case.ttis), edch=True, etfci=etfci, rsn=rsn, happy=happy, packet=name, combine=False)
     return case
