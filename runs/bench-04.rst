@@ -296,3 +296,180 @@ Not checked and weaknesses
 - Release 1.1's design description in ``eco/eco1`` reads the same cases, so
   its bench fails on the frozen RTL until that is changed too.
 - ``runs/runs.csv`` holds layout figures, so this run has no row there.
+
+G5 and G7: full parity puncturing and nested code sets
+------------------------------------------------------
+
+Two more rules of the block kept out a standard user. An entry was accepted
+only with ``np <= nt``, while 3GPP rate matching may puncture every parity bit
+(a block of 11,484 bits on 2xSF2+2xSF4 has ``nt`` = 11,520 and ``np`` =
+23,040). And an entry's positions had to lie within those of
+``CODE_SET_MAX``, while 3GPP code sets are nested, so a user whose largest
+set is 2xSF2 sends its smaller blocks on 1xSF4 or 2xSF4, which are not on
+positions 0 and 1.
+
+Model
+~~~~~
+
+- An entry is accepted when it is valid, ``nt >= 1``, ``np <= 2 nt``,
+  ``3 nt - np = Nch`` of its code set and its code set is at most
+  ``CODE_SET_MAX``. Systematic bits are still never punctured, and the split
+  ``ceil(np/2)`` and ``floor(np/2)`` and both ``e`` rules are unchanged.
+- The fingers and the combiner write the positions of every code set up to
+  ``CODE_SET_MAX`` (``WRITTEN_POSITIONS``): position 2 at 0, positions 2 and
+  3 at 1, and all four at 2 and 3. The case generator's tuning and the lookup
+  latency of its aimed table reads count the same positions.
+- The per-stream ``e`` rule is computed in closed form. While ``d <= nt``,
+  which the acceptance rule guarantees, ``e`` stays in ``(0, a nt]`` after
+  every step, so the count of punctures up to bit ``k`` is
+  ``floor(((k + 1) a d - nt) / (a nt)) + 1``. The self-test compares it with
+  the step-by-step rule.
+
+With the model changed and the case generator not yet, ``make cases-check``
+wrote all twelve committed cases byte for byte, since none had an entry with
+``np > nt`` or ran at ``CODE_SET_MAX`` 2.
+
+Cases
+~~~~~
+
+We added TTIs to two existing runs rather than a new run.
+
+- ``standard_user`` ends with TTI 9, E-TFCI 0x7F, RSN 0, happy 1, on
+  2xSF2+2xSF4 with ``nt`` = 11,520 and ``np`` = 23,040 (report 0x27F). Every
+  parity value leaves as 0, and every systematic value has the sent sign.
+- ``invalid`` runs at ``CODE_SET_MAX`` 2. Its entry outside the maximum is
+  now 2xSF2+2xSF4 (5,760 and 5,760). After its three dropped TTIs it delivers
+  TTI 2, E-TFCI 53 on 1xSF4 with ``nt`` = 701 and ``np`` = 183 (report
+  0x235), and TTI 3, E-TFCI 54 on 2xSF4 with ``nt`` = 2,001 and ``np`` =
+  2,163, odd and between ``nt`` and ``2 nt`` (report 0x0B6). Its aimed reads
+  now count four positions in the lookup latency. Should the RTL's latency
+  not grow with the written positions, they land 4 cycles earlier than aimed
+  and stay plain reads.
+
+``make cases-check`` passes on the committed tree. The other ten cases are
+byte for byte as before. No run was added, so ``design.json`` is unchanged.
+
+Model self-test
+~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   PASS test_code (0.0 s)
+   PASS test_decoder (0.1 s)
+   PASS test_pilots (0.0 s)
+   PASS test_acceptance (0.0 s)
+   PASS test_puncturing (33.9 s)
+   PASS test_round_trip (0.1 s)
+   PASS test_interleaver (0.0 s)
+   PASS test_high_snr (1.8 s)
+   PASS test_early_markers (4.4 s)
+   9 passed, 0 failed
+
+``test_acceptance`` checks ``np = 2 nt`` accepted and ``2 nt + 1`` refused on
+every code set (the consistent entries ``(Nch, 2 Nch)`` and ``(Nch + 1,
+2 Nch + 3)``), code sets 0, 1 and 2 accepted and 3 refused at
+``CODE_SET_MAX`` 2, and the written positions. ``test_puncturing`` now walks
+all 16,644 accepted entries, against 4,164, and compares the closed form
+with the step-by-step ``e`` rule at both ends of every code set and on every
+50th entry. ``test_round_trip`` adds 11,520/23,040 on 2xSF2+2xSF4, 2,001/2,163
+on 2xSF4 and 1,919/3,837 on 1xSF4. The whole check took 44 s, against 26 s,
+most of it in ``test_puncturing``.
+
+Each check was seen to fail on a scratch copy of the model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - acceptance
+     - the old rule and written positions
+     - ``cs 0 np = 2 nt refused; ...; cs 3 np = 2 nt refused; cs 0 refused
+       at CODE_SET_MAX 2; cs 1 refused at CODE_SET_MAX 2; written positions
+       ((2,), (2, 3), (0, 1), (0, 1, 2, 3))``
+   * - puncturing
+     - the old rule
+     - ``entry cs 0 nt 961 np 963 not accepted``
+   * - acceptance
+     - ``np <= 3 nt``
+     - ``cs 0 np = 2 nt + 1 accepted; ...; cs 3 np = 2 nt + 1 accepted``
+   * - puncturing
+     - the closed form divided by ``a nt + 1``
+     - ``cs 0 nt 642 np 6: systematic, parity 1 and parity 2 lose [0, 3, 2]
+       bits``
+
+RTL without G5 and G7
+~~~~~~~~~~~~~~~~~~~~~
+
+We ran both changed runs on the RTL at 810e646, which has the 3GPP pilot
+words and still the old E-DPCCH code, bit order and entry rule. With the
+committed cases both fail at their first E-DPCCH result carrying data, as
+every despreading run in the section above, before they reach a new TTI:
+
+.. code-block:: text
+
+   at 4259783.640 ns, core cycle 362227, ring cycle 85196: E-DPCCH result 1: expected 3c4 (dtx 0 dropped 0 happy 1 rsn 3 etfci 68), got X92 (dtx 0 dropped x happy 1 rsn 3 etfci 18)
+   at 2076269.160 ns, core cycle 176554, ring cycle 44138: E-DPCCH result 0: expected 632 (dtx 0 dropped 1 happy 1 rsn 0 etfci 50), got 6b9 (dtx 0 dropped 1 happy 1 rsn 1 etfci 57)
+
+To reach the new TTIs we wrote scratch cases from a copy of the model with
+the RTL's E-DPCCH code and bit order and the new entry rule and positions.
+Every earlier result and triplet then matches, and each run fails at its
+first new TTI, which the old entry rule drops:
+
+.. code-block:: text
+
+   at 12207662.040 ns, core cycle 1038067, ring cycle 244153: E-DPCCH result 5: expected 27f (dtx 0 dropped 0 happy 1 rsn 0 etfci 127), got 67f (dtx 0 dropped 1 happy 1 rsn 0 etfci 127)
+   at 7495277.160 ns, core cycle 637354, ring cycle 159338: E-DPCCH result 3: expected 235 (dtx 0 dropped 0 happy 1 rsn 0 etfci 53), got 635 (dtx 0 dropped 1 happy 1 rsn 0 etfci 53)
+
+The first is ``np = 2 nt`` at ``CODE_SET_MAX`` 3 and the second 1xSF4 at
+``CODE_SET_MAX`` 2 with ``np < nt``, so each rule fails alone. The run stops
+there, so a third scratch case ran ``invalid`` at ``CODE_SET_MAX`` 1 without
+the 1xSF4 TTI, where the 2xSF4 block with odd ``np > nt`` fails alone:
+
+.. code-block:: text
+
+   at 7495277.160 ns, core cycle 637354, ring cycle 159338: E-DPCCH result 3: expected 0b6 (dtx 0 dropped 0 happy 0 rsn 1 etfci 54), got 4b6 (dtx 0 dropped 1 happy 0 rsn 1 etfci 54)
+
+Bench time
+~~~~~~~~~~
+
+The full length of both runs was taken on the same RTL from scratch cases of
+the same copy of the model with the old entry rule, where the new TTIs are
+dropped and both runs pass. The former runs were written the same way. Each
+ran alone with four threads on a machine loaded by other work, so the wall
+times compare with each other and not with the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles before
+     - cycles after
+     - wall before (s)
+     - wall after (s)
+   * - ``standard_user``
+     - 878,258
+     - 1,045,935
+     - 36.3
+     - 49.0
+   * - ``invalid``
+     - 490,034
+     - 798,234
+     - 20.9
+     - 34.6
+
+The bench now runs 7,183,808 cycles, against 6,707,931, so 7% more. At the
+rate of the table above that is about 103 s against 96 s.
+
+Not checked and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The new TTIs pass on no RTL yet. The RTL change is made separately, and
+  these cases are its reference.
+- On the old RTL the entry rule drops the new TTIs first, so the writing of
+  positions 2 and 3 at ``CODE_SET_MAX`` 2 was not seen to fail on its own.
+- No case combines a TTI with ``np > nt``, and no case delivers 2xSF2 at
+  ``CODE_SET_MAX`` 2.
+- The cycle counts of the scratch runs with dropped TTIs stand in for the
+  committed runs, whose stimulus has the same length.
