@@ -165,16 +165,8 @@ $(STAMPS)/finish: private STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTI
 $(STAMPS)/finish: $(ROUTED_DB) $(FLOW_CONFIG) tools/tools.mk FORCE
 	$(refresh_stamp)
 
-# FINAL_SET=given takes the final set and the filled GDS as they are in the
-# build folder, as the checks of release 1.1 do with the ECO's layout, so
-# that no layout stage runs there.
-ifeq ($(FINAL_SET),given)
-$(FINAL_FILES):
-	@echo "$@ is missing: the final set of $(BUILD) is given, not built here"; exit 1
-else
 $(FINAL_FILES) &: $(STAMPS)/finish
 	$(run_finishing)
-endif
 
 # METAL FILL
 # Fill on Metal1 to TopMetal1 and on the front-end layers for the kit's
@@ -187,10 +179,6 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 fill: $(FILLED_GDS)
 
-ifeq ($(FINAL_SET),given)
-$(FILLED_GDS):
-	@echo "$@ is missing: the filled GDS of $(BUILD) is given, not built here"; exit 1
-else
 $(STAMPS)/fill: $(RESULTS_DIR)/6_final.gds scripts/fill/fill.py FORCE
 	$(refresh_stamp)
 
@@ -200,7 +188,6 @@ $(FILLED_GDS): $(STAMPS)/fill
 	  --out $(FILL_DIR)/part.gds --report $(FILL_DIR)/density.rpt > $(FILL_DIR)/fill.log 2>&1; \
 	  status=$$?; tail -12 $(FILL_DIR)/fill.log; test $$status -eq 0
 	mv $(FILL_DIR)/part.gds $@
-endif
 
 # TopVia2 and TopMetal2 stay empty for the chip's straps and fill. This
 # check stands in for the kit's TopMetal2 density rule, which only the chip
@@ -289,47 +276,22 @@ $(SIGNOFF_DIR)/function.log: $(STAMPS)/function
 	  status=$$?; tail -25 $@.part; test $$status -eq 0
 	mv $@.part $@
 
-# The own checks of each release on its routed layout, then the whole runs
-# of both releases side by side, whose planted faults damage the own checks'
-# built inputs in a copy, then the hand-off sets, which take the runs'
-# parasitics. Release 1.1 is built after release 1.0's checks, from its
-# patched sources to its ECO layout and fill, whose masks are compared with
-# release 1.0's. Every part runs, also after a failure, and the last line
-# counts them. RECORD=--record writes both runs' figures to runs/signoff.csv.
+# The own checks on the routed layout, then the whole sign-off run, whose
+# planted faults damage the own checks' built inputs in a copy, then the
+# hand-off set, which takes the run's parasitics. Every part runs, also
+# after a failure, and the last line counts them. RECORD=--record writes
+# the run's figures to runs/signoff.csv.
 RECORD ?=
 SIGNOFF_STAGES := views fourstate-routed scan-routed port-skew reset-timing power gated-flops ir check-liberty check-abutment \
   check-top-layers
-ECO1_BUILT_STAGES := eco1-src eco1-change-check eco1-synth eco1-layout eco1-bad-change eco1-equivalence eco1-fill eco1-masks
-HANDOFF_STAGES := handoff eco1-handoff
-
-# $(1) targets, each made in a make of its own and counted
-define count_stages
-for stage in $(1); do \
-  if $(MAKE) --no-print-directory $$stage; then passed=$$((passed + 1)); \
-  else failed=$$((failed + 1)); echo "signoff: $$stage failed"; fi; \
-done
-endef
-
-# Two sign-off runs at once, one for each release, with half of SIGNOFF_JOBS
-# each, since a run holds up to 17 GB. Each one's lines are printed when both
-# have ended. $(1) and $(2) the targets, counted as for count_stages.
-define side_by_side
-share=$$(( ($(SIGNOFF_JOBS) + 1) / 2 )); \
-mkdir -p $(SIGNOFF_DIR); \
-$(MAKE) --no-print-directory SIGNOFF_JOBS=$$share $(1) > $(SIGNOFF_DIR)/$(1).out 2>&1 & first=$$!; \
-$(MAKE) --no-print-directory SIGNOFF_JOBS=$$share $(2) > $(SIGNOFF_DIR)/$(2).out 2>&1 & second=$$!; \
-for run in $(1):$$first $(2):$$second; do \
-  wait $${run##*:}; status=$$?; cat $(SIGNOFF_DIR)/$${run%:*}.out; \
-  if test $$status -eq 0; then passed=$$((passed + 1)); \
-  else failed=$$((failed + 1)); echo "signoff: $${run%:*} failed"; fi; \
-done
-endef
+HANDOFF_STAGES := handoff
 
 signoff:
 	+@passed=0; failed=0; \
-	$(call count_stages,$(SIGNOFF_STAGES) $(ECO1_BUILT_STAGES) $(addprefix eco1-,$(SIGNOFF_STAGES))); \
-	$(call side_by_side,signoff-run,eco1-signoff-run); \
-	$(call count_stages,$(HANDOFF_STAGES)); \
+	for stage in $(SIGNOFF_STAGES) signoff-run $(HANDOFF_STAGES); do \
+	  if $(MAKE) --no-print-directory $$stage; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$stage failed"; fi; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -350,27 +312,21 @@ $(SIGNOFF_DIR)/full.log: $(STAMPS)/signoff
 	$(call run_signoff,$(SIGNOFF_CONFIG),$(SIGNOFF_DIR)/full,$(RECORD))
 
 # The kit's density rules are rules of the chip. They run on the same filled
-# GDS in a variant of each release's configuration, whose TopMetal2 row
-# stays open because the chip alone draws that layer. The variants keep their
-# own rows in runs/signoff.csv, which RECORD=--record writes as for the block.
+# GDS in a variant of the configuration, whose TopMetal2 row stays open
+# because the chip alone draws that layer. The variant keeps its own rows in
+# runs/signoff.csv, which RECORD=--record writes as for the block.
 .PHONY: signoff-density signoff-release density-run release-run
 DENSITY_CONFIG := signoff/nene_edch-density.toml
 
-signoff-density:
-	+@passed=0; failed=0; \
-	$(call side_by_side,density-run,eco1-density-run); \
-	test $$failed -eq 0
+signoff-density: density-run
 
 density-run: $(SIGNOFF_DIR)/density.log
 
 $(SIGNOFF_DIR)/density.log: $(STAMPS)/signoff $(DENSITY_CONFIG)
 	$(call run_signoff,$(DENSITY_CONFIG),$(SIGNOFF_DIR)/density,$(RECORD))
 
-# The release bars: nothing may stand open for either release
-signoff-release:
-	+@passed=0; failed=0; \
-	$(call side_by_side,release-run,eco1-release-run); \
-	test $$failed -eq 0
+# The release bars: nothing may stand open
+signoff-release: release-run
 
 release-run: $(SIGNOFF_DIR)/release.log
 
@@ -436,7 +392,7 @@ scan-routed: $(RESULTS_DIR)/6_final.v
 # layout exists, else the placed one, or the synthesized one on request.
 POWER_WORKLOADS := sustained idle partial
 POWER_CASES ?= tests/cases
-POWER_STAGE ?= $(if $(filter given,$(FINAL_SET))$(wildcard $(RESULTS_DIR)/6_final.spef),final,place)
+POWER_STAGE ?= $(if $(wildcard $(RESULTS_DIR)/6_final.spef),final,place)
 ifeq ($(POWER_STAGE),synth)
 POWER_NETLIST := $(SYNTH_DIR)/$(TOP).v
 POWER_DEF :=
@@ -768,178 +724,6 @@ $(TABLES_DIR)/power.rst: $(RESULTS_DIR)/6_final.spef scripts/tables/power_table.
 	python3 scripts/tables/power_table.py --reports $(TABLES_POWER_FOLDERS) --seeds $(POWER_START_SEEDS) --output $@ \
 	  --generator "make tables (scripts/tables/power_table.py)"
 
-# METAL-ONLY ECO
-# Release 1.1 is release 1.0's final database with a change on metal alone:
-# pins are reconnected to spare cells and the touched nets routed again, with
-# no cell added, removed, moved or resized. The ECO's layout is a final set
-# with the flow's own file names, under a work folder of its own, so that
-# the checks of the final layout run on it unchanged with BUILD=$(ECO1_DIR).
-# The release build never applies a change.
-ECO1_CHANGES ?= eco/eco1/change.txt
-ECO1_DIR := $(BUILD)/eco1
-ECO1_LAYOUT_DIR := $(ECO1_DIR)/layout
-ECO1_RESULTS := $(ECO1_LAYOUT_DIR)/results/ihp-sg13g2/$(TOP)/base
-ECO1_FINAL_FILES := $(addprefix $(ECO1_RESULTS)/6_final.,odb def v sdc spef gds)
-ECO1_STAGE_DIR := $(ECO1_DIR)/stage
-ECO1_STAGE_LISTS := $(addprefix $(ECO1_STAGE_DIR)/,touched_nets.txt clock_pins.txt)
-ECO1_LAYOUT_MAKE = $(LAYOUT_MAKE) WORK_HOME=$(abspath $(ECO1_LAYOUT_DIR))
-# New wires stay on Metal2 to Metal4, so that Metal5 and Via4 can hold with
-# TopMetal1 and TopVia1 above them. Touched nets keep their wires where the
-# change leaves them (keep) or are routed anew (renew).
-ECO1_TOP_LAYER := Metal4
-ECO1_WIRES ?= keep
-
-include tools/eco.mk
-
-.PHONY: eco1-layout eco1-fill eco1-masks eco1-bad-change
-
-eco1-layout: $(ECO1_STAGE_DIR)/nets.log $(ECO1_STAGE_DIR)/timing/done
-
-$(STAMPS)/eco1_layout: private STAMP_WORDS = $(TOOL_VERSIONS) $(THREADS) $(FLOW_SETTINGS) $(ECO1_TOP_LAYER) $(ECO1_WIRES)
-$(STAMPS)/eco1_layout: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.sdc $(RESULTS_DIR)/6_final.def $(ECO1_CHANGES) $(ECO_SCRIPT) \
-  scripts/eco/layer_nets.py \
-  $(FLOW_CONFIG) $(FLOW_SCRIPTS)fastroute.tcl tools/tools.mk tools/eco.mk tools/eco_routing.tcl tools/eco_wiring.tcl FORCE
-	$(refresh_stamp)
-
-$(ECO1_FINAL_FILES) $(ECO1_STAGE_LISTS) &: $(STAMPS)/eco1_layout
-	$(run_eco1_layout)
-
-# Only the touched nets may change their pins, and the report tells the
-# layers of their new wires and the nets that the router moved besides.
-$(STAMPS)/eco1_nets: $(RESULTS_DIR)/6_final.def $(ECO1_RESULTS)/6_final.def $(ECO1_STAGE_LISTS) scripts/eco/nets.py FORCE
-	$(refresh_stamp)
-
-$(ECO1_STAGE_DIR)/nets.log: $(STAMPS)/eco1_nets
-	python3 scripts/eco/nets.py --released $(RESULTS_DIR)/6_final.def --changed $(ECO1_RESULTS)/6_final.def \
-	  --touched $(ECO1_STAGE_DIR)/touched_nets.txt > $@.part 2>&1; \
-	  status=$$?; cat $@.part; test $$status -eq 0
-	mv $@.part $@
-
-# ECO TIMING
-# Setup and hold in both modes at the slow and the fast corner, one session
-# each with its own extraction, and the limits on every touched net. The
-# same sessions on release 1.0's layout give the figures before the change.
-ECO_TIMING_RUNS := slow:func slow:shift fast:func fast:shift
-ECO_RC_SCALE_slow := 1.12
-ECO_RC_SCALE_fast := 0.88
-ECO_SLEW_RULE := 1.2
-ECO_TIMING_INPUTS := $(MODE_SDC) $(FLOW_SDC) scripts/eco/eco_timing.tcl
-
-# $(1) DEF, $(2) folder, $(3) touched nets, $(4) changed clock pins
-define run_eco_timing
-	rm -rf $(2)
-	mkdir -p $(2)
-	pids=""; \
-	for run in $(ECO_TIMING_RUNS); do \
-	  corner=$${run%:*}; mode=$${run#*:}; \
-	  if [ $$corner = slow ]; then libs="$(SKEW_LIBS_slow)"; scale=$(ECO_RC_SCALE_slow); \
-	  else libs="$(SKEW_LIBS_fast)"; scale=$(ECO_RC_SCALE_fast); fi; \
-	  CORNER=$$corner MODE=$$mode LEF_FILES="$(SKEW_LEFS)" LIB_FILES="$$libs" DEF=$(1) SDC=constraints/$(TOP)_$$mode.sdc \
-	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules RC_SCALE=$$scale SLEW_RULE=$(ECO_SLEW_RULE) OUT_DIR=$(2) \
-	    TOUCHED_NETS=$(3) CLOCK_PINS=$(4) openroad -no_init -no_splash -threads 1 -exit scripts/eco/eco_timing.tcl \
-	    > $(2)/$$corner.$$mode.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	failed=0; \
-	for pid in $$pids; do wait $$pid || failed=1; done; \
-	for run in $(subst :,.,$(ECO_TIMING_RUNS)); do grep -E '^timing [a-z]+ [a-z]+: ' $(2)/$$run.log | grep -v ':   sink'; done; \
-	test $$failed -eq 0
-endef
-
-$(STAMPS)/eco1_release_timing: $(RESULTS_DIR)/6_final.def $(ECO_TIMING_INPUTS) FORCE
-	$(refresh_stamp)
-
-$(ECO1_DIR)/release_timing/done: $(STAMPS)/eco1_release_timing
-	$(call run_eco_timing,$(RESULTS_DIR)/6_final.def,$(@D),,)
-	touch $@
-
-$(STAMPS)/eco1_timing: $(ECO1_RESULTS)/6_final.def $(ECO1_STAGE_LISTS) $(ECO_TIMING_INPUTS) FORCE
-	$(refresh_stamp)
-
-$(ECO1_STAGE_DIR)/timing/done: $(STAMPS)/eco1_timing $(ECO1_DIR)/release_timing/done
-	@echo "before the change:"
-	@for run in $(subst :,.,$(ECO_TIMING_RUNS)); do grep -E '^timing [a-z]+ [a-z]+: setup' $(ECO1_DIR)/release_timing/$$run.log; done
-	@echo "after the change:"
-	$(call run_eco_timing,$(ECO1_RESULTS)/6_final.def,$(@D),$(ECO1_STAGE_DIR)/touched_nets.txt,$(ECO1_STAGE_DIR)/clock_pins.txt)
-	touch $@
-
-# ECO FILL
-# The release's fill script on the ECO's GDS. Its lattice is fixed, so the
-# metal fill differs from the release's only where the new wires stand. The
-# front-end fill (Activ and GatPoly) is the release's own, since no cell
-# moved, and a rerun would move a few squares beside new vias.
-ECO1_FILL_DIR := $(ECO1_DIR)/fill
-ECO1_FILLED_GDS := $(ECO1_FILL_DIR)/$(TOP).gds
-ECO1_RELEASE_FILL := 1/22 5/22
-
-eco1-fill: $(ECO1_FILL_DIR)/top_layers.log
-
-$(STAMPS)/eco1_fill: $(ECO1_RESULTS)/6_final.gds $(FILLED_GDS) scripts/fill/fill.py scripts/eco/release_fill.py FORCE
-	$(refresh_stamp)
-
-$(ECO1_FILLED_GDS): $(STAMPS)/eco1_fill
-	mkdir -p $(ECO1_FILL_DIR)
-	$(KLAYOUT_PYTHON) scripts/fill/fill.py --gds $(ECO1_RESULTS)/6_final.gds --top $(TOP) --threads $(THREADS) \
-	  --out $(ECO1_FILL_DIR)/part.gds --report $(ECO1_FILL_DIR)/density.rpt > $(ECO1_FILL_DIR)/fill.log 2>&1; \
-	  status=$$?; tail -12 $(ECO1_FILL_DIR)/fill.log; test $$status -eq 0
-	$(KLAYOUT_PYTHON) scripts/eco/release_fill.py --released $(FILLED_GDS) --gds $(ECO1_FILL_DIR)/part.gds --top $(TOP) \
-	  --layers $(ECO1_RELEASE_FILL) | tee -a $(ECO1_FILL_DIR)/fill.log
-	mv $(ECO1_FILL_DIR)/part.gds $@
-
-$(STAMPS)/eco1_top_layers: $(ECO1_FILLED_GDS) scripts/fill/check_top_layers.py FORCE
-	$(refresh_stamp)
-
-$(ECO1_FILL_DIR)/top_layers.log: $(STAMPS)/eco1_top_layers
-	$(KLAYOUT_PYTHON) scripts/fill/check_top_layers.py --gds $(ECO1_FILLED_GDS) --top $(TOP) > $@.part 2>&1; \
-	  status=$$?; cat $@.part; test $$status -eq 0
-	mv $@.part $@
-
-# MASKS
-# Every GDS layer of the ECO's filled GDS against the release's, by shape
-# count and XOR area. A base layer that differs fails, as do TopMetal1 and
-# TopVia1, the top of the grid, which the change must leave as released.
-# A copy of the ECO's GDS with one Activ square added must fail.
-ECO1_MASKS_DIR := $(ECO1_DIR)/masks
-ECO1_HELD_MASKS := TopMetal1,TopVia1
-ECO1_PLANTED_SHAPE := --layer 1/0 --box 1000,1000,1004,1004
-ECO1_MASKS = $(KLAYOUT_PYTHON) scripts/eco/masks.py --top $(TOP) --layer-names $(PLATFORM_DIR)/sg13g2.lyp \
-  --hold $(ECO1_HELD_MASKS) --released $(FILLED_GDS)
-
-eco1-masks: $(ECO1_MASKS_DIR)/planted.log $(ECO1_MASKS_DIR)/masks.log
-
-$(STAMPS)/eco1_masks: $(FILLED_GDS) $(ECO1_FILLED_GDS) scripts/eco/masks.py FORCE
-	$(refresh_stamp)
-
-$(ECO1_MASKS_DIR)/masks.log: $(STAMPS)/eco1_masks
-	mkdir -p $(@D)
-	$(ECO1_MASKS) --changed $(ECO1_FILLED_GDS) --report $(@D)/masks.rpt > $@.part 2>&1; \
-	  status=$$?; cat $@.part; test $$status -eq 0
-	mv $@.part $@
-
-$(STAMPS)/eco1_planted: $(ECO1_FILLED_GDS) scripts/eco/masks.py scripts/faults/add_shape.py FORCE
-	$(refresh_stamp)
-
-$(ECO1_MASKS_DIR)/planted.log: $(STAMPS)/eco1_planted
-	mkdir -p $(@D)
-	cp $(ECO1_FILLED_GDS) $(@D)/planted.gds
-	python3 scripts/faults/add_shape.py $(@D)/planted.gds --top $(TOP) $(ECO1_PLANTED_SHAPE)
-	$(ECO1_MASKS) --changed $(@D)/planted.gds --report $(@D)/planted.rpt > $@.part 2>&1; \
-	  status=$$?; grep -E '^(FAIL|masks:)' $@.part; test $$status -eq 1 && grep -q '^FAIL base or marker mask Activ differs' $@.part
-	rm $(@D)/planted.gds
-	mv $@.part $@
-
-# A change that resizes a cell, names a pin that its cell lacks and drives
-# one net twice must stop the stage before it routes.
-ECO1_BAD_CHANGES := eco/trial/bad.txt
-
-eco1-bad-change: $(ECO1_DIR)/bad/eco.log
-
-$(STAMPS)/eco1_bad: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.sdc $(RESULTS_DIR)/6_final.def $(ECO1_BAD_CHANGES) \
-  $(ECO_SCRIPT) scripts/eco/layer_nets.py tools/tools.mk tools/eco.mk tools/eco_routing.tcl tools/eco_wiring.tcl FORCE
-	$(refresh_stamp)
-
-$(ECO1_DIR)/bad/eco.log: $(STAMPS)/eco1_bad
-	$(call run_eco_bad,$(ECO1_DIR)/bad,$(ECO1_BAD_CHANGES))
-
 # IR DROP UNDER THE CHIP'S STRAPS
 # Static drop of each rail at sustained power and the typical corner, fed
 # only where the chip's TopMetal2 straps cross the block's TopMetal1 stripes,
@@ -991,128 +775,6 @@ $(IR_DIR)/wide/ir.log: $(IR_INPUTS)
 	  status=$$?; grep -E '^(FAIL|IR )' $@.part; test $$status -eq 1 && grep -q 'has no feed' $@.part
 	mv $@.part $@
 
-# RELEASE 1.1
-# Release 1.0's sources with the ECO's patches applied to a copy, which the
-# ECO's design description names. The frozen rtl/ and tb/ are never patched.
-# A patch must apply exactly (no fuzz) and touch only rtl/ or tb/.
-ECO1 := eco/eco1
-ECO1_BUILD := $(BUILD)/eco1
-ECO1_DESIGN ?= $(ECO1)/design.json
-ECO1_PATCHES ?= $(ECO1)/rtl.patch $(ECO1)/bench.patch
-ECO1_SRC := $(ECO1_BUILD)/src
-
-.PHONY: eco1-src eco1-synth
-
-eco1-src: $(ECO1_SRC)/done
-
-$(STAMPS)/eco1_src: $(ECO1_PATCHES) $(sort $(wildcard rtl/* tb/*)) FORCE
-	$(refresh_stamp)
-
-$(ECO1_SRC)/done: $(STAMPS)/eco1_src
-	rm -rf $(ECO1_SRC) $(ECO1_SRC).part
-	mkdir -p $(ECO1_SRC).part
-	cp -r rtl tb $(ECO1_SRC).part/
-	for patch in $(ECO1_PATCHES); do \
-	  test -s $$patch || { echo "$$patch: empty, nothing to apply"; continue; }; \
-	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SRC).part < $$patch || exit 1; \
-	done
-	test "$$(ls $(ECO1_SRC).part)" = "$$(printf 'rtl\ntb')" || { echo "patches reach beyond rtl/ and tb/:" $$(ls $(ECO1_SRC).part); exit 1; }
-	mv $(ECO1_SRC).part $(ECO1_SRC)
-	touch $@
-
-# The release's own targets on the ECO's build folder, its final set and
-# filled GDS given by the ECO stage, and its views committed in views/eco1.
-# Synthesis of the patched RTL there is release 1.1's files.synth.
-ECO1_VIEWS := views/eco1
-ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) DESIGN=$(ECO1_DESIGN) FINAL_SET=given COMMITTED_VIEWS=$(ECO1_VIEWS)
-ECO1_TARGETS := $(SIGNOFF_STAGES) views-commit handoff
-
-.PHONY: $(addprefix eco1-,$(ECO1_TARGETS))
-
-$(addprefix eco1-,$(ECO1_TARGETS)): eco1-%: eco1-src
-	$(ECO1_MAKE) $*
-
-# The sub-make redoes synthesis only for new content, and only then does
-# the netlist's date change.
-eco1-synth: $(ECO1_BUILD)/synth/$(TOP).v
-
-$(ECO1_BUILD)/synth/$(TOP).v: eco1-src
-	$(ECO1_MAKE) synth
-
-# The change file and its names file are generated from the ECO's logic and
-# the spare cells of release 1.0's final DEF, and generating them again must
-# give the committed files.
-ECO1_MAPPING_DIR := $(ECO1_BUILD)/mapping
-
-.PHONY: eco1-change-check eco1-equivalence
-
-eco1-change-check: $(ECO1_MAPPING_DIR)/done
-
-$(STAMPS)/eco1_mapping: $(RESULTS_DIR)/6_final.def $(ECO1)/logic.sv $(ECO1)/spares.txt scripts/eco/spare_map.py \
-  tools/eco_logic.tcl tools/eco.mk FORCE
-	$(refresh_stamp)
-
-$(ECO1_MAPPING_DIR)/done: $(STAMPS)/eco1_mapping
-	$(call run_eco_mapping,$(ECO1),$(ECO1_MAPPING_DIR),$(RESULTS_DIR)/6_final.def)
-	cmp $(ECO1_MAPPING_DIR)/change.txt $(ECO1_CHANGES)
-	cmp $(ECO1_MAPPING_DIR)/names.txt $(ECO1)/names.txt
-	touch $@
-
-# The ECO's routed netlist against the patched RTL's netlist, register by
-# register, with the new registers paired to their spare cells
-eco1-equivalence: $(ECO1_BUILD)/equivalence/done
-
-$(STAMPS)/eco1_equivalence: $(ECO1_BUILD)/synth/$(TOP).v $(ECO1_RESULTS)/6_final.v $(ECO1_CHANGES) $(ECO1)/names.txt \
-  tools/eco_names.py tools/drop_port.py tools/eco.mk FORCE
-	$(refresh_stamp)
-
-$(ECO1_BUILD)/equivalence/done: $(STAMPS)/eco1_equivalence
-	$(call run_eco_equivalence,$(ECO1_BUILD)/equivalence,$(ECO1_BUILD)/synth/$(TOP).v,$(ECO1_RESULTS)/6_final.v,$(ECO1_CHANGES),$(ECO1)/names.txt)
-	touch $@
-
-# SIGN-OFF OF RELEASE 1.1
-# The same limits and rules as release 1.0 on the ECO's layout, with the
-# frozen table against release 1.0's final layout. The runs see the whole
-# build folder, as release 1.0's do.
-ECO1_CONFIG := signoff/nene_edch-eco1.toml
-ECO1_DENSITY_CONFIG := signoff/nene_edch-eco1-density.toml
-ECO1_SIGNOFF_FILES := $(ECO1_CONFIG) $(filter-out $(SIGNOFF_CONFIG),$(SIGNOFF_FILES))
-ECO1_SIGNOFF_DIR := $(ECO1_BUILD)/signoff
-ECO1_LAYOUT_SET := $(patsubst $(BUILD)/%,$(ECO1_BUILD)/%,$(FINAL_FILES) $(FILLED_GDS))
-
-.PHONY: eco1-function eco1-signoff-run eco1-density-run eco1-release-run
-
-$(STAMPS)/eco1_function: $(ECO1_DESIGN) $(STAMPS)/eco1_src $(CASE_FILES) $(ECO1_SIGNOFF_FILES) FORCE
-	$(refresh_stamp)
-
-# The design's description and the bench on the patched RTL
-eco1-function: $(ECO1_SIGNOFF_DIR)/function.log
-
-$(ECO1_SIGNOFF_DIR)/function.log: $(STAMPS)/eco1_function $(ECO1_SRC)/done
-	mkdir -p $(ECO1_SIGNOFF_DIR)
-	signoff run $(ECO1_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(ECO1_SIGNOFF_DIR)/function -j $(THREADS) > $@.part 2>&1; \
-	  status=$$?; tail -25 $@.part; test $$status -eq 0
-	mv $@.part $@
-
-$(STAMPS)/eco1_signoff: $(ECO1_LAYOUT_SET) $(RESULTS_DIR)/6_final.def $(ECO1_BUILD)/synth/$(TOP).v $(ECO1_DESIGN) $(STAMPS)/eco1_src \
-  $(CASE_FILES) $(FLOW_SDC) $(MODE_SDC) $(ECO1_SIGNOFF_FILES) $(wildcard $(ECO1_VIEWS)/*) FORCE
-	$(refresh_stamp)
-
-eco1-signoff-run: $(ECO1_SIGNOFF_DIR)/full.log
-
-$(ECO1_SIGNOFF_DIR)/full.log: $(STAMPS)/eco1_signoff $(ECO1_SRC)/done
-	$(call run_signoff,$(ECO1_CONFIG),$(ECO1_SIGNOFF_DIR)/full,$(RECORD))
-
-eco1-density-run: $(ECO1_SIGNOFF_DIR)/density.log
-
-$(ECO1_SIGNOFF_DIR)/density.log: $(STAMPS)/eco1_signoff $(ECO1_DENSITY_CONFIG) $(ECO1_SRC)/done
-	$(call run_signoff,$(ECO1_DENSITY_CONFIG),$(ECO1_SIGNOFF_DIR)/density,$(RECORD))
-
-eco1-release-run: $(ECO1_SIGNOFF_DIR)/release.log
-
-$(ECO1_SIGNOFF_DIR)/release.log: $(STAMPS)/eco1_signoff $(ECO1_SRC)/done
-	$(call run_signoff,$(ECO1_CONFIG),$(ECO1_SIGNOFF_DIR)/release,--release)
-
 # PROTOCOL MODELS
 # Run by hand, outside CI
 model:
@@ -1120,14 +782,13 @@ model:
 
 # CI
 # Every stage runs, also after a failure, and the last line counts them
-CI_STAGES := model-check cases-check configs eco1-src function eco1-function fourstate place check-placed equivalence early \
-  check-floorplan scan
+CI_STAGES := model-check cases-check configs function fourstate place check-placed equivalence early check-floorplan scan
 
-# Both releases' configurations and their density variants are read
+# The configuration and its density variant are read
 .PHONY: configs
 
 configs:
-	for config in $(SIGNOFF_CONFIG) $(DENSITY_CONFIG) $(ECO1_CONFIG) $(ECO1_DENSITY_CONFIG); do signoff validate $$config || exit 1; done
+	for config in $(SIGNOFF_CONFIG) $(DENSITY_CONFIG); do signoff validate $$config || exit 1; done
 
 ci:
 	@passed=0; failed=0; \
