@@ -278,13 +278,13 @@ $(SIGNOFF_DIR)/function.log: $(STAMPS)/function
 
 # The own checks on the routed layout, then the whole sign-off run, whose
 # planted faults damage the own checks' built inputs in a copy, then the
-# hand-off set, which takes the run's parasitics. Every part runs, also
-# after a failure, and the last line counts them. RECORD=--record writes
-# the run's figures to runs/signoff.csv.
+# hand-off set, which takes the run's parasitics, and the check of its
+# constraints. Every part runs, also after a failure, and the last line
+# counts them. RECORD=--record writes the run's figures to runs/signoff.csv.
 RECORD ?=
 SIGNOFF_STAGES := views fourstate-routed scan-routed port-skew reset-timing power gated-flops ir check-liberty check-abutment \
   check-top-layers
-HANDOFF_STAGES := handoff
+HANDOFF_STAGES := handoff check-handoff-sdc
 
 signoff:
 	+@passed=0; failed=0; \
@@ -675,6 +675,7 @@ $(HANDOFF_DIR)/MANIFEST.sha256: $(VIEWS_DIR)/done $(FILLED_GDS) $(FINAL_FILES) $
 	for corner in $(HANDOFF_CORNERS); do cp $(SIGNOFF_DIR)/full/parasitics/$$corner.spef $(HANDOFF_DIR)/parasitics/$(TOP)_$$corner.spef; done
 	for mode in $(HANDOFF_MODES); do \
 	  LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" LIB_FILES="$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)" DEF=$(RESULTS_DIR)/6_final.def \
+	  SPEF=$(SIGNOFF_DIR)/full/parasitics/slow_1p08V_125C.spef \
 	  MODE_SDC=constraints/$(TOP)_$$mode.sdc OUT_SDC=$(HANDOFF_DIR)/constraints/$(TOP)_$$mode.sdc \
 	  openroad -no_init -no_splash -exit scripts/handoff/mode_sdc.tcl > $(HANDOFF_DIR)/constraints/$$mode.log 2>&1; \
 	  status=$$?; tail -1 $(HANDOFF_DIR)/constraints/$$mode.log; test $$status -eq 0 && test -s $(HANDOFF_DIR)/constraints/$(TOP)_$$mode.sdc || exit 1; \
@@ -686,6 +687,40 @@ $(HANDOFF_DIR)/MANIFEST.sha256: $(VIEWS_DIR)/done $(FILLED_GDS) $(FINAL_FILES) $
 	cd $(HANDOFF_DIR) && find . -type f ! -name 'MANIFEST.sha256*' | sort | sed 's|^\./||' | xargs sha256sum > MANIFEST.sha256.part
 	mv $(HANDOFF_DIR)/MANIFEST.sha256.part $@
 	@echo "handoff: $$(wc -l < $@) files in $(HANDOFF_DIR)"
+
+# HAND-OFF CONSTRAINTS
+# Each written mode SDC must propagate both clocks and count every port
+# budget of core_clk and ring_clk from a reference pin, as sign-off times
+# the routed layout. A copy of the functional SDC without its
+# set_propagated_clock lines and with one output budget from the clock edge
+# must fail on both.
+HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/constraints/$(TOP)_$(mode).sdc)
+HANDOFF_SDC_CHECK := python3 scripts/handoff/check_sdc.py --clock core_clk --clock ring_clk
+HANDOFF_EDITED_PORT := edpcch_valid
+
+.PHONY: check-handoff-sdc check-handoff-sdc-edited
+
+check-handoff-sdc: check-handoff-sdc-edited $(HANDOFF_CHECK_DIR)/sdc.log
+
+$(HANDOFF_CHECK_DIR)/sdc.log: $(HANDOFF_DIR)/MANIFEST.sha256 scripts/handoff/check_sdc.py
+	mkdir -p $(@D)
+	$(HANDOFF_SDC_CHECK) $(HANDOFF_SDCS) > $@.part 2>&1; \
+	  status=$$?; grep -v '^FAIL .*:[0-9]*: ' $@.part; grep -m 4 '^FAIL .*:[0-9]*: ' $@.part; \
+	  grep -c '^FAIL .*:[0-9]*: ' $@.part | sed 's/^/budgets without a reference pin: /'; test $$status -eq 0
+	mv $@.part $@
+
+check-handoff-sdc-edited: $(HANDOFF_CHECK_DIR)/edited.log
+
+$(HANDOFF_CHECK_DIR)/edited.log: $(HANDOFF_DIR)/MANIFEST.sha256 scripts/handoff/check_sdc.py
+	mkdir -p $(@D)
+	sed -e '/^set_propagated_clock /d' -e '/get_ports {$(HANDOFF_EDITED_PORT)}/s/ -reference_pin \[get_pins {[^}]*}\]//' \
+	  $(HANDOFF_DIR)/constraints/$(TOP)_func.sdc > $(@D)/$(TOP)_func.sdc
+	$(HANDOFF_SDC_CHECK) $(@D)/$(TOP)_func.sdc > $@.part 2>&1; \
+	  status=$$?; grep '^FAIL\|^HANDOFF' $@.part; \
+	  test $$status -eq 1 && grep -q '^FAIL .*: core_clk is not propagated' $@.part && \
+	  grep -q '^FAIL .*: set_output_delay \[get_ports {$(HANDOFF_EDITED_PORT)}\] counts from the edge of core_clk' $@.part
+	mv $@.part $@
 
 # INTEGRATION TABLES
 # Pins, scan chains and power of the final layout, written into the
