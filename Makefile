@@ -264,7 +264,11 @@ $(SIGNOFF_DIR)/early.log: $(STAMPS)/early
 	  status=$$?; tail -25 $@.part; test $$status -eq 0
 	mv $@.part $@
 
-# The design's description, the bench on the RTL, its coverage and its mutants
+# The design's description, the bench on the RTL, its coverage and its mutants.
+# The mutants take most of CI's time and run side by side, so this stage
+# gets more jobs than the others, which would leave most cores idle.
+FUNCTION_JOBS := 8
+
 function: $(SIGNOFF_DIR)/function.log
 
 $(STAMPS)/function: $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES) $(SIGNOFF_FILES) FORCE
@@ -272,7 +276,7 @@ $(STAMPS)/function: $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES) $(SIGNOF
 
 $(SIGNOFF_DIR)/function.log: $(STAMPS)/function
 	mkdir -p $(SIGNOFF_DIR)
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function -j $(THREADS) > $@.part 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function -j $(FUNCTION_JOBS) > $@.part 2>&1; \
 	  status=$$?; tail -25 $@.part; test $$status -eq 0
 	mv $@.part $@
 
