@@ -140,30 +140,26 @@ step each one runs are listed in the notes in `tools/`.
 `build/` is the build folder; on a developer's machine it is a link to a cache
 folder. Each stage is redone when the content of its inputs changes.
 
-Both releases build from one checkout. Release 1.0 is built from `rtl/`,
-`tb/` and `design.json` as they were frozen. Release 1.1 is release 1.0's
-final layout with a metal-only ECO: its RTL and bench are copies of `rtl/`
-and `tb/` in `build/eco1/src/` with the patches of `eco/eco1/` applied, as
-`eco/eco1/design.json` describes them, and its build folder is `build/eco1/`.
-Its own checks are release 1.0's targets, made there on the ECO's layout.
+The build makes one release from `rtl/`, `tb/` and `design.json`, which now
+hold release 1.1's RTL and bench changes, and the next release is a new
+layout of them. Release 1.1's metal-only ECO on release 1.0's layout stays
+in `eco/eco1/` with its sign-off configurations in `eco/eco1/signoff/`. Its
+patches no longer apply to `rtl/`, so its targets are built from commit
+b760069.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off configurations of both releases read, bench, coverage and mutants on the RTL under sign-off, the patched sources of release 1.1 and its bench, four-state check, placement, placed-design checks, equivalence of the placed netlist, early sign-off, floorplan and scan checks |
+| `make ci` | the test command: the sign-off configurations read, bench, coverage and mutants on the RTL, four-state check, placement, placed-design checks, equivalence of the placed netlist, early sign-off, floorplan and scan checks |
 | `make synth` | synthesis and the cell count by module |
 | `make place` | floorplan, macros, pins, power grid, scan, placement |
 | `make model-check`, `make cases-check` | the model's self-check; the case generator must write exactly the committed cases (both in CI) |
-| `make signoff` | both releases: every level to GDS, the fill and the views of release 1.0; the patched sources, their synthesis, the ECO's layout, fill and mask comparison of release 1.1; the project's own checks on each layout (four-state, scan shift, port skew, core reset timing, power ratios, flops behind gates, IR under the chip's straps, timing models, pin abutment, empty TopVia2 and TopMetal2); the sign-off command's whole runs of `nene_edch` and `nene_edch-eco1` side by side; then both hand-off sets |
-| `make signoff-release` | the release runs of both releases on the same build, side by side |
-| `make signoff-density` | the whole runs of `nene_edch-density` and `nene_edch-eco1-density`, with the kit's density rules, side by side |
-| `make handoff`, `make eco1-handoff` | the hand-off set of release 1.0 in `build/handoff/` and of release 1.1 in `build/eco1/handoff/`, each with its sha256 manifest |
+| `make signoff` | every level to GDS, the fill and the views; the project's own checks on the layout (four-state, scan shift, port skew, core reset timing, power ratios, flops behind gates, IR under the chip's straps, timing models, pin abutment, empty TopVia2 and TopMetal2); the sign-off command's whole run of `nene_edch`; then the hand-off set and the check of its constraints |
+| `make signoff-release` | the release run on the same build |
+| `make signoff-density` | the whole run of `nene_edch-density`, with the kit's density rules |
+| `make handoff`, `make check-handoff-sdc` | the hand-off set in `build/handoff/` with its sha256 manifest; the check that its mode SDCs propagate the clocks and take every port budget from a reference pin |
 | `make views`, `make views-commit` | the hand-off views into `build/views/`; the LEF and timing models copied into `views/` |
-| `make eco1-views`, `make eco1-views-commit` | the same for release 1.1, into `build/eco1/views/` and `views/eco1/` |
 | `make fill` | fill on the final GDS, which sign-off and the views use |
 | `make clock-report`, `make tables` | the clock insertion-delay table and the pin, scan and power tables of the integration notes |
-| `make eco1-src`, `make eco1-synth` | the patched RTL and bench of release 1.1, and its synthesis in `build/eco1/synth/` |
-| `make eco1-layout`, `make eco1-fill`, `make eco1-masks` | the metal-only ECO on release 1.0's final database, its fill, and the masks that differ from release 1.0 |
-| `make eco1-TARGET` | an own check of release 1.0 (`fourstate-routed`, `port-skew`, `power`, ...) on the ECO's layout |
 | `make model` | the Murphi protocol models (outside CI) |
 | `python3 model/test_model.py` | the reference model's self-check |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
@@ -184,6 +180,6 @@ The test command is `make ci`.
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface notes, integration notes and their generated tables, design review, protocol models |
 | `views/` | the committed LEF abstract and timing models, written by `make views-commit` |
-| `eco/` | release 1.1's ECO in `eco/eco1/` (RTL and bench patches, design description, the ECO's logic, its change and names files); trial and faulty change files in `eco/trial/` |
+| `eco/` | release 1.1's ECO in `eco/eco1/` (RTL and bench patches, design description, the ECO's logic, its change and names files, its sign-off configurations); trial and faulty change files in `eco/trial/` |
 | `runs/` | the run table and the records of runs that decided something |
 | `tools/` | everything that names the team's tools |
