@@ -89,7 +89,10 @@ because it takes the parasitics of sign-off's whole run.
        timing corner (slow, typical, fast)
    * - ``constraints/``
      - the SDC of each mode (``func``, ``shift``), written out whole on the
-       routed design
+       routed design with its clock tree and sign-off's slow-corner
+       parasitics, so that both clocks are propagated and every port budget
+       counts from a reference pin at the mean clock arrival, as sign-off
+       timed it (``make check-handoff-sdc`` checks both)
    * - ``power/``
      - the power report and the activity file of each workload
 
@@ -263,31 +266,11 @@ hangs below the back-end gate and takes its enable from the group's second
 flop, whose data input is tied low, so the gate closes at the first edge and
 the spares hold. Spare instances are named ``spare_GROUP_KIND_N``.
 
-Release 1.1 is release 1.0's layout with a functional change on metal alone
-(*nene-edch release 1.1*). ``make eco1-layout`` applies the change file
-``eco/eco1/change.txt`` to a copy of release 1.0's final database. Each line
-is ``connect INSTANCE PIN NET`` or ``disconnect INSTANCE PIN``. The touched
-nets are routed again, held to Metal2 to Metal4 where they had no Metal5 wire
-before, and the stage fails when a cell was added, moved, turned or resized,
-when a net has two drivers or none, on a router or antenna violation, or on
-a wire left open (run record eco-02). ``make eco1-masks`` compares every mask
-of the filled GDS with release 1.0's and fails when a base layer, TopVia1 or
-TopMetal1 differs.
-
-The change uses 36 of the 340 spares in four groups (sram0, sram1, band3 and
-band8): four flops, three group gates, ten inverters, eleven NAND2, five NOR2
-and three MUX2. The other 304 stay as released, for later changes. The gates
-of groups sram1 and band8 now hang on a free-running ``core_clk`` leaf with
-the sample strobe as their enable, and that of sram0 on its back-end leaf
-with the hand-over as its enable. The four used flops take the core reset
-and stay on their scan chains.
-
-Release 1.1 keeps release 1.0's pins, outline, placement and base layers, so
-its LEF is release 1.0's. Its timing models (``views/eco1``) differ from
-release 1.0's by up to 57 ps at the slow corner, 37 ps at the typical and 23
-ps at the fast one, largest at the sample port, since the change lengthened
-a free-running clock leaf near it. The chip must take release 1.1's models
-with its GDS.
+Release 1.1 was release 1.0's layout with a functional change on metal
+alone, which used 36 of these spares (*nene-edch release 1.1*). Its scripts
+and change file stay in ``eco/``, ``scripts/eco/`` and ``tools/eco.mk``, and
+they are built at commit b760069. Release 2.0 is a new layout from the RTL
+that carries that change, so all of its spares are unused.
 
 Known weaknesses
 ----------------
@@ -341,11 +324,7 @@ Known weaknesses
   hash identifies one build only.
 * The band's east half holds little logic, while the front end crowds the
   west half.
-* In release 1.0 a processed TTI cut short by an early start marker could
-  be delivered and stored in HARQ, and a marker between a TTI's chip 7,679
-  and the next chip 0 made that TTI decided twice. Release 1.1 reports a cut
-  TTI as DTX, decides each TTI once and frees a cut TTI's bank early
-  (*nene-edch release 1.1*). A TTI cut before its chip 0 is still never
-  counted.
+* A TTI cut by an early start marker before its chip 0 is never counted
+  for its HARQ process.
 * The 2-bit RSN cannot tell a new packet whose RSN 0, 1 and 2 were all lost
   from a retransmission of the stored one.
