@@ -170,15 +170,6 @@ module edch_backend_decision (
   end
 
   // ENTRY CHECK
-  function automatic logic [3:0] positions(input logic [1:0] code_set);
-    case (code_set)
-      2'd0:    return 4'b0100;
-      2'd1:    return 4'b1100;
-      2'd2:    return 4'b0011;
-      default: return 4'b1111;
-    endcase
-  endfunction
-
   function automatic logic [13:0] channel_bits(input logic [1:0] code_set);
     case (code_set)
       2'd0:    return 14'd1920;
@@ -203,9 +194,9 @@ module edch_backend_decision (
 
   assign entry_accepted = entry[31]
                         & (entry_nt != 14'd0)
-                        & ({1'b0, entry_nt} >= entry_np)
+                        & ({entry_nt, 1'b0} >= entry_np)
                         & (entry_coded_bits == {3'd0, channel_bits(entry_code_set)})
-                        & ((positions(entry_code_set) & ~positions(tti_code_set)) == 4'd0);
+                        & (entry_code_set <= tti_code_set);
 
   // TTI ORDER
   // Every numbered TTI is queued at its chip 0, so the count step of an unprocessed TTI

@@ -203,7 +203,7 @@ module edch_backend_derate (
   end
 
   // CHECKS
-  assert property (@(posedge unit_clk) disable iff (rst_n !== 1'b1) ~active | ({1'b0, nt} >= np));
+  assert property (@(posedge unit_clk) disable iff (rst_n !== 1'b1) ~active | ({nt, 1'b0} >= np));
   assert property (@(posedge unit_clk) disable iff (rst_n !== 1'b1) ~active | (error1 > 17'sd0));
   assert property (@(posedge unit_clk) disable iff (rst_n !== 1'b1) ~active | (error2 > 17'sd0));
 

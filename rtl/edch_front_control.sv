@@ -298,8 +298,8 @@ module edch_front_control #(
   always_comb begin
     case (pair_code_set)
       2'd0:    position_count = 3'd1;
-      2'd3:    position_count = 3'd4;
-      default: position_count = 3'd2;
+      2'd1:    position_count = 3'd2;
+      default: position_count = 3'd4;
     endcase
   end
 
