@@ -117,6 +117,7 @@ class Case:
         self.pilot_target = None         # real part given to every pilot sum
         self.tuned = True                # False: the registers keep the values set in the case
         self.exact_bits = False          # every transmitted soft bit must have the sent sign
+        self.tti_metrics = {}            # E-DPCCH metric of each TTI, by its index in ttis
         self.description = ""
 
     # SCENARIO BUILDING
@@ -286,7 +287,7 @@ class Case:
                 sample = int(np.searchsorted(cycles, queued, side="right")) - 1
                 after[sample].append(("ring", address, 0, True, queued - int(cycles[sample])))
             elif action.kind == "threshold":
-                value = DTX_THRESHOLD_ALWAYS if action.payload[0] == "always" else self.registers.dtx_threshold
+                value = self.threshold_value(action)
                 after[anchor].append(("ring", REG_DTX_THRESHOLD, value, False, 0))
             elif action.kind == "reprogram":
                 for address, data, read in self.reprogram_ops():
@@ -314,6 +315,29 @@ class Case:
         words.append(stim.end_word())
         self.cycles = cycles
         return words, ring_index
+
+    def threshold_value(self, action):
+        setting = action.payload[0]
+        if setting == "always":
+            return DTX_THRESHOLD_ALWAYS
+        if setting == "metric":
+            # before the metrics are known the frame keeps its place with the tuned value
+            if action.tti not in self.tti_metrics:
+                return self.registers.dtx_threshold
+            return self.tti_metrics[action.tti] + action.payload[1]
+        return self.registers.dtx_threshold
+
+    def raised_thresholds(self):
+        """TTIs decided under a DTX_THRESHOLD above their own metric."""
+        return {action.tti for action in self.actions
+                if action.kind == "threshold" and action.payload[0] == "metric" and action.payload[1] > 0}
+
+    def measure_metrics(self, samples):
+        front = self.model(self.build(samples)[0]).front()
+        for tti in front.ttis:
+            plan = self.plan_for(tti)
+            if tti.processed and tti.complete and plan is not None:
+                self.tti_metrics[self.ttis.index(plan)] = decode_edpcch(tti.ec, 0)["metric"]
 
     def add_marks(self, words, result):
         delivered = [tti for tti in result.ttis if tti.delivered]
@@ -456,6 +480,8 @@ class Case:
             samples = self.aim_pilots()
         if self.tuned:
             self.tune(samples)
+        if any(action.kind == "threshold" and action.payload[0] == "metric" for action in self.actions):
+            self.measure_metrics(samples)
         words, ring_index = self.build(samples)
 
         result = self.model(words, expected_drops=self.expected_drops).run()
@@ -484,7 +510,8 @@ class Case:
     def check(self, result):
         seen = {tti.first_sample: tti for tti in result.ttis}
         self.bit_errors = [0, 0]
-        for plan in self.ttis:
+        raised = self.raised_thresholds()
+        for index, plan in enumerate(self.ttis):
             tti = seen.get(plan.first_sample)
             outcome = "none"
             if tti is not None and tti.processed and (tti.complete or tti.truncated):
@@ -502,8 +529,8 @@ class Case:
             if outcome == "none" or tti.truncated:
                 continue
             decoded = tti.decoded
-            if plan.edch and (decoded["dtx"] or (decoded["etfci"], decoded["rsn"], decoded["happy"])
-                              != (plan.etfci, plan.rsn, plan.happy)):
+            if plan.edch and ((decoded["dtx"] and index not in raised)
+                              or (decoded["etfci"], decoded["rsn"], decoded["happy"]) != (plan.etfci, plan.rsn, plan.happy)):
                 raise CaseError(f"{self.name}: TTI {plan.number} E-DPCCH decoded as {decoded}")
             if not plan.edch and not self.false_detection and not decoded["dtx"]:
                 raise CaseError(f"{self.name}: DTX TTI {plan.number} detected as {decoded}")
@@ -802,7 +829,9 @@ def case_invalid():
     case = Case("invalid", 106, minimum_spacing=True)
     case.description = ("inconsistent entry, code set outside CODE_SET_MAX, false detection on an all-ones entry, "
                         "TTI count from 39 to 0 without a start marker, a table read in each decision; then at "
-                        "CODE_SET_MAX 2 a TTI of 1xSF4 and one of 2xSF4 with nt < np < 2 nt delivered")
+                        "CODE_SET_MAX 2 a TTI of 1xSF4 and one of 2xSF4 with nt < np < 2 nt delivered, the "
+                        "second under a DTX_THRESHOLD equal to its metric, and a TTI under one above its metric "
+                        "reported as DTX")
     case.add_paths(0, (8,), (1.0,))
     case.add_paths(1, (90,), (1.0,))
     standard_setup(case, 2, [(0, 8), (1, 90)],
@@ -821,7 +850,12 @@ def case_invalid():
 
     # smaller blocks on the nested code sets
     case.tti(2, marker=False, edch=True, etfci=53, rsn=0, happy=1, packet="b", combine=False)
-    case.tti(3, marker=False, edch=True, etfci=54, rsn=1, happy=0, packet="c", combine=False)
+    last = case.tti(3, marker=False, edch=True, etfci=54, rsn=1, happy=0, packet="c", combine=False)
+
+    # DTX_THRESHOLD on each side of a metric, written once the TTI before is decided
+    case.at(last, 1000, "threshold", "metric", 0)
+    below = case.tti(4, marker=False, edch=True, etfci=52, rsn=0, happy=0, packet="a", expect="dtx")
+    case.at(below, 1000, "threshold", "metric", 1)
     return case
 
 
