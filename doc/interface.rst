@@ -409,9 +409,12 @@ Where requests meet
 
    * - requests
      - outcome
-   * - a TTI needs a symbol bank while the back end still holds both
+   * - a TTI needs a symbol bank at its chip 0 while the back end still
+       holds both
      - the new TTI is not written and is reported dropped; the older TTI
-       finishes
+       finishes. A bank is held until its pass has read its last symbol and
+       formed its last triplet, when at most five of its triplets are still
+       to leave on ``sb_*``, or until the decision of a DTX or dropped TTI
    * - a ring write to an E-TFCI entry during a lookup
      - the lookup reads the old entry; the write waits until that TTI's
        decision is recorded (at most a few cycles) and then clears every HARQ

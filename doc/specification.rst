@@ -752,8 +752,10 @@ Symbol ping-pong
 Each of the two symbol banks is free, filling or full. At chip 0 of a processed
 TTI the front end takes a free bank, and if neither is free the TTI is not
 written and is reported dropped. Its E-DPCCH is still decoded. A bank becomes
-full at the end of its TTI and free after the pass, or right after the decision
-of a DTX or dropped TTI. The end of a TTI is its hand-over, when its last
+full at the end of its TTI and free once its pass has read its last symbol and
+formed its last triplet, when at most five of its triplets are still to leave
+on ``sb_*`` (four in the output buffer and one on the port), or right after
+the decision of a DTX or dropped TTI. The end of a TTI is its hand-over, when its last
 symbols and E-DPCCH values leave the combiner, 19 to 25 cycles after its
 chip-7,679 event. The bank of a TTI cut short becomes free at its hand-over
 instead of full, because nothing of it will be read.
