@@ -178,10 +178,10 @@ Verification of the change
 Status and sign-off
 -------------------
 
-Release 1.1 is built and checked, but not yet signed off. Its sign-off
-must come from a clean checkout with an empty build folder, and that run
-has not been made. Run record signoff-10 holds what was run, on a
-developer's build folder that held release 1.0's build of signoff-09:
+Release 1.1 was built and checked, but never signed off, and release 2.0
+(*nene-edch release 2.0*) replaces it. No run from a clean checkout was
+made. Run record signoff-10 holds what was run, on a developer's build
+folder that held release 1.0's build of signoff-09:
 
 .. list-table::
    :header-rows: 1
@@ -347,8 +347,8 @@ committed in ``views/eco1/``.
 Rebuilding
 ----------
 
-Both releases build from one checkout, with the locked limits beside it and
-an empty build folder:
+Release 1.1 builds at commit b760069, in a clean checkout with the locked
+limits beside it and an empty build folder:
 
 .. code-block:: sh
 
@@ -356,7 +356,9 @@ an empty build folder:
    make signoff-release                   # the release runs of both, side by side
    make signoff-density RECORD=--record   # both density configurations
 
-Release 1.0 is built from ``rtl/``, ``tb/`` and ``design.json`` as frozen.
-Release 1.1 is built from release 1.0's final database with
-``eco/eco1/change.txt``, and its RTL and bench are the copies in
-``build/eco1/src/`` that ``make eco1-src`` patches.
+At that commit release 1.0 is built from ``rtl/``, ``tb/`` and
+``design.json`` as frozen, and release 1.1 from release 1.0's final
+database with ``eco/eco1/change.txt``, its RTL and bench being the copies
+in ``build/eco1/src/`` that ``make eco1-src`` patches. Later commits carry
+release 1.1's patches in ``rtl/`` and ``tb/``, and the ECO's targets are no
+longer in their build.

@@ -183,8 +183,10 @@ set ``NUM_FINGERS`` to 10, the value nearest the planned 32,000. At 10 fingers
 synthesis gave 32,351 logic cells, 34,160 cells in all and 5,867 registers.
 The frozen RTL, with the clock-gating rework of the Power section, gave
 33,893 logic cells, 35,734 cells in all and the same 5,867 registers. With the
-core reset change it gives 33,756 logic cells, 35,569 cells in all and 5,869
-registers.
+core reset change it gave 33,756 logic cells, 35,569 cells in all and 5,869
+registers. Release 2.0, with the early-marker cut state and the 3GPP coding,
+gives 34,941 logic cells, 36,861 cells in all and 5,976 registers. The pass
+front, with its channel-bit address pipeline, takes 1,277 logic cells.
 Hold buffers, clock buffers and ties add about 5,000 cells in the layout.
 
 Sample input and chip events

@@ -6,42 +6,37 @@ NodeB baseband chip. One copy serves one E-DCH user at up to 2xSF2+2xSF4 on a
 `NUM_FINGERS` rake fingers over both antennas, decodes the E-DPCCH, and turns
 each TTI into chase-combined soft-bit triplets for the turbo decoder. The chip
 holds eight copies. The block, `nene_edch`, is hardened flat on IHP SG13G2 at
-85 MHz with eight SRAM macros. Release 1.0 is signed off. Release 1.1,
-release 1.0 with a metal-only ECO for early TTI start markers, is built and
-checked but not yet signed off.
+85 MHz with eight SRAM macros. Release 2.0, a new layout that receives a
+user equipment following 3GPP, is signed off by its whole run; its release
+run has not been made.
 
 ![Layout of nene_edch](doc/layout.png)
 
 The picture is made by `make picture` from the routed layout of commit
-f1c59e3, whose DEF is byte for byte that of 169cb42: the six 2048-word SRAMs
-in two rows with their pins facing the central band, the delay line and the
-E-TFCI table in the band, the logic in its west and middle part, and the power
-grid over all. Fill is not drawn.
+b5eda2f: the six 2048-word SRAMs in two rows with their pins facing the
+central band, the delay line and the E-TFCI table in the band, the logic in
+its west and middle part, and the power grid over all. Fill is not drawn.
 
-**Release 1.0: signed off.** `make signoff RECORD=--record` in a clean
-checkout of commit a48b86c, with an empty build folder and the locked limits
-beside it, passed every own check and gave SIGNOFF PASS; the release run
-`signoff run signoff/nene_edch.toml --release` on the same build gave SIGNOFF
-PASS with nothing open; and the density configuration's run, recorded on the
-same build, gave SIGNOFF OPEN with TM2.c as its one open item (run record
-signoff-09). The figures below come from that build. The sources of a48b86c
-are those of f1c59e3; later commits change documents and run records only.
-The release notes (*nene-edch release 1.0*, in `doc/`) list the hand-off set
-with its hashes.
+**Release 2.0: whole run signed off.** `make signoff RECORD=--record` in a
+clean checkout of commit b5eda2f, with an empty build folder and the locked
+limits beside it, passed all 14 of its stages, and sign-off's whole run gave
+SIGNOFF PASS, 31 passed; the density configuration's run on the same build
+gave SIGNOFF OPEN with TM2.c its one open item (run record signoff-11). The
+release run (`make signoff-release`) was not made. The figures below come
+from that build, and later commits change documents and run records only.
+Release 2.0 follows 3GPP for the DPCCH pilots, the E-DPCCH code and the
+E-DCH rate matching and bit collection, where releases 1.0 and 1.1 used
+tables of their own and received no standard user; it accepts every code
+set up to `CODE_SET_MAX` and entries with `np` up to 2 `nt`, hands off mode
+SDCs with propagated clocks and budgets from reference pins, and carries
+release 1.1's handling of early start markers. Every mask changes, so chip
+integration takes it as a new block. The release notes (*nene-edch release
+2.0*, in `doc/`) give the changes and the hand-off set with its hashes.
 
-**Release 1.1: built, not yet signed off.** Release 1.1 changes how an early
-TTI start marker cuts a TTI short (*nene-edch release 1.1*, in `doc/`), on
-metal alone: the patched RTL is `eco/eco1/rtl.patch`, and the layout change
-is `eco/eco1/change.txt` on release 1.0's final database, using 36 of the
-340 spare cells. On a developer's build of commit 842c791 (run record
-signoff-10) every own check passed on the ECO's layout, and the whole run
-of `nene_edch-eco1` gave SIGNOFF PASS, 32 passed, with the frozen table met
-(no cell added, removed, moved or resized; pins, placement, base layers,
-TopMetal1 and TopVia1 unchanged), and its release run on the same build
-gave SIGNOFF PASS, 33 passed, with nothing open, and its density run
-SIGNOFF OPEN with TM2.c its one open item. The runs from a clean checkout
-are still to be made, so the figures below stay release 1.0's, and release
-1.1's are in its release notes.
+Release 1.0 (commit a48b86c, run record signoff-09) is signed off and
+superseded. Release 1.1, its metal-only ECO, was never signed off and is
+replaced by release 2.0; its scripts stay in `eco/`, `scripts/eco/` and
+`tools/eco.mk` and are built at commit b760069.
 
 The block is signed off as a plain block: the kit's main and extra DRC rules
 and LVS run on the filled GDS. The kit's density rules are rules of the
@@ -53,81 +48,78 @@ that its GDS holds no TopVia2 or TopMetal2 shape stands in for it.
 
 Closed: timing in both modes at both corners, port budgets and skew,
 electrical rules, DRC and LVS, static IR drop (also under the chip's straps),
-the power ratios on known register states, flops behind clock gates, scan,
-equivalence, coverage and mutants at their bars, the committed hand-off views
-and the hand-off set.
+the power ratios within the specification's limits, flops behind clock
+gates, scan, equivalence, coverage and mutants at their bars, the committed
+hand-off views, the hand-off set and its constraints.
 
 Open:
 
-- Release 1.1's sign-off from a clean checkout, with its release and
-  density runs. On its developer build, idle power rose to 13.6% (goal
-  13.5%, limit 15%) and the own port-skew check keeps 93 ps of its bound
-  (aim 100 ps).
+- The release run of release 2.0, with the two planted faults that run only
+  there.
 - TM2.c in the density configuration, for the chip to meet with its own
   TopMetal2 fill.
-- The sign-off bench took 38.4 s of runs in the whole run and 43.0 s in the
-  density run, against a closure goal of 30 s and sign-off's advice of
-  40 s.
-- The weaknesses listed in the release notes and the integration notes:
-  1,067 hold buffers from scan chains stitched across gate branches, the 22
-  delay cells before the core_clk port gates, mutant survivors traced but
-  not proved, fill not in the SPEF, and the rest.
+- The partial power ratio, 38.7%, misses the closure goal of 37.5% (limit
+  40%).
+- The sign-off bench took 98.8 s of runs, against sign-off's advice of 40 s.
+- The block demodulates the E-DPDCH at SF2 and SF4 only, so a user's small
+  blocks at SF8 to SF256 are not received.
+- The weaknesses listed in the release notes and the integration notes.
 
-The RTL was frozen at commit 7c9faf6 and changed once since, at 3e6beb5
-(*Design review*, row S2). The outline was computed from the frozen netlist, a
-1.5:1 core at 54% starting utilization, and is fixed: core 3177.60 um x
-2116.80 um, die 3197.76 um x 2139.48 um (6.842 mm2, the locked die-area goal).
+The outline was computed from the frozen netlist of release 1.0, a 1.5:1
+core at 54% starting utilization, and is fixed: core 3177.60 um x 2116.80
+um, die 3197.76 um x 2139.48 um (6.842 mm2, the locked die-area goal).
 
 ## Targets and results
 
-Figures from run record signoff-09: `make signoff RECORD=--record` in a
-clean checkout of commit a48b86c with the locked limits beside it, that is
+Figures from run record signoff-11: `make signoff RECORD=--record` in a
+clean checkout of commit b5eda2f with the locked limits beside it, that is
 the project's own checks and the sign-off command's whole run on one build,
-and the release run on the same build. `runs/signoff.csv` holds the recorded
+and the density run on the same build. `runs/signoff.csv` holds the recorded
 figures.
 
 | target | limit | result | source |
 |---|---|---|---|
-| `core_clk` setup, slow corner, both modes | 11.76 ns (85 MHz), slack >= 0 | +1.707 ns | sign-off slack |
-| hold, slow and fast corners | slack >= 0 | +0.082 ns (fast) | sign-off slack |
-| logic cells | planned 32,000, ceiling 64,000 | 33,756 (10 fingers, 340 spares) | sign-off size |
+| `core_clk` setup, slow corner, both modes | 11.76 ns (85 MHz), slack >= 0 | +1.569 ns | sign-off slack |
+| hold, slow and fast corners | slack >= 0 | +0.089 ns (fast) | sign-off slack |
+| logic cells | planned 32,000, ceiling 64,000 | 34,941 (10 fingers, 340 spares) | sign-off size |
 | die area | at most 6,841,600 um2 | 6,841,543 um2 | sign-off goals |
-| soft bits of a TTI out after its last chip | 30,000 cycles | 13,579 | bench `sustained`, sign-off goals |
-| static IR drop per rail, fed at every TopMetal1 pin | 3% | VDD 0.042%, VSS 0.043% | sign-off ir |
-| static IR drop per rail, fed only under TopMetal2 straps every 2,000 um | 3% | VDD 0.104%, VSS 0.104%; straps up to 2,129 um apart | `make ir` |
-| idle power against sustained | 15% (goal 13.5%) | 13.3%, both start seeds | `make power` |
-| partial power against sustained | 40% (goal 37.5%) | 36.8%, both start seeds | `make power` |
-| standard-cell and SRAM power, typical corner | | sustained 3.869 + 0.367 mW, partial 1.425 + 0.097 mW, idle 0.515 + 0.010 mW | `make power` |
+| soft bits of a TTI out after its last chip | 30,000 cycles | 13,581 | bench `sustained`, sign-off goals |
+| static IR drop per rail, fed at every TopMetal1 pin | 3% | VDD 0.064%, VSS 0.051% | sign-off ir |
+| static IR drop per rail, fed only under TopMetal2 straps every 2,000 um | 3% | VDD 0.130%, VSS 0.114%; straps up to 2,129 um apart | `make ir` |
+| idle power against sustained | 15% (goal 13.5%) | 12.9%, both start seeds | `make power` |
+| partial power against sustained | 40% (goal 37.5%) | 38.7%, both start seeds (goal missed) | `make power` |
+| standard-cell and SRAM power, typical corner | | sustained 3.967 + 0.367 mW, partial 1.534 + 0.097 mW, idle 0.510 + 0.010 mW | `make power` |
 | nets unknown for most of a power window | none | 0 in every workload and seed | `make power` |
 | flops behind clock gates | 85% | 99.8% | `make gated-flops` |
-| port registers off the mean clock arrival | 500 ps (sign-off), 300 ps with gates (own, goal 200 ps) | 155 ps sign-off, 191 ps own (`cs_in_*`, slow) | sign-off clocks, `make port-skew` |
-| worst slew, data nets | 1.2 ns | 1.051 ns slow (electrical 19 of 19) | sign-off electrical |
+| port registers off the mean clock arrival | 500 ps (sign-off), 300 ps with gates (own, goal 200 ps) | 164 ps sign-off, 192 ps own (`cs_in_*`, slow) | sign-off clocks, `make port-skew` |
+| worst slew, data nets | 1.2 ns | 1.047 ns slow (electrical 19 of 19) | sign-off electrical |
 | DRC (kit's main and extra rules), LVS, antennas, routing | clean | DRC 0 markers, LVS 12 of 12, antennas and routing clean | sign-off drc, lvs, antenna, routing |
 | kit's density rules, in `nene_edch-density` | the chip's | all pass but TM2.c (TopMetal2, the chip's); SIGNOFF OPEN, 30 passed, TM2.c the one open item | sign-off drc, `make signoff-density` |
 | TopVia2 and TopMetal2 left to the chip | no shape | none in the filled GDS | `make check-top-layers` |
-| coverage of lines and branches | 90% | 99.3%, 98.0% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 86.7% (26 of 30), 75% (15 of 20) | sign-off mutants |
-| bench time | 40 s (goal 30 s) | 38.4 s whole run, 43.0 s density run (goal missed) | sign-off bench |
+| coverage of lines and branches | 90% | 99.4%, 98.3% | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 86.7% (26 of 30), 80% (16 of 20) | sign-off mutants |
+| bench time | 40 s (goal 30 s) | 98.8 s whole run (missed) | sign-off bench |
 | final netlist against the RTL and the synthesized netlist | equal | equal (rtl 7 of 7, equiv 6 of 6) | sign-off rtl, equiv |
-| bench on the final netlist | pass | 22 of 22 | sign-off gatesim |
+| bench on the final netlist | pass | 24 of 24 | sign-off gatesim |
 | committed LEF and timing models | equal to a fresh build | 4 of 4 | sign-off rebuilt |
 | timing models against the extracted layout | 10 ps or 1% | within tolerance at every port, slow, typical and fast | `make check-liberty` |
 | chip-sum pins face each other across the block | 0 offset | pass, 0 nm | `make check-abutment` |
 | scan shift through every chain | all chains | 9 chains, 0 mismatches | `make scan-routed` |
-| core reset through the flops' clear arcs | slack >= 0 | setup +1.127 ns (slow), hold +0.952 ns (fast) | `make reset-timing` |
+| core reset through the flops' clear arcs | slack >= 0 | setup +1.740 ns (slow), hold +1.102 ns (fast) | `make reset-timing` |
 | four-state reset check | no unknown control output | pass on the routed netlist | `make fourstate-routed` |
-| planted faults of the own checks | each caught | 6 of 6 in the whole run, 8 of 8 in the release run | sign-off faults |
+| planted faults of the own checks | each caught | 6 of 6 in the whole run; the release run's 8 not run | sign-off faults |
 | hand-off set | complete, hashed | 20 files with their sha256 | `make handoff` |
-| sign-off | SIGNOFF PASS | whole run: SIGNOFF PASS, 31 passed; release run: SIGNOFF PASS, 32 checks passed, nothing open; density configuration: SIGNOFF OPEN, 30 passed, TM2.c open | sign-off |
+| hand-off constraints | clocks propagated, budgets from reference pins | pass, func and shift | `make check-handoff-sdc` |
+| sign-off | SIGNOFF PASS | whole run: SIGNOFF PASS, 31 passed; density configuration: SIGNOFF OPEN, 30 passed, TM2.c open; release run not made | sign-off |
 
 The power figures count standard-cell power at the typical corner from
 gate-level simulation of the routed netlist with the flow's extraction.
 Registers and memory words without reset start from random values, with two
 start seeds (run record power-08). Three builds that differ only in
 placement density spread the ratios by 0.3 points (idle) and 0.6 points
-(partial) (run record power-07, from an X start). The rtl check proves all
-but 290 of 19,942 compare points and compares those over random cycles,
-which is not a proof.
+(partial) (run record power-07, from an X start, on release 1.0). The rtl
+check proves all but 284 of 20,263 compare points and compares those over
+random cycles, which is not a proof.
 
 ## Building
 
@@ -140,10 +132,9 @@ step each one runs are listed in the notes in `tools/`.
 `build/` is the build folder; on a developer's machine it is a link to a cache
 folder. Each stage is redone when the content of its inputs changes.
 
-The build makes one release from `rtl/`, `tb/` and `design.json`, which now
-hold release 1.1's RTL and bench changes, and the next release is a new
-layout of them. Release 1.1's metal-only ECO on release 1.0's layout stays
-in `eco/eco1/` with its sign-off configurations in `eco/eco1/signoff/`. Its
+The build makes one release from `rtl/`, `tb/` and `design.json`, which hold
+release 2.0's RTL and bench, release 1.1's changes included. Release 1.1's
+metal-only ECO on release 1.0's layout stays in `eco/eco1/` with its sign-off configurations in `eco/eco1/signoff/`. Its
 patches no longer apply to `rtl/`, so its targets are built from commit
 b760069.
 
