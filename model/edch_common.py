@@ -234,35 +234,58 @@ def entry_fields(word):
 
 def entry_accepted(word, code_set_max):
     code_set, nt, np_bits, valid = entry_fields(word)
-    return (valid == 1 and nt >= 1 and np_bits <= 2 * nt
-            and 3 * nt - np_bits == CODE_SET_BITS[code_set]
+    channel_bits = CODE_SET_BITS[code_set]
+    return (valid == 1 and 1 <= nt <= channel_bits
+            and np_bits == (3 * nt - channel_bits) & 0x7FFF
             and code_set <= code_set_max)
 
 
+# The field holds np modulo 2^15 and np runs from -11,517 to 23,040, so the signed np of an
+# accepted entry is taken from nt and its code set.
+def entry_np(word):
+    code_set, nt, _, _ = entry_fields(word)
+    return 3 * nt - CODE_SET_BITS[code_set]
+
+
 # RATE MATCHING
-# The e rule in closed form. With deletions <= nt, e stays in (0, a nt] after each step, so
-# the punctures up to and including bit k number floor(((k + 1) a deletions - nt) / (a nt)) + 1.
-def punctured_parity(nt, deletions, a):
-    count = (np.arange(nt + 1) * a * deletions - nt) // (a * nt) + 1
-    return np.diff(count) > 0
+# The e rule in closed form. After bit k - 1 the events of the stream number
+# R(k) = floor((k e_minus - e_ini) / e_plus) + 1, since e ends each bit in (0, e_plus].
+def rate_matching_events(nt, e_ini, e_minus, e_plus):
+    events = (np.arange(nt + 1) * e_minus - e_ini) // e_plus + 1
+    return np.diff(events)
 
 
-def triplet_present(nt, np_bits):
-    present = np.ones((nt, 3), dtype=bool)
-    present[:, 1] = ~punctured_parity(nt, (np_bits + 1) // 2, 2)
-    present[:, 2] = ~punctured_parity(nt, np_bits // 2, 1)
-    return present
+def systematic_bits(nt, np_bits):
+    return nt if np_bits >= 0 else nt - np_bits // 3
+
+
+def copies(nt, np_bits):
+    """Channel bits that each coded bit takes, stream by stream: 0 or 1 when puncturing, 1 or
+    more when repeating."""
+    count = np.ones((nt, 3), dtype=np.int64)
+    if np_bits >= 0:
+        for stream, deletions, a in ((1, (np_bits + 1) // 2, 2), (2, np_bits // 2, 1)):
+            count[:, stream] -= rate_matching_events(nt, nt, a * deletions, a * nt)
+        return count
+
+    # repetition with s = 1 and r = 0, so e_ini = X - floor(e_plus / 4)
+    repeats = -np_bits // 3
+    for stream, a in ((0, 1), (1, 2), (2, 1)):
+        count[:, stream] += rate_matching_events(nt, nt - a * nt // 4, a * repeats, a * nt)
+    return count
 
 
 # BIT COLLECTION
 def channel_positions(nt, np_bits):
-    """Channel bit of each transmitted value, in triplet order (s_k, p1_k, p2_k for k = 0..nt-1)."""
-    present = triplet_present(nt, np_bits)
-    position = np.zeros((nt, 3), dtype=np.int64)
-    position[:, 0] = np.arange(nt)
-    position[:, 1] = nt + 2 * (np.cumsum(present[:, 1]) - 1) + 1
-    position[:, 2] = nt + 2 * (np.cumsum(present[:, 2]) - 1)
-    return position[present]
+    """Channel bit of each transmitted copy in pass order: for each k the copies of s_k, p1_k
+    and p2_k."""
+    stream = np.repeat(np.tile(np.arange(3), nt), copies(nt, np_bits).ravel())
+    start = systematic_bits(nt, np_bits)
+    position = np.zeros(len(stream), dtype=np.int64)
+    for number, first, step in ((0, 0, 1), (1, start + 1, 2), (2, start, 2)):
+        sent = stream == number
+        position[sent] = first + step * np.arange(np.count_nonzero(sent))
+    return position
 
 
 # SECOND INTERLEAVER

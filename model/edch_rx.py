@@ -16,9 +16,9 @@ from edch_common import (BASIS, CHANNEL_BITS, CHIP0_POSITION, CODE_SET_BITS, COD
                          SLOTS_PER_TTI, SUBFRAMES, SYMBOLS_PER_POSITION, SYMBOLS_PER_SLOT,
                          TTI_CHIPS, TTI_NUMBERS, TTI_SAMPLES, WINDOW_SAMPLES,
                          WORDS_PER_POSITION, WRITTEN_POSITIONS, XSTATE_RESET, YSTATE, antipodal,
-                         channel_positions, config_fields, entry_accepted, entry_fields,
-                         finger_fields, interleaver_times, register_mask, rs, sat,
-                         scrambling_code, triplet_present)
+                         channel_positions, config_fields, copies, entry_accepted, entry_fields,
+                         entry_np, finger_fields, interleaver_times, register_mask, rs, sat,
+                         scrambling_code)
 
 NUM_FINGERS = 10
 
@@ -775,7 +775,8 @@ class BackEnd:
                            f"combine={int(tti.combine)}")
 
     def run_pass(self, tti, entry):
-        code_set, nt, np_bits, _ = entry_fields(entry)
+        code_set, nt, _, _ = entry_fields(entry)
+        np_bits = entry_np(entry)
         values = []
         for position, sf in CODE_SET_CHANNELS[code_set]:
             times = interleaver_times(CHANNEL_BITS[sf])
@@ -792,8 +793,11 @@ class BackEnd:
             values = sat(values + memory, 5)
         memory[:] = values
 
-        soft = np.zeros((nt, 3), dtype=np.int64)
-        soft[triplet_present(nt, np_bits)] = values
+        # copies add exactly and saturate once
+        count = copies(nt, np_bits)
+        soft = np.zeros(3 * nt, dtype=np.int64)
+        np.add.at(soft, np.repeat(np.arange(3 * nt), count.ravel()), values)
+        soft = sat(soft.reshape(nt, 3), 5)
         words = (((soft[:, 0] & 31) << 10) | ((soft[:, 1] & 31) << 5) | (soft[:, 2] & 31))
         words[0] |= 1 << 16
         words[-1] |= 1 << 15

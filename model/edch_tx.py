@@ -4,8 +4,8 @@ import numpy as np
 
 from edch_common import (CHANNEL_BITS, CODE_SET_BITS, CODE_SET_CHANNELS, CONTROL_SF,
                          PILOT, PILOTS_PER_SLOT, SENT_CODE_BITS, SUBFRAMES, SYMBOLS_PER_SLOT,
-                         TTI_CHIPS, YSTATE, antipodal, channel_positions, edpcch_codeword,
-                         interleaver_times, scrambling_code, triplet_present)
+                         TTI_CHIPS, YSTATE, antipodal, channel_positions, copies, edpcch_codeword,
+                         interleaver_times, scrambling_code)
 
 
 @dataclass
@@ -48,9 +48,9 @@ def coded_packet(rng, nt):
 
 def collect_bits(triplets, np_bits):
     nt = len(triplets)
-    present = triplet_present(nt, np_bits)
     channel_bits = np.zeros(3 * nt - np_bits, dtype=np.int64)
-    channel_bits[channel_positions(nt, np_bits)] = triplets[present]
+    sent = np.repeat(triplets.ravel(), copies(nt, np_bits).ravel())
+    channel_bits[channel_positions(nt, np_bits)] = sent
     return channel_bits
 
 

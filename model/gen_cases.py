@@ -15,7 +15,7 @@ from edch_common import (CHIP0_POSITION, CODE_SET_BITS, CODE_SET_CHANNELS, CONFI
                          REG_CONFIG, REG_DTX_THRESHOLD, REG_ETFCI, REG_FINGER, REG_RING_STATUS,
                          REG_SCRATCH, REG_STATUS, REG_XSTATE, SUBFRAMES, TTI_CHIPS, TTI_NUMBERS,
                          TTI_SAMPLES, WINDOW_SAMPLES, WRITTEN_POSITIONS, config_fields, config_word,
-                         entry_fields, entry_word, finger_word, rs, scrambling_code, to_signed, triplet_present,
+                         copies, entry_fields, entry_np, entry_word, finger_word, rs, scrambling_code, to_signed,
                          xstate_for_code)
 from edch_rx import (CONFIG_MARGIN_CYCLES, DECISION_CYCLES, FRAME_CYCLES, NUM_FINGERS, RESET_EXIT_EDGES,
                      Model, ModelError, RingTiming, decode_edpcch)
@@ -127,7 +127,7 @@ class Case:
             self.paths.append(Path(antenna, delay, math.sqrt(power) * complex(math.cos(phase), math.sin(phase))))
 
     def add_packet(self, name, etfci):
-        code_set, nt, np_bits, _ = entry_fields(self.entries[etfci])
+        nt = entry_fields(self.entries[etfci])[1]
         rng = np.random.default_rng([self.seed, 2, len(self.packets)])
         self.packets[name] = Packet(etfci, coded_packet(rng, nt))
 
@@ -196,9 +196,9 @@ class Case:
         if not plan.edch:
             return TtiSignal(plan.number)
         packet = self.packets[plan.packet]
-        code_set, nt, np_bits, _ = entry_fields(self.entries[packet.etfci])
-        return TtiSignal(plan.number, True, plan.etfci, plan.rsn, plan.happy, code_set,
-                         collect_bits(packet.triplets, np_bits))
+        entry = self.entries[packet.etfci]
+        return TtiSignal(plan.number, True, plan.etfci, plan.rsn, plan.happy, entry_fields(entry)[0],
+                         collect_bits(packet.triplets, entry_np(entry)))
 
     def scale_paths(self):
         if self.signal_rms is None:
@@ -553,8 +553,8 @@ class Case:
         self.bit_errors[0] += int(np.count_nonzero((soft < 0)[known] != bits[known].astype(bool)))
         self.bit_errors[1] += int(np.count_nonzero(known))
         if self.exact_bits:
-            _, nt, np_bits, _ = entry_fields(self.entries[plan.etfci])
-            present = triplet_present(nt, np_bits)
+            entry = self.entries[plan.etfci]
+            present = copies(entry_fields(entry)[1], entry_np(entry)) > 0
             wrong = np.count_nonzero(np.where(bits == 1, soft >= 0, soft <= 0)[present])
             if wrong or soft[~present].any():
                 raise CaseError(f"{self.name}: TTI {plan.number} has {wrong} soft bits without the sent sign, "

@@ -8,8 +8,8 @@ import numpy as np
 import edch_stim as stim
 from edch_common import (BASIS, CHANNEL_BITS, CODE_SET_BITS, COLUMN_PERMUTATION,
                          HADAMARD_POSITION, PILOT, REG_XSTATE, SENT_CODE_BITS, WRITTEN_POSITIONS,
-                         antipodal, channel_positions, edpcch_codeword, entry_accepted, entry_word,
-                         interleaver_times, triplet_present)
+                         antipodal, channel_positions, copies, edpcch_codeword, entry_accepted, entry_word,
+                         interleaver_times, sat)
 from edch_rx import BackEnd, Dump, Model, ModelError, Tti, decode_edpcch
 from gen_cases import Case, case_early_markers
 from edch_tx import Gains, coded_packet, collect_bits, physical_channels
@@ -70,7 +70,7 @@ def test_high_snr():
             return f"TTI {number}: {wrong} hard decisions differ from the sent bits"
         if number > 0:
             punctured = ~present
-            expected_punctured = 3 * nt - CODE_SET_BITS[entry_code_set(case, plan)]
+            expected_punctured = max(3 * nt - CODE_SET_BITS[entry_code_set(case, plan)], 0)
             if np.count_nonzero(punctured) != expected_punctured:
                 return f"TTI {number}: {np.count_nonzero(punctured)} zero soft values, {expected_punctured} punctured"
     return None
@@ -140,64 +140,94 @@ def test_pilots():
 def test_acceptance():
     problems = []
     for code_set, channel_bits in enumerate(CODE_SET_BITS):
-        # 3 nt - np = Nch puts np = 2 nt at nt = Nch and np = 2 nt + 1 at nt = Nch + 1
-        if not entry_accepted(entry_word(code_set, channel_bits, 2 * channel_bits), 3):
-            problems.append(f"cs {code_set} np = 2 nt refused")
-        if entry_accepted(entry_word(code_set, channel_bits + 1, 2 * channel_bits + 3), 3):
-            problems.append(f"cs {code_set} np = 2 nt + 1 accepted")
+        # nt = Nch puts np = 2 nt, and nt = 1 the most repetition
+        for nt in (1, channel_bits):
+            if not entry_accepted(entry_word(code_set, nt, 3 * nt - channel_bits), 3):
+                problems.append(f"cs {code_set} nt {nt} refused")
+        for nt, np_field in ((0, -channel_bits), (channel_bits + 1, 2 * channel_bits + 3),
+                             (channel_bits // 3, 0x4000), (channel_bits // 6, 3 * (channel_bits // 6) - channel_bits + 1),
+                             (channel_bits // 6, channel_bits - 3 * (channel_bits // 6))):
+            if entry_accepted(entry_word(code_set, nt, np_field), 3):
+                problems.append(f"cs {code_set} nt {nt} np field {np_field & 0x7FFF:#06x} accepted")
     for code_set, channel_bits in enumerate(CODE_SET_BITS):
-        nt = channel_bits // 2
-        accepted = entry_accepted(entry_word(code_set, nt, 3 * nt - channel_bits), 2)
-        if accepted != (code_set <= 2):
-            problems.append(f"cs {code_set} {'accepted' if accepted else 'refused'} at CODE_SET_MAX 2")
+        for nt in (channel_bits // 2, channel_bits // 6):
+            accepted = entry_accepted(entry_word(code_set, nt, 3 * nt - channel_bits), 2)
+            if accepted != (code_set <= 2):
+                problems.append(f"cs {code_set} nt {nt} {'accepted' if accepted else 'refused'} at CODE_SET_MAX 2")
+    if (entry_word(0, 400, -720) >> 16) & 0x7FFF != 0x7D30 or not entry_accepted(entry_word(0, 400, -720), 0):
+        problems.append("cs 0 nt 400 np -720 is not field 0x7D30 or is refused")
     if WRITTEN_POSITIONS != ((2,), (2, 3), (0, 1, 2, 3), (0, 1, 2, 3)):
         problems.append(f"written positions {WRITTEN_POSITIONS}")
     return "; ".join(problems) or None
 
 
 # RATE MATCHING AND BIT COLLECTION
-def e_rule(nt, deletions, a):
-    punctured = np.zeros(nt, dtype=bool)
-    e = nt
+def e_rule(nt, e_ini, e_minus, e_plus, repeat):
+    """Channel bits of each coded bit of one stream, from e step by step."""
+    count = np.ones(nt, dtype=np.int64)
+    e = e_ini
     for k in range(nt):
-        e -= a * deletions
-        if e <= 0:
-            punctured[k] = True
-            e += a * nt
-    return punctured
+        e -= e_minus
+        if repeat:
+            while e <= 0:
+                count[k] += 1
+                e += e_plus
+        elif e <= 0:
+            count[k] = 0
+            e += e_plus
+    return count
 
 
-def test_puncturing():
-    checked = 0
+def e_parameters(nt, np_bits):
+    """e_ini, e_minus, e_plus and the case of each stream, from the HARQ rate matching stage
+    with rmax = 2, s = 1 and r = 0."""
+    if np_bits >= 0:
+        deletions = (0, (np_bits + 1) // 2, np_bits // 2)
+        return [(nt, a * d, a * nt, False) for a, d in zip((1, 2, 1), deletions)]
+    repeats = -np_bits // 3
+    return [(((nt - (a * nt) // 4 - 1) % (a * nt)) + 1, a * repeats, a * nt, True) for a in (1, 2, 1)]
+
+
+def test_rate_matching():
+    checked = repeating = 0
     for code_set, channel_bits in enumerate(CODE_SET_BITS):
         for nt in range(1, channel_bits + 1):
             np_bits = 3 * nt - channel_bits
-            if not 0 <= np_bits <= 2 * nt:
-                continue
             entry = f"cs {code_set} nt {nt} np {np_bits}"
             if not entry_accepted(entry_word(code_set, nt, np_bits), 3):
                 return f"entry {entry} not accepted"
-            present = triplet_present(nt, np_bits)
-            lost = (nt - present.sum(axis=0)).tolist()
-            if lost != [0, (np_bits + 1) // 2, np_bits // 2]:
-                return f"{entry}: systematic, parity 1 and parity 2 lose {lost} bits"
-            # the e rule step by step at both ends and on every 50th entry
-            if nt % 50 == 0 or np_bits < 4 or np_bits > 2 * nt - 4:
-                for number, deletions, a in ((1, (np_bits + 1) // 2, 2), (2, np_bits // 2, 1)):
-                    if not np.array_equal(present[:, number], ~e_rule(nt, deletions, a)):
-                        return f"{entry}: parity {number} differs from the e rule"
+            count = copies(nt, np_bits)
+            if np_bits >= 0:
+                start = nt
+                change = [0, -((np_bits + 1) // 2), -(np_bits // 2)]
+                if not ((count == 0) | (count == 1)).all() or not (count[:, 0] == 1).all():
+                    return f"{entry}: copy counts outside 0 and 1, or a systematic bit punctured"
+            else:
+                start = channel_bits // 3
+                change = [start - nt] * 3
+                if count.min() < 1:
+                    return f"{entry}: a coded bit without a copy"
+                repeating += 1
+            if (count.sum(axis=0) - nt).tolist() != change:
+                return f"{entry}: streams change by {(count.sum(axis=0) - nt).tolist()} bits, not {change}"
+
+            # the e rule step by step at both ends of each case and on every 50th entry
+            if nt % 50 == 0 or abs(np_bits) < 12 or np_bits > 2 * nt - 4 or nt < 4:
+                for stream, parameters in enumerate(e_parameters(nt, np_bits)):
+                    if not np.array_equal(count[:, stream], e_rule(nt, *parameters)):
+                        return f"{entry}: stream {stream} differs from the e rule"
 
             positions = channel_positions(nt, np_bits)
             if not np.array_equal(np.sort(positions), np.arange(channel_bits)):
-                return f"{entry}: transmitted bits do not fill the {channel_bits} channel bits exactly"
-            stream = np.broadcast_to(np.arange(3), (nt, 3))[present]
-            for number, offset in ((1, 1), (2, 0)):
+                return f"{entry}: copies do not fill the {channel_bits} channel bits exactly"
+            stream = np.repeat(np.tile(np.arange(3), nt), count.ravel())
+            for number, first, step in ((0, 0, 1), (1, start + 1, 2), (2, start, 2)):
                 sent = positions[stream == number]
-                if not np.array_equal(sent, nt + offset + 2 * np.arange(len(sent))):
-                    return f"{entry}: parity {number} is not on every second channel bit from {nt + offset}"
+                if not np.array_equal(sent, first + step * np.arange(len(sent))):
+                    return f"{entry}: stream {number} is not on every {step} channel bits from {first}"
             checked += 1
-    if checked != 16644:
-        return f"{checked} accepted entries, 16644 expected"
+    if (checked, repeating) != (24960, 8316):
+        return f"{checked} accepted entries with {repeating} repeating, 24960 with 8316 expected"
     return None
 
 
@@ -207,10 +237,18 @@ def test_round_trip():
     backend = BackEnd(Dump(None))
     entries = [(0, 800, 480), (0, 799, 477), (1, 1500, 660), (1, 1499, 657), (2, 3000, 1320),
                (2, 3001, 1323), (3, 5760, 5760), (3, 5759, 5757), (0, 641, 3), (2, 2560, 0),
-               (3, 11520, 23040), (1, 2001, 2163), (0, 1919, 3837)]
+               (3, 11520, 23040), (1, 2001, 2163), (0, 1919, 3837),
+               (0, 400, -720), (0, 400, -720), (1, 1000, -840), (1, 1001, -837), (3, 1000, -8520),
+               (0, 1, -1917), (3, 1, -11517), (2, 2559, -3), (3, 3839, -3), (2, 1777, -2349)]
+    previous = None
     for code_set, nt, np_bits in entries:
-        sent = coded_packet(rng, nt)
+        # a repeated entry resends its block and combines with it
+        combine = (code_set, nt, np_bits) == previous
+        previous = (code_set, nt, np_bits)
+        if not combine:
+            sent = coded_packet(rng, nt)
         tti = Tti(0, 0, 0, True, 0)
+        tti.combine = combine
         tti.symbols = np.zeros((4, CHANNEL_BITS[2]), dtype=np.int64)
         for position, (sf, symbols) in physical_channels(code_set, collect_bits(sent, np_bits)).items():
             if sf == 2:
@@ -223,10 +261,31 @@ def test_round_trip():
         words = np.array(backend.triplets[first:])
         soft = np.stack([(words >> shift) & 31 for shift in (10, 5, 0)], axis=1)
         soft = np.where(soft > 15, soft - 32, soft)
-        expected = np.where(triplet_present(nt, np_bits), 4 * antipodal(sent), 0)
+        value = 8 if combine else 4
+        expected = sat(value * copies(nt, np_bits) * antipodal(sent), 5)
         if not np.array_equal(soft, expected):
             wrong = np.count_nonzero(soft != expected)
             return f"cs {code_set} nt {nt} np {np_bits}: {wrong} of {3 * nt} soft bits differ from those sent"
+
+    # copies of mixed sign on 2xSF2, summed here channel bit by channel bit
+    code_set, nt, np_bits = 2, 1000, -4680
+    tti = Tti(0, 0, 0, True, 0)
+    tti.symbols = rng.integers(-31, 32, size=(4, CHANNEL_BITS[2]))
+    times = interleaver_times(CHANNEL_BITS[2])
+    channel = sat(np.concatenate([(tti.symbols[position][times] + 1) >> 1 for position in (0, 1)]), 5)
+    first = len(backend.triplets)
+    backend.run_pass(tti, entry_word(code_set, nt, np_bits))
+    words = np.array(backend.triplets[first:])
+    start = CODE_SET_BITS[code_set] // 3
+    sent = [0, 0, 0]
+    for k, count in enumerate(copies(nt, np_bits)):
+        for stream, shift, offset in ((0, 10, 0), (1, 5, 1), (2, 0, 0)):
+            total = 0
+            for _ in range(count[stream]):
+                total += channel[sent[stream] if stream == 0 else start + 2 * sent[stream] + offset]
+                sent[stream] += 1
+            if (int(words[k]) >> shift) & 31 != sat(total, 5) & 31:
+                return f"cs {code_set} nt {nt} np {np_bits}: triplet {k} stream {stream} is not the saturated sum"
 
     for etfci, rsn, happy in ((0x44, 3, 1), (0, 0, 0)):
         received = 20 * antipodal(edpcch_codeword(etfci, rsn, happy))[:SENT_CODE_BITS]
@@ -314,7 +373,7 @@ def test_early_markers():
     return None
 
 
-TESTS = [test_code, test_decoder, test_pilots, test_acceptance, test_puncturing, test_round_trip, test_interleaver,
+TESTS = [test_code, test_decoder, test_pilots, test_acceptance, test_rate_matching, test_round_trip, test_interleaver,
          test_high_snr, test_early_markers]
 
 
