@@ -778,11 +778,12 @@ def case_harq():
                         "fingers enabled too late for a full window leave a TTI unprocessed, which counts, so "
                         "RSN 1 after it overwrites; a DTX TTI counts, so RSN 3 after it combines; moves between "
                         "opposite-phase paths and tracking steps of one half-chip; every finger removed in the "
-                        "last slot of the last TTI")
+                        "last slot of the last TTI; the entry fills 2xSF4 by repetition, so the combining is "
+                        "on repeated bits")
     case.add_paths(0, (0, 126, 60), (1.0, 1.0, 0.3))
     case.add_paths(1, (0, 126, 64), (0.8, 1.0, 0.3))
     case.paths[1].gain = -case.paths[0].gain
-    standard_setup(case, 1, SPACING_FINGERS, {34: entry_word(1, 1500, 660)})
+    standard_setup(case, 1, SPACING_FINGERS, {34: entry_word(1, 1000, -840)})
     case.gains = Gains(dpcch=1.0, edpcch=1.5, sf2=0.0, sf4=3.5)
     case.ready_mode = stim.READY_RANDOM
     for name in "azcb":
@@ -931,12 +932,14 @@ def case_ring():
 
 
 # A user as the air interface sends it: reset registers, both resets released at power-up, samples
-# every 10 to 12 cycles. Every code set has an odd np, so parity 1 loses one bit more than
-# parity 2 and the last channel bit is a parity-2 bit. The largest entry of 2xSF2+2xSF4 comes
-# last, with every parity bit punctured.
+# every 10 to 12 cycles. Every puncturing entry has an odd np, so parity 1 loses one bit more than
+# parity 2 and the last channel bit is a parity-2 bit, and the largest entry of 2xSF2+2xSF4 has
+# every parity bit punctured. Smaller blocks fill 1xSF4, 2xSF4 and 2xSF2+2xSF4 by repetition, the
+# last with about four copies a bit, so its sums saturate.
 STANDARD_ENTRIES = {0x44: entry_word(3, 5759, 5757), 0x00: entry_word(0, 799, 477),
                     0x2B: entry_word(1, 1499, 657), 0x75: entry_word(2, 3001, 1323),
-                    0x7F: entry_word(3, 11520, 23040)}
+                    0x7F: entry_word(3, 11520, 23040), 0x05: entry_word(0, 400, -720),
+                    0x12: entry_word(1, 1000, -840), 0x63: entry_word(3, 1000, -8520)}
 
 
 def case_standard_user():
@@ -944,7 +947,9 @@ def case_standard_user():
     case.description = ("one user on two paths with amplitudes in LSB, CONFIG and DTX_THRESHOLD at reset, "
                         "a TTI of DPCCH alone, then four TTIs of 2xSF2+2xSF4, 1xSF4, 2xSF4 and 2xSF2 with odd np, "
                         "E-TFCI 0x44 RSN 3 happy 1 and E-TFCI 0 RSN 0 happy 0 among them, and 2xSF2+2xSF4 with "
-                        "every parity bit punctured, every soft bit as sent")
+                        "every parity bit punctured; then repetition on three processes in turn with E-TFCI 5 "
+                        "(1xSF4, np -720), on 2xSF4 (np -840) and on 2xSF2+2xSF4 with about four copies a bit "
+                        "(np -8,520); every soft bit as sent")
     case.add_paths(0, (19,), (1.0,))
     case.add_paths(1, (86,), (1.0,))
     case.signal_rms = None
@@ -959,8 +964,9 @@ def case_standard_user():
     # Slot 0 after the fingers come on has no estimate and gives zero soft bits, so a TTI of
     # DPCCH alone comes first.
     case.tti(4, expect="dtx")
-    blocks = ((0x44, 3, 1), (0x00, 0, 0), (0x2B, 1, 1), (0x75, 2, 0), (0x7F, 0, 1))
-    for name, (etfci, rsn, happy) in zip("abcde", blocks):
+    blocks = ((0x44, 3, 1), (0x00, 0, 0), (0x2B, 1, 1), (0x75, 2, 0), (0x7F, 0, 1),
+              (0x05, 0, 1), (0x05, 0, 1), (0x05, 0, 1), (0x12, 0, 0), (0x63, 0, 1))
+    for name, (etfci, rsn, happy) in zip("abcdefghij", blocks):
         case.add_packet(name, etfci)
         case.tti(4 + len(case.ttis), edch=True, etfci=etfci, rsn=rsn, happy=happy, packet=name, combine=False)
     return case
