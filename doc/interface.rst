@@ -323,7 +323,9 @@ by the ring reset and are served during a core reset.
      - ETFCI e
      - E-TFCI table entry ``e`` (0 to 127): [1:0] code set (0 = 1xSF4,
        1 = 2xSF4, 2 = 2xSF2, 3 = 2xSF2+2xSF4), [15:2] ``nt`` triplets,
-       [30:16] ``np`` punctured parity bits, [31] valid
+       [30:16] ``np = 3 nt - Nch`` modulo 2^15, where ``Nch`` is the code
+       set's 1,920, 3,840, 7,680 or 11,520 channel bits (a negative ``np``,
+       for repetition, as 15-bit two's complement), [31] valid
      - kept
      - core
 

@@ -590,7 +590,8 @@ The table is 128 entries of 32 bits, two to a word of the 64x64 SRAM (entry
    * - 15:2
      - ``nt``, triplets of the TTI
    * - 30:16
-     - ``np``, punctured parity bits
+     - ``np = 3 nt - Nch`` modulo 2^15, the punctured bits, or minus the
+       repeated bits
    * - 31
      - valid
 
@@ -624,14 +625,16 @@ number of PhCHs needed* under section 4.8.4), so the fingers despread and the
 combiner writes the positions of every code set up to ``CODE_SET_MAX``:
 position 2 for 0, positions 2 and 3 for 1, and all four for 2 and 3.
 
-An entry is accepted when it is valid, ``nt`` >= 1, ``np`` <= 2 ``nt``,
-``3 nt - np = Nch`` of its code set, and its code set is at most the TTI's
-``CODE_SET_MAX``. Every symbol and HARQ address of the pass is then bounded by
-the code set's count, so an unwritten or inconsistent entry can neither hang
-the back end nor reach another process's region. A TTI whose entry fails is
-dropped. Since ``np`` <= 2 ``nt``, ``nt`` is at most ``Nch``. The largest entry
-of 2xSF2+2xSF4 has ``nt`` = 11,520 and ``np`` = 23,040, which leaves the
-systematic bits alone.
+An entry is accepted when it is valid, 1 <= ``nt`` <= ``Nch`` of its code
+set, bits 30:16 equal ``(3 nt - Nch) mod 2^15``, and its code set is at most
+the TTI's ``CODE_SET_MAX``. Every symbol and HARQ address of the pass is then
+bounded by the code set's count, so an unwritten or inconsistent entry can
+neither hang the back end nor reach another process's region. A TTI whose
+entry fails is dropped. The bound ``nt`` <= ``Nch`` is the same as ``np`` <= 2
+``nt``. The largest entry of 2xSF2+2xSF4 has ``nt`` = 11,520 and ``np`` =
+23,040, which leaves the systematic bits alone. A negative ``np`` is written as
+its 15-bit two's complement, so 1xSF4 with ``nt`` = 400 has ``np`` = -720 and
+the field 0x7D30.
 
 TTI back end
 ------------
@@ -687,25 +690,27 @@ The pass
 ~~~~~~~~
 
 The coding chain that the pass undoes is that of TS 25.212, section 4.8,
-*Coding for E-DCH*. The cell sends redundancy version 0 only, and the block
-takes entries with puncturing alone (``np`` >= 0), so the chain is:
+*Coding for E-DCH*. The cell sends redundancy version 0 only. A block is
+fitted to the ``Nch`` channel bits of its code set by puncturing when ``np``
+>= 0 and by repetition when ``np`` < 0. A user repeats when its block is
+smaller than its code set (TS 25.212, *Determination of SF, modulation scheme
+and number of PhCHs needed* under section 4.8.4, puts a block of 961 to 1,919
+coded bits on 1xSF4 with 1,920 channel bits). The chain is:
 
 * Bit separation (*HARQ bit separation*, as for the HS-DSCH): triplet ``k``
   (0 to ``nt - 1``) is the systematic bit ``s_k``, parity 1 bit ``p1_k`` and
   parity 2 bit ``p2_k``.
-* Rate matching (*HARQ rate matching stage*, with ``s`` = 1 and ``r`` = 0):
-  systematic bits are never punctured. Parity 1 loses ``d1 = ceil(np / 2)``
-  bits and parity 2 loses ``d2 = floor(np / 2)``. Each parity stream ``y`` has
-  its own ``e``, with ``a1`` = 2 and ``a2`` = 1. It starts at ``nt``, and for
-  ``k`` = 0 to ``nt - 1`` in turn ``e = e - a_y d_y``, and if ``e <= 0`` then
-  ``p_y,k`` is punctured and ``e = e + a_y nt``. A punctured parity takes no
-  channel bit and is output as 0.
-* Bit collection (*HARQ bit collection*, one row for BPSK): channel bits 0 to
-  ``nt - 1`` are ``s_0`` to ``s_(nt-1)``. From channel bit ``nt`` on, the parity
-  bits that are sent alternate, starting with parity 2. The ``i``-th parity 2
-  bit sent is channel bit ``nt + 2i`` and the ``i``-th parity 1 bit sent is
-  channel bit ``nt + 2i + 1``. Parity 2 sends as many bits as parity 1 or one
-  more, so the ``Nch = 3 nt - np`` channel bits are filled exactly.
+* Rate matching (*HARQ rate matching stage*, the second stage of section
+  4.5.4.3, with ``rmax`` = 2, ``s`` = 1 and ``r`` = 0, and the rule of section
+  4.2.7.5, *Rate matching pattern determination*). Each stream ``y`` has its own ``e``, which starts at
+  ``e_ini``, and for ``k`` = 0 to ``nt - 1`` in turn ``e = e - e_minus``. The
+  channel bits that carry one coded bit are its copies.
+* Bit collection (*HARQ bit collection*, one row for BPSK): with ``Nt,sys`` =
+  ``nt`` when puncturing and ``Nch / 3`` when repeating, channel bits 0 to
+  ``Nt,sys - 1`` are the systematic copies in order. From channel bit
+  ``Nt,sys`` on, the parity copies alternate, starting with parity 2. The
+  ``i``-th parity 2 copy is channel bit ``Nt,sys + 2i`` and the ``i``-th
+  parity 1 copy is channel bit ``Nt,sys + 2i + 1``.
 * Physical channel segmentation, interleaving and mapping (sections 4.8.5 to
   4.8.7): channel bit ``u_tot`` lies in physical channel ``j`` at local index
   ``u``, in the order of the code set's table. With ``U_j`` = 3,840 (SF2) or
@@ -716,12 +721,53 @@ takes entries with puncturing alone (``np`` >= 0), so the chain is:
   30-column second interleaver (section 4.2.11, *2nd interleaving*) and
   ``PINV`` its inverse.
 
-The pass takes the values in triplet order, one a cycle at most: for each
-``k`` the systematic value, then parity 1 if it is sent, then parity 2 if it is
-sent. Value ``n`` of the pass (``n`` = 0 to ``Nch - 1``) is read at channel bit
-``k`` for ``s_k``, ``nt + 2 i1 + 1`` for the ``i1``-th parity 1 bit sent, and
-``nt + 2 i2`` for the ``i2``-th parity 2 bit sent. So the pass needs no second
-sweep over the HARQ store.
+When puncturing, the systematic bits are never punctured. Parity 1 loses
+``d1 = ceil(np / 2)`` bits and parity 2 loses ``d2 = floor(np / 2)``. Stream
+``y`` has ``e_ini = nt``, ``e_minus = a_y d_y`` and ``e_plus = a_y nt``, with
+``a1`` = 2 and ``a2`` = 1. If ``e <= 0`` after the step, ``p_y,k`` is
+punctured and ``e = e + e_plus``. A punctured parity has no copy. Parity 2
+sends as many bits as parity 1 or one more, so the channel bits are filled
+exactly.
+
+When repeating, every stream sends ``Nch / 3`` bits. With ``Nsys = Np1 =
+Np2 = nt`` and ``Ndata = Nch``, ``Nt,sys = floor(Nsys Ndata / (Nsys + 2 Np1))``
+is ``Nch / 3`` because ``Nch`` is divisible by 3, and the two parities split
+the rest equally. Each stream therefore repeats ``D = Nch / 3 - nt`` bits,
+with these parameters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - ``e_plus``
+     - ``e_minus``
+     - ``e_ini``
+   * - systematic
+     - ``nt``
+     - ``D``
+     - ``nt - floor(nt / 4)``
+   * - parity 1
+     - ``2 nt``
+     - ``2 D``
+     - ``nt - floor(nt / 2)``
+   * - parity 2
+     - ``nt``
+     - ``D``
+     - ``nt - floor(nt / 4)``
+
+``e_ini`` is ``((X - floor((s + 2r) e_plus / (2 rmax)) - 1) mod e_plus) + 1``
+with ``X = nt``. After the step, while ``e <= 0``, the bit is sent once more
+and ``e = e + e_plus``. The copies of a bit follow each other. In closed form
+the repeats of a stream up to and including bit ``k - 1`` number
+``R(k) = floor((k e_minus - e_ini) / e_plus) + 1`` (``R(0)`` = 0 and
+``R(nt) = D``), so bit ``k`` has ``1 + R(k + 1) - R(k)`` copies.
+
+The pass reads the channel bits in triplet order, one a cycle at most: for
+each ``k`` every copy of ``s_k``, then every copy of ``p1_k``, then every copy
+of ``p2_k``. Value ``n`` of the pass (``n`` = 0 to ``Nch - 1``) is the
+``n``-th channel bit so read, at the position that bit collection gives it. So
+the pass needs no second sweep over the HARQ store, and it takes ``Nch``
+cycles whether the block is punctured or repeated.
 
 * The new soft value is ``v = rs(sym_p(t), 1, 5)`` on an SF2 channel and
   ``v = rs(sym_p(2t) - sym_p(2t+1), 2, 5)`` on an SF4 channel, which is the SF4
@@ -730,8 +776,9 @@ sweep over the HARQ store.
   value ``n`` in word ``floor(n / 12)``, lane ``n mod 12`` at bits
   ``5 lane + 4`` to ``5 lane``. The stored value becomes ``sat(v + stored, 5)``
   when combining and ``v`` otherwise, and every word of the TTI is written.
-* Triplet ``k`` leaves with the stored values of ``s_k``, ``p1_k`` and ``p2_k``
-  after the update, and 0 for a punctured parity.
+* Each coded bit of triplet ``k`` leaves as ``sat(S, 5)``, where ``S`` is the
+  exact sum of the stored values of its copies after the update, and a
+  punctured parity leaves as 0. With one copy this is the stored value itself.
 
 The triplet leaves on ``sb_data`` as {systematic, parity 1, parity 2}, with
 ``sb_first`` on the first and ``sb_last`` on the last triplet of the TTI.
