@@ -7,6 +7,7 @@
     "rtl/edch_backend_derate.sv",
     "rtl/edch_backend_fifo.sv",
     "rtl/edch_backend_pass.sv",
+    "rtl/edch_backend_rate_match.sv",
     "rtl/edch_backend_table.sv",
     "rtl/edch_chipsum_pipe.sv",
     "rtl/edch_clock_gate.sv",

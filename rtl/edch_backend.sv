@@ -236,6 +236,7 @@ module edch_backend (
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .start     (pass_start),
+    .code_set  (code_set),
     .nt        (nt),
     .np        (np),
     .bit_valid (harq_combined_valid),

@@ -182,20 +182,23 @@ module edch_backend_decision (
   logic [1:0]  entry_code_set;
   logic [13:0] entry_nt;
   logic [14:0] entry_np;
+  logic [13:0] entry_channel_bits;
   logic [15:0] entry_three_nt;
-  logic [16:0] entry_coded_bits;
+  logic [14:0] entry_difference;
   logic        entry_accepted;
 
-  assign entry_code_set   = entry[1:0];
-  assign entry_nt         = entry[15:2];
-  assign entry_np         = entry[30:16];
-  assign entry_three_nt   = {1'b0, entry_nt, 1'b0} + {2'd0, entry_nt};
-  assign entry_coded_bits = {1'b0, entry_three_nt} - {2'd0, entry_np};
+  // [30:16] holds 3 nt - Nch modulo 2^15, negative for a repeated block.
+  assign entry_code_set     = entry[1:0];
+  assign entry_nt           = entry[15:2];
+  assign entry_np           = entry[30:16];
+  assign entry_channel_bits = channel_bits(entry_code_set);
+  assign entry_three_nt     = {1'b0, entry_nt, 1'b0} + {2'd0, entry_nt};
+  assign entry_difference   = entry_three_nt[14:0] - {1'b0, entry_channel_bits};
 
   assign entry_accepted = entry[31]
                         & (entry_nt != 14'd0)
-                        & ({entry_nt, 1'b0} >= entry_np)
-                        & (entry_coded_bits == {3'd0, channel_bits(entry_code_set)})
+                        & (entry_nt <= entry_channel_bits)
+                        & (entry_difference == entry_np)
                         & (entry_code_set <= tti_code_set);
 
   // TTI ORDER

@@ -6,6 +6,7 @@ module edch_backend_derate (
 
   // held from start to the end of the pass
   input  logic        start,
+  input  logic [1:0]  code_set,
   input  logic [13:0] nt,
   input  logic [14:0] np,
 
@@ -24,23 +25,11 @@ module edch_backend_derate (
   output logic        busy
 );
 
-  typedef enum logic [1:0] {
-    SYSTEMATIC,
-    PARITY1,
-    PARITY2
-  } slot_t;
-
   logic        unit_clk;
   logic        fifo_empty;
   logic        fifo_full;
   logic        take;
   logic        complete;
-
-  slot_t       slot;
-  logic [13:0] remaining;
-  logic        first;
-  logic [4:0]  systematic;
-  logic [4:0]  parity1;
 
   assign busy = active | ~fifo_empty | sb_valid;
 
@@ -51,90 +40,78 @@ module edch_backend_derate (
     .gated_clk   (unit_clk)
   );
 
-  // PUNCTURING
-  // Each parity stream has its own e, held as it is before the step of the current triplet.
-  // Parity 1 steps by 2 ceil(np / 2), parity 2 by floor(np / 2).
-  logic signed [16:0] error1;
-  logic signed [16:0] error2;
-  logic signed [16:0] error1_stepped;
-  logic signed [16:0] error2_stepped;
-  logic signed [16:0] error1_next;
-  logic signed [16:0] error2_next;
-  logic [16:0]        drop1;
-  logic [16:0]        drop2;
-  logic               punctured1;
-  logic               punctured2;
-  logic               triplet_end;
+  // TRIPLET ORDER
+  logic [1:0] slot;
+  logic       bit_end;
+  logic       triplet_end;
+  logic       last;
 
-  assign drop1          = {2'd0, np} + {16'd0, np[0]};
-  assign drop2          = {3'd0, np[14:1]};
-  assign error1_stepped = error1 - $signed(drop1);
-  assign error2_stepped = error2 - $signed(drop2);
-  assign punctured1     = error1_stepped[16] | (error1_stepped == 17'sd0);
-  assign punctured2     = error2_stepped[16] | (error2_stepped == 17'sd0);
-  assign error1_next    = error1_stepped + (punctured1 ? $signed({2'd0, nt, 1'b0}) : 17'sd0);
-  assign error2_next    = error2_stepped + (punctured2 ? $signed({3'd0, nt}) : 17'sd0);
+  edch_backend_rate_match u_sequence (
+    .clk          (unit_clk),
+    .rst_n        (rst_n),
+    .start        (start),
+    .code_set     (code_set),
+    .nt           (nt),
+    .np           (np),
+    .step         (take),
+    .stream       (slot),
+    .bit_end      (bit_end),
+    .triplet_end  (triplet_end),
+    .last_triplet (last),
+    .parity_base  (),
+    .active       (active)
+  );
 
-  always_comb begin
-    case (slot)
-      SYSTEMATIC: triplet_end = punctured1 & punctured2;
-      PARITY1:    triplet_end = punctured2;
-      default:    triplet_end = 1'b1;
-    endcase
-  end
-
-  // TRIPLETS
   assign bit_ready = active & ~fifo_full;
   assign take      = bit_valid & bit_ready;
   assign complete  = take & triplet_end;
 
+  // COPIES
+  // The copies of a repeated bit are summed exactly and saturated once. A bit sent once passes unchanged.
+  logic signed [16:0] sum;
+  logic signed [16:0] partial;
+  logic               summing;
+  logic [4:0]         saturated;
+
+  assign sum  = (summing ? partial : 17'sd0) + 17'(signed'(bit_value));
+  assign saturated = (sum > 17'sd15) ? 5'b01111 : (sum < -17'sd16) ? 5'b10000 : sum[4:0];
+
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      active    <= 1'b0;
-      slot      <= SYSTEMATIC;
-      first     <= 1'b0;
-      remaining <= 14'd0;
-      error1    <= 17'sd0;
-      error2    <= 17'sd0;
+      summing <= 1'b0;
     end else if (start) begin
-      active    <= 1'b1;
-      slot      <= SYSTEMATIC;
-      first     <= 1'b1;
-      remaining <= nt;
-      error1    <= $signed({3'd0, nt});
-      error2    <= $signed({3'd0, nt});
+      summing <= 1'b0;
     end else if (take) begin
-      case (slot)
-        SYSTEMATIC: begin
-          if (~punctured1) begin
-            slot <= PARITY1;
-          end else if (~punctured2) begin
-            slot <= PARITY2;
-          end
-        end
-        PARITY1: begin
-          slot <= punctured2 ? SYSTEMATIC : PARITY2;
-        end
-        default: begin
-          slot <= SYSTEMATIC;
-        end
-      endcase
-      if (complete) begin
-        first     <= 1'b0;
-        remaining <= remaining - 14'd1;
-        active    <= (remaining != 14'd1);
-        error1    <= error1_next;
-        error2    <= error2_next;
-      end
+      summing <= ~bit_end;
     end
   end
 
-  always_ff @(posedge unit_clk) begin
-    if (take & (slot == SYSTEMATIC)) begin
-      systematic <= bit_value;
+  // TRIPLETS
+  logic       first;
+  logic [4:0] systematic;
+  logic [4:0] parity1;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first <= 1'b0;
+    end else if (start) begin
+      first <= 1'b1;
+    end else if (complete) begin
+      first <= 1'b0;
     end
-    if (take & (slot == PARITY1)) begin
-      parity1 <= bit_value;
+  end
+
+  // A parity that is not sent leaves as 0, so parity 1 is cleared with each systematic bit.
+  always_ff @(posedge unit_clk) begin
+    if (take & ~bit_end) begin
+      partial <= sum;
+    end
+    if (take & bit_end & (slot == 2'd0)) begin
+      systematic <= saturated;
+      parity1    <= 5'd0;
+    end
+    if (take & bit_end & (slot == 2'd1)) begin
+      parity1 <= saturated;
     end
   end
 
@@ -144,21 +121,12 @@ module edch_backend_derate (
   logic        port_load;
   logic        port_clk;
 
-  // A punctured parity leaves as 0.
   always_comb begin
-    triplet = {first, remaining == 14'd1, systematic, parity1, bit_value};
     case (slot)
-      SYSTEMATIC: triplet[14:10] = bit_value;
-      PARITY1:    triplet[9:5] = bit_value;
-      default:    begin
-      end
+      2'd0:    triplet = {first, last, saturated, 5'd0, 5'd0};
+      2'd1:    triplet = {first, last, systematic, saturated, 5'd0};
+      default: triplet = {first, last, systematic, parity1, saturated};
     endcase
-    if (punctured1) begin
-      triplet[9:5] = 5'd0;
-    end
-    if (punctured2) begin
-      triplet[4:0] = 5'd0;
-    end
   end
 
   assign port_load = ~sb_valid | sb_ready;
@@ -201,10 +169,5 @@ module edch_backend_derate (
       end
     end
   end
-
-  // CHECKS
-  assert property (@(posedge unit_clk) disable iff (rst_n !== 1'b1) ~active | ({nt, 1'b0} >= np));
-  assert property (@(posedge unit_clk) disable iff (rst_n !== 1'b1) ~active | (error1 > 17'sd0));
-  assert property (@(posedge unit_clk) disable iff (rst_n !== 1'b1) ~active | (error2 > 17'sd0));
 
 endmodule

@@ -46,18 +46,11 @@ module edch_backend_pass (
 
   localparam logic [415:0] COLUMN_BASE = column_bases();
 
-  typedef enum logic [1:0] {
-    SYSTEMATIC,
-    PARITY1,
-    PARITY2
-  } stream_t;
-
   logic        unit_clk;
   logic        active;
   logic [3:0]  outstanding;
   logic        issue;
   logic        pop;
-  logic        triplet_end;
 
   assign busy = active | (outstanding != 4'd0);
 
@@ -68,34 +61,28 @@ module edch_backend_pass (
     .gated_clk   (unit_clk)
   );
 
-  // PUNCTURING
-  // Each parity stream has its own e, held as it is before the step of the current triplet.
-  // Parity 1 steps by 2 ceil(np / 2), parity 2 by floor(np / 2).
-  logic signed [16:0] error1;
-  logic signed [16:0] error2;
-  logic signed [16:0] error1_stepped;
-  logic signed [16:0] error2_stepped;
-  logic signed [16:0] error1_next;
-  logic signed [16:0] error2_next;
-  logic [16:0]        drop1;
-  logic [16:0]        drop2;
-  logic               punctured1;
-  logic               punctured2;
-
-  assign drop1          = {2'd0, np} + {16'd0, np[0]};
-  assign drop2          = {3'd0, np[14:1]};
-  assign error1_stepped = error1 - $signed(drop1);
-  assign error2_stepped = error2 - $signed(drop2);
-  assign punctured1     = error1_stepped[16] | (error1_stepped == 17'sd0);
-  assign punctured2     = error2_stepped[16] | (error2_stepped == 17'sd0);
-  assign error1_next    = error1_stepped + (punctured1 ? $signed({2'd0, nt, 1'b0}) : 17'sd0);
-  assign error2_next    = error2_stepped + (punctured2 ? $signed({3'd0, nt}) : 17'sd0);
-
   // TRIPLET ORDER
-  // One channel-bit counter a stream: systematic bits from 0, parity 2 from nt and parity 1 from nt + 1,
-  // the parity counters two channel bits a step.
-  stream_t     stream;
-  logic [13:0] remaining;
+  logic [1:0]  stream;
+  logic [13:0] parity_base;
+
+  edch_backend_rate_match u_sequence (
+    .clk          (unit_clk),
+    .rst_n        (rst_n),
+    .start        (start),
+    .code_set     (code_set),
+    .nt           (nt),
+    .np           (np),
+    .step         (issue),
+    .stream       (stream),
+    .bit_end      (),
+    .triplet_end  (),
+    .last_triplet (),
+    .parity_base  (parity_base),
+    .active       (active)
+  );
+
+  // One channel-bit counter a stream: systematic copies from 0, parity 2 from the parity base and
+  // parity 1 one later, the parity counters two channel bits a copy.
   logic [13:0] systematic_bit;
   logic [13:0] parity1_bit;
   logic [13:0] parity2_bit;
@@ -103,67 +90,26 @@ module edch_backend_pass (
 
   always_comb begin
     case (stream)
-      SYSTEMATIC: triplet_end = punctured1 & punctured2;
-      PARITY1:    triplet_end = punctured2;
-      default:    triplet_end = 1'b1;
-    endcase
-  end
-
-  always_comb begin
-    case (stream)
-      SYSTEMATIC: channel_bit = systematic_bit;
-      PARITY1:    channel_bit = parity1_bit;
-      default:    channel_bit = parity2_bit;
+      2'd0:    channel_bit = systematic_bit;
+      2'd1:    channel_bit = parity1_bit;
+      default: channel_bit = parity2_bit;
     endcase
   end
 
   // Eight values can be on their way to the skid buffer, so issue stops at eight outstanding.
   assign issue = active & (outstanding != 4'd8);
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      active         <= 1'b0;
-      stream         <= SYSTEMATIC;
-      remaining      <= 14'd0;
-      error1         <= 17'sd0;
-      error2         <= 17'sd0;
+  always_ff @(posedge unit_clk) begin
+    if (start) begin
       systematic_bit <= 14'd0;
-      parity1_bit    <= 14'd0;
-      parity2_bit    <= 14'd0;
-    end else if (start) begin
-      active         <= 1'b1;
-      stream         <= SYSTEMATIC;
-      remaining      <= nt;
-      error1         <= $signed({3'd0, nt});
-      error2         <= $signed({3'd0, nt});
-      systematic_bit <= 14'd0;
-      parity1_bit    <= nt + 14'd1;
-      parity2_bit    <= nt;
+      parity1_bit    <= parity_base + 14'd1;
+      parity2_bit    <= parity_base;
     end else if (issue) begin
       case (stream)
-        SYSTEMATIC: begin
-          systematic_bit <= systematic_bit + 14'd1;
-          if (~punctured1) begin
-            stream <= PARITY1;
-          end else if (~punctured2) begin
-            stream <= PARITY2;
-          end
-        end
-        PARITY1: begin
-          parity1_bit <= parity1_bit + 14'd2;
-          stream      <= punctured2 ? SYSTEMATIC : PARITY2;
-        end
-        default: begin
-          parity2_bit <= parity2_bit + 14'd2;
-          stream      <= SYSTEMATIC;
-        end
+        2'd0:    systematic_bit <= systematic_bit + 14'd1;
+        2'd1:    parity1_bit <= parity1_bit + 14'd2;
+        default: parity2_bit <= parity2_bit + 14'd2;
       endcase
-      if (triplet_end) begin
-        remaining <= remaining - 14'd1;
-        active    <= (remaining != 14'd1);
-        error1    <= error1_next;
-        error2    <= error2_next;
-      end
     end
   end
 
