@@ -190,7 +190,8 @@ the next triplet.
      - parity 2 soft bit
 
 Each soft bit is 5-bit two's complement, positive for bit 0. A punctured
-parity is 0. ``sb_first`` marks triplet 0 and ``sb_last`` triplet ``nt - 1`` of
+parity is 0. A bit that the user sent more than once (a repeated block) is
+the exact sum of its copies' soft values, saturated once to 5 bits. ``sb_first`` marks triplet 0 and ``sb_last`` triplet ``nt - 1`` of
 a TTI, where ``nt`` is the E-TFCI entry's triplet count. Triplets come in TTI
 order, each TTI's after its E-DPCCH result.
 
@@ -324,8 +325,8 @@ by the ring reset and are served during a core reset.
      - E-TFCI table entry ``e`` (0 to 127): [1:0] code set (0 = 1xSF4,
        1 = 2xSF4, 2 = 2xSF2, 3 = 2xSF2+2xSF4), [15:2] ``nt`` triplets,
        [30:16] ``np = 3 nt - Nch`` modulo 2^15, where ``Nch`` is the code
-       set's 1,920, 3,840, 7,680 or 11,520 channel bits (a negative ``np``,
-       for repetition, as 15-bit two's complement), [31] valid
+       set's 1,920, 3,840, 7,680 or 11,520 channel bits (``np`` is negative
+       for a repeated block, that is when ``nt`` < ``Nch / 3``), [31] valid
      - kept
      - core
 

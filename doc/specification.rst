@@ -184,9 +184,11 @@ synthesis gave 32,351 logic cells, 34,160 cells in all and 5,867 registers.
 The frozen RTL, with the clock-gating rework of the Power section, gave
 33,893 logic cells, 35,734 cells in all and the same 5,867 registers. With the
 core reset change it gave 33,756 logic cells, 35,569 cells in all and 5,869
-registers. Release 2.0, with the early-marker cut state and the 3GPP coding,
-gives 34,941 logic cells, 36,861 cells in all and 5,976 registers. The pass
-front, with its channel-bit address pipeline, takes 1,277 logic cells.
+registers. The current RTL, with the early-marker cut state, the 3GPP coding
+and repeated blocks, gives 36,613 logic cells, 38,698 cells in all and 6,122
+registers. The pass front, with its channel-bit address pipeline, takes 826
+logic cells, and each of the two rate matching sequences (one in the pass
+front, one in de-rate-matching) takes 785.
 Hold buffers, clock buffers and ties add about 5,000 cells in the layout.
 
 Sample input and chip events
@@ -632,9 +634,10 @@ bounded by the code set's count, so an unwritten or inconsistent entry can
 neither hang the back end nor reach another process's region. A TTI whose
 entry fails is dropped. The bound ``nt`` <= ``Nch`` is the same as ``np`` <= 2
 ``nt``. The largest entry of 2xSF2+2xSF4 has ``nt`` = 11,520 and ``np`` =
-23,040, which leaves the systematic bits alone. A negative ``np`` is written as
-its 15-bit two's complement, so 1xSF4 with ``nt`` = 400 has ``np`` = -720 and
-the field 0x7D30.
+23,040, which leaves the systematic bits alone. The field
+holds ``np`` modulo 2^15 and not as a signed number, because ``np`` runs from
+-11,517 to 23,040. Its sign follows from ``nt`` against ``Nch / 3``, so 1xSF4
+with ``nt`` = 400 has ``np`` = -720 and the field 0x7D30.
 
 TTI back end
 ------------
