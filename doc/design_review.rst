@@ -651,6 +651,66 @@ that review's findings.
      - The interface gives it in the register table.
      - none needed
 
+Review of repeated E-DCH blocks
+-------------------------------
+
+A user sends blocks that the HARQ rate matching stage of TS 25.212 fills by
+repetition, and no entry could describe them, so their TTIs were dropped.
+Row H1 is that fault. The changed specification, model and RTL were reviewed
+by a reviewer who had no part in them, working cases through the RTL in unit
+simulation and through an independent reading of the standard's rules. Rows
+H2 to H5 are that review's findings. It found no serious fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A block of 1,200 coded bits on 1xSF4 (1,920 channel bits) needs
+       ``np`` = -720, which no entry could hold, so each such TTI was reported
+       dropped (0x605) and its data lost.
+     - serious
+     - The entry holds ``np`` modulo 2^15 and is accepted for 1 <= ``nt`` <=
+       ``Nch``. One rate matching sequence, used by both the pass front
+       and de-rate-matching, gives each stream's copies, and the copies of a
+       bit are summed exactly and saturated once.
+     - ``standard_user`` (three 1xSF4 TTIs with ``nt`` = 400, 2xSF4 with
+       ``nt`` = 1,000), ``harq``; both fail on the RTL before the change
+   * - H2
+     - Every repeated entry in the bench had ``nt`` a multiple of 4 and at
+       most about four copies a bit, so an ``e_ini`` taken with ceilings, or
+       a copy sum of 8 bits, passed the bench.
+     - moderate
+     - Repeated TTIs with ``nt`` = 1 on 2xSF2+2xSF4 (3,840 copies a bit),
+       ``nt`` = 5 on 1xSF4 and ``nt`` = 2,559 on 2xSF2, and ``nt`` = 1,278 on
+       2xSF4 in ``harq``.
+     - ``standard_user``, ``harq``; both mutants fail them
+   * - H3
+     - An entry with ``nt`` = 0 (1xSF4, field 0x7880) or ``nt`` = 1,921 on
+       1xSF4 (field 0x0F03) passes the field check, and only the bounds on
+       ``nt`` reject it. No run needed them, and without them the pass never
+       ends.
+     - moderate
+     - Both entries in ``invalid``, each reported dropped.
+     - ``invalid``; fails without the bounds
+   * - H4
+     - The interface notes did not say what a repeated bit's soft value is.
+     - minor
+     - They give the saturated exact sum of its copies.
+     - none needed
+   * - H5
+     - The field was called a 15-bit two's complement, but ``np`` runs from
+       -11,517 to 23,040, so 23,040 would read as -9,728.
+     - minor
+     - The field is ``np`` modulo 2^15, and its sign follows from ``nt``
+       against ``Nch / 3``.
+     - model self-test of acceptance over every entry
+
 Where the rows stand
 --------------------
 
