@@ -934,12 +934,15 @@ def case_ring():
 # A user as the air interface sends it: reset registers, both resets released at power-up, samples
 # every 10 to 12 cycles. Every puncturing entry has an odd np, so parity 1 loses one bit more than
 # parity 2 and the last channel bit is a parity-2 bit, and the largest entry of 2xSF2+2xSF4 has
-# every parity bit punctured. Smaller blocks fill 1xSF4, 2xSF4 and 2xSF2+2xSF4 by repetition, the
-# last with about four copies a bit, so its sums saturate.
+# every parity bit punctured. Smaller blocks fill every code set by repetition. Beside nt 400 and
+# 1,000 they have nt 1, 5 and 2,559, where the floors of nt/4 and nt/2 in e_ini differ from the
+# ceilings, and the single coded bit on 2xSF2+2xSF4 has 3,840 copies a stream, whose sum needs
+# 17 bits before it saturates.
 STANDARD_ENTRIES = {0x44: entry_word(3, 5759, 5757), 0x00: entry_word(0, 799, 477),
                     0x2B: entry_word(1, 1499, 657), 0x75: entry_word(2, 3001, 1323),
                     0x7F: entry_word(3, 11520, 23040), 0x05: entry_word(0, 400, -720),
-                    0x12: entry_word(1, 1000, -840), 0x63: entry_word(3, 1000, -8520)}
+                    0x12: entry_word(1, 1000, -840), 0x63: entry_word(3, 1, -11517),
+                    0x0E: entry_word(0, 5, -1905), 0x39: entry_word(2, 2559, -3)}
 
 
 def case_standard_user():
@@ -948,8 +951,8 @@ def case_standard_user():
                         "a TTI of DPCCH alone, then four TTIs of 2xSF2+2xSF4, 1xSF4, 2xSF4 and 2xSF2 with odd np, "
                         "E-TFCI 0x44 RSN 3 happy 1 and E-TFCI 0 RSN 0 happy 0 among them, and 2xSF2+2xSF4 with "
                         "every parity bit punctured; then repetition on three processes in turn with E-TFCI 5 "
-                        "(1xSF4, np -720), on 2xSF4 (np -840) and on 2xSF2+2xSF4 with about four copies a bit "
-                        "(np -8,520); every soft bit as sent")
+                        "(1xSF4, np -720), on 2xSF4 (np -840), on 2xSF2+2xSF4 with one coded bit (np -11,517), "
+                        "on 1xSF4 with nt 5 (np -1,905) and on 2xSF2 with nt 2,559 (np -3); every soft bit as sent")
     case.add_paths(0, (19,), (1.0,))
     case.add_paths(1, (86,), (1.0,))
     case.signal_rms = None
@@ -965,8 +968,9 @@ def case_standard_user():
     # DPCCH alone comes first.
     case.tti(4, expect="dtx")
     blocks = ((0x44, 3, 1), (0x00, 0, 0), (0x2B, 1, 1), (0x75, 2, 0), (0x7F, 0, 1),
-              (0x05, 0, 1), (0x05, 0, 1), (0x05, 0, 1), (0x12, 0, 0), (0x63, 0, 1))
-    for name, (etfci, rsn, happy) in zip("abcdefghij", blocks):
+              (0x05, 0, 1), (0x05, 0, 1), (0x05, 0, 1), (0x12, 0, 0), (0x63, 0, 1),
+              (0x0E, 0, 0), (0x39, 0, 1))
+    for name, (etfci, rsn, happy) in zip("abcdefghijkl", blocks):
         case.add_packet(name, etfci)
         case.tti(4 + len(case.ttis), edch=True, etfci=etfci, rsn=rsn, happy=happy, packet=name, combine=False)
     return case
