@@ -778,12 +778,12 @@ def case_harq():
                         "fingers enabled too late for a full window leave a TTI unprocessed, which counts, so "
                         "RSN 1 after it overwrites; a DTX TTI counts, so RSN 3 after it combines; moves between "
                         "opposite-phase paths and tracking steps of one half-chip; every finger removed in the "
-                        "last slot of the last TTI; the entry fills 2xSF4 by repetition, so the combining is "
-                        "on repeated bits")
+                        "last slot of the last TTI; the entry fills 2xSF4 by repeating six channel bits (nt 1,278, "
+                        "np -6), so the combining is on repeated bits")
     case.add_paths(0, (0, 126, 60), (1.0, 1.0, 0.3))
     case.add_paths(1, (0, 126, 64), (0.8, 1.0, 0.3))
     case.paths[1].gain = -case.paths[0].gain
-    standard_setup(case, 1, SPACING_FINGERS, {34: entry_word(1, 1000, -840)})
+    standard_setup(case, 1, SPACING_FINGERS, {34: entry_word(1, 1278, -6)})
     case.gains = Gains(dpcch=1.0, edpcch=1.5, sf2=0.0, sf4=3.5)
     case.ready_mode = stim.READY_RANDOM
     for name in "azcb":
