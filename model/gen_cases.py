@@ -832,12 +832,14 @@ def case_invalid():
                         "TTI count from 39 to 0 without a start marker, a table read in each decision; then at "
                         "CODE_SET_MAX 2 a TTI of 1xSF4 and one of 2xSF4 with nt < np < 2 nt delivered, the "
                         "second under a DTX_THRESHOLD equal to its metric, and a TTI under one above its metric "
-                        "reported as DTX")
+                        "reported as DTX; then two 1xSF4 entries dropped although their np field equals "
+                        "3 nt - Nch modulo 2^15, one with nt 0 (0x7880) and one with nt 1,921 (0x0F03)")
     case.add_paths(0, (8,), (1.0,))
     case.add_paths(1, (90,), (1.0,))
     standard_setup(case, 2, [(0, 8), (1, 90)],
                    {50: entry_word(1, 1300, 100), 51: entry_word(3, 5760, 5760), 52: entry_word(1, 1500, 660),
-                    53: entry_word(0, 701, 183), 54: entry_word(1, 2001, 2163)})
+                    53: entry_word(0, 701, 183), 54: entry_word(1, 2001, 2163),
+                    55: entry_word(0, 0, 0x7880), 56: entry_word(0, 1921, 0x0F03)})
     case.gains = Gains(dpcch=1.0, edpcch=1.5, sf2=0.0, sf4=3.5)
     case.add_packet("a", 52)
     case.add_packet("b", 53)
@@ -857,6 +859,13 @@ def case_invalid():
     case.at(last, 1000, "threshold", "metric", 0)
     below = case.tti(4, marker=False, edch=True, etfci=52, rsn=0, happy=0, packet="a", expect="dtx")
     case.at(below, 1000, "threshold", "metric", 1)
+
+    # nt out of range with a consistent np field
+    empty = case.tti(5, marker=False, edch=True, etfci=55, rsn=0, happy=1, packet="b", expect="dropped")
+    case.at(empty, 1000, "threshold", "tuned")
+    oversized = case.tti(6, marker=False, edch=True, etfci=56, rsn=0, happy=0, packet="b", expect="dropped")
+    for tti, etfci, offset in ((empty, 55, 2), (oversized, 56, 6)):
+        case.at(tti, 0, "aim", REG_ETFCI + etfci, offset)
     return case
 
 
