@@ -778,12 +778,12 @@ def case_harq():
                         "fingers enabled too late for a full window leave a TTI unprocessed, which counts, so "
                         "RSN 1 after it overwrites; a DTX TTI counts, so RSN 3 after it combines; moves between "
                         "opposite-phase paths and tracking steps of one half-chip; every finger removed in the "
-                        "last slot of the last TTI; the entry fills 2xSF4 by repetition, so the combining is "
-                        "on repeated bits")
+                        "last slot of the last TTI; the entry fills 2xSF4 by repeating six channel bits (nt 1,278, "
+                        "np -6), so the combining is on repeated bits")
     case.add_paths(0, (0, 126, 60), (1.0, 1.0, 0.3))
     case.add_paths(1, (0, 126, 64), (0.8, 1.0, 0.3))
     case.paths[1].gain = -case.paths[0].gain
-    standard_setup(case, 1, SPACING_FINGERS, {34: entry_word(1, 1000, -840)})
+    standard_setup(case, 1, SPACING_FINGERS, {34: entry_word(1, 1278, -6)})
     case.gains = Gains(dpcch=1.0, edpcch=1.5, sf2=0.0, sf4=3.5)
     case.ready_mode = stim.READY_RANDOM
     for name in "azcb":
@@ -832,12 +832,14 @@ def case_invalid():
                         "TTI count from 39 to 0 without a start marker, a table read in each decision; then at "
                         "CODE_SET_MAX 2 a TTI of 1xSF4 and one of 2xSF4 with nt < np < 2 nt delivered, the "
                         "second under a DTX_THRESHOLD equal to its metric, and a TTI under one above its metric "
-                        "reported as DTX")
+                        "reported as DTX; then two 1xSF4 entries dropped although their np field equals "
+                        "3 nt - Nch modulo 2^15, one with nt 0 (0x7880) and one with nt 1,921 (0x0F03)")
     case.add_paths(0, (8,), (1.0,))
     case.add_paths(1, (90,), (1.0,))
     standard_setup(case, 2, [(0, 8), (1, 90)],
                    {50: entry_word(1, 1300, 100), 51: entry_word(3, 5760, 5760), 52: entry_word(1, 1500, 660),
-                    53: entry_word(0, 701, 183), 54: entry_word(1, 2001, 2163)})
+                    53: entry_word(0, 701, 183), 54: entry_word(1, 2001, 2163),
+                    55: entry_word(0, 0, 0x7880), 56: entry_word(0, 1921, 0x0F03)})
     case.gains = Gains(dpcch=1.0, edpcch=1.5, sf2=0.0, sf4=3.5)
     case.add_packet("a", 52)
     case.add_packet("b", 53)
@@ -857,6 +859,13 @@ def case_invalid():
     case.at(last, 1000, "threshold", "metric", 0)
     below = case.tti(4, marker=False, edch=True, etfci=52, rsn=0, happy=0, packet="a", expect="dtx")
     case.at(below, 1000, "threshold", "metric", 1)
+
+    # nt out of range with a consistent np field
+    empty = case.tti(5, marker=False, edch=True, etfci=55, rsn=0, happy=1, packet="b", expect="dropped")
+    case.at(empty, 1000, "threshold", "tuned")
+    oversized = case.tti(6, marker=False, edch=True, etfci=56, rsn=0, happy=0, packet="b", expect="dropped")
+    for tti, etfci, offset in ((empty, 55, 2), (oversized, 56, 6)):
+        case.at(tti, 0, "aim", REG_ETFCI + etfci, offset)
     return case
 
 
@@ -934,12 +943,15 @@ def case_ring():
 # A user as the air interface sends it: reset registers, both resets released at power-up, samples
 # every 10 to 12 cycles. Every puncturing entry has an odd np, so parity 1 loses one bit more than
 # parity 2 and the last channel bit is a parity-2 bit, and the largest entry of 2xSF2+2xSF4 has
-# every parity bit punctured. Smaller blocks fill 1xSF4, 2xSF4 and 2xSF2+2xSF4 by repetition, the
-# last with about four copies a bit, so its sums saturate.
+# every parity bit punctured. Smaller blocks fill every code set by repetition. Beside nt 400 and
+# 1,000 they have nt 1, 5 and 2,559, where the floors of nt/4 and nt/2 in e_ini differ from the
+# ceilings, and the single coded bit on 2xSF2+2xSF4 has 3,840 copies a stream, whose sum needs
+# 17 bits before it saturates.
 STANDARD_ENTRIES = {0x44: entry_word(3, 5759, 5757), 0x00: entry_word(0, 799, 477),
                     0x2B: entry_word(1, 1499, 657), 0x75: entry_word(2, 3001, 1323),
                     0x7F: entry_word(3, 11520, 23040), 0x05: entry_word(0, 400, -720),
-                    0x12: entry_word(1, 1000, -840), 0x63: entry_word(3, 1000, -8520)}
+                    0x12: entry_word(1, 1000, -840), 0x63: entry_word(3, 1, -11517),
+                    0x0E: entry_word(0, 5, -1905), 0x39: entry_word(2, 2559, -3)}
 
 
 def case_standard_user():
@@ -948,8 +960,8 @@ def case_standard_user():
                         "a TTI of DPCCH alone, then four TTIs of 2xSF2+2xSF4, 1xSF4, 2xSF4 and 2xSF2 with odd np, "
                         "E-TFCI 0x44 RSN 3 happy 1 and E-TFCI 0 RSN 0 happy 0 among them, and 2xSF2+2xSF4 with "
                         "every parity bit punctured; then repetition on three processes in turn with E-TFCI 5 "
-                        "(1xSF4, np -720), on 2xSF4 (np -840) and on 2xSF2+2xSF4 with about four copies a bit "
-                        "(np -8,520); every soft bit as sent")
+                        "(1xSF4, np -720), on 2xSF4 (np -840), on 2xSF2+2xSF4 with one coded bit (np -11,517), "
+                        "on 1xSF4 with nt 5 (np -1,905) and on 2xSF2 with nt 2,559 (np -3); every soft bit as sent")
     case.add_paths(0, (19,), (1.0,))
     case.add_paths(1, (86,), (1.0,))
     case.signal_rms = None
@@ -965,8 +977,9 @@ def case_standard_user():
     # DPCCH alone comes first.
     case.tti(4, expect="dtx")
     blocks = ((0x44, 3, 1), (0x00, 0, 0), (0x2B, 1, 1), (0x75, 2, 0), (0x7F, 0, 1),
-              (0x05, 0, 1), (0x05, 0, 1), (0x05, 0, 1), (0x12, 0, 0), (0x63, 0, 1))
-    for name, (etfci, rsn, happy) in zip("abcdefghij", blocks):
+              (0x05, 0, 1), (0x05, 0, 1), (0x05, 0, 1), (0x12, 0, 0), (0x63, 0, 1),
+              (0x0E, 0, 0), (0x39, 0, 1))
+    for name, (etfci, rsn, happy) in zip("abcdefghijkl", blocks):
         case.add_packet(name, etfci)
         case.tti(4 + len(case.ttis), edch=True, etfci=etfci, rsn=rsn, happy=happy, packet=name, combine=False)
     return case
