@@ -269,8 +269,8 @@ the spares hold. Spare instances are named ``spare_GROUP_KIND_N``.
 Release 1.1 was release 1.0's layout with a functional change on metal
 alone, which used 36 of these spares (*nene-edch release 1.1*). Its scripts
 and change file stay in ``eco/``, ``scripts/eco/`` and ``tools/eco.mk``, and
-they are built at commit b760069. Release 2.0 is a new layout from the RTL
-that carries that change, so all of its spares are unused.
+they are built at commit b760069. Releases 2.0 and 2.1 are new layouts from
+the RTL that carries that change, so all of their spares are unused.
 
 Known weaknesses
 ----------------
@@ -280,9 +280,12 @@ Known weaknesses
   empty. Sign-off allows no rule waiver on IHP, so the rule stands open in
   ``signoff/pending`` for the density configuration only, and the chip's
   TopMetal2 fill over the block must meet it.
-* The power ratios meet the specification and the closure goals on the
-  final layout: idle 13.3% and partial 36.8% with both start seeds (run
-  record power-08). In partial, the operand multiplexer and the accumulator
+* The power ratios meet the specification's limits on the final layout, but
+  partial misses its closure goal of 37.5%: idle 12.6% and partial 38.1%
+  with both start seeds (run record signoff-12). The clock tree, the delay
+  line, the sample input, the front control and the pass-through run at 40
+  to 100% of their sustained power with two fingers and carry the ratio.
+  In partial, the operand multiplexer and the accumulator
   sum of the eight unassigned fingers, and the combiner's multiplexers of
   their results, switch on shared selects every 22 cycles between registers
   without reset that the workload never loads. That costs 0.023 mW and 0.6
@@ -291,8 +294,8 @@ Known weaknesses
   in placement density spread them by 0.3 and 0.6 points (power-07).
   Earlier scripts moved them by up to about two points (power-05), mostly
   through where the placer put the logic on the free-running clock.
-* The own port-register skew check keeps 109 ps of its 300 ps bound at the
-  pass-through's input registers (slow corner), 9 ps over the 100 ps goal
+* The own port-register skew check keeps 104 ps of its 300 ps bound at the
+  pass-through's input registers (slow corner), 4 ps over the 100 ps goal
   on one build. Each port family spans about 0.33 ns and the routed fit
   moves only the gates, so another build can fall either side of the goal
   (run record skew-03).
@@ -304,18 +307,16 @@ Known weaknesses
 * The clock slew rule of 0.4 ns is set in the constraints but is not judged
   by sign-off, whose slew bar does not tell clock from data nets. It was
   read off the timing reports.
-* The sign-off bench took 38.4 s and 43.0 s in two runs on a shared
-  machine (signoff-09) and 50 s on a busier one (signoff-08), against
-  sign-off's advice of 40 s and a closure goal of 30 s, which slows its
-  gate-level and mutant checks. About 92% of the simulated
-  instructions go to the design itself.
+* The sign-off bench took 60 to 84 s in the three runs of signoff-12,
+  against sign-off's advice of 40 s and a closure goal of 30 s, which slows
+  its gate-level and mutant checks.
 * The mutant check passes the draw over all modules at exactly its bar (26
-  of 30). The nine survivors of both draws were traced at every port and
-  SRAM pin in every run, and none differs there from the design (run record
-  mutants-03). No equivalence proof of a survivor finished.
+  of 30). The survivors of both draws were traced at every port and SRAM
+  pin in every run, and none differs there from the design (run records
+  mutants-03 and mutants-04). No equivalence proof of a survivor finished.
 * The HARQ checks of the RTL's assertions run in the RTL bench only, not in
   the mutant and gate-level builds, which drop assertions.
-* The rtl check proves all but 290 of 19,942 compare points and compares the
+* The rtl check proves all but 280 of 20,701 compare points and compares the
   rest over random cycles.
 * The timing models leave out the ring-to-core crossing bounds.
 * The fill is drawn in the GDS alone. Neither the flow's SPEF nor

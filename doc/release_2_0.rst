@@ -11,6 +11,10 @@ every mask changes, so chip integration takes release 2.0 as a new block
 with its own views. Release 1.1 was never signed off and is replaced by
 release 2.0.
 
+Release 2.0 is replaced by release 2.1 (*nene-edch release 2.1*), which also
+receives E-DCH blocks that the user fills by repetition. Its release run was
+never made.
+
 What changes
 ------------
 

@@ -43,3 +43,4 @@ signoff-08,sign-off (whole run),1.707,0.000,0.082,,0,742282
 signoff-09,sign-off (whole run),1.707,0.000,0.082,,0,742282
 signoff-10,sign-off (whole run of release 1.1),1.707,0.000,0.082,,0,742282
 signoff-11,sign-off (whole run of release 2.0),1.569,0.000,0.089,,0,756931
+signoff-12,sign-off (whole run of release 2.1),1.773,0.000,0.090,,0,785062

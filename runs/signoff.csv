@@ -3,36 +3,36 @@ nene_edch,bench_cycles,720315
 nene_edch,bench_drain_cycles,13581
 nene_edch,bench_stim_end_ns,8.38112e+06
 nene_edch,bench_stim_start_ns,75987
-nene_edch,cell_area_um2,756931
+nene_edch,cell_area_um2,785062
 nene_edch,core_area_um2,6.72634e+06
 nene_edch,die_area_um2,6.84154e+06
-nene_edch,excepted_endpoints,2960
+nene_edch,excepted_endpoints,2950
 nene_edch,exceptions,7
-nene_edch,hold_slack_ns,0.088631
+nene_edch,hold_slack_ns,0.090058
 nene_edch,max_delays_ns,10
 nene_edch,period_ns,11.76
-nene_edch,power_mw,4.22358
-nene_edch,setup_slack_ns,1.56944
-nene_edch,synth_cells,36853
-nene_edch,timed_endpoints,28392
-nene_edch,wire_length_um,3.01288e+06
+nene_edch,power_mw,4.38599
+nene_edch,setup_slack_ns,1.77317
+nene_edch,synth_cells,38690
+nene_edch,timed_endpoints,28966
+nene_edch,wire_length_um,3.11444e+06
 nene_edch-density,bench_cycles,720315
 nene_edch-density,bench_drain_cycles,13581
 nene_edch-density,bench_stim_end_ns,8.38112e+06
 nene_edch-density,bench_stim_start_ns,75987
-nene_edch-density,cell_area_um2,756931
+nene_edch-density,cell_area_um2,785062
 nene_edch-density,core_area_um2,6.72634e+06
 nene_edch-density,die_area_um2,6.84154e+06
-nene_edch-density,excepted_endpoints,2960
+nene_edch-density,excepted_endpoints,2950
 nene_edch-density,exceptions,7
-nene_edch-density,hold_slack_ns,0.088631
+nene_edch-density,hold_slack_ns,0.090058
 nene_edch-density,max_delays_ns,10
 nene_edch-density,period_ns,11.76
-nene_edch-density,power_mw,4.22358
-nene_edch-density,setup_slack_ns,1.56944
-nene_edch-density,synth_cells,36853
-nene_edch-density,timed_endpoints,28392
-nene_edch-density,wire_length_um,3.01288e+06
+nene_edch-density,power_mw,4.38599
+nene_edch-density,setup_slack_ns,1.77317
+nene_edch-density,synth_cells,38690
+nene_edch-density,timed_endpoints,28966
+nene_edch-density,wire_length_um,3.11444e+06
 nene_edch-eco1,bench_cycles,720313
 nene_edch-eco1,bench_drain_cycles,13579
 nene_edch-eco1,bench_stim_end_ns,8.38112e+06

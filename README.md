@@ -6,37 +6,39 @@ NodeB baseband chip. One copy serves one E-DCH user at up to 2xSF2+2xSF4 on a
 `NUM_FINGERS` rake fingers over both antennas, decodes the E-DPCCH, and turns
 each TTI into chase-combined soft-bit triplets for the turbo decoder. The chip
 holds eight copies. The block, `nene_edch`, is hardened flat on IHP SG13G2 at
-85 MHz with eight SRAM macros. Release 2.0, a new layout that receives a
-user equipment following 3GPP, is signed off by its whole run; its release
-run has not been made.
+85 MHz with eight SRAM macros. Release 2.1, a new layout that also receives
+the E-DCH blocks that a 3GPP user fills by repetition, is signed off by its
+whole and release runs.
 
 ![Layout of nene_edch](doc/layout.png)
 
 The picture is made by `make picture` from the routed layout of commit
-b5eda2f: the six 2048-word SRAMs in two rows with their pins facing the
+f44d1c5: the six 2048-word SRAMs in two rows with their pins facing the
 central band, the delay line and the E-TFCI table in the band, the logic in
 its west and middle part, and the power grid over all. Fill is not drawn.
 
-**Release 2.0: whole run signed off.** `make signoff RECORD=--record` in a
-clean checkout of commit b5eda2f, with an empty build folder and the locked
-limits beside it, passed all 14 of its stages, and sign-off's whole run gave
+**Release 2.1: signed off.** `make signoff RECORD=--record` in a clean
+checkout of commit f44d1c5, with an empty build folder and the locked limits
+beside it, passed all 14 of its stages, and sign-off's whole run gave
 SIGNOFF PASS, 31 passed; the density configuration's run on the same build
-gave SIGNOFF OPEN with TM2.c its one open item (run record signoff-11). The
-release run (`make signoff-release`) was not made. The figures below come
-from that build, and later commits change documents and run records only.
-Release 2.0 follows 3GPP for the DPCCH pilots, the E-DPCCH code and the
-E-DCH rate matching and bit collection, where releases 1.0 and 1.1 used
-tables of their own and received no standard user; it accepts every code
-set up to `CODE_SET_MAX` and entries with `np` up to 2 `nt`, hands off mode
-SDCs with propagated clocks and budgets from reference pins, and carries
-release 1.1's handling of early start markers. Every mask changes, so chip
-integration takes it as a new block. The release notes (*nene-edch release
-2.0*, in `doc/`) give the changes and the hand-off set with its hashes.
+gave SIGNOFF OPEN with TM2.c its one open item, and the release run
+(`make signoff-release`) gave SIGNOFF PASS, 32 passed, with all eight
+planted faults caught (run record signoff-12). The figures
+below come from that build, and later commits change documents and run
+records only. Release 2.1 takes E-TFCI entries with `np = 3 nt - Nch`
+below zero, for blocks that the HARQ rate matching stage of TS 25.212 fills
+by repetition, which release 2.0 dropped. Everything else is release 2.0's:
+3GPP pilots, E-DPCCH code, rate matching and bit collection, nested code
+sets, mode SDCs with propagated clocks, and release 1.1's handling of early
+start markers. Every mask changes, so chip integration takes it as a new
+block. The release notes (*nene-edch release 2.1*, in `doc/`) give the
+change and the hand-off set with its hashes.
 
-Release 1.0 (commit a48b86c, run record signoff-09) is signed off and
-superseded. Release 1.1, its metal-only ECO, was never signed off and is
-replaced by release 2.0; its scripts stay in `eco/`, `scripts/eco/` and
-`tools/eco.mk` and are built at commit b760069.
+Release 2.0 (commit b5eda2f, run record signoff-11) was signed off by its
+whole run, never had a release run, and is replaced by release 2.1. Release
+1.0 (commit a48b86c, run record signoff-09) is signed off and superseded.
+Release 1.1, its metal-only ECO, was never signed off; its scripts stay in
+`eco/`, `scripts/eco/` and `tools/eco.mk` and are built at commit b760069.
 
 The block is signed off as a plain block: the kit's main and extra DRC rules
 and LVS run on the filled GDS. The kit's density rules are rules of the
@@ -54,13 +56,12 @@ hand-off views, the hand-off set and its constraints.
 
 Open:
 
-- The release run of release 2.0, with the two planted faults that run only
-  there.
 - TM2.c in the density configuration, for the chip to meet with its own
   TopMetal2 fill.
-- The partial power ratio, 38.7%, misses the closure goal of 37.5% (limit
+- The partial power ratio, 38.1%, misses the closure goal of 37.5% (limit
   40%).
-- The sign-off bench took 98.8 s of runs, against sign-off's advice of 40 s.
+- The sign-off bench took 60 to 84 s of runs, against sign-off's advice of
+  40 s.
 - The block demodulates the E-DPDCH at SF2 and SF4 only, so a user's small
   blocks at SF8 to SF256 are not received.
 - The weaknesses listed in the release notes and the integration notes.
@@ -71,46 +72,46 @@ um, die 3197.76 um x 2139.48 um (6.842 mm2, the locked die-area goal).
 
 ## Targets and results
 
-Figures from run record signoff-11: `make signoff RECORD=--record` in a
-clean checkout of commit b5eda2f with the locked limits beside it, that is
+Figures from run record signoff-12: `make signoff RECORD=--record` in a
+clean checkout of commit f44d1c5 with the locked limits beside it, that is
 the project's own checks and the sign-off command's whole run on one build,
 and the density run on the same build. `runs/signoff.csv` holds the recorded
 figures.
 
 | target | limit | result | source |
 |---|---|---|---|
-| `core_clk` setup, slow corner, both modes | 11.76 ns (85 MHz), slack >= 0 | +1.569 ns | sign-off slack |
-| hold, slow and fast corners | slack >= 0 | +0.089 ns (fast) | sign-off slack |
-| logic cells | planned 32,000, ceiling 64,000 | 34,941 (10 fingers, 340 spares) | sign-off size |
+| `core_clk` setup, slow corner, both modes | 11.76 ns (85 MHz), slack >= 0 | +1.773 ns | sign-off slack |
+| hold, slow and fast corners | slack >= 0 | +0.090 ns (fast) | sign-off slack |
+| logic cells | planned 32,000, ceiling 64,000 | 36,613 (10 fingers, 340 spares) | sign-off size |
 | die area | at most 6,841,600 um2 | 6,841,543 um2 | sign-off goals |
 | soft bits of a TTI out after its last chip | 30,000 cycles | 13,581 | bench `sustained`, sign-off goals |
-| static IR drop per rail, fed at every TopMetal1 pin | 3% | VDD 0.064%, VSS 0.051% | sign-off ir |
-| static IR drop per rail, fed only under TopMetal2 straps every 2,000 um | 3% | VDD 0.130%, VSS 0.114%; straps up to 2,129 um apart | `make ir` |
-| idle power against sustained | 15% (goal 13.5%) | 12.9%, both start seeds | `make power` |
-| partial power against sustained | 40% (goal 37.5%) | 38.7%, both start seeds (goal missed) | `make power` |
-| standard-cell and SRAM power, typical corner | | sustained 3.967 + 0.367 mW, partial 1.534 + 0.097 mW, idle 0.510 + 0.010 mW | `make power` |
+| static IR drop per rail, fed at every TopMetal1 pin | 3% | VDD 0.045%, VSS 0.041% | sign-off ir |
+| static IR drop per rail, fed only under TopMetal2 straps every 2,000 um | 3% | VDD 0.112%, VSS 0.106%; straps up to 2,129 um apart | `make ir` |
+| idle power against sustained | 15% (goal 13.5%) | 12.6%, both start seeds | `make power` |
+| partial power against sustained | 40% (goal 37.5%) | 38.1%, both start seeds (goal missed) | `make power` |
+| standard-cell and SRAM power, typical corner | | sustained 4.130 + 0.367 mW, partial 1.572 + 0.097 mW, idle 0.519 + 0.010 mW | `make power` |
 | nets unknown for most of a power window | none | 0 in every workload and seed | `make power` |
 | flops behind clock gates | 85% | 99.8% | `make gated-flops` |
-| port registers off the mean clock arrival | 500 ps (sign-off), 300 ps with gates (own, goal 200 ps) | 164 ps sign-off, 192 ps own (`cs_in_*`, slow) | sign-off clocks, `make port-skew` |
-| worst slew, data nets | 1.2 ns | 1.047 ns slow (electrical 19 of 19) | sign-off electrical |
+| port registers off the mean clock arrival | 500 ps (sign-off), 300 ps with gates (own, goal 200 ps) | 163 ps sign-off, 196 ps own (`cs_in_*`, slow) | sign-off clocks, `make port-skew` |
+| worst slew, data nets | 1.2 ns | 1.06 ns slow (electrical 19 of 19) | sign-off electrical |
 | DRC (kit's main and extra rules), LVS, antennas, routing | clean | DRC 0 markers, LVS 12 of 12, antennas and routing clean | sign-off drc, lvs, antenna, routing |
 | kit's density rules, in `nene_edch-density` | the chip's | all pass but TM2.c (TopMetal2, the chip's); SIGNOFF OPEN, 30 passed, TM2.c the one open item | sign-off drc, `make signoff-density` |
 | TopVia2 and TopMetal2 left to the chip | no shape | none in the filled GDS | `make check-top-layers` |
-| coverage of lines and branches | 90% | 99.4%, 98.3% | sign-off coverage |
+| coverage of lines and branches | 90% | 99.4%, 98.4% | sign-off coverage |
 | mutants caught, all and control | 85%, 70% | 86.7% (26 of 30), 80% (16 of 20) | sign-off mutants |
-| bench time | 40 s (goal 30 s) | 98.8 s whole run (missed) | sign-off bench |
+| bench time | 40 s (goal 30 s) | 60 to 84 s (missed) | sign-off bench |
 | final netlist against the RTL and the synthesized netlist | equal | equal (rtl 7 of 7, equiv 6 of 6) | sign-off rtl, equiv |
 | bench on the final netlist | pass | 24 of 24 | sign-off gatesim |
 | committed LEF and timing models | equal to a fresh build | 4 of 4 | sign-off rebuilt |
 | timing models against the extracted layout | 10 ps or 1% | within tolerance at every port, slow, typical and fast | `make check-liberty` |
 | chip-sum pins face each other across the block | 0 offset | pass, 0 nm | `make check-abutment` |
 | scan shift through every chain | all chains | 9 chains, 0 mismatches | `make scan-routed` |
-| core reset through the flops' clear arcs | slack >= 0 | setup +1.740 ns (slow), hold +1.102 ns (fast) | `make reset-timing` |
+| core reset through the flops' clear arcs | slack >= 0 | setup +2.865 ns (slow), hold +0.649 ns (fast) | `make reset-timing` |
 | four-state reset check | no unknown control output | pass on the routed netlist | `make fourstate-routed` |
-| planted faults of the own checks | each caught | 6 of 6 in the whole run; the release run's 8 not run | sign-off faults |
+| planted faults of the own checks | each caught | 6 of 6 in the whole run, 8 of 8 in the release run | sign-off faults |
 | hand-off set | complete, hashed | 20 files with their sha256 | `make handoff` |
 | hand-off constraints | clocks propagated, budgets from reference pins | pass, func and shift | `make check-handoff-sdc` |
-| sign-off | SIGNOFF PASS | whole run: SIGNOFF PASS, 31 passed; density configuration: SIGNOFF OPEN, 30 passed, TM2.c open; release run not made | sign-off |
+| sign-off | SIGNOFF PASS | whole run: SIGNOFF PASS, 31 passed; release run: SIGNOFF PASS, 32 passed; density configuration: SIGNOFF OPEN, 30 passed, TM2.c open | sign-off |
 
 The power figures count standard-cell power at the typical corner from
 gate-level simulation of the routed netlist with the flow's extraction.
@@ -118,7 +119,7 @@ Registers and memory words without reset start from random values, with two
 start seeds (run record power-08). Three builds that differ only in
 placement density spread the ratios by 0.3 points (idle) and 0.6 points
 (partial) (run record power-07, from an X start, on release 1.0). The rtl
-check proves all but 284 of 20,263 compare points and compares those over
+check proves all but 280 of 20,701 compare points and compares those over
 random cycles, which is not a proof.
 
 ## Building
@@ -133,7 +134,7 @@ step each one runs are listed in the notes in `tools/`.
 folder. Each stage is redone when the content of its inputs changes.
 
 The build makes one release from `rtl/`, `tb/` and `design.json`, which hold
-release 2.0's RTL and bench, release 1.1's changes included. Release 1.1's
+release 2.1's RTL and bench, release 1.1's changes included. Release 1.1's
 metal-only ECO on release 1.0's layout stays in `eco/eco1/` with its sign-off configurations in `eco/eco1/signoff/`. Its
 patches no longer apply to `rtl/`, so its targets are built from commit
 b760069.
