@@ -175,6 +175,10 @@ Open and known weaknesses
   properties over every accepted entry and a reviewer's independent reading
   of the clauses agreed with it, but no outside test vector was run.
 * No run uses ``NUM_FINGERS`` other than 10.
+* The power reports show the enables of the pass front's and
+  de-rate-matching's clock gates high for 58% of the partial window and 77%
+  of the sustained one, far more than a pass needs. Their power is small
+  (about 0.03 mW in partial), and the cause was not traced.
 * Mutant survivors (four of the draw over all modules, four control) are
   those traced in run record mutants-04, not proved.
 * The ``invalid`` run writes DTX_THRESHOLD between two decisions, which the
